@@ -26,7 +26,7 @@ export REPORT_DIR := $(REPORTS)
 KIT_OUTPUTS := $(KIT_DIR)/views.tcl $(KIT_DIR)/cells.tcl $(KIT_DIR)/rc.tcl
 FLOW_COMMON := flow/settings.mk flow/load.tcl $(SDC) $(KIT_DIR)/kit.done
 
-.PHONY: all kit synth floorplan pdn global place report ci ci-signoff ci-flow early \
+.PHONY: all kit synth floorplan pdn global scan place cts report scan-shift scan-shift-case check-reset-x ci ci-signoff ci-flow early \
         check-floorplan check-floorplan-cases model-test units model picture clean FORCE
 
 all: place report
@@ -55,7 +55,7 @@ $(KIT_DIR)/kit.done: $(KIT_DIR)/kit.inputs
 synth: $(BUILD)/synth.v
 
 $(BUILD)/synth.inputs: $(KIT_DIR)/kit.done FORCE
-	@$(STAMP) $@ flow/synth.tcl flow/settings.mk design.json $(RTL_FILES) $(KIT_DIR)/kit.done
+	@$(STAMP) $@ flow/synth.tcl flow/settings.mk flow/settings/synth.mk design.json $(RTL_FILES) $(KIT_DIR)/kit.done
 
 $(BUILD)/synth.v: $(BUILD)/synth.inputs
 	@mkdir -p $(LOGS)
@@ -72,29 +72,45 @@ global:    $(BUILD)/global.odb
 place:     $(BUILD)/place.odb
 
 $(BUILD)/floorplan.inputs: $(BUILD)/synth.v FORCE
-	@$(STAMP) $@ $(BUILD)/synth.v flow/floorplan.py $(FLOW_COMMON)
+	@$(STAMP) $@ $(BUILD)/synth.v flow/floorplan.py flow/settings/floorplan.mk $(FLOW_COMMON)
 
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.inputs
 	@mkdir -p $(LOGS) $(REPORTS)
 	$(OPENROAD_PY) flow/floorplan.py 2>&1 | tee $(LOGS)/floorplan.log
 
 $(BUILD)/pdn.inputs: $(BUILD)/floorplan.odb FORCE
-	@$(STAMP) $@ $(BUILD)/floorplan.odb flow/pdn.tcl $(FLOW_COMMON)
+	@$(STAMP) $@ $(BUILD)/floorplan.odb flow/pdn.tcl flow/settings/floorplan.mk $(FLOW_COMMON)
 
 $(BUILD)/pdn.odb: $(BUILD)/pdn.inputs
 	$(OPENROAD) -log $(LOGS)/pdn.log flow/pdn.tcl
 
 $(BUILD)/global.inputs: $(BUILD)/pdn.odb FORCE
-	@$(STAMP) $@ $(BUILD)/pdn.odb flow/global.tcl $(FLOW_COMMON)
+	@$(STAMP) $@ $(BUILD)/pdn.odb flow/global.tcl flow/settings/place.mk $(FLOW_COMMON)
 
 $(BUILD)/global.odb: $(BUILD)/global.inputs
 	$(OPENROAD) -log $(LOGS)/global.log flow/global.tcl
 
-$(BUILD)/place.inputs: $(BUILD)/global.odb FORCE
-	@$(STAMP) $@ $(BUILD)/global.odb flow/place.tcl $(FLOW_COMMON)
+scan: $(BUILD)/scan.odb
+
+$(BUILD)/scan.inputs: $(BUILD)/global.odb FORCE
+	@$(STAMP) $@ $(BUILD)/global.odb flow/scan_chains.py flow/settings/place.mk $(FLOW_COMMON)
+
+$(BUILD)/scan.odb: $(BUILD)/scan.inputs
+	$(OPENROAD_PY) flow/scan_chains.py 2>&1 | tee $(LOGS)/scan.log
+
+$(BUILD)/place.inputs: $(BUILD)/scan.odb FORCE
+	@$(STAMP) $@ $(BUILD)/scan.odb flow/place.tcl flow/fanout_trees.tcl flow/settings/place.mk $(FLOW_COMMON)
 
 $(BUILD)/place.odb: $(BUILD)/place.inputs
 	$(OPENROAD) -log $(LOGS)/place.log flow/place.tcl
+
+cts: $(BUILD)/cts.odb
+
+$(BUILD)/cts.inputs: $(BUILD)/place.odb FORCE
+	@$(STAMP) $@ $(BUILD)/place.odb flow/cts.tcl flow/settings/cts.mk $(FLOW_COMMON)
+
+$(BUILD)/cts.odb: $(BUILD)/cts.inputs
+	$(OPENROAD) -log $(LOGS)/cts.log flow/cts.tcl
 
 report: $(BUILD)/place.odb
 	$(OPENROAD) -log $(LOGS)/report.log flow/report.tcl
@@ -106,9 +122,9 @@ report: $(BUILD)/place.odb
 
 # Through global placement: unconstrained endpoints, unmatched constraints,
 # illegal macros and unconnected supplies fail the run.
-ci-flow: $(BUILD)/global.odb
+ci-flow: $(BUILD)/scan.odb
 	@for mode in func shift; do \
-	  CHECK_MODE=$$mode CHECK_DB=$(BUILD)/global.odb $(OPENROAD) -log $(LOGS)/check_flow_$$mode.log flow/check_flow.tcl > /dev/null \
+	  CHECK_MODE=$$mode CHECK_DB=$(BUILD)/scan.odb $(OPENROAD) -log $(LOGS)/check_flow_$$mode.log flow/check_flow.tcl > /dev/null \
 	    || { grep -E "^FAIL|check_flow" $(LOGS)/check_flow_$$mode.log; exit 1; }; \
 	  if grep -E "\[WARNING STA-[0-9]+\].* not found" $(LOGS)/check_flow_$$mode.log; then \
 	    echo "check_flow: $$mode mode, the SDC names objects that do not exist"; exit 1; \
@@ -143,8 +159,9 @@ ci-signoff:
 
 ci: ci-signoff model-test units
 	$(MAKE) ci-flow
-	$(MAKE) check-floorplan CHECK_DB=$(BUILD)/global.odb
-	$(MAKE) early EARLY_DB=$(BUILD)/global.odb
+	$(MAKE) check-floorplan CHECK_DB=$(BUILD)/scan.odb
+	$(MAKE) check-floorplan-cases CHECK_DB=$(BUILD)/scan.odb
+	$(MAKE) early EARLY_DB=$(BUILD)/scan.odb
 
 # =============================================================================
 # Model, units and Murphi
@@ -161,6 +178,34 @@ units:
 	bash tests/unit/header/run.sh
 	bash tests/unit/aligner/run.sh
 	bash tests/unit/readout/run.sh
+
+# =============================================================================
+# Netlist simulations
+# =============================================================================
+
+# Scan shift through every chain of the stitched netlist
+SHIFT_NETLIST ?= $(BUILD)/scan.odb
+scan-shift: $(BUILD)/scan.odb
+	$(PYTHON) scripts/scan_shift.py $(SHIFT_NETLIST) $(BUILD)/scan_chains.txt --work $(BUILD)/shift
+
+# A netlist with two scan inputs exchanged must fail the shift
+scan-shift-case: $(BUILD)/scan.odb
+	@mkdir -p $(BUILD)/shift_case $(LOGS)
+	@printf 'read_db $(BUILD)/scan.odb\nwrite_verilog $(BUILD)/shift_case/scan.v\n' > $(BUILD)/shift_case/netlist.tcl
+	$(OPENROAD) $(BUILD)/shift_case/netlist.tcl > /dev/null
+	$(PYTHON) tests/cases/scan/swapped_scd.py $(BUILD)/shift_case/scan.v $(BUILD)/scan_chains.txt $(BUILD)/shift_case/swapped_scd.v
+	@if $(PYTHON) scripts/scan_shift.py $(BUILD)/shift_case/swapped_scd.v $(BUILD)/scan_chains.txt \
+	    --work $(BUILD)/shift_case > $(LOGS)/scan_shift_case.log 2>&1; then \
+	  echo "  passed a damaged netlist"; exit 1; fi
+	@grep -q "mismatches [1-9]" $(LOGS)/scan_shift_case.log || { echo "  failed without a mismatch"; exit 1; }
+	@grep -E "mismatches [1-9]|FAIL" $(LOGS)/scan_shift_case.log | sed 's/^/  /'
+
+# Four-state reset check of the netlist, and a damaged copy that must fail it
+check-reset-x: $(BUILD)/synth.v
+	$(PYTHON) scripts/reset_x_check.py $(BUILD)/synth.v --out $(BUILD)/xcheck/netlist
+	$(PYTHON) tests/cases/reset_x/unreset_flop.py $(BUILD)/synth.v $(BUILD)/xcheck/unreset_flop/synth.v
+	@$(PYTHON) scripts/reset_x_check.py $(BUILD)/xcheck/unreset_flop/synth.v --out $(BUILD)/xcheck/unreset_flop; \
+	  status=$$?; [ $$status -eq 1 ] || { echo "reset_x: damaged netlist gave exit $$status, expected 1"; exit 1; }
 
 # Outside CI: rumur from Debian's packages
 model:

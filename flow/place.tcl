@@ -2,12 +2,23 @@
 # place.tcl    Repair, setup margin and detailed placement
 # =============================================================================
 
-set input_db $::env(RESULT_DIR)/global.odb
+set input_db $::env(RESULT_DIR)/scan.odb
 source flow/load.tcl
+
+# High-fanout nets
+source flow/fanout_trees.tcl
+set_placement_padding -masters $kit_tie_cell -left 1 -right 1
+detailed_placement
 estimate_parasitics -placement
 
 # Electrical repair
+# A resized flop or clock gate changes the load on the unbuffered clock net,
+# and each such change retimes the whole design (seconds a net at this size).
+# Register sizes are held here and left to the setup repair.
+set register_sizes [get_lib_cells {*/sky130_fd_sc_hd__sdf* */sky130_fd_sc_hd__sdlclkp_*}]
+set_dont_use $register_sizes
 repair_design -slew_margin $::env(PLACE_SLEW_MARGIN) -cap_margin $::env(PLACE_CAP_MARGIN)
+unset_dont_use $register_sizes
 
 # Setup repair with this stage's margin
 repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN)

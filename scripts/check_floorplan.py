@@ -4,6 +4,7 @@
 
 # Run as: openroad -python -exit scripts/check_floorplan.py DATABASE [SETTINGS]
 
+import collections
 import re
 import sys
 
@@ -29,6 +30,9 @@ def read_settings(path):
         found = re.match(r"\s*export\s+(\w+)\s*:=\s*(.*?)\s*$", line)
         if found:
             values[found.group(1)] = found.group(2)
+        included = re.match(r"\s*include\s+(\S+)\s*$", line)
+        if included:
+            values.update(read_settings(included.group(1)))
     return values
 
 
@@ -231,7 +235,122 @@ if not stitched:
     print("NOTE scan chains not stitched yet; chain order, length and clocks are checked after stitching")
 else:
     check(len(stitched) == len(scan_flops), f"{len(stitched)} of {len(scan_flops)} scan flops on a chain")
-    check(False, "stitched chains found, and this check does not trace chains yet")
+
+# =============================================================================
+# Scan chains
+# =============================================================================
+
+# Seven chains on clk and one on pclk, traced from each scan_in port through
+# SCD pins, buffers and delay cells to a scan_out port
+CHAIN_CLOCKS = ["clk"] * 7 + ["pclk"]
+BUFFER = re.compile(r"__(buf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$")
+FIRST_STAGE = re.compile(r"\.stage1(\\\[\d+\\\])?\$")
+
+
+def sinks(net):
+    found = []
+    if net is None:
+        return found
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            continue
+        if BUFFER.search(iterm.getInst().getMaster().getName()):
+            found += sinks(iterm.getInst().findITerm("X").getNet())
+        else:
+            found.append(iterm)
+    found += [bterm for bterm in net.getBTerms() if bterm.getIoType() == "OUTPUT"]
+    return found
+
+
+def clock_port(flop):
+    net = flop.findITerm("CLK").getNet()
+    for _ in range(64):
+        if net is None:
+            return None
+        if net.getBTerms():
+            return net.getBTerms()[0].getName()
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1:
+            return None
+        cell = drivers[0].getInst()
+        if cell.findITerm("GCLK") is not None:
+            net = cell.findITerm("CLK").getNet()
+        elif BUFFER.search(cell.getMaster().getName()):
+            net = cell.findITerm("A").getNet()
+        else:
+            return None
+    return None
+
+
+def functional_loads(flop):
+    return [sink for sink in sinks(flop.findITerm("Q").getNet())
+            if isinstance(sink, odb.dbBTerm) or sink.getMTerm().getName() != "SCD"]
+
+
+def trace(index):
+    # Flops of one chain in shift order, and where the chain ends
+    chain = []
+    seen = set()
+    bterm = block.findBTerm(f"scan_in[{index}]")
+    net = bterm.getNet() if bterm is not None else None
+    while True:
+        loads = sinks(net)
+        scan_inputs = [sink for sink in loads if isinstance(sink, odb.dbITerm) and sink.getMTerm().getName() == "SCD"]
+        outputs = [sink.getName() for sink in loads
+                   if isinstance(sink, odb.dbBTerm) and sink.getName().startswith("scan_out")]
+        if len(scan_inputs) + len(outputs) != 1:
+            end = chain[-1].getName() if chain else f"scan_in[{index}]"
+            return chain, f"{len(scan_inputs)} scan inputs and {len(outputs)} scan outputs after {end}"
+        if outputs:
+            return chain, outputs[0]
+        flop = scan_inputs[0].getInst()
+        if flop in seen:
+            return chain, f"a loop at {flop.getName()}"
+        seen.add(flop)
+        chain.append(flop)
+        net = flop.findITerm("Q").getNet()
+
+
+if stitched:
+    chains = []
+    for index, clock in enumerate(CHAIN_CLOCKS):
+        chain, end = trace(index)
+        chains.append(chain)
+        check(end == f"scan_out[{index}]", f"chain {index} runs from scan_in[{index}] through {len(chain)} flops to {end}")
+        clocks = sorted({str(clock_port(flop)) for flop in chain})
+        check(clocks == [clock], f"chain {index} clocked by {' '.join(clocks) or 'nothing'}, planned {clock}")
+
+    counts = collections.Counter(flop for chain in chains for flop in chain)
+    missing = [flop.getName() for flop in scan_flops if counts[flop] == 0]
+    repeated = [flop.getName() for flop in scan_flops if counts[flop] > 1]
+    check(not missing and not repeated and sum(counts.values()) == len(scan_flops),
+          f"{len(scan_flops)} scan flops each on exactly one chain ({len(missing)} on none"
+          f"{': ' + ' '.join(missing[:3]) if missing else ''}, {len(repeated)} on several)")
+
+    # Synchronizer first stages are the stage1 flops of isf_sync2 and
+    # isf_rst_sync, and a flop whose only functional load is such a stage (the
+    # abort flag). Each must shift into the flop that it feeds, so that no
+    # chain ends on it and its output still reaches only the next stage.
+    named = {flop for flop in scan_flops if FIRST_STAGE.search(flop.getName())}
+    first_stages = list(named)
+    for flop in scan_flops:
+        loads = functional_loads(flop)
+        if (len(loads) == 1 and isinstance(loads[0], odb.dbITerm) and loads[0].getMTerm().getName() == "D"
+                and loads[0].getInst() in named):
+            first_stages.append(flop)
+    successor = {chain[position]: chain[position + 1] if position + 1 < len(chain) else None
+                 for chain in chains for position in range(len(chain))}
+    split = []
+    for flop in first_stages:
+        loads = [sink.getInst() for sink in functional_loads(flop) if isinstance(sink, odb.dbITerm)]
+        if flop in successor and successor[flop] not in loads:
+            split.append(flop.getName())
+    check(first_stages and not split,
+          f"{len(first_stages)} synchronizer first stages, each followed on its chain by its next stage"
+          f" ({len(split)} not{': ' + ' '.join(split[:3]) if split else ''})")
+
+    lengths = [len(chain) for index, chain in enumerate(chains) if CHAIN_CLOCKS[index] == "clk"]
+    check(max(lengths) - min(lengths) <= 1, f"clk chains of {min(lengths)} to {max(lengths)} flops, at most one apart")
 
 # =============================================================================
 # Result

@@ -1,0 +1,28 @@
+# =============================================================================
+# floorplan.mk    Floorplan and power grid settings
+# =============================================================================
+
+export CORE_UTILIZATION     := 0.48
+export CORE_ASPECT          := 1.5
+export CORE_MARGIN_UM       := 10
+export MACRO_ROW_TOP        := u_tbl_stream u_pay0 u_pay1 u_key
+export MACRO_ROW_BOTTOM     := u_tbl_group u_pay2 u_pay3 u_desc
+export MACRO_HALO_UM        := 4
+export STREET_SHARE_NORTH   := 0.30
+export STREET_SHARE_SOUTH   := 0.25
+export CHANNEL_MIN_UM       := 60
+export CHANNEL_TRACK_USE    := 0.5
+export BLOCKAGE_DEPTH_UM    := 20
+export ROW_MIN_UM           := 14
+export TAP_DISTANCE_UM      := 14
+export PIN_LAYER_NORTH      := met2
+export PIN_LAYER_SIDE       := met3
+export PIN_STEP_TRACKS      := 4
+
+export POWER_NET            := vccd1
+export GROUND_NET           := vssd1
+export RAIL_WIDTH_UM        := 0.48
+export STRAP4_WIDTH_UM      := 1.6
+export STRAP4_PITCH_UM      := 54.4
+export STRAP5_WIDTH_UM      := 3.2
+export STRAP5_PITCH_UM      := 54.4

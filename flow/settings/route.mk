@@ -1,0 +1,26 @@
+# =============================================================================
+# route.mk    Routing, finishing and hand-off view settings
+# =============================================================================
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+export ROUTE_LAYER_ADJUSTMENT      := met1 0.45 met2 0.35 met3 0.10 met4 0.10
+export ROUTE_CONGESTION_ITERATIONS := 100
+export ROUTE_SETUP_MARGIN          := 0.20
+export ROUTE_SLEW_MARGIN           := 20
+export ROUTE_CAP_MARGIN            := 20
+export HOLD_MARGIN                 := 0.05
+export ANTENNA_DIODE_CELL          := sky130_fd_sc_hd__diode_2
+export ANTENNA_ITERATIONS          := 5
+export ANTENNA_RATIO_MARGIN        := 30
+export ANTENNA_ROUTE_ROUNDS        := 3
+
+# -----------------------------------------------------------------------------
+# Finishing and hand-off views
+# -----------------------------------------------------------------------------
+
+export GDS_LAYER_MAP               := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
+export RCX_RULES_DIR               := $(PDK_ROOT)/sky130A/libs.tech/openlane
+export RCX_CORNER_RULES            := ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min
+export VIEW_SDC_MODE               := func
