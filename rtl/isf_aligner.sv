@@ -142,8 +142,9 @@ module isf_aligner #(
   // flush requests
   logic [4:0]   flush_fifo_stream [FLUSH_SIZE];
   logic [38:0]  flush_fifo_frame  [FLUSH_SIZE];
-  logic [FI-1:0] flush_head;
   logic [FI:0]   flush_count;
+  logic [FI:0]   flush_count_next;
+  logic          flush_any;
 
   // slot event picked for the operation lane
   logic         pick_valid;
@@ -261,15 +262,15 @@ module isf_aligner #(
   always_comb begin
     op_kind   = OP_NONE;
     op_stream = issue_stream;
-    op_frame  = claim_valid ? claim_frame : flush_fifo_frame[flush_head];
+    op_frame  = claim_valid ? claim_frame : flush_fifo_frame[0];
     if (claim_valid) begin
       op_kind   = OP_CLAIM;
       op_stream = claim_stream;
     end else if (issue_request) begin
       op_kind   = OP_NONE;
-    end else if (flush_count != '0) begin
+    end else if (flush_any) begin
       op_kind   = OP_FLUSH;
-      op_stream = flush_fifo_stream[flush_head];
+      op_stream = flush_fifo_stream[0];
     end else if (load_any) begin
       op_kind   = OP_LOAD;
       op_stream = load_stream;
@@ -740,21 +741,28 @@ module isf_aligner #(
   // Flush requests
   // ===========================================================================
 
+  // The queue shifts towards entry 0 on each pop, so that the operation lane
+  // reads its head without a select.
+  assign flush_count_next = flush_count + (FI+1)'(flush_valid) - (FI+1)'(pop_flush);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      flush_head  <= '0;
       flush_count <= '0;
+      flush_any   <= 1'b0;
     end else begin
-      flush_head  <= flush_head + FI'(pop_flush);
-      flush_count <= flush_count + (FI+1)'(flush_valid) - (FI+1)'(pop_flush);
+      flush_count <= flush_count_next;
+      flush_any   <= flush_count_next != '0;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < FLUSH_SIZE; j++) begin
-      if (flush_valid && flush_head + flush_count[FI-1:0] == FI'(j)) begin
+      if (flush_valid && flush_count - (FI+1)'(pop_flush) == (FI+1)'(j)) begin
         flush_fifo_stream[j] <= flush_stream;
         flush_fifo_frame[j]  <= flush_frame;
+      end else if (pop_flush && j < FLUSH_SIZE - 1) begin
+        flush_fifo_stream[j] <= flush_fifo_stream[(j + 1) % FLUSH_SIZE];
+        flush_fifo_frame[j]  <= flush_fifo_frame[(j + 1) % FLUSH_SIZE];
       end
     end
   end

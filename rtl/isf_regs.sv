@@ -419,15 +419,22 @@ module isf_regs #(
     end
   end
 
+  // Register and stream words are taken in the execute cycle, one cycle
+  // before the APB side captures them with bus_ready, so that the read select
+  // over every stream word has a cycle of its own.
+  logic [31:0] local_read;
+
+  always_ff @(posedge clk) begin
+    local_read <= access_stream ? stream_read : register_read;
+  end
+
   always_comb begin
     if (access_table)
       bus_rdata = tbl_p0_rdata;
     else if (access_group)
       bus_rdata = grp_p0_rdata;
-    else if (access_stream)
-      bus_rdata = stream_read;
     else
-      bus_rdata = register_read;
+      bus_rdata = local_read;
   end
 
   assign bus_error = access_error;
