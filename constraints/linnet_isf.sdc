@@ -117,10 +117,18 @@ if {$mode ne "shift"} {
 }
 
 # Scan ports, seven chains on clk and one on pclk
-set_input_delay  {*}$core -max 16.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_en}]
-set_input_delay  {*}$core -min 0.0  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_en}]
-set_output_delay {*}$core -max 18.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay {*}$core -min 0.0  [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+# The flow times shift paths at the core period, so the scan budgets on clk
+# keep their share of the 40 ns shift period there.
+set scan_input  16.0
+set scan_output 18.0
+if {$mode eq "flow"} {
+  set scan_input  [expr {16.0 * 13.333 / 40.0}]
+  set scan_output [expr {18.0 * 13.333 / 40.0}]
+}
+set_input_delay  {*}$core -max $scan_input  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_en}]
+set_input_delay  {*}$core -min 0.0          [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_en}]
+set_output_delay {*}$core -max $scan_output [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay {*}$core -min 0.0          [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay  {*}$apb  -max 16.0 [get_ports {scan_in[7]}]
 set_input_delay  {*}$apb  -min 0.0  [get_ports {scan_in[7]}]
 set_output_delay {*}$apb  -max 18.0 [get_ports {scan_out[7]}]

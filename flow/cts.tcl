@@ -74,17 +74,36 @@ make_trunk pclk $::env(CTS_ROOT_BUFFER) $apb_x $apb_y
 # Tree
 # =============================================================================
 
+# Clock gates
+# The smallest gate took 1.1 ns to drive its branch, all of it skew against
+# the ungated registers, so every gate is built at the largest size.
+set gate_master [[ord::get_db] findMaster $::env(CTS_GATE_CELL)]
+set clock_gates {}
+foreach inst [$block getInsts] {
+  if {[string match "sky130_fd_sc_hd__sdlclkp_*" [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+    lappend clock_gates $inst
+  }
+}
+puts "clock gates: [llength $clock_gates] at $::env(CTS_GATE_CELL)"
+
 set_placement_padding -masters $kit_tie_cell -left 1 -right 1
 detailed_placement
 
+# The kit's smallest clock buffers leave slews of several ns on the trunk's
+# long branches, so the tree is built from the larger ones only. The SRAM
+# views' clock insertion delay made the builder pad both trees with chains of
+# delay buffers (3 ns before the registers), so it is left out, and the
+# macros are balanced against the registers by the tree itself.
 clock_tree_synthesis \
-  -buf_list $kit_clock_buffers \
+  -no_insertion_delay \
+  -buf_list $::env(CTS_BUFFERS) \
   -root_buf $::env(CTS_ROOT_BUFFER) \
   -sink_clustering_enable \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER_UM) \
-  -distance_between_buffers $::env(CTS_BUFFER_DISTANCE_UM) \
-  -balance_levels \
+  -macro_clustering_size $::env(CTS_MACRO_CLUSTER_SIZE) \
+  -macro_clustering_max_diameter $::env(CTS_MACRO_CLUSTER_DIAMETER_UM) \
   -apply_ndr none
 
 repair_clock_nets
@@ -99,6 +118,7 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc constraints/linnet_isf.sdc
 estimate_parasitics -placement
+
 
 puts "clock tree: before repair"
 report_clock_skew

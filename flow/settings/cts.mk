@@ -5,5 +5,8 @@
 export CTS_ROOT_BUFFER      := sky130_fd_sc_hd__clkbuf_16
 export CTS_CLUSTER_SIZE     := 20
 export CTS_CLUSTER_DIAMETER_UM := 60
-export CTS_BUFFER_DISTANCE_UM  := 100
+export CTS_BUFFERS          := sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+export CTS_MACRO_CLUSTER_SIZE  := 4
+export CTS_MACRO_CLUSTER_DIAMETER_UM := 200
+export CTS_GATE_CELL        := sky130_fd_sc_hd__sdlclkp_4
 export CTS_SETUP_MARGIN     := 0.20
