@@ -8,6 +8,7 @@ SHELL      := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
 PYTHON     := python3
+PYTHON_EXE ?= python3
 BUILD      := build/$(DESIGN)
 LOGS       := $(BUILD)/logs
 REPORTS    := $(BUILD)/reports
@@ -26,7 +27,7 @@ export REPORT_DIR := $(REPORTS)
 KIT_OUTPUTS := $(KIT_DIR)/views.tcl $(KIT_DIR)/cells.tcl $(KIT_DIR)/rc.tcl
 FLOW_COMMON := flow/settings.mk flow/load.tcl $(SDC) $(KIT_DIR)/kit.done
 
-.PHONY: all kit synth floorplan pdn global scan place cts report scan-shift scan-shift-case check-reset-x ci ci-signoff ci-flow early \
+.PHONY: all kit synth floorplan pdn global scan place cts route finish gds views layout-picture signoff report scan-shift scan-shift-case check-reset-x ci ci-signoff ci-flow early \
         check-floorplan check-floorplan-cases model-test units model picture clean FORCE
 
 all: place report
@@ -111,6 +112,50 @@ $(BUILD)/cts.inputs: $(BUILD)/place.odb FORCE
 
 $(BUILD)/cts.odb: $(BUILD)/cts.inputs
 	$(OPENROAD) -log $(LOGS)/cts.log flow/cts.tcl
+
+route:  $(BUILD)/route.odb
+finish: $(BUILD)/final.odb
+gds:    $(BUILD)/final.gds
+
+$(BUILD)/route.inputs: $(BUILD)/cts.odb FORCE
+	@$(STAMP) $@ $(BUILD)/cts.odb flow/route.tcl flow/settings/route.mk $(FLOW_COMMON)
+
+$(BUILD)/route.odb: $(BUILD)/route.inputs
+	$(OPENROAD) -log $(LOGS)/route.log flow/route.tcl
+
+$(BUILD)/final.inputs: $(BUILD)/route.odb FORCE
+	@$(STAMP) $@ $(BUILD)/route.odb flow/finish.tcl flow/settings/route.mk $(FLOW_COMMON)
+
+$(BUILD)/final.odb: $(BUILD)/final.inputs
+	$(OPENROAD) -log $(LOGS)/finish.log flow/finish.tcl
+
+$(BUILD)/final.gds: $(BUILD)/final.odb flow/stream_gds.py
+	$(PYTHON_EXE) flow/stream_gds.py --def $(BUILD)/final.def --kit $(KIT_DIR)/views.tcl \
+	  --map $(GDS_LAYER_MAP) --out $@
+
+# Hand-off views: parasitics and Liberty a corner a session, and the abstract
+CORNERS := $(CORNER_SLOW) tt_025C_1v80 $(CORNER_FAST)
+views: $(BUILD)/final.gds
+	@for corner in $(CORNERS); do \
+	  EXTRACT_CORNER=$$corner $(OPENROAD) -log $(LOGS)/extract_$$corner.log flow/extract.tcl || exit 1; \
+	  VIEW=$$corner $(OPENROAD) -log $(LOGS)/views_$$corner.log flow/views.tcl || exit 1; \
+	done
+	VIEW=lef $(OPENROAD) -log $(LOGS)/views_lef.log flow/views.tcl
+
+# Layout picture for the README
+layout-picture: $(BUILD)/final.gds
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/final.gds $(BUILD)/layout.png
+
+# =============================================================================
+# Sign-off
+# =============================================================================
+
+# The whole command from a clean checkout, then the project's own checks
+signoff: $(BUILD)/final.gds
+	$(SIGNOFF) run $(CONFIG) --out build/signoff/full
+	$(MAKE) scan-shift SHIFT_NETLIST=$(BUILD)/final.v
+	$(MAKE) check-reset-x
+	$(MAKE) check-floorplan CHECK_DB=$(BUILD)/final.odb
 
 report: $(BUILD)/place.odb
 	$(OPENROAD) -log $(LOGS)/report.log flow/report.tcl
