@@ -49,9 +49,9 @@ B3      The loop logic costs 9.9 to 10.8 ns with derate at  minor     The compar
         16 streams, not 9 ns, and above 16 streams the                beside the add, and the coming stream's state   and 24 streams), first placement
         select needs a third mux level.                               is read one cycle ahead, so the stream select   (loop timing at ss)
                                                                       is outside the loop at any size.
-B4      Most port-1 address pins sit at the port-0 corner,  minor     Channel widths count these nets, and the        first placement (channel report, global
-        so after mirroring they face the outer street,                address registers have a full cycle to reach    route overflow)
-        about 400 um from the data path.                              the pins.
+B4      Most port-1 address pins sit at the port-0 corner,  minor     Channel widths count these nets, and the        channel report, runs r07 and r08. Open:
+        so after mirroring they face the outer street,                address registers have a full cycle to reach    global routing leaves 192,952 overflows,
+        about 400 um from the data path.                              the pins.                                       most beside u_pay0 and its channels
 B5      The 37,000-cell figure omits clock tree, repair     minor     The first synthesis gave 104,741 cells at 16    first synthesis and placement (cell
         buffers and the loop flops, so even 12 streams may            streams and 94,595 at 12, so ``N_STREAMS`` is   count), runs/ records r01 and r02
         exceed it.                                                    12 and the planned size is corrected in the

@@ -12,8 +12,16 @@ Run    RTL                                 Streams    Stage reached           Ce
 r01    working tree before c0034ae         16         detailed placement      114,484      -0.706     -72.2      +0.146        not run   not   3.07 mm2, 51%
 r02    d572479                             12         global placement        95,254 [1]   not timed  not timed  not timed     not run   not   0.73 mm2 cells [1]
 r03    d572479                             12         repair, stopped         95,254 [1]   not timed  not timed  not timed     not run   not   not reached
+r05    d572479                             12         detailed placement      96,646 [2]   -2.98      -1,115.6   not timed     not run   not   not recorded
+r06    03f7b76                             12         clock tree              110,834      -3.10      -1,712.5   +0.05         not run   not   1.10 mm2 cells
+r07    03f7b76                             12         global route            110,834      -10.70     not read   -0.21         201,136   not   1.10 mm2 cells
+r08    03f7b76                             12         global route            113,503      -2.91 [3]  -988.6 [3] +0.05 [3]     192,952   not   1.16 mm2 cells
 =====  ==================================  =========  ======================  ===========  =========  =========  ============  ========  ====  =================
 
-r04 records the mutant check in CI, which has no layout stage.
+r04 records the mutant check in CI, which has no layout stage. Runs r06 and r07 used the flow of 317c0f4, and r08 that of 174e023. Cell counts leave out tap cells.
 
 [1] After synthesis. The place stage at 12 streams did not converge (r03), so no placed count or timing is recorded for it.
+
+[2] Before repair, with the fanout trees.
+
+[3] After the clock tree. Placement gave -1.05 ns and -408.8 ns, and global routing gave -6.55 ns on its own parasitics (hold -0.84 ns) before any repair at that stage.

@@ -14,8 +14,24 @@ Clock tree, before repair                   -3.00 ns            -1.91 ns
 Clock tree, after setup repair              -1.49 ns            -1.06 ns
 Clock tree, after hold repair               -3.10 ns, -1,712.5  -2.91 ns, -988.6
 Hold after repair                           +0.05 ns, 652 bufs  +0.05 ns, 907 bufs
+Cells after the clock tree, without taps     110,834             113,503
 ==========================================  ==================  ==================
 
 The spread placement leaves room next to each critical cell for the repair's larger sizes and buffers, and the repair now gets within 1.05 ns of the period at placement. The trial target (-0.67 ns) is still missed by 0.38 ns. The worst endpoints at placement are the register read select (``u_regs.local_read``), the predictor's parameter registers and the aligner's stream-record writes.
 
 Hold repair after the clock tree inserted 907 buffers and, since it may break setup, moved the worst setup slack from -1.06 ns back to -2.91 ns. The hold misses come from the skew between gated and ungated branches (r06), so the hold buffers sit on paths from ungated to gated registers that are also setup-critical.
+
+Global routing of this database, with the settings of r07, still left 192,952 overflows, and the demand grew from 1,217,802 to 1,437,721 track units because the spread placement has longer wires. The overflow was summed over the die from the congestion report.
+
+=====================================  ========
+Region                                 Overflow
+=====================================  ========
+North street                           9,548
+Top macro row, channels included       33,013
+Middle street                          16,853
+Bottom macro row, channels included    4,235
+South street                           0
+Payload bank street (all rows)         25,565
+=====================================  ========
+
+Of the 18,233 overflowing grid cells, 10,019 have no capacity at all. The worst area lies over and beside ``u_pay0`` and in the north street above it, where the configuration registers now sit. Every route between the north street and the middle street must pass the payload bank street (447 um) or one of the two 80 um channels, because the macros block met1 to met4. The overflow therefore comes from the floorplan's few north-south passages rather than from local cell density, and it is not solved by the placer's density. No detailed route was started.

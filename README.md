@@ -2,11 +2,11 @@
 
 Linnet-ISF is the LE Audio isochronous stream follower of a wideband Bluetooth protocol analyzer. It takes the PDUs that the analyzer's 40-channel demodulator bank captures, matches them to the tracked connected and broadcast isochronous streams, predicts each stream's schedule and channel, checks CRC-24, decrypts and authenticates the payloads with AES-CCM, drops retransmitted copies and emits one frame per stream and event on a 64-bit AXI4-Stream. It is one flat block, `linnet_isf`, on sky130hd with eight SRAM macros, a 75 MHz core clock and an APB3 port at 25 MHz. The specification is in doc/.
 
-![Placement of linnet_isf](runs/r02/placement.png)
+![Placement of linnet_isf](runs/r08/placement.png)
 
-The picture shows run r02 after global placement and legalization at 12 streams. The SRAM macros are dark grey and the pins black. Registers are coloured by unit: ingest blue, header decision orange, predictor green, CSA#2 red, CCM purple, aligner brown, pool pink, read-out olive, registers cyan. Logic cells lose their unit names in flat synthesis and are light grey.
+The picture shows run r08 after global placement at 12 streams and a target density of 0.45. The SRAM macros are dark grey and the pins black. Registers are coloured by unit: ingest blue, header decision orange, predictor green, CSA#2 red, CCM purple, aligner brown, pool pink, read-out olive, registers cyan. Logic cells lose their unit names in flat synthesis and are light grey.
 
-**The block is not signed off.** The flow stops at placement, and at 12 streams its repair step does not yet converge (runs/r03.rst). Scan chains are not stitched, and there is no clock tree, routing, GDS or whole `signoff run` yet. The RTL is not frozen.
+**The block is not signed off.** The flow runs through scan stitching, placement and the clock tree. Global routing leaves 192,952 overflows (runs/r08.rst), so there is no detailed route, GDS or whole `signoff run` yet, and no pending list from one. The RTL is not frozen: the aligner's operation lane still needs a pipeline split (runs/r06.rst).
 
 ## Targets and results
 
@@ -14,16 +14,18 @@ The following table compares the specification's targets with the latest measure
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at ss, 1.60 V, 100 C, OCV | 75 MHz (13.333 ns), WNS >= 0 at sign-off | placement WNS -0.706 ns, TNS -72.2 ns at 16 streams | r01, working tree before c0034ae |
-| Placed timing, trial target | WNS >= -0.67 ns (5% of the period) | not reached at 12 streams: electrical repair stalls after 79,000 of 101,718 nets | r03, d572479 |
-| Hold, also at ff | >= 0 | +0.146 ns at ss with ideal clocks; ff not yet timed | r01 |
-| APB and scan shift clocks | 25 MHz | constrained at 40 ns; early sign-off passes sdc, constrained, exceptions | r02, d572479 |
-| Planned size | about 37,000 placed cells | 95,254 cells after synthesis at 12 streams (104,741 at 16) | r02, d572479 |
-| Outline | 1.5:1 at 48% starting utilization | core 2,932.04 x 1,955.68 um, 48.0% | r02, d572479 |
-| Pin sides and signal layers | west, east, north; met1 to met4 | check_floorplan passes | r02, d572479 |
-| CCM block period | <= 22 cycles per 16 bytes | 20.98 | bench, d572479 |
-| Decrypted payload rate | >= 80 Mb/s | 377.5 Mb/s | bench, d572479 |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30 (90%), 17 of 20 (85%) | CI, d572479 |
+| Core clock at ss, 1.60 V, 100 C, OCV | 75 MHz (13.333 ns), WNS >= 0 at sign-off | after the clock tree WNS -2.91 ns, TNS -988.6 ns | r08, 174e023 |
+| Placed timing, trial target | WNS >= -0.67 ns (5% of the period) | -1.05 ns, TNS -408.8 ns at 12 streams, missed by 0.38 ns | r08, 174e023 |
+| Hold, also at ff | >= 0 | +0.05 ns after the clock tree (placement parasitics, both corners) | r08, 174e023 |
+| Global routing | no overflow | 192,952 overflows | r08, 174e023 |
+| APB and scan shift clocks | 25 MHz | constrained at 40 ns; early sign-off passes sdc, constrained, exceptions | CI |
+| Scan | full scan, 8 chains | 15,697 flops in 7 chains of 2,229 to 2,230 on clk and 88 on pclk | r06, 03f7b76 |
+| Planned size | about 37,000 placed cells | 95,736 cells after synthesis, 109,522 placed (without taps) at 12 streams | r08, 174e023 |
+| Outline | 1.5:1 at 48% starting utilization | core 2,932.96 x 1,955.68 um, 48.0% | r08, 174e023 |
+| Pin sides, signal layers, chains | west, east, north; met1 to met4 | check_floorplan passes | CI |
+| CCM block period | <= 22 cycles per 16 bytes | 20.98 | bench, 03f7b76 |
+| Decrypted payload rate | >= 80 Mb/s | 377.5 Mb/s | bench, 03f7b76 |
+| Mutants | 85% of all, 70% in control | 93.3% (28 of 30), 80% (16 of 20) | signoff mutants, 03f7b76 |
 | Coverage | 90% of lines and branches | 97.5% of lines, 95.5% of branches | signoff coverage, d572479 |
 | Static IR drop | <= 3% per rail | not run | |
 | RC correlation | 10% median, 20% at the 90th percentile | not run | |
@@ -36,14 +38,17 @@ The test command is `make ci`, which CI runs through `.ci/run`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | `signoff run` of lock, design, bench and mutants; the model's self-test; the unit testbenches; the flow through global placement with its checks; `signoff run --early` on the placed database |
-| `make place` | Kit set-up, synthesis, floorplan, power grid, global and detailed placement with repair, in build/linnet_isf |
+| `make ci` | `signoff run` of lock, design, bench and mutants; the model's self-test; the unit testbenches; the flow through scan stitching with its checks; the floorplan check and its damaged cases; `signoff run --early` on the stitched database |
+| `make cts` | Kit set-up, synthesis, floorplan, power grid, global placement, scan stitching, placement with repair and the clock tree, in build/linnet_isf |
+| `make signoff` | The flow to GDS, the whole `signoff run`, the scan shift simulation, the four-state reset check and the floorplan check (not yet complete, since routing does not converge) |
+| `make scan-shift`, `make scan-shift-case` | Shifts a pattern through every chain of the stitched netlist, and shows a netlist with two swapped scan inputs failing it |
+| `make check-reset-x` | Four-state netlist simulation in which no control output may be unknown after reset, and a damaged netlist that must fail it |
 | `make check-floorplan-cases` | Shows the floorplan check failing on each damaged database in tests/cases/floorplan |
 | `make model` | The two Murphi models of the aligner and of one CIS direction (needs rumur; outside CI) |
 | `make units` | The unit testbenches under tests/unit |
 | `make picture` | The placement picture of build/linnet_isf |
 
-The project needs the installed `signoff` command (the sign-off), Yosys with `read_slang`, OpenROAD, Verilator, Python 3.11, rumur for `make model`, and the sky130A PDK (sky130_fd_sc_hd and sky130_sram_macros) under `$PDK_ROOT`. The kit set-up is built from the PDK at build time, and nothing from it is committed.
+The project needs the installed `signoff` command (the sign-off), Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout's Python module, Python 3.11, rumur for `make model`, and the sky130A PDK (sky130_fd_sc_hd and sky130_sram_macros) under `$PDK_ROOT`. The kit set-up is built from the PDK at build time, and nothing from it is committed.
 
 ## Contents
 
