@@ -35,3 +35,13 @@ Payload bank street (all rows)         25,565
 =====================================  ========
 
 Of the 18,233 overflowing grid cells, 10,019 have no capacity at all. The worst area lies over and beside ``u_pay0`` and in the north street above it, where the configuration registers now sit. Every route between the north street and the middle street must pass the payload bank street (447 um) or one of the two 80 um channels, because the macros block met1 to met4. The overflow therefore comes from the floorplan's few north-south passages rather than from local cell density, and it is not solved by the placer's density. No detailed route was started.
+
+A third attempt used the placer's routability-driven mode at the same density, from the same global-placement input. The placer itself could not reach its congestion target and ended with 34.9% of its tiles overflowed in its own estimate. Placement gave -0.94 ns, but global routing still left 178,109 overflows at 68.0% track use (met2 80.9%), because the inflated cells lengthened the wires.
+
+::
+
+   [INFO GPL-0089] Routability finished. Reverting to minimal observed routing congestion, could not reach target.
+   met2            689893        557851           80.86%             2 / 11 / 102165
+   Total          2499255       1699237           67.99%            21 / 21 / 178109
+
+Three placements of the same netlist therefore need between 1.2 and 1.7 million track units against 2.5 million available on met1 to met4 after the pin-access reserve, with the passages between the north street and the middle street as the bottleneck. Routing this netlist needs more passage between the macro rows (wider channels or macros moved to the die's edges) or less wiring between the units, chiefly the stream configuration words that every unit reads. Both change the floorplan or the architecture and are open.

@@ -1,12 +1,13 @@
 # =============================================================================
 # route.mk    Routing, finishing and hand-off view settings
 # =============================================================================
+
 # -----------------------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------------------
 
 export ROUTE_LAYER_ADJUSTMENT      := met1 0.45 met2 0.35 met3 0.10 met4 0.10
-export ROUTE_CONGESTION_ITERATIONS := 100
+export ROUTE_CONGESTION_ITERATIONS := 50
 export ROUTE_SETUP_MARGIN          := 0.20
 export ROUTE_SLEW_MARGIN           := 20
 export ROUTE_CAP_MARGIN            := 20

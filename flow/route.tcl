@@ -1,0 +1,107 @@
+# =============================================================================
+# route.tcl    Global route, antenna repair and detailed route
+# =============================================================================
+
+# Port budgets in the SDC count from the built tree's mean arrival.
+set ::clock_tree_built 1
+set input_db $::env(RESULT_DIR)/cts.odb
+source flow/load.tcl
+set_propagated_clock [all_clocks]
+
+set reports $::env(REPORT_DIR)
+set_placement_padding -masters $kit_tie_cell -left 1 -right 1
+
+# =============================================================================
+# Global route
+# =============================================================================
+
+# Track use per layer
+# Part of met1 and met2 is held back for access to the cell pins, so that the
+# global router does not hand out tracks that the detailed router needs.
+foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+global_route -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) \
+  -congestion_report_file $reports/route_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# =============================================================================
+# Repair on global-route parasitics
+# =============================================================================
+
+global_route -start_incremental
+
+# Electrical repair
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
+
+# Setup with this stage's margin
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
+
+# Hold, with the fast corner loaded beside the slow one
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+
+# =============================================================================
+# Antennas
+# =============================================================================
+
+# The SRAM views carry a gate area on every input, so nets into the macros
+# are repaired too.
+repair_antennas $::env(ANTENNA_DIODE_CELL) -iterations $::env(ANTENNA_ITERATIONS) \
+  -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+check_placement -verbose
+
+# Supplies of the cells added here
+global_connect
+
+# =============================================================================
+# Detailed route
+# =============================================================================
+
+# The layers are those of set_routing_layers in the session set-up.
+set route_options [list -output_drc $reports/route_drc.rpt -save_guide_updates -verbose 1]
+
+detailed_route {*}$route_options
+
+# Antennas that only the detailed wires show
+# Each round places diodes on the routed nets and routes again.
+set round 0
+while {[check_antennas] && $round < $::env(ANTENNA_ROUTE_ROUNDS)} {
+  repair_antennas $::env(ANTENNA_DIODE_CELL) -iterations $::env(ANTENNA_ITERATIONS) \
+    -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+  global_connect
+  detailed_route {*}$route_options
+  incr round
+}
+
+# =============================================================================
+# Result
+# =============================================================================
+
+set violations [drt::detailed_route_num_drvs]
+set antennas   [check_antennas -report_file $reports/route_antennas.txt]
+report_wire_length -summary -detailed_route
+tee -quiet -file $reports/route_area.txt report_design_area
+puts "route: $violations routing violations, $antennas nets over the antenna ratio"
+
+# A database with violations is kept under another name, so that make does
+# not take it for the stage's result.
+if {$violations || $antennas} {
+  write_db $::env(RESULT_DIR)/route_failed.odb
+  puts "route: written to route_failed.odb, see $reports/route_drc.rpt and route_antennas.txt"
+  exit 1
+}
+write_db $::env(RESULT_DIR)/route.odb
