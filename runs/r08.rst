@@ -17,6 +17,14 @@ Hold after repair                           +0.05 ns, 652 bufs  +0.05 ns, 907 bu
 Cells after the clock tree, without taps     110,834             113,503
 ==========================================  ==================  ==================
 
+The anchor loop was re-costed on this placement. The worst path that starts at the loop's selected start register ends at the header's window register, with -0.39 ns of slack, inside the trial target, so the loop itself does not set the clock at 12 streams.
+
+::
+
+   Startpoint: u_predictor.selected_start[1]$_DFF_P_
+   Endpoint: u_header.win_cur_start[29]$_DFF_PN0_
+   -0.39   slack (VIOLATED)
+
 The spread placement leaves room next to each critical cell for the repair's larger sizes and buffers, and the repair now gets within 1.05 ns of the period at placement. The trial target (-0.67 ns) is still missed by 0.38 ns. The worst endpoints at placement are the register read select (``u_regs.local_read``), the predictor's parameter registers and the aligner's stream-record writes.
 
 Hold repair after the clock tree inserted 907 buffers and, since it may break setup, moved the worst setup slack from -1.06 ns back to -2.91 ns. The hold misses come from the skew between gated and ungated branches (r06), so the hold buffers sit on paths from ungated to gated registers that are also setup-critical.
