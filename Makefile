@@ -48,6 +48,7 @@ $(KIT_DIR)/kit.done: $(KIT_DIR)/kit.inputs
 	  --lef $(KIT_DIR)/sky130_fd_sc_hd.lef $(KIT_DIR)/sky130_ef_sc_hd.lef --out $(KIT_DIR)/cells.tcl
 	$(PYTHON) scripts/kit/layer_rc.py --rules $(KIT_RC_RULES) --tech $(KIT_DIR)/tech.lef --out $(KIT_DIR)/rc.tcl
 	@$(STAMP) $@ $(KIT_OUTPUTS) $(KIT_DIR)/*.lef $(KIT_DIR)/*.gds $(KIT_DIR)/lib/*.lib $(KIT_DIR)/sram/*
+	@touch $@
 
 # =============================================================================
 # Synthesis

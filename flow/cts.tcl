@@ -87,6 +87,73 @@ foreach inst [$block getInsts] {
 }
 puts "clock gates: [llength $clock_gates] at $::env(CTS_GATE_CELL)"
 
+# Gate splitting
+# The tree builder does not balance a gated branch against the free ones: a
+# gate with a tree of its own below it reached its registers 1.2 ns after the
+# free registers, and hold repair then filled setup paths with delay cells.
+# Each gate is therefore split into copies that drive one cluster of
+# registers each, directly, and only the copies are sinks of the tree.
+proc sink_location {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc split_sinks {sinks size} {
+  if {[llength $sinks] <= $size} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$span_x >= $span_y ? 1 : 2}]
+  set ordered [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $ordered] / 2}]
+  return [concat [split_sinks [lrange $ordered 0 [expr {$half - 1}]] $size] \
+                 [split_sinks [lrange $ordered $half end] $size]]
+}
+
+set gate_group $::env(CTS_GATE_GROUP)
+set gate_copies 0
+foreach gate $clock_gates {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal] || [$iterm getIoType] == "INPUT"} {
+      lappend sinks [concat [list $iterm] [sink_location $iterm]]
+    }
+  }
+  set index 0
+  foreach group [split_sinks $sinks $gate_group] {
+    if {$index == 0} {
+      set copy $gate
+    } else {
+      set copy [odb::dbInst_create $block $gate_master "[$gate getName]_split$index"]
+      foreach pin {CLK GATE SCE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set copy_net [odb::dbNet_create $block "[$gated_net getName]_split$index"]
+      $copy_net setSigType CLOCK
+      [$copy findITerm GCLK] connect $copy_net
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      incr gate_copies
+    }
+    set xs [lmap sink $group {lindex $sink 1}]
+    set ys [lmap sink $group {lindex $sink 2}]
+    set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
+    set y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
+    $copy setLocation [expr {$x - [$gate_master getWidth] / 2}] $y
+    $copy setPlacementStatus PLACED
+    incr index
+  }
+}
+puts "clock gates: $gate_copies copies added, at most $gate_group registers a gate"
+global_connect
+
 set_placement_padding -masters $kit_tie_cell -left 1 -right 1
 detailed_placement
 
@@ -95,7 +162,10 @@ detailed_placement
 # views' clock insertion delay made the builder pad both trees with chains of
 # delay buffers (3 ns before the registers), so it is left out, and the
 # macros are balanced against the registers by the tree itself.
+# Only the two root nets get a tree, so the gates drive their registers
+# directly.
 clock_tree_synthesis \
+  -clk_nets {clk_root pclk_root} \
   -no_insertion_delay \
   -buf_list $::env(CTS_BUFFERS) \
   -root_buf $::env(CTS_ROOT_BUFFER) \
@@ -137,6 +207,13 @@ report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+# Setup slack of every endpoint, for the stage margins
+set dump [open $::env(REPORT_DIR)/endpoints_cts.txt w]
+foreach pin [sta::endpoints] {
+  puts $dump "[get_full_name $pin] [get_property $pin slack_max]"
+}
+close $dump
 
 global_connect
 write_db $::env(RESULT_DIR)/cts.odb

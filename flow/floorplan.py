@@ -145,17 +145,20 @@ for nets in channel_nets:
     width = max(float(env["CHANNEL_MIN_UM"]), nets / nets_per_um)
     channel_widths.append(math.ceil(width * dbu / site_width) * site_width)
 
+# The outer columns keep a street with rows to the core edge, so that the
+# pins on the macros' outer edges have drivers and routing beside them.
+edge_gap = math.ceil(float(env["EDGE_GAP_UM"]) * dbu / site_width) * site_width
 column_widths = [max(widths[0][column], widths[1][column]) for column in range(columns)]
-middle_gap = core_width - sum(column_widths) - sum(channel_widths)
+middle_gap = core_width - sum(column_widths) - sum(channel_widths) - 2 * edge_gap
 if middle_gap < channel_widths[0]:
     fail(f"core {core_width / dbu:.1f} um wide leaves {middle_gap / dbu:.1f} um between the pay banks")
 
-# Column left edges: outer columns flush with the core edge
+# Column left edges
 column_x = [
-    core[0],
-    core[0] + column_widths[0] + channel_widths[0],
-    core[2] - column_widths[3] - channel_widths[1] - column_widths[2],
-    core[2] - column_widths[3],
+    core[0] + edge_gap,
+    core[0] + edge_gap + column_widths[0] + channel_widths[0],
+    core[2] - edge_gap - column_widths[3] - channel_widths[1] - column_widths[2],
+    core[2] - edge_gap - column_widths[3],
 ]
 column_x[2] = core[0] + math.floor((column_x[2] - core[0]) / site_width) * site_width
 
@@ -284,17 +287,20 @@ step_tracks = int(env["PIN_STEP_TRACKS"])
 
 def place_edge(names, layer, edge, centre):
     # Pins spaced a few tracks apart and centred on one point of the edge
+    # place_pin centres the pin shape on the location, so the location sits
+    # half the pin's depth inside the die edge and the pin ends on the edge.
     pitch = layer.getPitch() * step_tracks
     width = layer.getWidth() * 2
+    depth = dbu
     first = centre - pitch * (len(names) - 1) // 2
     for index, name in enumerate(names):
         along = first + index * pitch
         if edge == "west":
-            location, size = (die[0], along), (dbu, width)
+            location, size = (die[0] + depth // 2, along), (depth, width)
         elif edge == "east":
-            location, size = (die[2], along), (dbu, width)
+            location, size = (die[2] - depth // 2, along), (depth, width)
         else:
-            location, size = (along, die[3]), (width, dbu)
+            location, size = (along, die[3] - depth // 2), (width, depth)
         tcl(f"place_pin -pin_name {{{name}}} -layer {layer.getName()}"
             f" -location {{{location[0] / dbu} {location[1] / dbu}}}"
             f" -pin_size {{{size[0] / dbu} {size[1] / dbu}}} -placed_status")
@@ -323,6 +329,7 @@ with open(os.path.join(report_dir, "floorplan.txt"), "w") as out:
     for gap, (nets, width) in enumerate(zip(channel_nets, channel_widths)):
         out.write(f"channel {gap}         {width / dbu:9.2f} um for {nets:.0f} nets at {nets_per_um:.2f} nets/um\n")
     out.write(f"pay bank street   {middle_gap / dbu:9.2f} um\n")
+    out.write(f"edge streets      {edge_gap / dbu:9.2f} um\n")
     for name, inst in macros.items():
         box = inst.getBBox()
         out.write(f"{name:16s}  {inst.getOrient():3s} ({box.xMin() / dbu:8.2f}, {box.yMin() / dbu:8.2f})"

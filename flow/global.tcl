@@ -13,10 +13,16 @@ repair_tie_fanout -separation $::env(TIE_SEPARATION_UM) [get_lib_pins */$kit_tie
 # site free on either side.
 set_placement_padding -masters $kit_tie_cell -left 1 -right 1
 
-# Wirelength-driven only. At 100,000 cells the timing-driven mode spent over
-# an hour in its virtual repairs (2 minutes without them), and the place stage
-# repairs timing with its own margin anyway.
-global_placement -density $::env(PLACE_DENSITY)
+# Not timing-driven: at 100,000 cells the timing-driven mode spent over an
+# hour in its virtual repairs (2 minutes without them), and the place stage
+# repairs timing with its own margin anyway. The routability-driven mode
+# inflates cells in the tiles where its own congestion estimate overflows,
+# which spreads the header's dense wiring in the middle street.
+set placement_options [list -density $::env(PLACE_DENSITY)]
+if {$::env(PLACE_ROUTABILITY_DRIVEN)} {
+  lappend placement_options -routability_driven
+}
+global_placement {*}$placement_options
 
 # Legal positions, so that the checks after this stage see cells where they
 # will stay

@@ -22,3 +22,10 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 
 # Hold, worst at the fast corner
 report_worst_slack -min -digits 3 > $reports/place_hold.txt
+
+# Setup slack of every endpoint, for the stage margins
+set dump [open $reports/endpoints_place.txt w]
+foreach pin [sta::endpoints] {
+  puts $dump "[get_full_name $pin] [get_property $pin slack_max]"
+}
+close $dump

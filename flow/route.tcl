@@ -54,6 +54,13 @@ report_tns -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -min -digits 3
 
+# Setup slack of every endpoint, for the stage margins
+set dump [open $reports/endpoints_route.txt w]
+foreach pin [sta::endpoints] {
+  puts $dump "[get_full_name $pin] [get_property $pin slack_max]"
+}
+close $dump
+
 # =============================================================================
 # Antennas
 # =============================================================================
@@ -72,7 +79,8 @@ global_connect
 # =============================================================================
 
 # The layers are those of set_routing_layers in the session set-up.
-set route_options [list -output_drc $reports/route_drc.rpt -save_guide_updates -verbose 1]
+set route_options [list -output_drc $reports/route_drc.rpt -save_guide_updates -verbose 1 \
+  -droute_end_iter $::env(ROUTE_END_ITERATION)]
 
 detailed_route {*}$route_options
 
@@ -97,11 +105,9 @@ report_wire_length -summary -detailed_route
 tee -quiet -file $reports/route_area.txt report_design_area
 puts "route: $violations routing violations, $antennas nets over the antenna ratio"
 
-# A database with violations is kept under another name, so that make does
-# not take it for the stage's result.
+# A database with violations goes on to finishing and sign-off, which count
+# them again, and the ECO stage starts from it.
 if {$violations || $antennas} {
-  write_db $::env(RESULT_DIR)/route_failed.odb
-  puts "route: written to route_failed.odb, see $reports/route_drc.rpt and route_antennas.txt"
-  exit 1
+  puts "route: not clean, see $reports/route_drc.rpt and route_antennas.txt"
 }
 write_db $::env(RESULT_DIR)/route.odb

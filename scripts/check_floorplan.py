@@ -187,6 +187,9 @@ for bterm in block.getBTerms():
             break
     else:
         check(False, f"port {name} has no planned edge")
+outside = [bterm.getName() for bterm in block.getBTerms() for pin in bterm.getBPins() for box in pin.getBoxes()
+           if box.xMin() < die.xMin() or box.yMin() < die.yMin() or box.xMax() > die.xMax() or box.yMax() > die.yMax()]
+check(not outside, f"port pins inside the die ({len(outside)} outside{', first ' + outside[0] if outside else ''})")
 wrong = [name for name in layers if layers[name] not in ("met1", "met2", "met3", "met4")]
 check(not wrong, f"{len(layers)} signal ports on their planned edges, all on met1 to met4 ({len(wrong)} above)")
 check(supply_layers == {"met5"}, f"supply pins on {' '.join(sorted(supply_layers)) or 'no layer'}, planned met5")

@@ -76,7 +76,7 @@ def collect(db_path, rules, work, threads):
     design.evalTclString(f"set_thread_count {threads}")
     design.evalTclString("define_process_corner -ext_model_index 0 max")
     # Every wire segment is kept as its own resistor, so that each carries one
-    # layer. Totals are the same as with merged segments.
+    # layer. Net totals stay those of the default extraction.
     design.evalTclString(f"extract_parasitics -max_res 0 -ext_model_file {rules}")
     design.evalTclString(f"write_spef {spef}")
 
@@ -390,9 +390,8 @@ def correlate(qualified, layers, vias):
     total = errors([(estimate_c(net, layers), net["ext_c"]) for net in qualified])
     rows.append(("all", len(total), percentile(total, 0.5), percentile(total, 0.9)))
     for layer in SIGNAL_LAYERS:
-        pieces = [(net["lengths"][layer] * layers[layer][0] * 1e3, net["ext_layer_c"].get(layer, 0.0))
-                  for net in qualified if net["lengths"].get(layer, 0.0) > MIN_NET_UM]
-        spread = errors(pieces)
+        pieces = pieces_on(qualified, layer)
+        spread = errors([(length * layers[layer][0] * 1e3, extracted) for length, extracted in pieces])
         rows.append((layer, len(spread), percentile(spread, 0.5), percentile(spread, 0.9)))
     resistance = errors([(estimate_r(net, layers, vias), net["ext_r"]) for net in qualified])
     return rows, (len(resistance), percentile(resistance, 0.5), percentile(resistance, 0.9))
@@ -454,18 +453,40 @@ def report(title, qualified, counts, candidates, out):
 # Fit
 # =============================================================================
 
+def pieces_on(qualified, layer):
+    # (length um, extracted fF) of every net's piece over the length floor
+    return [(net["lengths"][layer], net["ext_layer_c"].get(layer, 0.0))
+            for net in qualified if net["lengths"].get(layer, 0.0) > MIN_NET_UM]
+
+
+def fit_capacitance(pieces):
+    # Each layer is fitted alone on its own extracted capacitance, to the
+    # value that keeps the larger of median/10% and p90/20% smallest. Least
+    # squares on net totals, or on the pieces, lands low on met2 and met3,
+    # whose spread has a long low tail.
+    ratios = sorted(extracted / length for length, extracted in pieces if extracted > 0)
+    if len(ratios) < MIN_PIECES:
+        return None
+    centre = percentile(ratios, 0.5)
+    best = None
+    for step in range(-300, 301):
+        value = centre * (1 + step / 1000)
+        spread = [abs(value / ratio - 1) for ratio in ratios]
+        score = max(percentile(spread, 0.5) / MEDIAN_BAR, percentile(spread, 0.9) / P90_BAR)
+        if best is None or score < best[0]:
+            best = (score, value)
+    return best[1]
+
+
 def fit_layers(qualified, kit_layers, kit_vias):
     import numpy
 
-    # Capacitance, least squares on relative error, through the origin
-    # Extraction holds no pin capacitance, so the estimate's wire part alone
-    # is compared.
-    matrix = numpy.array([[net["lengths"].get(layer, 0.0) / net["ext_c"] for layer in SIGNAL_LAYERS]
-                          for net in qualified if net["ext_c"] > 0])
-    solution, _, rank, _ = numpy.linalg.lstsq(matrix, numpy.ones(len(matrix)), rcond=None)
-    if rank < len(SIGNAL_LAYERS) or any(value <= 0 for value in solution):
-        fail(f"capacitance fit is singular or negative: {solution} fF/um")
-    capacitance = dict(zip(SIGNAL_LAYERS, solution))
+    capacitance = {}
+    for layer in SIGNAL_LAYERS:
+        value = fit_capacitance(pieces_on(qualified, layer))
+        if value is None:
+            fail(f"too few pieces over {MIN_NET_UM:.0f} um on {layer} to fit its capacitance")
+        capacitance[layer] = value
 
     # Resistance, with every cut at the kit's resistance
     rows = []
