@@ -238,18 +238,20 @@ module isf_aligner #(
   localparam logic [2:0] OP_LOAD  = 3'd3;
   localparam logic [2:0] OP_EVENT = 3'd4;
 
-  logic         load_any;
+  // Every source but the claim holds its stream as a registered one-hot, so
+  // that the record select is a decode of claim_stream and one mux level.
+  logic [S-1:0] claim_select;
+  logic [S-1:0] issue_select;
+  logic [S-1:0] flush_select;
+  logic [S-1:0] load_select;
+  logic [S-1:0] pick_select;
+  logic         load_valid;
   logic [4:0]   load_stream;
   logic         issue_request;
 
   always_comb begin
-    load_any    = 1'b0;
-    load_stream = '0;
-    for (int s = S - 1; s >= 0; s--) begin
-      if (load_pending[s]) begin
-        load_any    = 1'b1;
-        load_stream = 5'(s);
-      end
+    for (int s = 0; s < S; s++) begin
+      claim_select[s] = claim_stream == 5'(s);
     end
   end
 
@@ -258,6 +260,7 @@ module isf_aligner #(
   logic [2:0]   op_kind;
   logic [4:0]   op_stream;
   logic [38:0]  op_frame;
+  logic [S-1:0] op_select;
 
   always_comb begin
     op_kind   = OP_NONE;
@@ -271,7 +274,7 @@ module isf_aligner #(
     end else if (flush_any) begin
       op_kind   = OP_FLUSH;
       op_stream = flush_fifo_stream[0];
-    end else if (load_any) begin
+    end else if (load_valid) begin
       op_kind   = OP_LOAD;
       op_stream = load_stream;
     end else if (pick_valid) begin
@@ -280,37 +283,53 @@ module isf_aligner #(
     end
   end
 
-  // Stream record, read as an AND-OR over a one-hot select, which maps to
-  // about half the cells of a mux tree. The write stage is bypassed.
-  logic [S-1:0] op_select;
+  // select as one AND-OR level over the candidates
+  logic         use_issue;
+  logic         use_flush;
+  logic         use_load;
+  logic         use_pick;
+
+  assign use_issue = issue_request;
+  assign use_flush = !issue_request && flush_any;
+  assign use_load  = !issue_request && !flush_any && load_valid;
+  assign use_pick  = !issue_request && !flush_any && !load_valid && pick_valid;
+
+  always_comb begin
+    if (claim_valid) begin
+      op_select = claim_select;
+    end else begin
+      op_select = (issue_select & {S{use_issue}})
+                  | (flush_select & {S{use_flush}})
+                  | (load_select & {S{use_load}})
+                  | (pick_select & {S{use_pick}});
+    end
+  end
+
+  // Stream record, read as an AND-OR over the one-hot select, which maps to
+  // about half the cells of a mux tree. The stream in the write stage is
+  // masked out of the select and its new record enters the same OR, so that
+  // the bypass adds no mux level after the read.
+  logic [S-1:0] read_select;
   logic         bypass;
-  logic         stored_open;
-  record_t      stored;
   logic         sel_open;
   record_t      sel;
 
-  always_comb begin
-    for (int s = 0; s < S; s++) begin
-      op_select[s] = op_stream == 5'(s);
-    end
-  end
+  assign read_select = op_select & ~write_enable;
+  assign bypass      = (op_select & write_enable) != '0;
 
   always_comb begin
-    stored_open = 1'b0;
-    stored      = '0;
+    sel_open = bypass & write_open;
+    sel      = write_record & {$bits(record_t){bypass}};
     for (int s = 0; s < S; s++) begin
-      stored_open = stored_open | (stream_open[s] & op_select[s]);
-      stored      = stored | (record[s] & {$bits(record_t){op_select[s]}});
+      sel_open = sel_open | (stream_open[s] & read_select[s]);
+      sel      = sel | (record[s] & {$bits(record_t){read_select[s]}});
     end
   end
-
-  assign bypass   = write_valid && write_stream == op_stream;
-  assign sel_open = bypass ? write_open : stored_open;
-  assign sel      = bypass ? write_record : stored;
 
   // frame relation
   logic [38:0]  frame_plus_one;
   logic [38:0]  frame_less_one;
+  logic [38:0]  frame_less_two;
   logic [38:0]  base_plus_one;
   logic [38:0]  base_plus_two;
   logic         frame_late;
@@ -318,14 +337,17 @@ module isf_aligner #(
   logic         frame_one;
   logic         frame_two;
 
-  assign frame_plus_one = op_frame + 39'd1;
-  assign frame_less_one = op_frame - 39'd1;
+  // Only a flush moves past its frame and only a claim looks below it, so the
+  // sums are taken from the source ahead of the op_frame select.
+  assign frame_plus_one = flush_fifo_frame[0] + 39'd1;
+  assign frame_less_one = claim_frame - 39'd1;
+  assign frame_less_two = claim_frame - 39'd2;
   assign base_plus_one  = sel.base + 39'd1;
   assign base_plus_two  = sel.base + 39'd2;
   assign frame_late     = op_frame < sel.base;
   assign frame_zero     = op_frame == sel.base;
   assign frame_one      = frame_less_one == sel.base;
-  assign frame_two      = op_frame == base_plus_two;
+  assign frame_two      = frame_less_two == sel.base;
 
   logic         base_parity;
   logic [7:0]   bn_mask;
@@ -667,11 +689,55 @@ module isf_aligner #(
       for (int s = 0; s < S; s++) begin
         if (stream_load[s]) begin
           load_pending[s] <= 1'b1;
-        end else if (clear_load && load_stream == 5'(s)) begin
+        end else if (clear_load && load_select[s]) begin
           load_pending[s] <= 1'b0;
         end
       end
     end
+  end
+
+  // Next reload, picked from the pending set of this cycle. A reload that runs
+  // now is left out, and a request arriving now waits one cycle more.
+  logic [S-1:0] load_first;
+  logic [S-1:0] load_after;
+  logic [4:0]   load_first_stream;
+  logic [4:0]   load_after_stream;
+  logic [S-1:0] load_left;
+
+  assign load_left = load_pending & ~load_select;
+
+  always_comb begin
+    load_first        = '0;
+    load_after        = '0;
+    load_first_stream = '0;
+    load_after_stream = '0;
+    for (int s = 0; s < S; s++) begin
+      if (load_pending[s] && load_first == '0) begin
+        load_first        = S'(1) << s;
+        load_first_stream = 5'(s);
+      end
+      if (load_left[s] && load_after == '0) begin
+        load_after        = S'(1) << s;
+        load_after_stream = 5'(s);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_valid  <= 1'b0;
+      load_select <= '0;
+    end else if (clear_load) begin
+      load_valid  <= load_left != '0;
+      load_select <= load_after;
+    end else begin
+      load_valid  <= load_pending != '0;
+      load_select <= load_first;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    load_stream <= clear_load ? load_after_stream : load_first_stream;
   end
 
   // ===========================================================================
@@ -753,6 +819,21 @@ module isf_aligner #(
       flush_count <= flush_count_next;
       flush_any   <= flush_count_next != '0;
     end
+  end
+
+  // head one-hot, decoded before the pop is known
+  logic [S-1:0] flush_keep_select;
+  logic [S-1:0] flush_pop_select;
+
+  always_comb begin
+    for (int s = 0; s < S; s++) begin
+      flush_keep_select[s] = (flush_count == '0 ? flush_stream : flush_fifo_stream[0]) == 5'(s);
+      flush_pop_select[s]  = (flush_count == (FI+1)'(1) ? flush_stream : flush_fifo_stream[1]) == 5'(s);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    flush_select <= pop_flush ? flush_pop_select : flush_keep_select;
   end
 
   always_ff @(posedge clk) begin
@@ -907,6 +988,9 @@ module isf_aligner #(
         issue_sum    <= '0;
         job_slot     <= issue_slot;
         issue_stream <= slot_stream[issue_slot];
+        for (int s = 0; s < S; s++) begin
+          issue_select[s] <= slot_stream[issue_slot] == 5'(s);
+        end
         issue_parity <= slot_parity[issue_slot];
         issue_burst  <= slot_burst[issue_slot];
       end
@@ -995,6 +1079,9 @@ module isf_aligner #(
     if (!pick_valid || pick_taken) begin
       pick_slot   <= waiting_slot;
       pick_stream <= waiting_stream;
+      for (int s = 0; s < S; s++) begin
+        pick_select[s] <= waiting_stream == 5'(s);
+      end
       pick_parity <= waiting_parity;
       pick_burst  <= waiting_burst;
       pick_owner  <= owner_t'(waiting_owner);
@@ -1126,6 +1213,30 @@ module isf_aligner #(
   assign eop_owner_base   = record[eop_owner_stream[SI-1:0]].base;
   assign expected_counter = (eop_owner_base + 39'(slot_parity[eop_slot] != eop_owner_base[0]))
                             * 39'(record[eop_owner_stream[SI-1:0]].bn) + 39'(slot_burst[eop_slot]);
+
+  // registered selects against the streams they stand for
+  logic [S-1:0] issue_decoded;
+  logic [S-1:0] flush_decoded;
+  logic [S-1:0] load_decoded;
+  logic [S-1:0] pick_decoded;
+
+  always_comb begin
+    for (int s = 0; s < S; s++) begin
+      issue_decoded[s] = issue_stream == 5'(s);
+      flush_decoded[s] = flush_fifo_stream[0] == 5'(s);
+      load_decoded[s]  = load_stream == 5'(s);
+      pick_decoded[s]  = pick_stream == 5'(s);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(issue_request && issue_select != issue_decoded));
+      assert (!(flush_any && flush_select != flush_decoded));
+      assert (!(load_valid && (load_select != load_decoded || (load_select & load_pending) == '0)));
+      assert (!(pick_valid && pick_select != pick_decoded));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst_n) begin

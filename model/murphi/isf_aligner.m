@@ -239,6 +239,12 @@ end;
 -- Operation lane
 -- =============================================================================
 
+-- The stream table is the record as the decision stage reads it, with the
+-- write stage bypassed, so it changes in the cycle of the decision. Slots and
+-- the frame queue change one cycle later, in the write stage. The flush head
+-- and the picked slot are registers set in the cycle before. Stream reloads
+-- and the frame read of a CCM job are not modeled.
+
 -- Returns false when the operation must wait for read-out space.
 function claim_op(s: stream_t; f: frame_t; b: burst_t; free: slot_n): boolean;
 var k: 0..1;
@@ -487,6 +493,8 @@ begin
   end;
 
   -- operation lane: claim, then flush, then slot event
+  -- A claim is decided in the cycle it arrives, since its answer is due in
+  -- the next one.
   event_slot := SLOTS;
   if claim != 0 then
     claims_left := claims_left - 1;

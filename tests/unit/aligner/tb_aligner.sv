@@ -591,6 +591,92 @@ module tb_aligner;
     check_value("free count after read-out", free_count, 32);
   endtask
 
+  // claims on one stream in consecutive cycles, each reading the record that
+  // the one before it left in the write stage
+  task automatic test_back_to_back();
+    int bursts [5];
+    bit answers [5];
+    int taken [5];
+    bursts = '{0, 1, 0, 1, 1};
+    for (int i = 0; i < 5; i++) begin
+      claim_valid  = 1'b1;
+      claim_stream = 5'd0;
+      claim_frame  = 39'd500;
+      claim_burst  = 4'(bursts[i]);
+      claim_bn     = 4'd2;
+      step();
+      if (!claim_ack) fail("claim not answered in the next cycle");
+      answers[i] = claim_ok;
+      taken[i]   = claim_slot;
+    end
+    claim_valid = 1'b0;
+    step(2);
+    check_value("first claim of burst 0", answers[0], 1);
+    check_value("first claim of burst 1", answers[1], 1);
+    check_value("second claim of burst 0", answers[2], 0);
+    check_value("second claim of burst 1", answers[3], 0);
+    check_value("third claim of burst 1", answers[4], wrong("bypass") ? 1 : 0);
+    write_payload(taken[0], 10, 50);
+    end_of_pdu(taken[0], 1'b1, 0, 1000, 10, 1'b0, 50, 5000);
+    write_payload(taken[1], 14, 51);
+    end_of_pdu(taken[1], 1'b1, 0, 1001, 14, 1'b0, 51, 5100);
+    pdus = '{'{0, 10, 1'b0, 50, 1000, 50}, '{1, 14, 1'b0, 51, 1001, 51}};
+    expect_frame(0, 500, 1'b0, 2, 8'b11, 8'b0, 5000, pdus);
+    drain_and_check();
+    check_value("free count after back-to-back claims", free_count, 32);
+  endtask
+
+  // two streams reloaded in one cycle send their open frames, and a reloaded
+  // stream opens again at the next claim
+  task automatic test_reload();
+    send_pdu(0, 501, 1, 2, 1'b1, 6, 1'b0, 52, 5200, ok, slot, reason);
+    send_pdu(12, 302, 0, 2, 1'b1, 7, 1'b0, 53, 5300, ok, slot, reason);
+    step(30);
+    pdus = '{'{1, 6, 1'b0, 52, 1003, 52}};
+    expect_frame(0, 501, 1'b1, 2, wrong("reload") ? 8'b01 : 8'b10, 8'b0, 5200, pdus);
+    pdus = '{'{0, 7, 1'b0, 53, 604, 53}};
+    expect_frame(12, 302, 1'b1, 2, 8'b01, 8'b0, 5300, pdus);
+    stream_load = S'(1) | (S'(1) << 12);
+    step();
+    stream_load = '0;
+    step(10);
+    send_pdu(0, 600, 0, 1, 1'b1, 5, 1'b0, 54, 5400, ok, slot, reason);
+    check_value("claim after reload", ok, 1);
+    pdus = '{'{0, 5, 1'b0, 54, 600, 54}};
+    expect_frame(0, 600, 1'b0, 1, 8'b1, 8'b0, 5400, pdus);
+    drain_and_check();
+    check_value("free count after reload", free_count, 32);
+  endtask
+
+  // two flush requests queued behind claims, then served in consecutive cycles
+  task automatic test_flush_queue();
+    send_pdu(1, 101, 0, 2, 1'b1, 8, 1'b0, 55, 5500, ok, slot, reason);
+    send_pdu(2, 8, 1, 2, 1'b1, 8, 1'b0, 56, 5600, ok, slot, reason);
+    step(30);
+    pdus = '{'{0, 8, 1'b0, 55, 202, 55}};
+    expect_frame(1, 101, 1'b1, 2, 8'b01, 8'b0, 5500, pdus);
+    pdus = '{'{1, 8, 1'b0, 56, 17, 56}};
+    expect_frame(2, 8, 1'b1, 2, wrong("queue") ? 8'b01 : 8'b10, 8'b0, 5600, pdus);
+    fork
+      begin
+        flush(1, 101);
+        flush(2, 8);
+      end
+      begin
+        // late claims hold the lane for three cycles
+        claim_valid  = 1'b1;
+        claim_stream = 5'd0;
+        claim_frame  = 39'd10;
+        claim_burst  = 4'd0;
+        claim_bn     = 4'd1;
+        step(3);
+        claim_valid = 1'b0;
+      end
+    join
+    drain_and_check();
+    check_value("free count after flushes", free_count, 32);
+  endtask
+
   // ===========================================================================
   // Main
   // ===========================================================================
@@ -610,6 +696,9 @@ module tb_aligner;
     test_name = "two";          test_two_frames();
     test_name = "backpressure"; test_backpressure();
     test_name = "exhaust";      test_exhaustion();
+    test_name = "bypass";       test_back_to_back();
+    test_name = "reload";       test_reload();
+    test_name = "queue";        test_flush_queue();
 
     $display("frames %0d, jobs %0d, MIC failures %0d, complete %0d, flushed %0d",
              frames_seen, jobs_seen, mic_failures, frames_complete, frames_flushed);
