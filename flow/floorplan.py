@@ -171,6 +171,29 @@ middle = free - north - south
 bottom_row_y = core[1] + south
 top_row_y = bottom_row_y + row_heights["bottom"] + middle
 
+# The global router's cell that holds a macro's pins must lie mostly outside
+# the macro, or the router finds no capacity at the pins and its overflow
+# piles up on the macro edge. The port-1 edges facing the middle street are
+# therefore moved to stand a little inside a routing cell (15 met2 tracks
+# from the die origin), which also puts the far edges of both macro sizes
+# less than half into theirs.
+gcell = 15 * layers.findLayer("met2").getPitch()
+inset = round(float(env["MACRO_GCELL_INSET_UM"]) * dbu)
+
+
+def snap(edge, offset):
+    # Nearest position with the given offset into a routing cell
+    base = round((edge - offset) / gcell) * gcell + offset
+    return base
+
+
+bottom_top = snap(bottom_row_y + row_heights["bottom"], inset)
+bottom_row_y = bottom_top - row_heights["bottom"]
+top_row_y = snap(top_row_y, gcell - inset)
+south = bottom_row_y - core[1]
+middle = top_row_y - bottom_row_y - row_heights["bottom"]
+north = free - south - middle
+
 # Top row mirrored about x so that port 1 faces the middle street. Its macros
 # line up on their port-1 edge, the bottom row on its port-1 edge.
 for column in range(columns):

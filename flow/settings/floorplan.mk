@@ -12,6 +12,7 @@ export STREET_SHARE_NORTH   := 0.08
 export STREET_SHARE_SOUTH   := 0.08
 export CHANNEL_MIN_UM       := 60
 export EDGE_GAP_UM          := 60
+export MACRO_GCELL_INSET_UM := 0.8
 export CHANNEL_TRACK_USE    := 0.5
 export BLOCKAGE_DEPTH_UM    := 20
 export ROW_MIN_UM           := 14
