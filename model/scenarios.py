@@ -493,13 +493,34 @@ def bis():
                   event_start=e0, encrypted=False, group=2, used=list(range(0, 37, 2)))
     b.group(2, list(range(0, 37, 2)))
     b.pair(2, crc_init=0x1B77E0, key_index=2, irc=2, pto=1)
-    b.enable(0b11 << 4)
+
+    # Streams 6 to 11 share one schedule, so their flush requests reach the
+    # aligner in consecutive cycles. The event gap of 101 cycles, below
+    # max_latency because nse is 2, puts each flush point soon after
+    # subevent 1. Each stream has its own channels, so that no two of their
+    # PDUs meet on one channel.
+    train = {}
+    for lane, (s, g) in enumerate(zip(range(6, 12), (0, 1, 3, 4, 5, 6))):
+        used = [c for c in range(37) if c % 6 == lane]
+        aa = 0x35C0_0000 | (0x2F1 * s) << 8 | 0x1B ^ s
+        train[s] = b.stream(s, aa, 0, bn=1, nse=2, sub_interval=600, iso=701, anchor=anchor + 9000,
+                            event_start=0x5_5550, ww=20, encrypted=s == 10, direction=0, group=g,
+                            used=used)
+        b.group(g, used)
+    b.key(6)
+    b.pair(3, crc_init=0x29D4E6, irc=2)
+    b.pair(4, crc_init=0x3B8C15, irc=2)
+    b.pair(5, crc_init=0x0E72A9, key_index=6, irc=2)
+    b.enable(0b1111_1111 << 4)
 
     # (stream, event index, subevent) -> capture
     plan = {
         (4, 1, 4): 'crc', (4, 3, 4): 'miss', (4, 4, 0): 'crc', (4, 4, 2): 'miss',
         (5, 4, 5): 'miss', (5, 5, 1): 'crc', (4, 6, 1): 'crc', (5, 7, 0): 'crc', (5, 7, 2): 'crc',
         (5, 7, 4): 'miss', (5, 8, 0): 'miss', (5, 8, 2): 'miss',
+        # burst 1 of frame 8 arrives only in its last copy, and that copy is
+        # still in the CCM when frame 9 takes its first claim
+        (4, 7, 5): 'miss', (4, 8, 1): 'miss', (4, 8, 3): 'slow',
     }
     schedules = {st.s: Schedule(b, st) for st in (s4, s5)}
     for j in range(10):
@@ -511,12 +532,35 @@ def bis():
                 frame = event if group < 2 else event + 1
                 counter = frame * 2 + burst
                 header = (event % 8) << 2
-                send(b, sched, event, k, counter, header, 40, plan.get((st.s, j, k), 'ok'))
+                capture = plan.get((st.s, j, k), 'ok')
+                if capture == 'slow':
+                    send(b, sched, event, k, counter, header, 247, 'ok', latency=150, pace=3)
+                else:
+                    send(b, sched, event, k, counter, header, 40, capture)
     for j in (2, 6):
         b.foreign_pdu(b.t_of(anchor + 4000 * j + 600) + 60, 38, 200, pace=3)
+
+    # Subevent 0 of streams 6, 8 and 10 fails its CRC and is claimed in every
+    # second cycle just after the flush point. The latencies include the 17
+    # cycles by which now trails capture time in this scenario. An ISO
+    # interval of 701 cycles moves the predictor's visit by 5 of 12 cycles per
+    # event, so in some events these claims hold the operation lane while the
+    # six flush requests arrive, and four of them wait together. The long copy
+    # of stream 10 in subevent 1 holds the CCM and the other copies queue
+    # behind it, so every frame of the six is flushed with its copy pending.
+    schedules = {s: Schedule(b, st) for s, st in train.items()}
+    claim_latency = {6: 17, 8: 19, 10: 21}
+    copy_latency = {6: 190, 7: 220, 8: 200, 9: 230, 11: 250}
+    for j in range(24):
+        event = train[6].event_start + j
+        for s, extra in claim_latency.items():
+            st = train[s]
+            send(b, schedules[s], event, 0, event, 0, 8, 'crc', latency=st.max_latency - st.ww + extra)
+        send(b, schedules[10], event, 1, event, 0, 247, 'ok', latency=100)
+        for s, latency in copy_latency.items():
+            send(b, schedules[s], event, 1, event, 0, 8, 'ok', latency=latency)
     b.drain = 12000
     return b
-
 
 
 def drift():
