@@ -28,7 +28,7 @@ KIT_OUTPUTS := $(KIT_DIR)/views.tcl $(KIT_DIR)/cells.tcl $(KIT_DIR)/rc.tcl
 FLOW_COMMON := flow/settings.mk flow/load.tcl $(SDC) $(KIT_DIR)/kit.done
 
 .PHONY: all kit synth floorplan pdn global scan place cts route finish gds views layout-picture signoff report scan-shift scan-shift-case check-reset-x ci ci-signoff ci-flow early \
-        check-floorplan check-floorplan-cases model-test units model picture clean FORCE
+        check-floorplan check-floorplan-cases model-test units model picture clean rc-fit rc-check slack-shift FORCE
 
 all: place report
 
@@ -161,6 +161,46 @@ signoff: $(BUILD)/final.gds
 report: $(BUILD)/place.odb
 	$(OPENROAD) -log $(LOGS)/report.log flow/report.tcl
 	$(OPENROAD_PY) flow/unit_cells.py 2>&1 | tee $(LOGS)/unit_cells.log
+
+# =============================================================================
+# RC fit and stage margins
+# =============================================================================
+
+# Per-layer RC fitted to OpenRCX extraction of the routed block, on nets over
+# 50 um that do not detour around macros. flow/rc_layers.tcl is committed
+# with this generator.
+RC_WORK := $(BUILD)/rc
+rc-fit: $(BUILD)/route.odb
+	$(PYTHON) scripts/rc_fit.py fit --db $(BUILD)/route.odb --rules $(KIT_RC_RULES) --kit-rc $(KIT_DIR)/rc.tcl \
+	  --work $(RC_WORK) --out $(RC_WORK)/rc_fit.tcl --copy flow/rc_layers.tcl --threads $(THREADS)
+
+# The committed fit against the extraction of the routed block, and against
+# the same extraction with every capacitance 1.5 times, which must fail.
+rc-check: $(BUILD)/route.odb
+	$(PYTHON) scripts/rc_fit.py check --db $(BUILD)/route.odb --rules $(KIT_RC_RULES) --rc flow/rc_layers.tcl \
+	  --work $(RC_WORK) --threads $(THREADS)
+	$(PYTHON) tests/cases/rc_fit/scaled_spef.py $(RC_WORK)/extracted.spef $(RC_WORK)/scaled.spef 1.5
+	@if $(PYTHON) scripts/rc_fit.py check --work $(RC_WORK) --rc flow/rc_layers.tcl --spef $(RC_WORK)/scaled.spef \
+	    > $(RC_WORK)/scaled_case.txt 2>&1; then \
+	  echo "rc-check: passed a SPEF with every capacitance scaled by 1.5"; exit 1; \
+	fi
+	@tail -1 $(RC_WORK)/scaled_case.txt
+
+# Slack of the 200 worst sign-off endpoints at each stage against its margin,
+# and a stage dump raised 10 ps past its margin, which must fail.
+slack-shift: $(BUILD)/final.odb
+	EXTRACT_CORNER=$(CORNER_SLOW) $(OPENROAD) -log $(LOGS)/extract_$(CORNER_SLOW).log flow/extract.tcl
+	$(OPENROAD) -log $(LOGS)/endpoint_slacks.log flow/endpoint_slacks.tcl
+	$(PYTHON) scripts/rc_fit.py slack --signoff $(REPORTS)/endpoints_signoff.txt \
+	  --stage place $(REPORTS)/endpoints_place.txt $(PLACE_SETUP_MARGIN) \
+	  --stage cts $(REPORTS)/endpoints_cts.txt $(CTS_SETUP_MARGIN) \
+	  --stage route $(REPORTS)/endpoints_route.txt $(ROUTE_SETUP_MARGIN) --out $(REPORTS)/slack_shift.txt
+	$(PYTHON) tests/cases/rc_fit/optimistic_stage.py $(REPORTS)/endpoints_signoff.txt $(ROUTE_SETUP_MARGIN) \
+	  $(REPORTS)/endpoints_case.txt
+	@if $(PYTHON) scripts/rc_fit.py slack --signoff $(REPORTS)/endpoints_signoff.txt \
+	    --stage case $(REPORTS)/endpoints_case.txt $(ROUTE_SETUP_MARGIN) > /dev/null 2>&1; then \
+	  echo "slack-shift: passed a stage 10 ps past its margin"; exit 1; \
+	fi
 
 # =============================================================================
 # Checks

@@ -22,8 +22,15 @@ foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENT) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-global_route -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) \
-  -congestion_report_file $reports/route_congestion.rpt -verbose
+# A run that allows congestion goes on to detailed routing with the overflow
+# that global routing leaves, and the detailed router's violations show what
+# it could not resolve.
+set route_global_options [list -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) \
+  -congestion_report_file $reports/route_congestion.rpt -verbose]
+if {$::env(ROUTE_ALLOW_CONGESTION)} {
+  lappend route_global_options -allow_congestion
+}
+global_route {*}$route_global_options
 
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
@@ -46,7 +53,11 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
+set route_end_options [list -congestion_report_file $reports/route_congestion_repair.rpt]
+if {$::env(ROUTE_ALLOW_CONGESTION)} {
+  lappend route_end_options -allow_congestion
+}
+global_route -end_incremental {*}$route_end_options
 
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3

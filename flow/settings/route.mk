@@ -8,6 +8,7 @@
 
 export ROUTE_LAYER_ADJUSTMENT      := met1 0.45 met2 0.35 met3 0.10 met4 0.10
 export ROUTE_CONGESTION_ITERATIONS := 50
+export ROUTE_ALLOW_CONGESTION      := 1
 export ROUTE_SETUP_MARGIN          := 0.20
 export ROUTE_END_ITERATION         := 24
 export ROUTE_SLEW_MARGIN           := 20
