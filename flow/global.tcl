@@ -18,11 +18,45 @@ set_placement_padding -masters $kit_tie_cell -left 1 -right 1
 # repairs timing with its own margin anyway. The routability-driven mode
 # inflates cells in the tiles where its own congestion estimate overflows,
 # which spreads the header's dense wiring in the middle street.
+# Outer streets
+# Everything beyond the middle street, the macro rows included, is held to a
+# low density while the global placer runs, so that the cells it inflates
+# for routability stay in the middle street instead of crossing the macro
+# rows. The legalizer takes these partial blockages for hard ones, so they
+# are removed before it runs.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set middle_low  [$core yMin]
+set middle_high [$core yMax]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box yMin] < ([$core yMin] + [$core yMax]) / 2} {
+    set middle_low [expr {max($middle_low, [$box yMax])}]
+  } else {
+    set middle_high [expr {min($middle_high, [$box yMin])}]
+  }
+}
+foreach {y_low y_high} [list [$core yMin] $middle_low $middle_high [$core yMax]] {
+  create_blockage -max_density $::env(PLACE_OUTER_DENSITY) \
+    -region [list [expr {[$core xMin] / double($dbu)}] [expr {$y_low / double($dbu)}] \
+                  [expr {[$core xMax] / double($dbu)}] [expr {$y_high / double($dbu)}]]
+}
+
 set placement_options [list -density $::env(PLACE_DENSITY)]
 if {$::env(PLACE_ROUTABILITY_DRIVEN)} {
   lappend placement_options -routability_driven
 }
 global_placement {*}$placement_options
+
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
 
 # Legal positions, so that the checks after this stage see cells where they
 # will stay

@@ -4,6 +4,7 @@
 
 export PLACE_DENSITY        := 0.40
 export PLACE_ROUTABILITY_DRIVEN := 1
+export PLACE_OUTER_DENSITY  := 25
 export PLACE_SETUP_MARGIN   := 0.40
 export PLACE_SLEW_MARGIN    := 20
 export PLACE_CAP_MARGIN     := 20
