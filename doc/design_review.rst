@@ -4,7 +4,7 @@ Linnet-ISF design review
 1 Findings
 ----------
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, and a second review worked six further cases through it. Findings of the first review are grouped by ordinary operation (O), limits, errors and mode changes (L) and budgets (B). The cases of the second review are numbered S1 to S6. Every finding below held for the plan, and the plan and the specification were changed as stated. The following table gives each failing case, its severity, the fix and the test or run that covers it.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and a second review worked six further cases through it. Findings of the first review are grouped by ordinary operation (O), limits, errors and mode changes (L) and budgets (B). The cases of the second review are numbered S1 to S6. A third review worked the floorplan change that followed the first full-size placements (thin outer streets, logic in the middle street, section 2 of the specification) against the macro and cell views, and its findings are numbered F1 to F8. Every finding below held for the plan, and the plan and the specification were changed as stated, except where a row says that a finding is not fixed. The following table gives each failing case, its severity, the fix and the test or run that covers it.
 
 ======  ==================================================  ========  ==============================================  ========================================
 ID      Failing case                                        Severity  Fix                                             Covered by
@@ -78,4 +78,30 @@ S6      Both CIS directions match at c1, but the direction  serious   A CIS is a
         is known only at c3, after the state select and               directions' state is read at c1, and both       run test=cis_bidir
         table read that depend on it. Waiting would push              directions' parameters share one table word.
         the decision to c9.
+F1      The SRAM address and mask pins allow 0.04 ns of     serious   Not fixed. Each pin is driven by a register in  ``[[timing.macro_pin]]`` in the sign-off
+        transition. At ss a register reaches 0.074 ns at              its wrapper, and the flow holds the pins to     configuration, signoff timing on each
+        the pin with no wire, so all 168 pins miss it, and            0.5 ns in its run-time views. The limit is      routed run, integration notes section 6
+        64 pins face a channel without rows.                          listed as a macro-pin limit that no cell
+                                                                      meets.
+F2      With the macros flush with the core's west and      serious   A 60.3 um street with rows and straps between   check_floorplan (keep-outs, channel
+        east edges, 26 side pins of the outer macros can              each outer macro and the core edge. The         widths) in CI, run r09
+        be reached only through the 10 um die margin,                 payload bank street narrows from 448 to 327.5
+        where no driver can stand.                                    um.
+F3      Street met4 straps that run up to a macro edge      minor     The core grid stops 4 um short of every macro   run r09 (detailed route DRC), signoff
+        short or block outer-edge met4 pins (8 to 35 a                (its halo). Strap offsets are not chosen per    layout checks
+        street, depending on the offset).                             pin, open.
+F4      Port-0 read data (0.028 pF limit) crosses 560 um    minor     Not fenced. Placement repair buffers the net    run r09 (electrical repair), signoff
+        of channel to the middle street, and the outer-               at the pin, and the pin's limit is checked at   timing (max capacitance)
+        side port-1 address drivers have no place.                    sign-off.
+F5      83 nets cross the north street over                 minor     The crossing is judged by global routing, and   run r09 (global route overflow)
+        ``u_tbl_stream`` to the west channel against 66               the west edge street gives these nets a second
+        met3 tracks between the strap vias.                           way.
+F6      The street heights were not whole rows and did not  minor     Whole rows, moved so that the macros' port-1    floorplan report of every run
+        add up to the height left by the macro rows.                  edges stand 0.8 um inside a routing cell:
+                                                                      88.0, 943.7 and 90.9 um.
+F7      The target density was set without a result at      minor     Four densities were routed globally on the new  run r09 and its global-route probes
+        that setting.                                                 floorplan, and the best (0.40, routability-
+                                                                      driven) was taken.
+F8      The plan's size, street contents and CCM reach      minor     The specification gives the corrected size and  specification, sections 1 and 2
+        still describe the 37,000-cell plan.                          the new street contents.
 ======  ==================================================  ========  ==============================================  ========================================

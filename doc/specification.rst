@@ -45,7 +45,7 @@ Core area                          5.73 mm2            (1.90 + 0.85) / 0.48
 Core width x height                2.932 x 1.956 mm    width = sqrt(1.5 x 5.73 mm2)
 =================================  ==================  =======================================================================
 
-The macros stand in two rows of four, flush with the west and east edges of the core, because rows narrower than 14 um beside a macro get no tap cell. Each row is 480 + 683 + 683 + 480 = 2,326 um wide. A 79.6 um routing channel separates each table macro from its payload bank, sized for the 130 nets that cross it, and the remaining 447 um between the two payload banks is a street with rows, where the CCM sits between its four banks. Vertically, two rows of at most 416.5 um leave 1,123 um for the north (337 um), middle (505 um) and south (280 um) streets. The top row is mirrored about the x axis and the bottom row is not, so that the read port (port 1) of every macro faces the middle street, where the data path runs. The rows hold the macros listed in the following table.
+The macros stand in two rows of four. Each row is 480 + 683 + 683 + 480 = 2,326 um wide. A 60.3 um street with rows separates each outer macro from the west or east core edge, so that the pins on the macros' outer edges have drivers and routing beside them, and a 79.6 um routing channel separates each table macro from its payload bank, sized for the 130 nets that cross it. The remaining 327.5 um between the two payload banks is a street with rows. Vertically, two rows of at most 416.5 um leave 1,123 um. The north and south streets are 88.0 and 90.9 um high (about 33 rows each) and hold the port-0 registers of the macros beside them, and the middle street takes the remaining 943.7 um and holds the rest of the logic. The rows are moved by up to 3.5 um from equal outer streets so that the macros' port-1 edges stand 0.8 um inside a 6.9 um cell of the global router, which leaves the cells that hold the macro pins mostly outside the macros. While the global placer runs, everything outside the middle street is held to 25% of its area, so that the cells it spreads for routability stay in the middle street. The macros block met1 to met4 over their whole area, so every route between an outer street and the middle street must pass a channel, an edge street or the payload bank street. With the plan's 337, 505 and 280 um streets the placer filled the outer streets with logic that works with the middle street (configuration register reads and part of the header decision), over 1,100 nets crossed the top macro row, and global routing could not converge (run r08). The top row is mirrored about the x axis and the bottom row is not, so that the read port (port 1) of every macro faces the middle street, where the data path runs. The rows hold the macros listed in the following table.
 
 ===========  ===================================================
 Row          Macros from west to east
@@ -67,7 +67,7 @@ In scan shift both clocks run at 40 ns, ``test_mode`` bypasses the reset synchro
 
 The chains are stitched after global placement. Flops are ordered along a Hilbert curve over the die and cut into equal runs, so that each chain covers one compact region, and chains 0 to 6 differ in length by at most one flop (2,225 or 2,226 flops at 12 streams). Chain 7 holds the 88 ``pclk`` flops. A synchronizer shifts as one group, and no first stage ends a chain.
 
-The ``clk`` pin sits at the middle of the north edge, above the street between ``u_pay0`` and ``u_pay1``. The clock tree is rooted in a ``clkbuf_16`` at the centre of the middle street, which the pin reaches down that street, so that both macro rows and the three streets are reached from the centre. The tree below the root is built of ``clkbuf_4`` to ``clkbuf_16`` only, because the smaller clock buffers left slews of several nanoseconds on the long branches. The SRAM clock pins are sinks of the same tree as the registers that capture their read data. The SRAM views' insertion delay is left out of the balancing, because with it the tree builder padded both trees with chains of delay buffers (3 ns before every register). Every clock gate is a ``sdlclkp_4``, since the smallest gate took 1.1 ns to drive its branch. ``pclk`` has its own root at the centre of the APB registers.
+The ``clk`` pin sits at the middle of the north edge, above the street between ``u_pay0`` and ``u_pay1``. The clock tree is rooted in a ``clkbuf_16`` at the centre of the middle street, which the pin reaches down that street, so that both macro rows and the three streets are reached from the centre. The tree below the root is built of ``clkbuf_4`` to ``clkbuf_16`` only, because the smaller clock buffers left slews of several nanoseconds on the long branches. The SRAM clock pins are sinks of the same tree as the registers that capture their read data. The SRAM views' insertion delay is left out of the balancing, because with it the tree builder padded both trees with chains of delay buffers (3 ns before every register). Every clock gate is a ``sdlclkp_4``, since the smallest gate took 1.1 ns to drive its branch. Each gate is split into copies that drive at most 10 registers each, placed at the centre of their registers, and the copies are sinks of the tree with no tree of their own. The tree builder does not balance a gated branch against the free ones, and a gate with a tree of its own below it clocked its registers 1.2 ns after the free ones, so hold repair put delay cells into setup-critical paths (run r09). ``pclk`` has its own root at the centre of the APB registers.
 
 High-fanout signal nets (``scan_en`` with 15,667 loads, the core reset with 5,858) get a geometric buffer tree of at most 24 loads a buffer before placement repair.
 
@@ -266,6 +266,27 @@ A frame is closed in three ways.
 
 Closed frames go to the read-out in the order they are closed, which is increasing frame number within each stream. A frame closed with fewer than BN bursts is sent with the flushed bit, and if it has no burst at all it is sent as a descriptor only. A PDU still pending when its frame closes is freed when its result arrives, and a failure is still counted.
 
+9.4 Operation lane
+~~~~~~~~~~~~~~~~~~
+
+Every change to the frame table goes through one operation lane, which takes one operation per cycle in two stages. In the decision stage the lane reads the stream's record, decides the outcome and registers the claim answer, so a claim presented at c6 is answered at c7. In the write stage, one cycle later, the record, the slot table and the frame queue are written. The lane serves its sources in the order of the following table.
+
+========  =====================================  ==========================================
+Priority  Operation                              Stream select
+========  =====================================  ==========================================
+1         Claim                                  decoded from ``claim_stream``
+2         Frame read for the next CCM job        register set when the job is taken
+3         Flush request                          register beside the head of the flush queue
+4         Reload of an enabled stream            register, picked in the cycle before
+5         Slot event (CRC fail, MIC result)      register beside the picked slot
+========  =====================================  ==========================================
+
+Every source but the claim presents its stream as a one-hot register, so that the record read in the decision stage is a decode of ``claim_stream`` and a single select level. The reload is the only source whose pick is made in the cycle before it runs. It is taken from the reloads pending in that cycle, leaving out the one the lane is executing, so a reload runs at the earliest two cycles after its ``stream_load`` pulse and reloads pending together run in consecutive cycles.
+
+An operation on the stream whose record is in the write stage reads that record instead of the stored one, so operations on one stream in consecutive cycles see every earlier result. The decision stage also allows for the rest of the write stage. The slot claimed there is left out of the free list, the frames it closes count against the room in the frame queue, and a slot event of a frame it closes is treated as discarded.
+
+A claim never waits. When the frame queue has no room for the frames the claim would close, it is refused as a slot overflow. A flush, a reload or a slot event that needs room in the frame queue stays at its source until the read-out has made room, and the frame read for a CCM job waits for a cycle without a claim.
+
 10 Decryption
 -------------
 
@@ -318,7 +339,8 @@ max_latency        256 us              874 us            16 bits. Beat 0 waits a
                                                          at 1 Mb/s.
 ww                 874 us              874 us            16 bits, 218 ppm at a 4 s ISO interval (section 8)
 Anchor correction  +-ww                +-65,535          17-bit signed
-Macro row width    2,486 um            2,932 um          section 2, two 79.6 um channels and a 447 um street
+Macro row width    2,486 um            2,932 um          section 2, two 79.6 um channels, two 60.3 um edge streets
+                                                         and a 327.5 um street
 Minimum reset      213 ns              250 ns            Linnet-ISF interface, section 3.3
 =================  ==================  ================  ============================================================
 

@@ -2,11 +2,11 @@
 
 Linnet-ISF is the LE Audio isochronous stream follower of a wideband Bluetooth protocol analyzer. It takes the PDUs that the analyzer's 40-channel demodulator bank captures, matches them to the tracked connected and broadcast isochronous streams, predicts each stream's schedule and channel, checks CRC-24, decrypts and authenticates the payloads with AES-CCM, drops retransmitted copies and emits one frame per stream and event on a 64-bit AXI4-Stream. It is one flat block, `linnet_isf`, on sky130hd with eight SRAM macros, a 75 MHz core clock and an APB3 port at 25 MHz. The specification is in doc/.
 
-![Placement of linnet_isf](runs/r08/placement.png)
+![Placement of linnet_isf](runs/r09/placement.png)
 
-The picture shows run r08 after global placement at 12 streams and a target density of 0.45. The SRAM macros are dark grey and the pins black. Registers are coloured by unit: ingest blue, header decision orange, predictor green, CSA#2 red, CCM purple, aligner brown, pool pink, read-out olive, registers cyan. Logic cells lose their unit names in flat synthesis and are light grey.
+The picture shows run r09 after global placement at 12 streams: routability-driven at a target density of 0.40, with thin north and south streets so that the logic stays in the middle street. The SRAM macros are dark grey and the pins black. Registers are coloured by unit: ingest blue, header decision orange, predictor green, CSA#2 red, CCM purple, aligner brown, pool pink, read-out olive, registers cyan. Logic cells lose their unit names in flat synthesis and are light grey.
 
-**The block is not signed off.** The flow runs through scan stitching, placement and the clock tree. Global routing leaves 192,952 overflows (runs/r08.rst), so there is no detailed route, GDS or whole `signoff run` yet, and no pending list from one. The RTL is not frozen: the aligner's operation lane still needs a pipeline split (runs/r06.rst).
+**The block is not signed off.** The flow runs through placement, the clock tree and global routing. Placement meets the trial target at 12 streams, but global routing of the clock-tree database left 42,003 overflows at 71% of the tracks (run r09), so no detailed route was started. There is no GDS or whole `signoff run` yet, so there is no pending list from one. The RTL is not frozen.
 
 ## Targets and results
 
@@ -14,21 +14,21 @@ The following table compares the specification's targets with the latest measure
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at ss, 1.60 V, 100 C, OCV | 75 MHz (13.333 ns), WNS >= 0 at sign-off | after the clock tree WNS -2.91 ns, TNS -988.6 ns | r08, 174e023 |
-| Placed timing, trial target | WNS >= -0.67 ns (5% of the period) | -1.05 ns, TNS -408.8 ns at 12 streams, missed by 0.38 ns | r08, 174e023 |
-| Hold, also at ff | >= 0 | +0.05 ns after the clock tree (placement parasitics, both corners) | r08, 174e023 |
-| Global routing | no overflow | 192,952 overflows | r08, 174e023 |
+| Core clock at ss, 1.60 V, 100 C, OCV | 75 MHz (13.333 ns), WNS >= 0 at sign-off | after the clock tree WNS -1.70 ns, TNS -15.9 ns (placement parasitics) | r09, c6f7b06 |
+| Placed timing, trial target | WNS >= -0.67 ns (5% of the period) | -0.06 ns, TNS -0.16 ns at 12 streams | r09, c6f7b06 |
+| Hold, also at ff | >= 0 | +0.05 ns after the clock tree (placement parasitics, both corners), 284 hold buffers | r09, c6f7b06 |
+| Global routing | no overflow | 42,003 overflows after the clock tree (71% of met1 to met4); 16 on the global placement with the outer streets held to 25% (probe P) | r09, bcd7d41; 827ead6 |
 | APB and scan shift clocks | 25 MHz | constrained at 40 ns; early sign-off passes sdc, constrained, exceptions | CI |
-| Scan | full scan, 8 chains | 15,697 flops in 7 chains of 2,229 to 2,230 on clk and 88 on pclk | r06, 03f7b76 |
-| Planned size | about 37,000 placed cells | 95,736 cells after synthesis, 109,522 placed (without taps) at 12 streams | r08, 174e023 |
-| Outline | 1.5:1 at 48% starting utilization | core 2,932.96 x 1,955.68 um, 48.0% | r08, 174e023 |
-| Pin sides, signal layers, chains | west, east, north; met1 to met4 | check_floorplan passes | CI |
-| CCM block period | <= 22 cycles per 16 bytes | 20.98 | bench, 03f7b76 |
-| Decrypted payload rate | >= 80 Mb/s | 377.5 Mb/s | bench, 03f7b76 |
-| Mutants | 85% of all, 70% in control | 93.3% (28 of 30), 80% (16 of 20) | signoff mutants, 03f7b76 |
-| Coverage | 90% of lines and branches | 97.5% of lines, 95.5% of branches | signoff coverage, d572479 |
+| Scan | full scan, 8 chains | 15,750 flops in 7 chains on clk and 1 on pclk, checked by check_floorplan | r09, c6f7b06 |
+| Planned size | about 37,000 placed cells | 96,638 cells after synthesis (90,246 without buffers and ties, within the 111,000 ceiling of the size check), 113,144 placed without taps | r09, 596b328 |
+| Outline | 1.5:1 at 48% starting utilization | core 2,932.96 x 1,955.68 um, 48.0% | r09, c6f7b06 |
+| Pin sides, signal layers, chains | west, east, north; met1 to met4 | check_floorplan passes, pins inside the die | CI |
+| CCM block period | <= 22 cycles per 16 bytes | 20.98 | bench, b168f22 |
+| Decrypted payload rate | >= 80 Mb/s | 377.5 Mb/s | bench, b168f22 |
+| Mutants | 85% of all, 70% in control | 93.3% (28 of 30), 85% (17 of 20) | signoff mutants, b168f22 |
+| Coverage | 90% of lines and branches | 97.9% of lines, 96.0% of branches | signoff coverage, b168f22 |
 | Static IR drop | <= 3% per rail | not run | |
-| RC correlation | 10% median, 20% at the 90th percentile | not run | |
+| RC correlation | 10% median, 20% at the 90th percentile | not run (needs a routed database) | |
 
 `N_STREAMS` is 12, the smallest accepted size, because the first synthesis at 16 streams came to 104,741 cells against the planned 37,000 (runs/r01.rst). The specification carries the corrected size.
 
@@ -39,8 +39,9 @@ The test command is `make ci`, which CI runs through `.ci/run`.
 | Command | What it does |
 |---|---|
 | `make ci` | `signoff run` of lock, design, bench and mutants; the model's self-test; the unit testbenches; the flow through scan stitching with its checks; the floorplan check and its damaged cases; `signoff run --early` on the stitched database |
-| `make cts` | Kit set-up, synthesis, floorplan, power grid, global placement, scan stitching, placement with repair and the clock tree, in build/linnet_isf |
-| `make signoff` | The flow to GDS, the whole `signoff run`, the scan shift simulation, the four-state reset check and the floorplan check (not yet complete, since routing does not converge) |
+| `make cts`, `make route` | Kit set-up, synthesis, floorplan, power grid, global placement, scan stitching, placement with repair, the clock tree, and then global and detailed routing, in build/linnet_isf |
+| `make signoff` | The flow to GDS, the whole `signoff run`, the scan shift simulation, the four-state reset check and the floorplan check (not yet run to the end) |
+| `make rc-fit`, `make rc-check`, `make slack-shift` | Per-layer RC fitted to extraction of the routed block, its correlation check with a scaled-SPEF case that must fail, and each stage's slack against the finished database with a stage dump that must fail (not yet run on a routed database) |
 | `make scan-shift`, `make scan-shift-case` | Shifts a pattern through every chain of the stitched netlist, and shows a netlist with two swapped scan inputs failing it |
 | `make check-reset-x` | Four-state netlist simulation in which no control output may be unknown after reset, and a damaged netlist that must fail it |
 | `make check-floorplan-cases` | Shows the floorplan check failing on each damaged database in tests/cases/floorplan |
