@@ -17,6 +17,7 @@ r06    03f7b76                             12         clock tree              11
 r07    03f7b76                             12         global route            110,834      -10.70     not read   -0.21         201,136   not   1.10 mm2 cells
 r08    03f7b76                             12         global route            113,503      -2.91 [3]  -988.6 [3] +0.05 [3]     192,952   not   1.16 mm2 cells
 r09    596b328, flow c6f7b06 to bcd7d41    12         global route, stopped   113,144 [5]  -1.70 [4]  -15.9 [4]  +0.05 [4]     42,003    not   1.13 mm2 cells
+r10    596b328, flow 827ead6               12         global route, stopped   111,986 [6]  -1.80 [4]  -70.6 [4]  +0.05 [4]     47,147    not   not recorded
 =====  ==================================  =========  ======================  ===========  =========  =========  ============  ========  ====  =================
 
 r04 records the mutant check in CI, which has no layout stage. Runs r06 and r07 used the flow of 317c0f4, and r08 that of 174e023. Cell counts leave out tap cells. r09 also records the global-route probes that chose its floorplan and placement settings.
@@ -27,6 +28,8 @@ r04 records the mutant check in CI, which has no layout stage. Runs r06 and r07 
 
 [3] After the clock tree. Placement gave -1.05 ns and -408.8 ns, and global routing gave -6.55 ns on its own parasitics (hold -0.84 ns) before any repair at that stage.
 
-[4] After the clock tree. Placement gave -0.06 ns and -0.16 ns.
+[4] After the clock tree. Placement gave -0.06 ns and -0.16 ns in r09, and -0.34 ns and -1.72 ns in r10.
 
 [5] Placed, without taps. Global routing of the clock-tree database did not converge, so no detailed route was started.
+
+[6] The legalizer's count after placement, taps left out.

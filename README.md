@@ -2,11 +2,11 @@
 
 Linnet-ISF is the LE Audio isochronous stream follower of a wideband Bluetooth protocol analyzer. It takes the PDUs that the analyzer's 40-channel demodulator bank captures, matches them to the tracked connected and broadcast isochronous streams, predicts each stream's schedule and channel, checks CRC-24, decrypts and authenticates the payloads with AES-CCM, drops retransmitted copies and emits one frame per stream and event on a 64-bit AXI4-Stream. It is one flat block, `linnet_isf`, on sky130hd with eight SRAM macros, a 75 MHz core clock and an APB3 port at 25 MHz. The specification is in doc/.
 
-![Placement of linnet_isf](runs/r09/placement.png)
+![Placement of linnet_isf](runs/r10/placement.png)
 
-The picture shows run r09 after global placement at 12 streams: routability-driven at a target density of 0.40, with thin north and south streets so that the logic stays in the middle street. The SRAM macros are dark grey and the pins black. Registers are coloured by unit: ingest blue, header decision orange, predictor green, CSA#2 red, CCM purple, aligner brown, pool pink, read-out olive, registers cyan. Logic cells lose their unit names in flat synthesis and are light grey.
+The picture shows run r10 after global placement at 12 streams: routability-driven at a target density of 0.40, with thin north and south streets, and everything outside the middle street held to 25% while the placer runs, so that the logic stays in the middle street. The SRAM macros are dark grey and the pins black. Registers are coloured by unit: ingest blue, header decision orange, predictor green, CSA#2 red, CCM purple, aligner brown, pool pink, read-out olive, registers cyan. Logic cells lose their unit names in flat synthesis and are light grey.
 
-**The block is not signed off.** The flow runs through placement, the clock tree and global routing. Placement meets the trial target at 12 streams, but global routing of the clock-tree database left 42,003 overflows at 71% of the tracks (run r09), so no detailed route was started. There is no GDS or whole `signoff run` yet, so there is no pending list from one. The RTL is not frozen.
+**The block is not signed off.** The flow runs through placement, the clock tree and global routing. Placement meets the trial target at 12 streams, but global routing of the clock-tree database left 42,003 overflows at 71% of the tracks (run r09), so no detailed route was started. Run r10 holds the outer streets to 25% during placement, which took the overflow of the global placement from 1,596 to 16, but its global route of the clock-tree database still left 47,147 overflows (runs/r10.rst). There is no GDS or whole `signoff run` yet, so there is no pending list from one. The RTL is not frozen.
 
 ## Targets and results
 
@@ -14,10 +14,10 @@ The following table compares the specification's targets with the latest measure
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at ss, 1.60 V, 100 C, OCV | 75 MHz (13.333 ns), WNS >= 0 at sign-off | after the clock tree WNS -1.70 ns, TNS -15.9 ns (placement parasitics) | r09, c6f7b06 |
-| Placed timing, trial target | WNS >= -0.67 ns (5% of the period) | -0.06 ns, TNS -0.16 ns at 12 streams | r09, c6f7b06 |
-| Hold, also at ff | >= 0 | +0.05 ns after the clock tree (placement parasitics, both corners), 284 hold buffers | r09, c6f7b06 |
-| Global routing | no overflow | 42,003 overflows after the clock tree (71% of met1 to met4); 16 on the global placement with the outer streets held to 25% (probe P) | r09, bcd7d41; 827ead6 |
+| Core clock at ss, 1.60 V, 100 C, OCV | 75 MHz (13.333 ns), WNS >= 0 at sign-off | after the clock tree WNS -1.80 ns, TNS -70.6 ns (placement parasitics); the worst path is a configuration word's gate enable, unbuffered to the gate copies | r10, 827ead6 |
+| Placed timing, trial target | WNS >= -0.67 ns (5% of the period) | -0.34 ns, TNS -1.72 ns at 12 streams (-0.06 ns and -0.16 ns in r09 without the outer-street limit) | r10, 827ead6 |
+| Hold, also at ff | >= 0 | +0.05 ns after the clock tree (placement parasitics, both corners), 253 hold buffers | r10, 827ead6 |
+| Global routing | no overflow | 47,147 overflows after the clock tree (68% of met1 to met4), 42,003 in r09; 16 on the global placement with the outer streets held to 25% (probe P) | r10, 827ead6 |
 | APB and scan shift clocks | 25 MHz | constrained at 40 ns; early sign-off passes sdc, constrained, exceptions | CI |
 | Scan | full scan, 8 chains | 15,750 flops in 7 chains on clk and 1 on pclk, checked by check_floorplan | r09, c6f7b06 |
 | Planned size | about 37,000 placed cells | 96,638 cells after synthesis (90,246 without buffers and ties, within the 111,000 ceiling of the size check), 113,144 placed without taps | r09, 596b328 |
