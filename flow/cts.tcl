@@ -98,22 +98,23 @@ proc sink_location {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc split_sinks {sinks size} {
-  if {[llength $sinks] <= $size} {
-    return [list $sinks]
-  }
+proc split_sinks {sinks size span} {
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
   set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] == 1 || ([llength $sinks] <= $size && $span_x + $span_y <= $span)} {
+    return [list $sinks]
+  }
   set axis [expr {$span_x >= $span_y ? 1 : 2}]
   set ordered [lsort -integer -index $axis $sinks]
   set half [expr {[llength $ordered] / 2}]
-  return [concat [split_sinks [lrange $ordered 0 [expr {$half - 1}]] $size] \
-                 [split_sinks [lrange $ordered $half end] $size]]
+  return [concat [split_sinks [lrange $ordered 0 [expr {$half - 1}]] $size $span] \
+                 [split_sinks [lrange $ordered $half end] $size $span]]
 }
 
 set gate_group $::env(CTS_GATE_GROUP)
+set gate_span [expr {round($::env(CTS_GATE_SPAN_UM) * $dbu)}]
 set gate_copies 0
 foreach gate $clock_gates {
   set gated_net [[$gate findITerm GCLK] getNet]
@@ -124,7 +125,7 @@ foreach gate $clock_gates {
     }
   }
   set index 0
-  foreach group [split_sinks $sinks $gate_group] {
+  foreach group [split_sinks $sinks $gate_group $gate_span] {
     if {$index == 0} {
       set copy $gate
     } else {
@@ -189,6 +190,14 @@ set ::clock_tree_built 1
 read_sdc constraints/linnet_isf.sdc
 estimate_parasitics -placement
 
+
+# Gate enables
+# After the split one enable drives every copy of its gate, across the
+# registers' whole spread, so the enable nets are repaired before timing.
+set register_sizes [get_lib_cells {*/sky130_fd_sc_hd__sdf* */sky130_fd_sc_hd__sdlclkp_*}]
+set_dont_use $register_sizes
+repair_design -slew_margin $::env(PLACE_SLEW_MARGIN) -cap_margin $::env(PLACE_CAP_MARGIN)
+unset_dont_use $register_sizes
 
 puts "clock tree: before repair"
 report_clock_skew

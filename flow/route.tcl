@@ -25,12 +25,18 @@ foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENT) {
 # A run that allows congestion goes on to detailed routing with the overflow
 # that global routing leaves, and the detailed router's violations show what
 # it could not resolve.
+set congestion_report $reports/route_congestion.rpt
+file delete -force $congestion_report
 set route_global_options [list -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) \
-  -congestion_report_file $reports/route_congestion.rpt -verbose]
+  -congestion_report_file $congestion_report -verbose]
 if {$::env(ROUTE_ALLOW_CONGESTION)} {
   lappend route_global_options -allow_congestion
 }
 global_route {*}$route_global_options
+
+# The router writes the report only where overflow is left.
+set congested [expr {[file exists $congestion_report] && [file size $congestion_report] > 0}]
+puts "route: global route [expr {$congested ? {left overflow} : {has no overflow}}]"
 
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
@@ -42,11 +48,14 @@ report_worst_slack -min -digits 3
 
 global_route -start_incremental
 
-# Electrical repair
-repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
-
-# Setup with this stage's margin
-repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
+# Electrical and setup repair
+# Nets that detour around overflow read far longer here than they will be
+# routed, so with overflow left both repairs are skipped and only hold, which
+# longer wires do not hurt, is repaired.
+if {!$congested} {
+  repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
+  repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
+}
 
 # Hold, with the fast corner loaded beside the slow one
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
@@ -84,6 +93,10 @@ check_placement -verbose
 
 # Supplies of the cells added here
 global_connect
+
+# Globally routed database, from which detailed routing can start again
+write_db $::env(RESULT_DIR)/route_global.odb
+write_guides $::env(RESULT_DIR)/route_global.guide
 
 # =============================================================================
 # Detailed route

@@ -40,6 +40,25 @@ name   = ["u_*.u_macro/addr0*", "u_*.u_macro/addr1*", "u_*.u_macro/wmask0*"]
 reason = "The views limit the address and mask pins to 0.04 ns, which no sky130_fd_sc_hd cell drives at the slow corner. The views' tables are flat in slew, and the flow holds these pins to 0.5 ns, the views' limit for every other input."
 
 # ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["m_axis_tuser[3]"]
+reason = "The beat types are 1 to 4, so bit 3 of the 4-bit beat type is always 0."
+
+[[allow]]
+what   = "unread_input"
+names  = ["paddr[0]", "paddr[1]"]
+reason = "Registers are 32-bit words, and the byte address bits [1:0] are ignored."
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axis_tuser[38]", "s_axis_tuser[39]"]
+reason = "The PHY field of the demodulator stream is not used by the follower."
+
+# ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 
@@ -71,16 +90,15 @@ from   = ["u_apb.request", "u_apb.acknowledge"]
 reason = "Four-phase request and acknowledge of an APB access, each through isf_sync2 in the receiving domain."
 
 [[crossing]]
-scheme = "synchroniser"
+scheme = "reset"
 from   = ["u_rst_core.stage2"]
 to     = ["u_apb.abort_flag"]
-stages = 3
-reason = "The core reset sets the pclk abort flag asynchronously, and the flag reaches the APB side through isf_sync2, so the flag is the first of three stages."
+reason = "The core reset sets the pclk abort flag asynchronously, and the flag reaches the APB logic only through isf_sync2."
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_apb.hold_addr", "u_apb.hold_wdata", "u_apb.hold_write"]
-reason = "Held in pclk from the start of an access until its acknowledge returns, and read in clk only after the request synchronizer."
+from   = ["bus_addr", "bus_wdata", "bus_write"]
+reason = "The APB hold registers, named in the netlist after the bus they drive. Held in pclk from the start of an access until its acknowledge returns, and read in clk only after the request synchronizer."
 
 [[crossing]]
 scheme = "qualified"

@@ -10,4 +10,5 @@ export CTS_MACRO_CLUSTER_SIZE  := 4
 export CTS_MACRO_CLUSTER_DIAMETER_UM := 200
 export CTS_GATE_CELL        := sky130_fd_sc_hd__sdlclkp_4
 export CTS_GATE_GROUP       := 10
+export CTS_GATE_SPAN_UM     := 120
 export CTS_SETUP_MARGIN     := 0.20
