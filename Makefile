@@ -27,7 +27,7 @@ export REPORT_DIR := $(REPORTS)
 KIT_OUTPUTS := $(KIT_DIR)/views.tcl $(KIT_DIR)/cells.tcl $(KIT_DIR)/rc.tcl
 FLOW_COMMON := flow/settings.mk flow/load.tcl $(SDC) $(KIT_DIR)/kit.done
 
-.PHONY: all kit synth floorplan pdn global scan place cts route finish gds views layout-picture signoff report scan-shift scan-shift-case check-reset-x ci ci-signoff ci-flow early \
+.PHONY: all kit synth floorplan pdn global scan place cts route_global route finish gds views layout-picture signoff report scan-shift scan-shift-case check-reset-x ci ci-signoff ci-flow early \
         check-floorplan check-floorplan-cases model-test units model picture clean rc-fit rc-check slack-shift FORCE
 
 all: place report
@@ -114,12 +114,19 @@ $(BUILD)/cts.inputs: $(BUILD)/place.odb FORCE
 $(BUILD)/cts.odb: $(BUILD)/cts.inputs
 	$(OPENROAD) -log $(LOGS)/cts.log flow/cts.tcl
 
+route_global: $(BUILD)/route_global.odb
 route:  $(BUILD)/route.odb
 finish: $(BUILD)/final.odb
 gds:    $(BUILD)/final.gds
 
-$(BUILD)/route.inputs: $(BUILD)/cts.odb FORCE
-	@$(STAMP) $@ $(BUILD)/cts.odb flow/route.tcl flow/settings/route.mk $(FLOW_COMMON)
+$(BUILD)/route_global.inputs: $(BUILD)/cts.odb FORCE
+	@$(STAMP) $@ $(BUILD)/cts.odb flow/route_global.tcl flow/settings/route.mk $(FLOW_COMMON)
+
+$(BUILD)/route_global.odb: $(BUILD)/route_global.inputs
+	$(OPENROAD) -log $(LOGS)/route_global.log flow/route_global.tcl
+
+$(BUILD)/route.inputs: $(BUILD)/route_global.odb FORCE
+	@$(STAMP) $@ $(BUILD)/route_global.odb flow/route.tcl flow/settings/route.mk $(FLOW_COMMON)
 
 $(BUILD)/route.odb: $(BUILD)/route.inputs
 	$(OPENROAD) -log $(LOGS)/route.log flow/route.tcl
@@ -151,12 +158,17 @@ layout-picture: $(BUILD)/final.gds
 # Sign-off
 # =============================================================================
 
-# The whole command from a clean checkout, then the project's own checks
+# The whole command from a clean checkout, then the project's own checks,
+# which run whatever the command's verdict. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff: $(BUILD)/final.gds
-	$(SIGNOFF) run $(CONFIG) --out build/signoff/full
-	$(MAKE) scan-shift SHIFT_NETLIST=$(BUILD)/final.v
-	$(MAKE) check-reset-x
-	$(MAKE) check-floorplan CHECK_DB=$(BUILD)/final.odb
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) --out build/signoff/full $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) scan-shift SHIFT_NETLIST=$(BUILD)/final.v || status=1; \
+	$(MAKE) check-reset-x || status=1; \
+	$(MAKE) check-floorplan CHECK_DB=$(BUILD)/final.odb || status=1; \
+	exit $$status
 
 report: $(BUILD)/place.odb
 	$(OPENROAD) -log $(LOGS)/report.log flow/report.tcl
@@ -241,7 +253,7 @@ early: $(EARLY_DB)
 
 # Sign-off of function in CI, in its own folder because a run empties it
 ci-signoff:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/ci/function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/ci/function
 
 ci: ci-signoff model-test units
 	$(MAKE) ci-flow

@@ -5,6 +5,9 @@
 include = "signoff/linnet_isf.limits.toml"
 design  = "design.json"
 
+# DRC and LVS of the full block take about half an hour each
+patience = 3
+
 [files]
 synth = "build/linnet_isf/synth.v"
 odb   = "build/linnet_isf/final.odb"

@@ -10,14 +10,14 @@ export ROUTE_LAYER_ADJUSTMENT      := met1 0.45 met2 0.35 met3 0.10 met4 0.10
 export ROUTE_CONGESTION_ITERATIONS := 20
 export ROUTE_ALLOW_CONGESTION      := 1
 export ROUTE_SETUP_MARGIN          := 0.20
-export ROUTE_END_ITERATION         := 10
+export ROUTE_END_ITERATION         := 5
 export ROUTE_SLEW_MARGIN           := 20
 export ROUTE_CAP_MARGIN            := 20
 export HOLD_MARGIN                 := 0.05
 export ANTENNA_DIODE_CELL          := sky130_fd_sc_hd__diode_2
 export ANTENNA_ITERATIONS          := 5
 export ANTENNA_RATIO_MARGIN        := 30
-export ANTENNA_ROUTE_ROUNDS        := 1
+export ANTENNA_ROUTE_ROUNDS        := 0
 
 # -----------------------------------------------------------------------------
 # Finishing and hand-off views

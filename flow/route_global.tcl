@@ -1,0 +1,99 @@
+# =============================================================================
+# route_global.tcl    Global route, repair on its parasitics, antennas
+# =============================================================================
+
+# Port budgets in the SDC count from the built tree's mean arrival.
+set ::clock_tree_built 1
+set input_db $::env(RESULT_DIR)/cts.odb
+source flow/load.tcl
+set_propagated_clock [all_clocks]
+
+set reports $::env(REPORT_DIR)
+set_placement_padding -masters $kit_tie_cell -left 1 -right 1
+
+# =============================================================================
+# Global route
+# =============================================================================
+
+# Track use per layer
+# Part of met1 and met2 is held back for access to the cell pins, so that the
+# global router does not hand out tracks that the detailed router needs.
+foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# A run that allows congestion goes on to detailed routing with the overflow
+# that global routing leaves, and the detailed router's violations show what
+# it could not resolve.
+set congestion_report $reports/route_congestion.rpt
+file delete -force $congestion_report
+set route_global_options [list -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) \
+  -congestion_report_file $congestion_report -verbose]
+if {$::env(ROUTE_ALLOW_CONGESTION)} {
+  lappend route_global_options -allow_congestion
+}
+global_route {*}$route_global_options
+
+# The router writes the report only where overflow is left.
+set congested [expr {[file exists $congestion_report] && [file size $congestion_report] > 0}]
+puts "route: global route [expr {$congested ? {left overflow} : {has no overflow}}]"
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# =============================================================================
+# Repair on global-route parasitics
+# =============================================================================
+
+global_route -start_incremental
+
+# Electrical and setup repair
+# Nets that detour around overflow read far longer here than they will be
+# routed, so with overflow left both repairs are skipped and only hold, which
+# longer wires do not hurt, is repaired.
+if {!$congested} {
+  repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
+  repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
+}
+
+# Hold, with the fast corner loaded beside the slow one
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+detailed_placement
+check_placement -verbose
+set route_end_options [list -congestion_report_file $reports/route_congestion_repair.rpt]
+if {$::env(ROUTE_ALLOW_CONGESTION)} {
+  lappend route_end_options -allow_congestion
+}
+global_route -end_incremental {*}$route_end_options
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+
+# Setup slack of every endpoint, for the stage margins
+set dump [open $reports/endpoints_route.txt w]
+foreach pin [sta::endpoints] {
+  puts $dump "[get_full_name $pin] [get_property $pin slack_max]"
+}
+close $dump
+
+# =============================================================================
+# Antennas
+# =============================================================================
+
+# The SRAM views carry a gate area on every input, so nets into the macros
+# are repaired too.
+repair_antennas $::env(ANTENNA_DIODE_CELL) -iterations $::env(ANTENNA_ITERATIONS) \
+  -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+check_placement -verbose
+
+# Supplies of the cells added here
+global_connect
+
+# Globally routed database, from which detailed routing can start again
+write_db $::env(RESULT_DIR)/route_global.odb
+write_guides $::env(RESULT_DIR)/route_global.guide
