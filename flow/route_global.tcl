@@ -46,27 +46,25 @@ report_worst_slack -min -digits 3
 # Repair on global-route parasitics
 # =============================================================================
 
-global_route -start_incremental
-
-# Electrical and setup repair
-# Nets that detour around overflow read far longer here than they will be
-# routed, so with overflow left both repairs are skipped and only hold, which
-# longer wires do not hurt, is repaired.
+# Nets and clock branches that detour around overflow read far longer here
+# than they will be routed, so that setup and hold slack both mean little.
+# With overflow left, the repairs are skipped and the clock-tree stage's
+# repair stands. In run r11 one hold repair on such parasitics ran
+# for 50 minutes without finishing its first iteration.
 if {!$congested} {
+  global_route -start_incremental
+
+  # Electrical and setup repair
   repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
   repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
-}
 
-# Hold, with the fast corner loaded beside the slow one
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  # Hold, with the fast corner loaded beside the slow one
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
-detailed_placement
-check_placement -verbose
-set route_end_options [list -congestion_report_file $reports/route_congestion_repair.rpt]
-if {$::env(ROUTE_ALLOW_CONGESTION)} {
-  lappend route_end_options -allow_congestion
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
 }
-global_route -end_incremental {*}$route_end_options
 
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
