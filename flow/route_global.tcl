@@ -84,10 +84,14 @@ close $dump
 # =============================================================================
 
 # The SRAM views carry a gate area on every input, so nets into the macros
-# are repaired too.
-repair_antennas $::env(ANTENNA_DIODE_CELL) -iterations $::env(ANTENNA_ITERATIONS) \
-  -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
-check_placement -verbose
+# are repaired too. Each iteration reroutes its nets incrementally, which
+# with overflow left took over 20 minutes for the first one in run r11, so
+# the repair then waits for the detailed route's antenna rounds.
+if {!$congested} {
+  repair_antennas $::env(ANTENNA_DIODE_CELL) -iterations $::env(ANTENNA_ITERATIONS) \
+    -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+  check_placement -verbose
+}
 
 # Supplies of the cells added here
 global_connect
