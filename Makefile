@@ -27,7 +27,7 @@ export REPORT_DIR := $(REPORTS)
 KIT_OUTPUTS := $(KIT_DIR)/views.tcl $(KIT_DIR)/cells.tcl $(KIT_DIR)/rc.tcl
 FLOW_COMMON := flow/settings.mk flow/load.tcl $(SDC) $(KIT_DIR)/kit.done
 
-.PHONY: all kit synth floorplan pdn global scan place cts route_global route finish gds views layout-picture signoff report scan-shift scan-shift-case check-reset-x ci ci-signoff ci-flow early \
+.PHONY: all kit synth floorplan pdn global scan place cts route_global route finish gds views layout-picture signoff report congestion scan-shift scan-shift-case check-reset-x ci ci-signoff ci-flow early \
         check-floorplan check-floorplan-cases model-test units model picture clean rc-fit rc-check slack-shift FORCE
 
 all: place report
@@ -308,6 +308,11 @@ check-reset-x: $(BUILD)/synth.v
 # Outside CI: rumur from Debian's packages
 model:
 	sh model/murphi/check.sh build/murphi
+
+# Overflow of the global route by area and by root signal, with its map
+congestion: $(BUILD)/route_global.odb
+	$(OPENROAD_PY) scripts/congestion_map.py $(BUILD)/route_global.odb $(REPORTS)/route_congestion.rpt \
+	  $(REPORTS)/congestion.txt $(REPORTS)/congestion.png
 
 # Placement picture for the run records
 picture: $(BUILD)/global.odb

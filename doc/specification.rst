@@ -45,7 +45,7 @@ Core area                          5.73 mm2            (1.90 + 0.85) / 0.48
 Core width x height                2.932 x 1.956 mm    width = sqrt(1.5 x 5.73 mm2)
 =================================  ==================  =======================================================================
 
-The macros stand in two rows of four. Each row is 480 + 683 + 683 + 480 = 2,326 um wide. A 60.3 um street with rows separates each outer macro from the west or east core edge, so that the pins on the macros' outer edges have drivers and routing beside them, and a 79.6 um routing channel separates each table macro from its payload bank, sized for the 130 nets that cross it. The remaining 327.5 um between the two payload banks is a street with rows. Vertically, two rows of at most 416.5 um leave 1,123 um. The north and south streets are 88.0 and 90.9 um high (about 33 rows each) and hold the port-0 registers of the macros beside them, and the middle street takes the remaining 943.7 um and holds the rest of the logic. The rows are moved by up to 3.5 um from equal outer streets so that the macros' port-1 edges stand 0.8 um inside a 6.9 um cell of the global router, which leaves the cells that hold the macro pins mostly outside the macros. While the global placer runs, everything outside the middle street is held to 25% of its area, so that the cells it spreads for routability stay in the middle street. The macros block met1 to met4 over their whole area, so every route between an outer street and the middle street must pass a channel, an edge street or the payload bank street. With the plan's 337, 505 and 280 um streets the placer filled the outer streets with logic that works with the middle street (configuration register reads and part of the header decision), over 1,100 nets crossed the top macro row, and global routing could not converge (run r08). The top row is mirrored about the x axis and the bottom row is not, so that the read port (port 1) of every macro faces the middle street, where the data path runs. The rows hold the macros listed in the following table.
+The macros stand in two rows of four. Each row is 480 + 683 + 683 + 480 = 2,326 um wide. A 60.3 um street with rows separates each outer macro from the west or east core edge, so that the pins on the macros' outer edges have drivers and routing beside them, and a 79.6 um routing channel separates each table macro from its payload bank, sized for the 130 nets that cross it. The remaining 327.5 um between the two payload banks is a street with rows. Vertically, two rows of at most 416.5 um leave 1,123 um. The north and south streets are 88.0 and 90.9 um high (about 33 rows each) and hold the port-0 registers of the macros beside them, and the middle street takes the remaining 943.7 um and holds the rest of the logic. The rows are moved by up to 3.5 um from equal outer streets so that the macros' port-1 edges stand 0.8 um inside a 6.9 um cell of the global router, which leaves the cells that hold the macro pins mostly outside the macros. While the global placer runs, everything outside the middle street is held by partial blockages of 25%, so that the cells it spreads for routability stay in the middle street. The placer takes a blockage's share off the free area before it applies its target density of 0.40, so these areas stay at about a tenth of their area (run r12). The macros block met1 to met4 over their whole area, so every route between an outer street and the middle street must pass a channel, an edge street or the payload bank street. With the plan's 337, 505 and 280 um streets the placer filled the outer streets with logic that works with the middle street (configuration register reads and part of the header decision), over 1,100 nets crossed the top macro row, and global routing could not converge (run r08). The top row is mirrored about the x axis and the bottom row is not, so that the read port (port 1) of every macro faces the middle street, where the data path runs. The rows hold the macros listed in the following table.
 
 ===========  ===================================================
 Row          Macros from west to east
@@ -67,7 +67,7 @@ In scan shift both clocks run at 40 ns, ``test_mode`` bypasses the reset synchro
 
 The chains are stitched after global placement. Flops are ordered along a Hilbert curve over the die and cut into equal runs, so that each chain covers one compact region, and chains 0 to 6 differ in length by at most one flop (2,225 or 2,226 flops at 12 streams). Chain 7 holds the 88 ``pclk`` flops. A synchronizer shifts as one group, and no first stage ends a chain.
 
-The ``clk`` pin sits at the middle of the north edge, above the street between ``u_pay0`` and ``u_pay1``. The clock tree is rooted in a ``clkbuf_16`` at the centre of the middle street, which the pin reaches down that street, so that both macro rows and the three streets are reached from the centre. The tree below the root is built of ``clkbuf_4`` to ``clkbuf_16`` only, because the smaller clock buffers left slews of several nanoseconds on the long branches. The SRAM clock pins are sinks of the same tree as the registers that capture their read data. The SRAM views' insertion delay is left out of the balancing, because with it the tree builder padded both trees with chains of delay buffers (3 ns before every register). Every clock gate is a ``sdlclkp_4``, since the smallest gate took 1.1 ns to drive its branch. Each gate is split into copies that drive at most 10 registers each, placed at the centre of their registers, and the copies are sinks of the tree with no tree of their own. The tree builder does not balance a gated branch against the free ones, and a gate with a tree of its own below it clocked its registers 1.2 ns after the free ones, so hold repair put delay cells into setup-critical paths (run r09). ``pclk`` has its own root at the centre of the APB registers.
+The ``clk`` pin sits at the middle of the north edge, above the street between ``u_pay0`` and ``u_pay1``. The clock tree is rooted in a ``clkbuf_16`` at the centre of the middle street, which the pin reaches down that street, so that both macro rows and the three streets are reached from the centre. The tree below the root is built of ``clkbuf_4`` to ``clkbuf_16`` only, because the smaller clock buffers left slews of several nanoseconds on the long branches. The SRAM clock pins are sinks of the same tree as the registers that capture their read data. The SRAM views' insertion delay is left out of the balancing, because with it the tree builder padded both trees with chains of delay buffers (3 ns before every register). Every clock gate is a ``sdlclkp_4``, since the smallest gate took 1.1 ns to drive its branch. Each gate is split into copies that drive at most 10 registers within 120 um (half perimeter), placed at the centre of their registers, and the copies are sinks of the tree with no tree of their own. The tree builder does not balance a gated branch against the free ones, and a gate with a tree of its own below it clocked its registers 1.2 ns after the free ones, so hold repair put delay cells into setup-critical paths (run r09). The enable of a split gate reaches every copy, so the enables are repaired electrically right after the split, like any other net. Bounding the copies to 120 um took the skew from 2.53 to 1.56 ns (run r11). ``pclk`` has its own root at the centre of the APB registers.
 
 High-fanout signal nets (``scan_en`` with 15,667 loads, the core reset with 5,858) get a geometric buffer tree of at most 24 loads a buffer before placement repair.
 

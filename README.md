@@ -32,6 +32,17 @@ The following table compares the specification's targets with the latest measure
 
 `N_STREAMS` is 12, the smallest accepted size, because the first synthesis at 16 streams came to 104,741 cells against the planned 37,000 (runs/r01.rst). The specification carries the corrected size.
 
+## Outline and RTL freeze
+
+The RTL is not frozen yet. Run r11 traced 44% of the nets that cross overflowed routing cells to eight groups of signals that the RTL broadcasts across the header decision and the predictor (runs/r11.rst), which calls for an RTL change first. At the current RTL (596b328) synthesis gives 96,638 cells with 731,764 um2 of cell area (sky130_fd_sc_hd at ss, macros excluded). With its flops replaced by scan flops the netlist has 852,103 um2 of cells, and the eight SRAM macros add 1,901,004 um2. At 48% starting utilization and 1.5:1 the floorplan stage derives the following outline, which will be fixed at the freeze.
+
+| Outline | Width (um) | Height (um) | Area (um2) |
+|---|---|---|---|
+| Core | 2,932.96 | 1,955.68 | 5,735,931 |
+| Die (10.12 um and 10.88 um margins) | 2,953.20 | 1,977.44 | 5,839,776 |
+
+The core width is a whole number of sites (0.46 um) and the height a whole number of rows (2.72 um), so the ratio is 1.4997:1.
+
 ## Use
 
 The test command is `make ci`, which CI runs through `.ci/run`.
