@@ -18,9 +18,12 @@ r07    03f7b76                             12         global route            11
 r08    03f7b76                             12         global route            113,503      -2.91 [3]  -988.6 [3]  +0.05 [3]     192,952   not   1.16 mm2 cells
 r09    596b328, flow c6f7b06 to bcd7d41    12         global route, stopped   113,144 [5]  -1.70 [4]  -15.9 [4]   +0.05 [4]     42,003    not   1.13 mm2 cells
 r10    596b328, flow 827ead6               12         global route, stopped   111,986 [6]  -1.80 [4]  -70.6 [4]   +0.05 [4]     47,147    not   not recorded
+r11    596b328, flow 20b21e5               12         GDS, whole sign-off     117,574 [7]  -19.23     -7,745      -0.74 [8]     92,333    [9]   1.23 mm2, 55.6%
+r12    596b328 with a synthesis change     12         global route, stopped   not read     +0.10 [4]  0 [4]       +0.05 [4]     240,090   not   not recorded
+r13    596b328 with a predictor change     12         global route, stopped   not read     +0.02 [4]  0 [4]       +0.05 [4]     120,300   not   not recorded
 =====  ==================================  =========  ======================  ===========  =========  ==========  ============  ========  ====  =================
 
-r04 records the mutant check in CI, which has no layout stage. Runs r06 and r07 used the flow of 317c0f4, and r08 that of 174e023. Cell counts leave out tap cells. r09 also records the global-route probes that chose its floorplan and placement settings.
+r04 records the mutant check in CI, which has no layout stage. r12 and r13 ran in working copies and changed the flow and the RTL as their records say, and neither change is committed. Runs r06 and r07 used the flow of 317c0f4, and r08 that of 174e023. Cell counts leave out tap cells. r09 also records the global-route probes that chose its floorplan and placement settings.
 
 [1] After synthesis. The place stage at 12 streams did not converge (r03), so no placed count or timing is recorded for it.
 
@@ -33,3 +36,9 @@ r04 records the mutant check in CI, which has no layout stage. Runs r06 and r07 
 [5] Placed, without taps. Global routing of the clock-tree database did not converge, so no detailed route was started.
 
 [6] The legalizer's count after placement, taps left out.
+
+[7] Sign-off's placed cells, without fill, decap and tap cells. From r11 on, the timing columns are sign-off's figures at ss with extracted parasitics, and the area is the cell area with sign-off's utilization of cells, taps and macros. r12 and r13 are probes that stopped at global routing, with their clock-tree figures.
+
+[8] func mode at ss, on scan inputs. Shift mode misses removal at the core reset synchronizer by 1.26 ns.
+
+[9] 29,973 violations of the kit's deck and 32,174 router markers, after detailed routing capped at 5 iterations.

@@ -70,3 +70,35 @@ gate enables of the configuration words    2.5%        35.4%
 -----------------------------
 
 With overflow left, nets and clock branches that detour make the global-route slack meaningless (WNS -20.8 ns, hold -0.67 ns on a scan input). A hold repair on these parasitics ran for 50 minutes without finishing its first iteration, and the first antenna repair iteration (7,872 diodes, 7,013 nets rerouted) took over 20 minutes. The global-route stage now skips both, and every other repair, while overflow is left (292c46c, 20b21e5), and the clock-tree stage's repair stands. Detailed routing was capped at 5 iterations with no antenna round after it.
+
+4 Detailed route, GDS and sign-off
+----------------------------------
+
+Detailed routing ran 6 passes (iterations 0 to 5) in 2 h 29 min on 8 threads and ended with 89,719 violations (290,550 after the first pass), 2,101 nets over the antenna ratio and 12.24 m of wire. Fill, the final database, DEF, netlists and GDS followed (``make gds``), and the whole ``signoff run`` with ``--record`` took 41 minutes, the deck DRC most of it. The verdict was SIGNOFF FAIL with 21 checks passed, and every failed check now has a row in signoff/pending. runs/r11/signoff.txt holds the command's summary lines, and runs/r11/layout.png the routed layout.
+
+==========================  ==========================================================================
+Check                       Result
+==========================  ==========================================================================
+bench, coverage, mutants    pass: 16 runs, 97.9% of lines and 96.0% of branches, 93.3% and 85%
+gatesim, equiv              pass on the synthesized and final netlists
+rtl                         fail: 2,305 registers differ by name (widened register arrays, run r12)
+structure, crossings        pass, with the listed constant output and unread inputs
+placement, macros, grid     pass, utilization 55.6%, taps within 13.8 um
+routing                     fail: 32,174 router markers, no opens
+antenna                     fail: 2,101 nets
+drc                         fail: 29,973 violations
+lvs                         fail: 270 shorts, router wires on the SRAMs' inner met1
+power, ir                   pass: 191 mW at tt on the workload, drop 0.061% (1.1 mV) on each rail
+slack                       fail: setup -19.23 ns at ss, hold -0.74 ns (func) and -1.26 ns (shift)
+electrical                  fail: 2,921 slew and 499 capacitance misses at ss
+clocks                      fail: 75 clock pins over 150 ps at tt, port skew 0.58 and 1.53 ns
+sdc, constrained,           pass
+exceptions, corners,
+parasitics
+==========================  ==========================================================================
+
+The worst setup path runs from ``u_predictor.visit[5]`` to ``u_predictor.selected_event[30]``, one of the broadcast selects of section 2, and the misses lie where the route detours around overflow. The drop of 0.061% feeds each rail at every block pin on the met5 straps, so it says little until the chip's real feed points are known. The 150 ps clock slew misses and the port skew come from clock nets through the same congested area.
+
+The fitted per-layer RC (``make rc-fit``, flow/rc_layers.tcl) meets the correlation bars on the 27,336 nets over 50 um that neither detour nor cross a macro (median 6.9%, 90th percentile 13.9%), where the kit's values miss them on met1, met3 and met4. It rests on a route with 89,719 violations, so it is to be fitted again on a clean route before any stage uses it. The stage margins could not be derived: against the project's own extraction the clock-tree stage saw 14.6 ns more slack than sign-off at the median, which is the detours, and the placement dump has no gate-copy endpoints (runs/r11/correlation.txt). The scan shift simulation, the four-state reset check and the floorplan check ran after the command, as ``make signoff`` runs them.
+
+Not done in this run: antenna repair, timing repair after the clock tree, and the hand-off views (``make views``).

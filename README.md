@@ -2,11 +2,11 @@
 
 Linnet-ISF is the LE Audio isochronous stream follower of a wideband Bluetooth protocol analyzer. It takes the PDUs that the analyzer's 40-channel demodulator bank captures, matches them to the tracked connected and broadcast isochronous streams, predicts each stream's schedule and channel, checks CRC-24, decrypts and authenticates the payloads with AES-CCM, drops retransmitted copies and emits one frame per stream and event on a 64-bit AXI4-Stream. It is one flat block, `linnet_isf`, on sky130hd with eight SRAM macros, a 75 MHz core clock and an APB3 port at 25 MHz. The specification is in doc/.
 
-![Placement of linnet_isf](runs/r10/placement.png)
+![Routed layout of linnet_isf](runs/r11/layout.png)
 
-The picture shows run r10 after global placement at 12 streams: routability-driven at a target density of 0.40, with thin north and south streets, and everything outside the middle street held to 25% while the placer runs, so that the logic stays in the middle street. The SRAM macros are dark grey and the pins black. Registers are coloured by unit: ingest blue, header decision orange, predictor green, CSA#2 red, CCM purple, aligner brown, pool pink, read-out olive, registers cyan. Logic cells lose their unit names in flat synthesis and are light grey.
+The picture shows the GDS of run r11, the first pass to GDS, with met1 blue, met2 red, met3 green, met4 yellow and met5 grey. The eight SRAM macros stand in two rows with the logic in the street between them. Routing is densest in the west half, over the header decision and the predictor, where global routing overflowed.
 
-**The block is not signed off.** The flow runs through placement, the clock tree and global routing. Placement meets the trial target at 12 streams, but global routing of the clock-tree database left 42,003 overflows at 71% of the tracks (run r09), so no detailed route was started. Run r10 holds the outer streets to 25% during placement, which took the overflow of the global placement from 1,596 to 16, but its global route of the clock-tree database still left 47,147 overflows (runs/r10.rst). There is no GDS or whole `signoff run` yet, so there is no pending list from one. The RTL is not frozen.
+**The block is not signed off.** The flow runs from the RTL to GDS, and run r11 ran the whole `signoff run` on the result: SIGNOFF FAIL, with 21 checks passed and rtl, routing, antenna, drc, lvs, slack, clocks and electrical failed. Each failed check now has a row in signoff/pending with its figure and cause. Global routing of the clock-tree database leaves 92,333 overflowed tracks west of x = 1,480 um, detailed routing was capped at 5 iterations and left 32,174 router markers and 29,973 deck violations, and the nets that detour around the overflow give a setup slack of -19.23 ns at ss. 44% of the nets through overflowed routing cells carry a few signals that the RTL broadcasts across the header decision and the predictor (runs/r11.rst), and two probes, a lower placement density over the header decision and a binary stream index in the predictor, made the overflow worse (r12, r13). The RTL is not frozen.
 
 ## Targets and results
 
@@ -14,21 +14,23 @@ The following table compares the specification's targets with the latest measure
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at ss, 1.60 V, 100 C, OCV | 75 MHz (13.333 ns), WNS >= 0 at sign-off | after the clock tree WNS -1.80 ns, TNS -70.6 ns (placement parasitics); the worst path is a configuration word's gate enable, unbuffered to the gate copies | r10, 827ead6 |
+| Core clock at ss, 1.60 V, 100 C, OCV | 75 MHz (13.333 ns), WNS >= 0 at sign-off | sign-off WNS -19.23 ns, 2,578 endpoints, on wires that detour around overflow; +0.07 ns and TNS 0 after the clock tree (placement parasitics) | r11, 20b21e5 |
 | Placed timing, trial target | WNS >= -0.67 ns (5% of the period) | -0.34 ns, TNS -1.72 ns at 12 streams (-0.06 ns and -0.16 ns in r09 without the outer-street limit) | r10, 827ead6 |
-| Hold, also at ff | >= 0 | +0.05 ns after the clock tree (placement parasitics, both corners), 253 hold buffers | r10, 827ead6 |
-| Global routing | no overflow | 47,147 overflows after the clock tree (68% of met1 to met4), 42,003 in r09; 16 on the global placement with the outer streets held to 25% (probe P) | r10, 827ead6 |
-| APB and scan shift clocks | 25 MHz | constrained at 40 ns; early sign-off passes sdc, constrained, exceptions | CI |
-| Scan | full scan, 8 chains | 15,750 flops in 7 chains on clk and 1 on pclk, checked by check_floorplan | r09, c6f7b06 |
-| Planned size | about 37,000 placed cells | 96,638 cells after synthesis (90,246 without buffers and ties, within the 111,000 ceiling of the size check), 113,144 placed without taps | r09, 596b328 |
-| Outline | 1.5:1 at 48% starting utilization | core 2,932.96 x 1,955.68 um, 48.0% | r09, c6f7b06 |
+| Hold, also at ff | >= 0 | sign-off -0.74 ns at ss and -0.34 ns at ff on scan inputs, -1.26 ns removal in shift mode; +0.05 ns after the clock tree, 56 hold buffers | r11, 20b21e5 |
+| Global routing | no overflow | 92,333 overflowed tracks after the clock tree (70.6% of met1 to met4), all west of x = 1,480 um | r11, 20b21e5 |
+| Detailed routing, DRC, LVS | clean | 32,174 router markers, 29,973 deck violations, 2,101 antenna nets, 270 LVS shorts | r11, 20b21e5 |
+| APB and scan shift clocks | 25 MHz | constrained at 40 ns; sign-off passes sdc, constrained, exceptions | r11, 20b21e5 |
+| Scan | full scan, 8 chains | 15,750 flops in 7 chains on clk and 1 on pclk; the shift simulation passes on the final netlist | r11, 20b21e5 |
+| Planned size | about 37,000 placed cells | 96,638 cells after synthesis (90,246 without buffers and ties, within the 111,000 ceiling of the size check), 117,574 placed without fill and taps | r11, 596b328 |
+| Outline | 1.5:1 at 48% starting utilization | core 2,932.96 x 1,955.68 um, 48.0% at the floorplan, 55.6% at sign-off | r11, 20b21e5 |
 | Pin sides, signal layers, chains | west, east, north; met1 to met4 | check_floorplan passes, pins inside the die | CI |
 | CCM block period | <= 22 cycles per 16 bytes | 20.98 | bench, b168f22 |
 | Decrypted payload rate | >= 80 Mb/s | 377.5 Mb/s | bench, b168f22 |
 | Mutants | 85% of all, 70% in control | 93.3% (28 of 30), 85% (17 of 20) | signoff mutants, b168f22 |
-| Coverage | 90% of lines and branches | 97.9% of lines, 96.0% of branches | signoff coverage, b168f22 |
-| Static IR drop | <= 3% per rail | not run | |
-| RC correlation | 10% median, 20% at the 90th percentile | not run (needs a routed database) | |
+| Coverage | 90% of lines and branches | 97.9% of lines, 96.0% of branches | r11, 596b328 |
+| Static IR drop | <= 3% per rail | 0.061% (1.1 mV) on each rail at 191 mW (tt, workload), fed at every met5 block pin | r11, 20b21e5 |
+| RC correlation | 10% median, 20% at the 90th percentile | fitted per-layer RC 6.9% and 13.9% on 27,336 nets over 50 um (kit values miss on met1, met3, met4); fitted on a route with violations | r11, 20b21e5 |
+| Stage setup margins | slack shift inside each margin | not derived: the clock-tree stage saw 14.6 ns more slack than sign-off at the median | r11, 20b21e5 |
 
 `N_STREAMS` is 12, the smallest accepted size, because the first synthesis at 16 streams came to 104,741 cells against the planned 37,000 (runs/r01.rst). The specification carries the corrected size.
 
@@ -49,10 +51,11 @@ The test command is `make ci`, which CI runs through `.ci/run`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | `signoff run` of lock, design, bench and mutants; the model's self-test; the unit testbenches; the flow through scan stitching with its checks; the floorplan check and its damaged cases; `signoff run --early` on the stitched database |
-| `make cts`, `make route` | Kit set-up, synthesis, floorplan, power grid, global placement, scan stitching, placement with repair, the clock tree, and then global and detailed routing, in build/linnet_isf |
-| `make signoff` | The flow to GDS, the whole `signoff run`, the scan shift simulation, the four-state reset check and the floorplan check (not yet run to the end) |
-| `make rc-fit`, `make rc-check`, `make slack-shift` | Per-layer RC fitted to extraction of the routed block, its correlation check with a scaled-SPEF case that must fail, and each stage's slack against the finished database with a stage dump that must fail (not yet run on a routed database) |
+| `make ci` | `signoff run` of lock, design, bench, mutants and coverage; the model's self-test; the unit testbenches; the flow through scan stitching with its checks; the floorplan check and its damaged cases; `signoff run --early` on the stitched database |
+| `make cts`, `make route_global`, `make route`, `make gds` | Kit set-up, synthesis, floorplan, power grid, global placement, scan stitching, placement with repair, the clock tree, global routing with its repairs, detailed routing, and fill with the final views and GDS, in build/linnet_isf |
+| `make congestion` | Global-route overflow by street, by band of the middle street and by root signal, with its map |
+| `make signoff` | The flow to GDS, the whole `signoff run`, the scan shift simulation, the four-state reset check and the floorplan check, which run whatever the command's verdict (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
+| `make rc-fit`, `make rc-check`, `make slack-shift` | Per-layer RC fitted to extraction of the routed block, its correlation check with a scaled-SPEF case that must fail, and each stage's slack against the finished database with a stage dump that must fail |
 | `make scan-shift`, `make scan-shift-case` | Shifts a pattern through every chain of the stitched netlist, and shows a netlist with two swapped scan inputs failing it |
 | `make check-reset-x` | Four-state netlist simulation in which no control output may be unknown after reset, and a damaged netlist that must fail it |
 | `make check-floorplan-cases` | Shows the floorplan check failing on each damaged database in tests/cases/floorplan |
