@@ -6,7 +6,7 @@ This run takes the placement of r10 (RTL 596b328, flow 827ead6) through a new cl
 1 Clock tree
 ------------
 
-In r10 the worst path after the clock tree was a configuration word's gate enable, because one ``nor2_1`` drove the GATE pins of all the word's copies across the die. Two changes went into the clock-tree stage (dcf7b38). A gate is now split until each copy holds at most 10 registers within 120 um (half perimeter), and ``repair_design`` runs after the split, so that the enables are buffered like any other net.
+In r10 the worst path after the clock tree was a configuration word's gate enable, because one ``nor2_1`` drove the GATE pins of all the word's copies across the die. Two changes went into the clock-tree stage (dcf7b38), and its database was built in a working copy from r10's placement with those committed scripts before the route stages took it on. A gate is now split until each copy holds at most 10 registers within 120 um (half perimeter), and ``repair_design`` runs after the split, so that the enables are buffered like any other net.
 
 The following table compares the stage on the same placement.
 
@@ -74,7 +74,7 @@ With overflow left, nets and clock branches that detour make the global-route sl
 4 Detailed route, GDS and sign-off
 ----------------------------------
 
-Detailed routing ran 6 passes (iterations 0 to 5) in 2 h 29 min on 8 threads and ended with 89,719 violations (290,550 after the first pass), 2,101 nets over the antenna ratio and 12.24 m of wire. Fill, the final database, DEF, netlists and GDS followed (``make gds``), and the whole ``signoff run`` with ``--record`` took 41 minutes, the deck DRC most of it. The verdict was SIGNOFF FAIL with 21 checks passed, and every failed check now has a row in signoff/pending. runs/r11/signoff.txt holds the command's summary lines, and runs/r11/layout.png the routed layout.
+Detailed routing ran 6 passes (iterations 0 to 5), and the two route stages took 2 h 29 min on 8 threads, 15 minutes of it global routing. It ended with 89,719 violations (290,550 after the first pass), 2,101 nets over the antenna ratio and 12.24 m of wire. Fill, the final database, DEF, netlists and GDS followed (``make gds``), and the whole ``signoff run`` with ``--record`` took 41 minutes, the deck DRC most of it. The verdict was SIGNOFF FAIL with 21 checks passed, and every failed check now has a row in signoff/pending. runs/r11/signoff.txt holds the command's summary lines, and runs/r11/layout.png the routed layout.
 
 ==========================  ==========================================================================
 Check                       Result
