@@ -22,6 +22,13 @@ foreach lib $kit_macro_lib($::env(CORNER_SLOW)) {
 read_slang --threads $::env(THREADS) --top $::env(DESIGN) {*}$::env(RTL_FILES)
 hierarchy -check -top $::env(DESIGN)
 
+# Register arrays
+# Map arrays to flops entry by entry before synth. Its memory passes merge
+# entries into wide words, and the flops then take names such as
+# record[1][0] that point at the wrong entry of the RTL array.
+yosys proc
+memory -nowiden -nordff
+
 # Coarse synthesis
 # read_slang elaborates a flat design, so units keep their names only in the
 # register names.
