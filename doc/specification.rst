@@ -90,6 +90,8 @@ The predictor holds, for every stream, a current window and a next window. A win
 
 When a stream is enabled, its current window is subevent 0 of event event_start at anchor, and its next window is subevent 1 at anchor + sub_interval, or subevent 0 of the next event at anchor + event_gap when nse is 1. Channels for both windows are requested at once.
 
+The predictor reads the window of the stream it visits one cycle ahead (section 12). The window banks take a load at the end of its cycle, so a stream enabled in the cycle before its visit would be visited with the window it held before. That visit leaves the stream alone, and its first channel request and advance come one visit later. The anchor and event_start of a stream are therefore read only by its own window bank and by the APB read-back.
+
 5.2 Advance
 ~~~~~~~~~~~
 

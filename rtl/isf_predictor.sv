@@ -134,27 +134,25 @@ module isf_predictor #(
 
   // The visit order is fixed, so the next window of the coming stream is read
   // a cycle early. Only a load can change it in that cycle (an advance of the
-  // stream needs its own visit), and a load is passed straight through.
+  // stream needs its own visit). The window banks take the load at the end of
+  // that cycle, after the read, so the visit marks the selected window stale
+  // and leaves the stream alone; its first request and advance come one visit
+  // later. The anchor and event_start therefore have no reader here but their
+  // own stream's window bank.
   logic        coming_loaded;
   logic [31:0] coming_start;
   logic [4:0]  coming_se;
   logic [38:0] coming_event;
-  logic [31:0] coming_anchor;
-  logic [38:0] coming_event_start;
 
   always_comb begin
-    coming_start       = '0;
-    coming_se          = '0;
-    coming_event       = '0;
-    coming_anchor      = '0;
-    coming_event_start = '0;
+    coming_start = '0;
+    coming_se    = '0;
+    coming_event = '0;
 
     for (int s = 0; s < N_STREAMS; s++) begin
-      coming_start       |= win_nxt_start[s*32 +: 32]     & {32{visit_coming[s]}};
-      coming_se          |= win_nxt_se[s*5 +: 5]          & {5{visit_coming[s]}};
-      coming_event       |= win_nxt_event[s*39 +: 39]     & {39{visit_coming[s]}};
-      coming_anchor      |= cfg_anchor[s*32 +: 32]        & {32{visit_coming[s]}};
-      coming_event_start |= cfg_event_start[s*39 +: 39]   & {39{visit_coming[s]}};
+      coming_start |= win_nxt_start[s*32 +: 32] & {32{visit_coming[s]}};
+      coming_se    |= win_nxt_se[s*5 +: 5]      & {5{visit_coming[s]}};
+      coming_event |= win_nxt_event[s*39 +: 39] & {39{visit_coming[s]}};
     end
   end
 
@@ -163,11 +161,20 @@ module isf_predictor #(
   logic [31:0] selected_start;
   logic [4:0]  selected_se;
   logic [38:0] selected_event;
+  logic        selected_stale;
 
   always_ff @(posedge clk) begin
-    selected_start <= coming_loaded ? coming_anchor : coming_start;
-    selected_se    <= coming_loaded ? 5'd0 : coming_se;
-    selected_event <= coming_loaded ? coming_event_start : coming_event;
+    selected_start <= coming_start;
+    selected_se    <= coming_se;
+    selected_event <= coming_event;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      selected_stale <= 1'b0;
+    end else begin
+      selected_stale <= coming_loaded;
+    end
   end
 
   logic [N_STREAMS-1:0] correct_here;
@@ -275,7 +282,7 @@ module isf_predictor #(
   logic issue_waiting;
   logic issue_created;
 
-  assign stream_free   = selected_enable && !selected_load && !selected_busy;
+  assign stream_free   = selected_enable && !selected_load && !selected_stale && !selected_busy;
   assign advance       = stream_free && !selected_need && now_valid && ctrl_enable && (selected_priming || due);
   assign issue_waiting = stream_free && selected_need && csa_req_ready;
   assign issue_created = advance && csa_req_ready;

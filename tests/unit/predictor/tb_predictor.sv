@@ -122,6 +122,10 @@ module tb_predictor;
   logic        reload_armed = 1'b0;
   int          reload_count = 0;
   logic [31:0] reload_anchor;
+  logic [4:0]  coming_reload_stream = '0;
+  logic        coming_reload_armed = 1'b0;
+  int          coming_reload_count = 0;
+  logic [31:0] coming_reload_anchor;
   int          correction_wanted = 0;
 
   // true start of a window when the transmitter clock is drift_ppm off
@@ -207,6 +211,16 @@ module tb_predictor;
         stream_load[s]  = 1'b1;
         load_request[s] = 1'b0;
       end
+    end
+
+    // Reload a stream in the cycle before its visit, in which the visit
+    // reads the stream's next window.
+    if (coming_reload_armed && dut.visit_coming[coming_reload_stream]) begin
+      anchor[coming_reload_stream]      = coming_reload_anchor;
+      event_start[coming_reload_stream] = 39'd90;
+      stream_load[coming_reload_stream] = 1'b1;
+      coming_reload_armed = 1'b0;
+      coming_reload_count++;
     end
 
     // Corrections for pair 0, as the header would send them. One in four is
@@ -557,7 +571,8 @@ module tb_predictor;
   endtask
 
   // Mixed NSE, BIS and CIS, all loaded at once, a late stream catching up,
-  // a reload with a request out, time invalid and follow disabled for a while.
+  // a reload with a request out, a reload in the cycle before the stream's
+  // visit, time invalid and follow disabled for a while.
   task automatic scenario_schedule();
     reset_device();
     ready_percent = 80;
@@ -599,9 +614,21 @@ module tb_predictor;
     reload_anchor = now + 32'd20000;
     reload_armed = 1'b1;
 
-    cycles(400000);
+    // Eight such reloads, so that some find the stream free with its
+    // channel request to make.
+    for (int k = 0; k < 8; k++) begin
+      cycles(5000);
+      coming_reload_stream = 5'((9 + 5 * k) % N_STREAMS);
+      coming_reload_anchor = now + 32'd20000;
+      coming_reload_armed = 1'b1;
+    end
+
+    cycles(360000);
     if (reload_count != 1) begin
       fail("reload with a request out did not happen");
+    end
+    if (coming_reload_count != 8) begin
+      fail("reload in the cycle before the visit did not happen");
     end
     finish_scenario("schedule", 150);
   endtask
