@@ -7,7 +7,11 @@
 # -----------------------------------------------------------------------------
 
 export ROUTE_LAYER_ADJUSTMENT      := met1 0.45 met2 0.35 met3 0.10 met4 0.10
-export ROUTE_CONGESTION_ITERATIONS := 20
+# The global router's extra iterations do not converge on this block. On the
+# clock-tree database of run r11 they left 71,920 overflowed tracks with none,
+# 36,206 with 2, 27,165 with 5, 18,148 with 10 and 18,526 with 15, and 93,689
+# with 20, where the detours of the later iterations pile up (run r14).
+export ROUTE_CONGESTION_ITERATIONS := 10
 export ROUTE_ALLOW_CONGESTION      := 1
 export ROUTE_SETUP_MARGIN          := 0.20
 export ROUTE_END_ITERATION         := 5
