@@ -14,7 +14,10 @@ export ROUTE_LAYER_ADJUSTMENT      := met1 0.45 met2 0.35 met3 0.10 met4 0.10
 export ROUTE_CONGESTION_ITERATIONS := 10
 export ROUTE_ALLOW_CONGESTION      := 1
 export ROUTE_SETUP_MARGIN          := 0.20
-export ROUTE_END_ITERATION         := 5
+# Detailed routing stops after iteration 10 (11 passes) whether or not it is
+# clean, so that a run ends in about three hours and sign-off counts what is
+# left. Run r11 stopped after iteration 5 with 89,719 violations.
+export ROUTE_END_ITERATION         := 10
 export ROUTE_SLEW_MARGIN           := 20
 export ROUTE_CAP_MARGIN            := 20
 export HOLD_MARGIN                 := 0.05
