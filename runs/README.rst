@@ -21,6 +21,7 @@ r10    596b328, flow 827ead6               12         global route, stopped   11
 r11    596b328, flow 20b21e5               12         GDS, whole sign-off     117,574 [7]  -19.23     -7,745      -0.74 [8]     92,333    [9]   1.23 mm2, 55.6%
 r12    596b328 with a synthesis change     12         global route, stopped   not read     +0.10 [4]  0 [4]       +0.05 [4]     240,090   not   not recorded
 r13    596b328 with a predictor change     12         global route, stopped   not read     +0.02 [4]  0 [4]       +0.05 [4]     120,300   not   not recorded
+r14    596b328 with 243bacf's synthesis   12         global route [10]       not read     +0.04 [4]  0 [4]       +0.05 [4]     14,600    not   not recorded
 =====  ==================================  =========  ======================  ===========  =========  ==========  ============  ========  ====  =================
 
 r04 records the mutant check in CI, which has no layout stage. r12 and r13 ran in working copies and changed the flow and the RTL as their records say, and neither change is committed. Runs r06 and r07 used the flow of 317c0f4, and r08 that of 174e023. Cell counts leave out tap cells. r09 also records the global-route probes that chose its floorplan and placement settings.
@@ -42,3 +43,5 @@ r04 records the mutant check in CI, which has no layout stage. r12 and r13 ran i
 [8] func mode at ss, on scan inputs. Shift mode misses removal at the core reset synchronizer by 1.26 ns.
 
 [9] 29,973 violations of the kit's deck and 32,174 router markers, after detailed routing capped at 5 iterations.
+
+[10] r14 also measured the global router's extra congestion iterations on r11's clock-tree database. The overflow of r10 to r13 was read after 20 to 50 of them, where the router's detours pile up: the same database left 18,148 overflowed tracks after 10 iterations and 93,689 after 20. r12 and r13 judged again with 10 iterations left 53,646 and 60,441. From r14 on, global routing runs 10 iterations.
