@@ -199,8 +199,9 @@ rc-check: $(BUILD)/route.odb
 	@tail -1 $(RC_WORK)/scaled_case.txt
 
 # Slack of the 200 worst sign-off endpoints at each stage against its margin,
-# and a stage dump raised 10 ps past its margin, which must fail.
-slack-shift: $(BUILD)/final.odb
+# and a stage dump raised 10 ps past its margin, which must fail. The place
+# stage's dump comes from the placement report.
+slack-shift: $(BUILD)/final.odb report
 	EXTRACT_CORNER=$(CORNER_SLOW) $(OPENROAD) -log $(LOGS)/extract_$(CORNER_SLOW).log flow/extract.tcl
 	$(OPENROAD) -log $(LOGS)/endpoint_slacks.log flow/endpoint_slacks.tcl
 	$(PYTHON) scripts/rc_fit.py slack --signoff $(REPORTS)/endpoints_signoff.txt \

@@ -1,5 +1,5 @@
 r14 Global-route iterations, demand by stage, and the synthesis change
-=====================================================================
+======================================================================
 
 Runs r11 to r13 judged every change by global routing with 20 extra congestion iterations. This run measured what those iterations do, on the clock-tree database of r11 (RTL 596b328, flow 20b21e5), and then judged r12, r13 and the synthesis change of 243bacf again with a setting that converges. Each global route below ran in its own OpenROAD session with the committed layer adjustments (met1 0.45, met2 0.35, met3 0.10, met4 0.10) and ``-allow_congestion``, and nothing else changed.
 
