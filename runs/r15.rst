@@ -109,7 +109,12 @@ The scan shift simulation (all 8 chains, 0 mismatches), the four-state reset che
 
 A scripted repair stage was tried on a copy of this run's routed database: it removed the wires of the 84 routed nets that the router's last report names (``rst_core_n`` and two clock leaf nets among them) and routed them again incrementally with 10 iterations. The router twice stopped with DRT-1231 on a reset pin whose net had not been ripped up, as seen before on such databases; the stage then removed that net's wires too and started again. The third attempt's passes left 10,245 violations after the first and still 8,083 after the ninth, against the 1,740 it started from, and the probe was stopped. It is not committed. The guides of these nets cross the top macro row, so a repair has to give them new global routes first.
 
-6 What this run decided
+6 Correlation and stage margins
+-------------------------------
+
+``make rc-fit`` fitted the per-layer RC again on this run's routed database (flow/rc_layers.tcl, with its generator): 6.3% at the median and 13.9% at the 90th percentile on 27,668 nets over 50 um, where the kit's values miss the bars on met1 (26.5% at the 90th percentile) and met4 (10.1% at the median). ``make slack-shift`` compared each stage's slack on the 200 worst endpoints of the project's own extraction: the route stage's median shift is +0.07 ns, but 70 endpoints moved by more than its 0.2 ns margin, up to 12.16 ns, on nets that global routing detours, and the clock-tree stage is 2.1 ns optimistic at the median. The place stage's dump lacks 27 of those endpoints, the enables of gate copies that the clock-tree stage creates. The margins therefore stay underived. runs/r15/correlation.txt holds both reports.
+
+7 What this run decided
 -----------------------
 
 The RTL is frozen at 4c53059, and the README states the outline. Detailed routing converges once the global router is stopped before it diverges. What remains is where global routing still overflows: the middle street over the header decision and the predictor, and the nets that then cross the top macro row over ``u_pay0``. Timing and electrical repair after global routing, and antenna repair, wait for that overflow to go.

@@ -30,7 +30,7 @@ The following table compares the specification's targets with the latest measure
 | Coverage | 90% of lines and branches | 97.9% of lines, 96.0% of branches | r15, 4c53059 |
 | Static IR drop | <= 3% per rail | 0.068% (1.23 mV) on vccd1 and 0.061% on vssd1 at 184.8 mW (tt, workload), fed at every met5 block pin | r15, 3718c33 |
 | RC correlation | 10% median, 20% at the 90th percentile | fitted per-layer RC 6.3% and 13.9% on 27,668 nets over 50 um of r15's route (1,740 violations left); the kit's values miss on met1 and met4 | r15, 3718c33 |
-| Stage setup margins | slack shift inside each margin | not derived: the clock-tree stage saw 14.6 ns more slack than sign-off at the median | r11, 20b21e5 |
+| Stage setup margins | slack shift inside each margin | not derived: the route stage's median shift is +0.07 ns, but 70 of the 200 worst endpoints move by more than its 0.2 ns margin (up to 12.16 ns) on nets that global routing detours | r15, 3718c33 |
 
 `N_STREAMS` is 12, the smallest accepted size, because the first synthesis at 16 streams came to 104,741 cells against the planned 37,000 (runs/r01.rst). The specification carries the corrected size.
 
