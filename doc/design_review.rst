@@ -87,10 +87,10 @@ F2      With the macros flush with the core's west and      serious   A 60.3 um 
         east edges, 26 side pins of the outer macros can              each outer macro and the core edge. The         widths) in CI, run r09
         be reached only through the 10 um die margin,                 payload bank street narrows from 448 to 327.5
         where no driver can stand.                                    um.
-F3      Street met4 straps that run up to a macro edge      minor     The core grid stops 4 um short of every macro   run r11 (signoff routing and drc), signoff
+F3      Street met4 straps that run up to a macro edge      minor     The core grid stops 4 um short of every macro   runs r11, r15 (signoff routing and drc), signoff
         short or block outer-edge met4 pins (8 to 35 a                (its halo). Strap offsets are not chosen per    layout checks
         street, depending on the offset).                             pin, open.
-F4      Port-0 read data (0.028 pF limit) crosses 560 um    minor     Not fenced. Placement repair buffers the net    run r11 (signoff electrical), signoff
+F4      Port-0 read data (0.028 pF limit) crosses 560 um    minor     Not fenced. Placement repair buffers the net    runs r11, r15 (signoff electrical), signoff
         of channel to the middle street, and the outer-               at the pin, and the pin's limit is checked at   timing (max capacitance)
         side port-1 address drivers have no place.                    sign-off.
 F5      83 nets cross the north street over                 minor     The crossing is judged by global routing, and   run r09 (global route overflow)
