@@ -134,6 +134,16 @@ set_input_delay  {*}$apb  -min 0.0  [get_ports {scan_in[7]}]
 set_output_delay {*}$apb  -max 18.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$apb  -min 0.0  [get_ports {scan_out[7]}]
 
+if {$mode eq "flow"} {
+  # Flow mode: reset release
+  # Shift mode bypasses the reset synchronizers, so rst_n and presetn reach
+  # the flops' reset pins directly and must meet removal there from a release
+  # at the clock edge. The flow mode times that release, so that the hold
+  # repair meets removal in both modes.
+  set_input_delay {*}$core -min 0.0 [get_ports rst_n]
+  set_input_delay {*}$apb  -min 0.0 [get_ports presetn]
+}
+
 # =============================================================================
 # Exceptions
 # =============================================================================
@@ -143,8 +153,12 @@ if {$mode ne "shift"} {
   # rst_n and presetn are asserted without a clock and released through
   # isf_rst_sync, so only their delay to the synchronizer is bounded.
   set_max_delay 13.333 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+}
+if {$mode eq "func"} {
   # Asynchronous resets, hold
-  # An asynchronous assertion has no hold relation to any clock edge.
+  # In func mode the resets reach only the synchronizers' flops, whose release
+  # the two stages resolve, and an assertion has no hold relation to any
+  # clock edge. The flow mode keeps these checks (see its reset release).
   set_false_path -hold -from [get_ports {rst_n presetn}]
 }
 

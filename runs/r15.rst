@@ -114,7 +114,12 @@ A scripted repair stage was tried on a copy of this run's routed database: it re
 
 ``make rc-fit`` fitted the per-layer RC again on this run's routed database (flow/rc_layers.tcl, with its generator): 6.3% at the median and 13.9% at the 90th percentile on 27,668 nets over 50 um, where the kit's values miss the bars on met1 (26.5% at the 90th percentile) and met4 (10.1% at the median). ``make slack-shift`` compared each stage's slack on the 200 worst endpoints of the project's own extraction: the route stage's median shift is +0.07 ns, but 70 endpoints moved by more than its 0.2 ns margin, up to 12.16 ns, on nets that global routing detours, and the clock-tree stage is 2.1 ns optimistic at the median. The place stage's dump lacks 27 of those endpoints, the enables of gate copies that the clock-tree stage creates. The margins therefore stay underived. runs/r15/correlation.txt holds both reports.
 
-7 What this run decided
+7 Hand-off views
+----------------
+
+``make views`` ran on this database for the first time (9 minutes on 4 threads): OpenRCX parasitics and a Liberty timing model for each corner, each corner in a session of its own, and the abstract LEF (2,949.98 x 1,974.72 um, 263 pins). The models keep the corners apart, for example ``m_axis_tvalid`` at 4.56, 2.54 and 1.68 ns from ``clk`` at ss, tt and ff. They rest on a route with violations and on typical-only SRAM views, so they are estimates, and they are build products that are not committed.
+
+8 What this run decided
 -----------------------
 
 The RTL is frozen at 4c53059, and the README states the outline. Detailed routing converges once the global router is stopped before it diverges. What remains is where global routing still overflows: the middle street over the header decision and the predictor, and the nets that then cross the top macro row over ``u_pay0``. Timing and electrical repair after global routing, and antenna repair, wait for that overflow to go.
