@@ -119,7 +119,12 @@ A scripted repair stage was tried on a copy of this run's routed database: it re
 
 ``make views`` ran on this database for the first time (9 minutes on 4 threads): OpenRCX parasitics and a Liberty timing model for each corner, each corner in a session of its own, and the abstract LEF (2,949.98 x 1,974.72 um, 263 pins). The models keep the corners apart, for example ``m_axis_tvalid`` at 4.56, 2.54 and 1.68 ns from ``clk`` at ss, tt and ff. They rest on a route with violations and on typical-only SRAM views, so they are estimates, and they are build products that are not committed.
 
-8 What this run decided
+8 Antenna repair on the routed database (probe)
+-----------------------------------------------
+
+The route stage's antenna round (``ANTENNA_ROUTE_ROUNDS``, 0 in the committed settings) was tried on a copy of this run's routed database, with the DRT-1231 handling of section 5. ``repair_antennas`` found 3,185 antenna violations on 1,881 nets and placed 8,342 diodes in five iterations (it warns that one iteration suits a detailed route). The incremental route that followed stopped once on the same reset pin, and after the restart left 152,355 violations after its first pass and about 177,000 at 80% of its second, so the probe was stopped. Diodes at this count need room that the congested west does not have. It is not committed.
+
+9 What this run decided
 -----------------------
 
-The RTL is frozen at 4c53059, and the README states the outline. Detailed routing converges once the global router is stopped before it diverges. What remains is where global routing still overflows: the middle street over the header decision and the predictor, and the nets that then cross the top macro row over ``u_pay0``. Timing and electrical repair after global routing, and antenna repair, wait for that overflow to go.
+The RTL is frozen at 4c53059, and the README states the outline. Detailed routing converges once the global router is stopped before it diverges. What remains is where global routing still overflows: the middle street over the header decision and the predictor, and the nets that then cross the top macro row over ``u_pay0``. Timing and electrical repair after global routing, and antenna repair, wait for that overflow to go. After this run the flow mode also times the reset release, so that the clock-tree stage's hold repair meets removal at the core reset synchronizer (b078399, checked at the clock-tree stage on this run's placement only).
