@@ -6,26 +6,27 @@ Linnet-ISF runs
 
 Each run that decided something is listed below, with its record beside this file. Timing is the worst setup slack at ss, 1.60 V, 100 C with 5% derates and 0.4 ns uncertainty, with ideal clocks before the clock tree.
 
-===  ================================  =======  =====================  ===========  ==========  ==========  ==========  ========  ====  ==================
-Run  RTL                               Streams  Stage reached          Cells        WNS (ns)    TNS (ns)    Hold (ns)   Overflow  DRC   Area
-===  ================================  =======  =====================  ===========  ==========  ==========  ==========  ========  ====  ==================
-r01  working tree before c0034ae       16       detailed placement     114,484      -0.706      -72.2       +0.146      not run   not   3.07 mm2, 51%
-r02  d572479                           12       global placement       95,254 [1]   not timed   not timed   not timed   not run   not   0.73 mm2 cells [1]
-r03  d572479                           12       repair, stopped        95,254 [1]   not timed   not timed   not timed   not run   not   not reached
-r05  d572479                           12       detailed placement     96,646 [2]   -2.98       -1,115.6    not timed   not run   not   not recorded
-r06  03f7b76                           12       clock tree             110,834      -3.10       -1,712.5    +0.05       not run   not   1.10 mm2 cells
-r07  03f7b76                           12       global route           110,834      -10.70      not read    -0.21       201,136   not   1.10 mm2 cells
-r08  03f7b76                           12       global route           113,503      -2.91 [3]   -988.6 [3]  +0.05 [3]   192,952   not   1.16 mm2 cells
-r09  596b328, flow c6f7b06 to bcd7d41  12       global route, stopped  113,144 [5]  -1.70 [4]   -15.9 [4]   +0.05 [4]   42,003    not   1.13 mm2 cells
-r10  596b328, flow 827ead6             12       global route, stopped  111,986 [6]  -1.80 [4]   -70.6 [4]   +0.05 [4]   47,147    not   not recorded
-r11  596b328, flow 20b21e5             12       GDS, whole sign-off    117,574 [7]  -19.23      -7,745      -0.74 [8]   92,333    [9]   1.23 mm2, 55.6%
-r12  596b328 with a synthesis change   12       global route, stopped  not read     +0.10 [4]   0 [4]       +0.05 [4]   240,090   not   not recorded
-r13  596b328 with a predictor change   12       global route, stopped  not read     +0.02 [4]   0 [4]       +0.05 [4]   120,300   not   not recorded
-r14  596b328 with 243bacf's synthesis  12       global route [10]      not read     +0.04 [4]   0 [4]       +0.05 [4]   14,600    not   not recorded
-r15  4c53059 (frozen), flow 3718c33    12       GDS, whole sign-off    114,297 [7]  -5.41 [11]  -653.3      -0.05 [12]  14,278    [13]  1.19 mm2, 55.1%
-===  ================================  =======  =====================  ===========  ==========  ==========  ==========  ========  ====  ==================
+===  =================================  =======  =====================  ===========  ==========  ==========  ==========  ========  ====  ==================
+Run  RTL                                Streams  Stage reached          Cells        WNS (ns)    TNS (ns)    Hold (ns)   Overflow  DRC   Area
+===  =================================  =======  =====================  ===========  ==========  ==========  ==========  ========  ====  ==================
+r01  working tree before c0034ae        16       detailed placement     114,484      -0.706      -72.2       +0.146      not run   not   3.07 mm2, 51%
+r02  d572479                            12       global placement       95,254 [1]   not timed   not timed   not timed   not run   not   0.73 mm2 cells [1]
+r03  d572479                            12       repair, stopped        95,254 [1]   not timed   not timed   not timed   not run   not   not reached
+r05  d572479                            12       detailed placement     96,646 [2]   -2.98       -1,115.6    not timed   not run   not   not recorded
+r06  03f7b76                            12       clock tree             110,834      -3.10       -1,712.5    +0.05       not run   not   1.10 mm2 cells
+r07  03f7b76                            12       global route           110,834      -10.70      not read    -0.21       201,136   not   1.10 mm2 cells
+r08  03f7b76                            12       global route           113,503      -2.91 [3]   -988.6 [3]  +0.05 [3]   192,952   not   1.16 mm2 cells
+r09  596b328, flow c6f7b06 to bcd7d41   12       global route, stopped  113,144 [5]  -1.70 [4]   -15.9 [4]   +0.05 [4]   42,003    not   1.13 mm2 cells
+r10  596b328, flow 827ead6              12       global route, stopped  111,986 [6]  -1.80 [4]   -70.6 [4]   +0.05 [4]   47,147    not   not recorded
+r11  596b328, flow 20b21e5              12       GDS, whole sign-off    117,574 [7]  -19.23      -7,745      -0.74 [8]   92,333    [9]   1.23 mm2, 55.6%
+r12  596b328 with a synthesis change    12       global route, stopped  not read     +0.10 [4]   0 [4]       +0.05 [4]   240,090   not   not recorded
+r13  596b328 with a predictor change    12       global route, stopped  not read     +0.02 [4]   0 [4]       +0.05 [4]   120,300   not   not recorded
+r14  596b328 with 243bacf's synthesis   12       global route [10]      not read     +0.04 [4]   0 [4]       +0.05 [4]   14,600    not   not recorded
+r15  4c53059 (frozen), flow 3718c33     12       GDS, whole sign-off    114,297 [7]  -5.41 [11]  -653.3      -0.05 [12]  14,278    [13]  1.19 mm2, 55.1%
+r16  b078399 with outer streets halved  12       global route, stopped  not read     -1.87 [4]   -8.29 [4]   +0.05 [4]   9,993     not   not recorded
+===  =================================  =======  =====================  ===========  ==========  ==========  ==========  ========  ====  ==================
 
-r04 records the mutant check in CI, which has no layout stage. r12 and r13 ran in working copies and changed the flow and the RTL as their records say, and neither change is committed. Runs r06 and r07 used the flow of 317c0f4, and r08 that of 174e023. Cell counts leave out tap cells. r09 also records the global-route probes that chose its floorplan and placement settings.
+r04 records the mutant check in CI, which has no layout stage. r12, r13 and r16 ran in working copies and changed the flow and the RTL as their records say, and none of these changes is committed. Runs r06 and r07 used the flow of 317c0f4, and r08 that of 174e023. Cell counts leave out tap cells. r09 also records the global-route probes that chose its floorplan and placement settings.
 
 [1] After synthesis. The place stage at 12 streams did not converge (r03), so no placed count or timing is recorded for it.
 

@@ -6,7 +6,7 @@ Linnet-ISF is the LE Audio isochronous stream follower of a wideband Bluetooth p
 
 The picture shows the GDS of run r15, the frozen RTL to GDS, with met1 blue, met2 red, met3 green, met4 yellow and met5 grey. The eight SRAM macros stand in two rows with the logic in the street between them. Routing is densest in the west half, over the header decision and the predictor, where global routing still overflows.
 
-**The block is not signed off.** Run r15 took the frozen RTL (4c53059) from synthesis to GDS with the committed flow (3718c33) and ran the whole `signoff run`: SIGNOFF FAIL, with 21 checks passed, routing, antenna, drc, lvs, slack, clocks and electrical open in signoff/pending, and rtl failing only because its pending row was stale (the check itself passed and the row is gone). Global routing now leaves 14,278 overflowed tracks (92,333 in r11, most of them the router's own detours after 20 iterations, runs/r14.rst), detailed routing converges to 1,740 violations on 95 nets, the deck finds 2,002 violations and LVS 6 shorts, most of them where 42 nets cross the top macro row. Timing misses by 4.03 ns at ss on functional paths, because no repair runs after global routing while overflow is left, and the scan ports miss their func-mode budgets, which exceed the clock period (a limit that misstates func mode). The scan shift simulation, the four-state reset check and the floorplan check pass on r15's database.
+**The block is not signed off.** Run r15 took the frozen RTL (4c53059) from synthesis to GDS with the committed flow (3718c33) and ran the whole `signoff run`: SIGNOFF FAIL, with 21 checks passed, routing, antenna, drc, lvs, slack, clocks and electrical open in signoff/pending, and rtl failing only because its pending row was stale (the check itself passed and the row is gone). Global routing now leaves 14,278 overflowed tracks (92,333 in r11, most of them the router's own detours after 20 iterations, runs/r14.rst), detailed routing converges to 1,740 violations on 95 nets, the deck finds 2,002 violations and LVS 6 shorts, most of them where 42 nets cross the top macro row. Timing misses by 4.03 ns at ss on functional paths, because no repair runs after global routing while overflow is left, and the scan ports miss their func-mode budgets, which exceed the clock period (a limit that misstates func mode). The scan shift simulation, the four-state reset check and the floorplan check pass on r15's database. A probe that gives the middle street the outer streets' unused height (r16) cut the overflow to 9,993 tracks but lengthened the configuration read-back to -1.87 ns after the clock tree.
 
 ## Targets and results
 
