@@ -59,7 +59,7 @@ Iteration    r11         r15
 10                       1,740
 ===========  ==========  ==========
 
-The 1,740 violations that remain (1,417 shorts, 314 metal spacing) involve only 95 nets, and 1,143 of them are wires of 42 nets across ``u_pay0`` in the top macro row, where global routing laid their guides over the macro with overflow. The route has 10.64 m of wire and 1,100,915 vias, and 1,881 nets over the antenna ratio, since no antenna repair ran.
+The 1,740 violations that remain (1,417 shorts, 314 metal spacing) involve only 95 nets, and 1,143 of them are wires of 42 nets across ``u_pay0`` in the top macro row, where global routing laid their guides over the macro with overflow. Some of these nets run within the middle street just below the macro row and were detoured over it, and others join cells in the north street above ``u_pay0`` to the middle street, for example ``rst_core_n`` from its driver at y = 1,941 um and chains of wire buffers at y = 1,881 um. In the outer streets, over the width of the macros, stand 1,029 wire buffers (15,067 um2) and 481 fanout and slew buffers from the repairs, 2,168 other logic cells and 654 registers, of which only 170 belong to the macro wrappers: the repairs buffer long nets along straight lines across the macro rows, and legalization puts those buffers into the outer streets. The route has 10.64 m of wire and 1,100,915 vias, and 1,881 nets over the antenna ratio, since no antenna repair ran.
 
 4 Sign-off
 ----------
