@@ -52,6 +52,10 @@ if {$mode eq "func"} {
   set_case_analysis 1 [get_ports test_mode]
   # Shift mode: scan flops take their scan input
   set_case_analysis 1 [get_ports scan_en]
+  # Shift mode: both resets stay released while the chains shift, because a
+  # reset would clear the flops that hold the shifted data. The tester applies
+  # a reset only outside shift, with scan_en low.
+  set_case_analysis 1 [get_ports {rst_n presetn}]
 }
 
 # =============================================================================
@@ -117,32 +121,34 @@ if {$mode ne "shift"} {
 }
 
 # Scan ports, seven chains on clk and one on pclk
-# The flow times shift paths at the core period, so the scan budgets on clk
-# keep their share of the 40 ns shift period there.
-set scan_input  16.0
-set scan_output 18.0
-if {$mode eq "flow"} {
+# In shift mode they take the APB budgets at the 40 ns shift period. The flow
+# times shift paths at the core period, so there the budgets on clk keep their
+# share of that period. In func mode no tester drives or samples them, so they
+# are timed as ports with no outside delay, which keeps every scan path and
+# its hold check constrained against the core clock.
+if {$mode eq "func"} {
+  set scan_input  0.0
+  set scan_output 0.0
+} elseif {$mode eq "flow"} {
   set scan_input  [expr {16.0 * 13.333 / 40.0}]
   set scan_output [expr {18.0 * 13.333 / 40.0}]
+} else {
+  set scan_input  16.0
+  set scan_output 18.0
 }
 set_input_delay  {*}$core -max $scan_input  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_en}]
 set_input_delay  {*}$core -min 0.0          [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_en}]
 set_output_delay {*}$core -max $scan_output [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_output_delay {*}$core -min 0.0          [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay  {*}$apb  -max 16.0 [get_ports {scan_in[7]}]
-set_input_delay  {*}$apb  -min 0.0  [get_ports {scan_in[7]}]
-set_output_delay {*}$apb  -max 18.0 [get_ports {scan_out[7]}]
-set_output_delay {*}$apb  -min 0.0  [get_ports {scan_out[7]}]
-
-if {$mode eq "flow"} {
-  # Flow mode: reset release
-  # Shift mode bypasses the reset synchronizers, so rst_n and presetn reach
-  # the flops' reset pins directly and must meet removal there from a release
-  # at the clock edge. The flow mode times that release, so that the hold
-  # repair meets removal in both modes.
-  set_input_delay {*}$core -min 0.0 [get_ports rst_n]
-  set_input_delay {*}$apb  -min 0.0 [get_ports presetn]
+if {$mode eq "func"} {
+  set_input_delay  {*}$apb  -max 0.0  [get_ports {scan_in[7]}]
+  set_output_delay {*}$apb  -max 0.0  [get_ports {scan_out[7]}]
+} else {
+  set_input_delay  {*}$apb  -max 16.0 [get_ports {scan_in[7]}]
+  set_output_delay {*}$apb  -max 18.0 [get_ports {scan_out[7]}]
 }
+set_input_delay  {*}$apb  -min 0.0  [get_ports {scan_in[7]}]
+set_output_delay {*}$apb  -min 0.0  [get_ports {scan_out[7]}]
 
 # =============================================================================
 # Exceptions
@@ -153,12 +159,10 @@ if {$mode ne "shift"} {
   # rst_n and presetn are asserted without a clock and released through
   # isf_rst_sync, so only their delay to the synchronizer is bounded.
   set_max_delay 13.333 -ignore_clock_latency -from [get_ports {rst_n presetn}]
-}
-if {$mode eq "func"} {
   # Asynchronous resets, hold
-  # In func mode the resets reach only the synchronizers' flops, whose release
-  # the two stages resolve, and an assertion has no hold relation to any
-  # clock edge. The flow mode keeps these checks (see its reset release).
+  # Outside shift the resets reach only the synchronizers' flops, whose
+  # release the two stages resolve, and an assertion has no hold relation to
+  # any clock edge.
   set_false_path -hold -from [get_ports {rst_n presetn}]
 }
 

@@ -37,7 +37,7 @@ Clock              Period     Mode   Note
 ``clk``, ``pclk``  40 ns      shift  Scan shift, ``scan_en`` and ``test_mode`` high
 =================  =========  =====  ==============================================
 
-The block's timing assumes the port budgets in the following table, counted from the mean clock arrival at the block's registers. The chip must meet the other half of each budget.
+The block's timing assumes the port budgets in the following table, counted from the mean clock arrival at the block's registers. The chip must meet the other half of each budget. The scan ports carry no functional data, so in func mode they have no budget and are timed as ports at the clock edge.
 
 ============  ===========  ============  =============================
 Interface     Input delay  Output delay  Driver and load assumed
@@ -46,6 +46,7 @@ Interface     Input delay  Output delay  Driver and load assumed
 ``m_axis_*``  5.3 ns       5.3 ns        sky130_fd_sc_hd__buf_2, 20 fF
 APB           16 ns        18 ns         sky130_fd_sc_hd__buf_2, 20 fF
 Scan (shift)  16 ns        18 ns         sky130_fd_sc_hd__buf_2, 20 fF
+Scan (func)   0 ns         0 ns          sky130_fd_sc_hd__buf_2, 20 fF
 Clock ports   .            .             sky130_fd_sc_hd__clkbuf_8
 ============  ===========  ============  =============================
 
@@ -54,7 +55,7 @@ Clock ports   .            .             sky130_fd_sc_hd__clkbuf_8
 
 ``rst_n`` resets the core and ``presetn`` the APB side. Both are active low, asserted asynchronously and released inside the block through two-flop synchronizers, so the chip may drive them from any domain. Each must stay low for at least 250 ns with both clocks running. The resets may be applied alone or together and released in either order. While the core is in reset, ``s_axis_tready`` is low and the demodulator's beats are lost, ``m_axis_tvalid`` is low, and APB accesses end with ``pslverr``. A reset of the APB side alone does not disturb following. The full behaviour, including accesses cut off by a reset, is given in the Linnet-ISF interface, section 3.
 
-In scan mode ``test_mode`` bypasses both reset synchronizers, so the resets then act directly on the flops.
+In scan mode ``test_mode`` bypasses both reset synchronizers, so the resets then act directly on the flops. The tester must hold both resets high (released) for the whole of every shift, because a reset during shift clears the chains. A reset in scan mode is applied only with ``scan_en`` low, and is then released at least one shift period before ``scan_en`` rises. The shift mode's timing holds ``rst_n`` and ``presetn`` high by case analysis and times no reset path.
 
 5 Demodulator stream
 --------------------

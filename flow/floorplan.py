@@ -82,17 +82,20 @@ site = next(found for found in sites if found)
 site_width = site.getWidth()
 row_height = site.getHeight()
 
-# The core is sized so that cells and macros fill 48% of it, at 1.5:1.
-utilization = float(env["CORE_UTILIZATION"])
-aspect = float(env["CORE_ASPECT"])
-core_area = (cell_area + macro_area) / utilization
-core_width = round(math.sqrt(core_area * aspect) * dbu / site_width) * site_width
-core_height = round(math.sqrt(core_area / aspect) * dbu / row_height) * row_height
+# Outline
+# The core was sized at RTL freeze so that cells and macros filled 48% of it at
+# 1.5:1. It is fixed from then on, so a later netlist cannot move it.
+core_width = round(float(env["CORE_WIDTH_UM"]) * dbu)
+core_height = round(float(env["CORE_HEIGHT_UM"]) * dbu)
+if core_width % site_width or core_height % row_height:
+    fail(f"core {core_width / dbu} x {core_height / dbu} um is off the site grid")
 margin_x = round(float(env["CORE_MARGIN_UM"]) * dbu / site_width) * site_width
 margin_y = round(float(env["CORE_MARGIN_UM"]) * dbu / row_height) * row_height
 
 core = (margin_x, margin_y, margin_x + core_width, margin_y + core_height)
 die = (0, 0, core[2] + margin_x, core[3] + margin_y)
+if (die[2], die[3]) != (round(float(env["DIE_WIDTH_UM"]) * dbu), round(float(env["DIE_HEIGHT_UM"]) * dbu)):
+    fail(f"die {die[2] / dbu} x {die[3] / dbu} um against the fixed outline")
 tcl("initialize_floorplan -site unithd"
     f" -die_area {{{' '.join(str(value / dbu) for value in die)}}}"
     f" -core_area {{{' '.join(str(value / dbu) for value in core)}}}")

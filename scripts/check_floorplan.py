@@ -12,7 +12,6 @@ import odb
 from openroad import Design, Tech
 
 SETTINGS = "flow/settings.mk"
-TOLERANCE = 0.005
 
 failures = []
 notes = []
@@ -68,19 +67,26 @@ cells = [inst for inst in insts if not inst.getMaster().isBlock()]
 
 core_width = (core.xMax() - core.xMin()) / dbu
 core_height = (core.yMax() - core.yMin()) / dbu
+die_width = (die.xMax() - die.xMin()) / dbu
+die_height = (die.yMax() - die.yMin()) / dbu
+fixed = [float(settings[name]) for name in ("DIE_WIDTH_UM", "DIE_HEIGHT_UM", "CORE_WIDTH_UM", "CORE_HEIGHT_UM")]
+check(die.xMin() == 0 and die.yMin() == 0 and abs(die_width - fixed[0]) < 0.001 and abs(die_height - fixed[1]) < 0.001,
+      f"die {die_width:.2f} x {die_height:.2f} um against the fixed {fixed[0]:.2f} x {fixed[1]:.2f} um")
+check(abs(core_width - fixed[2]) < 0.001 and abs(core_height - fixed[3]) < 0.001,
+      f"core {core_width:.2f} x {core_height:.2f} um against the fixed {fixed[2]:.2f} x {fixed[3]:.2f} um")
 aspect = float(settings["CORE_ASPECT"])
 check(abs(core_width / core_height - aspect) <= aspect * 0.01,
-      f"core {core_width:.1f} x {core_height:.1f} um, aspect {core_width / core_height:.3f} against {aspect}")
+      f"core aspect {core_width / core_height:.3f} against {aspect}")
 
+# The outline was sized at freeze, so the starting utilization of a later
+# netlist is reported, not held.
 starting_cells = odb.dbDoubleProperty_find(block, "starting_cell_area_um2")
 starting_macros = odb.dbDoubleProperty_find(block, "starting_macro_area_um2")
 if starting_cells is None or starting_macros is None:
     check(False, "the database holds no starting areas from the floorplan stage")
 else:
-    target = float(settings["CORE_UTILIZATION"])
     starting = (starting_cells.getValue() + starting_macros.getValue()) / area(core)
-    check(abs(starting - target) <= TOLERANCE,
-          f"starting utilization {100 * starting:.1f}% against {100 * target:.0f}%")
+    print(f"NOTE starting utilization {100 * starting:.1f}% (48% at freeze)")
 
 placed_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in insts) / dbu ** 2
 print(f"NOTE placed utilization {100 * placed_area / area(core):.1f}% with taps, repair buffers and macros")

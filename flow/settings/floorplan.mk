@@ -2,9 +2,14 @@
 # floorplan.mk    Floorplan and power grid settings
 # =============================================================================
 
+# Outline fixed at RTL freeze (4c53059): 48% at 1.5:1
+export CORE_WIDTH_UM        := 2929.74
+export CORE_HEIGHT_UM       := 1952.96
+export CORE_MARGIN_UM       := 10
+export DIE_WIDTH_UM         := 2949.98
+export DIE_HEIGHT_UM        := 1974.72
 export CORE_UTILIZATION     := 0.48
 export CORE_ASPECT          := 1.5
-export CORE_MARGIN_UM       := 10
 export MACRO_ROW_TOP        := u_tbl_stream u_pay0 u_pay1 u_key
 export MACRO_ROW_BOTTOM     := u_tbl_group u_pay2 u_pay3 u_desc
 export MACRO_HALO_UM        := 4

@@ -36,7 +36,7 @@ The following table compares the specification's targets with the latest measure
 
 ## Outline and RTL freeze
 
-The RTL is frozen at 4c53059. Two changes came before it, each from a run: synthesis maps register arrays entry by entry (243bacf), which the rtl check of run r11 called for, and the predictor no longer reads every stream's anchor and event_start in its coming-stream select (4c53059), two of the largest roots of the nets through overflowed routing cells in r11 (runs/r14.rst, runs/r15.rst). At 4c53059 synthesis gives 95,472 cells with 725,571 um2 of cell area (sky130_fd_sc_hd at ss, the eight macros excluded). With its flops replaced by scan flops the netlist has 845,901 um2 of cells, and the eight SRAM macros add 1,901,004 um2. At 48% starting utilization and 1.5:1 the floorplan stage derives the following outline, to be fixed in the limits.
+The RTL is frozen at 4c53059. Two changes came before it, each from a run: synthesis maps register arrays entry by entry (243bacf), which the rtl check of run r11 called for, and the predictor no longer reads every stream's anchor and event_start in its coming-stream select (4c53059), two of the largest roots of the nets through overflowed routing cells in r11 (runs/r14.rst, runs/r15.rst). At 4c53059 synthesis gives 95,472 cells with 725,571 um2 of cell area (sky130_fd_sc_hd at ss, the eight macros excluded). With its flops replaced by scan flops the netlist has 845,901 um2 of cells, and the eight SRAM macros add 1,901,004 um2. At 48% starting utilization and 1.5:1 the floorplan stage derived the following outline. It is now fixed: flow/settings/floorplan.mk gives it as figures, the floorplan stage stops on any other, the floorplan check holds the die and core to them, and the limits hold the die area to 5,825,400 um2.
 
 | Outline | Width (um) | Height (um) | Area (um2) |
 |---|---|---|---|
