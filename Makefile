@@ -28,7 +28,7 @@ KIT_OUTPUTS := $(KIT_DIR)/views.tcl $(KIT_DIR)/cells.tcl $(KIT_DIR)/rc.tcl
 FLOW_COMMON := flow/settings.mk flow/load.tcl $(SDC) $(KIT_DIR)/kit.done
 
 .PHONY: all kit synth floorplan pdn global scan place cts route_global route finish gds views layout-picture signoff report congestion scan-shift scan-shift-case check-reset-x ci ci-signoff ci-flow early \
-        check-floorplan check-floorplan-cases model-test units model picture clean rc-fit rc-check slack-shift FORCE
+        check-floorplan check-floorplan-cases check-rdmux model-test units model picture clean rc-fit rc-check slack-shift FORCE
 
 all: place report
 
@@ -248,6 +248,22 @@ check-floorplan-cases: $(CHECK_DB)
 	  grep "FAIL" $(BUILD)/cases/$$(basename $$case .py).txt | sed 's/^/  /'; \
 	done
 
+# Undriven read multiplexer wires of the synthesis log traced to array
+# entries, and two damaged copies of the log, which must fail
+RDMUX := $(BUILD)/rdmux
+check-rdmux: $(BUILD)/synth.v
+	@mkdir -p $(REPORTS)
+	$(PYTHON) scripts/trace_rdmux.py dump --flow flow/synth.tcl --out $(RDMUX)
+	$(PYTHON) scripts/trace_rdmux.py check --log $(LOGS)/synth.log --dump $(RDMUX) | tee $(REPORTS)/rdmux.txt
+	@for kind in inside garbled; do \
+	  $(PYTHON) tests/cases/rdmux/bad_warning.py $(LOGS)/synth.log $(RDMUX)/postmap.json $(RDMUX)/$$kind.log \
+	    --kind $$kind > /dev/null || exit 1; \
+	  if $(PYTHON) scripts/trace_rdmux.py check --log $(RDMUX)/$$kind.log --dump $(RDMUX) > $(RDMUX)/$$kind.txt 2>&1; then \
+	    echo "check-rdmux: passed a log with a $$kind warning"; exit 1; \
+	  fi; \
+	  grep "^FAIL" $(RDMUX)/$$kind.txt | sed 's/^/  /'; \
+	done
+
 EARLY_DB ?= $(BUILD)/place.odb
 early: $(EARLY_DB)
 	$(SIGNOFF) run $(CONFIG) --early $(EARLY_DB)
@@ -260,6 +276,7 @@ ci: ci-signoff model-test units
 	$(MAKE) ci-flow
 	$(MAKE) check-floorplan CHECK_DB=$(BUILD)/scan.odb
 	$(MAKE) check-floorplan-cases CHECK_DB=$(BUILD)/scan.odb
+	$(MAKE) check-rdmux
 	$(MAKE) early EARLY_DB=$(BUILD)/scan.odb
 
 # =============================================================================
