@@ -371,7 +371,7 @@ module isf_regs #(
   // ===========================================================================
 
   logic [31:0]                register_read;
-  logic [N_STREAMS-1:0][31:0] stream_pick;
+  logic [7:0][31:0]           word_pick;
   logic [31:0]                stream_read;
 
   always_comb begin
@@ -395,28 +395,30 @@ module isf_regs #(
     endcase
   end
 
-  // Word, then stream
+  // Stream, then word
+  // A stream's words lie far apart, each beside its readers, so every word
+  // position selects its stream first and only eight words travel on.
   always_comb begin
-    for (int s = 0; s < N_STREAMS; s++) begin
-      case (access_addr[2:0])
-        3'd0:    stream_pick[s] = stream_word[s][0];
-        3'd1:    stream_pick[s] = stream_word[s][1];
-        3'd2:    stream_pick[s] = stream_word[s][2];
-        3'd3:    stream_pick[s] = stream_word[s][3];
-        3'd4:    stream_pick[s] = stream_word[s][4];
-        3'd5:    stream_pick[s] = stream_word[s][5];
-        3'd6:    stream_pick[s] = stream_word[s][6];
-        default: stream_pick[s] = stream_word[s][7];
-      endcase
+    for (int w = 0; w < 8; w++) begin
+      word_pick[w] = '0;
+      for (int s = 0; s < N_STREAMS; s++) begin
+        if (access_stream_index == 5'(s))
+          word_pick[w] = word_pick[w] | stream_word[s][w];
+      end
     end
   end
 
   always_comb begin
-    stream_read = '0;
-    for (int s = 0; s < N_STREAMS; s++) begin
-      if (access_stream_index == 5'(s))
-        stream_read = stream_read | stream_pick[s];
-    end
+    case (access_addr[2:0])
+      3'd0:    stream_read = word_pick[0];
+      3'd1:    stream_read = word_pick[1];
+      3'd2:    stream_read = word_pick[2];
+      3'd3:    stream_read = word_pick[3];
+      3'd4:    stream_read = word_pick[4];
+      3'd5:    stream_read = word_pick[5];
+      3'd6:    stream_read = word_pick[6];
+      default: stream_read = word_pick[7];
+    endcase
   end
 
   // Register and stream words are taken in the execute cycle, one cycle

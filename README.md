@@ -45,6 +45,8 @@ The RTL is frozen at 4c53059. Two changes came before it, each from a run: synth
 
 The core width is a whole number of sites (0.46 um) and the height a whole number of rows (2.72 um), so the ratio is 1.5001:1.
 
+One RTL change followed the freeze. The APB read-back of the per-stream configuration words selects the stream first for each word position and then the word (isf_regs.sv, read data), where it selected the word within each stream first. A stream's words lie far apart, each beside its readers, so the old order drew every word of a stream together across the middle street. The read value and its cycle are unchanged. Global-route overflow fell from 14,278 to 8,401 tracks with equal timing (runs/r17.rst), and synthesis gives 95,067 cells with 724,726 um2. The bench, coverage and mutant checks pass on it (90% of all and 85% of control mutants).
+
 ## Use
 
 The test command is `make ci`, which CI runs through `.ci/run`.
