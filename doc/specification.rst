@@ -287,7 +287,7 @@ Every source but the claim presents its stream as a one-hot register, so that th
 
 An operation on the stream whose record is in the write stage reads that record instead of the stored one, so operations on one stream in consecutive cycles see every earlier result. The decision stage also allows for the rest of the write stage. The slot claimed there is left out of the free list, the frames it closes count against the room in the frame queue, and a slot event of a frame it closes is treated as discarded.
 
-A claim never waits. When the frame queue has no room for the frames the claim would close, it is refused as a slot overflow. A flush, a reload or a slot event that needs room in the frame queue stays at its source until the read-out has made room, and the frame read for a CCM job waits for a cycle without a claim.
+The frame queue holds eight closed frames, the one being sent among them, and the flush queue holds eight flush requests. A claim never waits. When the frame queue has no room for the frames the claim would close, it is refused as a slot overflow. A flush, a reload or a slot event that needs room in the frame queue stays at its source until the read-out has made room, and the frame read for a CCM job waits for a cycle without a claim.
 
 10 Decryption
 -------------
@@ -383,6 +383,9 @@ Error outcomes              Each case of the errors scenario, and STATUS after t
 Anchor correction           The drift scenario loses PDUs without it.
 Pool overflow               Exactly the claims beyond 32 slots are dropped.
 Race detection              A loop register write near an advance is refused.
+Frame queue hold            The result that arrives while its frame's flush waits for room is
+                            discarded, and the errors scenario without its stall gives the
+                            same frames and statistics.
 Loop registers              Read-back masks
 ==========================  ===================================================================
 
@@ -402,6 +405,9 @@ go                                                Core cycle counter T is set to
 beat <T> <chan> <phy> <tdata> <ts> <keep> <last>  Beat presented with ``s_axis_tvalid`` in core cycle T (decimal, strictly
                                                   increasing). tdata, ts and keep are hex.
 idle <T>                                          Run until cycle T with no beats.
+ready <T> <level>                                 ``m_axis_tready`` from core cycle T (decimal, in time order with the
+                                                  beat and idle records). Level 0 holds it low, and level 1 returns it
+                                                  to the run's own drive.
 end                                               End of the stimulus.
 ================================================  ========================================================================
 
@@ -437,11 +443,14 @@ longft     CIS with a 4 s ISO interval, FT 9, NSE 4, encrypted. Capture  85,003
            time jumps one ISO interval per event, crosses 2^32, and
            event numbers cross 2^32. A burst is received two events
            after the rest of its frame.
-errors     Untracked addresses, wrong channel, timestamp between         37,412
+errors     Untracked addresses, wrong channel, timestamp between         47,293
            windows, timestamp one cycle before a window, a zero byte
            after the CRC, pool overflow by 35 claims, open pair, a PDU
            of the open pair outside its windows, statistics clear,
-           tracked address with CTRL.enable at 0.
+           tracked address with CTRL.enable at 0. Then a read-out
+           stall fills the frame queue with eight flushed frames, so
+           that the flush of the next frame waits for room while the
+           MIC result of its only burst arrives.
 workload   12 encrypted BISes, six at a time on disjoint channel maps.   49,149
            Each event brings ten PDUs of maximum length (247 bytes with
            MIC) and two of 151 bytes within about 900 cycles, so up to
@@ -477,6 +486,8 @@ The follower has the following known limitations.
 
 * The NPI bit is not interpreted (section 7.2).
 * The two streams of a pair share CRC init, key index, IRC and PTO. BISes of one BIG whose CRC init or IV differ use separate pairs.
+* A read-out stall can change a frame. When a frame's flush waits for room in the frame queue and its last burst passes its MIC during the wait, the flush is served first once room appears (section 9.4) and the frame is sent flushed without that burst. This contradicts the Linnet-ISF interface, section 5.2, and is an open design issue.
+* A read-out stall long enough for more than eight flush requests to wait behind one that waits for room overflows the flush queue, and the aligner's assertion on it fails. With one stream this takes about 12 events of stall, with nine or more streams about one ISO interval. It is an open design issue.
 * A CIS PDU whose SN matches the last one seen and whose last payload is not yet past its flush point is taken as a retransmission. If two payloads in a row were lost and both acknowledged within the flush timeout, the next one is misnumbered and fails its MIC.
 
 15 References

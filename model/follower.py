@@ -11,6 +11,10 @@ MASK39 = (1 << 39) - 1
 SLOTS = 32
 CONTEXTS = 8
 
+# Closed frames that the aligner's frame queue holds, the one being sent
+# included. A close that finds the queue full waits at its source.
+FRAME_QUEUE = 8
+
 # Timing bounds in core cycles, used only to prove that no outcome rests on an
 # order that the design leaves free. Offsets are from beat 0 (T0) or from the
 # last beat (TL) of a PDU.
@@ -116,6 +120,10 @@ class Follower:
         self.contexts = []
         self.ccm_free = (-10**9, -10**9)
         self.readout_free = (-10**9, -10**9)
+        self.stalls = []
+        self.queue = []
+        self.holds = []
+        self.held_discards = 0
         self.burst_results = {}
         self.output = [[] for _ in range(n_streams)]
         self.events = []
@@ -284,6 +292,11 @@ class Follower:
 
         # a newly enabled stream starts with no flow state and no frames
         self.flow[s] = None
+        if self.frames[s].open:
+            what = f'reload of stream {s}'
+            self.check_holds(interval, what)
+            if not self.room(interval, len(self.frames[s].open), what):
+                raise Race(f'{what} at {interval} waits for room in the frame queue')
         for frame in list(self.frames[s].open):
             self.close(s, frame, interval)
         self.frames[s].base = None
@@ -700,12 +713,21 @@ class Follower:
 
     def claim(self, s, number, burst, bn, interval, pdu):
         state = self.frames[s]
+
+        # frames of a held flush are still open to the lane
+        for hold in self.holds_at(interval):
+            if hold['stream'] == s and (number in hold['frames'] or number >= min(hold['frames']) + 2):
+                raise Race(f'PDU {pdu.index}: claim for frame {number} meets the held flush of its stream')
         if state.base is not None and number < state.base:
             return 'duplicate (late)'
         frame = self.find(s, number)
         if frame is None:
-            for older in [f for f in state.open if f.number <= number - 2]:
-                self.close(s, older, interval)
+            older = [f for f in state.open if f.number <= number - 2]
+            if older and not self.room(interval, len(older) + self.complete_after(s, older),
+                                       f'PDU {pdu.index}: claim for frame {number}'):
+                return 'overflow'
+            for f in older:
+                self.close(s, f, interval)
             if any(f.number > number for f in state.open):
                 return 'duplicate (late)'
         else:
@@ -744,9 +766,24 @@ class Follower:
         self.burst_results[(s, number, burst)] = (interval, ok)
         frame = self.find(s, number)
         if frame is None or frame.pending_pdu.get(burst) is not pdu:
-            self.free_slot(pdu.slot, interval)
             pdu.outcome = 'discarded (frame closed)'
+
+            # A result that comes while a flush waits for room stays behind that
+            # flush, so its slot returns only after the hold.
+            holds = self.holds_at(interval)
+            if not holds:
+                self.free_slot(pdu.slot, interval)
+                return
+            end = (max([interval[0]] + [h['end'][0] for h in holds]),
+                   max([interval[1]] + [h['end'][1] for h in holds]))
+            for hold in holds:
+                if (hold['stream'] == s and number in hold['frames'] and interval[0] > hold['start'][1] + MARGIN
+                        and interval[1] < hold['end'][0] - MARGIN):
+                    self.held_discards += 1
+            self.slots_held[pdu.slot] = end
+            self.schedule((end[0] + end[1]) // 2, self.release, [pdu.slot], end)
             return
+        self.check_holds(interval, f'result of PDU {pdu.index}')
         frame.pending &= ~(1 << burst)
         del frame.pending_pdu[burst]
         if not ok:
@@ -764,8 +801,22 @@ class Follower:
         pdu.outcome = 'received'
         self.emit_complete(s, interval)
 
+    def complete_after(self, s, closing):
+        """Complete frames that follow the closing ones and close with them."""
+        count = 0
+        for frame in self.frames[s].open:
+            if frame in closing:
+                continue
+            if frame.received != (1 << frame.bn) - 1:
+                break
+            count += 1
+        return count
+
     def emit_complete(self, s, interval):
         state = self.frames[s]
+        complete = self.complete_after(s, [])
+        if complete and not self.room(interval, complete, f'completion of stream {s}'):
+            raise Race(f'stream {s}: a completed frame waits for room in the frame queue at {interval}')
         while state.open:
             frame = state.open[0]
             if frame.received != (1 << frame.bn) - 1:
@@ -774,12 +825,69 @@ class Follower:
 
     def flush(self, s, number, interval):
         state = self.frames[s]
-        for frame in list(state.open):
-            if frame.number <= number:
-                self.close(s, frame, interval)
+        closing = [f for f in state.open if f.number <= number]
+        if closing:
+            what = f'flush of stream {s} frame {number}'
+            self.check_holds(interval, what)
+            for frame in closing:
+                self.check_close(s, frame, interval)
+            entry = self.enter_queue(interval, len(closing) + self.complete_after(s, closing), what, s,
+                                     [f.number for f in closing])
+            for frame in closing:
+                self.close(s, frame, entry, checked=False)
+            interval = entry
         if state.base is None or state.base < number + 1:
             state.base = number + 1
         self.emit_complete(s, interval)
+
+    # ------------------------------------------------------------------
+    # frame queue
+
+    def room(self, interval, needed, what):
+        """True when the frame queue certainly has room, False when it certainly has none."""
+        self.queue = [e for e in self.queue if e[1][1] >= interval[0] - 10000]
+        most = sum(1 for entered, left in self.queue
+                   if entered[0] <= interval[1] + MARGIN and left[1] >= interval[0] - MARGIN)
+        least = sum(1 for entered, left in self.queue
+                    if entered[1] + MARGIN < interval[0] and left[0] > interval[1] + MARGIN)
+        if most + needed <= FRAME_QUEUE:
+            return True
+        if least == most:
+            return False
+        raise Race(f'{what} at {interval}: the frame queue may or may not have room')
+
+    def enter_queue(self, interval, needed, what, s, numbers):
+        """Interval at which frames closed by a flush enter the frame queue."""
+        if self.room(interval, needed, what):
+            return interval
+        waiting = sorted(left for entered, left in self.queue
+                         if entered[1] + MARGIN < interval[0] and left[0] > interval[1] + MARGIN)
+        release = waiting[len(waiting) + needed - FRAME_QUEUE - 1]
+        end = (release[0] + 1, release[1] + 3)
+        self.holds.append({'start': interval, 'end': end, 'stream': s, 'frames': numbers})
+        self.notes.append(f'{what} at {interval} waits for room until {end}')
+        return end
+
+    def holds_at(self, interval):
+        return [h for h in self.holds if overlap((h['start'][0], h['end'][1]), interval)]
+
+    def check_holds(self, interval, what):
+        """Flushes, reloads and slot events wait behind a flush that waits for room."""
+        for hold in self.holds_at(interval):
+            raise Race(f'{what} at {interval} waits behind the held flush of stream {hold["stream"]}')
+
+    def ready_time(self, t, cycles, late):
+        """Time at which `cycles` cycles with m_axis_tready high have passed since t."""
+        for start, end in self.stalls:
+            start, end = (start, end + 2) if late else (start + 2, end)
+            if end <= t:
+                continue
+            if start >= t + cycles:
+                break
+            if start > t:
+                cycles -= start - t
+            t = end
+        return t + cycles
 
     def check_close(self, s, frame, interval):
         for burst in range(frame.bn):
@@ -820,8 +928,10 @@ class Follower:
 
         # read-out is serial, and slots return after the frame's last beat
         start = (max(interval[0] + 2, self.readout_free[0]), max(interval[1] + 4, self.readout_free[1]))
-        end = (start[0] + len(beats) + 2, start[1] + 4 * len(beats) + 24)
+        end = (self.ready_time(start[0], len(beats), False) + 2,
+               self.ready_time(start[1], 4 * len(beats) + 24, True))
         self.readout_free = end
+        self.queue.append((interval, end))
         for slot in slots:
             self.slots_held[slot] = end
         self.schedule((end[0] + end[1]) // 2, self.release, slots, end)
@@ -840,6 +950,7 @@ class Follower:
         pdus = []
         last_t = None
         started = False
+        stall_from = None
         for record in records:
             kind = record[0]
             if kind == 'cfg':
@@ -873,10 +984,22 @@ class Follower:
             elif kind == 'idle':
                 last_t = record[1]
                 actions.append(('idle', last_t))
+            elif kind == 'ready':
+                if last_t is not None and record[1] < last_t:
+                    raise ValueError(f'ready record at T={record[1]} is not in time order')
+                last_t = record[1]
+                if record[2] == 0 and stall_from is None:
+                    stall_from = last_t
+                elif record[2] == 1 and stall_from is not None:
+                    self.stalls.append((stall_from, last_t))
+                    stall_from = None
+                actions.append(('idle', last_t))
             elif kind == 'end':
                 break
         if open_pdus:
             raise ValueError('a PDU has no last beat')
+        if stall_from is not None:
+            raise ValueError(f'm_axis_tready is held low from T={stall_from} to the end')
         return actions, pdus, last_t
 
     def run(self, records):

@@ -84,6 +84,9 @@ def build(name):
     queue = ccm_queue(pdus)
     if queue < getattr(builder, 'ccm_queue', 0):
         raise SystemExit(f'{name}: at most {queue} PDUs wait for the CCM, {builder.ccm_queue} needed')
+    if model.held_discards < getattr(builder, 'held_discards', 0):
+        raise SystemExit(f'{name}: {model.held_discards} results arrive while the flush of their frame waits for '
+                         f'room, {builder.held_discards} needed')
 
     records = [r for r in records if r[0] != 'end']
     for index in range(9):
@@ -112,6 +115,8 @@ def write(name, directory, command):
                 stim.write(f'beat {t} {chan} {phy} {tdata:08x} {ts:08x} {keep:x} {last}\n')
             elif r[0] == 'idle':
                 stim.write(f'idle {r[1]}\n')
+            elif r[0] == 'ready':
+                stim.write(f'ready {r[1]} {r[2]}\n')
             else:
                 stim.write(f'{r[0]}\n')
     frames = 0

@@ -28,6 +28,7 @@ class Builder:
         self.pre = []
         self.live = []
         self.pdus = []
+        self.stalls = []
         self.streams = {}
         self.keys = {}
         self.origin = origin
@@ -120,6 +121,10 @@ class Builder:
     def t_of(self, capture):
         """Bench cycle at which capture time `capture` is reached."""
         return (capture - self.origin) & MASK32
+
+    def stall(self, t_start, t_end):
+        """m_axis_tready held low from bench cycle t_start to t_end."""
+        self.stalls.append((t_start, t_end))
 
     def live_write(self, t_min, addr, data, t_max=None):
         """APB write placed at the first gap in the beats at or after t_min."""
@@ -234,6 +239,12 @@ class Builder:
         for t, addr, data in placed:
             timeline.append((t, 0, ('idle', t)))
             timeline.append((t, 0, ('cfg', addr, data)))
+        taken = set(beat_times)
+        for t_start, t_end in self.stalls:
+            for t, value in ((t_start, 0), (t_end, 1)):
+                while t in taken:
+                    t += 1
+                timeline.append((t, 0, ('ready', t, value)))
         timeline.sort(key=lambda item: (item[0], item[1]))
         for t, kind, record in timeline:
             records.append(record)
@@ -693,6 +704,29 @@ def errors():
     st, sched = streams[3], scheds[3]
     b.add_pdu(st.aa, sched.start(e0 + 7, 2), sched.channel(e0 + 7, 2), make_body(0, bytes(8), st.crc_init),
               latency=88, note='disabled')
+
+    # Frame queue hold: stream 6 alone, enabled again after the errors above.
+    # The read-out is stalled while eight flushed frames fill the frame queue,
+    # so the flush of frame a8 waits for room. The long copy of burst 1 in
+    # subevent 3 gets its MIC result during that wait, and its slot event
+    # follows the flush as soon as the read-out makes room.
+    b.key(7)
+    hold_anchor = b.origin + 31000
+    a0 = 0x5000
+    st = b.stream(6, 0x2E4D_61B3, 0, bn=2, nse=4, sub_interval=160, iso=640, anchor=hold_anchor,
+                  event_start=a0, ww=8, max_latency=150, encrypted=True)
+    b.pair(3, crc_init=0x61C0DE, key_index=7, irc=2)
+    b.live_write(29000, 0x010, 1 << 6)
+    b.live_write(29500, 0x004, MIN_LATENCY << 16 | 1)
+    sched = Schedule(b, st)
+    for j in range(8):
+        send(b, sched, a0 + j, 0, (a0 + j) * 2, 0, 8, 'ok')
+    send(b, sched, a0 + 8, 3, (a0 + 8) * 2 + 1, 0, 243, 'ok', latency=MIN_LATENCY + 8)
+    for j in (10, 11):
+        for k in (0, 1):
+            send(b, sched, a0 + j, k, (a0 + j) * 2 + k, 0, 8, 'ok')
+    b.stall(b.t_of(sched.start(a0)) + 100, b.t_of(sched.start(a0 + 8)) + 1180)
+    b.held_discards = 1
     b.drain = 9000
     return b
 

@@ -168,8 +168,28 @@ def test_errors_outcomes():
     assert outcomes['extra byte'] == 'crc error'
     assert outcomes['open pair, outside window'] == 'window miss (time)'
     assert outcomes['disabled'] == 'address miss'
+    # following is enabled again for the frame queue hold at the end
     status = model.read_register(0x008)
-    assert (status >> 8) & 0x3F == 32 and status & 2 == 0, hex(status)
+    assert (status >> 8) & 0x3F == 32 and status & 2 == 2, hex(status)
+
+
+def test_frame_queue_hold():
+    """A result that arrives while its frame's flush waits for room is discarded, as without the stall."""
+    builder, model, pdus, truth = run_scenario('errors')
+    assert model.held_discards == 1
+    held = [p for p in pdus if p.decision and p.decision['stream'] == 6 and p.outcome.startswith('discarded')]
+    assert len(held) == 1 and held[0].decision['length'] == 247
+    frame = [f for f in model.output[6] if f[1][3] == held[0].decision['frame']]
+    assert len(frame) == 1 and len(frame[0]) == 2 and (frame[0][0][3] >> 8) & 1
+
+    free = scenarios.errors()
+    free.stalls = []
+    end = max(t for t, _, _ in free.schedule_beats()) + free.drain
+    records, _ = free.records(end)
+    other = Follower(16)
+    other.run(records)
+    assert other.held_discards == 0
+    assert other.output == model.output and other.stats == model.stats
 
 
 def test_cis_numbering():

@@ -345,7 +345,7 @@ module linnet_isf_tb;
   // Stimulus records
   // ===========================================================================
 
-  typedef enum int {REC_CFG, REC_CHK, REC_GO, REC_BEAT, REC_IDLE, REC_END} record_kind_t;
+  typedef enum int {REC_CFG, REC_CHK, REC_GO, REC_BEAT, REC_IDLE, REC_READY, REC_END} record_kind_t;
 
   typedef struct {
     record_kind_t kind;
@@ -456,6 +456,13 @@ module linnet_isf_tb;
             fail($sformatf("%s:%0d: idle needs a cycle", path, line_number));
         end
 
+        "ready": begin
+          record.kind = REC_READY;
+          fields = $sscanf(line, "%s %d %d", word, record.cycle, record.data);
+          if (fields != 3)
+            fail($sformatf("%s:%0d: ready needs a cycle and a level", path, line_number));
+        end
+
         "end":
           record.kind = REC_END;
 
@@ -463,7 +470,7 @@ module linnet_isf_tb;
           fail($sformatf("%s:%0d: unknown record '%s'", path, line_number, word));
       endcase
 
-      if (record.kind == REC_BEAT || record.kind == REC_IDLE) begin
+      if (record.kind == REC_BEAT || record.kind == REC_IDLE || record.kind == REC_READY) begin
         if (record.cycle < previous_time || (record.kind == REC_BEAT && record.cycle == previous_time))
           fail($sformatf("%s:%0d: cycle %0d is not after %0d", path, line_number, record.cycle, previous_time));
         previous_time  = record.cycle;
@@ -581,6 +588,7 @@ module linnet_isf_tb;
   int  ready_percent  = 100;
   int  ready_run      = 0;
   bit  ready_state    = 1'b1;
+  bit  ready_held_low = 1'b0;
 
   bit  sink_in_frame  = 1'b0;
   int  sink_frame     = -1;
@@ -597,9 +605,9 @@ module linnet_isf_tb;
         ready_run   = $urandom_range(1, 24);
       end
       ready_run--;
-      m_axis_tready <= ready_state;
+      m_axis_tready <= ready_state && !ready_held_low;
     end else begin
-      m_axis_tready <= 1'b1;
+      m_axis_tready <= !ready_held_low;
     end
   end
 
@@ -742,7 +750,7 @@ module linnet_isf_tb;
     for (int i = start; i < stim.size() && !stim_abort; i++) begin
       if (stim[i].kind == REC_END)
         break;
-      if (stim[i].kind != REC_BEAT && stim[i].kind != REC_IDLE)
+      if (stim[i].kind != REC_BEAT && stim[i].kind != REC_IDLE && stim[i].kind != REC_READY)
         continue;
       if (stim[i].cycle > stim_stop_time)
         break;
@@ -763,13 +771,16 @@ module linnet_isf_tb;
         s_axis_tuser  = {stim[i].phy, stim[i].channel, stim[i].timestamp};
         s_axis_tkeep  = stim[i].keep;
         s_axis_tlast  = stim[i].last;
+      end else if (stim[i].kind == REC_READY) begin
+        ready_held_low = stim[i].data == 0;
       end
     end
     @(posedge clk);
     #(DRIVE_DELAY_NS);
-    s_axis_tvalid = 1'b0;
-    stim_now   = t + 1;
-    beats_done = 1'b1;
+    s_axis_tvalid  = 1'b0;
+    ready_held_low = 1'b0;
+    stim_now       = t + 1;
+    beats_done     = 1'b1;
   endtask
 
   // Records after go start once the beats before them in the file have been presented, so a live
@@ -779,7 +790,7 @@ module linnet_isf_tb;
     anchor = 0;
     for (int i = start; i < stim.size() && !stim_abort; i++) begin
       case (stim[i].kind)
-        REC_BEAT, REC_IDLE:
+        REC_BEAT, REC_IDLE, REC_READY:
           anchor = stim[i].cycle;
         REC_CFG, REC_CHK: begin
           wait (stim_now >= anchor || stim_abort);
@@ -803,10 +814,11 @@ module linnet_isf_tb;
 
   task automatic play_stimulus(string origin, bit drain_first);
     int index;
-    index        = 0;
-    stim_abort   = 1'b0;
-    beats_done   = 1'b0;
-    stim_now     = 0;
+    index          = 0;
+    stim_abort     = 1'b0;
+    beats_done     = 1'b0;
+    stim_now       = 0;
+    ready_held_low = 1'b0;
 
     while (index < stim.size() && stim[index].kind != REC_GO && stim[index].kind != REC_END) begin
       if (stim[index].kind == REC_CFG || stim[index].kind == REC_CHK)
@@ -1176,6 +1188,12 @@ module linnet_isf_tb;
       fail($sformatf("%s 0x%03h: completed %b pslverr %b, expected pslverr", what, address, completed, slave_error));
   endtask
 
+  // The low byte alone tells the streams apart under every word's field mask.
+  function automatic logic [31:0] loop_pattern(int stream, int word);
+    return {8'(8'hC3 ^ stream), 8'(8'h10 + word), 8'(8'h3C ^ (stream << 3) ^ word),
+            8'(stream + 1 + 32 * (word % 4))};
+  endfunction
+
   task automatic check_register_map();
     logic [11:0] read_only[4]  = '{ADDR_ID, ADDR_STATUS, ADDR_NOW, ADDR_N_STREAMS};
     logic [11:0] unmapped[4]   = '{12'h018, 12'h01C, 12'h044, 12'h0FC};
@@ -1216,6 +1234,16 @@ module linnet_isf_tb;
     apb_write(ADDR_STREAMS + 12'h000, 32'h1234_5678, "loop register");
     apb_check(ADDR_STREAMS + 12'h000, 32'h1234_5678, 32'hFFFF_FFFF, "loop register");
     apb_write(ADDR_STREAMS + 12'h000, 32'h0, "loop register");
+
+    // Every word of every stream holds its own value, and all are read back only after the last
+    // write, so a read that picks another stream's or another word's flops shows.
+    for (int s = 0; s < n_streams; s++)
+      for (int w = 0; w < 8; w++)
+        apb_write(ADDR_STREAMS + 12'(32 * s + 4 * w), loop_pattern(s, w), "loop register");
+    for (int s = 0; s < n_streams; s++)
+      for (int w = 0; w < 8; w++)
+        apb_check(ADDR_STREAMS + 12'(32 * s + 4 * w), loop_pattern(s, w) & loop_fields[w], 32'hFFFF_FFFF,
+                  $sformatf("stream %0d loop word %0d", s, w));
 
     // statistics clear on a write of any value
     for (int c = 0; c < 9; c++) begin
