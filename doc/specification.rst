@@ -479,6 +479,41 @@ The generator keeps the following rules, so that freedom in the implementation's
 * A live write to a table, key or loop register is placed away from every read of that word that could see a different value. A write that changes CTRL.enable is placed away from every advance and decision.
 * Streams are enabled well before their first window, and ``now`` is loaded by the first PDU.
 
+13.5 Surviving mutants
+~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant check leaves four mutants that no stimulus within this specification can show at the ports. Each was also run by hand through the whole bench, and all runs passed.
+
+===  =====================================================  ==============================================================
+No.  Mutation                                               Why no port activity within the specification shows it
+===  =====================================================  ==============================================================
+10   ``request_dropped`` is never set (isf_apb.sv)          It matters only if ``request_seen`` falls and rises again
+                                                            within one core access. Only ``presetn`` can do that. After
+                                                            ``presetn`` falls at P, a new access opens no earlier than
+                                                            P + 410 ns (250 ns minimum pulse, synchronizer, two settling
+                                                            edges, start) and its request rises no earlier than
+                                                            P + 450 ns, while the core access it could disturb is taken
+                                                            by P + 3 core cycles and ends within about 8 (interface,
+                                                            section 3.3), by about P + 150 ns. Port-1 reads delay a write
+                                                            by a few cycles at most. The mutant needs a ``pclk`` about
+                                                            three times the specified 25 MHz.
+100  The access fields are reloaded from the hold           The hold registers change only when a new access opens, which
+     registers in every cycle but the one that takes the    needs ``pready``, which needs the core's acknowledge, or after
+     access (isf_regs.sv)                                   ``presetn``, which gives the same timing as mutant 10.
+11   Port 1 of the read-out's banks reads in every cycle    Reads do not change the SRAM. The extra read data lands in the
+     without a CCM read (isf_pool.sv)                       wrapper's held data three cycles later, where nothing takes it.
+                                                            The CCM takes its data at step 20 from its own step-17 read,
+                                                            and its four-bank read overwrites any earlier extra read. The
+                                                            read-out takes its data once, three cycles after its request
+                                                            is accepted.
+101  ``received_mic`` is also written in the FINISH cycle   Only ``tag_ok`` reads it, in FINISH, before those writes. Every
+     and the first IDLE cycle after it (isf_ccm.sv)         later job that reads it passes through RUN, where byte j is
+                                                            written again at step 20 of period ((L + j) >> 4) + 1, which
+                                                            comes before FINISH because floor((L + 3) / 16) is at most
+                                                            ceil(L / 16) for every length L. Jobs that skip RUN
+                                                            (unencrypted, or shorter than 4 bytes) never read it.
+===  =====================================================  ==============================================================
+
 14 Limitations
 --------------
 

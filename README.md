@@ -26,7 +26,7 @@ The following table compares the specification's targets with the latest measure
 | Pin sides, signal layers, chains | west, east, north; met1 to met4 | check_floorplan passes, pins inside the die | CI |
 | CCM block period | <= 22 cycles per 16 bytes | 20.98 | r15, 4c53059 |
 | Decrypted payload rate | >= 80 Mb/s | 377.5 Mb/s | r15, 4c53059 |
-| Mutants | 85% of all, 70% in control | 93.3% (28 of 30), 85% (17 of 20) | r15, 4c53059 |
+| Mutants | 85% of all, 70% in control | 93.3% (28 of 30), 90% (18 of 20); four survivors argued in the specification, section 13.5 | signoff run of mutants, 8afd0c9 |
 | Coverage | 90% of lines and branches | 97.9% of lines, 96.0% of branches | r15, 4c53059 |
 | Static IR drop | <= 3% per rail | 0.068% (1.23 mV) on vccd1 and 0.061% on vssd1 at 184.8 mW (tt, workload), fed at every met5 block pin | r15, 3718c33 |
 | RC correlation | 10% median, 20% at the 90th percentile | fitted per-layer RC 6.3% and 13.9% on 27,668 nets over 50 um of r15's route (1,740 violations left); the kit's values miss on met1 and met4 | r15, 3718c33 |
