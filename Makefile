@@ -25,10 +25,10 @@ export RESULT_DIR := $(BUILD)
 export REPORT_DIR := $(REPORTS)
 
 KIT_OUTPUTS := $(KIT_DIR)/views.tcl $(KIT_DIR)/cells.tcl $(KIT_DIR)/rc.tcl
-FLOW_COMMON := flow/settings.mk flow/load.tcl $(SDC) $(KIT_DIR)/kit.done
+FLOW_COMMON := flow/settings.mk flow/tech/sky130hd.mk flow/load.tcl $(SDC) $(KIT_DIR)/kit.done
 
 .PHONY: all kit synth floorplan pdn global scan place cts route_global route finish gds views layout-picture signoff report congestion scan-shift scan-shift-case check-reset-x ci ci-signoff ci-flow early \
-        check-floorplan check-floorplan-cases check-rdmux model-test units model picture clean rc-fit rc-check slack-shift FORCE
+        check-floorplan check-floorplan-cases check-rdmux check-stall model-test units model picture clean rc-fit rc-check slack-shift FORCE
 
 all: place report
 
@@ -40,7 +40,7 @@ kit: $(KIT_DIR)/kit.done
 
 $(KIT_DIR)/kit.inputs: FORCE
 	@$(STAMP) $@ scripts/kit/kit_views.py scripts/kit/cell_lists.py scripts/kit/layer_rc.py \
-	  flow/settings.mk $(KIT_RC_RULES)
+	  flow/tech/sky130hd.mk $(KIT_RC_RULES)
 
 $(KIT_DIR)/kit.done: $(KIT_DIR)/kit.inputs
 	$(PYTHON) scripts/kit/kit_views.py --pdk $(PDK_ROOT) --out $(KIT_DIR)
@@ -57,7 +57,7 @@ $(KIT_DIR)/kit.done: $(KIT_DIR)/kit.inputs
 synth: $(BUILD)/synth.v
 
 $(BUILD)/synth.inputs: $(KIT_DIR)/kit.done FORCE
-	@$(STAMP) $@ flow/synth.tcl flow/settings.mk flow/settings/synth.mk design.json $(RTL_FILES) $(KIT_DIR)/kit.done
+	@$(STAMP) $@ flow/synth.tcl flow/settings.mk flow/tech/sky130hd.mk design.json $(RTL_FILES) $(KIT_DIR)/kit.done
 
 $(BUILD)/synth.v: $(BUILD)/synth.inputs
 	@mkdir -p $(LOGS)
@@ -168,6 +168,7 @@ signoff: $(BUILD)/final.gds
 	$(MAKE) scan-shift SHIFT_NETLIST=$(BUILD)/final.v || status=1; \
 	$(MAKE) check-reset-x || status=1; \
 	$(MAKE) check-floorplan CHECK_DB=$(BUILD)/final.odb || status=1; \
+	$(MAKE) check-stall || status=1; \
 	exit $$status
 
 report: $(BUILD)/place.odb
@@ -263,6 +264,69 @@ check-rdmux: $(BUILD)/synth.v
 	  fi; \
 	  grep "^FAIL" $(RDMUX)/$$kind.txt | sed 's/^/  /'; \
 	done
+
+# Read-out stall cases that the design fails today (Linnet-ISF specification,
+# section 14). The bench is built as the sign-off bench builds it, and each
+# case prints one line with its verdict and the bench's first failure.
+STALL          ?= $(BUILD)/stall
+STALL_CASE_DIR ?= tests/cases/stall
+STALL_CASES    ?= complete fifo
+STALL_SLOT     := errors
+
+design_key    = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print($(1))')
+BENCH_TOP    := $(call design_key,d["bench"]["top"])
+BENCH_FILES  := $(call design_key," ".join(d["bench"]["files"]))
+BENCH_MACROS := $(call design_key," ".join(d["macros"]))
+BENCH_PERIOD := $(call design_key,d["clocks"][0]["period_ns"])
+CELL_MODELS  := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+SRAM_MODELS  := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog
+
+# The OpenRAM models print every access unless VERBOSE is 0, which the
+# wrappers do not set, so the bench is built with quiet copies.
+$(STALL)/obj/bench: design.json $(RTL_FILES) $(BENCH_FILES)
+	@rm -f $@; mkdir -p $(STALL)/models
+	@for macro in $(BENCH_MACROS); do \
+	  sed 's/parameter VERBOSE = 1 ;/parameter VERBOSE = 0 ;/' $(SRAM_MODELS)/$$macro.v > $(STALL)/models/$$macro.v; \
+	  grep -q 'parameter VERBOSE = 0 ;' $(STALL)/models/$$macro.v || { echo "check-stall: no model of $$macro"; exit 1; }; \
+	done
+	verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --Mdir $(STALL)/obj --cc --main --exe \
+	  --prefix Vbench --top-module $(BENCH_TOP) -o bench --x-initial unique --x-assign unique \
+	  --output-groups 4 --output-split-cfuncs 1000 -Itb -Irtl -I. \
+	  $(STALL)/models/*.v $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v $(RTL_FILES) $(BENCH_FILES) \
+	  > $(STALL)/build.log 2>&1 || { echo "check-stall: bench build failed, see $(STALL)/build.log"; exit 1; }
+	$(MAKE) -s -C $(STALL)/obj -f Vbench.mk -j $(THREADS) OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= \
+	  >> $(STALL)/build.log 2>&1 || { echo "check-stall: bench build failed, see $(STALL)/build.log"; exit 1; }
+
+# The bench reads vectors only under its own scenario names and relative to
+# the folder it runs in, so each case runs in a folder of its own as errors.
+# A case passes only with exit 0, BENCH PASS and no failure line.
+check-stall: $(STALL)/obj/bench
+	@[ -n "$(strip $(STALL_CASES))" ] || { echo "check-stall: no cases"; exit 1; }
+	@status=0; \
+	for name in $(STALL_CASES); do \
+	  work=$(STALL)/$$name; \
+	  rm -rf $$work; mkdir -p $$work/tests/cases/vectors/$(STALL_SLOT); \
+	  if ! cp $(STALL_CASE_DIR)/$$name/stim.txt $(STALL_CASE_DIR)/$$name/expect.txt \
+	      $$work/tests/cases/vectors/$(STALL_SLOT)/ 2> /dev/null; then \
+	    printf '%-10s FAIL  %s\n' $$name "stim.txt or expect.txt missing in $(STALL_CASE_DIR)/$$name"; \
+	    status=1; continue; \
+	  fi; \
+	  (cd $$work && timeout 300 prlimit --fsize=50000000 --core=0 --stack=1000000000 $(abspath $(STALL))/obj/bench \
+	    +verilator+seed+1 +test=$(STALL_SLOT) +period_ns=$(BENCH_PERIOD)) > $$work/run.log 2>&1; \
+	  code=$$?; \
+	  first=$$(grep -m 1 -E '^BENCH FAIL at|%Error|%Fatal|Assertion failed' $$work/run.log); \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)$$' $$work/run.log | tail -1); \
+	  if [ -z "$$verdict" ]; then \
+	    first="$${first:+$$first }(no BENCH PASS or BENCH FAIL line, exit $$code)"; \
+	  fi; \
+	  if [ "$$verdict" = "BENCH PASS" ] && [ $$code -eq 0 ] && [ -z "$$first" ]; then \
+	    printf '%-10s PASS\n' $$name; \
+	  else \
+	    printf '%-10s FAIL  %s\n' $$name "$${first:-exit $$code}"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 EARLY_DB ?= $(BUILD)/place.odb
 early: $(EARLY_DB)

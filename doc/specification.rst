@@ -521,8 +521,8 @@ The follower has the following known limitations.
 
 * The NPI bit is not interpreted (section 7.2).
 * The two streams of a pair share CRC init, key index, IRC and PTO. BISes of one BIG whose CRC init or IV differ use separate pairs.
-* A read-out stall can change a frame. When a frame's flush waits for room in the frame queue and its last burst passes its MIC during the wait, the flush is served first once room appears (section 9.4) and the frame is sent flushed without that burst. This contradicts the Linnet-ISF interface, section 5.2, and is an open design issue.
-* A read-out stall long enough for more than eight flush requests to wait behind one that waits for room overflows the flush queue, and the aligner's assertion on it fails. With one stream this takes about 12 events of stall, with nine or more streams about one ISO interval. It is an open design issue.
+* A read-out stall can change a frame. When a frame's flush waits for room in the frame queue and its last burst passes its MIC during the wait, the flush is served first once room appears (section 9.4) and the frame is sent flushed without that burst. This contradicts the Linnet-ISF interface, section 5.2, and is an open design issue (case ``complete`` of ``make check-stall``).
+* A read-out stall long enough for more than eight flush requests to wait behind one that waits for room overflows the flush queue, and the aligner's assertion on it fails. With one stream this takes about 12 events of stall, with nine or more streams about one ISO interval. It is an open design issue (case ``fifo`` of ``make check-stall``).
 * A CIS PDU whose SN matches the last one seen and whose last payload is not yet past its flush point is taken as a retransmission. If two payloads in a row were lost and both acknowledged within the flush timeout, the next one is misnumbered and fails its MIC.
 
 15 References

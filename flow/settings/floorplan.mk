@@ -21,15 +21,9 @@ export MACRO_GCELL_INSET_UM := 0.8
 export CHANNEL_TRACK_USE    := 0.5
 export BLOCKAGE_DEPTH_UM    := 20
 export ROW_MIN_UM           := 14
-export TAP_DISTANCE_UM      := 14
 export PIN_LAYER_NORTH      := met2
 export PIN_LAYER_SIDE       := met3
 export PIN_STEP_TRACKS      := 4
 
 export POWER_NET            := vccd1
 export GROUND_NET           := vssd1
-export RAIL_WIDTH_UM        := 0.48
-export STRAP4_WIDTH_UM      := 1.6
-export STRAP4_PITCH_UM      := 54.4
-export STRAP5_WIDTH_UM      := 3.2
-export STRAP5_PITCH_UM      := 54.4

@@ -1,0 +1,190 @@
+Linnet-ISF flow hand-over
+=========================
+
+1 Design
+--------
+
+The flow takes a flat sky130hd block with SRAM macros from RTL to GDS and hand-off views. Yosys and OpenROAD run the stages under make. Each stage reads the database of the one before it from build/<design>, and it reruns only when the content of one of its inputs changes (flow/stamp.py). The stages are listed in the following table.
+
+================  ================================  =====================================================================
+Target            Script                            Work
+================  ================================  =====================================================================
+``kit``           scripts/kit/\*.py                 Run-time views, cell lists and per-layer RC from the installed PDK
+``synth``         flow/synth.tcl                    Synthesis to sky130_fd_sc_hd at the slow corner
+``floorplan``     flow/floorplan.py                 Scan replacement, outline, macro rows, streets, channels, taps, pins
+``pdn``           flow/pdn.tcl                      met1 rails, met4 and met5 straps, SRAM rings
+``global``        flow/global.tcl                   Ties, global placement, legalization
+``scan``          flow/scan_chains.py               Scan chains stitched in placement order
+``place``         flow/place.tcl                    Fanout trees, electrical and setup repair, detailed placement
+``cts``           flow/cts.tcl                      Clock trunks, clock-gate copies, clock tree, setup and hold repair
+``route_global``  flow/route_global.tcl             Global route, then repair and antennas where no overflow is left
+``route``         flow/route.tcl                    Detailed route
+``finish``        flow/finish.tcl                   Fill, final database, DEF, netlists and SDC
+``gds``           flow/stream_gds.py                GDS with the kit's cell and SRAM layouts
+``views``         flow/extract.tcl, flow/views.tcl  OpenRCX SPEF and a Liberty model per corner, abstract LEF
+================  ================================  =====================================================================
+
+2 Settings files
+----------------
+
+Each setting reaches the stage scripts as an exported make variable. The Makefile includes flow/settings.mk, which belongs to the block. It names the design, includes the technology file flow/tech/sky130hd.mk and then the block's stage files. A stage file that sets a technology variable again replaces its value for that block, and the technology file and the kit scripts stay unchanged. The kit variables (``KIT_*``) are not set again, because the kit is stamped on the technology file and not on the block's files. Includes must name a literal path, because the floorplan check (scripts/check_floorplan.py) reads the same files and follows their include lines.
+
+The files and the stages that rerun when one of them changes are given in the following table.
+
+==========================  ===============================================================  =========================
+File                        Contents                                                         Reruns
+==========================  ===============================================================  =========================
+flow/tech/sky130hd.mk       Technology set-up (section 3)                                    ``kit`` and every stage
+flow/settings.mk            Design name, threads and include order                           Every stage after ``kit``
+flow/settings/floorplan.mk  Outline, macro rows, streets, channels, pins and supply names    ``floorplan`` onwards
+flow/settings/place.mk      Target density, routability mode and outer-street density        ``global`` onwards
+flow/settings/cts.mk        Macro clustering and clock-gate copies                           ``cts`` onwards
+flow/settings/route.mk      Router iterations, congestion policy, antenna rounds, view mode  ``route_global`` onwards
+==========================  ===============================================================  =========================
+
+3 Technology settings
+---------------------
+
+The values of flow/tech/sky130hd.mk and their sources are given in the following table. Several are technology choices that Linnet-ISF's runs tuned, and for these the run is named. A commit is named where no run record covers the choice.
+
+=============================================  ==========================================  ===============================================================
+Settings                                       Value                                       Source
+=============================================  ==========================================  ===============================================================
+``KIT_DIR``, ``KIT_RC_RULES``                  build/kit, OpenRCX max rules of sky130A     PDK. The views stage extracts ss with the same rules.
+``CORNER_SLOW``, ``CORNER_FAST``               ss_100C_1v60, ff_n40C_1v95                  Setup and hold corners of the block's timing targets
+``SIGNAL_LAYERS``, ``CLOCK_LAYERS``            met1-met4, met3-met4                        met5 is kept for power (Linnet-ISF integration notes,
+                                                                                           section 2). The floorplan check holds signals to met4.
+``SIGNAL_WIRE_LAYERS``, ``CLOCK_WIRE_LAYERS``  met2 met3, met3 met4                        First flow (d4fedc4), not derived
+``SYNTH_ABC_*``                                Delay mapping, buf_2 driver, 10 fF load     First flow (d4fedc4). No run compares another recipe.
+``TAP_DISTANCE_UM``, ``RAIL_WIDTH_UM``         14 um, 0.48 um                              Tap spacing and rail width of sky130_fd_sc_hd. Sign-off
+                                                                                           found taps within 13.8 um (r11).
+``STRAP4_*``, ``STRAP5_*``                     1.6 and 3.2 um wide at 54.4 um (20 rows)    First flow (d4fedc4). The static drop of r15 (0.068% at
+                                                                                           184.8 mW) holds for Linnet-ISF only.
+``*_SETUP_MARGIN``                             0.40, 0.20 and 0.20 ns                      Place, clock tree and route. Not derived (section 5.2).
+``*_SLEW_MARGIN``, ``*_CAP_MARGIN``            20% at place and route                      First flow (d4fedc4), not derived. Sign-off of r15 found
+                                                                                           773 slew and 167 capacitance misses at ss.
+``HOLD_MARGIN``                                0.05 ns                                     Not derived. Sign-off hold of r15 was +0.032 ns at ss and
+                                                                                           -0.052 ns at ff.
+``FANOUT_*``                                   buf_4, above 128 sinks, groups of 24        Tuned on Linnet-ISF (r05). The placement repair went from
+                                                                                           stalled after 68 minutes to 73 s.
+``TIE_SEPARATION_UM``                          10 um                                       First flow (d4fedc4), not derived
+``CTS_ROOT_BUFFER``, ``CTS_BUFFERS``           clkbuf_16, clkbuf_4 to clkbuf_16            Tuned on Linnet-ISF (r06). clkbuf_1 stages gave 4.3 ns slews.
+``CTS_CLUSTER_*``                              20 sinks within 60 um                       Clock-tree settings (9f990e6), not derived
+``CTS_GATE_CELL``                              sdlclkp_4                                   Tuned on Linnet-ISF (317c0f4). The smallest gate took 1.1 ns
+                                                                                           to drive its branch.
+``ROUTE_LAYER_ADJUSTMENT``                     met1 0.45, met2 0.35, met3 and met4 0.10    Pin-access reserve (9f990e6). All global routes from r07 on
+                                                                                           used it, and no run varied it.
+``ANTENNA_DIODE_CELL``                         diode_2                                     Route settings (9f990e6)
+``ANTENNA_ITERATIONS``                         5                                           Route settings (9f990e6), not derived. The repair has not
+                                                                                           yet completed on Linnet-ISF (r15, section 8).
+``ANTENNA_RATIO_MARGIN``                       30%                                         As ``ANTENNA_ITERATIONS``
+``GDS_LAYER_MAP``, ``RCX_*``                   KLayout map and OpenRCX rules of sky130A    PDK. ss takes the max rules, tt the nominal and ff the min.
+=============================================  ==========================================  ===============================================================
+
+4 Kit set-up
+------------
+
+``make kit`` builds build/kit from ``$PDK_ROOT`` at build time, and nothing of it is committed. The scripts copy the kit's views and only tighten them, as the following table shows.
+
+=============  =============  ==========================================================================================
+Script         Output         Contents
+=============  =============  ==========================================================================================
+kit_views.py   views.tcl      Copies of sky130_fd_sc_hd (nominal technology LEF, LEF, GDS, ss, tt and ff Liberty) and of
+                              the two SRAM macros. Each SRAM input pin gets an antenna gate area of 0.06 um2 (one flop
+                              input), because the OpenRAM LEFs state none. The typical SRAM Liberty view stands in for
+                              each corner under its own library name, and its 0.04 ns limit on the address and mask
+                              pins is raised to the view's default of 0.5 ns (Linnet-ISF design review, F1).
+cell_lists.py  cells.tcl      Don't-use patterns with their reasons, cells kept from synthesis, clock buffers and
+                              inverters, hold-fix buffers, tie, tap, fill and decap cells. The script stops when a
+                              pattern matches no cell.
+layer_rc.py    rc.tcl         Per-layer RC from ``KIT_RC_RULES`` for a minimum-width wire with neighbours at one pitch
+                              and the layers above and below filled, the heaviest context of the rules. Via resistance
+                              comes from the technology LEF.
+=============  =============  ==========================================================================================
+
+5 Open figures
+--------------
+
+5.1 Per-layer RC
+~~~~~~~~~~~~~~~~
+
+All stages estimate parasitics with rc.tcl of the kit. flow/rc_layers.tcl holds the table that ``make rc-fit`` fitted on the routed database of r15, on 27,668 nets over 50 um that neither detour nor cross a macro. The bars are 10% at the median and 20% at the 90th percentile. The two tables are compared in the following table (runs/r15/correlation.txt).
+
+=====  ===========  ============  ===========  ============  =====================  =====================
+Layer  Kit C        Kit R         Fitted C     Fitted R      Kit error              Fitted error
+       (fF/um)      (ohm/um)      (fF/um)      (ohm/um)      (median, 90th)         (median, 90th)
+=====  ===========  ============  ===========  ============  =====================  =====================
+met1   0.2193       1.6647        0.1948       1.6929        10.5%, 26.5% (fails)   6.8%, 14.6%
+met2   0.1875       1.6647        0.1879       1.6899        6.6%, 14.8%            6.5%, 14.7%
+met3   0.2392       0.2322        0.2545       0.2394        10.0%, 17.1%           7.0%, 13.9%
+met4   0.1914       0.2322        0.2080       0.2364        10.1%, 16.1% (fails)   5.8%, 11.6%
+=====  ===========  ============  ===========  ============  =====================  =====================
+
+No stage sources the fitted table yet. The route it rests on has 1,740 violations, and run r11 set the rule that the fit is repeated on a clean route before a stage uses it. The fit rests on the wiring of Linnet-ISF. A new block runs ``make rc-fit`` and ``make rc-check`` on its first routed database.
+
+5.2 Stage margins
+~~~~~~~~~~~~~~~~~
+
+The setup margins of the place, clock-tree and route stages are not derived. ``make slack-shift`` on r15 compared each stage's slack with sign-off on the 200 worst endpoints. The route stage's median shift was +0.07 ns, but 70 endpoints moved by more than its 0.2 ns margin (up to 12.16 ns) on nets that global routing detours. The clock-tree stage was 2.1 ns optimistic at the median, and the place stage's dump lacked 27 endpoints, the enables of gate copies that the clock-tree stage creates. A margin can be derived only on a route without overflow. No run has measured the slew, capacitance and hold margins.
+
+6 What a new block supplies
+---------------------------
+
+A new block supplies the items in the following table and reuses flow/tech/sky130hd.mk, scripts/kit/ and the stage scripts.
+
+======================  ==================================  =======================================================================
+Item                    File                                Contents
+======================  ==================================  =======================================================================
+Design description      design.json                         Top, RTL files, clocks, resets, bench, macros and platform
+RTL                     rtl/                                The block's sources
+Constraints             constraints/<design>.sdc            The func, shift and flow modes selected by ``SIGNOFF_MODE``, port
+                                                            budgets from the mean clock arrival (``at_mean_arrival``), and the
+                                                            derates (5% on-chip, 10% on the typical-only SRAM views)
+Block settings          flow/settings.mk, flow/settings/    The variables of the following table
+Sign-off configuration  signoff/<design>.toml               Modes, macros with their run-time LEFs, macro-pin limits, with the
+                                                            limits and pending files beside it
+======================  ==================================  =======================================================================
+
+The block settings and the Linnet-ISF runs that set them are given in the following table. ``DESIGN`` and ``THREADS`` stay in flow/settings.mk.
+
+==============  ===========================================================  =================================================
+File            Settings                                                     Set for Linnet-ISF by
+==============  ===========================================================  =================================================
+floorplan.mk    ``CORE_*``, ``DIE_*``                                        RTL freeze (4c53059), 48% at 1.5:1
+floorplan.mk    ``MACRO_ROW_TOP``, ``MACRO_ROW_BOTTOM``                      Linnet-ISF specification, section 2
+floorplan.mk    ``MACRO_HALO_UM``                                            Design review F3
+floorplan.mk    ``STREET_SHARE_*``, ``EDGE_GAP_UM``                          r09 and design review F2. r16 and r18 tried
+                                                                             street shares of 0.04.
+floorplan.mk    ``MACRO_GCELL_INSET_UM``                                     r09 (c6f7b06) and design review F6
+floorplan.mk    ``CHANNEL_*``, ``BLOCKAGE_DEPTH_UM``, ``ROW_MIN_UM``         First flow (d4fedc4)
+floorplan.mk    ``PIN_LAYER_*``, ``PIN_STEP_TRACKS``                         Linnet-ISF integration notes, section 2
+floorplan.mk    ``POWER_NET``, ``GROUND_NET``                                Linnet-ISF integration notes, section 7
+place.mk        ``PLACE_DENSITY``, ``PLACE_ROUTABILITY_DRIVEN``              r09 (probe G) and design review F7
+place.mk        ``PLACE_OUTER_DENSITY``                                      r10 (probe P)
+cts.mk          ``CTS_MACRO_CLUSTER_*``                                      Clock-tree stage (317c0f4)
+cts.mk          ``CTS_GATE_GROUP``, ``CTS_GATE_SPAN_UM``                     r09 (10 registers) and r11 (120 um)
+route.mk        ``ROUTE_CONGESTION_ITERATIONS``                              r14
+route.mk        ``ROUTE_ALLOW_CONGESTION``, ``ROUTE_END_ITERATION``          r11 and r15, so that a congested route reaches
+                                                                             sign-off
+route.mk        ``ANTENNA_ROUTE_ROUNDS``                                     r15, section 8
+route.mk        ``VIEW_SDC_MODE``                                            The func mode of the block's SDC
+==============  ===========================================================  =================================================
+
+7 Block names in the stage scripts
+----------------------------------
+
+Some stage scripts still carry Linnet-ISF's names or floorplan. Until they read these from the block's settings, a new block edits the places in the following table.
+
+=========================================  ===================================================================================
+File                                       Fixed content
+=========================================  ===================================================================================
+Makefile                                   ``SDC`` and ``CONFIG`` name constraints/linnet_isf.sdc and signoff/linnet_isf.toml
+flow/load.tcl, cts.tcl and floorplan.py    read_sdc of constraints/linnet_isf.sdc
+flow/views.tcl                             constraints/linnet_isf.sdc, and the Liberty library and cell names
+flow/floorplan.py                          Ports of each edge by name, and two macro rows with three streets
+flow/global.tcl                            Outer-street blockages around the middle street between two macro rows
+flow/cts.tcl                               Clock trunks for ``clk`` in the middle street and ``pclk`` at the APB registers
+flow/scan_chains.py                        Seven chains on ``clk`` and one on ``pclk``
+scripts/kit/kit_views.py                   The two SRAM macros, which design.json also lists
+scripts/kit/cell_lists.py                  Don't-use reasons that hold for Linnet-ISF (one supply, no tri-state bus, no latch)
+=========================================  ===================================================================================

@@ -1,0 +1,85 @@
+# =============================================================================
+# sky130hd.mk    sky130A and sky130_fd_sc_hd flow set-up
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Kit and views
+# -----------------------------------------------------------------------------
+
+export KIT_DIR                       := build/kit
+export KIT_RC_RULES                  := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+export CORNER_SLOW                   := ss_100C_1v60
+export CORNER_FAST                   := ff_n40C_1v95
+export SIGNAL_WIRE_LAYERS            := met2 met3
+export CLOCK_WIRE_LAYERS             := met3 met4
+export SIGNAL_LAYERS                 := met1-met4
+export CLOCK_LAYERS                  := met3-met4
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+# ABC maps for least delay with the standard-cell mapper and sizes on the slow
+# corner, with no delay target: a target lets it trade delay for area up to the
+# period, which leaves nothing for flops, wires and derates. Adders are built
+# as Kogge-Stone carry trees before mapping.
+export SYNTH_ABC_SCRIPT              := +strash;dch;map,-B,0.9;topo;stime,-c;buffer,-c;upsize,-c;dnsize,-c
+export SYNTH_ABC_DRIVER              := sky130_fd_sc_hd__buf_2
+export SYNTH_ABC_LOAD_FF             := 10
+
+# -----------------------------------------------------------------------------
+# Floorplan and power grid
+# -----------------------------------------------------------------------------
+
+export TAP_DISTANCE_UM               := 14
+export RAIL_WIDTH_UM                 := 0.48
+export STRAP4_WIDTH_UM               := 1.6
+export STRAP4_PITCH_UM               := 54.4
+export STRAP5_WIDTH_UM               := 3.2
+export STRAP5_PITCH_UM               := 54.4
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+# The stage margins are starting values. make slack-shift has not yet
+# confirmed the setup margins, and no run has measured the others.
+export PLACE_SETUP_MARGIN            := 0.40
+export PLACE_SLEW_MARGIN             := 20
+export PLACE_CAP_MARGIN              := 20
+export FANOUT_TREE_ABOVE             := 128
+export FANOUT_TREE_GROUP             := 24
+export FANOUT_BUFFER                 := sky130_fd_sc_hd__buf_4
+export TIE_SEPARATION_UM             := 10
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+export CTS_ROOT_BUFFER               := sky130_fd_sc_hd__clkbuf_16
+export CTS_CLUSTER_SIZE              := 20
+export CTS_CLUSTER_DIAMETER_UM       := 60
+export CTS_BUFFERS                   := sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+export CTS_GATE_CELL                 := sky130_fd_sc_hd__sdlclkp_4
+export CTS_SETUP_MARGIN              := 0.20
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+export ROUTE_LAYER_ADJUSTMENT        := met1 0.45 met2 0.35 met3 0.10 met4 0.10
+export ROUTE_SETUP_MARGIN            := 0.20
+export ROUTE_SLEW_MARGIN             := 20
+export ROUTE_CAP_MARGIN              := 20
+export HOLD_MARGIN                   := 0.05
+export ANTENNA_DIODE_CELL            := sky130_fd_sc_hd__diode_2
+export ANTENNA_ITERATIONS            := 5
+export ANTENNA_RATIO_MARGIN          := 30
+
+# -----------------------------------------------------------------------------
+# Finishing and hand-off views
+# -----------------------------------------------------------------------------
+
+export GDS_LAYER_MAP                 := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
+export RCX_RULES_DIR                 := $(PDK_ROOT)/sky130A/libs.tech/openlane
+export RCX_CORNER_RULES              := ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min

@@ -53,14 +53,15 @@ The test command is `make ci`, which CI runs through `.ci/run`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | `signoff run` of lock, design, bench, mutants and coverage; the model's self-test; the unit testbenches; the flow through scan stitching with its checks; the floorplan check and its damaged cases; `signoff run --early` on the stitched database |
+| `make ci` | `signoff run` of lock, design, bench, mutants and coverage; the model's self-test; the unit testbenches; the flow through scan stitching with its checks; the floorplan check and its damaged cases; the trace of the undriven read-multiplexer bits (`make check-rdmux`) and its damaged logs; `signoff run --early` on the stitched database |
 | `make cts`, `make route_global`, `make route`, `make gds` | Kit set-up, synthesis, floorplan, power grid, global placement, scan stitching, placement with repair, the clock tree, global routing with its repairs, detailed routing, and fill with the final views and GDS, in build/linnet_isf |
 | `make congestion` | Global-route overflow by street, by band of the middle street and by root signal, with its map |
-| `make signoff` | The flow to GDS, the whole `signoff run`, the scan shift simulation, the four-state reset check and the floorplan check, which run whatever the command's verdict (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
+| `make signoff` | The flow to GDS, the whole `signoff run`, the scan shift simulation, the four-state reset check, the floorplan check and the read-out stall cases, which run whatever the command's verdict (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
 | `make rc-fit`, `make rc-check`, `make slack-shift` | Per-layer RC fitted to extraction of the routed block, its correlation check with a scaled-SPEF case that must fail, and each stage's slack against the finished database with a stage dump that must fail |
 | `make scan-shift`, `make scan-shift-case` | Shifts a pattern through every chain of the stitched netlist, and shows a netlist with two swapped scan inputs failing it |
 | `make check-reset-x` | Four-state netlist simulation in which no control output may be unknown after reset, and a damaged netlist that must fail it |
 | `make check-floorplan-cases` | Shows the floorplan check failing on each damaged database in tests/cases/floorplan |
+| `make check-stall` | Runs the two read-out stall cases of tests/cases/stall, which the design fails today (specification, section 14; known misses) |
 | `make model` | The two Murphi models of the aligner and of one CIS direction (needs rumur; outside CI) |
 | `make units` | The unit testbenches under tests/unit |
 | `make picture` | The placement picture of build/linnet_isf |
@@ -74,9 +75,9 @@ The project needs the installed `signoff` command (the sign-off), Yosys with `re
 | rtl/ | SystemVerilog, one module per file |
 | tb/ | Top-level testbench |
 | model/ | Python reference model, vector generator and Murphi models |
-| tests/ | Unit testbenches, generated vectors and floorplan cases |
+| tests/ | Unit testbenches, generated vectors, floorplan, read-multiplexer and stall cases |
 | constraints/ | SDC for the func, shift and flow modes |
-| flow/, scripts/ | Flow stages, kit set-up and checks |
+| flow/, scripts/ | Flow stages, the technology set-up (flow/tech), block settings (flow/settings), kit set-up and checks |
 | signoff/ | Sign-off configuration and the locked limits |
-| doc/ | Specification, interface, integration notes and design review |
+| doc/ | Specification, interface, integration notes, design review and the flow hand-over |
 | runs/ | Run table and run records |
