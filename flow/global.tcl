@@ -46,6 +46,19 @@ foreach {y_low y_high} [list [$core yMin] $middle_low $middle_high [$core yMax]]
                   [expr {[$core xMax] / double($dbu)}] [expr {$y_high / double($dbu)}]]
 }
 
+# Stream crossbar
+# The per-stream registers, the predictor's stream selects and the header's
+# stream select form a crossbar whose horizontal wiring overflowed the top
+# half of the middle street between x = 290 and 1,477 um, while the street's
+# lower half there stayed free (runs/r17.rst). A partial blockage over the
+# whole street height holds these cells to a lower density, so that they
+# spread down and use more rows. The placer applies its target density to
+# what the blockage leaves, so 70% of 0.44 gives about 0.31 there.
+foreach {x_low x_high} $::env(PLACE_CROSSBAR_X_UM) {
+  create_blockage -max_density $::env(PLACE_CROSSBAR_DENSITY) \
+    -region [list $x_low [expr {$middle_low / double($dbu)}] $x_high [expr {$middle_high / double($dbu)}]]
+}
+
 set placement_options [list -density $::env(PLACE_DENSITY)]
 if {$::env(PLACE_ROUTABILITY_DRIVEN)} {
   lappend placement_options -routability_driven

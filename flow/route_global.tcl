@@ -34,9 +34,18 @@ if {$::env(ROUTE_ALLOW_CONGESTION)} {
 }
 global_route {*}$route_global_options
 
-# The router writes the report only where overflow is left.
-set congested [expr {[file exists $congestion_report] && [file size $congestion_report] > 0}]
-puts "route: global route [expr {$congested ? {left overflow} : {has no overflow}}]"
+# The router writes the report only where overflow is left, one marker a
+# routing cell with its overflow in tracks.
+set overflow 0
+if {[file exists $congestion_report]} {
+  set report [open $congestion_report]
+  foreach {match tracks} [regexp -all -inline {overflow:(\d+)} [read $report]] {
+    incr overflow $tracks
+  }
+  close $report
+}
+set congested [expr {$overflow > $::env(ROUTE_REPAIR_OVERFLOW)}]
+puts "route: global route left $overflow overflowed tracks"
 
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
@@ -48,9 +57,10 @@ report_worst_slack -min -digits 3
 
 # Nets and clock branches that detour around overflow read far longer here
 # than they will be routed, so that setup and hold slack both mean little.
-# With overflow left, the repairs are skipped and the clock-tree stage's
-# repair stands. In run r11 one hold repair on such parasitics ran
-# for 50 minutes without finishing its first iteration.
+# Beyond a small overflow the repairs are skipped and the clock-tree stage's
+# repair stands. In run r11, with 92,333 overflowed tracks, one hold repair
+# on such parasitics ran for 50 minutes without finishing its first
+# iteration.
 if {!$congested} {
   global_route -start_incremental
 
@@ -85,11 +95,11 @@ close $dump
 
 # The SRAM views carry a gate area on every input, so nets into the macros
 # are repaired too. Each iteration reroutes its nets incrementally, which
-# with overflow left took over 20 minutes for the first one in run r11, so
-# the repair then waits for the detailed route's antenna rounds.
+# took over 20 minutes for the first one in run r11, so beyond a small
+# overflow the repair waits for the detailed route's antenna rounds.
 if {!$congested} {
   repair_antennas $::env(ANTENNA_DIODE_CELL) -iterations $::env(ANTENNA_ITERATIONS) \
-    -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+    -ratio_margin $::env(ANTENNA_RATIO_MARGIN) -allow_congestion
   check_placement -verbose
 }
 

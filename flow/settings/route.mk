@@ -12,6 +12,10 @@
 # with 20, where the detours of the later iterations pile up (run r14).
 export ROUTE_CONGESTION_ITERATIONS := 10
 export ROUTE_ALLOW_CONGESTION      := 1
+# Repairs and antenna repair on global-route parasitics run while at most
+# this many tracks overflow (under 0.1% of the 2.48 million), where detours
+# touch few nets.
+export ROUTE_REPAIR_OVERFLOW       := 2000
 # Detailed routing stops after iteration 10 (11 passes) whether or not it is
 # clean, so that a run ends in about three hours and sign-off counts what is
 # left. Run r11 stopped after iteration 5 with 89,719 violations.
