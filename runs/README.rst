@@ -26,9 +26,11 @@ r15  4c53059 (frozen), flow 3718c33     12       GDS, whole sign-off    114,297 
 r16  b078399 with outer streets halved  12       global route, stopped  not read     -1.87 [4]   -8.29 [4]   +0.05 [4]   9,993     not   not recorded
 r17  e558d2f with the read-back change 12       global route, stopped  not read     +0.02 [4]   0 [4]       +0.05 [4]   8,401     not   not recorded
 r18  bc24c18, outer streets halved     12       global route, stopped  not read     -0.17 [4]   -0.31 [4]   +0.05 [4]   7,990     not   not recorded
+r20  d519d2a, crossbar density 0.31   12       global route, stopped  not read     +0.07 [4]   0 [4]       +0.05 [4]   1,125     not   not recorded
+r21  d519d2a, the other router        12       global route, stopped  not read     not read    not read    not read    [14]      not   not recorded
 ===  =================================  =======  =====================  ===========  ==========  ==========  ==========  ========  ====  ==================
 
-r04 records the mutant check in CI, which has no layout stage. r12, r13 and r16 to r18 ran in working copies and changed the flow and the RTL as their records say, and none of these changes is committed. Runs r06 and r07 used the flow of 317c0f4, and r08 that of 174e023. Cell counts leave out tap cells. r09 also records the global-route probes that chose its floorplan and placement settings.
+r04 records the mutant check in CI, which has no layout stage. r12, r13, r16 to r18, r20 and r21 ran in working copies and changed the flow and the RTL as their records say, and none of these changes is committed. Runs r06 and r07 used the flow of 317c0f4, and r08 that of 174e023. Cell counts leave out tap cells. r09 also records the global-route probes that chose its floorplan and placement settings.
 
 [1] After synthesis. The place stage at 12 streams did not converge (r03), so no placed count or timing is recorded for it.
 
@@ -55,3 +57,5 @@ r04 records the mutant check in CI, which has no layout stage. r12, r13 and r16 
 [12] func mode at ff, on a scan path; +0.032 ns at ss. Shift mode misses removal at the core reset synchronizer by 0.73 ns.
 
 [13] 2,002 violations of the kit's deck and 1,772 router markers, after 11 detailed-route passes that left 1,740 violations.
+
+[14] 78,909 of 110,640 nets with overflow, in that router's own count (runs/r21.rst).
