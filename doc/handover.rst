@@ -72,6 +72,8 @@ Settings                                       Value                            
 ``CTS_CLUSTER_*``                              20 sinks within 60 um                       Clock-tree settings (9f990e6), not derived
 ``CTS_GATE_CELL``                              sdlclkp_4                                   Tuned on Linnet-ISF (317c0f4). The smallest gate took 1.1 ns
                                                                                            to drive its branch.
+``CTS_GATE_GROUP``, ``CTS_GATE_SPAN_UM``       6 registers within 100 um                   Clock slew at tt on r15: 8 to 10 registers over 80 to 120 um
+                                                                                           gave 157 to 200 ps, at most 7 under 141 ps
 ``ROUTE_LAYER_ADJUSTMENT``                     met1 0.45, met2 0.35, met3 and met4 0.10    Pin-access reserve (9f990e6). All global routes from r07 on
                                                                                            used it, and no run varied it.
 ``ANTENNA_DIODE_CELL``                         diode_2                                     Route settings (9f990e6)
@@ -159,11 +161,14 @@ floorplan.mk    ``MACRO_GCELL_INSET_UM``                                     r09
 floorplan.mk    ``CHANNEL_*``, ``BLOCKAGE_DEPTH_UM``, ``ROW_MIN_UM``         First flow (d4fedc4)
 floorplan.mk    ``PIN_LAYER_*``, ``PIN_STEP_TRACKS``                         Linnet-ISF integration notes, section 2
 floorplan.mk    ``POWER_NET``, ``GROUND_NET``                                Linnet-ISF integration notes, section 7
-place.mk        ``PLACE_DENSITY``, ``PLACE_ROUTABILITY_DRIVEN``              r09 (probe G) and design review F7
+place.mk        ``PLACE_DENSITY``, ``PLACE_ROUTABILITY_DRIVEN``              r09 (probe G) and design review F7; the
+                                                                             density 0.44 by r20
+place.mk        ``PLACE_CROSSBAR_*``                                         r17 and r20, the stream crossbar's span and
+                                                                             density
 place.mk        ``PLACE_OUTER_DENSITY``                                      r10 (probe P)
 cts.mk          ``CTS_MACRO_CLUSTER_*``                                      Clock-tree stage (317c0f4)
-cts.mk          ``CTS_GATE_GROUP``, ``CTS_GATE_SPAN_UM``                     r09 (10 registers) and r11 (120 um)
 route.mk        ``ROUTE_CONGESTION_ITERATIONS``                              r14
+route.mk        ``ROUTE_REPAIR_OVERFLOW``                                    r11 and r20
 route.mk        ``ROUTE_ALLOW_CONGESTION``, ``ROUTE_END_ITERATION``          r11 and r15, so that a congested route reaches
                                                                              sign-off
 route.mk        ``ANTENNA_ROUTE_ROUNDS``                                     r15, section 8

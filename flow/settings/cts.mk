@@ -4,5 +4,3 @@
 
 export CTS_MACRO_CLUSTER_SIZE  := 4
 export CTS_MACRO_CLUSTER_DIAMETER_UM := 200
-export CTS_GATE_GROUP       := 10
-export CTS_GATE_SPAN_UM     := 120

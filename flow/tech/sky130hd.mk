@@ -61,6 +61,12 @@ export CTS_CLUSTER_SIZE              := 20
 export CTS_CLUSTER_DIAMETER_UM       := 60
 export CTS_BUFFERS                   := sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 export CTS_GATE_CELL                 := sky130_fd_sc_hd__sdlclkp_4
+# Registers a gate copy drives, and their span (x plus y). On run r15 the
+# copies that drove 8 to 10 registers over 80 to 120 um gave 157 to 200 ps of
+# clock slew at tt against a limit of 150, and those with at most 7 stayed
+# under 141 ps.
+export CTS_GATE_GROUP                := 6
+export CTS_GATE_SPAN_UM              := 100
 export CTS_SETUP_MARGIN              := 0.20
 
 # -----------------------------------------------------------------------------
