@@ -27,7 +27,7 @@ export REPORT_DIR := $(REPORTS)
 KIT_OUTPUTS := $(KIT_DIR)/views.tcl $(KIT_DIR)/cells.tcl $(KIT_DIR)/rc.tcl
 FLOW_COMMON := flow/settings.mk flow/tech/sky130hd.mk flow/load.tcl $(SDC) $(KIT_DIR)/kit.done
 
-.PHONY: all kit synth floorplan pdn global scan place cts route_global route finish gds views layout-picture signoff report congestion scan-shift scan-shift-case check-reset-x ci ci-signoff ci-flow early \
+.PHONY: all kit synth floorplan pdn global scan place cts route_global route eco finish gds views layout-picture signoff report congestion scan-shift scan-shift-case check-reset-x ci ci-signoff ci-flow early \
         check-floorplan check-floorplan-cases check-rdmux check-stall model-test units model picture clean rc-fit rc-check slack-shift FORCE
 
 all: place report
@@ -116,6 +116,7 @@ $(BUILD)/cts.odb: $(BUILD)/cts.inputs
 
 route_global: $(BUILD)/route_global.odb
 route:  $(BUILD)/route.odb
+eco:    $(BUILD)/eco.odb
 finish: $(BUILD)/final.odb
 gds:    $(BUILD)/final.gds
 
@@ -131,8 +132,17 @@ $(BUILD)/route.inputs: $(BUILD)/route_global.odb FORCE
 $(BUILD)/route.odb: $(BUILD)/route.inputs
 	$(OPENROAD) -log $(LOGS)/route.log flow/route.tcl
 
-$(BUILD)/final.inputs: $(BUILD)/route.odb FORCE
-	@$(STAMP) $@ $(BUILD)/route.odb flow/finish.tcl flow/settings/route.mk $(FLOW_COMMON)
+$(BUILD)/eco.inputs: $(BUILD)/route.odb FORCE
+	@$(STAMP) $@ $(BUILD)/route.odb flow/eco.tcl flow/extract.tcl flow/settings/route.mk $(FLOW_COMMON)
+
+$(BUILD)/eco.odb: $(BUILD)/eco.inputs
+	@for corner in $(CORNER_SLOW) $(CORNER_FAST); do \
+	  EXTRACT_STAGE=route EXTRACT_CORNER=$$corner $(OPENROAD) -log $(LOGS)/extract_route_$$corner.log flow/extract.tcl || exit 1; \
+	done
+	$(OPENROAD) -log $(LOGS)/eco.log flow/eco.tcl
+
+$(BUILD)/final.inputs: $(BUILD)/eco.odb FORCE
+	@$(STAMP) $@ $(BUILD)/eco.odb flow/finish.tcl flow/settings/route.mk $(FLOW_COMMON)
 
 $(BUILD)/final.odb: $(BUILD)/final.inputs
 	$(OPENROAD) -log $(LOGS)/finish.log flow/finish.tcl

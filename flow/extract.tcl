@@ -15,8 +15,13 @@ read_lef $kit_tech_lef
 foreach lef [concat $kit_cell_lefs $kit_macro_lefs] {
   read_lef $lef
 }
-read_db $::env(RESULT_DIR)/final.odb
+# The final database unless a stage names another
+set stage final
+if {[info exists ::env(EXTRACT_STAGE)]} {
+  set stage $::env(EXTRACT_STAGE)
+}
+read_db $::env(RESULT_DIR)/$stage.odb
 
 define_process_corner -ext_model_index 0 $corner
 extract_parasitics -ext_model_file $rules
-write_spef $::env(RESULT_DIR)/final_$corner.spef
+write_spef $::env(RESULT_DIR)/${stage}_$corner.spef

@@ -13,9 +13,11 @@
 export ROUTE_CONGESTION_ITERATIONS := 10
 export ROUTE_ALLOW_CONGESTION      := 1
 # Repairs and antenna repair on global-route parasitics run while at most
-# this many tracks overflow (under 0.1% of the 2.48 million), where detours
-# touch few nets.
-export ROUTE_REPAIR_OVERFLOW       := 2000
+# this many tracks overflow. With 1,048 left (r22), repair_design routed
+# every net it repaired again through the congested street in incremental
+# mode and had not finished its first pass after 30 minutes, so the limit is
+# 0 and the ECO stage repairs on the routed wires instead.
+export ROUTE_REPAIR_OVERFLOW       := 0
 # Detailed routing stops after iteration 10 (11 passes) whether or not it is
 # clean, so that a run ends in about three hours and sign-off counts what is
 # left. Run r11 stopped after iteration 5 with 89,719 violations.

@@ -78,6 +78,10 @@ export ROUTE_SETUP_MARGIN            := 0.20
 export ROUTE_SLEW_MARGIN             := 20
 export ROUTE_CAP_MARGIN              := 20
 export HOLD_MARGIN                   := 0.05
+# The ECO stage repairs on extracted parasitics, so its margins are small.
+export ECO_SETUP_MARGIN              := 0.05
+export ECO_SLEW_MARGIN               := 5
+export ECO_CAP_MARGIN                := 5
 export ANTENNA_DIODE_CELL            := sky130_fd_sc_hd__diode_2
 export ANTENNA_ITERATIONS            := 5
 export ANTENNA_RATIO_MARGIN          := 30

@@ -1,0 +1,137 @@
+# =============================================================================
+# eco.tcl    Repair on extracted parasitics of the routed database
+# =============================================================================
+
+set ::clock_tree_built 1
+set input_db $::env(RESULT_DIR)/route.odb
+source flow/load.tcl
+set_propagated_clock [all_clocks]
+
+set reports $::env(REPORT_DIR)
+set block [ord::get_db_block]
+set_placement_padding -masters $kit_tie_cell -left 1 -right 1
+
+# =============================================================================
+# Timing on the routed wires
+# =============================================================================
+
+# Each corner's OpenRCX extraction of route.odb, written by make before
+# this stage
+foreach corner [list $::env(CORNER_SLOW) $::env(CORNER_FAST)] {
+  read_spef -corner $corner $::env(RESULT_DIR)/route_$corner.spef
+}
+
+proc report_eco {when} {
+  puts "eco: $when"
+  report_worst_slack -max -digits 3
+  report_tns -max -digits 3
+  report_worst_slack -min -digits 3
+  puts "slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"
+}
+report_eco "before repair"
+
+# Instances before the repair, with their masters and places
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+
+# =============================================================================
+# Repair
+# =============================================================================
+
+foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# Legal places for new and resized cells only
+# The other cells are locked, so that their routed wires stay valid.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets to route again: every net on a new, resized or moved instance
+set changed 0
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master location
+    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
+      continue
+    }
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: $changed instances new, resized or moved, [dict size $touched] nets to route again"
+global_connect
+
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+# =============================================================================
+# Detailed route of the touched nets
+# =============================================================================
+
+# The router can stop with DRT-1231 on a pin of a net that was not touched,
+# whose old wire blocks the pin's access. That net's wire is removed too and
+# the route started again.
+set route_options [list -output_drc $reports/eco_drc.rpt -verbose 1 \
+  -droute_end_iter $::env(ROUTE_END_ITERATION)]
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route {*}$route_options} message]} {
+    break
+  }
+  if {$attempt >= 4 || ![string match "*DRT-1231*" $message]} {
+    error "eco: detailed route failed: $message"
+  }
+  set cleared 0
+  foreach token [regexp -all -inline {[^ ]+/[^ ]+} $message] {
+    set iterm [$block findITerm [string trim $token ".,"]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set wire [[$iterm getNet] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  if {!$cleared} {
+    error "eco: detailed route stopped on a pin whose net has no wire: $message"
+  }
+  puts "eco: DRT-1231, $cleared nets cleared, attempt [expr {$attempt + 1}]"
+}
+
+report_eco "after repair, touched nets estimated"
+set violations [drt::detailed_route_num_drvs]
+puts "eco: $violations routing violations"
+write_db $::env(RESULT_DIR)/eco.odb
