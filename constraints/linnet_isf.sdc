@@ -123,9 +123,9 @@ if {$mode ne "shift"} {
 # Scan ports, seven chains on clk and one on pclk
 # In shift mode they take the APB budgets at the 40 ns shift period. The flow
 # times shift paths at the core period, so there the budgets on clk keep their
-# share of that period. In func mode no tester drives or samples them, so they
-# are timed as ports with no outside delay, which keeps every scan path and
-# its hold check constrained against the core clock.
+# share of that period. In func mode no tester drives or samples them. They
+# keep a delay of 0 so that their hold checks stay, and their setup paths are
+# false (see the exceptions).
 if {$mode eq "func"} {
   set scan_input  0.0
   set scan_output 0.0
@@ -153,6 +153,16 @@ set_output_delay {*}$apb  -min 0.0  [get_ports {scan_out[7]}]
 # =============================================================================
 # Exceptions
 # =============================================================================
+
+if {$mode eq "func"} {
+  # Scan ports in func mode
+  # No tester drives or samples the scan ports outside shift, and with
+  # scan_en low the scan inputs reach no flop's data, so these paths carry no
+  # data in func mode. The limits give them no func budget. Their hold
+  # checks stay.
+  set_false_path -setup -from [get_ports {scan_in*}]
+  set_false_path -setup -to   [get_ports {scan_out*}]
+}
 
 if {$mode ne "shift"} {
   # Asynchronous resets

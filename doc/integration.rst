@@ -37,7 +37,7 @@ Clock              Period     Mode   Note
 ``clk``, ``pclk``  40 ns      shift  Scan shift, ``scan_en`` and ``test_mode`` high
 =================  =========  =====  ==============================================
 
-The block's timing assumes the port budgets in the following table, counted from the mean clock arrival at the block's registers. The chip must meet the other half of each budget. The scan ports carry no functional data, so in func mode they have no budget and are timed as ports at the clock edge.
+The block's timing assumes the port budgets in the following table, counted from the mean clock arrival at the block's registers. The chip must meet the other half of each budget. The scan ports carry no functional data, so in func mode they have no budget: their setup paths are false, and only their hold checks stay, at a delay of 0. The chip may leave ``scan_in`` at any value outside shift and must not use ``scan_out`` there.
 
 ============  ===========  ============  =============================
 Interface     Input delay  Output delay  Driver and load assumed
@@ -46,7 +46,7 @@ Interface     Input delay  Output delay  Driver and load assumed
 ``m_axis_*``  5.3 ns       5.3 ns        sky130_fd_sc_hd__buf_2, 20 fF
 APB           16 ns        18 ns         sky130_fd_sc_hd__buf_2, 20 fF
 Scan (shift)  16 ns        18 ns         sky130_fd_sc_hd__buf_2, 20 fF
-Scan (func)   0 ns         0 ns          sky130_fd_sc_hd__buf_2, 20 fF
+Scan (func)   hold only    hold only     sky130_fd_sc_hd__buf_2, 20 fF
 Clock ports   .            .             sky130_fd_sc_hd__clkbuf_8
 ============  ===========  ============  =============================
 

@@ -82,12 +82,6 @@ modes  = ["func"]
 reason = "Each reset is asserted asynchronously and released through isf_rst_sync in its own domain."
 
 [[crossing]]
-scheme = "other"
-from   = ["rst_n", "presetn"]
-modes  = ["shift"]
-reason = "test_mode bypasses isf_rst_sync, so the tester drives every flop's reset directly and holds it released while shifting."
-
-[[crossing]]
 scheme = "synchroniser"
 from   = ["u_apb.request", "u_apb.acknowledge"]
 reason = "Four-phase request and acknowledge of an APB access, each through isf_sync2 in the receiving domain."
