@@ -26,6 +26,7 @@ r15  4c53059 (frozen), flow 3718c33     12       GDS, whole sign-off    114,297 
 r16  b078399 with outer streets halved  12       global route, stopped  not read     -1.87 [4]   -8.29 [4]   +0.05 [4]   9,993     not   not recorded
 r17  e558d2f with the read-back change 12       global route, stopped  not read     +0.02 [4]   0 [4]       +0.05 [4]   8,401     not   not recorded
 r18  bc24c18, outer streets halved     12       global route, stopped  not read     -0.17 [4]   -0.31 [4]   +0.05 [4]   7,990     not   not recorded
+r19  bc24c18 (read-back change)       12       GDS, whole sign-off    not read     -7.27 [15]  -1,499      -0.34 [16]  8,401     [17]  1.14 mm2
 r20  d519d2a, crossbar density 0.31   12       global route, stopped  not read     +0.07 [4]   0 [4]       +0.05 [4]   1,125     not   not recorded
 r21  d519d2a, the other router        12       global route, stopped  not read     not read    not read    not read    [14]      not   not recorded
 ===  =================================  =======  =====================  ===========  ==========  ==========  ==========  ========  ====  ==================
@@ -59,3 +60,9 @@ r04 records the mutant check in CI, which has no layout stage. r12, r13, r16 to 
 [13] 2,002 violations of the kit's deck and 1,772 router markers, after 11 detailed-route passes that left 1,740 violations.
 
 [14] 78,909 of 110,640 nets with overflow, in that router's own count (runs/r21.rst).
+
+[15] func mode at ss, the read-back select from the access address to u_regs.local_read; 1,127 endpoints.
+
+[16] func mode at ss, from the APB write data to configuration words; -0.168 ns at ff.
+
+[17] 2,113 violations of the kit's deck and 1,643 router markers, after 11 detailed-route passes that left 1,622 violations.
