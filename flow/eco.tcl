@@ -106,29 +106,22 @@ global_route -end_incremental -congestion_report_file $reports/eco_congestion.rp
 # the route started again.
 set route_options [list -output_drc $reports/eco_drc.rpt -verbose 1 \
   -droute_end_iter $::env(ROUTE_END_ITERATION)]
+set transcript $reports/eco_route.txt
 for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route {*}$route_options} message]} {
+  if {![catch {tee -file $transcript -quiet [list detailed_route {*}$route_options]} message]} {
     break
   }
-  if {$attempt >= 4 || ![string match "*DRT-1231*" $message]} {
+  set text [read [set channel [open $transcript]]]
+  close $channel
+  if {$attempt >= 4 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
     error "eco: detailed route failed: $message"
   }
-  set cleared 0
-  foreach token [regexp -all -inline {[^ ]+/[^ ]+} $message] {
-    set iterm [$block findITerm [string trim $token ".,"]]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    set wire [[$iterm getNet] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr cleared
-    }
+  set iterm [$block findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
+    error "eco: detailed route stopped on $pin, whose net has no wire to remove"
   }
-  if {!$cleared} {
-    error "eco: detailed route stopped on a pin whose net has no wire: $message"
-  }
-  puts "eco: DRT-1231, $cleared nets cleared, attempt [expr {$attempt + 1}]"
+  odb::dbWire_destroy [[$iterm getNet] getWire]
+  puts "eco: DRT-1231 at $pin, wire of [[$iterm getNet] getName] removed, attempt [expr {$attempt + 1}]"
 }
 
 report_eco "after repair, touched nets estimated"

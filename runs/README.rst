@@ -24,11 +24,12 @@ r13  596b328 with a predictor change    12       global route, stopped  not read
 r14  596b328 with 243bacf's synthesis   12       global route [10]      not read     +0.04 [4]   0 [4]       +0.05 [4]   14,600    not   not recorded
 r15  4c53059 (frozen), flow 3718c33     12       GDS, whole sign-off    114,297 [7]  -5.41 [11]  -653.3      -0.05 [12]  14,278    [13]  1.19 mm2, 55.1%
 r16  b078399 with outer streets halved  12       global route, stopped  not read     -1.87 [4]   -8.29 [4]   +0.05 [4]   9,993     not   not recorded
-r17  e558d2f with the read-back change 12       global route, stopped  not read     +0.02 [4]   0 [4]       +0.05 [4]   8,401     not   not recorded
-r18  bc24c18, outer streets halved     12       global route, stopped  not read     -0.17 [4]   -0.31 [4]   +0.05 [4]   7,990     not   not recorded
-r19  bc24c18 (read-back change)       12       GDS, whole sign-off    not read     -7.27 [15]  -1,499      -0.34 [16]  8,401     [17]  1.14 mm2
-r20  d519d2a, crossbar density 0.31   12       global route, stopped  not read     +0.07 [4]   0 [4]       +0.05 [4]   1,125     not   not recorded
-r21  d519d2a, the other router        12       global route, stopped  not read     not read    not read    not read    [14]      not   not recorded
+r17  e558d2f, read-back change          12       global route, stopped  not read     +0.02 [4]   0 [4]       +0.05 [4]   8,401     not   not recorded
+r18  bc24c18, outer streets halved      12       global route, stopped  not read     -0.17 [4]   -0.31 [4]   +0.05 [4]   7,990     not   not recorded
+r19  bc24c18, read-back change          12       GDS, whole sign-off    not read     -7.27 [15]  -1,499      -0.34 [16]  8,401     [17]  1.14 mm2
+r20  d519d2a, crossbar density 0.31     12       global route, stopped  not read     +0.07 [4]   0 [4]       +0.05 [4]   1,125     not   not recorded
+r21  d519d2a, the other router          12       global route, stopped  not read     not read    not read    not read    [14]      not   not recorded
+r22  8926ecb, crossbar, gate copies     12       GDS, whole sign-off    111,766 [7]  -3.52 [18]  -1,368      -0.01 [19]  1,202     [20]  1.15 mm2
 ===  =================================  =======  =====================  ===========  ==========  ==========  ==========  ========  ====  ==================
 
 r04 records the mutant check in CI, which has no layout stage. r12, r13, r16 to r18, r20 and r21 ran in working copies and changed the flow and the RTL as their records say, and none of these changes is committed. Runs r06 and r07 used the flow of 317c0f4, and r08 that of 174e023. Cell counts leave out tap cells. r09 also records the global-route probes that chose its floorplan and placement settings.
@@ -66,3 +67,9 @@ r04 records the mutant check in CI, which has no layout stage. r12, r13, r16 to 
 [16] func mode at ss, from the APB write data to configuration words; -0.168 ns at ff.
 
 [17] 2,113 violations of the kit's deck and 1,643 router markers, after 11 detailed-route passes that left 1,622 violations.
+
+[18] func mode at ss, from the predictor's visit select to selected_start; 1,363 endpoints.
+
+[19] func mode at ff, -0.009 ns at one endpoint; -0.004 ns at tt.
+
+[20] 1 violation of the kit's deck (npc.2) and 16 router markers, after 11 detailed-route passes that left 16 violations.

@@ -1,5 +1,5 @@
 r17 Configuration read-back by word position (probe, stopped at global route)
-============================================================================
+=============================================================================
 
 In r15 the largest root of the nets through overflowed routing cells was ``cfg_event_start`` (12.2% of the crossings), and the configuration words of one stream lay up to 1,450 um apart, because the placer lines up each field of all 12 streams in its own band beside that field's readers. The APB read-back selected the word within each stream first and the stream second, so each stream's word select drew all eight words of that stream together across the bands, about 2,700 bits over several hundred micrometres each. The read-back now selects the stream first for each word position, from twelve registers that lie together in one band, and then the word from the eight results (``rtl/isf_regs.sv``, section "Read data"). The read value, its cycle and the registers are unchanged.
 
@@ -11,7 +11,7 @@ Figure                            r15                   r17 (probe)
 Synthesis (cells, area)           95,480, 725,571 um2   95,067, 724,726 um2
 Placed WNS, TNS                   +0.11 ns, 0 ns        +0.17 ns, 0 ns
 Clock gate copies                 1,488                 1,767
-Clock tree WNS, hold after repair +0.06 ns, +0.05 ns    +0.02 ns, +0.05 ns
+Clock tree WNS, hold, repaired    +0.06 ns, +0.05 ns    +0.02 ns, +0.05 ns
 Setup skew (clk)                  1.46 ns               1.44 ns
 Global route usage                60.89%                52.79%
 Global route wire                 13.32 m               11.74 m

@@ -1,5 +1,5 @@
 r20 Stream crossbar at lower density (probe, stopped at global route)
-===================================================================
+=====================================================================
 
 After r17 the overflow lay in the top half of the middle street between x = 290 and 1,477 um, over the per-stream configuration words, the predictor's window banks and the stream selects of the predictor and the header, while the lower half of the street under them carried none (6,032 sampled tracks between y = 900 and 1,455 um, under 10 below y = 900). Cell density there was 40 to 60% after the clock tree, as everywhere in the street, and the overflowed routing cells ran about 7% over their horizontal tracks on average and up to 30% at the worst. These cells form a crossbar of twelve streams by their fields, whose horizontal wires a lower density spreads over more rows.
 
@@ -9,11 +9,11 @@ The probe puts a partial blockage of 70% over x = 250 to 1,500 um and the whole 
 Figure                            r17                   r20 (probe)
 ================================  ====================  ====================
 Placer white space, target        2.88 mm2, 0.40        2.54 mm2, 0.44
-HPWL after the clock tree        7.43 m                7.45 m
+HPWL after the clock tree         7.43 m                7.45 m
 Place stage buffers for slew      9,808 in 7,190 nets   9,786 in 6,910 nets
 Placed WNS, TNS                   +0.17 ns, 0 ns        -0.73 ns, -8.35 ns
 Clock gate copies                 1,767                 1,889
-Clock tree WNS, hold after repair +0.02 ns, +0.05 ns    +0.07 ns, +0.05 ns
+Clock tree WNS, hold, repaired    +0.02 ns, +0.05 ns    +0.07 ns, +0.05 ns
 Setup skew (clk)                  1.44 ns               1.68 ns
 Global route usage, wire          52.79%, 11.74 m       52.18%, 11.59 m
 Overflow met1, met2               3,501, 1,362          352, 130

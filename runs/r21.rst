@@ -1,5 +1,5 @@
 r21 The other global router (probe, stopped at global route)
-===========================================================
+============================================================
 
 OpenROAD's ``global_route`` also offers a second router (``-use_cugr``), which routes by patterns and then by maze routing on a sparse graph instead of the default router's rip-up and reroute. The flow's router diverges after about ten extra iterations on this block (runs/r14.rst), so the other one was tried once on r17's clock-tree database, with the flow's layer adjustments and otherwise unchanged settings, in a working copy of d519d2a, 3 threads.
 
