@@ -2,11 +2,11 @@
 
 Linnet-ISF is the LE Audio isochronous stream follower of a wideband Bluetooth protocol analyzer. It takes the PDUs that the analyzer's 40-channel demodulator bank captures, matches them to the tracked connected and broadcast isochronous streams, predicts each stream's schedule and channel, checks CRC-24, decrypts and authenticates the payloads with AES-CCM, drops retransmitted copies and emits one frame per stream and event on a 64-bit AXI4-Stream. It is one flat block, `linnet_isf`, on sky130hd with eight SRAM macros, a 75 MHz core clock and an APB3 port at 25 MHz. The specification is in doc/.
 
-![Routed layout of linnet_isf](runs/r15/layout.png)
+![Routed layout of linnet_isf](runs/r22/layout.png)
 
-The picture shows the GDS of run r15, the frozen RTL to GDS, with met1 blue, met2 red, met3 green, met4 yellow and met5 grey. The eight SRAM macros stand in two rows with the logic in the street between them. Routing is densest in the west half, over the header decision and the predictor, where global routing still overflows.
+The picture shows the GDS of run r22, built from a clean checkout, with met1 blue, met2 red, met3 green, met4 yellow and met5 grey. The eight SRAM macros stand in two rows with the logic in the street between them. The per-stream registers and stream selects in the west half of the street are held to a lower density, so that their wiring fits.
 
-**The block is not signed off.** Run r15 took the frozen RTL (4c53059) from synthesis to GDS with the committed flow (3718c33) and ran the whole `signoff run`: SIGNOFF FAIL, with 21 checks passed, routing, antenna, drc, lvs, slack, clocks and electrical open in signoff/pending, and rtl failing only because its pending row was stale (the check itself passed and the row is gone). Global routing now leaves 14,278 overflowed tracks (92,333 in r11, most of them the router's own detours after 20 iterations, runs/r14.rst), detailed routing converges to 1,740 violations on 95 nets, the deck finds 2,002 violations and LVS 6 shorts, most of them where 42 nets cross the top macro row. Timing misses by 4.03 ns at ss on functional paths, because no repair runs after global routing while overflow is left, and the scan ports miss their func-mode budgets, which exceed the clock period (a limit that misstates func mode). The scan shift simulation, the four-state reset check and the floorplan check pass on r15's database. A probe that gives the middle street the outer streets' unused height (r16) cut the overflow to 9,993 tracks but lengthened the configuration read-back to -1.87 ns after the clock tree.
+**The block is not signed off.** Run r22 (8926ecb, with the constraints of 8a4e5d4) gave SIGNOFF OPEN with 22 checks passed: every check that fails is in signoff/pending. Global routing leaves 1,202 overflowed tracks (14,278 in r15), detailed routing ends with 16 violations on three nets (1,740 in r15), the deck finds 1 violation (2,002) and LVS 3 shorts and 10 wire faults on one net. Open are timing on the routed wires (setup -3.52 ns at ss in the predictor's stream select, hold -0.009 ns at one endpoint), 246 slew and 33 capacitance misses at ss, 1,717 nets over the antenna ratio and 21 clock pins over 150 ps of slew, because no repair runs between the clock tree and sign-off while global routing leaves overflow. The ECO stage (flow/eco.tcl) repairs on the extracted wires: on r22's database it reached -0.79 ns and +0.051 ns before its detailed route (runs/r23.rst). Two read-out stall cases that the frozen RTL fails are kept as known misses (`make check-stall`). The scan shift simulation, the four-state reset check and the floorplan check pass on r22's database.
 
 ## Targets and results
 
@@ -14,22 +14,22 @@ The following table compares the specification's targets with the latest measure
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at ss, 1.60 V, 100 C, OCV | 75 MHz (13.333 ns), WNS >= 0 at sign-off | sign-off WNS -4.03 ns on functional paths (876 endpoints; no repair after global routing while overflow is left), -5.41 ns on scan_in and -10.66 ns on scan_out in func mode, whose budgets exceed the period; +0.06 ns and TNS 0 after the clock tree (placement parasitics) | r15, 3718c33 |
-| Placed timing, trial target | WNS >= -0.67 ns (5% of the period) | +0.11 ns, TNS 0 at 12 streams | r15, 3718c33 |
-| Hold, also at ff | >= 0 | sign-off +0.032 ns at ss and -0.052 ns at ff on a scan path in func mode; shift mode misses removal at the core reset synchronizer by 0.73 ns and recovery at the abort flag by 12.61 ns; +0.05 ns after the clock tree, 74 hold buffers | r15, 3718c33 |
-| Global routing | no overflow | 14,278 overflowed tracks after the clock tree (60.9% of met1 to met4), most of them in the middle street west of x = 1,480 um | r15, 3718c33 |
-| Detailed routing, DRC, LVS | clean | 1,740 router violations on 95 nets (1,772 markers in sign-off), 2,002 deck violations, 1,881 antenna nets, 6 LVS shorts and 10,649 wire faults at the SRAMs, most of them where 42 nets cross the top macro row | r15, 3718c33 |
-| APB and scan shift clocks | 25 MHz | constrained at 40 ns; sign-off passes sdc, constrained, exceptions | r15, 3718c33 |
-| Scan | full scan, 8 chains | 15,748 flops in 7 chains of 2,237 or 2,238 on clk and 1 of 88 on pclk; the shift simulation passes on the final netlist | r15, 3718c33 |
-| Planned size | about 37,000 placed cells | 95,472 cells after synthesis (89,173 without buffers and ties, within the 111,000 ceiling of the size check), 114,297 placed without fill and taps | r15, 4c53059 |
-| Outline | 1.5:1 at 48% starting utilization | core 2,929.74 x 1,952.96 um, 48.0% at the floorplan, 55.1% at sign-off | r15, 4c53059 |
+| Core clock at ss, 1.60 V, 100 C, OCV | 75 MHz (13.333 ns), WNS >= 0 at sign-off | sign-off WNS -3.52 ns in the predictor's stream select, 1,363 endpoints, TNS -1,368 ns (no repair after the clock tree while global routing leaves overflow); +0.03 ns and TNS 0 after the clock tree (placement parasitics); the ECO stage reached -0.79 ns on the extracted wires before its detailed route | r22, 8926ecb |
+| Placed timing, trial target | WNS >= -0.67 ns (5% of the period) | -0.73 ns, TNS -8.35 ns with the crossbar at lower density (+0.17 ns without it, r17) | r22, 8926ecb |
+| Hold, also at ff | >= 0 | sign-off -0.009 ns at ff and -0.004 ns at tt at one endpoint each, +0.075 ns at ss; shift mode has no reset path (resets held released); +0.06 ns after the clock tree, 52 hold buffers | r22, 8926ecb |
+| Global routing | no overflow | 1,202 overflowed tracks after the clock tree (52.2% of met1 to met4), 44 of them over the top macro row | r22, 8926ecb |
+| Detailed routing, DRC, LVS | clean | 16 router violations on three nets (16 markers, 5 shorts in sign-off), 1 deck violation (npc.2), 1,717 antenna nets, 3 LVS shorts and 10 wire faults at u_pay0's edge | r22, 8926ecb |
+| APB and scan shift clocks | 25 MHz | constrained at 40 ns; sign-off passes sdc, constrained, exceptions and crossings | r22, 8a4e5d4 |
+| Scan | full scan, 8 chains | 15,748 flops in 7 chains of 2,237 or 2,238 on clk and 1 of 88 on pclk; the shift simulation passes on the final netlist | r22, 8926ecb |
+| Planned size | about 37,000 placed cells | 95,059 cells after synthesis (88,851 without buffers and ties, within the 111,000 ceiling of the size check), 111,766 placed without fill and taps | r22, bc24c18 |
+| Outline | 1.5:1 at 48% starting utilization, fixed at freeze | die 2,949.98 x 1,974.72 um and core 2,929.74 x 1,952.96 um, held by the floorplan check; 48.0% at the floorplan | r22, e558d2f |
 | Pin sides, signal layers, chains | west, east, north; met1 to met4 | check_floorplan passes, pins inside the die | CI |
-| CCM block period | <= 22 cycles per 16 bytes | 20.98 | r15, 4c53059 |
-| Decrypted payload rate | >= 80 Mb/s | 377.5 Mb/s | r15, 4c53059 |
+| CCM block period | <= 22 cycles per 16 bytes | 20.98 | r22, bc24c18 |
+| Decrypted payload rate | >= 80 Mb/s | 377.5 Mb/s | r22, bc24c18 |
 | Mutants | 85% of all, 70% in control | 93.3% (28 of 30), 90% (18 of 20); four survivors argued in the specification, section 13.5 | signoff run of mutants, 8afd0c9 |
-| Coverage | 90% of lines and branches | 97.9% of lines, 96.0% of branches | r15, 4c53059 |
-| Static IR drop | <= 3% per rail | 0.068% (1.23 mV) on vccd1 and 0.061% on vssd1 at 184.8 mW (tt, workload), fed at every met5 block pin | r15, 3718c33 |
-| RC correlation | 10% median, 20% at the 90th percentile | fitted per-layer RC 6.3% and 13.9% on 27,668 nets over 50 um of r15's route (1,740 violations left); the kit's values miss on met1 and met4 | r15, 3718c33 |
+| Coverage | 90% of lines and branches | 98.1% of lines, 96.2% of branches | r22, 8afd0c9 |
+| Static IR drop | <= 3% per rail | 0.068% (1.23 mV) on vccd1 and 0.061% on vssd1 at 182.2 mW (tt, workload), fed at every met5 block pin | r22, 8926ecb |
+| RC correlation | 10% median, 20% at the 90th percentile | fitted per-layer RC 6.3% and 13.9% on 27,668 nets over 50 um of r15's route (1,740 violations left); not yet fitted again on r22's route | r15, 3718c33 |
 | Stage setup margins | slack shift inside each margin | not derived: the route stage's median shift is +0.07 ns, but 70 of the 200 worst endpoints move by more than its 0.2 ns margin (up to 12.16 ns) on nets that global routing detours | r15, 3718c33 |
 
 `N_STREAMS` is 12, the smallest accepted size, because the first synthesis at 16 streams came to 104,741 cells against the planned 37,000 (runs/r01.rst). The specification carries the corrected size.
@@ -38,7 +38,7 @@ The following table compares the specification's targets with the latest measure
 
 The RTL is frozen at 4c53059. Two changes came before it, each from a run: synthesis maps register arrays entry by entry (243bacf), which the rtl check of run r11 called for, and the predictor no longer reads every stream's anchor and event_start in its coming-stream select (4c53059), two of the largest roots of the nets through overflowed routing cells in r11 (runs/r14.rst, runs/r15.rst). At 4c53059 synthesis gives 95,472 cells with 725,571 um2 of cell area (sky130_fd_sc_hd at ss, the eight macros excluded). With its flops replaced by scan flops the netlist has 845,901 um2 of cells, and the eight SRAM macros add 1,901,004 um2. At 48% starting utilization and 1.5:1 the floorplan stage derived the following outline. It is now fixed: flow/settings/floorplan.mk gives it as figures, the floorplan stage stops on any other, the floorplan check holds the die and core to them, and the limits hold the die area to 5,825,400 um2.
 
-| Outline | Width (um) | Height (um) | Area (um2) |
+| Outline | 1.5:1 at 48% starting utilization, fixed at freeze | die 2,949.98 x 1,974.72 um and core 2,929.74 x 1,952.96 um, held by the floorplan check; 48.0% at the floorplan | r22, e558d2f |
 |---|---|---|---|
 | Core | 2,929.74 | 1,952.96 | 5,721,665 |
 | Die (10.12 um and 10.88 um margins) | 2,949.98 | 1,974.72 | 5,825,385 |
