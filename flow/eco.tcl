@@ -69,6 +69,7 @@ check_placement -verbose
 
 # Nets to route again: every net on a new, resized or moved instance
 set changed 0
+set changed_insts [dict create]
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -79,6 +80,7 @@ foreach inst [$block getInsts] {
     }
   }
   incr changed
+  dict set changed_insts $name 1
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -86,6 +88,52 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# Neighbours of the changed instances
+# A new or moved cell can cover the access point of a pin next to it, whose
+# net still has its old wire, and the router then stops with DRT-1231. The
+# nets of every cell within a micrometre of a changed one are routed again
+# too.
+set dbu [$block getDbUnitsPerMicron]
+set bin [expr {20 * $dbu}]
+set grid [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+    dict lappend grid "$x,[expr {[$box yMin] / $bin}]" $inst
+  }
+}
+set reach $dbu
+set neighbours 0
+foreach name [dict keys $changed_insts] {
+  set box [[$block findInst $name] getBBox]
+  set x_low [expr {[$box xMin] - $reach}]
+  set x_high [expr {[$box xMax] + $reach}]
+  set y_low [expr {[$box yMin] - $reach}]
+  set y_high [expr {[$box yMax] + $reach}]
+  for {set x [expr {$x_low / $bin}]} {$x <= $x_high / $bin} {incr x} {
+    for {set y [expr {($y_low - 3 * $dbu) / $bin}]} {$y <= $y_high / $bin} {incr y} {
+      if {![dict exists $grid "$x,$y"]} {
+        continue
+      }
+      foreach other [dict get $grid "$x,$y"] {
+        set near [$other getBBox]
+        if {[$near xMax] < $x_low || [$near xMin] > $x_high || [$near yMax] < $y_low || [$near yMin] > $y_high} {
+          continue
+        }
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]]} {
+            dict set touched [$net getName] $net
+            incr neighbours
+          }
+        }
+      }
+    }
+  }
+}
+puts "eco: $neighbours nets of neighbouring cells added"
+
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -113,7 +161,7 @@ for {set attempt 1} {1} {incr attempt} {
   }
   set text [read [set channel [open $transcript]]]
   close $channel
-  if {$attempt >= 4 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
+  if {$attempt >= 8 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
     error "eco: detailed route failed: $message"
   }
   set iterm [$block findITerm $pin]
