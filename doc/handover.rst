@@ -19,7 +19,9 @@ Target            Script                            Work
 ``cts``           flow/cts.tcl                      Clock trunks, clock-gate copies, clock tree, setup and hold repair
 ``route_global``  flow/route_global.tcl             Global route, then repair and antennas where no overflow is left
 ``route``         flow/route.tcl                    Detailed route
-``finish``        flow/finish.tcl                   Fill, final database, DEF, netlists and SDC
+``eco``           flow/eco.tcl, flow/extract.tcl    OpenRCX extraction of the route, repair on it, legalization of new cells
+                                                    and a detailed route of the touched nets
+``finish``        flow/finish.tcl                   Fill on the ECO database, final database, DEF, netlists and SDC
 ``gds``           flow/stream_gds.py                GDS with the kit's cell and SRAM layouts
 ``views``         flow/extract.tcl, flow/views.tcl  OpenRCX SPEF and a Liberty model per corner, abstract LEF
 ================  ================================  =====================================================================
@@ -76,6 +78,8 @@ Settings                                       Value                            
                                                                                            gave 157 to 200 ps, at most 7 under 141 ps
 ``ROUTE_LAYER_ADJUSTMENT``                     met1 0.45, met2 0.35, met3 and met4 0.10    Pin-access reserve (9f990e6). All global routes from r07 on
                                                                                            used it, and no run varied it.
+``ECO_SETUP_MARGIN``, ``ECO_*_MARGIN``         0.05 ns, 5%, 5%                             Not derived. The ECO stage repairs on OpenRCX extraction,
+                                                                                           which gave sign-off's slack to the picosecond on r22.
 ``ANTENNA_DIODE_CELL``                         diode_2                                     Route settings (9f990e6)
 ``ANTENNA_ITERATIONS``                         5                                           Route settings (9f990e6), not derived. The repair has not
                                                                                            yet completed on Linnet-ISF (r15, section 8).
