@@ -30,9 +30,11 @@ r19  bc24c18, read-back change          12       GDS, whole sign-off    not read
 r20  d519d2a, crossbar density 0.31     12       global route, stopped  not read     +0.07 [4]   0 [4]       +0.05 [4]   1,125     not   not recorded
 r21  d519d2a, the other router          12       global route, stopped  not read     not read    not read    not read    [14]      not   not recorded
 r22  8926ecb, crossbar, gate copies     12       GDS, whole sign-off    111,766 [7]  -3.52 [18]  -1,368      -0.01 [19]  1,202     [20]  1.15 mm2
+r23  e9281c8, ECO stage on r22          12       ECO route, stopped     not read     -0.79 [21]  -19.6 [21]  +0.05 [21]  as r22    not   not recorded
+r24  r22 with an antenna round          12       route, stopped         not read     not read    not read    not read    as r22    not   not recorded
 ===  =================================  =======  =====================  ===========  ==========  ==========  ==========  ========  ====  ==================
 
-r04 records the mutant check in CI, which has no layout stage. r12, r13, r16 to r18, r20 and r21 ran in working copies and changed the flow and the RTL as their records say, and none of these changes is committed. Runs r06 and r07 used the flow of 317c0f4, and r08 that of 174e023. Cell counts leave out tap cells. r09 also records the global-route probes that chose its floorplan and placement settings.
+r04 records the mutant check in CI, which has no layout stage. r12, r13, r16, r18, r21 and r24 ran in working copies and changed the flow and the RTL as their records say, and none of these changes is committed. r17, r20 and r23 also ran in working copies, and their changes were committed after them (bc24c18, 1b7df83, e9281c8). Runs r06 and r07 used the flow of 317c0f4, and r08 that of 174e023. Cell counts leave out tap cells. r09 also records the global-route probes that chose its floorplan and placement settings.
 
 [1] After synthesis. The place stage at 12 streams did not converge (r03), so no placed count or timing is recorded for it.
 
@@ -73,3 +75,5 @@ r04 records the mutant check in CI, which has no layout stage. r12, r13, r16 to 
 [19] func mode at ff, -0.009 ns at one endpoint; -0.004 ns at tt.
 
 [20] 1 violation of the kit's deck (npc.2) and 16 router markers, after 11 detailed-route passes that left 16 violations.
+
+[21] The ECO stage's own timing on the OpenRCX extraction of r22's route after its repair, with the touched nets estimated from placement; its detailed route did not finish (runs/r23.rst).
