@@ -23,7 +23,7 @@ The worst path after repair still ends at ``u_regs.local_read`` (the read-back s
 2 Detailed route
 ----------------
 
-The detailed route of the touched nets did not finish in the session. Its first pass is the router's full first pass over the whole block, and it stopped three times with DRT-1231 (a pin with no access point) on pins whose nets were not touched: ``clkload81/A`` (a load cell of the clock tree), ``u_predictor.pending_correction[136]`` and ``u_header.win_cur_start[125]`` (reset pins). The stage reads the pin from its transcript, removes that net's wire and starts the route again (e9281c8). Removing the wires of the nets of every cell within 1 um of a changed cell (4,012 more nets) did not prevent these stops, and the same pins stopped the antenna probe of runs/r24.rst, so they do not come from the ECO's own changes. Both reset pins belong to sdfrbp_1 flops placed against a tap cell at x = 714.38 um, and ``clkload81`` is a clkinv_16 between a tap cell and a clock buffer. After two restarts the first pass stood at 20% with 52,225 violations when the session's runs were stopped. No sign-off ran on an ECO database.
+The detailed route of the touched nets did not finish in the session. Its first pass is the router's full first pass over the whole block, and it stopped with DRT-1231 (a pin with no access point) on pins whose nets were not touched: ``clkload81/A`` (a load cell of the clock tree), ``u_predictor.pending_correction[136]`` and ``u_header.win_cur_start[125]`` (reset pins). The stage reads the pin from its transcript, removes that net's wire and starts the route again (e9281c8). Removing the wires of the nets of every cell within 1 um of a changed cell (4,012 more nets) did not prevent these stops, and the same pins stopped the antenna probe of runs/r24.rst, so they do not come from the ECO's own changes. Both reset pins belong to sdfrbp_1 flops placed against a tap cell at x = 714.38 um, and ``clkload81`` is a clkinv_16 between a tap cell and a clock buffer. A first attempt gave up after its third restart. A second attempt, with the neighbouring nets' wires removed as well (5,340 nets to route in all), stopped on the same three pins, and after its third restart its first pass stood at 30% with 128,963 violations when it was stopped to end the session. No sign-off ran on an ECO database.
 
 3 What follows
 --------------

@@ -12,4 +12,4 @@ r22 left 1,717 nets over the antenna ratio, because antenna repair runs at globa
    [WARNING GRT-0243] Unable to repair antennas on net with diodes.
    [INFO GRT-0015] Inserted 7376 diodes.
 
-The detailed route stopped with DRT-1231 on ``clkload81/A`` and on ``u_predictor.pending_correction[136]`` (a reset pin), the same pins that stopped the ECO stage's route (runs/r23.rst), and each restart began the router's full first pass again. Before the first stop the first pass reported 0 violations at 20% of the block, which says little until a pass ends. The probe was stopped with the session, before a pass finished. An antenna round on a route without overflow is therefore the next step for the antenna rule, once the DRT-1231 stops are understood.
+The detailed route stopped with DRT-1231 on ``clkload81/A``, ``u_predictor.pending_correction[136]`` and ``u_header.win_cur_start[125]`` (two reset pins), the same pins that stopped the ECO stage's route (runs/r23.rst), and each restart began the router's full first pass again. Before the first stop the first pass reported 0 violations at 20% of the block, which says little until a pass ends. The probe was stopped with the session, before a pass finished. An antenna round on a route without overflow is therefore the next step for the antenna rule, once the DRT-1231 stops are understood.
