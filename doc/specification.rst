@@ -482,11 +482,20 @@ The generator keeps the following rules, so that freedom in the implementation's
 13.5 Surviving mutants
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The mutant check leaves four mutants that no stimulus within this specification can show at the ports. Each was also run by hand through the whole bench, and all runs passed.
+The mutant check leaves five mutants that no stimulus within this specification can show at the ports. Each was also run by hand through the whole bench, and all runs passed.
 
 ===  =====================================================  ==============================================================
 No.  Mutation                                               Why no port activity within the specification shows it
 ===  =====================================================  ==============================================================
+3    ``head_channel``, ``head_hit`` and ``head_ts`` are     The header decision samples them only while ``head_valid`` is
+     loaded in every cycle, not only from beat 0            high. ``head_valid`` is set at the same edge and by the same
+     (isf_ingest.sv)                                        condition that loads them from beat 0, so the decision always
+                                                            sees the beat-0 values. In other cycles ``head_hit`` moves
+                                                            only the port-1 address of the stream table while port 1 is
+                                                            disabled, and neither the macro nor the write collision check
+                                                            uses that address then. This holds for every input sequence,
+                                                            including ones that break the beat order of the Linnet-ISF
+                                                            interface, section 4.2.
 10   ``request_dropped`` is never set (isf_apb.sv)          It matters only if ``request_seen`` falls and rises again
                                                             within one core access. Only ``presetn`` can do that. After
                                                             ``presetn`` falls at P, a new access opens no earlier than

@@ -146,7 +146,6 @@ module isf_regs #(
   logic        key_collision;
   logic        memory_issue;
   logic        register_write;
-  logic        stream_write;
 
   // Port 0 against port 1
   // A write waits while port 1 of the same macro reads the same word, because
@@ -160,7 +159,6 @@ module isf_regs #(
                      || (access_key && !key_collision);
 
   assign register_write = step == STEP_EXECUTE && access_register && access_write && !access_error;
-  assign stream_write   = step == STEP_EXECUTE && access_stream && access_write && !access_error;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -302,9 +300,37 @@ module isf_regs #(
   // ===========================================================================
 
   logic [N_STREAMS-1:0][7:0][31:0] stream_word;
-  logic [4:0]                      access_stream_index;
+  logic [4:0]                      bus_stream_index;
+  logic [N_STREAMS-1:0][7:0]       read_select;
+  logic [N_STREAMS-1:0][7:0]       write_select;
 
-  assign access_stream_index = access_addr[7:3] - 5'd8;
+  assign bus_stream_index = bus_addr[7:3] - 5'd8;
+
+  // Word selects
+  // Every word has its own read and write select flops, decoded from the
+  // request as it is taken, so that a select drives only the 32 bits beside
+  // it. A single decode of the held address fanned out over every word of
+  // the block and missed setup by 3 ns at ss in run r22. The write select is
+  // high in the execute cycle only, exactly when the shared decode enabled
+  // the word before.
+  always_ff @(posedge clk) begin
+    if (step == STEP_IDLE && bus_valid) begin
+      for (int s = 0; s < N_STREAMS; s++)
+        for (int w = 0; w < 8; w++)
+          read_select[s][w] <= decode_stream && bus_stream_index == 5'(s) && bus_addr[2:0] == 3'(w);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_select <= '0;
+    end else begin
+      for (int s = 0; s < N_STREAMS; s++)
+        for (int w = 0; w < 8; w++)
+          write_select[s][w] <= step == STEP_IDLE && bus_valid && bus_write && decode_stream && !decode_error
+                                && bus_stream_index == 5'(s) && bus_addr[2:0] == 3'(w);
+    end
+  end
 
   // One clock gate per word, since a word is written only by configuration
   for (genvar s = 0; s < N_STREAMS; s++) begin : g_stream
@@ -313,7 +339,7 @@ module isf_regs #(
       logic        word_clock;
       logic [31:0] value;
 
-      assign write_enable = stream_write && access_stream_index == 5'(s) && access_addr[2:0] == 3'(w);
+      assign write_enable = write_select[s][w];
 
       isf_clkgate u_gate (
         .clk         (clk),
@@ -395,30 +421,21 @@ module isf_regs #(
     endcase
   end
 
-  // Stream, then word
-  // A stream's words lie far apart, each beside its readers, so every word
-  // position selects its stream first and only eight words travel on.
+  // Selected word, by word position first
+  // At most one read select is high, so the words are gathered by OR. The
+  // same word of every stream lies in one band beside its readers, so each
+  // band is gathered first and only eight words travel on.
   always_comb begin
     for (int w = 0; w < 8; w++) begin
       word_pick[w] = '0;
       for (int s = 0; s < N_STREAMS; s++) begin
-        if (access_stream_index == 5'(s))
+        if (read_select[s][w])
           word_pick[w] = word_pick[w] | stream_word[s][w];
       end
     end
-  end
-
-  always_comb begin
-    case (access_addr[2:0])
-      3'd0:    stream_read = word_pick[0];
-      3'd1:    stream_read = word_pick[1];
-      3'd2:    stream_read = word_pick[2];
-      3'd3:    stream_read = word_pick[3];
-      3'd4:    stream_read = word_pick[4];
-      3'd5:    stream_read = word_pick[5];
-      3'd6:    stream_read = word_pick[6];
-      default: stream_read = word_pick[7];
-    endcase
+    stream_read = '0;
+    for (int w = 0; w < 8; w++)
+      stream_read = stream_read | word_pick[w];
   end
 
   // Register and stream words are taken in the execute cycle, one cycle

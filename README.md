@@ -45,7 +45,9 @@ The RTL is frozen at 4c53059. Two changes came before it, each from a run: synth
 
 The core width is a whole number of sites (0.46 um) and the height a whole number of rows (2.72 um), so the ratio is 1.5001:1.
 
-One RTL change followed the freeze. The APB read-back of the per-stream configuration words selects the stream first for each word position and then the word (isf_regs.sv, read data), where it selected the word within each stream first. A stream's words lie far apart, each beside its readers, so the old order drew every word of a stream together across the middle street. The read value and its cycle are unchanged. Global-route overflow fell from 14,278 to 8,401 tracks with equal timing (runs/r17.rst), and synthesis gives 95,067 cells with 724,726 um2. The bench, coverage and mutant checks pass on it (90% of all and 85% of control mutants).
+Two RTL changes followed the freeze. The APB read-back of the per-stream configuration words selects the stream first for each word position and then the word (isf_regs.sv, read data), where it selected the word within each stream first. A stream's words lie far apart, each beside its readers, so the old order drew every word of a stream together across the middle street. The read value and its cycle are unchanged. Global-route overflow fell from 14,278 to 8,401 tracks with equal timing (runs/r17.rst), and synthesis gives 95,067 cells with 724,726 um2. The bench, coverage and mutant checks pass on it (90% of all and 85% of control mutants).
+
+The second gives every loop register word its own read and write select flops, decoded from the request as the core takes it (isf_regs.sv, word selects), where one decode of the held access address fed the clock-gate enables and read selects of all 96 words. In run r22 that decode was the start of 1,018 failing gate-enable endpoints (-2.94 ns) and of the read-back select (-3.06 ns), through a chain of about 8.5 ns of buffers across the crossbar. The write select is high in the execute cycle exactly when the shared decode enabled the word, and the read value and its cycle are unchanged. Synthesis gives 95,782 cells with 730,559 um2 (192 flops more). The bench passes, coverage is 98.1% of lines and 96.2% of branches, and mutants are 90% of all (27 of 30) and 90% of control (18 of 20), with one new survivor (3) argued in the specification, section 13.5.
 
 ## Use
 
