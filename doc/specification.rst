@@ -487,7 +487,7 @@ The mutant check leaves five mutants that no stimulus within this specification 
 ===  =====================================================  ==============================================================
 No.  Mutation                                               Why no port activity within the specification shows it
 ===  =====================================================  ==============================================================
-3    ``head_channel``, ``head_hit`` and ``head_ts`` are     The header decision samples them only while ``head_valid`` is
+2    ``head_channel``, ``head_hit`` and ``head_ts`` are     The header decision samples them only while ``head_valid`` is
      loaded in every cycle, not only from beat 0            high. ``head_valid`` is set at the same edge and by the same
      (isf_ingest.sv)                                        condition that loads them from beat 0, so the decision always
                                                             sees the beat-0 values. In other cycles ``head_hit`` moves

@@ -301,34 +301,36 @@ module isf_regs #(
 
   logic [N_STREAMS-1:0][7:0][31:0] stream_word;
   logic [4:0]                      bus_stream_index;
-  logic [N_STREAMS-1:0][7:0]       read_select;
-  logic [N_STREAMS-1:0][7:0]       write_select;
+  logic                            take_write;
+  logic [N_STREAMS-1:0]            read_stream;
+  logic [N_STREAMS-1:0]            write_stream;
+  logic [7:0]                      write_word;
 
   assign bus_stream_index = bus_addr[7:3] - 5'd8;
+  assign take_write       = step == STEP_IDLE && bus_valid && bus_write && decode_stream && !decode_error;
 
-  // Word selects
-  // Every word has its own read and write select flops, decoded from the
-  // request as it is taken, so that a select drives only the 32 bits beside
-  // it. A single decode of the held address fanned out over every word of
-  // the block and missed setup by 3 ns at ss in run r22. The write select is
-  // high in the execute cycle only, exactly when the shared decode enabled
-  // the word before.
+  // Stream and word selects
+  // The selects are decoded from the request as the core takes it and held
+  // in flops, so that the nets that reach every word start at a flop and not
+  // behind a decode of the held address, which missed setup by 3 ns at ss in
+  // run r22. The write selects are high in the execute cycle only, exactly
+  // when the decode of the held address enabled the word before.
   always_ff @(posedge clk) begin
     if (step == STEP_IDLE && bus_valid) begin
       for (int s = 0; s < N_STREAMS; s++)
-        for (int w = 0; w < 8; w++)
-          read_select[s][w] <= decode_stream && bus_stream_index == 5'(s) && bus_addr[2:0] == 3'(w);
+        read_stream[s] <= bus_stream_index == 5'(s);
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_select <= '0;
+      write_stream <= '0;
+      write_word   <= '0;
     end else begin
       for (int s = 0; s < N_STREAMS; s++)
-        for (int w = 0; w < 8; w++)
-          write_select[s][w] <= step == STEP_IDLE && bus_valid && bus_write && decode_stream && !decode_error
-                                && bus_stream_index == 5'(s) && bus_addr[2:0] == 3'(w);
+        write_stream[s] <= take_write && bus_stream_index == 5'(s);
+      for (int w = 0; w < 8; w++)
+        write_word[w] <= take_write && bus_addr[2:0] == 3'(w);
     end
   end
 
@@ -339,7 +341,7 @@ module isf_regs #(
       logic        word_clock;
       logic [31:0] value;
 
-      assign write_enable = write_select[s][w];
+      assign write_enable = write_stream[s] && write_word[w];
 
       isf_clkgate u_gate (
         .clk         (clk),
@@ -421,21 +423,30 @@ module isf_regs #(
     endcase
   end
 
-  // Selected word, by word position first
-  // At most one read select is high, so the words are gathered by OR. The
-  // same word of every stream lies in one band beside its readers, so each
-  // band is gathered first and only eight words travel on.
+  // Stream, then word
+  // A stream's words lie far apart, each beside its readers, so every word
+  // position selects its stream first and only eight words travel on.
   always_comb begin
     for (int w = 0; w < 8; w++) begin
       word_pick[w] = '0;
       for (int s = 0; s < N_STREAMS; s++) begin
-        if (read_select[s][w])
+        if (read_stream[s])
           word_pick[w] = word_pick[w] | stream_word[s][w];
       end
     end
-    stream_read = '0;
-    for (int w = 0; w < 8; w++)
-      stream_read = stream_read | word_pick[w];
+  end
+
+  always_comb begin
+    case (access_addr[2:0])
+      3'd0:    stream_read = word_pick[0];
+      3'd1:    stream_read = word_pick[1];
+      3'd2:    stream_read = word_pick[2];
+      3'd3:    stream_read = word_pick[3];
+      3'd4:    stream_read = word_pick[4];
+      3'd5:    stream_read = word_pick[5];
+      3'd6:    stream_read = word_pick[6];
+      default: stream_read = word_pick[7];
+    endcase
   end
 
   // Register and stream words are taken in the execute cycle, one cycle

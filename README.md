@@ -47,7 +47,7 @@ The core width is a whole number of sites (0.46 um) and the height a whole numbe
 
 Two RTL changes followed the freeze. The APB read-back of the per-stream configuration words selects the stream first for each word position and then the word (isf_regs.sv, read data), where it selected the word within each stream first. A stream's words lie far apart, each beside its readers, so the old order drew every word of a stream together across the middle street. The read value and its cycle are unchanged. Global-route overflow fell from 14,278 to 8,401 tracks with equal timing (runs/r17.rst), and synthesis gives 95,067 cells with 724,726 um2. The bench, coverage and mutant checks pass on it (90% of all and 85% of control mutants).
 
-The second gives every loop register word its own read and write select flops, decoded from the request as the core takes it (isf_regs.sv, word selects), where one decode of the held access address fed the clock-gate enables and read selects of all 96 words. In run r22 that decode was the start of 1,018 failing gate-enable endpoints (-2.94 ns) and of the read-back select (-3.06 ns), through a chain of about 8.5 ns of buffers across the crossbar. The write select is high in the execute cycle exactly when the shared decode enabled the word, and the read value and its cycle are unchanged. Synthesis gives 95,782 cells with 730,559 um2 (192 flops more). The bench passes, coverage is 98.1% of lines and 96.2% of branches, and mutants are 90% of all (27 of 30) and 90% of control (18 of 20), with one new survivor (3) argued in the specification, section 13.5.
+The second moves the decode of the loop register selects ahead of flops (isf_regs.sv, stream and word selects). One decode of the held access address fed the clock-gate enables and read selects of all 96 words, and in run r22 it started 1,018 failing gate-enable endpoints (-2.94 ns at ss) and the read-back select (-3.06 ns), through about 8.5 ns of wire buffers across the crossbar. The 12 stream and 8 word selects are now decoded from the request as the core takes it and held in flops, so the same 20 nets cross the crossbar as before, each starting at a flop. The write selects are high in the execute cycle exactly when the old decode enabled the word, and the read value and its cycle are unchanged. A flop for each of the 96 words was tried first and withdrawn, because its 96 select nets raised global-route overflow from 1,202 to 10,960 tracks (runs/r26.rst). Synthesis gives 95,209 cells with 725,052 um2 (32 flops more). The bench passes, coverage is 98.1% of lines and 96.2% of branches, and mutants are 90% of all (27 of 30) and 90% of control (18 of 20), with one new survivor (2) argued in the specification, section 13.5.
 
 ## Use
 
