@@ -12,7 +12,7 @@ PYTHON_EXE ?= python3
 BUILD      := build/$(DESIGN)
 LOGS       := $(BUILD)/logs
 REPORTS    := $(BUILD)/reports
-STAMP      := $(PYTHON) flow/stamp.py
+STAMP      := $(PYTHON) flow/stamp.py --skip THREADS
 OPENROAD   := openroad -no_init -no_splash -exit -threads $(THREADS)
 OPENROAD_PY := openroad -python -exit -threads $(THREADS)
 SIGNOFF    := signoff
@@ -24,11 +24,15 @@ export RTL_FILES
 export RESULT_DIR := $(BUILD)
 export REPORT_DIR := $(REPORTS)
 
+# A stamp hashes the files named, the scripts after --scan with every file they
+# source, and the settings those scripts read. --env adds settings that only
+# the recipe reads. THREADS is left out, so that a new thread count reruns
+# nothing.
 KIT_OUTPUTS := $(KIT_DIR)/views.tcl $(KIT_DIR)/cells.tcl $(KIT_DIR)/rc.tcl
-FLOW_COMMON := flow/settings.mk flow/tech/sky130hd.mk flow/load.tcl $(SDC) $(KIT_DIR)/kit.done
+FLOW_COMMON := flow/load.tcl $(SDC) $(KIT_DIR)/kit.done
 
 .PHONY: all kit synth floorplan pdn global scan place cts route_global route eco finish gds views layout-picture signoff report congestion scan-shift scan-shift-case check-reset-x ci ci-signoff ci-flow early \
-        check-floorplan check-floorplan-cases check-rdmux check-stall model-test units model picture clean rc-fit rc-check slack-shift FORCE
+        check-floorplan check-floorplan-cases check-rdmux check-stall check-stamps model-test units model picture clean rc-fit rc-check slack-shift FORCE
 
 all: place report
 
@@ -39,8 +43,8 @@ all: place report
 kit: $(KIT_DIR)/kit.done
 
 $(KIT_DIR)/kit.inputs: FORCE
-	@$(STAMP) $@ scripts/kit/kit_views.py scripts/kit/cell_lists.py scripts/kit/layer_rc.py \
-	  flow/tech/sky130hd.mk $(KIT_RC_RULES)
+	@$(STAMP) $@ $(KIT_RC_RULES) --scan scripts/kit/kit_views.py scripts/kit/cell_lists.py scripts/kit/layer_rc.py \
+	  --env PDK_ROOT KIT_DIR KIT_RC_RULES
 
 $(KIT_DIR)/kit.done: $(KIT_DIR)/kit.inputs
 	$(PYTHON) scripts/kit/kit_views.py --pdk $(PDK_ROOT) --out $(KIT_DIR)
@@ -57,7 +61,7 @@ $(KIT_DIR)/kit.done: $(KIT_DIR)/kit.inputs
 synth: $(BUILD)/synth.v
 
 $(BUILD)/synth.inputs: $(KIT_DIR)/kit.done FORCE
-	@$(STAMP) $@ flow/synth.tcl flow/settings.mk flow/tech/sky130hd.mk design.json $(RTL_FILES) $(KIT_DIR)/kit.done
+	@$(STAMP) $@ design.json $(RTL_FILES) $(KIT_DIR)/kit.done --scan flow/synth.tcl
 
 $(BUILD)/synth.v: $(BUILD)/synth.inputs
 	@mkdir -p $(LOGS)
@@ -74,20 +78,20 @@ global:    $(BUILD)/global.odb
 place:     $(BUILD)/place.odb
 
 $(BUILD)/floorplan.inputs: $(BUILD)/synth.v FORCE
-	@$(STAMP) $@ $(BUILD)/synth.v flow/floorplan.py flow/settings/floorplan.mk $(FLOW_COMMON)
+	@$(STAMP) $@ $(BUILD)/synth.v $(FLOW_COMMON) --scan flow/floorplan.py
 
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.inputs
 	@mkdir -p $(LOGS) $(REPORTS)
 	$(OPENROAD_PY) flow/floorplan.py 2>&1 | tee $(LOGS)/floorplan.log
 
 $(BUILD)/pdn.inputs: $(BUILD)/floorplan.odb FORCE
-	@$(STAMP) $@ $(BUILD)/floorplan.odb flow/pdn.tcl flow/settings/floorplan.mk $(FLOW_COMMON)
+	@$(STAMP) $@ $(BUILD)/floorplan.odb $(FLOW_COMMON) --scan flow/pdn.tcl
 
 $(BUILD)/pdn.odb: $(BUILD)/pdn.inputs
 	$(OPENROAD) -log $(LOGS)/pdn.log flow/pdn.tcl
 
 $(BUILD)/global.inputs: $(BUILD)/pdn.odb FORCE
-	@$(STAMP) $@ $(BUILD)/pdn.odb flow/global.tcl flow/settings/place.mk $(FLOW_COMMON)
+	@$(STAMP) $@ $(BUILD)/pdn.odb $(FLOW_COMMON) --scan flow/global.tcl
 
 $(BUILD)/global.odb: $(BUILD)/global.inputs
 	$(OPENROAD) -log $(LOGS)/global.log flow/global.tcl
@@ -95,13 +99,13 @@ $(BUILD)/global.odb: $(BUILD)/global.inputs
 scan: $(BUILD)/scan.odb
 
 $(BUILD)/scan.inputs: $(BUILD)/global.odb FORCE
-	@$(STAMP) $@ $(BUILD)/global.odb flow/scan_chains.py flow/settings/place.mk $(FLOW_COMMON)
+	@$(STAMP) $@ $(BUILD)/global.odb $(FLOW_COMMON) --scan flow/scan_chains.py
 
 $(BUILD)/scan.odb: $(BUILD)/scan.inputs
 	$(OPENROAD_PY) flow/scan_chains.py 2>&1 | tee $(LOGS)/scan.log
 
 $(BUILD)/place.inputs: $(BUILD)/scan.odb FORCE
-	@$(STAMP) $@ $(BUILD)/scan.odb flow/place.tcl flow/fanout_trees.tcl flow/settings/place.mk $(FLOW_COMMON)
+	@$(STAMP) $@ $(BUILD)/scan.odb $(FLOW_COMMON) --scan flow/place.tcl
 
 $(BUILD)/place.odb: $(BUILD)/place.inputs
 	$(OPENROAD) -log $(LOGS)/place.log flow/place.tcl
@@ -109,7 +113,7 @@ $(BUILD)/place.odb: $(BUILD)/place.inputs
 cts: $(BUILD)/cts.odb
 
 $(BUILD)/cts.inputs: $(BUILD)/place.odb FORCE
-	@$(STAMP) $@ $(BUILD)/place.odb flow/cts.tcl flow/settings/cts.mk $(FLOW_COMMON)
+	@$(STAMP) $@ $(BUILD)/place.odb $(FLOW_COMMON) --scan flow/cts.tcl
 
 $(BUILD)/cts.odb: $(BUILD)/cts.inputs
 	$(OPENROAD) -log $(LOGS)/cts.log flow/cts.tcl
@@ -121,19 +125,19 @@ finish: $(BUILD)/final.odb
 gds:    $(BUILD)/final.gds
 
 $(BUILD)/route_global.inputs: $(BUILD)/cts.odb FORCE
-	@$(STAMP) $@ $(BUILD)/cts.odb flow/route_global.tcl flow/settings/route.mk $(FLOW_COMMON)
+	@$(STAMP) $@ $(BUILD)/cts.odb $(FLOW_COMMON) --scan flow/route_global.tcl
 
 $(BUILD)/route_global.odb: $(BUILD)/route_global.inputs
 	$(OPENROAD) -log $(LOGS)/route_global.log flow/route_global.tcl
 
 $(BUILD)/route.inputs: $(BUILD)/route_global.odb FORCE
-	@$(STAMP) $@ $(BUILD)/route_global.odb flow/route.tcl flow/settings/route.mk $(FLOW_COMMON)
+	@$(STAMP) $@ $(BUILD)/route_global.odb $(FLOW_COMMON) --scan flow/route.tcl
 
 $(BUILD)/route.odb: $(BUILD)/route.inputs
 	$(OPENROAD) -log $(LOGS)/route.log flow/route.tcl
 
 $(BUILD)/eco.inputs: $(BUILD)/route.odb FORCE
-	@$(STAMP) $@ $(BUILD)/route.odb flow/eco.tcl flow/extract.tcl flow/settings/route.mk $(FLOW_COMMON)
+	@$(STAMP) $@ $(BUILD)/route.odb $(FLOW_COMMON) --scan flow/extract.tcl flow/eco.tcl --env CORNER_SLOW CORNER_FAST
 
 $(BUILD)/eco.odb: $(BUILD)/eco.inputs
 	@for corner in $(CORNER_SLOW) $(CORNER_FAST); do \
@@ -142,7 +146,7 @@ $(BUILD)/eco.odb: $(BUILD)/eco.inputs
 	$(OPENROAD) -log $(LOGS)/eco.log flow/eco.tcl
 
 $(BUILD)/final.inputs: $(BUILD)/eco.odb FORCE
-	@$(STAMP) $@ $(BUILD)/eco.odb flow/finish.tcl flow/settings/route.mk $(FLOW_COMMON)
+	@$(STAMP) $@ $(BUILD)/eco.odb $(FLOW_COMMON) --scan flow/finish.tcl
 
 $(BUILD)/final.odb: $(BUILD)/final.inputs
 	$(OPENROAD) -log $(LOGS)/finish.log flow/finish.tcl
@@ -338,6 +342,24 @@ check-stall: $(STALL)/obj/bench
 	done; \
 	exit $$status
 
+# Stage stamps of a scratch copy of the flow with dummy stage inputs, and
+# damaged copies of it, each of which must fail with exit status 1
+STAMP_WORK  := $(BUILD)/stamp
+STAMP_CASES := unparsed_tcl unparsed_python unscanned_script
+check-stamps:
+	@mkdir -p $(STAMP_WORK)
+	@$(PYTHON) tests/cases/stamp/check_stamps.py $(STAMP_WORK)/good
+	@for case in $(STAMP_CASES); do \
+	  echo "case $$case"; \
+	  $(PYTHON) tests/cases/stamp/check_stamps.py $(STAMP_WORK)/$$case --damage tests/cases/stamp/$$case.py \
+	    > $(STAMP_WORK)/$$case.txt 2>&1; \
+	  status=$$?; \
+	  if [ $$status -ne 1 ]; then \
+	    cat $(STAMP_WORK)/$$case.txt; echo "check-stamps: case $$case gave exit $$status, expected 1"; exit 1; \
+	  fi; \
+	  grep "^FAIL" $(STAMP_WORK)/$$case.txt | sed 's/^/  /' || { echo "check-stamps: case $$case gave no FAIL line"; exit 1; }; \
+	done
+
 EARLY_DB ?= $(BUILD)/place.odb
 early: $(EARLY_DB)
 	$(SIGNOFF) run $(CONFIG) --early $(EARLY_DB)
@@ -347,6 +369,7 @@ ci-signoff:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/ci/function
 
 ci: ci-signoff model-test units
+	$(MAKE) check-stamps
 	$(MAKE) ci-flow
 	$(MAKE) check-floorplan CHECK_DB=$(BUILD)/scan.odb
 	$(MAKE) check-floorplan-cases CHECK_DB=$(BUILD)/scan.odb

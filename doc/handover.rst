@@ -19,8 +19,9 @@ Target            Script                            Work
 ``cts``           flow/cts.tcl                      Clock trunks, clock-gate copies, clock tree, setup and hold repair
 ``route_global``  flow/route_global.tcl             Global route, then repair and antennas where no overflow is left
 ``route``         flow/route.tcl                    Detailed route
-``eco``           flow/eco.tcl, flow/extract.tcl    OpenRCX extraction of the route, repair on it, legalization of new cells
-                                                    and a detailed route of the touched nets
+``eco``           flow/eco.tcl, flow/extract.tcl    OpenRCX extraction of the route, clock buffers for slow clock pins,
+                                                    repair, legalization of new cells, global route with antenna repair and
+                                                    detailed route of the whole block
 ``finish``        flow/finish.tcl                   Fill on the ECO database, final database, DEF, netlists and SDC
 ``gds``           flow/stream_gds.py                GDS with the kit's cell and SRAM layouts
 ``views``         flow/extract.tcl, flow/views.tcl  OpenRCX SPEF and a Liberty model per corner, abstract LEF
@@ -29,20 +30,33 @@ Target            Script                            Work
 2 Settings files
 ----------------
 
-Each setting reaches the stage scripts as an exported make variable. The Makefile includes flow/settings.mk, which belongs to the block. It names the design, includes the technology file flow/tech/sky130hd.mk and then the block's stage files. A stage file that sets a technology variable again replaces its value for that block, and the technology file and the kit scripts stay unchanged. The kit variables (``KIT_*``) are not set again, because the kit is stamped on the technology file and not on the block's files. Includes must name a literal path, because the floorplan check (scripts/check_floorplan.py) reads the same files and follows their include lines.
+Each setting reaches the stage scripts as an exported make variable. The Makefile includes flow/settings.mk, which belongs to the block. It names the design, includes the technology file flow/tech/sky130hd.mk and then the block's stage files. A stage file that sets a technology variable again replaces its value for that block, and the technology file and the kit scripts stay unchanged. Includes must name a literal path, because the floorplan check (scripts/check_floorplan.py) reads the same files and follows their include lines.
 
-The files and the stages that rerun when one of them changes are given in the following table.
+The settings files are listed in the following table.
 
-==========================  ===============================================================  =========================
-File                        Contents                                                         Reruns
-==========================  ===============================================================  =========================
-flow/tech/sky130hd.mk       Technology set-up (section 3)                                    ``kit`` and every stage
-flow/settings.mk            Design name, threads and include order                           Every stage after ``kit``
-flow/settings/floorplan.mk  Outline, macro rows, streets, channels, pins and supply names    ``floorplan`` onwards
-flow/settings/place.mk      Target density, routability mode and outer-street density        ``global`` onwards
-flow/settings/cts.mk        Macro clustering and clock-gate copies                           ``cts`` onwards
-flow/settings/route.mk      Router iterations, congestion policy, antenna rounds, view mode  ``route_global`` onwards
-==========================  ===============================================================  =========================
+==========================  ===============================================================
+File                        Contents
+==========================  ===============================================================
+flow/tech/sky130hd.mk       Technology set-up (section 3)
+flow/settings.mk            Design name, threads and include order
+flow/settings/floorplan.mk  Outline, macro rows, streets, channels, pins and supply names
+flow/settings/place.mk      Target density, routability mode and outer-street density
+flow/settings/cts.mk        Macro clustering and clock-gate copies
+flow/settings/route.mk      Router iterations, congestion policy, antenna rounds, view mode
+==========================  ===============================================================
+
+A stage reruns when its stamp (build/<design>/<stage>.inputs, or build/kit/kit.inputs for the kit) changes, and flow/stamp.py rewrites a stamp only when its text changes. The stamp holds a SHA-256 digest of every input file named in the stage's rule, of the scripts named after ``--scan`` and every file that they source or read as SDC, and of the value of every setting that these scripts read. A setting that only the make recipe reads is named after ``--env`` (the corners of the ECO stage's extraction loop, and the PDK and kit paths of the kit). ``THREADS`` is left out of every stamp. An edit to a settings file therefore reruns only the stages that read a changed value, and the stages after them once their input database changes. The script forms that the scan recognizes are given in the following table.
+
+========  ====================================================================================================
+Language  Forms
+========  ====================================================================================================
+Tcl       ``$::env(NAME)``, ``$env(NAME)``, ``info exists ::env(NAME)``, ``[set ::env(NAME)]``, and Tcl in
+          Python strings. ``set ::env(NAME) value`` and ``unset ::env(NAME)`` are writes and not stamped.
+Python    ``os.environ["NAME"]``, ``os.environ.get("NAME")``, ``"NAME" in os.environ``, ``os.getenv("NAME")``,
+          also through ``from os import environ`` and aliases such as ``env = os.environ``
+========  ====================================================================================================
+
+Any other use of the environment in a scanned script stops make with the file and line, and so does a ``source`` or ``read_sdc`` whose path is not a literal path or an environment value. A script that needs a computed setting name must be rewritten with literal names. ``make check-stamps`` runs the stamp rules on a scratch copy of the flow with dummy databases, and damaged copies of it must fail.
 
 3 Technology settings
 ---------------------
