@@ -37,20 +37,50 @@ foreach inst [$block getInsts] {
 }
 
 # =============================================================================
-# Repair
+# Clock pins over the slew limit
 # =============================================================================
 
-foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENT) {
-  set_global_routing_layer_adjustment $layer $adjustment
+# The tree builder hangs some registers on a net above its leaf buffers, whose
+# wire spans a macro row or the congested street. Each group of such pins on
+# one net gets a clock buffer of its own at its centre, which also brings
+# their arrival closer to that of the leaf buffers' registers.
+set dbu [$block getDbUnitsPerMicron]
+set slow_pins [dict create]
+foreach pin [get_pins -hierarchical */CLK] {
+  set slew [get_property $pin slew_max]
+  if {$slew ne "" && $slew > $::env(ECO_CLOCK_SLEW_NS)} {
+    dict lappend slow_pins [get_full_name [get_nets -of_objects $pin]] $pin
+  }
 }
-global_route -start_incremental
+set clock_buffers 0
+dict for {net pins} $slow_pins {
+  set x 0
+  set y 0
+  foreach pin $pins {
+    set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
+    set x [expr {$x + [lindex $location 0]}]
+    set y [expr {$y + [lindex $location 1]}]
+  }
+  set count [llength $pins]
+  set centre [list [expr {$x / $count / double($dbu)}] [expr {$y / $count / double($dbu)}]]
+  insert_buffer -buffer_cell $::env(ECO_CLOCK_BUFFER) -load_pins $pins -location $centre \
+    -buffer_name eco_clock_$clock_buffers -net_name eco_clknet_$clock_buffers
+  puts "eco: $count clock pins of $net moved to eco_clock_$clock_buffers at $centre"
+  incr clock_buffers
+}
+puts "eco: $clock_buffers clock buffers inserted"
+
+# =============================================================================
+# Repair
+# =============================================================================
 
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+report_eco "after repair"
 
 # Legal places for new and resized cells only
-# The other cells are locked, so that their routed wires stay valid.
+# The other cells are locked, so that the extracted timing stays true.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -67,10 +97,8 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Nets to route again: every net on a new, resized or moved instance
+# Instances that the repair added, resized or moved
 set changed 0
-set changed_insts [dict create]
-set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name]} {
@@ -80,99 +108,64 @@ foreach inst [$block getInsts] {
     }
   }
   incr changed
-  dict set changed_insts $name 1
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
 }
+puts "eco: $changed instances new, resized or moved"
 
-# Neighbours of the changed instances
-# A new or moved cell can cover the access point of a pin next to it, whose
-# net still has its old wire, and the router then stops with DRT-1231. The
-# nets of every cell within a micrometre of a changed one are routed again
-# too.
-set dbu [$block getDbUnitsPerMicron]
-set bin [expr {20 * $dbu}]
-set grid [dict create]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
-    dict lappend grid "$x,[expr {[$box yMin] / $bin}]" $inst
-  }
-}
-set reach $dbu
-set neighbours 0
-foreach name [dict keys $changed_insts] {
-  set box [[$block findInst $name] getBBox]
-  set x_low [expr {[$box xMin] - $reach}]
-  set x_high [expr {[$box xMax] + $reach}]
-  set y_low [expr {[$box yMin] - $reach}]
-  set y_high [expr {[$box yMax] + $reach}]
-  for {set x [expr {$x_low / $bin}]} {$x <= $x_high / $bin} {incr x} {
-    for {set y [expr {($y_low - 3 * $dbu) / $bin}]} {$y <= $y_high / $bin} {incr y} {
-      if {![dict exists $grid "$x,$y"]} {
-        continue
-      }
-      foreach other [dict get $grid "$x,$y"] {
-        set near [$other getBBox]
-        if {[$near xMax] < $x_low || [$near xMin] > $x_high || [$near yMax] < $y_low || [$near yMin] > $y_high} {
-          continue
-        }
-        foreach iterm [$other getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]]} {
-            dict set touched [$net getName] $net
-            incr neighbours
-          }
-        }
-      }
-    }
-  }
-}
-puts "eco: $neighbours nets of neighbouring cells added"
+# =============================================================================
+# Route again from global routing
+# =============================================================================
 
-dict for {name net} $touched {
+# The detailed router does not keep the wires it reads. It routes every net
+# of the block again over the old wires, which gave over 100,000 violations in
+# the first pass of run r23, and it stopped with DRT-1231 on untouched pins
+# whose old wires blocked their access. Every signal wire is therefore
+# removed, and the block is routed again from a new global route, on which
+# the antenna repair places its diodes before the detailed route.
+set removed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr removed
   }
 }
-puts "eco: $changed instances new, resized or moved, [dict size $touched] nets to route again"
+puts "eco: wires of $removed nets removed"
+
+foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set congestion_report $reports/eco_congestion.rpt
+file delete -force $congestion_report
+global_route -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) \
+  -congestion_report_file $congestion_report -allow_congestion -verbose
+
+set overflow 0
+if {[file exists $congestion_report]} {
+  set report [open $congestion_report]
+  foreach {match tracks} [regexp -all -inline {overflow:(\d+)} [read $report]] {
+    incr overflow $tracks
+  }
+  close $report
+}
+puts "eco: global route left $overflow overflowed tracks"
+
+repair_antennas $::env(ANTENNA_DIODE_CELL) -iterations $::env(ANTENNA_ITERATIONS) \
+  -ratio_margin $::env(ANTENNA_RATIO_MARGIN) -allow_congestion
+check_placement -verbose
 global_connect
 
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-
 # =============================================================================
-# Detailed route of the touched nets
+# Detailed route
 # =============================================================================
 
-# The router can stop with DRT-1231 on a pin of a net that was not touched,
-# whose old wire blocks the pin's access. That net's wire is removed too and
-# the route started again.
 set route_options [list -output_drc $reports/eco_drc.rpt -verbose 1 \
   -droute_end_iter $::env(ROUTE_END_ITERATION)]
-set transcript $reports/eco_route.txt
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {tee -file $transcript -quiet [list detailed_route {*}$route_options]} message]} {
-    break
-  }
-  set text [read [set channel [open $transcript]]]
-  close $channel
-  if {$attempt >= 8 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
-    error "eco: detailed route failed: $message"
-  }
-  set iterm [$block findITerm $pin]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
-    error "eco: detailed route stopped on $pin, whose net has no wire to remove"
-  }
-  odb::dbWire_destroy [[$iterm getNet] getWire]
-  puts "eco: DRT-1231 at $pin, wire of [[$iterm getNet] getName] removed, attempt [expr {$attempt + 1}]"
-}
+detailed_route {*}$route_options
 
-report_eco "after repair, touched nets estimated"
 set violations [drt::detailed_route_num_drvs]
-puts "eco: $violations routing violations"
+set antennas   [check_antennas -report_file $reports/eco_antennas.txt]
+puts "eco: $violations routing violations, $antennas nets over the antenna ratio"
 write_db $::env(RESULT_DIR)/eco.odb

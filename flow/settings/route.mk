@@ -25,6 +25,16 @@ export ROUTE_END_ITERATION         := 10
 export ANTENNA_ROUTE_ROUNDS        := 0
 
 # -----------------------------------------------------------------------------
+# ECO
+# -----------------------------------------------------------------------------
+
+# Register clock pins over this slew at ss get their own clock buffer. In run
+# r22 the 23 pins over 150 ps at tt had 0.23 to 0.51 ns at ss, 1.54 to 1.57
+# times their tt slew, so 0.22 ns stands for about 141 ps at tt.
+export ECO_CLOCK_SLEW_NS           := 0.22
+export ECO_CLOCK_BUFFER            := sky130_fd_sc_hd__clkbuf_8
+
+# -----------------------------------------------------------------------------
 # Finishing and hand-off views
 # -----------------------------------------------------------------------------
 
