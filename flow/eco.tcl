@@ -36,6 +36,24 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
 }
 
+# Global routing follows the edits from here on, so that only the nets that
+# they change get new guides
+foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+# =============================================================================
+# Antenna diodes
+# =============================================================================
+
+# Diodes by the routed wires, ahead of the repair so that it sees their load.
+# Diodes only: in run r25 the repair on a new global route also put layer
+# jumps on 834 nets, and 244 nets broke the rule after the detailed route.
+repair_antennas $::env(ANTENNA_DIODE_CELL) -iterations 1 \
+  -ratio_margin $::env(ANTENNA_RATIO_MARGIN) -diode_only
+report_eco "after antenna diodes"
+
 # =============================================================================
 # Clock pins over the slew limit
 # =============================================================================
@@ -112,15 +130,16 @@ foreach inst [$block getInsts] {
 puts "eco: $changed instances new, resized or moved"
 
 # =============================================================================
-# Route again from global routing
+# Route again on the kept guides
 # =============================================================================
 
 # The detailed router does not keep the wires it reads. It routes every net
-# of the block again over the old wires, which gave over 100,000 violations in
-# the first pass of run r23, and it stopped with DRT-1231 on untouched pins
-# whose old wires blocked their access. Every signal wire is therefore
-# removed, and the block is routed again from a new global route, on which
-# the antenna repair places its diodes before the detailed route.
+# again over them, which gave over 100,000 violations in the first pass of
+# run r23, and it stopped with DRT-1231 on untouched pins whose old wires
+# blocked their access. A new global route changed the wires so much that
+# run r25 lost the repair (-0.79 ns estimated, -2.99 ns at sign-off). Every
+# signal wire is therefore removed, the route stage's guides are kept for
+# the nets that the edits left alone, and the block is routed again on them.
 set removed 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
@@ -134,27 +153,7 @@ foreach net [$block getNets] {
 }
 puts "eco: wires of $removed nets removed"
 
-foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENT) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-set congestion_report $reports/eco_congestion.rpt
-file delete -force $congestion_report
-global_route -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) \
-  -congestion_report_file $congestion_report -allow_congestion -verbose
-
-set overflow 0
-if {[file exists $congestion_report]} {
-  set report [open $congestion_report]
-  foreach {match tracks} [regexp -all -inline {overflow:(\d+)} [read $report]] {
-    incr overflow $tracks
-  }
-  close $report
-}
-puts "eco: global route left $overflow overflowed tracks"
-
-repair_antennas $::env(ANTENNA_DIODE_CELL) -iterations $::env(ANTENNA_ITERATIONS) \
-  -ratio_margin $::env(ANTENNA_RATIO_MARGIN) -allow_congestion
-check_placement -verbose
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 global_connect
 
 # =============================================================================
