@@ -137,13 +137,19 @@ $(BUILD)/route.odb: $(BUILD)/route.inputs
 	$(OPENROAD) -log $(LOGS)/route.log flow/route.tcl
 
 $(BUILD)/eco.inputs: $(BUILD)/route.odb FORCE
-	@$(STAMP) $@ $(BUILD)/route.odb $(FLOW_COMMON) --scan flow/extract.tcl flow/eco.tcl --env CORNER_SLOW CORNER_FAST
+	@$(STAMP) $@ $(BUILD)/route.odb $(FLOW_COMMON) --scan flow/extract.tcl flow/eco.tcl --env CORNER_SLOW CORNER_FAST ECO_ROUNDS
 
+# Each round extracts the database of the round before and repairs on it.
 $(BUILD)/eco.odb: $(BUILD)/eco.inputs
-	@for corner in $(CORNER_SLOW) $(CORNER_FAST); do \
-	  EXTRACT_STAGE=route EXTRACT_CORNER=$$corner $(OPENROAD) -log $(LOGS)/extract_route_$$corner.log flow/extract.tcl || exit 1; \
-	done
-	$(OPENROAD) -log $(LOGS)/eco.log flow/eco.tcl
+	@input=route; \
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	  for corner in $(CORNER_SLOW) $(CORNER_FAST); do \
+	    EXTRACT_STAGE=$$input EXTRACT_CORNER=$$corner $(OPENROAD) -log $(LOGS)/extract_$${input}_$$corner.log flow/extract.tcl || exit 1; \
+	  done; \
+	  ECO_INPUT=$$input ECO_OUTPUT=eco_$$round $(OPENROAD) -log $(LOGS)/eco_$$round.log flow/eco.tcl || exit 1; \
+	  input=eco_$$round; \
+	done; \
+	cp $(BUILD)/$$input.odb $@
 
 $(BUILD)/final.inputs: $(BUILD)/eco.odb FORCE
 	@$(STAMP) $@ $(BUILD)/eco.odb $(FLOW_COMMON) --scan flow/finish.tcl

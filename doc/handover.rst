@@ -19,9 +19,9 @@ Target            Script                            Work
 ``cts``           flow/cts.tcl                      Clock trunks, clock-gate copies, clock tree, setup and hold repair
 ``route_global``  flow/route_global.tcl             Global route, then repair and antennas where no overflow is left
 ``route``         flow/route.tcl                    Detailed route
-``eco``           flow/eco.tcl, flow/extract.tcl    OpenRCX extraction of the route, clock buffers for slow clock pins,
-                                                    repair, legalization of new cells, global route with antenna repair and
-                                                    detailed route of the whole block
+``eco``           flow/eco.tcl, flow/extract.tcl    Rounds of OpenRCX extraction, antenna diodes, clock buffers for slow
+                                                    clock pins, repair, legalization of new cells and a detailed route of
+                                                    the whole block on the kept guides
 ``finish``        flow/finish.tcl                   Fill on the ECO database, final database, DEF, netlists and SDC
 ``gds``           flow/stream_gds.py                GDS with the kit's cell and SRAM layouts
 ``views``         flow/extract.tcl, flow/views.tcl  OpenRCX SPEF and a Liberty model per corner, abstract LEF

@@ -2,8 +2,12 @@
 # eco.tcl    Repair on extracted parasitics of the routed database
 # =============================================================================
 
+# Each round reads the database that the round before wrote, route.odb
+# first
 set ::clock_tree_built 1
-set input_db $::env(RESULT_DIR)/route.odb
+set input $::env(ECO_INPUT)
+set output $::env(ECO_OUTPUT)
+set input_db $::env(RESULT_DIR)/$input.odb
 source flow/load.tcl
 set_propagated_clock [all_clocks]
 
@@ -15,10 +19,10 @@ set_placement_padding -masters $kit_tie_cell -left 1 -right 1
 # Timing on the routed wires
 # =============================================================================
 
-# Each corner's OpenRCX extraction of route.odb, written by make before
-# this stage
+# Each corner's OpenRCX extraction of the input database, written by make
+# before this round
 foreach corner [list $::env(CORNER_SLOW) $::env(CORNER_FAST)] {
-  read_spef -corner $corner $::env(RESULT_DIR)/route_$corner.spef
+  read_spef -corner $corner $::env(RESULT_DIR)/${input}_$corner.spef
 }
 
 proc report_eco {when} {
@@ -153,18 +157,19 @@ foreach net [$block getNets] {
 }
 puts "eco: wires of $removed nets removed"
 
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/${output}_congestion.rpt
 global_connect
 
 # =============================================================================
 # Detailed route
 # =============================================================================
 
-set route_options [list -output_drc $reports/eco_drc.rpt -verbose 1 \
+# Guide updates are saved, so that a later round routes on these wires' guides
+set route_options [list -output_drc $reports/${output}_drc.rpt -save_guide_updates -verbose 1 \
   -droute_end_iter $::env(ROUTE_END_ITERATION)]
 detailed_route {*}$route_options
 
 set violations [drt::detailed_route_num_drvs]
-set antennas   [check_antennas -report_file $reports/eco_antennas.txt]
+set antennas   [check_antennas -report_file $reports/${output}_antennas.txt]
 puts "eco: $violations routing violations, $antennas nets over the antenna ratio"
-write_db $::env(RESULT_DIR)/eco.odb
+write_db $::env(RESULT_DIR)/$output.odb

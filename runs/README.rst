@@ -32,9 +32,11 @@ r21  d519d2a, the other router          12       global route, stopped  not read
 r22  8926ecb, crossbar, gate copies     12       GDS, whole sign-off    111,766 [7]  -3.52 [18]  -1,368      -0.01 [19]  1,202     [20]  1.15 mm2
 r23  e9281c8, ECO stage on r22          12       ECO route, stopped     not read     -0.79 [21]  -19.6 [21]  +0.05 [21]  as r22    not   not recorded
 r24  r22 with an antenna round          12       route, stopped         not read     not read    not read    not read    as r22    not   not recorded
+r25  f55dcee, ECO stage on r22          12       GDS, whole sign-off    not read     -2.99 [22]  -282.6      -0.11 [23]  1,178     [24]  not recorded
+r26  de8e346, a select flop per word    12       global route, stopped  95,782 [25]  -0.08 [4]   not read    +0.05 [4]   10,960    not   not recorded
 ===  =================================  =======  =====================  ===========  ==========  ==========  ==========  ========  ====  ==================
 
-r04 records the mutant check in CI, which has no layout stage. r12, r13, r16, r18, r21 and r24 ran in working copies and changed the flow and the RTL as their records say, and none of these changes is committed. r17, r20 and r23 also ran in working copies, and their changes were committed after them (bc24c18, 1b7df83, e9281c8). Runs r06 and r07 used the flow of 317c0f4, and r08 that of 174e023. Cell counts leave out tap cells. r09 also records the global-route probes that chose its floorplan and placement settings.
+r04 records the mutant check in CI, which has no layout stage. r12, r13, r16, r18, r21 and r24 ran in working copies and changed the flow and the RTL as their records say, and none of these changes is committed. r17, r20 and r23 also ran in working copies, and their changes were committed after them (bc24c18, 1b7df83, e9281c8). r25 ran the ECO stage of f55dcee without its clock buffers on r22's database, and r26 ran de8e346, whose RTL change 29afd09 replaced. Runs r06 and r07 used the flow of 317c0f4, and r08 that of 174e023. Cell counts leave out tap cells. r09 also records the global-route probes that chose its floorplan and placement settings.
 
 [1] After synthesis. The place stage at 12 streams did not converge (r03), so no placed count or timing is recorded for it.
 
@@ -77,3 +79,11 @@ r04 records the mutant check in CI, which has no layout stage. r12, r13, r16, r1
 [20] 1 violation of the kit's deck (npc.2) and 16 router markers, after 11 detailed-route passes that left 16 violations.
 
 [21] The ECO stage's own timing on the OpenRCX extraction of r22's route after its repair, with the touched nets estimated from placement; its detailed route did not finish (runs/r23.rst).
+
+[22] func mode at ss, the read-back select from the access address to u_regs.local_read; 614 endpoints. The ECO stage had estimated -0.79 ns before it routed the block again (runs/r25.rst).
+
+[23] func mode at tt, from scan_in[1]; 13 endpoints.
+
+[24] 2 violations of the kit's deck (npc.2 and m1.2) and 12 router markers, after 11 detailed-route passes of the ECO stage that left 12 violations; 244 antenna nets.
+
+[25] After synthesis.

@@ -28,6 +28,11 @@ export ANTENNA_ROUTE_ROUNDS        := 0
 # ECO
 # -----------------------------------------------------------------------------
 
+# The repair estimates the nets that it changes with no wire, since the
+# stage's parasitics come from SPEF only, so a second round repairs on the
+# extraction of the first round's wires.
+export ECO_ROUNDS                  := 2
+
 # Register clock pins over this slew at ss get their own clock buffer. In run
 # r22 the 23 pins over 150 ps at tt had 0.23 to 0.51 ns at ss, 1.54 to 1.57
 # times their tt slew, so 0.22 ns stands for about 141 ps at tt.

@@ -56,7 +56,7 @@ The test command is `make ci`, which CI runs through `.ci/run`.
 | Command | What it does |
 |---|---|
 | `make ci` | `signoff run` of lock, design, bench, mutants and coverage; the model's self-test; the unit testbenches; the flow through scan stitching with its checks; the floorplan check and its damaged cases; the trace of the undriven read-multiplexer bits (`make check-rdmux`) and its damaged logs; the stamp check (`make check-stamps`) and its damaged cases; `signoff run --early` on the stitched database |
-| `make cts`, `make route_global`, `make route`, `make eco`, `make gds` | Kit set-up, synthesis, floorplan, power grid, global placement, scan stitching, placement with repair, the clock tree, global routing (with its repairs where no overflow is left), detailed routing, the ECO stage (repair on the extracted route, then global routing with antenna repair and detailed routing of the whole block again), and fill with the final views and GDS, in build/linnet_isf |
+| `make cts`, `make route_global`, `make route`, `make eco`, `make gds` | Kit set-up, synthesis, floorplan, power grid, global placement, scan stitching, placement with repair, the clock tree, global routing (with its repairs where no overflow is left), detailed routing, the ECO stage (rounds of extraction, antenna diodes and repair on the routed wires, each followed by a detailed route of the whole block on the kept guides), and fill with the final views and GDS, in build/linnet_isf |
 | `make congestion` | Global-route overflow by street, by band of the middle street and by root signal, with its map |
 | `make signoff` | The flow to GDS, the whole `signoff run`, the scan shift simulation, the four-state reset check, the floorplan check and the read-out stall cases, which run whatever the command's verdict (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
 | `make rc-fit`, `make rc-check`, `make slack-shift` | Per-layer RC fitted to extraction of the routed block, its correlation check with a scaled-SPEF case that must fail, and each stage's slack against the finished database with a stage dump that must fail |
