@@ -209,15 +209,19 @@ rc-fit: $(BUILD)/route.odb
 
 # The committed fit against the extraction of the routed block, and against
 # the same extraction with every capacitance 1.5 times, which must fail.
+# The scaled case runs whatever the check's own result, which make reports
+# after it.
 rc-check: $(BUILD)/route.odb
+	@status=0; \
 	$(PYTHON) scripts/rc_fit.py check --db $(BUILD)/route.odb --rules $(KIT_RC_RULES) --rc flow/rc_layers.tcl \
-	  --work $(RC_WORK) --threads $(THREADS)
-	$(PYTHON) tests/cases/rc_fit/scaled_spef.py $(RC_WORK)/extracted.spef $(RC_WORK)/scaled.spef 1.5
-	@if $(PYTHON) scripts/rc_fit.py check --work $(RC_WORK) --rc flow/rc_layers.tcl --spef $(RC_WORK)/scaled.spef \
+	  --work $(RC_WORK) --threads $(THREADS) || status=1; \
+	$(PYTHON) tests/cases/rc_fit/scaled_spef.py $(RC_WORK)/extracted.spef $(RC_WORK)/scaled.spef 1.5 || exit 1; \
+	if $(PYTHON) scripts/rc_fit.py check --work $(RC_WORK) --rc flow/rc_layers.tcl --spef $(RC_WORK)/scaled.spef \
 	    > $(RC_WORK)/scaled_case.txt 2>&1; then \
 	  echo "rc-check: passed a SPEF with every capacitance scaled by 1.5"; exit 1; \
-	fi
-	@tail -1 $(RC_WORK)/scaled_case.txt
+	fi; \
+	tail -1 $(RC_WORK)/scaled_case.txt; \
+	exit $$status
 
 # Slack of the 200 worst sign-off endpoints at each stage against its margin,
 # and a stage dump raised 10 ps past its margin, which must fail. The place
@@ -225,16 +229,18 @@ rc-check: $(BUILD)/route.odb
 slack-shift: $(BUILD)/final.odb report
 	EXTRACT_CORNER=$(CORNER_SLOW) $(OPENROAD) -log $(LOGS)/extract_$(CORNER_SLOW).log flow/extract.tcl
 	$(OPENROAD) -log $(LOGS)/endpoint_slacks.log flow/endpoint_slacks.tcl
+	@status=0; \
 	$(PYTHON) scripts/rc_fit.py slack --signoff $(REPORTS)/endpoints_signoff.txt \
 	  --stage place $(REPORTS)/endpoints_place.txt $(PLACE_SETUP_MARGIN) \
 	  --stage cts $(REPORTS)/endpoints_cts.txt $(CTS_SETUP_MARGIN) \
-	  --stage route $(REPORTS)/endpoints_route.txt $(ROUTE_SETUP_MARGIN) --out $(REPORTS)/slack_shift.txt
+	  --stage route $(REPORTS)/endpoints_route.txt $(ROUTE_SETUP_MARGIN) --out $(REPORTS)/slack_shift.txt || status=1; \
 	$(PYTHON) tests/cases/rc_fit/optimistic_stage.py $(REPORTS)/endpoints_signoff.txt $(ROUTE_SETUP_MARGIN) \
-	  $(REPORTS)/endpoints_case.txt
-	@if $(PYTHON) scripts/rc_fit.py slack --signoff $(REPORTS)/endpoints_signoff.txt \
+	  $(REPORTS)/endpoints_case.txt || exit 1; \
+	if $(PYTHON) scripts/rc_fit.py slack --signoff $(REPORTS)/endpoints_signoff.txt \
 	    --stage case $(REPORTS)/endpoints_case.txt $(ROUTE_SETUP_MARGIN) > /dev/null 2>&1; then \
 	  echo "slack-shift: passed a stage 10 ps past its margin"; exit 1; \
-	fi
+	fi; \
+	exit $$status
 
 # =============================================================================
 # Checks

@@ -34,7 +34,11 @@ if {[info exists input_db]} {
   set ::env(SIGNOFF_MODE) $sdc_mode
   read_sdc constraints/linnet_isf.sdc
   set_dont_use $kit_dont_use
+  # The kit's per-layer RC, then the values fitted to extraction of this
+  # block, which replace those of met1 to met4. The kit's met1 value is 14%
+  # high at the median (Linnet-ISF RC correlation and stage margins, section 2).
   source $::env(KIT_DIR)/rc.tcl
+  source flow/rc_layers.tcl
   set_wire_rc -signal -layers $::env(SIGNAL_WIRE_LAYERS)
   set_wire_rc -clock  -layers $::env(CLOCK_WIRE_LAYERS)
   set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)

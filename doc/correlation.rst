@@ -1,0 +1,206 @@
+Linnet-ISF RC correlation and stage margins
+===========================================
+
+1 Method
+--------
+
+1.1 Extraction and per-layer capacitance
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The per-layer RC of flow/rc_layers.tcl is judged against OpenRCX extraction of the detailed route (route.odb) with the sky130A max rules (``KIT_RC_RULES``). ``make rc-check`` extracts with one resistor for every wire segment (``-max_res 0``), so that each segment lies on exactly one layer, while the net totals stay those of the default extraction. For each routed signal net, scripts/rc_fit.py reads from the database the routed length on each layer, the number of cuts on each via layer, the half-perimeter wire length (HPWL) of its pins, and the bounding box of its pins and wires.
+
+The extracted capacitance of a net is divided among its layers. OpenRCX puts half of a segment's ground capacitance on each of its two nodes, so the ground capacitance is recovered by peeling the RC tree from its leaves inward. Coupling capacitance sits on the node a segment leads to and is given to that segment's layer. Capacitance that ends on no layer (vias, loops) is reported as a share of the total, and it was below 0.01% on both routes of r27 (RTL 29afd09, flow 2972260).
+
+The estimate of a net or a layer piece is its routed length times the file's capacitance per micron. Every routed length is used, so a comparison judges the capacitance per micron and not the length that a stage predicts. The error is the absolute difference between estimate and extraction, relative to extraction.
+
+1.2 Nets in the fit
+~~~~~~~~~~~~~~~~~~~
+
+The nets are sorted by the rules of the following table, in the order given. A net that meets one rule is counted there and not under a later one.
+
+=========================  ==========================================================================  ===============
+Rule                       Condition                                                                   Net is
+=========================  ==========================================================================  ===============
+Length floor               Routed length 50 um or less                                                 left out
+Detour                     Routed length over 1.25 x HPWL                                              reported apart
+On a macro                 Bounding box of pins and wires overlaps an SRAM macro outline               reported apart
+Not extracted              Net missing from the SPEF                                                   counted
+Used                       Every other routed signal net                                               fitted, judged
+=========================  ==========================================================================  ===============
+
+Below 50 um the pin capacitance and the vias are a large share of a net, and no value per micron describes them. A layer row takes every used net's piece over 50 um on that layer, and a layer with fewer than 30 such pieces fails its row.
+
+Detours and nets on a macro are kept out because the per-layer values serve the estimates of the placement and global-route stages. On a detoured net those stages err mainly in the length, which they take from Steiner trees or from the guides, and a value per micron cannot correct that. Section 3 shows that detours fit as well as the used nets once their routed length is known. Nets over a macro extract less capacitance per micron than nets in the streets, and they would pull the street values low.
+
+1.3 Fit and bars
+~~~~~~~~~~~~~~~~
+
+``make rc-fit`` fits each layer's capacitance alone on its own pieces. Starting from the median ratio of extraction to length, it tries values within 30% in steps of 0.1% and keeps the one with the smallest larger of median/10% and 90th percentile/20%. Resistance is fitted by least squares on net totals, with every cut at the kit's via resistance. met5 carries no signal and keeps the kit's values.
+
+The bars are 10% at the median and 20% at the 90th percentile, on every layer row and on the net totals. They apply to capacitance. Resistance is reported for whole nets without a bar, because OpenRCX folds each via into the wire segments beside it, so a layer's own resistance cannot be separated. On the r27 route the layer values times length fell 11% (met2) to 18% (met3) short of the extracted resistance of the segments at the median, while net totals matched to 0.4%.
+
+``make rc-check`` then checks a copy of the SPEF with every capacitance raised by 1.5 times, and that check must fail.
+
+2 Committed fit on r27
+----------------------
+
+flow/rc_layers.tcl was fitted on the route of r15 (flow 3718c33) and is unchanged. It was judged on two routes of r27 (RTL 29afd09, flow 2972260). ``make rc-check`` judged the detailed route (route.odb), with 50 router violations and 1,975 nets over the antenna ratio after a global route that left 1,038 overflowed tracks. ``rc_fit.py check`` with the same arguments judged the finished database (final.odb) after the first of the ECO stage's two rounds, whose wires the ECO stage removed from every net and routed again. The nets of each route are counted in the following table.
+
+============================  ==============  ==============  ==============
+Nets                          r15 route       r27 route       r27 ECO 1
+============================  ==============  ==============  ==============
+Routed signal nets            not recorded    108,247         108,301
+50 um or less                 not recorded    74,254          74,254
+Detours                       not recorded    8,315           7,953
+On a macro                    not recorded    981             1,022
+Not in the SPEF               not recorded    0               0
+Used                          27,668          24,697          25,072
+============================  ==============  ==============  ==============
+
+The committed values and their capacitance error on each route are given in the following table, as pieces and error (median, 90th percentile). The r15 figures are those of runs/r15/correlation.txt. Every row passes on both routes of r27.
+
+======  =======  ========  ====================  ====================  ====================
+Layer   C        R         r15 route             r27 route             r27 ECO 1
+        (fF/um)  (ohm/um)
+======  =======  ========  ====================  ====================  ====================
+met1    0.1948   1.6929    10,953  6.8%, 14.6%   9,354   5.7%, 15.3%   9,953   6.3%, 15.1%
+met2    0.1879   1.6899    8,819   6.5%, 14.7%   7,917   5.4%, 16.4%   8,491   6.5%, 16.3%
+met3    0.2545   0.2394    11,478  7.0%, 13.9%   9,680   6.3%, 16.7%   9,747   6.7%, 19.4%
+met4    0.2080   0.2364    3,670   5.8%, 11.6%   3,303   5.0%, 12.7%   3,033   5.5%, 15.0%
+Nets    .        .         27,668  6.3%, 13.9%   24,697  5.4%, 15.0%   25,072  6.0%, 15.7%
+======  =======  ========  ====================  ====================  ====================
+
+met3 on the final route is the row nearest a bar, at 19.4% against 20%.
+
+The net resistance of the committed file is within 0.4% at the median and 1.0% at the 90th percentile on both routes of r27. With every capacitance of the r27 route raised by 1.5 times, the check failed on every row (32.2% and 38.1% over all nets, 32.0% to 32.9% at the median per layer), as it must.
+
+The stages of r27 estimated with the kit's values (build/kit/rc.tcl, sourced by flow/load.tcl), not with the committed file. From the commit that follows r27, flow/load.tcl sources the committed file after the kit's values. The kit's values and a fit on the r27 route (RTL 29afd09, flow 2972260), written to the build folder only, are compared on the used nets of that route in the following table.
+
+======  =======  ======================  =======  ========  ===============
+Layer   Kit C    Kit error               Refit C  Refit R   Refit error
+        (fF/um)  (median, 90th)          (fF/um)  (ohm/um)  (median, 90th)
+======  =======  ======================  =======  ========  ===============
+met1    0.2193   14.2%, 29.5% (fails)    0.1869   1.6930    6.3%, 14.4%
+met2    0.1875   5.4%, 16.2%             0.1809   1.6884    6.4%, 14.2%
+met3    0.2392   7.1%, 14.9%             0.2456   0.2391    6.5%, 13.9%
+met4    0.1914   8.2%, 14.6%             0.2026   0.2362    5.7%, 11.4%
+Nets    .        7.1%, 20.3% (fails)     .        .         5.8%, 13.2%
+======  =======  ======================  =======  ========  ===============
+
+A fit on the r27 route would lower every capacitance of the committed file by 2.6% (met4) to 4.1% (met1) and change its resistances by 0.2% or less. Because the committed file passes on both routes of r27, it is kept.
+
+3 Detours and nets on macros
+----------------------------
+
+The nets that the fit keeps out were judged against the committed file with the same decomposition, on the extraction of the r27 route (RTL 29afd09, flow 2972260). scripts/rc_fit.py reports only the used nets, so these figures were computed with its functions outside the make targets. A net that both detours and crosses a macro is counted as a detour. The signed error is the estimate minus extraction, relative to extraction, so a positive value is an overestimate. The sets are compared in the following table.
+
+===========================  ======  ===============  ===============  ============
+Set, r27                     Nets    Routed / HPWL    C error          Median of
+                                     (median, 90th)   (median, 90th)   signed error
+===========================  ======  ===============  ===============  ============
+Used                         24,697  1.04, 1.17       5.4%, 15.0%      +1.6%
+Detours                      8,315   1.49, 2.02       4.2%, 11.5%      +0.8%
+Detours also on a macro      578     1.73, 2.67       10.7%, 24.7%     +10.7%
+On a macro, no detour        981     1.02, 1.17       13.8%, 34.3%     +13.8%
+===========================  ======  ===============  ===============  ============
+
+The per-layer figures are given in the following table, with the median extracted capacitance per micron of the used nets and of the nets on a macro.
+
+======  ==============  ==============  ==============  ==================
+Layer   Used            Detours         On a macro      Extracted C, used
+        (median, 90th)  (median, 90th)  (median, 90th)  and on a macro
+                                                        (fF/um)
+======  ==============  ==============  ==============  ==================
+met1    5.7%, 15.3%     4.5%, 11.3%     9.2%, 24.4%     0.1921, 0.1810
+met2    5.4%, 16.4%     4.6%, 13.3%     13.8%, 37.3%    0.1863, 0.1651
+met3    6.3%, 16.7%     6.2%, 17.0%     14.6%, 40.7%    0.2496, 0.2220
+met4    5.0%, 12.7%     4.8%, 12.9%     10.9%, 31.8%    0.2067, 0.1876
+======  ==============  ==============  ==============  ==================
+
+Per micron of their own route, detours meet the bars. A stage that estimates such a net from its pins sees about two thirds of its wire at the median (1.49 times HPWL), and that error reaches timing through the stage margins of section 4. Wires over a macro extract 6% (met1) to 11% (met2, met3) less capacitance per micron than wires in the streets, and the committed file overestimates them by 13.8% at the median. The cause has not been traced. A likely one is that extraction sees only the macro's abstract view (pins and obstructions) beneath these wires.
+
+4 Stage margins
+---------------
+
+4.1 Comparison
+~~~~~~~~~~~~~~
+
+Each stage writes the setup slack of every endpoint at ss, estimated with its own parasitics and the kit's per-layer RC. The dumps and the margins that the stages repair to are given in the following table.
+
+=====  ===============================================  =======================  =======
+Stage  Dump written by                                  Parasitics               Margin
+=====  ===============================================  =======================  =======
+place  flow/report.tcl on place.odb (``make report``)   Placement estimate       0.40 ns
+cts    flow/cts.tcl, after its repair                   Placement estimate       0.20 ns
+route  flow/route_global.tcl, after the global route    Global-route estimate    0.20 ns
+=====  ===============================================  =======================  =======
+
+``make slack-shift`` extracts final.odb at ss (flow/extract.tcl), times it as sign-off does (flow/endpoint_slacks.tcl) and takes the 200 worst endpoints. The shift of an endpoint is the stage's slack minus sign-off's, so a positive shift means that the stage saw more slack than sign-off. A stage passes when no shift exceeds its margin, and it fails when any of the 200 endpoints is missing from its dump. The needed margin is the largest shift, or zero. The stage dumps time the flow mode of the SDC, which also times the shift paths at the core period, and sign-off times the func mode.
+
+The target then raises the worst endpoint of a copy of the sign-off dump by the route margin plus 10 ps, and that case must fail. On r27 (RTL 29afd09, flow 2972260) it raised ``u_predictor.selected_start[0]$_DFF_P_/D`` by 0.210 ns and failed with that one endpoint over the margin, as it must. The target stops at the first failing comparison, so on r27 the case was run by hand with the target's own commands.
+
+4.2 Shift to sign-off
+~~~~~~~~~~~~~~~~~~~~~
+
+The finished database of r27 after the first ECO round (RTL 29afd09, flow 2972260), timed with the project's own extraction, gave a worst slack of -0.979 ns, and +0.230 ns at the 200th endpoint. The shifts are given in the following table in ns, with the number of the 200 endpoints found in each dump.
+
+=====  ======  =====  ======  ======  ======  =====  ======  ====  =================
+Stage  Margin  Found  Min     Median  95th    Max    Needed  Over  Result
+=====  ======  =====  ======  ======  ======  =====  ======  ====  =================
+place  0.40    146    -0.493  0.433   1.427   1.505  1.505   78    FAIL (54 missing)
+cts    0.20    200    -0.063  0.247   0.559   1.301  1.301   130   FAIL
+route  0.20    200    -1.515  -0.817  -0.107  0.390  0.390   1     FAIL
+=====  ======  =====  ======  ======  ======  =====  ======  ====  =================
+
+Between the route stage and sign-off, the ECO stage of r27 repaired on the extracted route from -1.221 ns to +0.052 ns (8,551 cells new, resized or moved, 25 of them clock buffers). It then removed the wires of all 108,916 nets and routed them again, with 107 violations left. The route stage's shift to sign-off therefore holds the ECO's repair and its new route as well as the error of the global-route estimate, and its median of -0.817 ns is mostly repair. The same repair lowers the place and cts shifts. The one route endpoint over the margin, ``u_predictor.selected_start[0]$_DFF_P_/D``, had -0.589 ns in the route stage's dump, -0.796 ns on route.odb and -0.979 ns at sign-off, so it ended 0.18 ns worse after the ECO stage.
+
+4.3 Shift before the ECO stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On r27 the netlist did not change between the clock-tree stage's dump and route.odb, because global routing left overflow and skipped its repairs, and the route stage placed no diodes. The cts and route dumps and the extraction of route.odb therefore time the same netlist, and their difference is the error of the estimate alone. route.odb was extracted at ss with flow/extract.tcl (``EXTRACT_STAGE=route``) and timed as flow/endpoint_slacks.tcl times final.odb. It gave -1.221 ns, the ECO stage's own figure before repair, and -0.253 ns at the 200th endpoint. The shifts against it are given in the following table in ns, with the number of the 200 endpoints found in each dump.
+
+=====  ======  =====  ======  ======  =====  =====  ======  ====  =================
+Stage  Margin  Found  Min     Median  95th   Max    Needed  Over  Result
+=====  ======  =====  ======  ======  =====  =====  ======  ====  =================
+place  0.40    122    0.701   1.082   1.967  2.026  2.026   122   FAIL (78 missing)
+cts    0.20    200    0.473   0.825   1.194  1.477  1.477   200   FAIL
+route  0.20    200    -0.826  -0.334  0.294  0.351  0.351   23    FAIL
+=====  ======  =====  ======  ======  =====  =====  ======  ====  =================
+
+The placement estimate of the clock-tree stage is optimistic on every one of these endpoints. The global-route estimate is pessimistic at the median but optimistic by up to 0.351 ns on 23 endpoints, all in the predictor's stream select (19 bits of ``selected_start``, two of ``selected_event``, ``need_request[6]`` and ``param_flush_timeout[2]``). Their worst paths carry 12.3 mm of wire at the median against 10.7 mm for the other 177 endpoints. Their shift follows the path's wire length (correlation 0.64) and not the wire beyond the nets' HPWL (-0.31), so detours do not explain it.
+
+4.4 Endpoints over the margin
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 130 endpoints over the clock-tree margin at sign-off are the enables of clock-gate copies in the predictor's windows (40), ``u_header.win_cur_chan`` (35), ``u_predictor.selected_start`` (19), ``csa_req_event`` (11), ``cr_data`` (9), ``u_ccm.round_result`` (8) and eight others. Their worst paths at sign-off carry 8.7 mm of wire at the median, 1.6 mm of it beyond the HPWL of its nets, against 4.6 mm and 0.6 mm for the 70 endpoints within the margin. The wire beyond HPWL holds every detour, which the placement estimate does not see, and the shift follows it (correlation 0.36). Detoured nets carry 45% of the wire on these paths at the median and 27% on the others. Nets over a macro carry at most 44% of any path's wire among the 200, and none on 174 of them.
+
+The place stage's dump holds each original clock gate's enable (``u_cell/GATE``) but none of the copies (``u_cell_split<n>/GATE``), which the clock-tree stage creates. Copy enables are 54 of the 200 worst endpoints at sign-off and 78 before the ECO stage. When each copy is given its original gate's slack, the copies alone shift by 1.642 to 2.408 ns against sign-off. At placement the enable drives a single gate, and only the clock-tree stage spreads it over every copy across the registers.
+
+4.5 Deriving a margin
+~~~~~~~~~~~~~~~~~~~~~
+
+A stage's setup margin is the needed figure of its comparison, the largest shift among the 200 worst endpoints, so that every path that the stage closes with its margin also closes at the reference. The reference must time the same netlist as the stage's dump, or the shift mixes the error of the estimate with later repair. For the clock-tree and route stages it is the extraction of route.odb before the ECO stage, as in section 4.3, and for the place stage the clock tree and its repair are part of the shift by design. The figures count only on a run whose global route leaves no overflow (Linnet-ISF flow hand-over, section 5.2). r27 left 1,038 overflowed tracks, so the margins stay underived, and its figures would give 1.477 ns for the clock-tree stage and 0.351 ns for the route stage.
+
+5 Open items
+------------
+
+The items that remain open after r27 are listed in the following table.
+
+==========================  =========================================================================================
+Item                        State after r27
+==========================  =========================================================================================
+RC of the stages            The stages of r27 used the kit's values, which miss on met1 (14.2%, 29.5%). The stages
+                            source the committed file from the commit after r27, and no run has used it yet.
+Clean route                 The fit has not been confirmed on a route without violations. The r27 route has 50 router
+                            violations and 1,038 overflowed global-route tracks.
+Nets on macros              The committed file overestimates them by 13.8% at the median, and the cause is not traced.
+met3 on the final route     19.4% at the 90th percentile, against the bar of 20%.
+Per-layer resistance        Not measurable, because OpenRCX folds vias into the wire segments. Net resistance is judged.
+Nets kept out of the fit    rc_fit.py does not report their error, and section 3 was computed outside the make targets.
+Stage margins               Not derived. ``make slack-shift`` compares with final.odb only, which holds the ECO stage's
+                            repair and route, and r27 left overflow.
+Place dump                  Lacks the clock-gate copy enables (54 of the 200 worst endpoints on r27).
+Must-fail cases             On r27 each ran only after the real comparison passed, so the stage case ran by hand.
+                            From the commit after r27 each case runs whatever the comparison gives.
+SDC modes                   The stage dumps time the flow mode and sign-off the func mode.
+==========================  =========================================================================================
