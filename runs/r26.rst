@@ -1,5 +1,5 @@
 r26 A select flop for every loop register word (stopped at global route)
-=======================================================================
+========================================================================
 
 In run r22 one decode of the held access address in ``isf_regs`` fed the clock-gate enables and the read selects of all 96 loop register words. It started 1,018 failing gate-enable endpoints (-2.94 ns at ss) and the read-back select into ``u_regs.local_read`` (-3.06 ns), through a chain of about 8.5 ns of wire buffers across the stream crossbar. The ECO stage's repair on the extracted route left the read-back select at -0.79 ns (runs/r23.rst), because it can only resize on SPEF parasitics.
 
