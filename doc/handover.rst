@@ -12,7 +12,7 @@ Target            Script                            Work
 ``kit``           scripts/kit/\*.py                 Run-time views, cell lists and per-layer RC from the installed PDK
 ``synth``         flow/synth.tcl                    Synthesis to sky130_fd_sc_hd at the slow corner
 ``floorplan``     flow/floorplan.py                 Scan replacement, outline, macro rows, streets, channels, taps, pins
-``pdn``           flow/pdn.tcl                      met1 rails, met4 and met5 straps, SRAM rings
+``pdn``           flow/pdn.tcl                      met1 rails, met4 strap pairs, met5 straps, SRAM rings
 ``global``        flow/global.tcl                   Ties, global placement, legalization
 ``scan``          flow/scan_chains.py               Scan chains stitched in placement order
 ``place``         flow/place.tcl                    Fanout trees, electrical and setup repair, detailed placement
@@ -39,7 +39,7 @@ File                        Contents
 ==========================  ===============================================================
 flow/tech/sky130hd.mk       Technology set-up (section 3)
 flow/settings.mk            Design name, threads and include order
-flow/settings/floorplan.mk  Outline, macro rows, streets, channels, pins and supply names
+flow/settings/floorplan.mk  Outline, macro rows, streets, channels, pins, supplies, met4 straps
 flow/settings/place.mk      Target density, routability mode and outer-street density
 flow/settings/cts.mk        Macro clustering and clock-gate copies
 flow/settings/route.mk      Router iterations, congestion policy, antenna rounds, view mode
@@ -74,8 +74,8 @@ Settings                                       Value                            
 ``SYNTH_ABC_*``                                Delay mapping, buf_2 driver, 10 fF load     First flow (d4fedc4). No run compares another recipe.
 ``TAP_DISTANCE_UM``, ``RAIL_WIDTH_UM``         14 um, 0.48 um                              Tap spacing and rail width of sky130_fd_sc_hd. Sign-off
                                                                                            found taps within 13.8 um (r11).
-``STRAP4_*``, ``STRAP5_*``                     1.6 and 3.2 um wide at 54.4 um (20 rows)    First flow (d4fedc4). The static drop of r15 (0.068% at
-                                                                                           184.8 mW) holds for Linnet-ISF only.
+``STRAP4_WIDTH_UM``, ``STRAP5_*``             1.6 and 3.2 um wide, met5 at 54.4 um        First flow (d4fedc4). The met4 strap pitch, spacing and
+                                                                                           offset are the block's (section 5).
 ``*_SETUP_MARGIN``                             0.40, 0.20 and 0.20 ns                      Place, clock tree and route. Not derived (section 5.2).
 ``*_SLEW_MARGIN``, ``*_CAP_MARGIN``            20% at place and route                      First flow (d4fedc4), not derived. Sign-off of r15 found
                                                                                            773 slew and 167 capacitance misses at ss.
@@ -83,6 +83,8 @@ Settings                                       Value                            
                                                                                            -0.052 ns at ff.
 ``FANOUT_*``                                   buf_4, above 128 sinks, groups of 24        Tuned on Linnet-ISF (r05). The placement repair went from
                                                                                            stalled after 68 minutes to 73 s.
+``PORT_BUFFER``                                buf_4                                       One buffer at each port (sign-off's electrical check
+                                                                                           names a port that meets logic with no buffer). Not derived.
 ``TIE_SEPARATION_UM``                          10 um                                       First flow (d4fedc4), not derived
 ``CTS_ROOT_BUFFER``, ``CTS_BUFFERS``           clkbuf_16, clkbuf_4 to clkbuf_16            Tuned on Linnet-ISF (r06). clkbuf_1 stages gave 4.3 ns slews.
 ``CTS_CLUSTER_*``                              20 sinks within 60 um                       Clock-tree settings (9f990e6), not derived
@@ -179,6 +181,10 @@ floorplan.mk    ``MACRO_GCELL_INSET_UM``                                     r09
 floorplan.mk    ``CHANNEL_*``, ``BLOCKAGE_DEPTH_UM``, ``ROW_MIN_UM``         First flow (d4fedc4)
 floorplan.mk    ``PIN_LAYER_*``, ``PIN_STEP_TRACKS``                         Linnet-ISF integration notes, section 2
 floorplan.mk    ``POWER_NET``, ``GROUND_NET``                                Linnet-ISF integration notes, section 7
+floorplan.mk    ``STRAP4_PITCH_UM``, ``STRAP4_SPACING_UM``,                  r29: pairs 10 um apart at 287.36 um, one pair in
+                ``STRAP4_OFFSET_UM``                                         each edge gap and in the wide channel, from the
+                                                                             global-route overflow at the strap columns and the
+                                                                             IR budget
 place.mk        ``PLACE_DENSITY``, ``PLACE_ROUTABILITY_DRIVEN``              r09 (probe G) and design review F7; the
                                                                              density 0.44 by r20
 place.mk        ``PLACE_CROSSBAR_*``                                         r17 and r20, the stream crossbar's span and

@@ -18,12 +18,12 @@ global_connect
 set_voltage_domain -power $power -ground $ground
 
 # Core grid
-# met1 rails under every row, met4 straps up the streets, met5 straps across
-# the whole core, over the macros too.
+# met1 rails under every row, met4 strap pairs up the core, met5 straps
+# across the whole core, over the macros too.
 define_pdn_grid -name core -pins met5
 add_pdn_stripe -grid core -layer met1 -width $::env(RAIL_WIDTH_UM) -followpins
 add_pdn_stripe -grid core -layer met4 -width $::env(STRAP4_WIDTH_UM) -pitch $::env(STRAP4_PITCH_UM) \
-  -offset [expr {$::env(STRAP4_PITCH_UM) / 4}]
+  -spacing $::env(STRAP4_SPACING_UM) -offset $::env(STRAP4_OFFSET_UM)
 add_pdn_stripe -grid core -layer met5 -width $::env(STRAP5_WIDTH_UM) -pitch $::env(STRAP5_PITCH_UM) \
   -offset [expr {$::env(STRAP5_PITCH_UM) / 4}]
 add_pdn_connect -grid core -layers {met1 met4}

@@ -5,6 +5,13 @@
 set input_db $::env(RESULT_DIR)/scan.odb
 source flow/load.tcl
 
+# Port buffers
+# Each output flop drove its port, its successor's scan input and its logic
+# directly, and the inputs met logic gates, so that sign-off's electrical check
+# found 122 ports without a buffer (r22, r27). Every port gets its own buffer
+# ahead of the fanout trees, which then start at the buffer.
+buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
+
 # High-fanout nets
 source flow/fanout_trees.tcl
 set_placement_padding -masters $kit_tie_cell -left 1 -right 1

@@ -27,3 +27,15 @@ export PIN_STEP_TRACKS      := 4
 
 export POWER_NET            := vccd1
 export GROUND_NET           := vssd1
+
+# met4 strap pairs
+# Each met1-to-met4 via stack closes met2 and met3 tracks beside it, and at a
+# pitch of 54.4 um the straps' columns held most of r27's 1,038 overflowed
+# tracks. The pairs stand 10 um apart, 10 pitches from the west edge gap to
+# the east one, so that each edge gap and the channel between u_pay0 and u_pay1
+# hold one pair. On r27's placement this left 231 overflowed tracks, and the
+# worst static drop at ss with default activity (370 mW) rose from 0.22% to
+# 0.80% (runs/r29.rst).
+export STRAP4_PITCH_UM      := 287.36
+export STRAP4_SPACING_UM    := 8.4
+export STRAP4_OFFSET_UM     := 22.26

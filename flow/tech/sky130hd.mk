@@ -34,7 +34,6 @@ export SYNTH_ABC_LOAD_FF             := 10
 export TAP_DISTANCE_UM               := 14
 export RAIL_WIDTH_UM                 := 0.48
 export STRAP4_WIDTH_UM               := 1.6
-export STRAP4_PITCH_UM               := 54.4
 export STRAP5_WIDTH_UM               := 3.2
 export STRAP5_PITCH_UM               := 54.4
 
@@ -50,6 +49,7 @@ export PLACE_CAP_MARGIN              := 20
 export FANOUT_TREE_ABOVE             := 128
 export FANOUT_TREE_GROUP             := 24
 export FANOUT_BUFFER                 := sky130_fd_sc_hd__buf_4
+export PORT_BUFFER                   := sky130_fd_sc_hd__buf_4
 export TIE_SEPARATION_UM             := 10
 
 # -----------------------------------------------------------------------------

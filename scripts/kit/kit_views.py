@@ -14,6 +14,12 @@ CORNERS      = ["ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95"]
 MACROS       = ["sky130_sram_1kbyte_1rw1r_32x256_8", "sky130_sram_2kbyte_1rw1r_32x512_8"]
 MACRO_CORNER = "TT_1p8V_25C"
 ANTENNA_LINE = "      ANTENNAGATEAREA 0.06 ;\n"
+# Routing layers that the SRAM views close inside each macro, and how far
+# inside the macro edge the closed area starts. Every pin of the OpenRAM
+# macros, the power rings included, lies within 6.5 um of the edge, and 7 um
+# leaves met4's 0.3 um spacing to the inner ring.
+BLOCKED_LAYERS = ["met1", "met2", "met3", "met4"]
+BLOCKED_INSET  = 7.0
 
 
 def fail(message):
@@ -44,11 +50,42 @@ def macro_lef(source, target):
     text = re.sub(r"^\s*PIN\s+(\S+)\s*\n.*?^\s*END\s+\1\s*$", protect, text, flags=re.S | re.M)
     if pins == 0:
         fail(f"no input pin found in {source}")
+    text = close_interior(source, text)
     text = re.sub(r"^VERSION\s+5\.4\s*;", "VERSION 5.7 ;", text, count=1, flags=re.M)
     text = re.sub(r"^NAMESCASESENSITIVE\s+ON\s*;\n", "", text, count=1, flags=re.M)
     with open(target, "w") as out:
         out.write(text)
     return pins
+
+
+def close_interior(source, text):
+    # The OpenRAM views obstruct met1 and met2 but leave most of met3 and met4
+    # open over the macro. Global routing laid guides there, and the detailed
+    # router then went down to met1 and met2 inside the macro (run r27: router
+    # markers, deck spacing errors, LVS shorts and wire faults at u_pay0).
+    # Each routing layer gets one obstruction over the whole interior, so that
+    # crossing nets take the channels. Pins and rings stay open.
+    size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", text, flags=re.M)
+    if size is None:
+        fail(f"no SIZE in {source}")
+    width, height = float(size.group(1)), float(size.group(2))
+    pins = re.search(r"^\s*PIN\s.*?(?=^\s*OBS\s*$)", text, flags=re.S | re.M)
+    if pins is None:
+        fail(f"no pins ahead of OBS in {source}")
+    depth = 0.0
+    for match in re.finditer(r"RECT\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)\s*;", pins.group(0)):
+        x1, y1, x2, y2 = (float(value) for value in match.groups())
+        # A pin shape's reach into the macro from its nearest edge
+        depth = max(depth, min(x2, y2, width - x1, height - y1))
+    if depth >= BLOCKED_INSET:
+        fail(f"a pin of {source} reaches {depth} um inside, beyond the {BLOCKED_INSET} um inset")
+    box = (BLOCKED_INSET, BLOCKED_INSET, width - BLOCKED_INSET, height - BLOCKED_INSET)
+    rects = "".join(f"   LAYER  {layer} ;\n      RECT  {box[0]:.2f} {box[1]:.2f} {box[2]:.2f} {box[3]:.2f} ;\n"
+                    for layer in BLOCKED_LAYERS)
+    text, count = re.subn(r"^(\s*OBS\s*\n)", lambda match: match.group(1) + rects, text, count=1, flags=re.M)
+    if count != 1:
+        fail(f"no OBS section in {source}")
+    return text
 
 
 def macro_liberty(source, target, corner):
@@ -125,7 +162,8 @@ def main():
             macro_libs[corner].append(lib)
         macro_gds.append(copy(os.path.join(srams, "gds", f"{macro}.gds"), os.path.join(args.out, "sram", f"{macro}.gds")))
         macro_lefs.append(lef)
-        print(f"kit_views: {macro}: antenna area on {pins} input pins, {limit} ns limit on {' '.join(buses)}")
+        print(f"kit_views: {macro}: antenna area on {pins} input pins, {limit} ns limit on {' '.join(buses)}, "
+              f"interior closed on {' '.join(BLOCKED_LAYERS)} from {BLOCKED_INSET} um inside")
 
     # Tcl set-up
     with open(os.path.join(args.out, "views.tcl"), "w") as out:
