@@ -594,22 +594,38 @@ def run_slack(args):
               f"{'margin':>7s} {'needed':>7s} {'over':>5s}  result")
     lines += [header, "-" * len(header)]
     failed = False
+    notes = []
     for name, path, margin in args.stage:
         margin = float(margin)
         slacks = read_slacks(path)
-        missing = [endpoint for endpoint in worst if endpoint not in slacks]
+        # The clock-tree stage splits each clock gate into copies named
+        # <gate>_split<n>, so a stage before it knows a copy's enable by the
+        # gate's own name.
+        mapped = {}
+        for endpoint in worst:
+            if endpoint in slacks:
+                continue
+            gate = re.sub(r"_split\d+(/[^/]+)$", r"\1", endpoint)
+            if gate != endpoint and gate in slacks:
+                mapped[endpoint] = gate
+        if mapped:
+            notes.append(f"{name}: {len(mapped)} gate-copy endpoints read at their gate's own endpoint")
+        missing = [endpoint for endpoint in worst if endpoint not in slacks and endpoint not in mapped]
         if missing:
             lines.append(f"{name:8s} {len(missing)} of the endpoints are missing, first {missing[0]}  FAIL")
             failed = True
             continue
-        shifts = [slacks[endpoint] - signoff[endpoint] for endpoint in worst]
+        shifts = [slacks[mapped.get(endpoint, endpoint)] - signoff[endpoint] for endpoint in worst]
         needed = max(0.0, max(shifts))
         over = sum(1 for shift in shifts if shift > margin)
         result = "PASS" if over == 0 else "FAIL"
         failed = failed or over > 0
         lines.append(f"{name:8s} {min(shifts):7.3f} {percentile(shifts, 0.5):7.3f} {percentile(shifts, 0.95):7.3f} "
                      f"{max(shifts):7.3f} {margin:7.3f} {needed:7.3f} {over:5d}  {result}")
-    lines += ["", "Times in ns. A positive shift is a stage that saw more slack than sign-off,",
+    lines.append("")
+    if notes:
+        lines += notes + [""]
+    lines += ["Times in ns. A positive shift is a stage that saw more slack than sign-off,",
               "and 'needed' is the smallest margin that covers every endpoint."]
     text = "\n".join(lines) + "\n"
     print(text, end="")
