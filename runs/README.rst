@@ -36,9 +36,11 @@ r25  f55dcee, ECO stage on r22          12       GDS, whole sign-off    not read
 r26  de8e346, a select flop per word    12       global route, stopped  95,782 [25]  -0.08 [4]   not read    +0.05 [4]   10,960    not   not recorded
 r27  29afd09, two ECO rounds            12       GDS, whole sign-off    122,793 [7]  -0.53 [26]  -1.2        -0.07 [27]  1,038     [28]  1.20 mm2, 55.3%
 r28  r27, macro interiors closed        12       global route, stopped  not read     -1.73 [29]  not read    -0.13 [29]  1,038     not   not recorded
+r29  r27, met4 strap pitch (probe)      12       global route, stopped  not read     not read    not read    not read    231 [30]  not   not recorded
+r30  0572997, clean checkout            12       GDS, whole sign-off    121,644 [7]  -0.45 [31]  -1.4        +0.02 [32]  415       [33]  1.19 mm2, 55.1%
 ===  =================================  =======  =====================  ===========  ==========  ==========  ==========  ========  ====  ==================
 
-r04 records the mutant check in CI, which has no layout stage. r12, r13, r16, r18, r21 and r24 ran in working copies and changed the flow and the RTL as their records say, and none of these changes is committed. r17, r20 and r23 also ran in working copies, and their changes were committed after them (bc24c18, 1b7df83, e9281c8). r25 ran the ECO stage of f55dcee without its clock buffers on r22's database, and r26 ran de8e346, whose RTL change 29afd09 replaced. r27 ran to detailed routing with the flow of f71f509 and then the ECO rounds of 2972260 and 3c6bfb5 in two working copies (runs/r27.rst), and r28 changed its global route in a working copy. Runs r06 and r07 used the flow of 317c0f4, and r08 that of 174e023. Cell counts leave out tap cells. r09 also records the global-route probes that chose its floorplan and placement settings.
+r04 records the mutant check in CI, which has no layout stage. r12, r13, r16, r18, r21 and r24 ran in working copies and changed the flow and the RTL as their records say, and none of these changes is committed. r17, r20 and r23 also ran in working copies, and their changes were committed after them (bc24c18, 1b7df83, e9281c8). r25 ran the ECO stage of f55dcee without its clock buffers on r22's database, and r26 ran de8e346, whose RTL change 29afd09 replaced. r29 rebuilt r27's power grid in a working copy, and r30 ran the whole flow of 0572997 from a clean checkout in one ``make signoff``. r27 ran to detailed routing with the flow of f71f509 and then the ECO rounds of 2972260 and 3c6bfb5 in two working copies (runs/r27.rst), and r28 changed its global route in a working copy. Runs r06 and r07 used the flow of 317c0f4, and r08 that of 174e023. Cell counts leave out tap cells. r09 also records the global-route probes that chose its floorplan and placement settings.
 
 [1] After synthesis. The place stage at 12 streams did not converge (r03), so no placed count or timing is recorded for it.
 
@@ -97,3 +99,11 @@ r04 records the mutant check in CI, which has no layout stage. r12, r13, r16, r1
 [28] 32 violations of the kit's deck (m1.2, m2.2, m3.2) and 89 router markers after the second ECO round's detailed route, which left 88 violations; 251 antenna nets (runs/r27.rst).
 
 [29] The global-route estimate with the kit's RC, as r27's own; with the fitted RC the probe gave -4.44 ns and 860 overflowed tracks (runs/r28.rst).
+
+[30] Overflowed tracks on r27's placement with pairs of met4 straps at 287.36 um, against 1,038 with single straps at 54.4 um; other pitches in runs/r29.rst.
+
+[31] func mode at ss, the predictor's stream select from u_predictor.visit to selected_start; 10 endpoints. -0.39 ns after the first ECO round.
+
+[32] func mode at ff; met at every corner in both modes.
+
+[33] 36 violations of the kit's deck (28 m1.2, 8 m2.2) and 107 router markers after the second ECO round's detailed route, which left 118 violations; the route stage left none; 199 antenna nets (runs/r30.rst).

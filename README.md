@@ -2,11 +2,11 @@
 
 Linnet-ISF is the LE Audio isochronous stream follower of a wideband Bluetooth protocol analyzer. It takes the PDUs that the analyzer's 40-channel demodulator bank captures, matches them to the tracked connected and broadcast isochronous streams, predicts each stream's schedule and channel, checks CRC-24, decrypts and authenticates the payloads with AES-CCM, drops retransmitted copies and emits one frame per stream and event on a 64-bit AXI4-Stream. It is one flat block, `linnet_isf`, on sky130hd with eight SRAM macros, a 75 MHz core clock and an APB3 port at 25 MHz. The specification is in doc/.
 
-![Routed layout of linnet_isf](runs/r27/layout.png)
+![Routed layout of linnet_isf](runs/r30/layout.png)
 
-The picture shows the GDS of run r27 after its second ECO round, with met1 blue, met2 red, met3 green, met4 yellow and met5 grey. The eight SRAM macros stand in two rows with the logic in the street between them. The per-stream registers and stream selects in the west half of the street are held to a lower density, so that their wiring fits.
+The picture shows the GDS of run r30, with met1 blue, met2 red, met3 green, met4 yellow and met5 grey. The eight SRAM macros stand in two rows with the logic in the street between them. The per-stream registers and stream selects in the west half of the street are held to a lower density, so that their wiring fits, and the met4 straps stand in pairs, one in each edge gap and four in the street's width.
 
-**The block is not signed off.** Run r27 (RTL 29afd09, two ECO rounds with the stage of 3c6bfb5) gave SIGNOFF OPEN with 22 checks passed, and every check that fails is in signoff/pending. It was not built from a clean checkout in one piece: synthesis to detailed routing ran with the flow of f71f509, and the two ECO rounds ran one after the other in two working copies (runs/r27.rst). Since then every stage sources the fitted per-layer RC (7cfee92), which no run has used yet. Setup misses by 0.53 ns at ss in the predictor's stream select (8 endpoints, -3.52 ns in r22), hold by 0.074 ns at one scan path whose capture clock pin has 271 ps of slew, and 2 register clock pins are over 150 ps at tt (21 in r22). 13 pins are over the slew limit and 2 over their capacitance limit at ss (246 and 33), and 122 output ports are driven by their flops with no buffer. Global routing leaves 1,038 overflowed tracks, 188 of them over the top macro row, and the routes laid over u_pay0 give most of the 89 router markers, 4 LVS shorts (one joins vccd1 and vssd1 through net8891) and 507 wire faults at the macro's edge. 251 nets break the antenna rule (1,717 in r22). The scan shift simulation, the four-state reset check and the floorplan check pass on r27's database, and the two read-out stall cases that the frozen RTL fails are kept as known misses (`make check-stall`).
+**The block is not signed off.** Release 1.0 is commit 0572997 (runs/release-1.0.rst). Run r30, the first whole flow from a clean checkout (`make signoff` on 0572997), gave SIGNOFF OPEN with 22 checks passed. Every check that fails is in signoff/pending. Setup misses by 0.453 ns at ss in the predictor's stream select (10 endpoints), and hold is met at every corner. 13 register clock pins are over 150 ps at tt, all behind one clock buffer that the ECO stage placed between pins 585 um apart. 24 pins are over the slew limit and 1 over its capacitance limit at ss, and every port now has a buffer. Global routing leaves 415 overflowed tracks (1,038 in r27), 8 of them over the top macro row. The route stage leaves no violation, but the ECO stage's routes of the whole block leave 107 router markers, 36 deck errors (m1.2, m2.2) and 12 LVS shorts in two clusters of the congested street, and no fault at the SRAMs. 199 nets break the antenna rule. The scan shift simulation, the four-state reset check and the floorplan check pass on r30's database, and the two read-out stall cases that the frozen RTL fails are kept as known misses (`make check-stall`).
 
 ## Targets and results
 
@@ -14,21 +14,21 @@ The following table compares the specification's targets with the latest measure
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at ss, 1.60 V, 100 C, OCV | 75 MHz (13.333 ns), WNS >= 0 at sign-off | sign-off WNS -0.527 ns from u_predictor.visit to selected_start, 8 endpoints, TNS -1.2 ns after two ECO rounds (-0.979 ns after one, -1.221 ns on the extracted route before them); +0.11 ns after the clock tree (placement parasitics) | r27, 3c6bfb5 |
-| Placed timing, trial target | WNS >= -0.67 ns (5% of the period) | -0.27 ns, TNS -1.97 ns | r27, 29afd09 |
-| Hold, also at ff | >= 0 | sign-off -0.074 ns at tt, -0.039 ns at ff and -0.047 ns at ss at one scan path (cw_data[42] to cw_data[45]); every corner met after the first ECO round (+0.049 ns at ff); shift mode has no reset path (resets held released) | r27, 3c6bfb5 |
-| Global routing | no overflow | 1,038 overflowed tracks after the clock tree (54.9% of met1 to met4), 188 of them over the top macro row | r27, 29afd09 |
-| Detailed routing, DRC, LVS | clean | 89 router markers and 9 shorts after the second ECO round, 32 deck violations (m1.2, m2.2, m3.2) at u_pay0's edge, 4 LVS shorts and 507 wire faults at u_pay0's edge, 251 antenna nets | r27, 3c6bfb5 |
-| APB and scan shift clocks | 25 MHz | constrained at 40 ns; sign-off passes sdc, constrained, exceptions and crossings | r27, 3c6bfb5 |
-| Scan | full scan, 8 chains | 15,780 flops in 7 chains of 2,241 or 2,242 on clk and 1 of 88 on pclk; the shift simulation passes on the final netlist | r27, 29afd09 |
-| Planned size | about 37,000 placed cells | 95,201 cells after synthesis (89,018 without buffers and ties, within the 111,000 ceiling of the size check), 122,793 placed without fill and taps, of them about 9,800 antenna diodes | r27, 29afd09 |
-| Outline | 1.5:1 at 48% starting utilization, fixed at freeze | die 2,949.98 x 1,974.72 um and core 2,929.74 x 1,952.96 um, held by the floorplan check; 48.0% at the floorplan | r27, e558d2f |
+| Core clock at ss, 1.60 V, 100 C, OCV | 75 MHz (13.333 ns), WNS >= 0 at sign-off | sign-off WNS -0.453 ns from u_predictor.visit to selected_start, 10 endpoints, TNS -1.42 ns after two ECO rounds (-0.390 ns after one, -1.315 ns on the extracted route before them); -0.11 ns after the clock tree (placement parasitics) | r30, 0572997 |
+| Placed timing, trial target | WNS >= -0.67 ns (5% of the period) | -0.71 ns, TNS -7.13 ns, from u_pay2's read data to the CCM across 1,230 um (r27: -0.27 ns) | r30, 0572997 |
+| Hold, also at ff | >= 0 | sign-off +0.020 ns at ff, +0.076 ns at tt, +0.239 ns at ss, in func and shift mode | r30, 0572997 |
+| Global routing | no overflow | 415 overflowed tracks after the clock tree, 361 of them in the middle street between x = 587 and 1,180 um and 8 over the top macro row (r27: 1,038 and 188) | r30, 0572997 |
+| Detailed routing, DRC, LVS | clean | route stage 0 violations; after the second ECO round 107 router markers and 21 shorts, 36 deck violations (28 m1.2, 8 m2.2) and 12 LVS shorts in two clusters of the middle street, no fault at the SRAMs; 199 antenna nets | r30, 0572997 |
+| APB and scan shift clocks | 25 MHz | constrained at 40 ns; sign-off passes sdc, constrained, exceptions and crossings | r30, 0572997 |
+| Scan | full scan, 8 chains | 15,780 flops in 7 chains of 2,241 or 2,242 on clk and 1 of 88 on pclk; the shift simulation passes on the final netlist | r30, 0572997 |
+| Planned size | about 37,000 placed cells | 95,201 cells after synthesis (89,018 without buffers and ties, within the 111,000 ceiling of the size check), 121,644 placed without fill and taps, of them 8,500 antenna diodes | r30, 0572997 |
+| Outline | 1.5:1 at 48% starting utilization, fixed at freeze | die 2,949.98 x 1,974.72 um and core 2,929.74 x 1,952.96 um, held by the floorplan check; 48.0% at the floorplan, 55.1% with taps and macros at sign-off | r30, 0572997 |
 | Pin sides, signal layers, chains | west, east, north; met1 to met4 | check_floorplan passes, pins inside the die | CI |
-| CCM block period | <= 22 cycles per 16 bytes | 20.98 | r27, 29afd09 |
-| Decrypted payload rate | >= 80 Mb/s | 377.5 Mb/s | r27, 29afd09 |
+| CCM block period | <= 22 cycles per 16 bytes | 20.98 | r30, 0572997 |
+| Decrypted payload rate | >= 80 Mb/s | 377.5 Mb/s | r30, 0572997 |
 | Mutants | 85% of all, 70% in control | 90% (27 of 30), 90% (18 of 20); five survivors argued in the specification, section 13.5 | signoff run of mutants, 29afd09 |
-| Coverage | 90% of lines and branches | 98.1% of lines, 96.2% of branches | r27, 29afd09 |
-| Static IR drop | <= 3% per rail | 0.068% (1.23 mV) on vccd1 and 0.061% on vssd1 at 186.7 mW (tt, workload), fed at every met5 block pin | r27, 3c6bfb5 |
+| Coverage | 90% of lines and branches | 98.1% of lines, 96.2% of branches | r30, 0572997 |
+| Static IR drop | <= 3% per rail | 0.141% (2.54 mV) on vccd1 and 0.120% (2.16 mV) on vssd1 at 182.1 mW (tt, workload), with met4 strap pairs at 287.36 um (r27: 0.068% with single straps at 54.4 um) | r30, 0572997 |
 | RC correlation | 10% median, 20% at the 90th percentile | committed per-layer RC (fitted on r15) 5.4% and 15.0% on 24,697 nets over 50 um of r27's route, every layer within both bars (doc/correlation.rst); the kit's values, which r27's stages used, fail on met1 (14.2%, 29.5%), and the stages use the fitted values from 7cfee92 | r27, 29afd09 |
 | Stage setup margins | slack shift inside each margin | not derived: on r27 after one ECO round the place, clock-tree and route stages exceed their margins on 78, 130 and 1 of the 200 worst endpoints, the place dump lacks 54 gate-copy enables, and the route shift holds the ECO's repair; a margin needs a route without overflow (doc/correlation.rst, section 4) | r27, 2972260 |
 
@@ -57,7 +57,7 @@ The test command is `make ci`, which CI runs through `.ci/run`.
 |---|---|
 | `make ci` | `signoff run` of lock, design, bench, mutants and coverage; the model's self-test; the unit testbenches; the flow through scan stitching with its checks; the floorplan check and its damaged cases; the trace of the undriven read-multiplexer bits (`make check-rdmux`) and its damaged logs; the stamp check (`make check-stamps`) and its damaged cases; `signoff run --early` on the stitched database |
 | `make cts`, `make route_global`, `make route`, `make eco`, `make gds` | Kit set-up, synthesis, floorplan, power grid, global placement, scan stitching, placement with repair, the clock tree, global routing (with its repairs where no overflow is left), detailed routing, the ECO stage (rounds of extraction, antenna diodes and repair on the routed wires, each followed by a detailed route of the whole block on the kept guides), and fill with the final views and GDS, in build/linnet_isf |
-| `make views` | The hand-off views of the final database in build/linnet_isf: SPEF and a func-mode Liberty model for each corner, each in a session of its own, and the abstract LEF, beside the finish stage's netlist, GDS and func-mode SDC; the constraints of every mode are constraints/linnet_isf.sdc. Figures that rest on the typical-only SRAM views are estimates. Built on r27's final database, not committed |
+| `make views` | The hand-off views of the final database in build/linnet_isf: SPEF and a func-mode Liberty model for each corner, each in a session of its own, and the abstract LEF, beside the finish stage's netlist, GDS and func-mode SDC; the constraints of every mode are constraints/linnet_isf.sdc. Figures that rest on the typical-only SRAM views are estimates. Built on r30's final database from a clean checkout, not committed |
 | `make check-stamps` | The stage stamps on dummy inputs: a setting reruns only the stages that read it, and damaged stamp rules fail |
 | `make congestion` | Global-route overflow by street, by band of the middle street and by root signal, with its map |
 | `make signoff` | The flow to GDS, the whole `signoff run`, the scan shift simulation, the four-state reset check, the floorplan check and the read-out stall cases, which run whatever the command's verdict (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
