@@ -41,8 +41,8 @@ The bars are 10% at the median and 20% at the 90th percentile, on every layer ro
 
 ``make rc-check`` then checks a copy of the SPEF with every capacitance raised by 1.5 times, and that check must fail.
 
-2 Committed fit on r27
-----------------------
+2 Committed fit on r27 and r30
+------------------------------
 
 flow/rc_layers.tcl was fitted on the route of r15 (flow 3718c33) and is unchanged. It was judged on two routes of r27 (RTL 29afd09, flow 2972260). ``make rc-check`` judged the detailed route (route.odb), with 50 router violations and 1,975 nets over the antenna ratio after a global route that left 1,038 overflowed tracks. ``rc_fit.py check`` with the same arguments judged the finished database (final.odb) after the first of the ECO stage's two rounds, whose wires the ECO stage removed from every net and routed again. The nets of each route are counted in the following table.
 
@@ -71,6 +71,20 @@ Nets    .        .         27,668  6.3%, 13.9%   24,697  5.4%, 15.0%   25,072  6
 ======  =======  ========  ====================  ====================  ====================
 
 met3 on the final route is the row nearest a bar, at 19.4% against 20%.
+
+``make rc-check`` judged the detailed route of r30 (0572997, a clean checkout), which left no router violation after a global route with 415 overflowed tracks and whose stages used the committed file. Of its 108,550 routed signal nets, 75,842 are of 50 um or less, 8,110 detour and 709 lie over a macro, and 23,889 are used. Its results are given in the following table.
+
+======  =======  ================  ==========  ==========  ======
+Layer   Pieces   Median            90th        Bar         Result
+======  =======  ================  ==========  ==========  ======
+met1    7,625    5.6%              15.9%       10%, 20%    PASS
+met2    7,437    5.3%              15.8%       10%, 20%    PASS
+met3    10,029   6.3%              17.1%       10%, 20%    PASS
+met4    3,156    6.1%              15.4%       10%, 20%    PASS
+Nets    23,889   5.4%              15.3%       10%, 20%    PASS
+======  =======  ================  ==========  ==========  ======
+
+The net resistance was within 0.4% at the median and 1.0% at the 90th percentile, and the case with every capacitance raised by 1.5 times failed, as it must.
 
 The net resistance of the committed file is within 0.4% at the median and 1.0% at the 90th percentile on both routes of r27. With every capacitance of the r27 route raised by 1.5 times, the check failed on every row (32.2% and 38.1% over all nets, 32.0% to 32.9% at the median per layer), as it must.
 
@@ -181,26 +195,41 @@ The place stage's dump holds each original clock gate's enable (``u_cell/GATE``)
 
 A stage's setup margin is the needed figure of its comparison, the largest shift among the 200 worst endpoints, so that every path that the stage closes with its margin also closes at the reference. The reference must time the same netlist as the stage's dump, or the shift mixes the error of the estimate with later repair. For the clock-tree and route stages it is the extraction of route.odb before the ECO stage, as in section 4.3, and for the place stage the clock tree and its repair are part of the shift by design. The figures count only on a run whose global route leaves no overflow (Linnet-ISF flow hand-over, section 5.2). r27 left 1,038 overflowed tracks, so the margins stay underived, and its figures would give 1.477 ns for the clock-tree stage and 0.351 ns for the route stage.
 
+4.6 Shifts on r30
+~~~~~~~~~~~~~~~~~
+
+r30 (0572997, a clean checkout) is the first run whose stages used the committed per-layer RC. ``make slack-shift`` on it gave a worst sign-off slack of -0.453 ns and +0.351 ns at the 200th endpoint. The place stage's dump now stands in for a clock-gate copy with its original gate's endpoint (40 of the 200 worst endpoints). Global routing again left overflow (415 tracks), so its repairs were skipped, and route.odb times the netlist of the clock-tree stage. Its extraction at ss gave -1.315 ns and -0.021 ns at the 200th endpoint. The shifts against both references are given in the following table in ns.
+
+=====  ======  ==================================  ==================================
+Stage  Margin  Against sign-off: median, max,      Against route.odb: median, max,
+               over the margin                     over the margin
+=====  ======  ==================================  ==================================
+place  0.40    +0.242, +1.850, 54                  +1.568, +2.509, 199
+cts    0.20    +0.159, +0.747, 78                  +1.135, +1.894, 200
+route  0.20    -0.537, +0.077, 0                   -0.333, +0.200, 0
+=====  ======  ==================================  ==================================
+
+The largest place shifts belong to the copies' enables, whose gate had +2.09 ns at placement and whose copies have +0.03 to +0.29 ns at sign-off. Without the 40 copies the place stage needs 0.834 ns against sign-off. Against route.odb the placement estimate of the clock-tree stage is optimistic on every one of the 200 endpoints, by 1.135 ns at the median, and the global-route estimate reaches its 0.20 ns margin exactly. The target's case raised ``u_predictor.selected_start[0]$_DFF_P_/D`` by 0.210 ns and failed, as it must. By the rule of section 4.5 the margins stay underived, because r30's global route left overflow. Its figures would give 1.894 ns for the clock-tree stage and 0.200 ns for the route stage.
+
 5 Open items
 ------------
 
-The items that remain open after r27 are listed in the following table.
+The items that remain open after r30 are listed in the following table.
 
 ==========================  =========================================================================================
-Item                        State after r27
+Item                        State after r30
 ==========================  =========================================================================================
-RC of the stages            The stages of r27 used the kit's values, which miss on met1 (14.2%, 29.5%). The stages
-                            source the committed file from the commit after r27, and no run has used it yet.
-Clean route                 The fit has not been confirmed on a route without violations. The r27 route has 50 router
-                            violations and 1,038 overflowed global-route tracks.
-Nets on macros              The committed file overestimates them by 13.8% at the median, and the cause is not traced.
-met3 on the final route     19.4% at the 90th percentile, against the bar of 20%.
+RC of the stages            The stages of r30 used the committed file, which passes on r30's route (5.4%, 15.3%).
+Clean route                 r30's detailed route has no violation, but its global route left 415 overflowed tracks.
+Nets on macros              The committed file overestimates them by 13.8% at the median on r27, and the cause is not
+                            traced.
+met3 on the final route     19.4% at the 90th percentile on r27's first ECO round, against the bar of 20%; 17.1% on
+                            r30's route.
 Per-layer resistance        Not measurable, because OpenRCX folds vias into the wire segments. Net resistance is judged.
 Nets kept out of the fit    rc_fit.py does not report their error, and section 3 was computed outside the make targets.
-Stage margins               Not derived. ``make slack-shift`` compares with final.odb only, which holds the ECO stage's
-                            repair and route, and r27 left overflow.
-Place dump                  Lacks the clock-gate copy enables (54 of the 200 worst endpoints on r27).
-Must-fail cases             On r27 each ran only after the real comparison passed, so the stage case ran by hand.
-                            From the commit after r27 each case runs whatever the comparison gives.
+Stage margins               Not derived, because r30's global route left overflow (section 4.6). ``make slack-shift``
+                            compares with final.odb only, and the comparison with route.odb ran outside the target.
+Place dump                  Copies of a clock gate are read at their gate's endpoint (40 of the 200 on r30), which
+                            leaves the copies' own cost in the place shift.
 SDC modes                   The stage dumps time the flow mode and sign-off the func mode.
 ==========================  =========================================================================================

@@ -29,8 +29,8 @@ The following table compares the specification's targets with the latest measure
 | Mutants | 85% of all, 70% in control | 90% (27 of 30), 90% (18 of 20); five survivors argued in the specification, section 13.5 | signoff run of mutants, 29afd09 |
 | Coverage | 90% of lines and branches | 98.1% of lines, 96.2% of branches | r30, 0572997 |
 | Static IR drop | <= 3% per rail | 0.141% (2.54 mV) on vccd1 and 0.120% (2.16 mV) on vssd1 at 182.1 mW (tt, workload), with met4 strap pairs at 287.36 um (r27: 0.068% with single straps at 54.4 um) | r30, 0572997 |
-| RC correlation | 10% median, 20% at the 90th percentile | committed per-layer RC (fitted on r15) 5.4% and 15.0% on 24,697 nets over 50 um of r27's route, every layer within both bars (doc/correlation.rst); the kit's values, which r27's stages used, fail on met1 (14.2%, 29.5%), and the stages use the fitted values from 7cfee92 | r27, 29afd09 |
-| Stage setup margins | slack shift inside each margin | not derived: on r27 after one ECO round the place, clock-tree and route stages exceed their margins on 78, 130 and 1 of the 200 worst endpoints, the place dump lacks 54 gate-copy enables, and the route shift holds the ECO's repair; a margin needs a route without overflow (doc/correlation.rst, section 4) | r27, 2972260 |
+| RC correlation | 10% median, 20% at the 90th percentile | committed per-layer RC 5.4% and 15.3% on 23,889 nets over 50 um of r30's route, every layer within both bars, with the stages using it (doc/correlation.rst, section 2) | r30, 0572997 |
+| Stage setup margins | slack shift inside each margin | not derived: r30's global route left overflow; against sign-off the place and clock-tree stages exceed their margins on 54 and 78 of the 200 worst endpoints and the route stage passes, and against the extracted route before the ECO stage the clock-tree stage's estimate is 1.135 ns optimistic at the median (doc/correlation.rst, section 4.6) | r30, 0572997 |
 
 `N_STREAMS` is 12, the smallest accepted size, because the first synthesis at 16 streams came to 104,741 cells against the planned 37,000 (runs/r01.rst). The specification carries the corrected size.
 
