@@ -196,6 +196,11 @@ route.mk        ``ROUTE_REPAIR_OVERFLOW``                                    r11
 route.mk        ``ROUTE_ALLOW_CONGESTION``, ``ROUTE_END_ITERATION``          r11 and r15, so that a congested route reaches
                                                                              sign-off
 route.mk        ``ANTENNA_ROUTE_ROUNDS``                                     r15, section 8
+route.mk        ``ECO_ROUNDS``, ``ECO_CLOCK_*``                              r22, r25 and r27: two rounds, a clock buffer for
+                                                                             each cluster of register clock pins over 0.22 ns
+                                                                             at ss, clusters as the clock tree's (r31)
+route.mk        ``ECO_ROUTE_END_ITERATION``                                  r31: 20, where r30's ECO routes stopped at 10
+                                                                             with about a hundred violations
 route.mk        ``VIEW_SDC_MODE``                                            The func mode of the block's SDC
 ==============  ===========================================================  =================================================
 

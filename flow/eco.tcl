@@ -63,32 +63,46 @@ report_eco "after antenna diodes"
 # =============================================================================
 
 # The tree builder hangs some registers on a net above its leaf buffers, whose
-# wire spans a macro row or the congested street. Each group of such pins on
-# one net gets a clock buffer of its own at its centre, which also brings
-# their arrival closer to that of the leaf buffers' registers.
+# wire spans a macro row or the congested street. Such pins on one net get
+# clock buffers of their own, one for each cluster of them, at its centre.
+# One buffer for all of a net's pins stood in run r30 between pins 585 um
+# apart and left them at 0.8 ns.
+proc pin_clusters {pins size span} {
+  set xs [lmap pin $pins {lindex $pin 1}]
+  set ys [lmap pin $pins {lindex $pin 2}]
+  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $pins] == 1 || ([llength $pins] <= $size && $span_x + $span_y <= $span)} {
+    return [list $pins]
+  }
+  set axis [expr {$span_x >= $span_y ? 1 : 2}]
+  set ordered [lsort -real -index $axis $pins]
+  set half [expr {[llength $ordered] / 2}]
+  return [concat [pin_clusters [lrange $ordered 0 [expr {$half - 1}]] $size $span] \
+                 [pin_clusters [lrange $ordered $half end] $size $span]]
+}
+
 set dbu [$block getDbUnitsPerMicron]
 set slow_pins [dict create]
 foreach pin [get_pins -hierarchical */CLK] {
   set slew [get_property $pin slew_max]
   if {$slew ne "" && $slew > $::env(ECO_CLOCK_SLEW_NS)} {
-    dict lappend slow_pins [get_full_name [get_nets -of_objects $pin]] $pin
+    set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
+    dict lappend slow_pins [get_full_name [get_nets -of_objects $pin]] \
+      [list $pin [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
   }
 }
 set clock_buffers 0
 dict for {net pins} $slow_pins {
-  set x 0
-  set y 0
-  foreach pin $pins {
-    set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
-    set x [expr {$x + [lindex $location 0]}]
-    set y [expr {$y + [lindex $location 1]}]
+  foreach cluster [pin_clusters $pins $::env(CTS_CLUSTER_SIZE) $::env(CTS_CLUSTER_DIAMETER_UM)] {
+    set count [llength $cluster]
+    set x [expr {[tcl::mathop::+ {*}[lmap pin $cluster {lindex $pin 1}]] / $count}]
+    set y [expr {[tcl::mathop::+ {*}[lmap pin $cluster {lindex $pin 2}]] / $count}]
+    insert_buffer -buffer_cell $::env(ECO_CLOCK_BUFFER) -load_pins [lmap pin $cluster {lindex $pin 0}] \
+      -location [list $x $y] -buffer_name eco_clock_$clock_buffers -net_name eco_clknet_$clock_buffers
+    puts "eco: $count clock pins of $net moved to eco_clock_$clock_buffers at [format {%.1f %.1f} $x $y]"
+    incr clock_buffers
   }
-  set count [llength $pins]
-  set centre [list [expr {$x / $count / double($dbu)}] [expr {$y / $count / double($dbu)}]]
-  insert_buffer -buffer_cell $::env(ECO_CLOCK_BUFFER) -load_pins $pins -location $centre \
-    -buffer_name eco_clock_$clock_buffers -net_name eco_clknet_$clock_buffers
-  puts "eco: $count clock pins of $net moved to eco_clock_$clock_buffers at $centre"
-  incr clock_buffers
 }
 puts "eco: $clock_buffers clock buffers inserted"
 
@@ -166,7 +180,7 @@ global_connect
 
 # Guide updates are saved, so that a later round routes on these wires' guides
 set route_options [list -output_drc $reports/${output}_drc.rpt -save_guide_updates -verbose 1 \
-  -droute_end_iter $::env(ROUTE_END_ITERATION)]
+  -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)]
 detailed_route {*}$route_options
 
 set violations [drt::detailed_route_num_drvs]

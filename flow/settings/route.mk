@@ -39,6 +39,13 @@ export ECO_ROUNDS                  := 2
 export ECO_CLOCK_SLEW_NS           := 0.22
 export ECO_CLOCK_BUFFER            := sky130_fd_sc_hd__clkbuf_8
 
+# The ECO stage routes the whole block again with the rounds' diodes and
+# repair cells in the congested street, and r30's second round stopped with
+# 118 violations at iteration 10 while the route stage had reached none.
+# A third round on r30 (probe r31) left 308 at iteration 9 and none after
+# iteration 16.
+export ECO_ROUTE_END_ITERATION     := 20
+
 # -----------------------------------------------------------------------------
 # Finishing and hand-off views
 # -----------------------------------------------------------------------------
