@@ -4,7 +4,7 @@ Linnet-ISF is the LE Audio isochronous stream follower of a wideband Bluetooth p
 
 ![Routed layout of linnet_isf](runs/r30/layout.png)
 
-The picture shows the GDS of run r30, with met1 blue, met2 red, met3 green, met4 yellow and met5 grey. The eight SRAM macros stand in two rows with the logic in the street between them. The per-stream registers and stream selects in the west half of the street are held to a lower density, so that their wiring fits, and the met4 straps stand in pairs, one in each edge gap and four in the street's width.
+The picture shows the GDS of run r30, with met1 blue, met2 red, met3 green, met4 yellow and met5 grey. The eight SRAM macros stand in two rows with the logic in the street between them. The per-stream registers and stream selects in the west half of the street are held to a lower density, so that their wiring fits, and the met4 straps stand in pairs 287 um apart, with one pair in each edge gap and in the channel between the two middle payload banks.
 
 **The block is not signed off.** Release 1.0 is commit 0572997 (runs/release-1.0.rst). Run r30, the first whole flow from a clean checkout (`make signoff` on 0572997), gave SIGNOFF OPEN with 22 checks passed. Every check that fails is in signoff/pending. Setup misses by 0.453 ns at ss in the predictor's stream select (10 endpoints), and hold is met at every corner. 13 register clock pins are over 150 ps at tt, all behind one clock buffer that the ECO stage placed between pins 585 um apart. 24 pins are over the slew limit and 1 over its capacitance limit at ss, and every port now has a buffer. Global routing leaves 415 overflowed tracks (1,038 in r27), 8 of them over the top macro row. The route stage leaves no violation, but the ECO stage's routes of the whole block leave 107 router markers, 36 deck errors (m1.2, m2.2) and 12 LVS shorts in two clusters of the congested street, and no fault at the SRAMs. 199 nets break the antenna rule. The scan shift simulation, the four-state reset check and the floorplan check pass on r30's database, and the two read-out stall cases that the frozen RTL fails are kept as known misses (`make check-stall`). After the release, a third ECO round on r30's database in a working copy (probe r31) split the slow clock pins into clusters with a buffer each and let the route of the whole block run to 20 iterations. It left no router violation, no deck error, no LVS short and no clock pin over 150 ps, and one register then missed the pclk port skew by 81 ps. Both changes are committed (a8ebe0a) and have not yet run in a whole flow.
 
