@@ -25,7 +25,7 @@ Stall cases                        both fail, as the known misses of specificati
 ``make rc-check``                  section 2 of doc/correlation.rst
 =================================  ==========================================================================
 
-``make ci`` ran through .ci/run on a clean clone of the commit that records this release, with an empty HOME.
+``make views``, ``make layout-picture``, ``make slack-shift`` and ``make rc-check`` ran in the same clone after it was brought to ebf75f7, which changed only scripts/rc_fit.py (gate copies in the slack comparison) and a run record, so that no stage reran. ``make ci`` ran through .ci/run on a clean clone of the commit that records this release, with an empty HOME.
 
 2 What was not run
 ------------------
