@@ -101,6 +101,8 @@ Nets    12,950   7.6%, 21.3% (fails)     .        .         5.9%, 14.1%
 
 The refit lowers every capacitance by 7.4% (met1) to 10.9% (met3) and changes the resistances by 1.2% or less, so the committed file now overestimates the wire capacitance of the stages. It is not replaced yet: r34 and probe r35, on which the next whole run builds, used it, and a new file changes the estimate of every stage, which only a whole run can judge. The case with every capacitance raised by 1.5 times failed, as it must.
 
+``make rc-check`` on the detailed route of r38 (f2c58fa, a clean checkout, which repairs at global route) failed the same way: 13,071 nets used of 99,706, 7.4% at the median and 21.3% at the 90th percentile over all nets, met1 6.9% and 18.6%, met2 7.0% and 21.7% (fails), met3 9.9% and 28.1% (fails), met4 8.9% and 19.3%; the net resistance was within 0.5% at the median and 1.1% at the 90th percentile, and the case with every capacitance raised by 1.5 times failed, as it must. No refit was made on r38's route.
+
 The net resistance of the committed file is within 0.4% at the median and 1.0% at the 90th percentile on both routes of r27. With every capacitance of the r27 route raised by 1.5 times, the check failed on every row (32.2% and 38.1% over all nets, 32.0% to 32.9% at the median per layer), as it must.
 
 The stages of r27 estimated with the kit's values (build/kit/rc.tcl, sourced by flow/load.tcl), not with the committed file. From the commit that follows r27, flow/load.tcl sources the committed file after the kit's values. The kit's values and a fit on the r27 route (RTL 29afd09, flow 2972260), written to the build folder only, are compared on the used nets of that route in the following table.
@@ -242,24 +244,42 @@ route  0.20    -0.829, -0.722, 0
 
 Every stage stays within its margin on all 200 endpoints. The clock-tree and route estimates are now pessimistic at the median, which agrees with the committed file's higher capacitance (section 2). The target's case raised ``u_aligner.flush_fifo_frame[5][27]$_DFFE_PP_/D`` by 0.210 ns and failed, as it must. By the rule of section 4.5 the margins stay underived, because r34's global route left 2 overflowed tracks, and the comparison with route.odb was not run.
 
+4.8 Shifts on r38
+~~~~~~~~~~~~~~~~~
+
+``make slack-shift`` on r38 gave a worst sign-off slack of +0.152 ns and +0.501 ns at the 200th endpoint. Its global route left the same 2 overflowed tracks as r34, but the route stage now repairs at up to 20 of them, so route.odb times the repaired netlist. The shifts against sign-off are given in the following table in ns.
+
+=====  ======  ==================================
+Stage  Margin  Against sign-off: median, max,
+               over the margin
+=====  ======  ==================================
+place  0.40    +0.007, +0.473, 4
+cts    0.20    -0.281, +0.515, 5
+route  0.20    -0.751, -0.615, 0
+=====  ======  ==================================
+
+The endpoints over the margin all lie in the aligner: ``u_aligner.flush_fifo_stream[0][0]``, ``[0][2]`` and ``[0][4]`` and ``u_aligner.write_close_next`` at both stages, and ``u_aligner.write_close_base`` at the clock tree. Each has +0.28 to +0.47 ns at sign-off, so none fails there; the place and clock-tree estimates of these paths are 0.41 to 0.52 ns better than sign-off, where r34's were within the margins (0.364 and 0.055 ns needed). The route estimate is pessimistic on every one of the 200 endpoints. The target's case raised ``u_aligner.flush_fifo_frame[4][33]$_DFFE_PP_/D`` by 0.210 ns and failed, as it must. By the rule of section 4.5 the margins stay underived, because r38's global route left 2 overflowed tracks. Why the aligner's flush-queue paths gained against r34 at the early stages was not traced.
+
 5 Open items
 ------------
 
-The items that remain open after r34 are listed in the following table.
+The items that remain open after r38 are listed in the following table.
 
 ==========================  =========================================================================================
-Item                        State after r34
+Item                        State after r38
 ==========================  =========================================================================================
-RC of the stages            The committed file passes on r30's route (5.4%, 15.3%) and fails on r34's (7.6%, 21.3%);
-                            a refit on r34's route passes (5.9%, 14.1%) and waits for a whole run (section 2).
-Clean route                 r34's detailed route has no violation, and its global route left 2 overflowed tracks.
+RC of the stages            The committed file passes on r30's route (5.4%, 15.3%) and fails on r34's (7.6%, 21.3%)
+                            and r38's (7.4%, 21.3%); a refit on r34's route passes (5.9%, 14.1%) and waits for a
+                            whole run (section 2).
+Clean route                 r38's detailed route has no violation, and its global route left 2 overflowed tracks.
 Nets on macros              The committed file overestimates them by 13.8% at the median on r27, and the cause is not
                             traced.
 met3 on the final route     19.4% at the 90th percentile on r27's first ECO round, against the bar of 20%; 17.1% on
                             r30's route.
 Per-layer resistance        Not measurable, because OpenRCX folds vias into the wire segments. Net resistance is judged.
 Nets kept out of the fit    rc_fit.py does not report their error, and section 3 was computed outside the make targets.
-Stage margins               Not derived, because r34's global route left 2 overflowed tracks (section 4.7). ``make slack-shift``
+Stage margins               Not derived, because r38's global route left 2 overflowed tracks; on r38 the place and
+                            clock-tree stages exceed their margins on 4 and 5 aligner endpoints (section 4.8). ``make slack-shift``
                             compares with final.odb only, and the comparison with route.odb ran outside the target.
 Place dump                  Copies of a clock gate are read at their gate's endpoint (40 of the 200 on r30), which
                             leaves the copies' own cost in the place shift.

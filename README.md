@@ -2,11 +2,11 @@
 
 Linnet-ISF is the LE Audio isochronous stream follower of a wideband Bluetooth protocol analyzer. It takes the PDUs that the analyzer's 40-channel demodulator bank captures, matches them to the tracked connected and broadcast isochronous streams, predicts each stream's schedule and channel, checks CRC-24, decrypts and authenticates the payloads with AES-CCM, drops retransmitted copies and emits one frame per stream and event on a 64-bit AXI4-Stream. It is one flat block, `linnet_isf`, on sky130hd with eight SRAM macros, a 75 MHz core clock and an APB3 port at 25 MHz. The specification is in doc/.
 
-![Routed layout of linnet_isf](runs/r34/layout.png)
+![Routed layout of linnet_isf](runs/r38/layout.png)
 
-The picture shows the GDS of run r34, with met1 blue, met2 red, met3 green, met4 yellow and met5 grey. The eight SRAM macros stand in two rows with the logic in the street between them. The per-stream registers and stream selects in the west half of the street are held to a lower density, so that their wiring fits, and the met4 straps stand in pairs 287 um apart, with one pair in each edge gap and in the channel between the two middle payload banks.
+The picture shows the GDS of run r38, with met1 blue, met2 red, met3 green, met4 yellow and met5 grey. The eight SRAM macros stand in two rows with the logic in the street between them. The per-stream registers and stream selects in the west half of the street are held to a lower density, so that their wiring fits, and the met4 straps stand in pairs 287 um apart, with one pair in each edge gap and in the channel between the two middle payload banks.
 
-**The block is not signed off.** Run r34, the whole flow of e12bdd0 from a clean checkout in one `make signoff`, gave SIGNOFF FAIL with 22 checks passed. Setup (+0.059 ns at ss) and hold (+0.050 ns at ff) are met, no register clock pin is over 150 ps, and the router, the deck DRC and LVS find nothing; these five checks failed only because signoff/pending still held their rows from r30, which the commit of the r34 record removes. Two checks stay open: 52 nets break the antenna rule, and 27 pins are over the slew limit and 3 over their capacitance limit at ss, mostly behind wire buffers of the weakest size that the ECO stage's second round added and on five bus-bit nets that its split step missed (runs/r34.rst). Global routing leaves 2 overflowed tracks at the edge of u_pay3's read port (415 in r30). The gains over r30 come from removing the synthesis buffers before placement and buffering long nets from macros and registers at their driver (probes r32 and r33). The scan shift simulation, the four-state reset check and the floorplan check pass on r34's database, and the two read-out stall cases that the frozen RTL fails are kept as known misses (`make check-stall`). Probe r35 then ran r34's flow with the repairs and the antenna repair of the global route stage allowed at the two overflowed tracks, which 817dc51 commits: sign-off found only 39 antenna nets open, with setup at +0.152 ns, hold at +0.043 ns and no slew or capacitance miss, but it ran in a working copy, not from a clean checkout (runs/r35.rst). A third ECO round on r34 with the fixed split step and without the weakest buffers (probe r36) left no slew or capacitance miss, with every other check but antenna passing. The antenna nets that remain are breaks that each ECO round's route of the whole block makes anew, and a round that keeps the other wires stopped on pin access (probe r37). Release 1.0 is commit 0572997 (runs/release-1.0.rst); r34 is not a release.
+**The block is not signed off.** Run r38, the whole flow of f2c58fa from a clean checkout in one `make signoff`, gave SIGNOFF FAIL with 27 checks passed and one open: 39 nets break the antenna rule. Setup (+0.152 ns at ss) and hold (+0.043 ns at ff) are met in both modes, no register clock pin is over 150 ps, there is no slew, capacitance or fanout miss at any corner, and the router, the deck DRC and LVS find nothing. The electrical check failed only because signoff/pending still held its row from r34, which the commit of the r38 record removes (runs/r38.rst). The 39 antenna nets are breaks that the second ECO round's route of the whole block makes anew. Two kinds of antenna round after the ECO stage were tried on r36's database and neither is in the flow: rounds that keep the other nets' wires stop on pin access or do not converge (probes r37, r39), and diodes given ahead of a whole-block route left 78 nets, because the route joins a diode anywhere on its net (probe r40). Global routing leaves 2 overflowed tracks at the edge of u_pay3's read port (415 in r30). The scan shift simulation, the four-state reset check and the floorplan check pass on r38's database, and the two read-out stall cases that the frozen RTL fails are kept as known misses (`make check-stall`). On r38 the place and clock-tree estimates exceed their margins against sign-off on 4 and 5 aligner endpoints that meet timing at sign-off, and the committed per-layer RC misses its 90th-percentile bar (doc/correlation.rst). Release 1.0 is commit 0572997 (runs/release-1.0.rst); r38 is not a release.
 
 ## Targets and results
 
@@ -14,23 +14,23 @@ The following table compares the specification's targets with the latest measure
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at ss, 1.60 V, 100 C, OCV | 75 MHz (13.333 ns), WNS >= 0 at sign-off | sign-off WNS +0.059 ns (met) after two ECO rounds; +0.092 ns on the extracted route before them; -0.15 ns after the clock tree (placement parasitics) (r30: -0.453 ns in the predictor's stream select) | r34, e12bdd0 |
-| Placed timing, trial target | WNS >= -0.67 ns (5% of the period) | +0.21 ns, TNS 0, with the place stage's 0.40 ns margin (r30: -0.71 ns) | r34, e12bdd0 |
-| Hold, also at ff | >= 0 | sign-off +0.050 ns at ff, +0.121 ns at tt, +0.296 ns at ss, in func and shift mode | r34, e12bdd0 |
-| Global routing | no overflow | 2 overflowed tracks after the clock tree, one in each of two routing cells at the top edge of u_pay3's read port (r30: 415) | r34, e12bdd0 |
-| Detailed routing, DRC, LVS | clean | no router marker, no deck violation and no LVS short after the second ECO round; 52 antenna nets (r30: 107 markers, 36 deck violations, 12 shorts, 199 antenna nets) | r34, e12bdd0 |
-| APB and scan shift clocks | 25 MHz | constrained at 40 ns; sign-off passes sdc, constrained, exceptions and crossings | r34, e12bdd0 |
-| Scan | full scan, 8 chains | 15,780 flops in 7 chains of 2,241 or 2,242 on clk and 1 of 88 on pclk; the shift simulation passes on the final netlist | r34, e12bdd0 |
-| Planned size | about 37,000 placed cells | 95,201 cells after synthesis (89,018 without buffers and ties, within the 111,000 ceiling of the size check), 113,117 placed without fill and taps, of them 9,195 antenna diodes | r34, e12bdd0 |
-| Outline | 1.5:1 at 48% starting utilization, fixed at freeze | die 2,949.98 x 1,974.72 um and core 2,929.74 x 1,952.96 um, held by the floorplan check; 48.0% at the floorplan, 53.8% with taps and macros at sign-off | r34, e12bdd0 |
+| Core clock at ss, 1.60 V, 100 C, OCV | 75 MHz (13.333 ns), WNS >= 0 at sign-off | sign-off WNS +0.152 ns (met) after two ECO rounds; +0.176 ns on the extracted route before them; -0.593 ns on the global route after its repairs; -0.15 ns after the clock tree (placement parasitics) (r30: -0.453 ns in the predictor's stream select) | r38, f2c58fa |
+| Placed timing, trial target | WNS >= -0.67 ns (5% of the period) | +0.21 ns, TNS 0, with the place stage's 0.40 ns margin (r30: -0.71 ns) | r38, f2c58fa |
+| Hold, also at ff | >= 0 | sign-off +0.043 ns at ff, +0.114 ns at tt, +0.304 ns at ss, in func and shift mode | r38, f2c58fa |
+| Global routing | no overflow | 2 overflowed tracks after the clock tree, one in each of two routing cells at the top edge of u_pay3's read port (r30: 415) | r38, f2c58fa |
+| Detailed routing, DRC, LVS | clean | no router marker, no deck violation and no LVS short after the second ECO round; 39 antenna nets (r34: 52; r30: 107 markers, 36 deck violations, 12 shorts, 199 antenna nets) | r38, f2c58fa |
+| APB and scan shift clocks | 25 MHz | constrained at 40 ns; sign-off passes sdc, constrained, exceptions and crossings | r38, f2c58fa |
+| Scan | full scan, 8 chains | 15,780 flops in 7 chains of 2,241 or 2,242 on clk and 1 of 88 on pclk; the shift simulation passes on the final netlist | r38, f2c58fa |
+| Planned size | about 37,000 placed cells | 95,201 cells after synthesis (89,018 without buffers and ties, within the 111,000 ceiling of the size check), 113,580 placed without fill and taps, of them 9,286 antenna diodes | r38, f2c58fa |
+| Outline | 1.5:1 at 48% starting utilization, fixed at freeze | die 2,949.98 x 1,974.72 um and core 2,929.74 x 1,952.96 um, held by the floorplan check; 48.0% at the floorplan, 54.0% with taps and macros at sign-off | r38, f2c58fa |
 | Pin sides, signal layers, chains | west, east, north; met1 to met4 | check_floorplan passes, pins inside the die | CI |
-| CCM block period | <= 22 cycles per 16 bytes | 20.98 | r34, e12bdd0 |
-| Decrypted payload rate | >= 80 Mb/s | 377.5 Mb/s | r34, e12bdd0 |
+| CCM block period | <= 22 cycles per 16 bytes | 20.98 | r38, f2c58fa |
+| Decrypted payload rate | >= 80 Mb/s | 377.5 Mb/s | r38, f2c58fa |
 | Mutants | 85% of all, 70% in control | 90% (27 of 30), 90% (18 of 20); five survivors argued in the specification, section 13.5 | signoff run of mutants, 29afd09 |
-| Coverage | 90% of lines and branches | 98.1% of lines, 96.2% of branches | r34, e12bdd0 |
-| Static IR drop | <= 3% per rail | 0.106% (1.91 mV) on vccd1 and 0.141% (2.54 mV) on vssd1 at 176.2 mW (tt, workload), with met4 strap pairs at 287.36 um | r34, e12bdd0 |
-| RC correlation | 10% median, 20% at the 90th percentile | fails on r34's route: committed per-layer RC 7.6% and 21.3% on 12,950 nets over 50 um (met2 22.5%, met3 27.7% at the 90th percentile); a refit on that route passes (5.9%, 14.1%) and is not committed yet (doc/correlation.rst, section 2; r30: 5.4%, 15.3%) | r34, e12bdd0 |
-| Stage setup margins | slack shift inside each margin | every stage within its margin against sign-off on r34 (place needs 0.364 of 0.40 ns, clock tree 0.055 of 0.20, route none of 0.20); not derived, because r34's global route left 2 overflowed tracks (doc/correlation.rst, section 4.7) | r34, e12bdd0 |
+| Coverage | 90% of lines and branches | 98.1% of lines, 96.2% of branches | r38, f2c58fa |
+| Static IR drop | <= 3% per rail | 0.114% (2.05 mV) on vccd1 and 0.102% (1.83 mV) on vssd1 at 176.3 mW (tt, workload), with met4 strap pairs at 287.36 um | r38, f2c58fa |
+| RC correlation | 10% median, 20% at the 90th percentile | fails on r38's route: committed per-layer RC 7.4% and 21.3% on 13,071 nets over 50 um (met2 21.7%, met3 28.1% at the 90th percentile), as on r34's; a refit on r34's route passes (5.9%, 14.1%) and is not committed yet (doc/correlation.rst, section 2; r30: 5.4%, 15.3%) | r38, f2c58fa |
+| Stage setup margins | slack shift inside each margin | on r38 the place stage needs 0.473 of its 0.40 ns and the clock tree 0.515 of 0.20 against sign-off, on 4 and 5 aligner endpoints with +0.28 to +0.47 ns at sign-off; the route needs none of 0.20 (r34: all within); not derived, because the global route left 2 overflowed tracks (doc/correlation.rst, section 4.8) | r38, f2c58fa |
 
 `N_STREAMS` is 12, the smallest accepted size, because the first synthesis at 16 streams came to 104,741 cells against the planned 37,000 (runs/r01.rst). The specification carries the corrected size.
 
