@@ -6,7 +6,7 @@ Linnet-ISF is the LE Audio isochronous stream follower of a wideband Bluetooth p
 
 The picture shows the GDS of run r38, with met1 blue, met2 red, met3 green, met4 yellow and met5 grey. The eight SRAM macros stand in two rows with the logic in the street between them. The per-stream registers and stream selects in the west half of the street are held to a lower density, so that their wiring fits, and the met4 straps stand in pairs 287 um apart, with one pair in each edge gap and in the channel between the two middle payload banks.
 
-**The block is not signed off.** Run r38, the whole flow of f2c58fa from a clean checkout in one `make signoff`, gave SIGNOFF FAIL with 27 checks passed and one open: 39 nets break the antenna rule. Setup (+0.152 ns at ss) and hold (+0.043 ns at ff) are met in both modes, no register clock pin is over 150 ps, there is no slew, capacitance or fanout miss at any corner, and the router, the deck DRC and LVS find nothing. The electrical check failed only because signoff/pending still held its row from r34, which the commit of the r38 record removes (runs/r38.rst). The 39 antenna nets are breaks that the second ECO round's route of the whole block makes anew. Two kinds of antenna round after the ECO stage were tried on r36's database and neither is in the flow: rounds that keep the other nets' wires stop on pin access or do not converge (probes r37, r39), and diodes given ahead of a whole-block route left 78 nets, because the route joins a diode anywhere on its net (probe r40). Global routing leaves 2 overflowed tracks at the edge of u_pay3's read port (415 in r30). The scan shift simulation, the four-state reset check and the floorplan check pass on r38's database, and the two read-out stall cases that the frozen RTL fails are kept as known misses (`make check-stall`). On r38 the place and clock-tree estimates exceed their margins against sign-off on 4 and 5 aligner endpoints that meet timing at sign-off, and the committed per-layer RC misses its 90th-percentile bar (doc/correlation.rst). Release 1.0 is commit 0572997 (runs/release-1.0.rst); r38 is not a release.
+**The block is not signed off.** Run r38, the whole flow of f2c58fa from a clean checkout in one `make signoff`, gave SIGNOFF FAIL with 27 checks passed and one open: 39 nets break the antenna rule. Setup (+0.152 ns at ss) and hold (+0.043 ns at ff) are met in both modes, no register clock pin is over 150 ps, there is no slew, capacitance or fanout miss at any corner, and the router, the deck DRC and LVS find nothing. The electrical check failed only because signoff/pending still held its row from r34, which the commit of the r38 record removes (runs/r38.rst). The 39 antenna nets are breaks that the second ECO round's route of the whole block makes anew. Three kinds of antenna round after the ECO stage were tried on r36's database (43 nets) and none is in the flow yet: rounds that keep the other nets' wires stop on pin access or do not converge (probes r37, r39); diodes given ahead of a whole-block route left 78 nets, because the route joins a diode anywhere on its net (probe r40); and a round that holds every other net as a special net while the diodes' nets are routed, through a database read from DEF, left 2 nets in under 10 minutes, but also one short against a held net and a database without its global-connect rules (probe r41, whose scripts are in runs/r41/). Global routing leaves 2 overflowed tracks at the edge of u_pay3's read port (415 in r30). The scan shift simulation, the four-state reset check and the floorplan check pass on r38's database, and the two read-out stall cases that the frozen RTL fails are kept as known misses (`make check-stall`). On r38 the place and clock-tree estimates exceed their margins against sign-off on 4 and 5 aligner endpoints that meet timing at sign-off, and the committed per-layer RC misses its 90th-percentile bar (doc/correlation.rst). Release 1.0 is commit 0572997 (runs/release-1.0.rst); r38 is not a release.
 
 ## Targets and results
 
