@@ -18,15 +18,18 @@ Two ways to the same end failed first. Done in the .odb session, with the held n
 2 Sign-off
 ----------
 
-The round's database went through the finish stage and the GDS stream of f2c58fa and a whole ``signoff run`` into its own folder, in the working copy, whose signoff/pending still held the electrical row. The checks read by this record's commit:
+The round's database went through the finish stage and the GDS stream of f2c58fa and a whole ``signoff run`` into its own folder, in the working copy, whose signoff/pending still held the electrical row. The verdict was SIGNOFF FAIL with 23 checks passed; failed: grid, routing, ir, lvs, electrical and record; open: antenna.
 
 - antenna: open with 2 nets, the two that session C found (``_039934_`` at fanout_buffer_588/A, ratio 609 of 400 on met2; ``u_desc.p0_wdata_q[26]`` at an SCD pin, 1,180 of 400 on met1).
 - routing: failed on the one met1 short between ``_030015_`` and ``net5306`` at (274.39, 996.71) um.
 - grid: failed, with 1,038,100 supply pins on no net (FILLER_0_0/VGND and the rest): the global-connect rules live in the .odb and not in DEF, so the finish stage's global_connect after the fill found none in the database read from DEF.
 - electrical: passed every item of its own and failed only on the pending row.
-- slack (setup and hold, 42 items), clocks, placement, power, parasitics and the rest that had finished passed.
+- lvs: failed on the same short only (net5306 at ANTENNA_8948/DIODE with _030015_ at _096911_/Y); the other 10 items passed.
+- ir: stopped with an error, since the current of 206,199 cells (FILLER_0_0 and the rest) whose supply pins are on no net cannot be counted (the grid failure's cause).
+- record: compared with the working copy's runs/signoff.csv of r30 and failed on four figures that moved since (setup +0.067 ns against -0.453 ns, among them); the comparison says nothing about this round.
+- drc: passed (no deck violation), as did rtl, slack (setup +0.067 ns at ss), clocks, placement, power, parasitics and every other check.
 
-The router's short and the lost global-connect rules are faults of the probe's method, not of the design; the checks still running when this record was written (ir, rtl, lvs, drc) are not reported here.
+The router's short and the lost global-connect rules are faults of the probe's method, not of the design.
 
 3 What it shows
 ---------------
