@@ -31,8 +31,8 @@ export REPORT_DIR := $(REPORTS)
 KIT_OUTPUTS := $(KIT_DIR)/views.tcl $(KIT_DIR)/cells.tcl $(KIT_DIR)/rc.tcl
 FLOW_COMMON := flow/load.tcl $(SDC) $(KIT_DIR)/kit.done
 
-.PHONY: all kit synth floorplan pdn global scan place cts route_global route eco finish gds views layout-picture signoff report congestion scan-shift scan-shift-case check-reset-x ci ci-signoff ci-flow early \
-        check-floorplan check-floorplan-cases check-rdmux check-stall check-stamps model-test units model picture clean rc-fit rc-check slack-shift FORCE
+.PHONY: all kit synth floorplan pdn global scan place cts route_global route eco antenna finish gds views layout-picture signoff report congestion scan-shift scan-shift-case check-reset-x ci ci-signoff ci-flow early \
+        check-floorplan check-floorplan-cases check-rdmux check-stall check-stamps check-def-splice model-test units model picture clean rc-fit rc-check slack-shift FORCE
 
 all: place report
 
@@ -121,6 +121,7 @@ $(BUILD)/cts.odb: $(BUILD)/cts.inputs
 route_global: $(BUILD)/route_global.odb
 route:  $(BUILD)/route.odb
 eco:    $(BUILD)/eco.odb
+antenna: $(BUILD)/antenna.odb
 finish: $(BUILD)/final.odb
 gds:    $(BUILD)/final.gds
 
@@ -151,8 +152,40 @@ $(BUILD)/eco.odb: $(BUILD)/eco.inputs
 	done; \
 	cp $(BUILD)/$$input.odb $@
 
-$(BUILD)/final.inputs: $(BUILD)/eco.odb FORCE
-	@$(STAMP) $@ $(BUILD)/eco.odb $(FLOW_COMMON) --scan flow/finish.tcl
+# Antenna rounds with every other wire held (flow/antenna.tcl). A round's
+# prepare step runs again with the held nets that its route left in a
+# violation released, up to ANTENNA_PASSES times; a round that finds no net
+# over the ratio writes its input again.
+$(BUILD)/antenna.inputs: $(BUILD)/eco.odb FORCE
+	@$(STAMP) $@ $(BUILD)/eco.odb $(FLOW_COMMON) --scan flow/antenna.tcl flow/def_splice.py \
+	  --env ANTENNA_ROUNDS ANTENNA_PASSES
+
+$(BUILD)/antenna.odb: $(BUILD)/antenna.inputs
+	@input=eco; \
+	for round in $$(seq 1 $(ANTENNA_ROUNDS)); do \
+	  output=antenna_$$round; base=$(BUILD)/$$output; \
+	  rm -f $$base.odb $${base}_*; \
+	  for pass in $$(seq 1 $(ANTENNA_PASSES)); do \
+	    ANTENNA_STEP=prepare ANTENNA_INPUT=$$input ANTENNA_OUTPUT=$$output \
+	      $(OPENROAD) -log $(LOGS)/$${output}_prepare_$$pass.log flow/antenna.tcl || exit 1; \
+	    if [ -e $$base.odb ]; then break; fi; \
+	    ANTENNA_STEP=route ANTENNA_OUTPUT=$$output \
+	      $(OPENROAD) -log $(LOGS)/$${output}_route_$$pass.log flow/antenna.tcl || exit 1; \
+	    read violations released < $${base}_violations.txt || exit 1; \
+	    if [ "$$released" = 0 ]; then break; fi; \
+	  done; \
+	  if [ ! -e $$base.odb ]; then \
+	    $(PYTHON) flow/def_splice.py $${base}_prep.def $${base}_routed.def $${base}_held.txt \
+	      $${base}_spliced.def || exit 1; \
+	    ANTENNA_STEP=join ANTENNA_OUTPUT=$$output \
+	      $(OPENROAD) -log $(LOGS)/$${output}_join.log flow/antenna.tcl || exit 1; \
+	  fi; \
+	  input=$$output; \
+	done; \
+	cp $(BUILD)/$$input.odb $@
+
+$(BUILD)/final.inputs: $(BUILD)/antenna.odb FORCE
+	@$(STAMP) $@ $(BUILD)/antenna.odb $(FLOW_COMMON) --scan flow/finish.tcl
 
 $(BUILD)/final.odb: $(BUILD)/final.inputs
 	$(OPENROAD) -log $(LOGS)/finish.log flow/finish.tcl
@@ -372,6 +405,11 @@ check-stamps:
 	  grep "^FAIL" $(STAMP_WORK)/$$case.txt | sed 's/^/  /' || { echo "check-stamps: case $$case gave no FAIL line"; exit 1; }; \
 	done
 
+# The DEF splice of the antenna rounds on a small case, and damaged copies of
+# it, each of which must stop it with an error
+check-def-splice:
+	$(PYTHON) tests/cases/def_splice/check_def_splice.py $(BUILD)/def_splice
+
 EARLY_DB ?= $(BUILD)/place.odb
 early: $(EARLY_DB)
 	$(SIGNOFF) run $(CONFIG) --early $(EARLY_DB)
@@ -382,6 +420,7 @@ ci-signoff:
 
 ci: ci-signoff model-test units
 	$(MAKE) check-stamps
+	$(MAKE) check-def-splice
 	$(MAKE) ci-flow
 	$(MAKE) check-floorplan CHECK_DB=$(BUILD)/scan.odb
 	$(MAKE) check-floorplan-cases CHECK_DB=$(BUILD)/scan.odb

@@ -4,7 +4,7 @@
 
 set ::clock_tree_built 1
 set sdc_mode $::env(VIEW_SDC_MODE)
-set input_db $::env(RESULT_DIR)/eco.odb
+set input_db $::env(RESULT_DIR)/antenna.odb
 source flow/load.tcl
 set_propagated_clock [all_clocks]
 

@@ -57,6 +57,19 @@ export ECO_WEAK_BUFFERS            := sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__bu
 export ECO_ROUTE_END_ITERATION     := 20
 
 # -----------------------------------------------------------------------------
+# Antenna rounds
+# -----------------------------------------------------------------------------
+
+# After the ECO rounds, each antenna round places diodes on the nets still
+# over the ratio and routes only their nets, with every other wire held
+# (flow/antenna.tcl). On r38's ECO database the rounds left 5, 1 and 1 of
+# its 39 nets (probe r42). A held net in a router violation is released and
+# the round's route runs again, up to this many passes (r41's round left
+# one short against a held net).
+export ANTENNA_ROUNDS              := 3
+export ANTENNA_PASSES              := 3
+
+# -----------------------------------------------------------------------------
 # Finishing and hand-off views
 # -----------------------------------------------------------------------------
 

@@ -17,7 +17,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[3]
 FLOW = ["kit", "synth", "floorplan", "pdn", "global", "scan", "place", "cts", "route_global", "route", "eco",
-        "final"]
+        "antenna", "final"]
 AFTER_KIT = set(FLOW) - {"kit"}
 
 # Label, make overrides or a file to edit, and the stamps that must change
@@ -27,6 +27,7 @@ SCENARIOS = [
     ("THREADS=2",                   {"THREADS": "2"},                    set()),
     ("HOLD_MARGIN=0.06",            {"HOLD_MARGIN": "0.06"},             {"cts", "route_global", "eco"}),
     ("MACRO_HALO_UM=5",             {"MACRO_HALO_UM": "5"},              {"floorplan", "pdn"}),
+    ("ANTENNA_PASSES=1",            {"ANTENNA_PASSES": "1"},             {"antenna"}),
     ("VIEW_SDC_MODE=shift",         {"VIEW_SDC_MODE": "shift"},          {"final"}),
     ("CORNER_SLOW=ss_n40C_1v60",    {"CORNER_SLOW": "ss_n40C_1v60"},     AFTER_KIT),
     ("edit flow/fanout_trees.tcl",  "flow/fanout_trees.tcl",             {"place"}),

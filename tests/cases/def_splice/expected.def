@@ -1,0 +1,31 @@
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN splice_case ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 20000 20000 ) ;
+VIAS 2 ;
+    - via_old
+      + VIARULE M1M2_PR + CUTSIZE 150 150 + LAYERS met1 via met2 + CUTSPACING 170 170 + ENCLOSURE 85 85 85 85 ;
+    - via_new
+      + VIARULE M1M2_PR + CUTSIZE 150 150 + LAYERS met1 via met2 + CUTSPACING 170 170 + ENCLOSURE 85 55 85 55 ;
+END VIAS
+COMPONENTS 3 ;
+    - u1 sky130_fd_sc_hd__inv_1 + PLACED ( 1000 1000 ) N ;
+    - u2 sky130_fd_sc_hd__inv_1 + PLACED ( 5000 1000 ) N ;
+    - d1 sky130_fd_sc_hd__diode_2 + PLACED ( 8000 1000 ) N ;
+END COMPONENTS
+SPECIALNETS 1 ;
+    - VPWR ( * VPWR )
+      + ROUTED met1 480 + SHAPE FOLLOWPIN ( 0 2720 ) ( 20000 2720 )
+      + USE POWER ;
+END SPECIALNETS
+NETS 3 ;
+    - held_a ( u1 Y ) ( u2 A ) + USE SIGNAL
+      + ROUTED met1 ( 1500 1200 ) ( 5200 1200 ) ;
+    - routed_b ( u2 Y ) ( d1 DIODE ) + USE SIGNAL
+      + ROUTED met1 ( 5400 1100 ) ( 8200 1100 ) via_new
+      NEW met2 ( 8200 1100 ) ( 8200 1500 ) ;
+    - VPWR ( u2 VPB ) + USE POWER ;
+END NETS
+END DESIGN
