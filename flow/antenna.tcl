@@ -130,6 +130,68 @@ if {$step eq "prepare"} {
     }
   }
   puts "antenna: $diodes diodes on $diode_nets nets, [llength $release] nets released, $removed wires removed"
+  if {[dict size $routed] == 0} {
+    # Sign-off counts the nets that are left
+    write_db ${base}.odb
+    puts "antenna: WARNING no diode placed for $violators nets over the ratio, database written as read"
+    exit 0
+  }
+
+  # Long met1 runs lifted to met3
+  # The incremental global route leaves these nets' guides as they were (a
+  # net whose pins change gets no new guides in a session that did not
+  # route), and the router follows them again. A small gate on a long met1
+  # run breaks the side-area rule (400) wherever the diode joins the net:
+  # in probe r42 u_header.s4_ts[4] kept a 132 um met1 wire through three
+  # rounds and four diodes. A horizontal met1 guide longer than
+  # ANTENNA_MET1_GUIDE_GCELLS routing cells is given to met2 and met3 over
+  # its whole length, and met1 stays only in its cells that hold one of the
+  # net's pins (those with a li1 guide).
+  set tech [ord::get_db_tech]
+  set met1 [$tech findLayer met1]
+  set met2 [$tech findLayer met2]
+  set met3 [$tech findLayer met3]
+  set lifted 0
+  dict for {name net} $routed {
+    set pin_cells {}
+    set long {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set layer [[$guide getLayer] getName]
+      if {$layer eq "li1"} {
+        lappend pin_cells [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      } elseif {$layer eq "met1"} {
+        set cell [expr {[$box yMax] - [$box yMin]}]
+        if {[$box dx] > [$box dy] && [$box dx] > $::env(ANTENNA_MET1_GUIDE_GCELLS) * $cell} {
+          lappend long $guide
+        }
+      }
+    }
+    foreach guide $long {
+      set box [$guide getBox]
+      set x0 [$box xMin]; set y0 [$box yMin]; set x1 [$box xMax]; set y1 [$box yMax]
+      set cell [expr {$y1 - $y0}]
+      odb::dbGuide_destroy $guide
+      foreach layer [list $met2 $met3] {
+        set rect [odb::Rect]
+        $rect init $x0 $y0 $x1 $y1
+        odb::dbGuide_create $net $layer $layer $rect 0
+      }
+      for {set x $x0} {$x < $x1} {incr x $cell} {
+        foreach pin $pin_cells {
+          lassign $pin px0 py0 px1 py1
+          if {$px0 < $x + $cell && $px1 > $x && $py0 < $y1 && $py1 > $y0} {
+            set rect [odb::Rect]
+            $rect init $x $y0 [expr {min($x + $cell, $x1)}] $y1
+            odb::dbGuide_create $net $met1 $met1 $rect 0
+            break
+          }
+        }
+      }
+      incr lifted
+    }
+  }
+  puts "antenna: $lifted met1 guides lifted to met2 and met3"
 
   # Guides of every net, for the join step and a later round
   write_guides ${base}_all.guide

@@ -68,6 +68,12 @@ export ECO_ROUTE_END_ITERATION     := 20
 # one short against a held net).
 export ANTENNA_ROUNDS              := 3
 export ANTENNA_PASSES              := 3
+# The antenna rounds move a horizontal met1 guide of a net they route to
+# met2 and met3 when it is longer than this many routing cells (6.9 um each).
+# A gate of 0.159 um2, the scan input of sdfxtp_1, reaches the met1
+# side-area limit of 400 at about 90 um of met1 without a diode on its
+# piece of wire; 4 cells (27.6 um) stay well inside that.
+export ANTENNA_MET1_GUIDE_GCELLS   := 4
 
 # -----------------------------------------------------------------------------
 # Finishing and hand-off views
