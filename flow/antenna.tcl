@@ -243,6 +243,10 @@ if {$step eq "prepare"} {
   write_guides ${base}_prep.guide
   write_names ${base}_held.txt $held
   write_names ${base}_routed.txt [dict keys $routed]
+  # The wire-path iterator gives no RECT patches, which the special shapes
+  # need as well (run r43: 8 spacing violations against them); they are
+  # copied from the held nets' regular wires in the DEF.
+  puts [exec python3 flow/def_splice.py --patches ${base}_prep.def ${base}_held.txt]
   puts "antenna: prepared database written as DEF"
 
 # =============================================================================

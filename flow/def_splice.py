@@ -3,6 +3,7 @@
 # def_splice.py    Splice the nets of an antenna round's route into its DEF
 # =============================================================================
 # Run as: def_splice.py PREPARED ROUTED HELD OUT
+#    or: def_splice.py --patches PREPARED HELD
 #
 # PREPARED is the DEF of the antenna round's prepare step (flow/antenna.tcl),
 # with the held nets both as special nets and, in NETS, with their regular
@@ -11,6 +12,14 @@
 # SPECIALNETS (so that they are regular nets with their wires again), the
 # entries in NETS of every other net from ROUTED, and the VIAS of ROUTED.
 # Anything it cannot account for stops it with an error.
+#
+# With --patches it adds to each held net's entry in SPECIALNETS of PREPARED
+# the RECT patches of its regular wire in NETS (the router's patches of
+# minimum area and the like), which the wire-path iterator that builds the
+# special shapes does not give. Without them the route step saw 11,474
+# patches of held nets nowhere, and sign-off found 8 spacing violations
+# between routed nets and such patches (run r43).
+import os
 import re
 import sys
 
@@ -124,7 +133,72 @@ def splice(prepared, routed, held):
     return "\n".join(result), summary
 
 
+PATCH = re.compile(r"(?:\+ ROUTED|NEW)\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)(?:\s+-?\d+)?\s*\)\s+"
+                   r"RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)")
+
+
+def patches(prepared, held):
+    """PREPARED with the RECT patches of each held net's wire added to its special entry."""
+    lines = prepared.split("\n")
+    index = split(lines)
+    rects = {}
+    count = 0
+    for name, body in entries(lines, *index["NETS"], "prepared NETS"):
+        if name not in held:
+            continue
+        for line in body:
+            found = len(re.findall(r"\bRECT\b", line))
+            if not found:
+                continue
+            match = PATCH.search(line)
+            if found != 1 or not match:
+                raise SpliceError(f"net {name}: cannot read the patch in: {line.strip()[:100]}")
+            layer, x, y, dx1, dy1, dx2, dy2 = match.groups()
+            x, y = int(x), int(y)
+            rects.setdefault(name, []).append(
+                f"      + ROUTED + RECT {layer} ( {x + int(dx1)} {y + int(dy1)} ) ( {x + int(dx2)} {y + int(dy2)} )")
+            count += 1
+    start, end, total = index["SPECIALNETS"]
+    special = entries(lines, start, end, total, "prepared SPECIALNETS")
+    missing = sorted(set(rects) - {name for name, _ in special})
+    if missing:
+        raise SpliceError(f"{len(missing)} held nets with patches have no special entry, first {missing[0]}")
+    result = lines[:start + 1]
+    for name, body in special:
+        if name in rects:
+            last = body[-1].rstrip()
+            body = body[:-1] + [last[:-1].rstrip()] + rects[name] + ["      ;"]
+        result.extend(body)
+    result.extend(lines[end:])
+    return "\n".join(result), f"{count} patches added to {len(rects)} held nets"
+
+
+def main_patches(argv):
+    if len(argv) != 4:
+        print("usage: def_splice.py --patches PREPARED HELD", file=sys.stderr)
+        return 2
+    prepared, held_file = argv[2:4]
+    try:
+        with open(held_file) as f:
+            held = set(f.read().split())
+        if not held:
+            raise SpliceError(f"no held nets in {held_file}")
+        with open(prepared) as f:
+            text = f.read()
+        text, summary = patches(text, held)
+    except (OSError, SpliceError) as error:
+        print(f"def_splice: ERROR {error}", file=sys.stderr)
+        return 1
+    with open(prepared + ".tmp", "w") as f:
+        f.write(text)
+    os.replace(prepared + ".tmp", prepared)
+    print(f"def_splice: {summary}")
+    return 0
+
+
 def main(argv):
+    if len(argv) > 1 and argv[1] == "--patches":
+        return main_patches(argv)
     if len(argv) != 5:
         print("usage: def_splice.py PREPARED ROUTED HELD OUT", file=sys.stderr)
         return 2
