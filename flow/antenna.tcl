@@ -196,6 +196,19 @@ if {$step eq "prepare"} {
   # Guides of every net, for the join step and a later round
   write_guides ${base}_all.guide
 
+  # Block properties (the floorplan's starting areas, the bus orders of the
+  # netlist writer, the resizer's limits), which DEF does not carry either
+  set kinds {0 String 1 Bool 2 Int 3 Double}
+  set f [open ${base}_properties.txt w]
+  foreach property [odb::dbProperty_getProperties $block] {
+    set name [$property getName]
+    set type [$property getType]
+    if {![dict exists $kinds $type]} { stop "block property $name has type $type" }
+    set kind [dict get $kinds $type]
+    puts $f [list $kind $name [[odb::db${kind}Property_find $block $name] getValue]]
+  }
+  close $f
+
   # Global-connect rules, which DEF does not carry
   set f [open ${base}_rules.txt w]
   foreach rule [$block getGlobalConnects] {
@@ -323,6 +336,18 @@ if {$step eq "prepare"} {
   global_connect
   read_guides ${base}_all.guide
 
+  set f [open ${base}_properties.txt r]
+  set properties 0
+  foreach line [split [read $f] "\n"] {
+    if {$line eq ""} { continue }
+    lassign $line kind name value
+    set found [odb::db${kind}Property_find $block $name]
+    if {$found ne "NULL"} { odb::dbProperty_destroy $found }
+    odb::db${kind}Property_create $block $name $value
+    incr properties
+  }
+  close $f
+
   set missing 0
   foreach name [concat [read_names ${base}_held.txt] [read_names ${base}_routed.txt]] {
     set net [$block findNet $name]
@@ -337,7 +362,7 @@ if {$step eq "prepare"} {
   if {$missing > 0} { stop "$missing nets lost their wires in the splice" }
 
   set antennas [check_antennas -report_file $reports/${output}_antennas.txt]
-  puts "antenna: $rules global-connect rules restored, $antennas nets over the antenna ratio"
+  puts "antenna: $rules global-connect rules and $properties block properties restored, $antennas nets over the antenna ratio"
   write_db ${base}.odb
 
 } else {
