@@ -2,11 +2,11 @@
 
 Linnet-ISF is the LE Audio isochronous stream follower of a wideband Bluetooth protocol analyzer. It takes the PDUs that the analyzer's 40-channel demodulator bank captures, matches them to the tracked connected and broadcast isochronous streams, predicts each stream's schedule and channel, checks CRC-24, decrypts and authenticates the payloads with AES-CCM, drops retransmitted copies and emits one frame per stream and event on a 64-bit AXI4-Stream. It is one flat block, `linnet_isf`, on sky130hd with eight SRAM macros, a 75 MHz core clock and an APB3 port at 25 MHz. The specification is in doc/.
 
-![Routed layout of linnet_isf](runs/r38/layout.png)
+![Routed layout of linnet_isf](runs/r44/layout.png)
 
-The picture shows the GDS of run r38, with met1 blue, met2 red, met3 green, met4 yellow and met5 grey. The eight SRAM macros stand in two rows with the logic in the street between them. The per-stream registers and stream selects in the west half of the street are held to a lower density, so that their wiring fits, and the met4 straps stand in pairs 287 um apart, with one pair in each edge gap and in the channel between the two middle payload banks.
+The picture shows the GDS of run r44, with met1 blue, met2 red, met3 green, met4 yellow and met5 grey. The eight SRAM macros stand in two rows with the logic in the street between them. The per-stream registers and stream selects in the west half of the street are held to a lower density, so that their wiring fits, and the met4 straps stand in pairs 287 um apart, with one pair in each edge gap and in the channel between the two middle payload banks.
 
-**The block is not signed off.** Run r38, the whole flow of f2c58fa from a clean checkout in one `make signoff`, gave SIGNOFF FAIL with 27 checks passed and one open: 39 nets break the antenna rule. Setup (+0.152 ns at ss) and hold (+0.043 ns at ff) are met in both modes, no register clock pin is over 150 ps, there is no slew, capacitance or fanout miss at any corner, and the router, the deck DRC and LVS find nothing. The electrical check failed only because signoff/pending still held its row from r34, which the commit of the r38 record removes (runs/r38.rst). The 39 antenna nets are breaks that the second ECO round's route of the whole block makes anew. Three kinds of antenna round after the ECO stage were tried on r36's database (43 nets) and none is in the flow yet: rounds that keep the other nets' wires stop on pin access or do not converge (probes r37, r39); diodes given ahead of a whole-block route left 78 nets, because the route joins a diode anywhere on its net (probe r40); and a round that holds every other net as a special net while the diodes' nets are routed, through a database read from DEF, left 2 nets in under 10 minutes, but also one short against a held net and a database without its global-connect rules (probe r41, whose scripts are in runs/r41/). Global routing leaves 2 overflowed tracks at the edge of u_pay3's read port (415 in r30). The scan shift simulation, the four-state reset check and the floorplan check pass on r38's database, and the two read-out stall cases that the frozen RTL fails are kept as known misses (`make check-stall`). On r38 the place and clock-tree estimates exceed their margins against sign-off on 4 and 5 aligner endpoints that meet timing at sign-off, and the committed per-layer RC misses its 90th-percentile bar (doc/correlation.rst). Release 1.0 is commit 0572997 (runs/release-1.0.rst); r38 is not a release.
+**Sign-off: SIGNOFF PASS on run r44; issue 11 stays open for one uninterrupted clean-checkout run and the global-route overflow.** Run r44, the whole flow in one `make signoff` from a clean clone into an empty build folder, gave SIGNOFF PASS with 29 checks passed (runs/r44.rst). The clone was of aa6b89f, and while it ran it was updated to f504caf, each time before the first stage that reads the changed files: the antenna stage's two scripts (13a7b88, fb7ee0c) and signoff/pending without the antenna row (f504caf). The Makefile and the settings did not change, so every stage ran as in a clean clone of f504caf; a run of that commit without the updates has not been made. Setup (+0.155 ns at ss) and hold (+0.044 ns at ff) are met in both modes, no register clock pin is over 150 ps, there is no slew, capacitance or fanout miss at any corner, no net breaks the antenna rule, and the router, the deck DRC and LVS find nothing. The antenna stage (`make antenna`, flow/antenna.tcl and flow/def_splice.py) follows the ECO rounds: each round places diodes on the nets over the ratio, holds every other routed net as a special net in a session read from DEF, lifts those nets' long met1 guides to met2 and met3, routes only their nets and splices them back, and restores the global-connect rules, guides and block properties that DEF does not carry; on r44 it took the 39 nets left by the ECO rounds to 7 and then none (probes r41 and r42 and runs r43 and r45 found the faults on the way). The scan shift simulation, the four-state reset check and the floorplan check pass on r44's database, and the two read-out stall cases that the frozen RTL fails are kept as known misses (`make check-stall`). Global routing still leaves 2 overflowed tracks at the edge of u_pay3's read port against a target of none (415 in r30); a keepout over the whole pin cell leaves 1, between two of u_desc's pin nets, and breaks the antenna repair of the global route stage (probe r46). The stage margins and the RC refit wait on that route (doc/correlation.rst; the slack_shift and rc_check rows of signoff/pending keep r38's figures, since r44's stages up to the ECO rounds are r38's). Release 1.0 is commit 0572997 (runs/release-1.0.rst); r44 is not a release.
 
 ## Targets and results
 
@@ -14,23 +14,23 @@ The following table compares the specification's targets with the latest measure
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at ss, 1.60 V, 100 C, OCV | 75 MHz (13.333 ns), WNS >= 0 at sign-off | sign-off WNS +0.152 ns (met) after two ECO rounds; +0.176 ns on the extracted route before them; -0.593 ns on the global route after its repairs; -0.15 ns after the clock tree (placement parasitics) (r30: -0.453 ns in the predictor's stream select) | r38, f2c58fa |
-| Placed timing, trial target | WNS >= -0.67 ns (5% of the period) | +0.21 ns, TNS 0, with the place stage's 0.40 ns margin (r30: -0.71 ns) | r38, f2c58fa |
-| Hold, also at ff | >= 0 | sign-off +0.043 ns at ff, +0.114 ns at tt, +0.304 ns at ss, in func and shift mode | r38, f2c58fa |
-| Global routing | no overflow | 2 overflowed tracks after the clock tree, one in each of two routing cells at the top edge of u_pay3's read port (r30: 415) | r38, f2c58fa |
-| Detailed routing, DRC, LVS | clean | no router marker, no deck violation and no LVS short after the second ECO round; 39 antenna nets (r34: 52; r30: 107 markers, 36 deck violations, 12 shorts, 199 antenna nets) | r38, f2c58fa |
-| APB and scan shift clocks | 25 MHz | constrained at 40 ns; sign-off passes sdc, constrained, exceptions and crossings | r38, f2c58fa |
-| Scan | full scan, 8 chains | 15,780 flops in 7 chains of 2,241 or 2,242 on clk and 1 of 88 on pclk; the shift simulation passes on the final netlist | r38, f2c58fa |
-| Planned size | about 37,000 placed cells | 95,201 cells after synthesis (89,018 without buffers and ties, within the 111,000 ceiling of the size check), 113,580 placed without fill and taps, of them 9,286 antenna diodes | r38, f2c58fa |
-| Outline | 1.5:1 at 48% starting utilization, fixed at freeze | die 2,949.98 x 1,974.72 um and core 2,929.74 x 1,952.96 um, held by the floorplan check; 48.0% at the floorplan, 54.0% with taps and macros at sign-off | r38, f2c58fa |
+| Core clock at ss, 1.60 V, 100 C, OCV | 75 MHz (13.333 ns), WNS >= 0 at sign-off | sign-off WNS +0.155 ns (met) after two ECO rounds and the antenna stage (+0.152 ns in r38 without it); +0.176 ns on the extracted route before the ECO rounds; -0.593 ns on the global route after its repairs; -0.15 ns after the clock tree (placement parasitics) (r30: -0.453 ns in the predictor's stream select) | r44, f504caf |
+| Placed timing, trial target | WNS >= -0.67 ns (5% of the period) | +0.21 ns, TNS 0, with the place stage's 0.40 ns margin (r30: -0.71 ns) | r44, f504caf |
+| Hold, also at ff | >= 0 | sign-off +0.044 ns at ff, +0.114 ns at tt, +0.304 ns at ss, in func and shift mode | r44, f504caf |
+| Global routing | no overflow | 2 overflowed tracks after the clock tree, one in each of two routing cells at the top edge of u_pay3's read port (r30: 415); a keepout over the whole pin cell left 1 (probe r46) | r44, f504caf |
+| Detailed routing, DRC, LVS | clean | no router marker, no deck violation, no LVS short and no antenna net after the antenna stage, which took the 39 antenna nets of the ECO rounds to none in two rounds (r38: 39 antenna nets; r30: 107 markers, 36 deck violations, 12 shorts, 199 antenna nets) | r44, f504caf |
+| APB and scan shift clocks | 25 MHz | constrained at 40 ns; sign-off passes sdc, constrained, exceptions and crossings | r44, f504caf |
+| Scan | full scan, 8 chains | 15,780 flops in 7 chains of 2,241 or 2,242 on clk and 1 of 88 on pclk; the shift simulation passes on the final netlist | r44, f504caf |
+| Planned size | about 37,000 placed cells | 95,201 cells after synthesis (89,018 without buffers and ties, within the 111,000 ceiling of the size check), 113,713 placed without fill and taps, of them 9,419 antenna diodes | r44, f504caf |
+| Outline | 1.5:1 at 48% starting utilization, fixed at freeze | die 2,949.98 x 1,974.72 um and core 2,929.74 x 1,952.96 um, held by the floorplan check; 48.0% at the floorplan, 54.0% with taps and macros at sign-off | r44, f504caf |
 | Pin sides, signal layers, chains | west, east, north; met1 to met4 | check_floorplan passes, pins inside the die | CI |
-| CCM block period | <= 22 cycles per 16 bytes | 20.98 | r38, f2c58fa |
-| Decrypted payload rate | >= 80 Mb/s | 377.5 Mb/s | r38, f2c58fa |
+| CCM block period | <= 22 cycles per 16 bytes | 20.98 | r44, f504caf |
+| Decrypted payload rate | >= 80 Mb/s | 377.5 Mb/s | r44, f504caf |
 | Mutants | 85% of all, 70% in control | 90% (27 of 30), 90% (18 of 20); five survivors argued in the specification, section 13.5 | signoff run of mutants, 29afd09 |
-| Coverage | 90% of lines and branches | 98.1% of lines, 96.2% of branches | r38, f2c58fa |
-| Static IR drop | <= 3% per rail | 0.114% (2.05 mV) on vccd1 and 0.102% (1.83 mV) on vssd1 at 176.3 mW (tt, workload), with met4 strap pairs at 287.36 um | r38, f2c58fa |
-| RC correlation | 10% median, 20% at the 90th percentile | fails on r38's route: committed per-layer RC 7.4% and 21.3% on 13,071 nets over 50 um (met2 21.7%, met3 28.1% at the 90th percentile), as on r34's; a refit on r34's route passes (5.9%, 14.1%) and is not committed yet (doc/correlation.rst, section 2; r30: 5.4%, 15.3%) | r38, f2c58fa |
-| Stage setup margins | slack shift inside each margin | on r38 the place stage needs 0.473 of its 0.40 ns and the clock tree 0.515 of 0.20 against sign-off, on 4 and 5 aligner endpoints with +0.28 to +0.47 ns at sign-off; the route needs none of 0.20 (r34: all within); not derived, because the global route left 2 overflowed tracks (doc/correlation.rst, section 4.8) | r38, f2c58fa |
+| Coverage | 90% of lines and branches | 98.1% of lines, 96.2% of branches | r44, f504caf |
+| Static IR drop | <= 3% per rail | 0.114% (2.05 mV) on vccd1 and 0.102% (1.84 mV) on vssd1 at 176.3 mW (tt, workload), with met4 strap pairs at 287.36 um | r44, f504caf |
+| RC correlation | 10% median, 20% at the 90th percentile | fails on r38's route: committed per-layer RC 7.4% and 21.3% on 13,071 nets over 50 um (met2 21.7%, met3 28.1% at the 90th percentile), as on r34's; a refit on r34's route passes (5.9%, 14.1%) and is not committed yet (doc/correlation.rst, section 2; r30: 5.4%, 15.3%); not run on r44, whose stages up to the ECO rounds are r38's | r38, f2c58fa |
+| Stage setup margins | slack shift inside each margin | on r38 the place stage needs 0.473 of its 0.40 ns and the clock tree 0.515 of 0.20 against sign-off, on 4 and 5 aligner endpoints with +0.28 to +0.47 ns at sign-off; the route needs none of 0.20 (r34: all within); not derived, because the global route left 2 overflowed tracks (doc/correlation.rst, section 4.8); not run on r44 | r38, f2c58fa |
 
 `N_STREAMS` is 12, the smallest accepted size, because the first synthesis at 16 streams came to 104,741 cells against the planned 37,000 (runs/r01.rst). The specification carries the corrected size.
 
