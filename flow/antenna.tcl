@@ -63,6 +63,7 @@ if {$step eq "prepare"} {
   set ::clock_tree_built 1
   set input_db $result/$::env(ANTENNA_INPUT).odb
   source flow/load.tcl
+  source flow/route_adjust.tcl
   set block [ord::get_db_block]
   set_placement_padding -masters $kit_tie_cell -left 1 -right 1
 
@@ -86,9 +87,7 @@ if {$step eq "prepare"} {
       lappend locked $inst
     }
   }
-  foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENT) {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
+  apply_route_adjustments
   global_route -start_incremental
   repair_antennas $::env(ANTENNA_DIODE_CELL) -iterations 1 \
     -ratio_margin $::env(ANTENNA_RATIO_MARGIN) -diode_only

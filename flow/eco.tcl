@@ -9,6 +9,7 @@ set input $::env(ECO_INPUT)
 set output $::env(ECO_OUTPUT)
 set input_db $::env(RESULT_DIR)/$input.odb
 source flow/load.tcl
+source flow/route_adjust.tcl
 set_propagated_clock [all_clocks]
 
 set reports $::env(REPORT_DIR)
@@ -42,9 +43,7 @@ foreach inst [$block getInsts] {
 
 # Global routing follows the edits from here on, so that only the nets that
 # they change get new guides
-foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENT) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+apply_route_adjustments
 global_route -start_incremental
 
 # =============================================================================

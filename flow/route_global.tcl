@@ -15,12 +15,9 @@ set_placement_padding -masters $kit_tie_cell -left 1 -right 1
 # Global route
 # =============================================================================
 
-# Track use per layer
-# Part of met1 and met2 is held back for access to the cell pins, so that the
-# global router does not hand out tracks that the detailed router needs.
-foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENT) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+# Track use per layer, and no through routes in the macros' pin rows
+source flow/route_adjust.tcl
+apply_route_adjustments
 
 # A run that allows congestion goes on to detailed routing with the overflow
 # that global routing leaves, and the detailed router's violations show what

@@ -22,6 +22,12 @@ export ROUTE_ALLOW_CONGESTION      := 1
 # instead of r34's 1,238, the ECO rounds changed 521 and 280 instances
 # instead of 8,659 and 594, and sign-off found no slew or capacitance miss.
 export ROUTE_REPAIR_OVERFLOW       := 20
+# Horizontal layers that get no global-route capacity in the routing-cell row
+# that holds each macro's read-port pins, so that no net runs along that row
+# and takes the track that the router adds for a pin's own net
+# (flow/route_adjust.tcl). On r44's clock-tree database met3 alone and met1
+# with met3 each left no overflow, where r44 left 2 tracks (run r48).
+export ROUTE_PIN_ROW_LAYERS        := met1 met3
 # Detailed routing stops after iteration 10 (11 passes) whether or not it is
 # clean, so that a run ends in about three hours and sign-off counts what is
 # left. Run r11 stopped after iteration 5 with 89,719 violations.
