@@ -475,10 +475,20 @@ check-reset-x: $(BUILD)/synth.v
 model:
 	sh model/murphi/check.sh build/murphi
 
-# Overflow of the global route by area and by root signal, with its map
+# Overflow of the global route by area and by root signal, with its map,
+# checked against the figure that the stage's log states; then the same
+# report against a copy of the log that states one track more, which must
+# fail.
 congestion: $(BUILD)/route_global.odb
 	$(OPENROAD_PY) scripts/congestion_map.py $(BUILD)/route_global.odb $(REPORTS)/route_congestion.rpt \
-	  $(REPORTS)/congestion.txt $(REPORTS)/congestion.png
+	  $(LOGS)/route_global.log $(REPORTS)/congestion.txt $(REPORTS)/congestion.png
+	@awk '/^route: global route left [0-9]+ overflowed tracks$$/ { split($$0, word, " "); $$0 = "route: global route left " (word[5] + 1) " overflowed tracks" } { print }' \
+	  $(LOGS)/route_global.log > $(BUILD)/congestion_case.log
+	@if $(OPENROAD_PY) scripts/congestion_map.py $(BUILD)/route_global.odb $(REPORTS)/route_congestion.rpt \
+	    $(BUILD)/congestion_case.log $(BUILD)/congestion_case.txt $(BUILD)/congestion_case.png > $(BUILD)/congestion_case.out 2>&1; then \
+	  echo "congestion: passed a log that states one overflowed track more than the report"; exit 1; \
+	fi; \
+	tail -1 $(BUILD)/congestion_case.out
 
 # Placement picture for the run records
 picture: $(BUILD)/global.odb

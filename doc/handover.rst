@@ -18,7 +18,8 @@ Target            Script                            Work
 ``place``         flow/place.tcl                    Port buffers, fanout trees, driver buffers of long nets from macros
                                                     and registers, electrical and setup repair, detailed placement
 ``cts``           flow/cts.tcl                      Clock trunks, clock-gate copies, clock tree, setup and hold repair
-``route_global``  flow/route_global.tcl             Global route, then repair and antennas while the overflow stays small
+``route_global``  flow/route_global.tcl,            Global route, then repair and antennas while the overflow stays small
+                  flow/route_adjust.tcl             (capacities: layer adjustments and no through routes in macro pin rows)
 ``route``         flow/route.tcl                    Detailed route
 ``eco``           flow/eco.tcl, flow/extract.tcl    Rounds of OpenRCX extraction, antenna diodes, clock buffers for slow
                                                     clock pins, repair, a buffer halfway along each net still over a
@@ -105,6 +106,11 @@ Settings                                       Value                            
                                                                                            gave 157 to 200 ps, at most 7 under 141 ps
 ``ROUTE_LAYER_ADJUSTMENT``                     met1 0.45, met2 0.35, met3 and met4 0.10    Pin-access reserve (9f990e6). All global routes from r07 on
                                                                                            used it, and no run varied it.
+``ROUTE_PIN_ROW_LAYERS``                       met1 met3                                   No capacity on these layers in the routing-cell row of each
+                                                                                           macro's read-port pins (flow/route_adjust.tcl), so that no net
+                                                                                           runs along the row and takes the track that the router adds
+                                                                                           for a pin's own net. Derived from the 2 overflowed tracks of
+                                                                                           r44 (run r48).
 ``ECO_SETUP_MARGIN``, ``ECO_*_MARGIN``         0.05 ns, 5%, 5%                             Not derived. The ECO stage repairs on OpenRCX extraction,
                                                                                            which gave sign-off's slack to the picosecond on r22.
 ``ANTENNA_DIODE_CELL``                         diode_2                                     Route settings (9f990e6)

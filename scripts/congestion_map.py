@@ -3,6 +3,7 @@
 # =============================================================================
 
 import collections
+import os
 import re
 import struct
 import sys
@@ -12,9 +13,9 @@ import numpy as np
 import odb
 from openroad import Design, Tech
 
-if len(sys.argv) != 5:
-    sys.exit("usage: congestion_map.py DB CONGESTION_RPT OUT_TXT OUT_PNG")
-db_path, report_path, text_path, png_path = sys.argv[1:]
+if len(sys.argv) != 6:
+    sys.exit("usage: congestion_map.py DB CONGESTION_RPT ROUTE_GLOBAL_LOG OUT_TXT OUT_PNG")
+db_path, report_path, log_path, text_path, png_path = sys.argv[1:]
 
 tech = Tech()
 design = Design(tech)
@@ -27,26 +28,46 @@ die = block.getDieArea()
 # Overflow markers
 # =============================================================================
 
+# The stage's log states the overflow that it read from the report.
+STAGE_LINE = re.compile(r"^route: global route left (\d+) overflowed tracks$")
+with open(log_path) as log:
+    stated = [int(found.group(1)) for found in map(STAGE_LINE.match, log.read().splitlines()) if found]
+if len(stated) != 1:
+    sys.exit(f"congestion_map: {log_path} states the overflow {len(stated)} times, not once")
+stated = stated[0]
+
 # Each marker is one routing cell with its overflow and the nets through it.
+# The router writes the report only where overflow is left, so a missing
+# report stands for none only where the stage's log says so, and the markers
+# of a report must add up to the stated figure.
 MARKER_BOX = re.compile(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)")
 markers = []
 nets = []
 overflow = 0
-with open(report_path) as report:
-    for line in report:
-        text = line.strip()
-        if text.startswith("srcs:"):
-            nets = [name.replace("\\\\", "\\") for name in re.findall(r"net:(\S+)", text)]
-        found = re.search(r"overflow:(\d+)", text)
-        if found:
-            overflow = int(found.group(1))
-        box = MARKER_BOX.search(text)
-        if box:
-            markers.append(([float(value) for value in box.groups()], overflow, nets))
-if not markers:
-    sys.exit(f"congestion_map: no overflow markers in {report_path}")
-
-cell_um = markers[0][0][2] - markers[0][0][0]
+if os.path.exists(report_path):
+    with open(report_path) as report:
+        for line in report:
+            text = line.strip()
+            if text.startswith("srcs:"):
+                nets = [name.replace("\\\\", "\\") for name in re.findall(r"net:(\S+)", text)]
+            found = re.search(r"overflow:(\d+)", text)
+            if found:
+                overflow = int(found.group(1))
+            box = MARKER_BOX.search(text)
+            if box:
+                markers.append(([float(value) for value in box.groups()], overflow, nets))
+    if not markers:
+        sys.exit(f"congestion_map: no overflow markers in {report_path}")
+    marked = sum(amount for _, amount, _ in markers)
+    if marked != stated:
+        sys.exit(f"congestion_map: {report_path} marks {marked} overflowed tracks, {log_path} states {stated}")
+    cell_um = markers[0][0][2] - markers[0][0][0]
+else:
+    if stated != 0:
+        sys.exit(f"congestion_map: no {report_path}, but {log_path} states {stated} overflowed tracks")
+    # The routing cells of the stage's database
+    grid_x = block.getGCellGrid().getGridX()
+    cell_um = (grid_x[1] - grid_x[0]) / dbu
 columns = int(die.xMax() / dbu / cell_um) + 1
 rows = int(die.yMax() / dbu / cell_um) + 1
 grid = np.zeros((rows, columns))
