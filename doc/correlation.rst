@@ -103,6 +103,8 @@ The refit lowers every capacitance by 7.4% (met1) to 10.9% (met3) and changes th
 
 ``make rc-check`` on the detailed route of r38 (f2c58fa, a clean checkout, which repairs at global route) failed the same way: 13,071 nets used of 99,706, 7.4% at the median and 21.3% at the 90th percentile over all nets, met1 6.9% and 18.6%, met2 7.0% and 21.7% (fails), met3 9.9% and 28.1% (fails), met4 8.9% and 19.3%; the net resistance was within 0.5% at the median and 1.1% at the 90th percentile, and the case with every capacitance raised by 1.5 times failed, as it must. No refit was made on r38's route.
 
+The commands of ``make rc-check`` and ``make rc-fit`` on the detailed route of r48 (16ccef8, the first route after a global route without overflow; the fit written to a work folder only) gave the following. The committed file: 13,081 nets used of 99,648, 7.2% at the median and 20.9% at the 90th percentile over all nets, met1 6.8% and 18.6%, met2 6.6% and 20.8% (fails), met3 9.6% and 27.7% (fails), met4 7.9% and 19.5%; the case with every capacitance raised by 1.5 times failed, as it must. The refit: 5.9% and 13.9% over all nets, with 0.1825, 0.1746, 0.2260 and 0.1896 fF/um on met1 to met4 (the committed file: 0.1948, 0.1879, 0.2545, 0.2080), every layer within both bars. It is not committed, for the reason given above for r34's refit (runs/r48.rst, section 5).
+
 The net resistance of the committed file is within 0.4% at the median and 1.0% at the 90th percentile on both routes of r27. With every capacitance of the r27 route raised by 1.5 times, the check failed on every row (32.2% and 38.1% over all nets, 32.0% to 32.9% at the median per layer), as it must.
 
 The stages of r27 estimated with the kit's values (build/kit/rc.tcl, sourced by flow/load.tcl), not with the committed file. From the commit that follows r27, flow/load.tcl sources the committed file after the kit's values. The kit's values and a fit on the r27 route (RTL 29afd09, flow 2972260), written to the build folder only, are compared on the used nets of that route in the following table.
@@ -260,27 +262,44 @@ route  0.20    -0.751, -0.615, 0
 
 The endpoints over the margin all lie in the aligner: ``u_aligner.flush_fifo_stream[0][0]``, ``[0][2]`` and ``[0][4]`` and ``u_aligner.write_close_next`` at both stages, and ``u_aligner.write_close_base`` at the clock tree. Each has +0.28 to +0.47 ns at sign-off, so none fails there; the place and clock-tree estimates of these paths are 0.41 to 0.52 ns better than sign-off, where r34's were within the margins (0.364 and 0.055 ns needed). The route estimate is pessimistic on every one of the 200 endpoints. The target's case raised ``u_aligner.flush_fifo_frame[4][33]$_DFFE_PP_/D`` by 0.210 ns and failed, as it must. By the rule of section 4.5 the margins stay underived, because r38's global route left 2 overflowed tracks. Why the aligner's flush-queue paths gained against r34 at the early stages was not traced.
 
+4.9 Shifts on r48
+~~~~~~~~~~~~~~~~~
+
+r48 (16ccef8) is the first run whose global route left no overflow, so its figures are the first that section 4.5 counts. ``make slack-shift`` on it gave a worst sign-off slack of +0.079 ns and +0.520 ns at the 200th endpoint. The shifts against sign-off are given in the following table in ns.
+
+=====  ======  ==================================
+Stage  Margin  Against sign-off: median, max,
+               over the margin
+=====  ======  ==================================
+place  0.40    +0.044, +0.433, 2
+cts    0.20    -0.243, +0.481, 2
+route  0.20    -0.667, -0.611, 0
+=====  ======  ==================================
+
+The endpoints over the margin are ``u_aligner.flush_fifo_stream[0][0]`` and ``[0][2]`` at both stages, with +0.49 and +0.50 ns at sign-off. The target's case raised ``u_aligner.flush_fifo_frame[4][38]$_DFFE_PP_/D`` by 0.210 ns and failed, as it must. The comparison of the clock-tree and route dumps with the extraction of route.odb, which section 4.5 takes as their reference, was not run on r48, so the margins are not derived; the place stage's needed figure against sign-off is 0.433 ns.
+
 5 Open items
 ------------
 
-The items that remain open after r38 are listed in the following table.
+The items that remain open after r48 are listed in the following table.
 
 ==========================  =========================================================================================
-Item                        State after r38
+Item                        State after r48
 ==========================  =========================================================================================
-RC of the stages            The committed file passes on r30's route (5.4%, 15.3%) and fails on r34's (7.6%, 21.3%)
-                            and r38's (7.4%, 21.3%); a refit on r34's route passes (5.9%, 14.1%) and waits for a
-                            whole run (section 2).
-Clean route                 r38's detailed route has no violation, and its global route left 2 overflowed tracks.
+RC of the stages            The committed file passes on r30's route (5.4%, 15.3%) and fails on r34's (7.6%, 21.3%),
+                            r38's (7.4%, 21.3%) and r48's (7.2%, 20.9%); refits on r34's and r48's routes pass (5.9%,
+                            14.1% and 5.9%, 13.9%) and wait for a whole run (section 2).
+Clean route                 r48's global route leaves no overflow and its detailed route no violation (r38: 2 tracks).
 Nets on macros              The committed file overestimates them by 13.8% at the median on r27, and the cause is not
                             traced.
 met3 on the final route     19.4% at the 90th percentile on r27's first ECO round, against the bar of 20%; 17.1% on
                             r30's route.
 Per-layer resistance        Not measurable, because OpenRCX folds vias into the wire segments. Net resistance is judged.
 Nets kept out of the fit    rc_fit.py does not report their error, and section 3 was computed outside the make targets.
-Stage margins               Not derived, because r38's global route left 2 overflowed tracks; on r38 the place and
-                            clock-tree stages exceed their margins on 4 and 5 aligner endpoints (section 4.8). ``make slack-shift``
-                            compares with final.odb only, and the comparison with route.odb ran outside the target.
+Stage margins               Not derived: on r48, the first run without overflow, the place and clock-tree stages
+                            exceed their margins on 2 aligner endpoints each (section 4.9), and the comparison with
+                            route.odb, which ran outside the target on r27, was not run. ``make slack-shift``
+                            compares with final.odb only.
 Place dump                  Copies of a clock gate are read at their gate's endpoint (40 of the 200 on r30), which
                             leaves the copies' own cost in the place shift.
 SDC modes                   The stage dumps time the flow mode and sign-off the func mode.

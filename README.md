@@ -2,11 +2,11 @@
 
 Linnet-ISF is the LE Audio isochronous stream follower of a wideband Bluetooth protocol analyzer. It takes the PDUs that the analyzer's 40-channel demodulator bank captures, matches them to the tracked connected and broadcast isochronous streams, predicts each stream's schedule and channel, checks CRC-24, decrypts and authenticates the payloads with AES-CCM, drops retransmitted copies and emits one frame per stream and event on a 64-bit AXI4-Stream. It is one flat block, `linnet_isf`, on sky130hd with eight SRAM macros, a 75 MHz core clock and an APB3 port at 25 MHz. The specification is in doc/.
 
-![Routed layout of linnet_isf](runs/r44/layout.png)
+![Routed layout of linnet_isf](runs/r48/layout.png)
 
-The picture shows the GDS of run r44, with met1 blue, met2 red, met3 green, met4 yellow and met5 grey. The eight SRAM macros stand in two rows with the logic in the street between them. The per-stream registers and stream selects in the west half of the street are held to a lower density, so that their wiring fits, and the met4 straps stand in pairs 287 um apart, with one pair in each edge gap and in the channel between the two middle payload banks.
+The picture shows the GDS of run r48, with met1 blue, met2 red, met3 green, met4 yellow and met5 grey. The eight SRAM macros stand in two rows with the logic in the street between them. The per-stream registers and stream selects in the west half of the street are held to a lower density, so that their wiring fits, and the met4 straps stand in pairs 287 um apart, with one pair in each edge gap and in the channel between the two middle payload banks.
 
-**Sign-off: SIGNOFF PASS on run r44; issue 11 stays open for one uninterrupted clean-checkout run and the global-route overflow.** Run r44, the whole flow in one `make signoff` from a clean clone into an empty build folder, gave SIGNOFF PASS with 29 checks passed (runs/r44.rst). The clone was of aa6b89f, and while it ran it was updated to f504caf, each time before the first stage that reads the changed files: the antenna stage's two scripts (13a7b88, fb7ee0c) and signoff/pending without the antenna row (f504caf). The Makefile and the settings did not change, so every stage ran as in a clean clone of f504caf; a run of that commit without the updates has not been made. Setup (+0.155 ns at ss) and hold (+0.044 ns at ff) are met in both modes, no register clock pin is over 150 ps, there is no slew, capacitance or fanout miss at any corner, no net breaks the antenna rule, and the router, the deck DRC and LVS find nothing. The antenna stage (`make antenna`, flow/antenna.tcl and flow/def_splice.py) follows the ECO rounds: each round places diodes on the nets over the ratio, holds every other routed net as a special net in a session read from DEF, lifts those nets' long met1 guides to met2 and met3, routes only their nets and splices them back, and restores the global-connect rules, guides and block properties that DEF does not carry; on r44 it took the 39 nets left by the ECO rounds to 7 and then none (probes r41 and r42 and runs r43 and r45 found the faults on the way). The scan shift simulation, the four-state reset check and the floorplan check pass on r44's database, and the two read-out stall cases that the frozen RTL fails are kept as known misses (`make check-stall`). Global routing still leaves 2 overflowed tracks at the edge of u_pay3's read port against a target of none (415 in r30); a keepout over the whole pin cell leaves 1, between two of u_desc's pin nets, and breaks the antenna repair of the global route stage (probe r46). The stage margins and the RC refit wait on that route (doc/correlation.rst; the slack_shift and rc_check rows of signoff/pending keep r38's figures, since r44's stages up to the ECO rounds are r38's). Release 1.0 is commit 0572997 (runs/release-1.0.rst); r44 is not a release.
+**Sign-off: SIGNOFF PASS from a clean checkout (r47) and with a global route without overflow (r48).** Run r47, the whole flow in one `make signoff THREADS=8` from a clean clone of 8fdafb8 into an empty build folder with no change while it ran, gave SIGNOFF PASS with 29 checks passed (runs/r47.rst). Every database it built, from the floorplan to the final netlist, has the bytes of r44's (whose clone had been updated while it ran), so r44's figures stand for it: setup +0.155 ns at ss and hold +0.044 ns at ff in both modes, no register clock pin over 150 ps, no slew, capacitance or fanout miss at any corner, no antenna net, and nothing found by the router, the deck DRC or LVS. Its global route left the 2 overflowed tracks of r38 and r44 at the edge of u_pay3's read port. Run r48 found their cause (runs/r48.rst): nets ran along the routing-cell row that holds a macro's read-port pins and left it through the one track that the global router adds for each pin's own net, so that two pins' nets turned aside into columns with no capacity. Since 16ccef8 the global route gives met1 and met3 no capacity in those rows (flow/route_adjust.tcl, `ROUTE_PIN_ROW_LAYERS`), and the global route leaves no overflow, before and after its repairs. r48 ran `make signoff THREADS=7` in a clean clone of 16ccef8 from the global route on, on r44's clock-tree database, which r47 rebuilt to the byte and which 16ccef8 does not change: SIGNOFF PASS with 29 checks passed, setup +0.079 ns at ss and hold +0.054 ns at ff, no antenna net and no router, deck or LVS finding. No whole run of 16ccef8 or later from an empty build folder has been made. The scan shift simulation, the four-state reset check and the floorplan check pass on the final databases of both runs. The open rows of signoff/pending are the stage margins (on r48 the place and clock-tree stages exceed theirs on 2 aligner endpoints), the per-layer RC (a refit on r48's route passes and waits for a whole run) and the two read-out stall cases that the frozen RTL fails, which await a design decision (`make check-stall`). Release 1.0 is commit 0572997 (runs/release-1.0.rst); r47 and r48 are not releases.
 
 ## Targets and results
 
@@ -14,23 +14,23 @@ The following table compares the specification's targets with the latest measure
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at ss, 1.60 V, 100 C, OCV | 75 MHz (13.333 ns), WNS >= 0 at sign-off | sign-off WNS +0.155 ns (met) after two ECO rounds and the antenna stage (+0.152 ns in r38 without it); +0.176 ns on the extracted route before the ECO rounds; -0.593 ns on the global route after its repairs; -0.15 ns after the clock tree (placement parasitics) (r30: -0.453 ns in the predictor's stream select) | r44, f504caf |
-| Placed timing, trial target | WNS >= -0.67 ns (5% of the period) | +0.21 ns, TNS 0, with the place stage's 0.40 ns margin (r30: -0.71 ns) | r44, f504caf |
-| Hold, also at ff | >= 0 | sign-off +0.044 ns at ff, +0.114 ns at tt, +0.304 ns at ss, in func and shift mode | r44, f504caf |
-| Global routing | no overflow | 2 overflowed tracks after the clock tree, one in each of two routing cells at the top edge of u_pay3's read port (r30: 415); a keepout over the whole pin cell left 1 (probe r46) | r44, f504caf |
-| Detailed routing, DRC, LVS | clean | no router marker, no deck violation, no LVS short and no antenna net after the antenna stage, which took the 39 antenna nets of the ECO rounds to none in two rounds (r38: 39 antenna nets; r30: 107 markers, 36 deck violations, 12 shorts, 199 antenna nets) | r44, f504caf |
-| APB and scan shift clocks | 25 MHz | constrained at 40 ns; sign-off passes sdc, constrained, exceptions and crossings | r44, f504caf |
-| Scan | full scan, 8 chains | 15,780 flops in 7 chains of 2,241 or 2,242 on clk and 1 of 88 on pclk; the shift simulation passes on the final netlist | r44, f504caf |
-| Planned size | about 37,000 placed cells | 95,201 cells after synthesis (89,018 without buffers and ties, within the 111,000 ceiling of the size check), 113,713 placed without fill and taps, of them 9,419 antenna diodes | r44, f504caf |
-| Outline | 1.5:1 at 48% starting utilization, fixed at freeze | die 2,949.98 x 1,974.72 um and core 2,929.74 x 1,952.96 um, held by the floorplan check; 48.0% at the floorplan, 54.0% with taps and macros at sign-off | r44, f504caf |
+| Core clock at ss, 1.60 V, 100 C, OCV | 75 MHz (13.333 ns), WNS >= 0 at sign-off | sign-off WNS +0.079 ns (met) after two ECO rounds and the antenna stage, on a global route without overflow (r47, 8fdafb8: +0.155 ns); +0.016 ns on the extracted route before the ECO rounds; -0.561 ns on the global route after its repairs; -0.15 ns after the clock tree (placement parasitics) (r30: -0.453 ns in the predictor's stream select) | r48, 16ccef8 |
+| Placed timing, trial target | WNS >= -0.67 ns (5% of the period) | +0.21 ns, TNS 0, with the place stage's 0.40 ns margin (r30: -0.71 ns); r48 uses the same placement | r47, 8fdafb8 |
+| Hold, also at ff | >= 0 | sign-off +0.054 ns at ff, +0.089 ns at tt, +0.251 ns at ss, in func and shift mode (r47: +0.044, +0.114, +0.304 ns) | r48, 16ccef8 |
+| Global routing | no overflow | none after the clock tree and none after the global route stage's repairs (r47 and r44: 2 overflowed tracks at the top edge of u_pay3's read port; r30: 415) | r48, 16ccef8 |
+| Detailed routing, DRC, LVS | clean | no router marker, no deck violation, no LVS short and no antenna net after the antenna stage, which took the 30 antenna nets of the ECO rounds to none in three rounds (r47: 39 to none in two; r30: 107 markers, 36 deck violations, 12 shorts, 199 antenna nets) | r48, 16ccef8 |
+| APB and scan shift clocks | 25 MHz | constrained at 40 ns; sign-off passes sdc, constrained, exceptions and crossings | r48, 16ccef8 |
+| Scan | full scan, 8 chains | 15,780 flops in 7 chains of 2,241 or 2,242 on clk and 1 of 88 on pclk; the shift simulation passes on the final netlist | r47, 8fdafb8 and r48, 16ccef8 |
+| Planned size | about 37,000 placed cells | 95,201 cells after synthesis (89,018 without buffers and ties, within the 111,000 ceiling of the size check), 113,534 placed without fill and taps, of them 9,299 antenna diodes | r48, 16ccef8 |
+| Outline | 1.5:1 at 48% starting utilization, fixed at freeze | die 2,949.98 x 1,974.72 um and core 2,929.74 x 1,952.96 um, held by the floorplan check; 48.0% at the floorplan, 53.9% with taps and macros at sign-off | r48, 16ccef8 |
 | Pin sides, signal layers, chains | west, east, north; met1 to met4 | check_floorplan passes, pins inside the die | CI |
-| CCM block period | <= 22 cycles per 16 bytes | 20.98 | r44, f504caf |
-| Decrypted payload rate | >= 80 Mb/s | 377.5 Mb/s | r44, f504caf |
+| CCM block period | <= 22 cycles per 16 bytes | 20.98 | r48, 16ccef8 |
+| Decrypted payload rate | >= 80 Mb/s | 377.5 Mb/s | r48, 16ccef8 |
 | Mutants | 85% of all, 70% in control | 90% (27 of 30), 90% (18 of 20); five survivors argued in the specification, section 13.5 | signoff run of mutants, 29afd09 |
-| Coverage | 90% of lines and branches | 98.1% of lines, 96.2% of branches | r44, f504caf |
-| Static IR drop | <= 3% per rail | 0.114% (2.05 mV) on vccd1 and 0.102% (1.84 mV) on vssd1 at 176.3 mW (tt, workload), with met4 strap pairs at 287.36 um | r44, f504caf |
-| RC correlation | 10% median, 20% at the 90th percentile | fails on r38's route: committed per-layer RC 7.4% and 21.3% on 13,071 nets over 50 um (met2 21.7%, met3 28.1% at the 90th percentile), as on r34's; a refit on r34's route passes (5.9%, 14.1%) and is not committed yet (doc/correlation.rst, section 2; r30: 5.4%, 15.3%); not run on r44, whose stages up to the ECO rounds are r38's | r38, f2c58fa |
-| Stage setup margins | slack shift inside each margin | on r38 the place stage needs 0.473 of its 0.40 ns and the clock tree 0.515 of 0.20 against sign-off, on 4 and 5 aligner endpoints with +0.28 to +0.47 ns at sign-off; the route needs none of 0.20 (r34: all within); not derived, because the global route left 2 overflowed tracks (doc/correlation.rst, section 4.8); not run on r44 | r38, f2c58fa |
+| Coverage | 90% of lines and branches | 98.1% of lines, 96.2% of branches | r48, 16ccef8 |
+| Static IR drop | <= 3% per rail | 0.106% (1.91 mV) on vccd1 and 0.102% (1.84 mV) on vssd1 at 176.4 mW (tt, workload), with met4 strap pairs at 287.36 um | r48, 16ccef8 |
+| RC correlation | 10% median, 20% at the 90th percentile | fails on r48's route: committed per-layer RC 7.2% and 20.9% on 13,081 nets over 50 um (met2 20.8%, met3 27.7% at the 90th percentile), as on r38's (7.4%, 21.3%); a refit on r48's route, the first after a global route without overflow, passes (5.9%, 13.9%) and is not committed until a whole run judges the stages with it (doc/correlation.rst, section 2; r30: 5.4%, 15.3%) | r48, 16ccef8 |
+| Stage setup margins | slack shift inside each margin | on r48, the first run without global-route overflow, the place stage needs 0.433 of its 0.40 ns and the clock tree 0.481 of 0.20 against sign-off, each on 2 aligner endpoints with +0.49 and +0.50 ns at sign-off; the route needs none of 0.20 (r38: 0.473 and 0.515); the comparison with route.odb that derives the margins was not run (doc/correlation.rst, section 4.9) | r48, 16ccef8 |
 
 `N_STREAMS` is 12, the smallest accepted size, because the first synthesis at 16 streams came to 104,741 cells against the planned 37,000 (runs/r01.rst). The specification carries the corrected size.
 
