@@ -159,12 +159,12 @@ met3   0.2392       0.2322        0.2545       0.2394        10.0%, 17.1%       
 met4   0.1914       0.2322        0.2080       0.2364        10.1%, 16.1% (fails)   5.8%, 11.6%
 =====  ===========  ============  ===========  ============  =====================  =====================
 
-Up to run r27 no stage sourced the fitted table, because the route it rests on has 1,740 violations and run r11 had set the rule that the fit is repeated on a clean route before a stage uses it. On r27's route (50 router violations, 24,697 nets used) the fitted table gave 5.4% and 15.0% over all nets while the kit's met1 value failed at 14.2% and 29.5% (Linnet-ISF RC correlation and stage margins, section 2), so the stages now source it. r30 was the first run whose stages used it, and its detailed route, which left no router violation, gave 5.4% and 15.3% with every layer within both bars. The fit itself has not been repeated. It rests on the wiring of Linnet-ISF. A new block runs ``make rc-fit`` and ``make rc-check`` on its first routed database.
+Up to run r27 no stage sourced the fitted table, because the route it rests on has 1,740 violations and run r11 had set the rule that the fit is repeated on a clean route before a stage uses it. On r27's route (50 router violations, 24,697 nets used) the fitted table gave 5.4% and 15.0% over all nets while the kit's met1 value failed at 14.2% and 29.5% (Linnet-ISF RC correlation and stage margins, section 2), so the stages now source it. r30 was the first run whose stages used it, and its detailed route, which left no router violation, gave 5.4% and 15.3% with every layer within both bars. On later routes it misses the 20% bar at the 90th percentile (r38: 21.3%; r48, the first after a global route without overflow: 20.9%, met2 and met3 over), and a refit on r48's route passes (5.9%, 13.9%); the committed fit has not been replaced, because a new one changes every stage and needs a whole run to judge (Linnet-ISF RC correlation and stage margins, section 2). It rests on the wiring of Linnet-ISF. A new block runs ``make rc-fit`` and ``make rc-check`` on its first routed database.
 
 5.2 Stage margins
 ~~~~~~~~~~~~~~~~~
 
-The setup margins of the place, clock-tree and route stages are not derived. ``make slack-shift`` on r15 compared each stage's slack with sign-off on the 200 worst endpoints. The route stage's median shift was +0.07 ns, but 70 endpoints moved by more than its 0.2 ns margin (up to 12.16 ns) on nets that global routing detours. The clock-tree stage was 2.1 ns optimistic at the median, and the place stage's dump lacked 27 endpoints, the enables of gate copies that the clock-tree stage creates. On r30 the clock-tree stage's placement estimate was 1.135 ns optimistic at the median against the extracted route before the ECO stage, and the global-route estimate stayed within its 0.2 ns margin (Linnet-ISF RC correlation and stage margins, section 4.6). A margin can be derived only on a route without overflow, and r30 left 415 tracks. No run has measured the slew, capacitance and hold margins.
+The setup margins of the place, clock-tree and route stages are not derived. ``make slack-shift`` on r15 compared each stage's slack with sign-off on the 200 worst endpoints. The route stage's median shift was +0.07 ns, but 70 endpoints moved by more than its 0.2 ns margin (up to 12.16 ns) on nets that global routing detours. The clock-tree stage was 2.1 ns optimistic at the median, and the place stage's dump lacked 27 endpoints, the enables of gate copies that the clock-tree stage creates. On r30 the clock-tree stage's placement estimate was 1.135 ns optimistic at the median against the extracted route before the ECO stage, and the global-route estimate stayed within its 0.2 ns margin (Linnet-ISF RC correlation and stage margins, section 4.6). A margin can be derived only on a route without overflow, and r30 left 415 tracks. r48 (16ccef8) is the first run whose global route left none: against sign-off the place stage needs 0.433 ns of its 0.40 ns and the clock tree 0.481 ns of 0.20 ns, each on 2 aligner endpoints, and the route stage none; the comparison with the extracted route before the ECO stage, which section 4.5 of that document takes as the reference of the clock-tree and route stages, was not run (section 4.9). No run has measured the slew, capacitance and hold margins.
 
 6 What a new block supplies
 ---------------------------
