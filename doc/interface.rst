@@ -232,7 +232,7 @@ The descriptor fields have the following meaning.
 
 Frames of one stream leave in increasing frame number. A frame that completes while an older frame of its stream is still open waits until the older frame has been sent. Frames of different streams may leave in any order. A frame's slots return to the free list after its last beat.
 
-The read-out honours ``m_axis_tready`` on every beat, and ``m_axis_tdata``, ``m_axis_tkeep``, ``m_axis_tuser`` and ``m_axis_tlast`` stay stable while ``m_axis_tvalid`` is high and ``m_axis_tready`` is low. Back-pressure holds slots and can therefore cause slot overflow at the input, but it never changes the content or order of the frames that are sent.
+The read-out honours ``m_axis_tready`` on every beat, and ``m_axis_tdata``, ``m_axis_tkeep``, ``m_axis_tuser`` and ``m_axis_tlast`` stay stable while ``m_axis_tvalid`` is high and ``m_axis_tready`` is low. Back-pressure never changes the outcome of a flush, a reload, a CRC result or a MIC result. It can cause slot overflow at the input (STAT6), because frames waiting to be sent hold their slots and because a stream whose closed frames wait for room in the read-out refuses every PDU that would open or close a frame. Apart from the PDUs dropped in this way, the frames that are sent and their order within each stream are the ones that the same input gives with ``m_axis_tready`` held high.
 
 6 Configuration interface
 -------------------------
@@ -438,6 +438,10 @@ Frame              Flush against a PDU of that frame   The frame is sent without
                                                        counted.
 Frame              Claim of frame F+2 against open     Frame F is closed and sent first, then F+2 is opened beside
                    frames F and F+1                    F+1.
+Frame              Close of a frame against a full     The frame is closed at once and waits in its stream's record
+                   frame queue                         until the read-out makes room. Until then a PDU of that stream
+                                                       that would open or close a frame is dropped as a slot
+                                                       overflow, and every other PDU is taken as usual.
 Burst              Retransmission against a copy       The later copy is dropped as a duplicate. A copy that arrives
                    still pending in the ingest or CCM  after the first one failed its CRC or MIC is accepted.
 Pair               Two PDUs of one pair open at the    The later PDU is dropped as a duplicate.

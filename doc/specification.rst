@@ -248,6 +248,9 @@ Case                                       Answer
 F < B                                      Late, dropped as duplicate
 F open, burst b received or pending        Duplicate
 F not open, an open frame is above F       Late, dropped as duplicate
+F not open, stream holds a closed frame    Slot overflow (section 9.3)
+F not open, open frames at or below F - 2  Slot overflow
+and no room for them in the frame queue
 F not open, open frames at or below F - 2  Those frames are closed first, then as below
 No free slot                               Slot overflow
 Otherwise                                  Accepted, pending bit set, frame F opened if needed
@@ -255,18 +258,23 @@ Otherwise                                  Accepted, pending bit set, frame F op
 
 A CRC or MIC failure clears the pending bit and frees the slot, so a later copy of the burst is accepted. A MIC failure also sets the burst's MIC-fail bit. A good result sets the received bit.
 
-When a stream is enabled, any frame still open for it is closed and sent, and its base is cleared until the first claim or flush request sets it again. Frames that were never opened produce no output.
+When a stream is enabled, any frame still open for it is closed, and its base is cleared until the first claim or flush request sets it again. Frames that were never opened produce no output.
 
 9.3 Closing a frame
 ~~~~~~~~~~~~~~~~~~~
 
-A frame is closed in three ways.
+A frame is closed in four ways.
 
 * It completes (all BN bursts received) while it is the lowest open frame of its stream. A complete frame above an incomplete one waits for it.
 * A flush request for frame X closes every open frame up to X, and B becomes X + 1.
 * A claim for frame F closes the open frames up to F - 2.
+* A reload of an enabled stream closes every open frame of the stream.
 
-Closed frames go to the read-out in the order they are closed, which is increasing frame number within each stream. A frame closed with fewer than BN bursts is sent with the flushed bit, and if it has no burst at all it is sent as a descriptor only. A PDU still pending when its frame closes is freed when its result arrives, and a failure is still counted.
+A closed frame keeps its received and MIC-fail bits, its first timestamp and the BN in effect when it closed. It is sent with the flushed bit when it has fewer than BN bursts, and if it has no burst at all it is sent as a descriptor only. A PDU still pending when its frame closes is freed when its result arrives, and a failure is still counted.
+
+Closing never waits for the read-out. A closed frame enters the frame queue in the write stage of the operation that closed it when the queue has room for every frame that the operation closes and the stream holds no closed frame already. Otherwise the frame is held in its stream's record, and a later move operation (section 9.4) puts it into the queue once the read-out has made room. The frames of one stream therefore enter the queue in increasing frame number, and the frames of different streams in any order.
+
+A stream holds at most two closed frames, with consecutive numbers, and the record keeps the number of the lower one. While a stream holds a closed frame, a claim for it that would open a frame or close one is refused as a slot overflow, and every other operation has the outcome it would have with room in the queue. Back-pressure at the read-out can therefore change the frames that are sent only through slot overflow at the input.
 
 9.4 Operation lane
 ~~~~~~~~~~~~~~~~~~
@@ -281,13 +289,14 @@ Priority  Operation                              Stream select
 3         Flush request                          register beside the head of the flush queue
 4         Reload of an enabled stream            register, picked in the cycle before
 5         Slot event (CRC fail, MIC result)      register beside the picked slot
+6         Move of held frames to the queue       register, picked in the cycle before
 ========  =====================================  ==========================================
 
-Every source but the claim presents its stream as a one-hot register, so that the record read in the decision stage is a decode of ``claim_stream`` and a single select level. The reload is the only source whose pick is made in the cycle before it runs. It is taken from the reloads pending in that cycle, leaving out the one the lane is executing, so a reload runs at the earliest two cycles after its ``stream_load`` pulse and reloads pending together run in consecutive cycles.
+Every source but the claim presents its stream as a one-hot register, so that the record read in the decision stage is a decode of ``claim_stream`` and a single select level. The reload and the move are picked in the cycle before they run, from the requests pending in that cycle, leaving out the stream that the lane is executing for that source. A reload therefore runs at the earliest two cycles after its ``stream_load`` pulse, and reloads pending together run in consecutive cycles. The move is offered only while the frame queue has room for one frame, and it moves the stream's lower held frame, or both when the queue has room for two.
 
-An operation on the stream whose record is in the write stage reads that record instead of the stored one, so operations on one stream in consecutive cycles see every earlier result. The decision stage also allows for the rest of the write stage. The slot claimed there is left out of the free list, the frames it closes count against the room in the frame queue, and a slot event of a frame it closes is treated as discarded.
+An operation on the stream whose record is in the write stage reads that record instead of the stored one, so operations on one stream in consecutive cycles see every earlier result. The decision stage also allows for the rest of the write stage. The slot claimed there is left out of the free list, the frames it puts into the queue count against the room in the queue, and a slot event of a frame it closes is treated as discarded.
 
-The frame queue holds eight closed frames, the one being sent among them, and the flush queue holds eight flush requests. A claim never waits. When the frame queue has no room for the frames the claim would close, it is refused as a slot overflow. A flush, a reload or a slot event that needs room in the frame queue stays at its source until the read-out has made room, and the frame read for a CCM job waits for a cycle without a claim.
+The frame queue holds eight closed frames, the one being sent among them, and the flush queue holds eight flush requests. Only a claim and a move depend on the room in the frame queue. A claim never waits, and it is refused as a slot overflow when the queue has no room for the frames that it would close. A flush, a reload and a slot event are decided when the lane takes them, in the same order and with the same outcome whatever the read-out does, so the flush queue drains at the speed of the lane. The frame read for a CCM job waits for a cycle without a claim.
 
 10 Decryption
 -------------
@@ -530,8 +539,6 @@ The follower has the following known limitations.
 
 * The NPI bit is not interpreted (section 7.2).
 * The two streams of a pair share CRC init, key index, IRC and PTO. BISes of one BIG whose CRC init or IV differ use separate pairs.
-* A read-out stall can change a frame. When a frame's flush waits for room in the frame queue and its last burst passes its MIC during the wait, the flush is served first once room appears (section 9.4) and the frame is sent flushed without that burst. This contradicts the Linnet-ISF interface, section 5.2, and is an open design issue (case ``complete`` of ``make check-stall``).
-* A read-out stall long enough for more than eight flush requests to wait behind one that waits for room overflows the flush queue, and the aligner's assertion on it fails. With one stream this takes about 12 events of stall, with nine or more streams about one ISO interval. It is an open design issue (case ``fifo`` of ``make check-stall``).
 * A CIS PDU whose SN matches the last one seen and whose last payload is not yet past its flush point is taken as a retransmission. If two payloads in a row were lost and both acknowledged within the flush timeout, the next one is misnumbered and fails its MIC.
 
 15 References
