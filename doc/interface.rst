@@ -65,8 +65,8 @@ Both resets are asserted asynchronously and released through a two-flop synchron
 Item                     ``rst_n`` low                                                ``presetn`` low
 =======================  ===========================================================  ===================================================
 Cleared                  CTRL, STREAM_EN, loop registers, statistics, ``now`` and     APB state machine, request flag, abort synchronizer
-                         ``now_valid``, schedule, flow state, open frames, free slot
-                         list, CCM jobs, read-out
+                         ``now_valid``, schedule, flow state, open and held frames,
+                         frame queue, free slot list, CCM jobs, read-out
 Kept                     Stream table, group table and key memory contents, APB hold  Everything in the core
                          registers
 Keeps running            APB side (every core access ends with ``pslverr``)           Core: ingest, schedule, decryption, read-out
@@ -186,7 +186,10 @@ Window miss    The timestamp lies in no window of the stream (or pair), the
 Duplicate      Another PDU of the same pair is claimed and not yet ended, or
                the burst is already received or pending, or the frame is
                already closed (late).
-Slot overflow  No free slot or no free framing context.
+Slot overflow  No free slot or no free framing context. A PDU whose claim
+               would close frames also overflows when the frame queue has no
+               room for them, and a PDU whose claim would open a frame when
+               its stream holds a closed frame (section 5.2).
 CRC error      Accepted, and the CRC fails or the byte count is not L + 5.
                The slot is freed.
 MIC failure    Accepted, CRC good, encrypted, and the MIC fails. The slot
@@ -230,9 +233,9 @@ The descriptor fields have the following meaning.
 5.2 Frame order
 ~~~~~~~~~~~~~~~
 
-Frames of one stream leave in increasing frame number. A frame that completes while an older frame of its stream is still open waits until the older frame has been sent. Frames of different streams may leave in any order. A frame's slots return to the free list after its last beat.
+Frames of one stream leave in the order they closed, which is increasing frame number between two enables of the stream. A frame that completes while an older frame of its stream is still open waits until the older frame has been sent. Frames of different streams may leave in any order. A frame's slots return to the free list after its last beat.
 
-The read-out honours ``m_axis_tready`` on every beat, and ``m_axis_tdata``, ``m_axis_tkeep``, ``m_axis_tuser`` and ``m_axis_tlast`` stay stable while ``m_axis_tvalid`` is high and ``m_axis_tready`` is low. Back-pressure never changes the outcome of a flush, a reload, a CRC result or a MIC result. It can cause slot overflow at the input (STAT6), because frames waiting to be sent hold their slots and because a stream whose closed frames wait for room in the read-out refuses every PDU that would open or close a frame. Apart from the PDUs dropped in this way, the frames that are sent and their order within each stream are the ones that the same input gives with ``m_axis_tready`` held high.
+The read-out honours ``m_axis_tready`` on every beat, and ``m_axis_tdata``, ``m_axis_tkeep``, ``m_axis_tuser`` and ``m_axis_tlast`` stay stable while ``m_axis_tvalid`` is high and ``m_axis_tready`` is low. Back-pressure delays frames, and it can cause slot overflow at the input (STAT6) in two ways. Frames waiting to be sent hold their slots, and a stream whose closed frames wait for room in the read-out refuses every PDU whose claim would open a frame. A PDU of a frame that is already open is taken as usual. The frames that are sent, their order within each stream and the statistics are the ones that the same input gives with ``m_axis_tready`` held high when each PDU dropped in this way is refused at its claim as a slot overflow.
 
 6 Configuration interface
 -------------------------
@@ -307,9 +310,10 @@ Offset  Name   Counter          Counts
 0x02C   STAT3  Window misses    PDUs rejected by the window, direction or channel check
 0x030   STAT4  Duplicates       PDUs dropped as open pair, duplicate burst or late frame
 0x034   STAT5  MIC failures     Accepted PDUs whose MIC failed
-0x038   STAT6  Slot overflows   PDUs dropped for lack of a slot or framing context
-0x03C   STAT7  Frames complete  Frames sent with all BN bursts
-0x040   STAT8  Frames flushed   Frames sent with fewer than BN bursts, including empty ones
+0x038   STAT6  Slot overflows   PDUs dropped as slot overflows (section 4.4)
+0x03C   STAT7  Frames complete  Frames sent with all BN bursts, counted at the last beat
+0x040   STAT8  Frames flushed   Frames sent with fewer than BN bursts, including empty ones,
+                                counted at the last beat
 ======  =====  ===============  ===========================================================
 
 A PDU whose frame was closed while it was still pending is freed when it finishes. It still counts in STAT1 or STAT5 if it fails, but it appears in no frame.
@@ -436,12 +440,15 @@ Descriptor memory  Aligner or CCM write (port 0)       Slot ownership excludes a
 Frame              Flush against a PDU of that frame   The frame is sent without that burst. The PDU's slot is freed
                    still in the ingest or CCM          when its CRC or MIC result arrives, and a failure is still
                                                        counted.
-Frame              Claim of frame F+2 against open     Frame F is closed and sent first, then F+2 is opened beside
-                   frames F and F+1                    F+1.
+Frame              Claim of frame F+2 against open     Frame F is closed and sent first, and F+1 with it when F+1 is
+                   frames F and F+1                    complete, then F+2 is opened. Without room in the frame queue
+                                                       for the frames it closes, the claim is refused as a slot
+                                                       overflow and no frame is closed or opened.
 Frame              Close of a frame against a full     The frame is closed at once and waits in its stream's record
                    frame queue                         until the read-out makes room. Until then a PDU of that stream
-                                                       that would open or close a frame is dropped as a slot
-                                                       overflow, and every other PDU is taken as usual.
+                                                       whose claim would open a frame is dropped as a slot overflow.
+                                                       A PDU of an open frame is taken as usual, and a frame that it
+                                                       completes waits as well.
 Burst              Retransmission against a copy       The later copy is dropped as a duplicate. A copy that arrives
                    still pending in the ingest or CCM  after the first one failed its CRC or MIC is accepted.
 Pair               Two PDUs of one pair open at the    The later PDU is dropped as a duplicate.

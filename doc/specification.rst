@@ -231,8 +231,8 @@ Owner      Enters when                     Leaves when
 Free list  reset, or release               claim accepted at c6
 Ingest     claim accepted                  last beat written. CRC fail frees the slot.
 CCM        CRC good (job queued in order)  MIC result. MIC fail frees the slot.
-Frame      MIC good, or not encrypted      frame closed
-Read-out   frame closed                    last beat of the frame sent, then free
+Frame      MIC good, or not encrypted      frame enters the frame queue (section 9.3)
+Read-out   frame enters the frame queue    last beat of the frame sent, then free
 =========  ==============================  ===========================================
 
 Port 0 and port 1 of a bank never address the same word in one cycle, because only the slot's owner reads or writes it. An assertion in the RTL checks this on every macro.
@@ -250,8 +250,10 @@ F open, burst b received or pending        Duplicate
 F not open, an open frame is above F       Late, dropped as duplicate
 F not open, stream holds a closed frame    Slot overflow (section 9.3)
 F not open, open frames at or below F - 2  Slot overflow
-and no room for them in the frame queue
-F not open, open frames at or below F - 2  Those frames are closed first, then as below
+and no room in the frame queue for the
+frames that the claim closes
+F not open, open frames at or below F - 2  Those frames are closed first, with F - 1 if it is
+                                           complete, then as below
 No free slot                               Slot overflow
 Otherwise                                  Accepted, pending bit set, frame F opened if needed
 =========================================  ===================================================
@@ -270,11 +272,13 @@ A frame is closed in four ways.
 * A claim for frame F closes the open frames up to F - 2.
 * A reload of an enabled stream closes every open frame of the stream.
 
-A closed frame keeps its received and MIC-fail bits, its first timestamp and the BN in effect when it closed. It is sent with the flushed bit when it has fewer than BN bursts, and if it has no burst at all it is sent as a descriptor only. A PDU still pending when its frame closes is freed when its result arrives, and a failure is still counted.
+The frames that an operation closes include a complete frame that becomes the lowest open frame through the close, because it closes in the same operation. A closed frame keeps its received and MIC-fail bits, its first timestamp and the BN in effect when it closed. It is sent with the flushed bit when it has fewer than BN bursts, and if it has no burst at all it is sent as a descriptor only. A PDU still pending when its frame closes is freed when its result arrives, and a failure is still counted.
 
-Closing never waits for the read-out. A closed frame enters the frame queue in the write stage of the operation that closed it when the queue has room for every frame that the operation closes and the stream holds no closed frame already. Otherwise the frame is held in its stream's record, and a later move operation (section 9.4) puts it into the queue once the read-out has made room. The frames of one stream therefore enter the queue in increasing frame number, and the frames of different streams in any order.
+Closing never waits for the read-out. A closed frame enters the frame queue in the write stage of the operation that closed it when the queue has room for every frame that the operation closes and the stream holds no closed frame already. Otherwise the frame is held in its stream's record, and a later move operation (section 9.4) puts it into the queue once the read-out has made room. The frames of one stream therefore enter the queue in the order they closed, which is increasing frame number between two reloads of the stream, and the frames of different streams enter in any order. The slots of a held frame stay with the frame owner of section 9.1 until the move.
 
-A stream holds at most two closed frames, with consecutive numbers, and the record keeps the number of the lower one. While a stream holds a closed frame, a claim for it that would open a frame or close one is refused as a slot overflow, and every other operation has the outcome it would have with room in the queue. Back-pressure at the read-out can therefore change the frames that are sent only through slot overflow at the input.
+While a stream holds a closed frame, a claim for it that would open a frame is refused as a slot overflow. A claim for a frame that is already open is answered as usual, and a frame that its PDU completes is held as well. The stream's two frame entries carry its open and held frames together, so a stream has at most two frames open or held, and its held frames have consecutive numbers. The record keeps the number of the lower held frame.
+
+A flush, a reload and a slot event are decided as they would be with room in the frame queue, given the same open frames. Back-pressure at the read-out therefore changes the frames that are sent only through the claims that it refuses as slot overflows (Linnet-ISF interface, section 5.2). Held frames are moved whether or not their stream and CTRL.enable are set, and a core reset clears them with the frame queue.
 
 9.4 Operation lane
 ~~~~~~~~~~~~~~~~~~
@@ -292,11 +296,11 @@ Priority  Operation                              Stream select
 6         Move of held frames to the queue       register, picked in the cycle before
 ========  =====================================  ==========================================
 
-Every source but the claim presents its stream as a one-hot register, so that the record read in the decision stage is a decode of ``claim_stream`` and a single select level. The reload and the move are picked in the cycle before they run, from the requests pending in that cycle, leaving out the stream that the lane is executing for that source. A reload therefore runs at the earliest two cycles after its ``stream_load`` pulse, and reloads pending together run in consecutive cycles. The move is offered only while the frame queue has room for one frame, and it moves the stream's lower held frame, or both when the queue has room for two.
+Every source but the claim presents its stream as a one-hot register, so that the record read in the decision stage is a decode of ``claim_stream`` and a single select level. The reload and the move are picked in the cycle before they run, from the requests pending in that cycle, leaving out the stream that the lane is executing for that source. A reload therefore runs at the earliest two cycles after its ``stream_load`` pulse, and reloads pending together run in consecutive cycles. The move is picked round robin, starting after the stream that moved last, so every stream that holds a frame is served within ``N_STREAMS`` moves. Its room is taken in its decision stage, like that of every other operation, counting the frames that the write stage adds. It moves the stream's lower held frame, or both when the queue has room for two, and without room it does nothing and stays pending.
 
 An operation on the stream whose record is in the write stage reads that record instead of the stored one, so operations on one stream in consecutive cycles see every earlier result. The decision stage also allows for the rest of the write stage. The slot claimed there is left out of the free list, the frames it puts into the queue count against the room in the queue, and a slot event of a frame it closes is treated as discarded.
 
-The frame queue holds eight closed frames, the one being sent among them, and the flush queue holds eight flush requests. Only a claim and a move depend on the room in the frame queue. A claim never waits, and it is refused as a slot overflow when the queue has no room for the frames that it would close. A flush, a reload and a slot event are decided when the lane takes them, in the same order and with the same outcome whatever the read-out does, so the flush queue drains at the speed of the lane. The frame read for a CCM job waits for a cycle without a claim.
+The frame queue holds eight closed frames, the one being sent among them, and the flush queue holds eight flush requests. Only a claim and a move depend on the room in the frame queue. A claim never waits, and it is refused as a slot overflow when the queue has no room for the frames that it would close or when its stream holds a closed frame and the claim would open a frame. A flush, a reload and a slot event are decided when the lane takes them, in the same order and with the same outcome whatever the read-out does, so the flush queue drains at the speed of the lane. The frame read for a CCM job waits for a cycle without a claim.
 
 10 Decryption
 -------------
