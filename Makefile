@@ -256,17 +256,27 @@ rc-check: $(BUILD)/route.odb
 	tail -1 $(RC_WORK)/scaled_case.txt; \
 	exit $$status
 
-# Slack of the 200 worst sign-off endpoints at each stage against its margin,
-# and a stage dump raised 10 ps past its margin, which must fail. The place
-# stage's dump comes from the placement report.
-slack-shift: $(BUILD)/final.odb report
+# Slack of the 200 worst endpoints at each stage against its margin, every
+# stage against sign-off, and the clock-tree and route stages also against
+# the extraction of route.odb, which times their netlist before the ECO
+# stage (Linnet-ISF RC correlation and stage margins, section 4.5). The
+# detailed route (routed) is that extraction, held to the ECO margin. Then a
+# stage dump raised 10 ps past its margin must fail. The place stage's dump
+# comes from the placement report.
+slack-shift: $(BUILD)/final.odb $(BUILD)/route.odb report
 	EXTRACT_CORNER=$(CORNER_SLOW) $(OPENROAD) -log $(LOGS)/extract_$(CORNER_SLOW).log flow/extract.tcl
 	$(OPENROAD) -log $(LOGS)/endpoint_slacks.log flow/endpoint_slacks.tcl
+	EXTRACT_STAGE=route EXTRACT_CORNER=$(CORNER_SLOW) $(OPENROAD) -log $(LOGS)/extract_route_$(CORNER_SLOW).log flow/extract.tcl
+	ENDPOINT_STAGE=route $(OPENROAD) -log $(LOGS)/endpoint_slacks_route.log flow/endpoint_slacks.tcl
 	@status=0; \
 	$(PYTHON) scripts/rc_fit.py slack --signoff $(REPORTS)/endpoints_signoff.txt \
 	  --stage place $(REPORTS)/endpoints_place.txt $(PLACE_SETUP_MARGIN) \
 	  --stage cts $(REPORTS)/endpoints_cts.txt $(CTS_SETUP_MARGIN) \
-	  --stage route $(REPORTS)/endpoints_route.txt $(ROUTE_SETUP_MARGIN) --out $(REPORTS)/slack_shift.txt || status=1; \
+	  --stage route $(REPORTS)/endpoints_route.txt $(ROUTE_SETUP_MARGIN) \
+	  --stage routed $(REPORTS)/endpoints_route_extracted.txt $(ECO_SETUP_MARGIN) --out $(REPORTS)/slack_shift.txt || status=1; \
+	$(PYTHON) scripts/rc_fit.py slack --signoff $(REPORTS)/endpoints_route_extracted.txt --reference route.odb \
+	  --stage cts $(REPORTS)/endpoints_cts.txt $(CTS_SETUP_MARGIN) \
+	  --stage route $(REPORTS)/endpoints_route.txt $(ROUTE_SETUP_MARGIN) --out $(REPORTS)/slack_shift_route.txt || status=1; \
 	$(PYTHON) tests/cases/rc_fit/optimistic_stage.py $(REPORTS)/endpoints_signoff.txt $(ROUTE_SETUP_MARGIN) \
 	  $(REPORTS)/endpoints_case.txt || exit 1; \
 	if $(PYTHON) scripts/rc_fit.py slack --signoff $(REPORTS)/endpoints_signoff.txt \

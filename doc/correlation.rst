@@ -41,10 +41,10 @@ The bars are 10% at the median and 20% at the 90th percentile, on every layer ro
 
 ``make rc-check`` then checks a copy of the SPEF with every capacitance raised by 1.5 times, and that check must fail.
 
-2 Committed fit on r27 and r30
-------------------------------
+2 Committed fit
+---------------
 
-flow/rc_layers.tcl was fitted on the route of r15 (flow 3718c33) and is unchanged. It was judged on two routes of r27 (RTL 29afd09, flow 2972260). ``make rc-check`` judged the detailed route (route.odb), with 50 router violations and 1,975 nets over the antenna ratio after a global route that left 1,038 overflowed tracks. ``rc_fit.py check`` with the same arguments judged the finished database (final.odb) after the first of the ECO stage's two rounds, whose wires the ECO stage removed from every net and routed again. The nets of each route are counted in the following table.
+flow/rc_layers.tcl now holds the fit on the detailed route of r48 (16ccef8), the first route after a global route without overflow, written by ``make rc-fit`` from r48's route.odb. Its values and errors are given at the end of this section, and the final run judges it. The fit that it replaced was made on the route of r15 (flow 3718c33) and judged on two routes of r27 (RTL 29afd09, flow 2972260). ``make rc-check`` judged the detailed route (route.odb), with 50 router violations and 1,975 nets over the antenna ratio after a global route that left 1,038 overflowed tracks. ``rc_fit.py check`` with the same arguments judged the finished database (final.odb) after the first of the ECO stage's two rounds, whose wires the ECO stage removed from every net and routed again. The nets of each route are counted in the following table.
 
 ============================  ==============  ==============  ==============
 Nets                          r15 route       r27 route       r27 ECO 1
@@ -103,7 +103,18 @@ The refit lowers every capacitance by 7.4% (met1) to 10.9% (met3) and changes th
 
 ``make rc-check`` on the detailed route of r38 (f2c58fa, a clean checkout, which repairs at global route) failed the same way: 13,071 nets used of 99,706, 7.4% at the median and 21.3% at the 90th percentile over all nets, met1 6.9% and 18.6%, met2 7.0% and 21.7% (fails), met3 9.9% and 28.1% (fails), met4 8.9% and 19.3%; the net resistance was within 0.5% at the median and 1.1% at the 90th percentile, and the case with every capacitance raised by 1.5 times failed, as it must. No refit was made on r38's route.
 
-The commands of ``make rc-check`` and ``make rc-fit`` on the detailed route of r48 (16ccef8, the first route after a global route without overflow; the fit written to a work folder only) gave the following. The committed file: 13,081 nets used of 99,648, 7.2% at the median and 20.9% at the 90th percentile over all nets, met1 6.8% and 18.6%, met2 6.6% and 20.8% (fails), met3 9.6% and 27.7% (fails), met4 7.9% and 19.5%; the case with every capacitance raised by 1.5 times failed, as it must. The refit: 5.9% and 13.9% over all nets, with 0.1825, 0.1746, 0.2260 and 0.1896 fF/um on met1 to met4 (the committed file: 0.1948, 0.1879, 0.2545, 0.2080), every layer within both bars. It is not committed, for the reason given above for r34's refit (runs/r48.rst, section 5).
+The commands of ``make rc-check`` and ``make rc-fit`` on the detailed route of r48 (16ccef8, the first route after a global route without overflow; the fit written to a work folder only) gave the following. The committed file: 13,081 nets used of 99,648, 7.2% at the median and 20.9% at the 90th percentile over all nets, met1 6.8% and 18.6%, met2 6.6% and 20.8% (fails), met3 9.6% and 27.7% (fails), met4 7.9% and 19.5%; the case with every capacitance raised by 1.5 times failed, as it must. The refit: 5.9% and 13.9% over all nets, with 0.1825, 0.1746, 0.2260 and 0.1896 fF/um on met1 to met4 (the committed file: 0.1948, 0.1879, 0.2545, 0.2080), every layer within both bars. It was written again with ``make rc-fit``'s command on r48's route.odb into flow/rc_layers.tcl, with the same values, and the stages use it from the commit that follows r48's records. It is given in the following table, with its pieces and errors on r48's route.
+
+======  =======  ========  =======  ================  ==========
+Layer   C        R         Pieces   Median            90th
+        (fF/um)  (ohm/um)
+======  =======  ========  =======  ================  ==========
+met1    0.1825   1.6985    3,923    5.6%              14.2%
+met2    0.1746   1.6885    4,034    5.5%              14.2%
+met3    0.2260   0.2370    5,932    6.9%              15.9%
+met4    0.1896   0.2357    1,614    5.7%              12.5%
+Nets    .        .         13,081   5.9%              13.9%
+======  =======  ========  =======  ================  ==========
 
 The net resistance of the committed file is within 0.4% at the median and 1.0% at the 90th percentile on both routes of r27. With every capacitance of the r27 route raised by 1.5 times, the check failed on every row (32.2% and 38.1% over all nets, 32.0% to 32.9% at the median per layer), as it must.
 
@@ -160,15 +171,18 @@ Per micron of their own route, detours meet the bars. A stage that estimates suc
 
 Each stage writes the setup slack of every endpoint at ss, estimated with its own parasitics and the kit's per-layer RC. The dumps and the margins that the stages repair to are given in the following table.
 
-=====  ===============================================  =======================  =======
-Stage  Dump written by                                  Parasitics               Margin
-=====  ===============================================  =======================  =======
-place  flow/report.tcl on place.odb (``make report``)   Placement estimate       0.40 ns
-cts    flow/cts.tcl, after its repair                   Placement estimate       0.20 ns
-route  flow/route_global.tcl, after the global route    Global-route estimate    0.20 ns
-=====  ===============================================  =======================  =======
+======  ===============================================  =======================  =======
+Stage   Dump written by                                  Parasitics               Margin
+======  ===============================================  =======================  =======
+place   flow/report.tcl on place.odb (``make report``)   Placement estimate       0.50 ns
+cts     flow/cts.tcl, after its repair                   Placement estimate       0.55 ns
+route   flow/route_global.tcl, after the global route    Global-route estimate    0.05 ns
+routed  flow/endpoint_slacks.tcl on route.odb            OpenRCX of route.odb     0.15 ns
+======  ===============================================  =======================  =======
 
-``make slack-shift`` extracts final.odb at ss (flow/extract.tcl), times it as sign-off does (flow/endpoint_slacks.tcl) and takes the 200 worst endpoints. The shift of an endpoint is the stage's slack minus sign-off's, so a positive shift means that the stage saw more slack than sign-off. A stage passes when no shift exceeds its margin, and it fails when any of the 200 endpoints is missing from its dump. The needed margin is the largest shift, or zero. The stage dumps time the flow mode of the SDC, which also times the shift paths at the core period, and sign-off times the func mode.
+The routed stage is the detailed route before the ECO stage, and its margin is the one that the ECO stage repairs to (``ECO_SETUP_MARGIN``). The margins were derived on r48 (section 4.10); before that they were 0.40, 0.20, 0.20 and 0.05 ns.
+
+``make slack-shift`` extracts final.odb at ss (flow/extract.tcl), times it as sign-off does (flow/endpoint_slacks.tcl) and takes the 200 worst endpoints. It also extracts and times route.odb the same way, and compares the cts and route dumps with it on its own 200 worst endpoints (reports/slack_shift_route.txt). The shift of an endpoint is the stage's slack minus sign-off's, so a positive shift means that the stage saw more slack than sign-off. A stage passes when no shift exceeds its margin, and it fails when any of the 200 endpoints is missing from its dump. The needed margin is the largest shift, or zero. The stage dumps time the flow mode of the SDC, which also times the shift paths at the core period, and sign-off times the func mode.
 
 The target then raises the worst endpoint of a copy of the sign-off dump by the route margin plus 10 ps, and that case must fail. On r27 (RTL 29afd09, flow 2972260) it raised ``u_predictor.selected_start[0]$_DFF_P_/D`` by 0.210 ns and failed with that one endpoint over the margin, as it must. The target stops at the first failing comparison, so on r27 the case was run by hand with the target's own commands.
 
@@ -212,7 +226,7 @@ The place stage's dump holds each original clock gate's enable (``u_cell/GATE``)
 4.5 Deriving a margin
 ~~~~~~~~~~~~~~~~~~~~~
 
-A stage's setup margin is the needed figure of its comparison, the largest shift among the 200 worst endpoints, so that every path that the stage closes with its margin also closes at the reference. The reference must time the same netlist as the stage's dump, or the shift mixes the error of the estimate with later repair. For the clock-tree and route stages it is the extraction of route.odb before the ECO stage, as in section 4.3, and for the place stage the clock tree and its repair are part of the shift by design. The figures count only on a run whose global route leaves no overflow (Linnet-ISF flow hand-over, section 5.2). r27 left 1,038 overflowed tracks, so the margins stay underived, and its figures would give 1.477 ns for the clock-tree stage and 0.351 ns for the route stage.
+A stage's setup margin is the needed figure of its comparison, the largest shift among the 200 worst endpoints, so that every path that the stage closes with its margin also closes at the reference. The reference must time the same netlist as the stage's dump, or the shift mixes the error of the estimate with later repair. For the clock-tree and route stages it is the extraction of route.odb before the ECO stage, as in section 4.3, and for the place stage the clock tree and its repair are part of the shift by design. Each margin is the larger needed figure of its comparisons plus a headroom of 0.05 ns, rounded up to a multiple of 0.05 ns. The figures count only on a run whose global route leaves no overflow (Linnet-ISF flow hand-over, section 5.2). r27 left 1,038 overflowed tracks, so the margins stay underived, and its figures would give 1.477 ns for the clock-tree stage and 0.351 ns for the route stage.
 
 4.6 Shifts on r30
 ~~~~~~~~~~~~~~~~~
@@ -278,17 +292,33 @@ route  0.20    -0.667, -0.611, 0
 
 The endpoints over the margin are ``u_aligner.flush_fifo_stream[0][0]`` and ``[0][2]`` at both stages, with +0.49 and +0.50 ns at sign-off. The target's case raised ``u_aligner.flush_fifo_frame[4][38]$_DFFE_PP_/D`` by 0.210 ns and failed, as it must. The comparison of the clock-tree and route dumps with the extraction of route.odb, which section 4.5 takes as their reference, was not run on r48, so the margins are not derived; the place stage's needed figure against sign-off is 0.433 ns.
 
+4.10 Margins derived on r48
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The commands of the present ``make slack-shift`` were run on r48's databases (16ccef8), including the extraction and timing of route.odb that section 4.9 lacked. route.odb gave +0.016 ns at its worst endpoint and +0.497 ns at the 200th. The needed figures and the margins that follow from section 4.5 are given in the following table in ns.
+
+======  ==============  ================  ========  ======  ======
+Stage   Against         Against           Needed    Old     New
+        sign-off        route.odb                   margin  margin
+======  ==============  ================  ========  ======  ======
+place   0.433           (0.444)           0.433     0.40    0.50
+cts     0.481           0.492             0.492     0.20    0.55
+route   0 (max -0.611)  0 (max -0.541)    0         0.20    0.05
+routed  0.057           .                 0.057     0.05    0.15
+======  ==============  ================  ========  ======  ======
+
+The place stage is judged against sign-off only, and its figure against route.odb is shown in parentheses. The largest shifts of the place and cts stages belong to ``u_aligner.flush_fifo_stream[0][0]`` and ``[0][2]``, and the next ones to other flush-queue registers (place +0.321 ns at ``u_aligner.write_record[16]``, cts +0.154 ns against route.odb). The read-out back-pressure change removes the room checks from these paths, so the final run may need less, and its ``make slack-shift`` confirms or rejects these margins. The global-route estimate is pessimistic on every one of the 200 endpoints by 0.54 ns or more, so its margin keeps only the headroom. The routed stage's one endpoint over 0.05 ns lost 0.057 ns in the ECO and antenna stages.
+
 5 Open items
 ------------
 
-The items that remain open after r48 are listed in the following table.
+The items that remain open are listed in the following table.
 
 ==========================  =========================================================================================
-Item                        State after r48
+Item                        State
 ==========================  =========================================================================================
-RC of the stages            The committed file passes on r30's route (5.4%, 15.3%) and fails on r34's (7.6%, 21.3%),
-                            r38's (7.4%, 21.3%) and r48's (7.2%, 20.9%); refits on r34's and r48's routes pass (5.9%,
-                            14.1% and 5.9%, 13.9%) and wait for a whole run (section 2).
+RC of the stages            The fit on r48's route is committed (5.9%, 13.9% on that route) and waits for the final
+                            run to judge it (section 2). The fit it replaced failed on r34's, r38's and r48's routes.
 Clean route                 r48's global route leaves no overflow and its detailed route no violation (r38: 2 tracks).
 Nets on macros              The committed file overestimates them by 13.8% at the median on r27, and the cause is not
                             traced.
@@ -296,10 +326,9 @@ met3 on the final route     19.4% at the 90th percentile on r27's first ECO roun
                             r30's route.
 Per-layer resistance        Not measurable, because OpenRCX folds vias into the wire segments. Net resistance is judged.
 Nets kept out of the fit    rc_fit.py does not report their error, and section 3 was computed outside the make targets.
-Stage margins               Not derived: on r48, the first run without overflow, the place and clock-tree stages
-                            exceed their margins on 2 aligner endpoints each (section 4.9), and the comparison with
-                            route.odb, which ran outside the target on r27, was not run. ``make slack-shift``
-                            compares with final.odb only.
+Stage margins               Derived on r48 with 0.05 ns of headroom (section 4.10): place 0.50, cts 0.55, route
+                            0.05, routed 0.15 ns. The final run confirms them with ``make slack-shift``, which now
+                            also compares with route.odb.
 Place dump                  Copies of a clock gate are read at their gate's endpoint (40 of the 200 on r30), which
                             leaves the copies' own cost in the place shift.
 SDC modes                   The stage dumps time the flow mode and sign-off the func mode.

@@ -3,14 +3,14 @@
 # =============================================================================
 
 # Generated, do not edit. Made by
-#   python3 scripts/rc_fit.py fit --db build/linnet_isf/route.odb --rules $PDK_ROOT/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre --kit-rc build/kit/rc.tcl --work build/linnet_isf/rc --out build/linnet_isf/rc/rc_fit.tcl --copy flow/rc_layers.tcl --threads 4
-# Fitted on 27668 nets over 50 um of route.odb, rules.openrcx.sky130A.max.calibre
+#   python3 scripts/rc_fit.py fit --db build/linnet_isf/route.odb --rules $PDK_ROOT/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre --kit-rc build/kit/rc.tcl --work build/linnet_isf/rc --out build/linnet_isf/rc/rc_fit.tcl --copy flow/rc_layers.tcl --threads 3
+# Fitted on 13081 nets over 50 um of route.odb, rules.openrcx.sky130A.max.calibre
 # Capacitance in pF/um, resistance in kohm/um and kohm per cut
 
-set_layer_rc -layer met1  -capacitance 1.9481e-04 -resistance 1.6929e-03
-set_layer_rc -layer met2  -capacitance 1.8789e-04 -resistance 1.6899e-03
-set_layer_rc -layer met3  -capacitance 2.5447e-04 -resistance 2.3941e-04
-set_layer_rc -layer met4  -capacitance 2.0798e-04 -resistance 2.3643e-04
+set_layer_rc -layer met1  -capacitance 1.8255e-04 -resistance 1.6985e-03
+set_layer_rc -layer met2  -capacitance 1.7458e-04 -resistance 1.6885e-03
+set_layer_rc -layer met3  -capacitance 2.2603e-04 -resistance 2.3695e-04
+set_layer_rc -layer met4  -capacitance 1.8962e-04 -resistance 2.3566e-04
 set_layer_rc -layer met5  -capacitance 2.3099e-04 -resistance 2.4163e-05    ;# as the kit
 
 set_layer_rc -via mcon  -resistance 9.3000e-03

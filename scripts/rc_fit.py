@@ -6,7 +6,7 @@
 # Run as:
 #   rc_fit.py fit   --db ROUTED_DB --rules RULES --kit-rc KIT_RC --work DIR --out FILE [--copy FILE]
 #   rc_fit.py check --work DIR --rc FILE [--db ROUTED_DB --rules RULES | --spef FILE]
-#   rc_fit.py slack --signoff DUMP --stage NAME DUMP MARGIN_NS [--stage ...] [--count N]
+#   rc_fit.py slack --signoff DUMP --stage NAME DUMP MARGIN_NS [--stage ...] [--count N] [--reference NAME]
 
 import argparse
 import json
@@ -588,8 +588,9 @@ def run_slack(args):
         fail(f"{args.signoff} has {len(signoff)} constrained endpoints, fewer than {args.count}")
     worst = sorted(signoff, key=lambda endpoint: signoff[endpoint])[:args.count]
 
-    lines = [f"Setup slack shift to sign-off (stage minus sign-off) on the {args.count} worst sign-off endpoints,",
-             f"worst sign-off slack {signoff[worst[0]]:.3f} ns, {args.count}th {signoff[worst[-1]]:.3f} ns.", ""]
+    reference = args.reference
+    lines = [f"Setup slack shift to {reference} (stage minus {reference}) on the {args.count} worst {reference} endpoints,",
+             f"worst {reference} slack {signoff[worst[0]]:.3f} ns, {args.count}th {signoff[worst[-1]]:.3f} ns.", ""]
     header = (f"{'stage':8s} {'min':>7s} {'median':>7s} {'p95':>7s} {'max':>7s} "
               f"{'margin':>7s} {'needed':>7s} {'over':>5s}  result")
     lines += [header, "-" * len(header)]
@@ -625,7 +626,7 @@ def run_slack(args):
     lines.append("")
     if notes:
         lines += notes + [""]
-    lines += ["Times in ns. A positive shift is a stage that saw more slack than sign-off,",
+    lines += [f"Times in ns. A positive shift is a stage that saw more slack than {reference},",
               "and 'needed' is the smallest margin that covers every endpoint."]
     text = "\n".join(lines) + "\n"
     print(text, end="")
@@ -665,6 +666,7 @@ def main():
     slack.add_argument("--signoff", required=True)
     slack.add_argument("--stage", nargs=3, action="append", required=True, metavar=("NAME", "DUMP", "MARGIN_NS"))
     slack.add_argument("--count", type=int, default=200)
+    slack.add_argument("--reference", default="sign-off")
     slack.add_argument("--out")
 
     collect_command = commands.add_parser("collect")

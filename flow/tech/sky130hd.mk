@@ -41,9 +41,10 @@ export STRAP5_PITCH_UM               := 54.4
 # Placement
 # -----------------------------------------------------------------------------
 
-# The stage margins are starting values. make slack-shift has not yet
-# confirmed the setup margins, and no run has measured the others.
-export PLACE_SETUP_MARGIN            := 0.40
+# Setup margins from the slack shifts of r48 with 0.05 ns of headroom
+# (Linnet-ISF RC correlation and stage margins, section 4.10). No run has
+# measured the slew and capacitance margins.
+export PLACE_SETUP_MARGIN            := 0.50
 export PLACE_SLEW_MARGIN             := 20
 export PLACE_CAP_MARGIN              := 20
 export FANOUT_TREE_ABOVE             := 128
@@ -71,19 +72,20 @@ export CTS_GATE_CELL                 := sky130_fd_sc_hd__sdlclkp_4
 # under 141 ps.
 export CTS_GATE_GROUP                := 6
 export CTS_GATE_SPAN_UM              := 100
-export CTS_SETUP_MARGIN              := 0.20
+export CTS_SETUP_MARGIN              := 0.55
 
 # -----------------------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------------------
 
 export ROUTE_LAYER_ADJUSTMENT        := met1 0.45 met2 0.35 met3 0.10 met4 0.10
-export ROUTE_SETUP_MARGIN            := 0.20
+export ROUTE_SETUP_MARGIN            := 0.05
 export ROUTE_SLEW_MARGIN             := 20
 export ROUTE_CAP_MARGIN              := 20
 export HOLD_MARGIN                   := 0.05
 # The ECO stage repairs on extracted parasitics, so its margins are small.
-export ECO_SETUP_MARGIN              := 0.05
+# Its setup margin covers the detailed route's shift to sign-off.
+export ECO_SETUP_MARGIN              := 0.15
 export ECO_SLEW_MARGIN               := 5
 export ECO_CAP_MARGIN                := 5
 export ANTENNA_DIODE_CELL            := sky130_fd_sc_hd__diode_2
