@@ -12,7 +12,7 @@ SLOTS = 32
 CONTEXTS = 8
 
 # Closed frames that the aligner's frame queue holds, the one being sent
-# included. A close that finds the queue full waits at its source.
+# included. A closed frame that finds no room waits in its stream's record.
 FRAME_QUEUE = 8
 
 # Timing bounds in core cycles, used only to prove that no outcome rests on an
@@ -24,6 +24,10 @@ CLAIM_WINDOW = (5, 10)
 EOP_WINDOW = (6, 16)
 CSA_LATENCY = 48
 APB_EFFECT = (0, 60)
+
+# A move is picked in the cycle after room appears and written a cycle after
+# its decision. The upper bound allows for higher-priority lane work.
+MOVE_WINDOW = (1, 8)
 
 
 class Race(Exception):
@@ -79,6 +83,20 @@ class Frame:
         self.pending_pdu = {}
 
 
+class Closed:
+    """A closed frame on its way through the frame queue."""
+
+    def __init__(self, stream, number, beats, slots):
+        self.stream = stream
+        self.number = number
+        self.beats = beats
+        self.slots = slots
+        self.held_at = None
+        self.entered = None
+        self.left = None
+        self.version = 0
+
+
 class StreamFrames:
     def __init__(self):
         self.base = None
@@ -122,7 +140,8 @@ class Follower:
         self.readout_free = (-10**9, -10**9)
         self.stalls = []
         self.queue = []
-        self.holds = []
+        self.waiting = []
+        self.closed = {}
         self.held_discards = 0
         self.burst_results = {}
         self.output = [[] for _ in range(n_streams)]
@@ -293,12 +312,7 @@ class Follower:
         # a newly enabled stream starts with no flow state and no frames
         self.flow[s] = None
         if self.frames[s].open:
-            what = f'reload of stream {s}'
-            self.check_holds(interval, what)
-            if not self.room(interval, len(self.frames[s].open), what):
-                raise Race(f'{what} at {interval} waits for room in the frame queue')
-        for frame in list(self.frames[s].open):
-            self.close(s, frame, interval)
+            self.close_frames(s, list(self.frames[s].open), interval, f'reload of stream {s}')
         self.frames[s].base = None
         p.last_interval = interval
         p.last_nominal = None
@@ -713,23 +727,28 @@ class Follower:
 
     def claim(self, s, number, burst, bn, interval, pdu):
         state = self.frames[s]
-
-        # frames of a held flush are still open to the lane
-        for hold in self.holds_at(interval):
-            if hold['stream'] == s and (number in hold['frames'] or number >= min(hold['frames']) + 2):
-                raise Race(f'PDU {pdu.index}: claim for frame {number} meets the held flush of its stream')
         if state.base is not None and number < state.base:
             return 'duplicate (late)'
         frame = self.find(s, number)
         if frame is None:
-            older = [f for f in state.open if f.number <= number - 2]
-            if older and not self.room(interval, len(older) + self.complete_after(s, older),
-                                       f'PDU {pdu.index}: claim for frame {number}'):
-                return 'overflow'
-            for f in older:
-                self.close(s, f, interval)
             if any(f.number > number for f in state.open):
                 return 'duplicate (late)'
+
+            # A claim never waits. It is refused while its stream holds a
+            # closed frame, and when the frames it closes find no room.
+            what = f'PDU {pdu.index}: claim for frame {number}'
+            older = [f for f in state.open if f.number <= number - 2]
+            closing = older + self.following_complete(s, older) if older else []
+            holding = self.holding(s, interval)
+            room = self.has_room(interval, len(closing)) if closing else True
+            if holding or room is False:
+                return 'overflow'
+            if holding is None:
+                raise Race(f'{what} at {interval} meets the move of the held frames of stream {s}')
+            if room is None:
+                raise Race(f'{what} at {interval}: the frame queue may or may not have room')
+            if closing:
+                self.close_frames(s, closing, interval, what)
         else:
             earlier = self.burst_results.get((s, number, burst))
             if earlier is not None and not earlier[1] and overlap(earlier[0], interval):
@@ -767,23 +786,12 @@ class Follower:
         frame = self.find(s, number)
         if frame is None or frame.pending_pdu.get(burst) is not pdu:
             pdu.outcome = 'discarded (frame closed)'
-
-            # A result that comes while a flush waits for room stays behind that
-            # flush, so its slot returns only after the hold.
-            holds = self.holds_at(interval)
-            if not holds:
-                self.free_slot(pdu.slot, interval)
-                return
-            end = (max([interval[0]] + [h['end'][0] for h in holds]),
-                   max([interval[1]] + [h['end'][1] for h in holds]))
-            for hold in holds:
-                if (hold['stream'] == s and number in hold['frames'] and interval[0] > hold['start'][1] + MARGIN
-                        and interval[1] < hold['end'][0] - MARGIN):
-                    self.held_discards += 1
-            self.slots_held[pdu.slot] = end
-            self.schedule((end[0] + end[1]) // 2, self.release, [pdu.slot], end)
+            record = self.closed.get((s, number))
+            if (record is not None and record.held_at is not None and record.held_at[1] + MARGIN < interval[0]
+                    and record.entered[0] > interval[1] + MARGIN):
+                self.held_discards += 1
+            self.free_slot(pdu.slot, interval)
             return
-        self.check_holds(interval, f'result of PDU {pdu.index}')
         frame.pending &= ~(1 << burst)
         del frame.pending_pdu[burst]
         if not ok:
@@ -801,80 +809,160 @@ class Follower:
         pdu.outcome = 'received'
         self.emit_complete(s, interval)
 
-    def complete_after(self, s, closing):
+    def following_complete(self, s, closing):
         """Complete frames that follow the closing ones and close with them."""
-        count = 0
+        frames = []
         for frame in self.frames[s].open:
             if frame in closing:
                 continue
             if frame.received != (1 << frame.bn) - 1:
                 break
-            count += 1
-        return count
+            frames.append(frame)
+        return frames
 
     def emit_complete(self, s, interval):
-        state = self.frames[s]
-        complete = self.complete_after(s, [])
-        if complete and not self.room(interval, complete, f'completion of stream {s}'):
-            raise Race(f'stream {s}: a completed frame waits for room in the frame queue at {interval}')
-        while state.open:
-            frame = state.open[0]
-            if frame.received != (1 << frame.bn) - 1:
-                return
-            self.close(s, frame, interval, checked=False)
+        complete = self.following_complete(s, [])
+        if complete:
+            self.close_frames(s, complete, interval, f'completion of stream {s}', checked=False)
 
     def flush(self, s, number, interval):
         state = self.frames[s]
         closing = [f for f in state.open if f.number <= number]
         if closing:
-            what = f'flush of stream {s} frame {number}'
-            self.check_holds(interval, what)
             for frame in closing:
                 self.check_close(s, frame, interval)
-            entry = self.enter_queue(interval, len(closing) + self.complete_after(s, closing), what, s,
-                                     [f.number for f in closing])
-            for frame in closing:
-                self.close(s, frame, entry, checked=False)
-            interval = entry
+            closing += self.following_complete(s, closing)
+            self.close_frames(s, closing, interval, f'flush of stream {s} frame {number}', checked=False)
         if state.base is None or state.base < number + 1:
             state.base = number + 1
         self.emit_complete(s, interval)
 
     # ------------------------------------------------------------------
     # frame queue
+    #
+    # Closing never waits for the read-out. The frames that one operation
+    # closes enter the frame queue together when it has room for all of them
+    # and their stream holds no closed frame. Otherwise they are held in the
+    # stream's record and moved in as the read-out makes room, lower frames
+    # first within a stream and in a free order across streams. Flushes,
+    # reloads and slot events are decided the same way with or without a
+    # stall. Only claims read the hold and the room, and they can only be
+    # refused as a slot overflow, so a read-out stall changes the frames sent
+    # only through slot overflow at the input (stall_rule checks this).
 
-    def room(self, interval, needed, what):
-        """True when the frame queue certainly has room, False when it certainly has none."""
-        self.queue = [e for e in self.queue if e[1][1] >= interval[0] - 10000]
-        most = sum(1 for entered, left in self.queue
-                   if entered[0] <= interval[1] + MARGIN and left[1] >= interval[0] - MARGIN)
-        least = sum(1 for entered, left in self.queue
-                    if entered[1] + MARGIN < interval[0] and left[0] > interval[1] + MARGIN)
+    def has_room(self, interval, needed):
+        """True when the frame queue certainly has room, False when it certainly has none, else None."""
+        self.queue = [c for c in self.queue if c.left[1] >= interval[0] - 10000]
+        most = sum(1 for c in self.queue
+                   if c.entered[0] <= interval[1] + MARGIN and c.left[1] >= interval[0] - MARGIN)
+        least = sum(1 for c in self.queue
+                    if c.entered[1] + MARGIN < interval[0] and c.left[0] > interval[1] + MARGIN)
         if most + needed <= FRAME_QUEUE:
             return True
-        if least == most:
+        if least + needed > FRAME_QUEUE:
             return False
-        raise Race(f'{what} at {interval}: the frame queue may or may not have room')
+        return None
 
-    def enter_queue(self, interval, needed, what, s, numbers):
-        """Interval at which frames closed by a flush enter the frame queue."""
-        if self.room(interval, needed, what):
-            return interval
-        waiting = sorted(left for entered, left in self.queue
-                         if entered[1] + MARGIN < interval[0] and left[0] > interval[1] + MARGIN)
-        release = waiting[len(waiting) + needed - FRAME_QUEUE - 1]
-        end = (release[0] + 1, release[1] + 3)
-        self.holds.append({'start': interval, 'end': end, 'stream': s, 'frames': numbers})
-        self.notes.append(f'{what} at {interval} waits for room until {end}')
-        return end
+    def holding(self, s, interval):
+        """True while stream s certainly holds a closed frame, False when it certainly holds none, else None."""
+        frames = [c for c in self.waiting if c.stream == s]
+        if not frames:
+            return False
+        last = frames[-1]
+        if last.entered[0] > interval[1] + MARGIN:
+            return True
+        if last.entered[1] + MARGIN < interval[0]:
+            return False
+        return None
 
-    def holds_at(self, interval):
-        return [h for h in self.holds if overlap((h['start'][0], h['end'][1]), interval)]
+    def close_frames(self, s, frames, interval, what, checked=True):
+        holding = self.holding(s, interval)
+        room = self.has_room(interval, len(frames))
+        direct = holding is False and room is True
+        if not direct and holding is not True and room is not False:
+            raise Race(f'{what} at {interval}: the frame queue may or may not take its frames')
+        records = [self.close(s, frame, interval, checked) for frame in frames]
+        if direct:
+            for record in records:
+                self.enter(record, interval)
+            return
+        still = [c for c in self.waiting if c.stream == s and c.entered[1] + MARGIN >= interval[0]]
+        if len(still) + len(records) > 2:
+            raise RuntimeError(f'stream {s} would hold {len(still) + len(records)} closed frames at {interval}')
+        for record in records:
+            record.held_at = interval
+            self.waiting.append(record)
+            self.queue.append(record)
+        self.notes.append(f'{what} at {interval}: frames {[r.number for r in records]} held')
+        self.plan_moves(interval)
 
-    def check_holds(self, interval, what):
-        """Flushes, reloads and slot events wait behind a flush that waits for room."""
-        for hold in self.holds_at(interval):
-            raise Race(f'{what} at {interval} waits behind the held flush of stream {hold["stream"]}')
+    def enter(self, record, interval):
+        """Frame queue entry at `interval`, with the serial read-out behind it."""
+        record.entered = interval
+        start = (max(interval[0] + 2, self.readout_free[0]), max(interval[1] + 4, self.readout_free[1]))
+        end = (self.ready_time(start[0], record.beats, False) + 2,
+               self.ready_time(start[1], 4 * record.beats + 24, True))
+        self.readout_free = end
+        self.queue.append(record)
+        self.set_left(record, end)
+
+    def plan_moves(self, now):
+        """Entry and exit bounds of every held frame.
+
+        With n frames in the queue, the held frame with r lower held frames of
+        its own stream needs at least n + r - 7 departures, and at most
+        n + r + (frames held by other streams) - 7, because a move may pick any
+        stream. Frames that need more departures than the queue holds wait for
+        frames moved before them, which leave by the end of the whole batch.
+        """
+        self.waiting = [c for c in self.waiting if c.entered is None or c.entered[1] + MARGIN >= now[0]]
+        batch = set(map(id, self.waiting))
+        present = sorted((c for c in self.queue if id(c) not in batch and c.left[1] + MARGIN >= now[0]),
+                         key=lambda c: c.left)
+        departures = [c.left for c in present]
+        n = len(departures)
+        base = (max([now[0]] + [d[0] for d in departures]), max([now[1]] + [d[1] for d in departures]))
+        total = sum(4 * c.beats + 24 + MOVE_WINDOW[1] for c in self.waiting)
+        batch_end = self.ready_time(base[1] + MOVE_WINDOW[1], total, True)
+        free_lo = base[0]
+        for index, c in enumerate(self.waiting):
+            rank = sum(1 for other in self.waiting[:index] if other.stream == c.stream)
+            others = sum(1 for other in self.waiting if other.stream != c.stream)
+            first = n + rank - (FRAME_QUEUE - 1)
+            last = first + others
+            if first <= 0:
+                lo = c.held_at[0]
+            else:
+                lo = departures[min(first, n) - 1][0]
+            if last <= 0:
+                hi = c.held_at[1]
+            elif last <= n:
+                hi = departures[last - 1][1]
+            else:
+                hi = batch_end
+            entered = (max(lo, c.held_at[0]) + MOVE_WINDOW[0], max(hi, c.held_at[1]) + MOVE_WINDOW[1])
+            if c.entered is not None:
+                entered = (max(entered[0], c.entered[0]), max(entered[1], c.entered[1]))
+            c.entered = entered
+            left = (self.ready_time(entered[0] + 2, c.beats, False) + 2,
+                    max(batch_end, self.ready_time(entered[1] + 4, 4 * c.beats + 24, True)))
+            free_lo = max(free_lo, left[0])
+            self.set_left(c, left)
+        self.readout_free = (free_lo, max([batch_end] + [c.left[1] for c in self.waiting]))
+
+    def set_left(self, record, left):
+        """Slots of a frame return after its last beat."""
+        record.left = left
+        record.version += 1
+        for slot in record.slots:
+            self.slots_held[slot] = left
+        self.schedule((left[0] + left[1]) // 2, self.release, record, record.version)
+
+    def release(self, record, version):
+        if version != record.version:
+            return
+        for slot in record.slots:
+            self.free_slot(slot, record.left)
 
     def ready_time(self, t, cycles, late):
         """Time at which `cycles` cycles with m_axis_tready high have passed since t."""
@@ -925,20 +1013,9 @@ class Follower:
                 beats.append((4, (1 << len(chunk)) - 1, int.from_bytes(chunk, 'little')))
         self.output[s].append([(tuser, keep, int(i == len(beats) - 1), tdata)
                                for i, (tuser, keep, tdata) in enumerate(beats)])
-
-        # read-out is serial, and slots return after the frame's last beat
-        start = (max(interval[0] + 2, self.readout_free[0]), max(interval[1] + 4, self.readout_free[1]))
-        end = (self.ready_time(start[0], len(beats), False) + 2,
-               self.ready_time(start[1], 4 * len(beats) + 24, True))
-        self.readout_free = end
-        self.queue.append((interval, end))
-        for slot in slots:
-            self.slots_held[slot] = end
-        self.schedule((end[0] + end[1]) // 2, self.release, slots, end)
-
-    def release(self, slots, end):
-        for slot in slots:
-            self.free_slot(slot, end)
+        record = Closed(s, frame.number, len(beats), slots)
+        self.closed[(s, frame.number)] = record
+        return record
 
     # ------------------------------------------------------------------
     # input records
@@ -1030,3 +1107,37 @@ class Follower:
         if self.events:
             problems.append(f'{len(self.events)} events still queued')
         return problems
+
+
+def drop_pdus(records, pdus):
+    """The records without the beats of the given PDUs."""
+    beats = {(t, pdu.chan) for pdu in pdus for t in pdu.beats}
+    return [r for r in records if not (r[0] == 'beat' and (r[1], r[2]) in beats)]
+
+
+def stall_rule(records, n_streams=16, model=None):
+    """Runs the records with their read-out stalls and checks what the stalls change.
+
+    The frames and statistics of the stalled run must equal those of a run
+    without the stalls and without the PDUs that only the stalls refused as a
+    slot overflow, apart from the overflow count of those PDUs. Returns the
+    stalled model, its PDUs, the refused PDUs and a list of differences.
+    """
+    model = model or Follower
+    stalled = model(n_streams)
+    pdus = stalled.run(records)
+    free_records = [r for r in records if r[0] != 'ready']
+    free_pdus = model(n_streams).run(free_records)
+    refused = [p for p, q in zip(pdus, free_pdus) if p.outcome == 'overflow' and q.outcome != 'overflow']
+    trimmed = model(n_streams)
+    trimmed.run(drop_pdus(free_records, refused))
+    expected = list(trimmed.stats)
+    expected[Follower.STAT_OVERFLOW] += len(refused)
+    problems = []
+    for s in range(n_streams):
+        if trimmed.output[s] != stalled.output[s]:
+            problems.append(f'stream {s}: {len(stalled.output[s])} frames with the stall, '
+                            f'{len(trimmed.output[s])} without it and without the refused PDUs')
+    if expected != stalled.stats:
+        problems.append(f'statistics {stalled.stats} with the stall, {expected} expected')
+    return stalled, pdus, refused, problems

@@ -85,8 +85,8 @@ def build(name):
     if queue < getattr(builder, 'ccm_queue', 0):
         raise SystemExit(f'{name}: at most {queue} PDUs wait for the CCM, {builder.ccm_queue} needed')
     if model.held_discards < getattr(builder, 'held_discards', 0):
-        raise SystemExit(f'{name}: {model.held_discards} results arrive while the flush of their frame waits for '
-                         f'room, {builder.held_discards} needed')
+        raise SystemExit(f'{name}: {model.held_discards} results arrive while their frame is held for room, '
+                         f'{builder.held_discards} needed')
 
     records = [r for r in records if r[0] != 'end']
     for index in range(9):

@@ -707,9 +707,9 @@ def errors():
 
     # Frame queue hold: stream 6 alone, enabled again after the errors above.
     # The read-out is stalled while eight flushed frames fill the frame queue,
-    # so the flush of frame a8 waits for room. The long copy of burst 1 in
-    # subevent 3 gets its MIC result during that wait, and its slot event
-    # follows the flush as soon as the read-out makes room.
+    # so the flush of frame a8 leaves it held in the stream's record. The long
+    # copy of burst 1 in subevent 3 gets its MIC result while the frame is
+    # held, and the result is discarded as it would be without the stall.
     b.key(7)
     hold_anchor = b.origin + 31000
     a0 = 0x5000

@@ -174,7 +174,7 @@ def test_errors_outcomes():
 
 
 def test_frame_queue_hold():
-    """A result that arrives while its frame's flush waits for room is discarded, as without the stall."""
+    """A result that arrives while its flushed frame is held for room is discarded, as without the stall."""
     builder, model, pdus, truth = run_scenario('errors')
     assert model.held_discards == 1
     held = [p for p in pdus if p.decision and p.decision['stream'] == 6 and p.outcome.startswith('discarded')]
@@ -243,6 +243,161 @@ def test_race_detection():
         except follower.Race:
             outcomes.add('race')
     assert outcomes == {'clean', 'race'}
+
+
+# -----------------------------------------------------------------------------
+# Read-out stalls
+# -----------------------------------------------------------------------------
+
+HOLD_EVENT = 0x5000
+
+
+def hold_builder(bn, irc=None, pto=0, streams=(6,)):
+    """Encrypted BIS streams of pair 3 with a 640-cycle ISO interval and four subevents."""
+    b = scenarios.Builder('hold', 11, origin=0x2000_0000)
+    b.key(7)
+    scheds = {}
+    for s in streams:
+        st = b.stream(s, 0x2E4D_61B3 + 0x0101_0000 * (s - 6), 0, bn=bn, nse=4, sub_interval=160, iso=640,
+                      anchor=b.origin + 3000 + 80 * (s - 6), event_start=HOLD_EVENT, ww=8, max_latency=150,
+                      encrypted=True)
+        scheds[s] = scenarios.Schedule(b, st)
+    b.group(0, list(range(37)))
+    b.pair(3, crc_init=0x61C0DE, key_index=7, irc=irc or 4 // bn, pto=pto)
+    b.enable(sum(1 << s for s in streams))
+    b.drain = 6000
+    return b, scheds
+
+
+def hold_records(b, stall):
+    b.stalls = [stall]
+    end = max(t for t, _, _ in b.schedule_beats()) + b.drain
+    records, _ = b.records(end)
+    return records
+
+
+def frame_of(output, number):
+    frames = [f for f in output if f[1][3] == number]
+    assert len(frames) == 1, (number, len(frames))
+    return frames[0]
+
+
+def completion_hold():
+    """Frame a8 completes while a0 to a7 fill the frame queue."""
+    b, scheds = hold_builder(bn=1)
+    sched = scheds[6]
+    for j in (*range(9), 11, 12):
+        event = HOLD_EVENT + j
+        scenarios.send(b, sched, event, 0, event, 0, 8, 'ok')
+    return hold_records(b, (b.t_of(sched.start(HOLD_EVENT)) + 100, b.t_of(sched.start(HOLD_EVENT + 9)) + 400))
+
+
+def test_stall_holds_a_completed_frame():
+    """A frame that completes against a full frame queue is held and sent complete."""
+    records = completion_hold()
+    model = Follower(16)
+    model.run(records)
+    a8 = HOLD_EVENT + 8
+    assert model.closed[(6, a8)].held_at is not None
+    assert not model.drained()
+    descriptor = frame_of(model.output[6], a8)[0][3]
+    assert (descriptor >> 8) & 1 == 0 and (descriptor >> 16) & 1 == 1
+    free = Follower(16)
+    free.run([r for r in records if r[0] != 'ready'])
+    assert free.output == model.output and free.stats == model.stats
+    assert not any(r.held_at for r in free.closed.values())
+
+
+def claims_against_hold(stall_end=None):
+    """Frame a8 is flushed while a9 is open, and the claims of a10 meet the hold."""
+    b, scheds = hold_builder(bn=2, irc=1, pto=1)
+    sched = scheds[6]
+    scenarios.send(b, sched, HOLD_EVENT, 0, 2 * HOLD_EVENT, 0, 8, 'ok')
+    for j in range(9):
+        event = HOLD_EVENT + j
+        scenarios.send(b, sched, event, 2, 2 * (event + 1), 0, 8, 'ok')
+    a9, a10, a11 = HOLD_EVENT + 9, HOLD_EVENT + 10, HOLD_EVENT + 11
+    scenarios.send(b, sched, a9, 1, 2 * a9 + 1, 0, 8, 'ok')
+    scenarios.send(b, sched, a9, 2, 2 * a10, 0, 8, 'ok')
+    scenarios.send(b, sched, a10, 0, 2 * a10, 0, 8, 'ok')
+    scenarios.send(b, sched, a11, 0, 2 * a11, 0, 8, 'ok')
+    scenarios.send(b, sched, a11, 1, 2 * a11 + 1, 0, 8, 'ok')
+    end = b.t_of(sched.start(a10)) + 400 if stall_end is None else stall_end
+    return b, hold_records(b, (b.t_of(sched.start(HOLD_EVENT)) + 100, end))
+
+
+def test_stall_refuses_claims_that_open_a_frame():
+    """While a stream holds a closed frame, a claim that would open a frame is a slot overflow."""
+    b, records = claims_against_hold()
+    model, pdus, refused, problems = follower.stall_rule(records)
+    assert not problems, problems
+    a8, a9, a10, a11 = (HOLD_EVENT + j for j in (8, 9, 10, 11))
+    outcomes = {(p.decision['frame'], p.decision['burst']): p.outcome for p in pdus if p.decision}
+    assert model.closed[(6, a8)].held_at is not None and model.closed[(6, a9)].held_at is not None
+    assert outcomes[(a9, 1)] == 'received'
+    assert outcomes[(a11, 0)] == outcomes[(a11, 1)] == 'received'
+    assert sorted((p.decision['frame'], p.decision['burst']) for p in refused) == [(a10, 0), (a10, 0)]
+    assert model.stats[Follower.STAT_OVERFLOW] == 2
+    assert [f[1][3] for f in model.output[6]] == list(range(HOLD_EVENT, a10)) + [a11]
+    assert (frame_of(model.output[6], a8)[0][3] >> 8) & 1 == 1
+    assert (frame_of(model.output[6], a9)[0][3] >> 8) & 1 == 0
+
+
+class FlushesHeldFrames(Follower):
+    """Sends a frame that finds the frame queue full without its bursts, as a waiting flush did."""
+
+    def close(self, s, frame, interval, checked=True):
+        if self.has_room(interval, 1) is False:
+            frame.received = 0
+        return super().close(s, frame, interval, checked)
+
+
+def test_stall_rule_fails_on_a_changed_frame():
+    records = completion_hold()
+    assert not follower.stall_rule(records)[3]
+    problems = follower.stall_rule(records, model=FlushesHeldFrames)[3]
+    assert any(p.startswith('stream 6:') for p in problems), problems
+
+
+def test_stall_race_at_the_move():
+    """A claim near the move of its stream's held frames is refused as a race."""
+    b, records = claims_against_hold()
+    a10 = scenarios.Schedule(b, b.streams[6]).start(HOLD_EVENT + 10)
+    outcomes = set()
+    for offset in range(-1200, 200, 50):
+        b, records = claims_against_hold(b.t_of(a10) + offset)
+        try:
+            pdus = Follower(16).run(records)
+        except follower.Race:
+            outcomes.add('race')
+            continue
+        claim = [p.outcome for p in pdus if p.decision and p.decision['frame'] == HOLD_EVENT + 10
+                 and p.decision['se'] == 0]
+        outcomes.add(claim[0])
+
+    # an early end lets the pre-transmitted copy in, so the claim is a duplicate
+    assert outcomes == {'race', 'overflow', 'received', 'duplicate'}, outcomes
+
+
+def test_stall_moves_keep_stream_order():
+    """Held frames of one stream enter in increasing number, and streams may overtake each other."""
+    b, scheds = hold_builder(bn=1, streams=(6, 7))
+    for j in range(7):
+        for s in (6, 7):
+            event = HOLD_EVENT + j
+            scenarios.send(b, scheds[s], event, 0, event, 0, 8, 'ok')
+    start = scheds[6].start
+    records = hold_records(b, (b.t_of(start(HOLD_EVENT)) + 100, b.t_of(start(HOLD_EVENT + 5)) + 300))
+    model, pdus, refused, problems = follower.stall_rule(records)
+    assert not problems, problems
+    held = {s: sorted((r for r in model.closed.values() if r.stream == s and r.held_at), key=lambda r: r.number)
+            for s in (6, 7)}
+    assert all(held[s] for s in (6, 7)), held
+    for s in (6, 7):
+        for lower, upper in zip(held[s], held[s][1:]):
+            assert lower.entered[0] <= upper.entered[0] and lower.entered[1] <= upper.entered[1]
+    assert follower.overlap(held[6][0].entered, held[7][0].entered, 0)
+    assert refused and {p.decision['stream'] for p in refused} == {6, 7}
 
 
 def main():
