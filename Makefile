@@ -324,13 +324,15 @@ check-rdmux: $(BUILD)/synth.v
 	  grep "^FAIL" $(RDMUX)/$$kind.txt | sed 's/^/  /'; \
 	done
 
-# Read-out stall cases that the design fails today (Linnet-ISF specification,
-# section 14). The bench is built as the sign-off bench builds it, and each
-# case prints one line with its verdict and the bench's first failure.
-STALL          ?= $(BUILD)/stall
-STALL_CASE_DIR ?= tests/cases/stall
-STALL_CASES    ?= complete fifo
-STALL_SLOT     := errors
+# Read-out stall cases, each held to the model's run with its stall. The bench
+# is built as the sign-off bench builds it, and each case prints one line with
+# its verdict and the bench's first failure. STALL_RESET_CASES run under the
+# bench's reset test, which pulses both resets in the middle of the case.
+STALL             ?= $(BUILD)/stall
+STALL_CASE_DIR    ?= tests/cases/stall
+STALL_CASES       ?= complete fifo late mic toggle streams overflow reset
+STALL_RESET_CASES := reset
+STALL_SLOT        := errors
 
 design_key    = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print($(1))')
 BENCH_TOP    := $(call design_key,d["bench"]["top"])
@@ -371,8 +373,11 @@ check-stall: $(STALL)/obj/bench
 	    printf '%-10s FAIL  %s\n' $$name "stim.txt or expect.txt missing in $(STALL_CASE_DIR)/$$name"; \
 	    status=1; continue; \
 	  fi; \
+	  test="+test=$(STALL_SLOT)"; \
+	  case " $(STALL_RESET_CASES) " in *" $$name "*) \
+	    test="+test=resets +scenario=$(STALL_SLOT) +cut_scenario=$(STALL_SLOT)";; esac; \
 	  (cd $$work && timeout 300 prlimit --fsize=50000000 --core=0 --stack=1000000000 $(abspath $(STALL))/obj/bench \
-	    +verilator+seed+1 +test=$(STALL_SLOT) +period_ns=$(BENCH_PERIOD)) > $$work/run.log 2>&1; \
+	    +verilator+seed+1 $$test +period_ns=$(BENCH_PERIOD)) > $$work/run.log 2>&1; \
 	  code=$$?; \
 	  first=$$(grep -m 1 -E '^BENCH FAIL at|%Error|%Fatal|Assertion failed' $$work/run.log); \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)$$' $$work/run.log | tail -1); \
