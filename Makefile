@@ -330,7 +330,7 @@ check-rdmux: $(BUILD)/synth.v
 # bench's reset test, which pulses both resets in the middle of the case.
 STALL             ?= $(BUILD)/stall
 STALL_CASE_DIR    ?= tests/cases/stall
-STALL_CASES       ?= complete fifo late mic toggle streams overflow reset
+STALL_CASES       ?= complete fifo late mic toggle streams overflow cascade pair reset
 STALL_RESET_CASES := reset
 STALL_SLOT        := errors
 

@@ -86,11 +86,12 @@ class Frame:
 class Closed:
     """A closed frame on its way through the frame queue."""
 
-    def __init__(self, stream, number, beats, slots):
+    def __init__(self, stream, number, beats, slots, complete):
         self.stream = stream
         self.number = number
         self.beats = beats
         self.slots = slots
+        self.complete = complete
         self.held_at = None
         self.entered = None
         self.left = None
@@ -143,6 +144,7 @@ class Follower:
         self.waiting = []
         self.closed = {}
         self.held_discards = 0
+        self.refused_claims = set()
         self.burst_results = {}
         self.output = [[] for _ in range(n_streams)]
         self.events = []
@@ -151,6 +153,7 @@ class Follower:
         self.apb_writes = []
         self.stat_clears = []
         self.stat_times = []
+        self.count_log = []
         self.notes = []
 
     # ------------------------------------------------------------------
@@ -474,9 +477,21 @@ class Follower:
     def count(self, index, interval):
         self.stats[index] = min(self.stats[index] + 1, MASK32)
         self.stat_times.append(interval)
+        self.count_log.append((index, interval))
         for clear in self.stat_clears:
             if overlap(clear, interval):
                 raise Race(f'count at {interval} meets a statistics clear at {clear}')
+
+    def stat_at(self, index, interval):
+        """Value of a statistics counter read at `interval`, with no clear before it."""
+        value = 0
+        for logged, time in self.count_log:
+            if logged != index:
+                continue
+            if overlap(time, interval):
+                raise Race(f'read of STAT{index} at {interval} meets a count at {time}')
+            value += time[1] < interval[0]
+        return value
 
     # ------------------------------------------------------------------
     # ingest
@@ -727,6 +742,8 @@ class Follower:
 
     def claim(self, s, number, burst, bn, interval, pdu):
         state = self.frames[s]
+        if pdu.index in self.refused_claims:
+            return 'overflow'
         if state.base is not None and number < state.base:
             return 'duplicate (late)'
         frame = self.find(s, number)
@@ -844,11 +861,13 @@ class Follower:
     # closes enter the frame queue together when it has room for all of them
     # and their stream holds no closed frame. Otherwise they are held in the
     # stream's record and moved in as the read-out makes room, lower frames
-    # first within a stream and in a free order across streams. Flushes,
-    # reloads and slot events are decided the same way with or without a
-    # stall. Only claims read the hold and the room, and they can only be
-    # refused as a slot overflow, so a read-out stall changes the frames sent
-    # only through slot overflow at the input (stall_rule checks this).
+    # first within a stream and in any order across streams. The moves are
+    # round robin, but the model allows any order, so its bounds are wider.
+    # Flushes, reloads and slot events are decided the same way with or
+    # without a stall. Only claims read the hold and the room, and a claim
+    # can only be refused as a slot overflow, so a read-out stall changes the
+    # frames sent and the statistics only through those refusals at the
+    # input. stall_rule checks this on every stalled run it is given.
 
     def has_room(self, interval, needed):
         """True when the frame queue certainly has room, False when it certainly has none, else None."""
@@ -887,8 +906,8 @@ class Follower:
                 self.enter(record, interval)
             return
         still = [c for c in self.waiting if c.stream == s and c.entered[1] + MARGIN >= interval[0]]
-        if len(still) + len(records) > 2:
-            raise RuntimeError(f'stream {s} would hold {len(still) + len(records)} closed frames at {interval}')
+        if len(still) + len(records) + len(self.frames[s].open) > 2:
+            raise RuntimeError(f'stream {s} would have more than two frames open or held at {interval}')
         for record in records:
             record.held_at = interval
             self.waiting.append(record)
@@ -951,7 +970,7 @@ class Follower:
         self.readout_free = (free_lo, max([batch_end] + [c.left[1] for c in self.waiting]))
 
     def set_left(self, record, left):
-        """Slots of a frame return after its last beat."""
+        """A frame is counted and its slots return after its last beat."""
         record.left = left
         record.version += 1
         for slot in record.slots:
@@ -961,6 +980,7 @@ class Follower:
     def release(self, record, version):
         if version != record.version:
             return
+        self.count(self.STAT_COMPLETE if record.complete else self.STAT_FLUSHED, record.left)
         for slot in record.slots:
             self.free_slot(slot, record.left)
 
@@ -993,7 +1013,6 @@ class Follower:
         state.open.remove(frame)
         state.base = frame.number + 1 if state.base is None else max(state.base, frame.number + 1)
         complete = frame.received == (1 << frame.bn) - 1
-        self.count(self.STAT_COMPLETE if complete else self.STAT_FLUSHED, interval)
         beats = []
         ts = frame.first_ts if frame.first_ts is not None else 0
         descriptor = (s | (0 if complete else 1) << 8 | frame.bn << 12 | frame.received << 16
@@ -1013,7 +1032,7 @@ class Follower:
                 beats.append((4, (1 << len(chunk)) - 1, int.from_bytes(chunk, 'little')))
         self.output[s].append([(tuser, keep, int(i == len(beats) - 1), tdata)
                                for i, (tuser, keep, tdata) in enumerate(beats)])
-        record = Closed(s, frame.number, len(beats), slots)
+        record = Closed(s, frame.number, len(beats), slots, complete)
         self.closed[(s, frame.number)] = record
         return record
 
@@ -1109,19 +1128,14 @@ class Follower:
         return problems
 
 
-def drop_pdus(records, pdus):
-    """The records without the beats of the given PDUs."""
-    beats = {(t, pdu.chan) for pdu in pdus for t in pdu.beats}
-    return [r for r in records if not (r[0] == 'beat' and (r[1], r[2]) in beats)]
-
-
 def stall_rule(records, n_streams=16, model=None):
     """Runs the records with their read-out stalls and checks what the stalls change.
 
-    The frames and statistics of the stalled run must equal those of a run
-    without the stalls and without the PDUs that only the stalls refused as a
-    slot overflow, apart from the overflow count of those PDUs. Returns the
-    stalled model, its PDUs, the refused PDUs and a list of differences.
+    The frames and statistics of the stalled run must equal those of the same
+    records without the stalls in which every PDU that the stalled run
+    refused as a slot overflow is refused at its claim. Returns the stalled
+    model, its PDUs, the PDUs that only the stalls refused and a list of
+    differences.
     """
     model = model or Follower
     stalled = model(n_streams)
@@ -1129,15 +1143,14 @@ def stall_rule(records, n_streams=16, model=None):
     free_records = [r for r in records if r[0] != 'ready']
     free_pdus = model(n_streams).run(free_records)
     refused = [p for p, q in zip(pdus, free_pdus) if p.outcome == 'overflow' and q.outcome != 'overflow']
-    trimmed = model(n_streams)
-    trimmed.run(drop_pdus(free_records, refused))
-    expected = list(trimmed.stats)
-    expected[Follower.STAT_OVERFLOW] += len(refused)
+    forced = model(n_streams)
+    forced.refused_claims = {p.index for p in pdus if p.outcome == 'overflow'}
+    forced.run(free_records)
     problems = []
     for s in range(n_streams):
-        if trimmed.output[s] != stalled.output[s]:
+        if forced.output[s] != stalled.output[s]:
             problems.append(f'stream {s}: {len(stalled.output[s])} frames with the stall, '
-                            f'{len(trimmed.output[s])} without it and without the refused PDUs')
-    if expected != stalled.stats:
-        problems.append(f'statistics {stalled.stats} with the stall, {expected} expected')
+                            f'{len(forced.output[s])} without it and with its refusals')
+    if forced.stats != stalled.stats:
+        problems.append(f'statistics {stalled.stats} with the stall, {forced.stats} without it and with its refusals')
     return stalled, pdus, refused, problems

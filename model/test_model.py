@@ -400,6 +400,36 @@ def test_stall_moves_keep_stream_order():
     assert refused and {p.decision['stream'] for p in refused} == {6, 7}
 
 
+def cascade_records(filled):
+    """Frame c lacks burst 1 and c + 1 is complete behind it when the claim of c + 2 arrives."""
+    b, scheds = hold_builder(bn=2, irc=1, pto=2)
+    sched = scheds[6]
+    for j in range(filled):
+        event = HOLD_EVENT + j
+        scenarios.send(b, sched, event, 0, 2 * event, 0, 8, 'ok')
+    c = HOLD_EVENT + filled + 2
+    scenarios.send(b, sched, c - 2, 2, 2 * c, 0, 8, 'ok')
+    scenarios.send(b, sched, c - 1, 2, 2 * (c + 1), 0, 8, 'ok')
+    scenarios.send(b, sched, c - 1, 3, 2 * (c + 1) + 1, 0, 8, 'ok')
+    scenarios.send(b, sched, c, 2, 2 * (c + 2), 0, 8, 'ok')
+    start = sched.start
+    return c, hold_records(b, (b.t_of(start(HOLD_EVENT)) + 100, b.t_of(start(c + 3))))
+
+
+def test_claim_cascade_needs_room_for_both():
+    """A claim that closes F - 2 and a complete F - 1 needs room for two, or nothing closes."""
+    for filled, answer in ((6, 'received'), (7, 'overflow')):
+        c, records = cascade_records(filled)
+        model, pdus, refused, problems = follower.stall_rule(records)
+        assert not problems, problems
+        claim = [p for p in pdus if p.decision and p.decision['frame'] == c + 2]
+        assert len(claim) == 1 and claim[0].outcome == answer, (filled, claim[0].outcome)
+        both = [model.closed[(6, number)] for number in (c, c + 1)]
+        assert all(r.held_at is None for r in both) if filled == 6 else all(r.held_at for r in both)
+        numbers = [f[1][3] for f in model.output[6]]
+        assert numbers[numbers.index(c):] == [c, c + 1] + ([c + 2] if filled == 6 else [])
+
+
 def main():
     tests = [(name, fn) for name, fn in sorted(globals().items()) if name.startswith('test_')]
     failed = 0

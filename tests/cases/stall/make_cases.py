@@ -9,7 +9,7 @@ import sys
 ROOT = os.path.abspath(os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', '..', '..'))
 sys.path.insert(0, os.path.join(ROOT, 'model'))
 
-from follower import MASK32, Race, s32, stall_rule  # noqa: E402
+from follower import APB_EFFECT, MASK32, Race, s32, stall_rule  # noqa: E402
 from scenarios import Builder, Schedule, make_body, payload_for, send  # noqa: E402
 import generate  # noqa: E402
 
@@ -75,6 +75,9 @@ def complete():
         send(b, sched, event, 0, event, 0, 8, 'ok')
     stall = (b.t_of(sched.start(FIRST_EVENT)) + 100, b.t_of(sched.start(FIRST_EVENT + 9)) + 400)
 
+    # frames are counted at their last beat, so none during the stall
+    b.reads = [(b.t_of(sched.start(FIRST_EVENT + 9)) + 200, 0x03C)]
+
     def check(model, pdus, refused):
         return held(model) == [8] and not refused
     return b, stall, check
@@ -87,6 +90,7 @@ def fifo():
     for event in [FIRST_EVENT + j for j in (*range(9), 22, 23)]:
         send(b, sched, event, 0, 2 * event, 0, 8, 'ok')
     stall = (b.t_of(sched.start(FIRST_EVENT)) + 100, b.t_of(sched.start(FIRST_EVENT + 20)))
+    b.reads = [(b.t_of(sched.start(FIRST_EVENT + 15)), 0x040)]
 
     def check(model, pdus, refused):
         return held(model) == [8] and not refused
@@ -232,6 +236,61 @@ def overflow():
     return b, stall, check
 
 
+def cascade():
+    # Burst 0 of frame E+2 is pre-transmitted in subevent 2 of event E and
+    # burst 1 in subevent 3. Seven flushed frames leave room for one. Frame
+    # a9 lacks burst 1 and a10 is complete behind it, so the claim of a11
+    # would close both and is refused, and nothing closes. The flush of a9
+    # then closes a9 and a10 together, both are held, and the later copy of
+    # a10 burst 1 is answered late.
+    b, sched = stream6('cascade', bn=2, irc=1, pto=2)
+    copies = Copies(b, sched)
+    for j in range(7):
+        copies.send(FIRST_EVENT + j, 0, 2 * (FIRST_EVENT + j))
+    a7, a8, a9, a10, a11, a12 = (FIRST_EVENT + j for j in range(7, 13))
+    copies.send(a7, 2, 2 * a9)
+    copies.send(a8, 2, 2 * a10)
+    copies.send(a8, 3, 2 * a10 + 1)
+    copies.send(a9, 0, 2 * a9)
+    copies.send(a9, 2, 2 * a11)
+    copies.send(a10, 0, 2 * a10)
+    copies.send(a10, 1, 2 * a10 + 1)
+    copies.send(a10, 2, 2 * a12)
+    for event in (a11, a12):
+        for k in (0, 1):
+            copies.send(event, k, 2 * event + k)
+    stall = (b.t_of(sched.start(FIRST_EVENT)) + 100, b.t_of(sched.start(a10)) + 480)
+
+    def check(model, pdus, refused):
+        answers = {(o[0], o[1]): o[2] for o in outcomes(pdus)}
+        return (held(model) == [9, 10] and answers[(11, 2)] == 'overflow' and answers[(12, 2)] == 'overflow'
+                and answers[(10, 0)] == 'duplicate' and answers[(10, 1)] == 'duplicate (late)'
+                and len(refused) == 2)
+    return b, stall, check
+
+
+def pair():
+    # Eight empty frames (burst 0 fails its CRC) fill the queue, so the read-out
+    # frees room every few cycles after the stall. Frame a8 is flushed while
+    # a9 is open, a9 completes, and both are held when the stall ends, so the
+    # move may take one frame or two.
+    b, sched = stream6('pair', bn=2, irc=1, pto=1)
+    for j in range(8):
+        send(b, sched, FIRST_EVENT + j, 0, 2 * (FIRST_EVENT + j), 0, 8, 'crc')
+    copies = Copies(b, sched)
+    a7, a8, a9, a10, a11 = (FIRST_EVENT + j for j in range(7, 12))
+    copies.send(a7, 2, 2 * a8)
+    copies.send(a8, 2, 2 * a9)
+    copies.send(a9, 1, 2 * a9 + 1)
+    for k in (0, 1):
+        copies.send(a11, k, 2 * a11 + k)
+    stall = (b.t_of(sched.start(FIRST_EVENT)) + 100, b.t_of(sched.start(a10)) + 400)
+
+    def check(model, pdus, refused):
+        return held(model) == [8, 9] and not refused and model.stats[model.STAT_CRC] == 8
+    return b, stall, check
+
+
 def reset():
     # Stall from 25 to 85 percent of the run, over the bench's core reset at
     # 55 to 75 percent. Burst 0 of a1 is long and slow for the bench's reset
@@ -259,6 +318,8 @@ CASES = {
     'toggle': toggle,
     'streams': streams,
     'overflow': overflow,
+    'cascade': cascade,
+    'pair': pair,
     'reset': reset,
 }
 
@@ -295,6 +356,7 @@ def build(name):
             if not model.min_latency() <= latency <= model.max_latency(decision['stream']):
                 raise SystemExit(f'{name}: PDU {pdu.index} beat at T={t} has latency {latency}')
     generate.check_sizes(name, records, model)
+    records = insert_reads(records, model, getattr(builder, 'reads', []))
 
     records = [r for r in records if r[0] != 'end']
     for index in range(9):
@@ -302,6 +364,18 @@ def build(name):
     records.append(('chk', 0x008, model.read_register(0x008), 0x3F03))
     records.append(('end',))
     return model, pdus, refused, records, end, stall
+
+
+def insert_reads(records, model, reads):
+    """Statistics reads after go, each in a gap of 150 cycles without beats."""
+    for t, addr in reads:
+        beats = [r[1] for r in records if r[0] == 'beat']
+        if any(t <= beat < t + 150 for beat in beats):
+            raise SystemExit(f'read of {addr:#x} at T={t} meets a beat')
+        value = model.stat_at((addr - 0x020) // 4, (t, t + APB_EFFECT[1]))
+        index = next(i for i, r in enumerate(records) if r[0] in ('beat', 'idle', 'ready') and r[1] > t)
+        records = records[:index] + [('idle', t), ('chk', addr, value, MASK32)] + records[index:]
+    return records
 
 
 # =============================================================================
