@@ -369,6 +369,8 @@ The reference model under ``model/`` is written in Python 3.11 with the standard
 
 The design leaves the exact cycle of many events free (an advance happens within one visit, a CCM result within its block budget, a slot returns after the read-out). The model therefore carries an earliest and a latest time for every event and refuses a stimulus in which an outcome would depend on the order of two events whose times overlap. Every generated vector set has passed this check, so any correct implementation must produce exactly the expected output.
 
+The model also follows the read-out stalls of a stimulus (``ready`` records). It keeps the frame queue with an entry and a departure time for every frame, and a closed frame that finds no room, or whose stream already holds one, is held (section 9.3). A held frame can enter the queue from the first departure that leaves room for it, and at the latest once every frame held before or beside it has moved, because the model allows any order of moves across streams. A claim of a stream whose hold may end within the margin, and a close that may or may not find room, are refused as races. Only claims read the hold and the room, so a stall changes the frames that are sent and the statistics only through the claims it refuses as slot overflows. The model checks this for every stalled stimulus that it is given. It runs the stimulus again without the stalls, with each PDU that the stalled run refused as a slot overflow refused at its claim, and both runs must give the same frames and statistics. STAT7 and STAT8 count a frame at its last beat.
+
 The self-test (``python3 model/test_model.py``) runs the checks in the following table. A check that cannot run counts as failed.
 
 ==========================  ===================================================================
@@ -392,9 +394,22 @@ Error outcomes              Each case of the errors scenario, and STATUS after t
 Anchor correction           The drift scenario loses PDUs without it.
 Pool overflow               Exactly the claims beyond 32 slots are dropped.
 Race detection              A loop register write near an advance is refused.
-Frame queue hold            The result that arrives while its frame's flush waits for room is
+Frame queue hold            A MIC result that arrives while its flushed frame is held is
                             discarded, and the errors scenario without its stall gives the
                             same frames and statistics.
+Held completion             A frame that completes against a full frame queue is held and sent
+                            complete, as without the stall.
+Claims during a hold        A claim that would open a frame of a stream that holds one is a slot
+                            overflow, a claim into its open frame is taken, and the frame that
+                            it completes is held as a second frame.
+Claim that closes two       A claim that closes F - 2 with a complete F - 1 is taken with room
+frames                      for two frames and refused with room for one, and then nothing
+                            closes.
+Move race                   A claim near the move of its stream's held frames is refused.
+Move order                  Held frames of one stream enter in increasing number, and the
+                            entry times of two streams overlap.
+Stall property              A model that sends a frame held for room without its bursts fails
+                            the check of section 13.1.
 Loop registers              Read-back masks
 ==========================  ===================================================================
 
@@ -458,8 +473,9 @@ errors     Untracked addresses, wrong channel, timestamp between         47,293
            of the open pair outside its windows, statistics clear,
            tracked address with CTRL.enable at 0. Then a read-out
            stall fills the frame queue with eight flushed frames, so
-           that the flush of the next frame waits for room while the
-           MIC result of its only burst arrives.
+           that the next frame is flushed into its stream's record,
+           and the MIC result of its only burst arrives while it is
+           held there.
 workload   12 encrypted BISes, six at a time on disjoint channel maps.   49,149
            Each event brings ten PDUs of maximum length (247 bytes with
            MIC) and two of 151 bytes within about 900 cycles, so up to
@@ -531,6 +547,40 @@ No.  Mutation                                               Why no port activity
                                                             ceil(L / 16) for every length L. Jobs that skip RUN
                                                             (unencrypted, or shorter than 4 bytes) never read it.
 ===  =====================================================  ==============================================================
+
+13.6 Read-out stall cases
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``python3 tests/cases/stall/make_cases.py`` writes the stall cases in the vector format of section 13.2, and ``make check-stall`` runs each of them with the signed-off testbench as the errors scenario. Case ``reset`` runs under the testbench's reset run instead, which pulses ``presetn`` and then ``rst_n`` at 15 to 35% and 55 to 75% of the case, both resets at 30 to 70%, and ``rst_n`` inside a long PDU, and replays the case in full after each cut. The expected frames and statistics are those of the model's run with the stall, and the generator refuses a case that breaks the stall property of section 13.1 or does not give the outcome that it is written for. Every case uses stream 6 (BN 1 or 2, NSE 4, or 2 in ``reset``, ISO interval 640 cycles) unless stated otherwise, and frames a0, a1 and so on are numbered from the first event. The cases are listed in the following table.
+
+========  =====================================================================
+Case      Content
+========  =====================================================================
+complete  Frames a0 to a7 fill the frame queue, and a8 completes against it
+          and is held, then sent complete. STAT7 reads 0 during the stall.
+fifo      Flushed frames fill the queue, and the flushes of a8 to a19 are
+          taken during the stall. STAT8 reads 0 during the stall.
+late      As complete, with three more copies of a8's burst after a8 is
+          held, each answered late.
+mic       The MIC of a8's last burst fails after a8 is flushed and held.
+          The result is discarded and counted in STAT5.
+toggle    The stream is disabled while a8 is open, its anchor and event_start
+          are moved to a12, and it is enabled again. The reload holds a8,
+          and the claims of a12 overflow until the move.
+streams   All 12 streams, BN 1, NSE 1, 180 cycles apart, and a stall of
+          10,000 cycles (2.8 ISO intervals of 3,600 cycles). Every stream
+          holds a frame, and 16 claims overflow.
+overflow  Frame a8 is held while a9 is open. A claim into a9 is taken and
+          completes it as a second held frame, and the claims that would
+          open a10 and a11 overflow.
+cascade   With room for one frame, the claim of a11 that would close a9 with
+          a complete a10 overflows. The flush of a9 then holds both, and a
+          later copy of a10 is answered late.
+pair      Two held frames behind eight empty frames, so that a move can find
+          room for one frame or for two.
+reset     A stall over 25 to 85% of the case, under the resets of the
+          testbench's reset run. Ten claims overflow.
+========  =====================================================================
 
 14 Limitations
 --------------

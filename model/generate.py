@@ -8,7 +8,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from follower import Follower, MASK32, Race, s32  # noqa: E402
+from follower import Follower, MASK32, Race, s32, stall_rule  # noqa: E402
 from scenarios import SCENARIOS  # noqa: E402
 
 STAT_NAMES = ['accepted', 'crc', 'address', 'window', 'duplicate', 'mic', 'overflow', 'complete', 'flushed']
@@ -81,6 +81,10 @@ def build(name):
                 raise SystemExit(f'{name}: PDU {pdu.index} beat at T={t} has latency {latency}')
 
     check_sizes(name, records, model)
+    if any(r[0] == 'ready' for r in records):
+        problems = stall_rule(records)[3]
+        if problems:
+            raise SystemExit(f'{name}: the stall changes more than slot overflow: ' + '; '.join(problems[:5]))
     queue = ccm_queue(pdus)
     if queue < getattr(builder, 'ccm_queue', 0):
         raise SystemExit(f'{name}: at most {queue} PDUs wait for the CCM, {builder.ccm_queue} needed')
