@@ -100,7 +100,9 @@ module isf_aligner #(
   } owner_t;
 
   // Open frames are base and base + 1, and the bit vectors are indexed by
-  // frame number parity.
+  // frame number parity. A closed frame that finds no room in the frame
+  // queue keeps its entry as a held frame, with the BN it closed with, and
+  // held_frame numbers the lower of the held frames.
   typedef struct packed {
     logic [38:0]     base;
     logic [3:0]      bn;
@@ -109,6 +111,8 @@ module isf_aligner #(
     logic [1:0][7:0] mic_fail;
     logic [1:0][2:0] first;
     logic [1:0]      opened;
+    logic [38:0]     held_frame;
+    logic [1:0][3:0] held_bn;
   } record_t;
 
   // ===========================================================================
@@ -125,6 +129,7 @@ module isf_aligner #(
 
   // per stream
   logic [S-1:0] stream_open;
+  logic [1:0]   stream_held  [S];
   record_t      record       [S];
   logic [S-1:0] load_pending;
 
@@ -159,29 +164,32 @@ module isf_aligner #(
   logic [4:0]   write_stream;
   logic [S-1:0] write_enable;
   logic         write_open;
+  logic [1:0]   write_held;
   record_t      write_record;
   logic         write_claim;
   logic [4:0]   write_claim_slot;
   logic         write_claim_parity;
   logic [2:0]   write_claim_burst;
   logic [1:0]   write_close_hit;
-  logic [2:0]   write_close_tag [2];
+  logic [1:0]   write_enter_hit;
+  logic [2:0]   write_enter_tag [2];
   logic         write_event;
   logic [4:0]   write_event_slot;
   logic         write_event_free;
   logic         write_event_frame;
   logic         write_event_readout;
-  logic         write_close_base;
-  logic         write_close_next;
+  logic         write_move;
+  logic         write_enter_first;
+  logic         write_enter_second;
   logic [2:0]   write_tail;
   logic [38:0]  write_base;
   logic [38:0]  write_base_next;
-  logic [3:0]   write_bn;
-  logic         write_flushed_next;
+  logic         write_first_parity;
+  logic [3:0]   write_bn       [2];
   logic [7:0]   write_received [2];
   logic [7:0]   write_mic_fail [2];
   logic [2:0]   write_first    [2];
-  logic         write_base_parity;
+  logic [1:0]   write_flushed;
 
   // job issue
   typedef enum logic [1:0] {
@@ -231,12 +239,25 @@ module isf_aligner #(
   // ===========================================================================
 
   // One table operation per cycle: a claim, else the frame read of a CCM job,
-  // else a flush, a stream reload or the picked slot event.
+  // else a flush, a stream reload, the picked slot event or a move of held
+  // frames.
   localparam logic [2:0] OP_NONE  = 3'd0;
   localparam logic [2:0] OP_CLAIM = 3'd1;
   localparam logic [2:0] OP_FLUSH = 3'd2;
   localparam logic [2:0] OP_LOAD  = 3'd3;
   localparam logic [2:0] OP_EVENT = 3'd4;
+  localparam logic [2:0] OP_MOVE  = 3'd5;
+
+  // queue room, counting the frames the write stage adds
+  logic [3:0]   queue_used;
+  logic         room_one;
+  logic         room_two;
+  logic [2:0]   queue_tail;
+
+  assign queue_used = queue_count + 4'(write_enter_first) + 4'(write_enter_second);
+  assign room_one   = queue_used <= 4'(QUEUE - 1);
+  assign room_two   = queue_used <= 4'(QUEUE - 2);
+  assign queue_tail = queue_head + queue_used[2:0];
 
   // Every source but the claim holds its stream as a registered one-hot, so
   // that the record select is a decode of claim_stream and one mux level.
@@ -245,8 +266,11 @@ module isf_aligner #(
   logic [S-1:0] flush_select;
   logic [S-1:0] load_select;
   logic [S-1:0] pick_select;
+  logic [S-1:0] move_select;
   logic         load_valid;
   logic [4:0]   load_stream;
+  logic         move_valid;
+  logic [4:0]   move_stream;
   logic         issue_request;
 
   always_comb begin
@@ -257,6 +281,7 @@ module isf_aligner #(
 
   assign issue_request = issue_state == ISSUE_READ && !issue_known;
 
+  // A move without room is not taken, and its pick stays pending.
   logic [2:0]   op_kind;
   logic [4:0]   op_stream;
   logic [38:0]  op_frame;
@@ -280,6 +305,9 @@ module isf_aligner #(
     end else if (pick_valid) begin
       op_kind   = OP_EVENT;
       op_stream = pick_stream;
+    end else if (move_valid && room_one) begin
+      op_kind   = OP_MOVE;
+      op_stream = move_stream;
     end
   end
 
@@ -288,11 +316,13 @@ module isf_aligner #(
   logic         use_flush;
   logic         use_load;
   logic         use_pick;
+  logic         use_move;
 
   assign use_issue = issue_request;
   assign use_flush = !issue_request && flush_any;
   assign use_load  = !issue_request && !flush_any && load_valid;
   assign use_pick  = !issue_request && !flush_any && !load_valid && pick_valid;
+  assign use_move  = !issue_request && !flush_any && !load_valid && !pick_valid && move_valid;
 
   always_comb begin
     if (claim_valid) begin
@@ -301,7 +331,8 @@ module isf_aligner #(
       op_select = (issue_select & {S{use_issue}})
                   | (flush_select & {S{use_flush}})
                   | (load_select & {S{use_load}})
-                  | (pick_select & {S{use_pick}});
+                  | (pick_select & {S{use_pick}})
+                  | (move_select & {S{use_move}});
     end
   end
 
@@ -312,6 +343,7 @@ module isf_aligner #(
   logic [S-1:0] read_select;
   logic         bypass;
   logic         sel_open;
+  logic [1:0]   sel_held;
   record_t      sel;
 
   assign read_select = op_select & ~write_enable;
@@ -319,9 +351,11 @@ module isf_aligner #(
 
   always_comb begin
     sel_open = bypass & write_open;
+    sel_held = write_held & {2{bypass}};
     sel      = write_record & {$bits(record_t){bypass}};
     for (int s = 0; s < S; s++) begin
       sel_open = sel_open | (stream_open[s] & read_select[s]);
+      sel_held = sel_held | (stream_held[s] & {2{read_select[s]}});
       sel      = sel | (record[s] & {$bits(record_t){read_select[s]}});
     end
   end
@@ -332,6 +366,7 @@ module isf_aligner #(
   logic [38:0]  frame_less_two;
   logic [38:0]  base_plus_one;
   logic [38:0]  base_plus_two;
+  logic [38:0]  held_plus_one;
   logic         frame_late;
   logic         frame_zero;
   logic         frame_one;
@@ -344,6 +379,7 @@ module isf_aligner #(
   assign frame_less_two = claim_frame - 39'd2;
   assign base_plus_one  = sel.base + 39'd1;
   assign base_plus_two  = sel.base + 39'd2;
+  assign held_plus_one  = sel.held_frame + 39'd1;
   assign frame_late     = op_frame < sel.base;
   assign frame_zero     = op_frame == sel.base;
   assign frame_one      = frame_less_one == sel.base;
@@ -352,6 +388,8 @@ module isf_aligner #(
   logic         base_parity;
   logic [7:0]   bn_mask;
   logic         next_complete;
+  logic         next_done;
+  logic         hold_any;
 
   assign base_parity = sel.base[0];
 
@@ -361,18 +399,12 @@ module isf_aligner #(
     end
   end
 
+  // A held entry keeps its received bits, so outside the claim, which never
+  // closes while its stream holds a frame, the successor counts as complete
+  // only when it is not held.
   assign next_complete = (sel.received[!base_parity] & bn_mask) == bn_mask;
-
-  // queue room, counting the frames the write stage adds
-  logic [3:0]   queue_used;
-  logic         room_one;
-  logic         room_two;
-  logic [2:0]   queue_tail;
-
-  assign queue_used = queue_count + 4'(write_close_base) + 4'(write_close_next);
-  assign room_one   = queue_used <= 4'(QUEUE - 1);
-  assign room_two   = queue_used <= 4'(QUEUE - 2);
-  assign queue_tail = queue_head + queue_used[2:0];
+  assign next_done     = next_complete && !sel_held[!base_parity];
+  assign hold_any      = sel_held != '0;
 
   // claim and event details
   logic         claim_parity;
@@ -400,7 +432,6 @@ module isf_aligner #(
   // decision
   logic         close_base;
   logic         close_next;
-  logic         flushed_next;
   logic         set_base;
   logic [38:0]  new_base;
   logic         new_open;
@@ -415,7 +446,6 @@ module isf_aligner #(
   always_comb begin
     close_base    = 1'b0;
     close_next    = 1'b0;
-    flushed_next  = !next_complete;
     set_base      = 1'b0;
     new_base      = base_plus_one;
     new_open      = sel_open;
@@ -431,7 +461,7 @@ module isf_aligner #(
 
       OP_CLAIM: begin
         if (!sel_open) begin
-          if (free_any) begin
+          if (free_any && !hold_any) begin
             accept   = 1'b1;
             new_open = 1'b1;
             set_base = 1'b1;
@@ -442,22 +472,26 @@ module isf_aligner #(
         end else if (frame_late) begin
           reject_reason = 2'd1;
         end else if (frame_zero || frame_one) begin
-          if (claim_taken) begin
+          if (hold_any && !sel.opened[claim_parity]) begin
+            reject_reason = 2'd2;
+          end else if (claim_taken) begin
             reject_reason = 2'd1;
           end else if (!free_any) begin
             reject_reason = 2'd2;
           end else begin
             accept = 1'b1;
           end
+        end else if (hold_any) begin
+          reject_reason = 2'd2;
         end else if (frame_two && !next_complete) begin
           // F+2 closes the base only
           if (!room_one) begin
             reject_reason = 2'd2;
           end else begin
-            close_base = 1'b1;
-            set_base   = 1'b1;
-            new_base   = frame_less_one;
-            accept     = free_any;
+            close_base    = 1'b1;
+            set_base      = 1'b1;
+            new_base      = frame_less_one;
+            accept        = free_any;
             reject_reason = free_any ? 2'd0 : 2'd2;
           end
         end else begin
@@ -465,40 +499,33 @@ module isf_aligner #(
           if (!room_two) begin
             reject_reason = 2'd2;
           end else begin
-            close_base = 1'b1;
-            close_next = 1'b1;
-            set_base   = 1'b1;
-            new_base   = frame_two ? claim_frame : frame_less_one;
-            accept     = free_any;
+            close_base    = 1'b1;
+            close_next    = 1'b1;
+            set_base      = 1'b1;
+            new_base      = frame_two ? claim_frame : frame_less_one;
+            accept        = free_any;
             reject_reason = free_any ? 2'd0 : 2'd2;
           end
         end
       end
 
       OP_FLUSH: begin
-        if (!sel_open || frame_late) begin
-          pop_flush = 1'b1;
-        end else if (frame_zero && !next_complete) begin
-          if (room_one) begin
-            pop_flush  = 1'b1;
-            close_base = 1'b1;
-            set_base   = 1'b1;
-            new_base   = base_plus_one;
-          end
-        end else if (room_two) begin
-          pop_flush  = 1'b1;
+        pop_flush = 1'b1;
+        if (sel_open && !frame_late) begin
           close_base = 1'b1;
-          close_next = 1'b1;
           set_base   = 1'b1;
-          new_base   = frame_zero ? base_plus_two : frame_plus_one;
+          if (frame_zero && !next_done) begin
+            new_base = base_plus_one;
+          end else begin
+            close_next = 1'b1;
+            new_base   = frame_zero ? base_plus_two : frame_plus_one;
+          end
         end
       end
 
       OP_LOAD: begin
-        if (!sel_open) begin
-          clear_load = 1'b1;
-        end else if (room_two) begin
-          clear_load = 1'b1;
+        clear_load = 1'b1;
+        if (sel_open) begin
           close_base = 1'b1;
           close_next = 1'b1;
           new_open   = 1'b0;
@@ -506,24 +533,17 @@ module isf_aligner #(
       end
 
       OP_EVENT: begin
-        if (pick_discard) begin
-          event_done = 1'b1;
+        event_done = 1'b1;
+        if (pick_discard || pick_owner != WAIT_OK) begin
           event_free = 1'b1;
-        end else if (pick_owner == WAIT_OK) begin
-          if (!event_completes) begin
-            event_done  = 1'b1;
-            event_frame = 1'b1;
-          end else if (next_complete ? room_two : room_one) begin
-            event_done   = 1'b1;
-            close_base   = 1'b1;
-            close_next   = next_complete;
-            flushed_next = 1'b0;
-            set_base     = 1'b1;
-            new_base     = next_complete ? base_plus_two : base_plus_one;
-          end
         end else begin
-          event_done = 1'b1;
-          event_free = 1'b1;
+          event_frame = 1'b1;
+          if (event_completes) begin
+            close_base = 1'b1;
+            close_next = next_done;
+            set_base   = 1'b1;
+            new_base   = next_done ? base_plus_two : base_plus_one;
+          end
         end
       end
 
@@ -532,10 +552,22 @@ module isf_aligner #(
     endcase
   end
 
-  // closed parities
+  // Closed entries leave held ones alone. The frames an operation closes go
+  // into the queue together when it has room for all of them and the stream
+  // holds none, and are held otherwise.
   logic [1:0]   close_hit;
-  logic         event_live;
-  logic         event_received_ok;
+  logic         closing_base;
+  logic         closing_next;
+  logic         close_enter;
+  logic         move_run;
+  logic         move_parity;
+  logic         move_both;
+  logic         enter_first;
+  logic         enter_second;
+  logic         first_parity;
+  logic [1:0]   enter_hit;
+  logic [1:0]   hold_hit;
+  logic [1:0]   new_held;
 
   always_comb begin
     close_hit = '0;
@@ -545,15 +577,46 @@ module isf_aligner #(
     if (close_next) begin
       close_hit[!base_parity] = 1'b1;
     end
+    close_hit = close_hit & ~sel_held;
   end
+
+  assign closing_base = close_base && sel.opened[base_parity];
+  assign closing_next = close_next && sel.opened[!base_parity];
+  assign close_enter  = !hold_any && ((closing_base && closing_next) ? room_two : room_one);
+
+  assign move_run     = op_kind == OP_MOVE;
+  assign move_parity  = sel.held_frame[0];
+  assign move_both    = room_two && sel_held[!move_parity];
+
+  assign enter_first  = move_run || (closing_base && close_enter);
+  assign enter_second = move_run ? move_both : closing_next && close_enter;
+  assign first_parity = move_run ? move_parity : base_parity;
+
+  always_comb begin
+    enter_hit                = '0;
+    enter_hit[first_parity]  = enter_first;
+    enter_hit[!first_parity] = enter_second;
+    hold_hit                 = close_hit & sel.opened & {2{!close_enter}};
+    new_held                 = (sel_held & ~enter_hit) | hold_hit;
+  end
+
+  logic         event_live;
+  logic         event_received_ok;
+  logic         event_readout;
 
   assign event_live        = op_kind == OP_EVENT && event_done && !pick_discard;
   assign event_received_ok = event_live && pick_owner == WAIT_OK;
+  assign event_readout     = event_received_ok && event_completes && close_enter;
 
   // new stream record
   record_t      updated;
   logic [7:0]   close_received [2];
   logic [2:0]   close_first    [2];
+  logic         fresh_open;
+
+  // A refused claim of a stream that is not open must not wipe its held
+  // frames.
+  assign fresh_open = op_kind == OP_CLAIM && !sel_open && !hold_any;
 
   always_comb begin
     updated = sel;
@@ -582,14 +645,27 @@ module isf_aligner #(
       end
     end
 
-    // closed frames and a newly opened stream start empty
+    // closed, queued and moved frames and a newly opened stream start empty
     for (int k = 0; k < 2; k++) begin
-      if (close_hit[k] || (op_kind == OP_CLAIM && !sel_open)) begin
-        updated.received[k] = '0;
-        updated.pending[k]  = '0;
-        updated.mic_fail[k] = '0;
-        updated.opened[k]   = 1'b0;
+      if (close_hit[k] || fresh_open) begin
+        updated.pending[k] = '0;
+        updated.opened[k]  = 1'b0;
       end
+      if ((close_hit[k] && !hold_hit[k]) || enter_hit[k] || fresh_open) begin
+        updated.received[k] = '0;
+        updated.mic_fail[k] = '0;
+      end
+      if (hold_hit[k]) begin
+        updated.held_bn[k] = sel.bn;
+      end
+    end
+
+    // lower held frame
+    if (hold_hit != '0 && !hold_any) begin
+      updated.held_frame = closing_base ? sel.base : base_plus_one;
+    end
+    if (move_run && !move_both) begin
+      updated.held_frame = held_plus_one;
     end
 
     // claim
@@ -614,61 +690,83 @@ module isf_aligner #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_valid      <= 1'b0;
-      write_enable     <= '0;
-      write_claim      <= 1'b0;
-      write_close_base <= 1'b0;
-      write_close_next <= 1'b0;
-      write_close_hit  <= '0;
-      write_event      <= 1'b0;
+      write_valid        <= 1'b0;
+      write_enable       <= '0;
+      write_claim        <= 1'b0;
+      write_enter_first  <= 1'b0;
+      write_enter_second <= 1'b0;
+      write_close_hit    <= '0;
+      write_enter_hit    <= '0;
+      write_event        <= 1'b0;
+      write_move         <= 1'b0;
     end else begin
-      write_valid <= op_write;
-      write_enable <= op_write ? op_select : '0;
-      write_claim      <= accept;
-      write_close_base <= close_base && sel.opened[base_parity];
-      write_close_next <= close_next && sel.opened[!base_parity];
-      write_close_hit  <= close_hit;
-      write_event      <= op_kind == OP_EVENT && event_done;
+      write_valid        <= op_write;
+      write_enable       <= op_write ? op_select : '0;
+      write_claim        <= accept;
+      write_enter_first  <= enter_first;
+      write_enter_second <= enter_second;
+      write_close_hit    <= close_hit;
+      write_enter_hit    <= enter_hit;
+      write_event        <= op_kind == OP_EVENT && event_done;
+      write_move         <= move_run;
     end
   end
 
   always_ff @(posedge clk) begin
     write_stream        <= op_stream;
     write_open          <= new_open;
+    write_held          <= new_held;
     write_record        <= updated;
     write_claim_slot    <= free_slot;
     write_claim_parity  <= claim_parity;
     write_claim_burst   <= claim_burst[2:0];
     write_event_slot    <= pick_slot;
     write_event_free    <= event_free;
-    write_event_frame   <= event_frame;
-    write_event_readout <= event_received_ok && event_completes;
+    write_event_frame   <= event_frame && !event_readout;
+    write_event_readout <= event_readout;
     write_tail          <= queue_tail;
-    write_base          <= sel.base;
-    write_base_next     <= base_plus_one;
-    write_bn            <= sel.bn;
-    write_base_parity   <= base_parity;
-    write_flushed_next  <= flushed_next;
+    write_base          <= move_run ? sel.held_frame : sel.base;
+    write_first_parity  <= first_parity;
     for (int k = 0; k < 2; k++) begin
+      write_bn[k]       <= move_run ? sel.held_bn[k] : sel.bn;
       write_received[k] <= close_received[k];
       write_mic_fail[k] <= sel.mic_fail[k];
       write_first[k]    <= close_first[k];
     end
   end
 
+  // The second frame is always the first one's successor, held or not.
+  assign write_base_next = write_base + 39'd1;
+
   always_comb begin
-    write_close_tag[0] = write_base_parity ? write_tail + 3'(write_close_base) : write_tail;
-    write_close_tag[1] = write_base_parity ? write_tail : write_tail + 3'(write_close_base);
+    write_enter_tag[0] = write_first_parity ? write_tail + 3'(write_enter_first) : write_tail;
+    write_enter_tag[1] = write_first_parity ? write_tail : write_tail + 3'(write_enter_first);
+  end
+
+  // flushed bit from the BN each entry closed with
+  logic [7:0] write_bn_mask [2];
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      for (int b = 0; b < 8; b++) begin
+        write_bn_mask[k][b] = 4'(b) < write_bn[k];
+      end
+      write_flushed[k] = (write_received[k] & write_bn_mask[k]) != write_bn_mask[k];
+    end
   end
 
   // stream records
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stream_open <= '0;
+      for (int s = 0; s < S; s++) begin
+        stream_held[s] <= '0;
+      end
     end else begin
       for (int s = 0; s < S; s++) begin
         if (write_enable[s]) begin
           stream_open[s] <= write_open;
+          stream_held[s] <= write_held;
         end
       end
     end
@@ -740,14 +838,78 @@ module isf_aligner #(
     load_stream <= clear_load ? load_after_stream : load_first_stream;
   end
 
+  // Next move, picked round robin from the streams that hold frames, starting
+  // after the stream that moved last. The held bits change only in the write
+  // stage, so a stream whose move is decided now or is being written is left
+  // out, or its pick could find nothing held.
+  logic [S-1:0] held_streams;
+  logic [S-1:0] move_left;
+  logic [S-1:0] move_upper;
+  logic [S-1:0] move_above;
+  logic [S-1:0] move_after;
+  logic [S-1:0] move_low;
+  logic [S-1:0] move_high;
+  logic [4:0]   move_low_stream;
+  logic [4:0]   move_high_stream;
+
+  always_comb begin
+    for (int s = 0; s < S; s++) begin
+      held_streams[s] = stream_held[s] != '0;
+    end
+  end
+
+  assign move_left  = held_streams & ~(move_select & {S{move_run}}) & ~(write_enable & {S{write_move}});
+  assign move_upper = move_left & move_above;
+
+  always_comb begin
+    move_low         = '0;
+    move_high        = '0;
+    move_low_stream  = '0;
+    move_high_stream = '0;
+    for (int s = S - 1; s >= 0; s--) begin
+      if (move_left[s]) begin
+        move_low        = S'(1) << s;
+        move_low_stream = 5'(s);
+      end
+      if (move_upper[s]) begin
+        move_high        = S'(1) << s;
+        move_high_stream = 5'(s);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < S; s++) begin
+      move_after[s] = (move_select & ~({S{1'b1}} << s)) != '0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      move_valid  <= 1'b0;
+      move_select <= '0;
+      move_above  <= '1;
+    end else begin
+      move_valid  <= move_left != '0;
+      move_select <= move_upper != '0 ? move_high : move_low;
+      if (move_run) begin
+        move_above <= move_after;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    move_stream <= move_upper != '0 ? move_high_stream : move_low_stream;
+  end
+
   // ===========================================================================
   // Frame queue
   // ===========================================================================
 
-  // The base frame goes to the tail and its successor right behind it.
+  // The lower frame goes to the tail and its successor right behind it.
   logic [2:0] write_tail_next;
 
-  assign write_tail_next = write_tail + 3'(write_close_base);
+  assign write_tail_next = write_tail + 3'(write_enter_first);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -755,32 +917,29 @@ module isf_aligner #(
       queue_count <= '0;
     end else begin
       queue_head  <= queue_head + 3'(frame_release);
-      queue_count <= queue_count + 4'(write_close_base) + 4'(write_close_next) - 4'(frame_release);
+      queue_count <= queue_count + 4'(write_enter_first) + 4'(write_enter_second) - 4'(frame_release);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < QUEUE; j++) begin
-      if (write_close_base && write_tail == 3'(j)) begin
+      if (write_enter_first && write_tail == 3'(j)) begin
         queue_stream[j]   <= write_stream;
         queue_frame[j]    <= write_base;
-        queue_flushed[j]  <= 1'b1;
-        queue_bn[j]       <= write_bn;
-        queue_received[j] <= write_received[write_base_parity];
-        queue_mic_fail[j] <= write_mic_fail[write_base_parity];
-        queue_first[j]    <= write_first[write_base_parity];
-        if (write_event_readout) begin
-          queue_flushed[j] <= 1'b0;
-        end
+        queue_flushed[j]  <= write_flushed[write_first_parity];
+        queue_bn[j]       <= write_bn[write_first_parity];
+        queue_received[j] <= write_received[write_first_parity];
+        queue_mic_fail[j] <= write_mic_fail[write_first_parity];
+        queue_first[j]    <= write_first[write_first_parity];
       end
-      if (write_close_next && write_tail_next == 3'(j)) begin
+      if (write_enter_second && write_tail_next == 3'(j)) begin
         queue_stream[j]   <= write_stream;
         queue_frame[j]    <= write_base_next;
-        queue_flushed[j]  <= write_flushed_next;
-        queue_bn[j]       <= write_bn;
-        queue_received[j] <= write_received[!write_base_parity];
-        queue_mic_fail[j] <= write_mic_fail[!write_base_parity];
-        queue_first[j]    <= write_first[!write_base_parity];
+        queue_flushed[j]  <= write_flushed[!write_first_parity];
+        queue_bn[j]       <= write_bn[!write_first_parity];
+        queue_received[j] <= write_received[!write_first_parity];
+        queue_mic_fail[j] <= write_mic_fail[!write_first_parity];
+        queue_first[j]    <= write_first[!write_first_parity];
       end
     end
   end
@@ -1092,11 +1251,21 @@ module isf_aligner #(
   // Slot table update
   // ===========================================================================
 
+  // A closed frame discards its pending slots at once, but its FRAME slots
+  // pass to the read-out only when the frame enters the queue, which for a
+  // held frame is at its move. The slot of the event in the write stage is
+  // already settled by the event itself.
+  logic [SLOTS-1:0] slot_in_write;
   logic [SLOTS-1:0] slot_closed;
+  logic [SLOTS-1:0] slot_entered;
 
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
-      slot_closed[i] = write_valid && slot_stream[i] == write_stream && write_close_hit[slot_parity[i]];
+      slot_in_write[i] = write_valid && slot_stream[i] == write_stream;
+      slot_closed[i]   = slot_in_write[i] && write_close_hit[slot_parity[i]]
+                         && !(write_event && write_event_slot == 5'(i));
+      slot_entered[i]  = slot_in_write[i] && write_enter_hit[slot_parity[i]]
+                         && (slot_owner[i] == FRAME || (write_event_readout && write_event_slot == 5'(i)));
     end
   end
 
@@ -1116,12 +1285,14 @@ module isf_aligner #(
         end
 
         // frames closed by the operation
-        if (slot_closed[i]) begin
-          if (slot_owner[i] == FRAME || (write_event_readout && write_event_slot == 5'(i))) begin
-            slot_owner[i] <= READOUT;
-          end else if (slot_owner[i] != FREE && slot_owner[i] != READOUT && !slot_discard[i]) begin
-            slot_discard[i] <= 1'b1;
-          end
+        if (slot_closed[i] && slot_owner[i] != FREE && slot_owner[i] != FRAME && slot_owner[i] != READOUT
+            && !slot_discard[i]) begin
+          slot_discard[i] <= 1'b1;
+        end
+
+        // frames entering the queue
+        if (slot_entered[i]) begin
+          slot_owner[i] <= READOUT;
         end
 
         // slot event
@@ -1175,8 +1346,8 @@ module isf_aligner #(
         slot_parity[i] <= write_claim_parity;
         slot_burst[i]  <= write_claim_burst;
       end
-      if (slot_closed[i] && (slot_owner[i] == FRAME || (write_event_readout && write_event_slot == 5'(i)))) begin
-        slot_tag[i] <= write_close_tag[slot_parity[i]];
+      if (slot_entered[i]) begin
+        slot_tag[i] <= write_enter_tag[slot_parity[i]];
       end
     end
   end
@@ -1219,6 +1390,7 @@ module isf_aligner #(
   logic [S-1:0] flush_decoded;
   logic [S-1:0] load_decoded;
   logic [S-1:0] pick_decoded;
+  logic [S-1:0] move_decoded;
 
   always_comb begin
     for (int s = 0; s < S; s++) begin
@@ -1226,6 +1398,7 @@ module isf_aligner #(
       flush_decoded[s] = flush_fifo_stream[0] == 5'(s);
       load_decoded[s]  = load_stream == 5'(s);
       pick_decoded[s]  = pick_stream == 5'(s);
+      move_decoded[s]  = move_stream == 5'(s);
     end
   end
 
@@ -1235,6 +1408,18 @@ module isf_aligner #(
       assert (!(flush_any && flush_select != flush_decoded));
       assert (!(load_valid && (load_select != load_decoded || (load_select & load_pending) == '0)));
       assert (!(pick_valid && pick_select != pick_decoded));
+      assert (!(move_valid && (move_select != move_decoded || (move_select & held_streams) == '0)));
+    end
+  end
+
+  // held frames
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(write_valid && (write_record.opened & write_held) != '0));
+      assert (!(write_valid && write_held != '0 && !write_held[write_record.held_frame[0]]));
+      assert (!(move_run && !sel_held[move_parity]));
+      assert (!(accept && sel_held[claim_parity]));
+      assert (!(queue_used > 4'(QUEUE)));
     end
   end
 
