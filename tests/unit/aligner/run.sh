@@ -18,7 +18,8 @@ verilator --binary --timing -j 2 --assert -Wno-fatal -Wno-lint -Wno-style \
 grep -q "^PASS" run.log
 
 # Every test must catch its own wrong expectation.
-for name in claim crc mic complete flush two backpressure exhaust bypass reload queue; do
+for name in claim crc mic complete flush two backpressure exhaust bypass reload queue \
+            held fifo refuse move reloadheld resetheld; do
   if ./obj_dir/tb +break=$name | grep -q "^PASS"; then
     echo "FAIL: +break=$name passed"
     exit 1

@@ -349,9 +349,12 @@ module tb_aligner;
   endtask
 
   bit backpressure = 1'b0;
+  bit stall = 1'b0;
 
   always @(posedge clk) begin
-    if (backpressure) begin
+    if (stall) begin
+      m_axis_tready <= 1'b0;
+    end else if (backpressure) begin
       m_axis_tready <= ($urandom_range(0, 2) == 0);
     end else begin
       m_axis_tready <= 1'b1;
@@ -367,15 +370,16 @@ module tb_aligner;
     end
   end
 
-  // tvalid must hold with stable data until the beat is taken
+  // tvalid must hold with stable data until the beat is taken, except
+  // across a reset
   logic        held_valid = 1'b0;
   logic [63:0] held_data;
 
   always @(posedge clk) begin
-    if (held_valid && !(m_axis_tvalid && m_axis_tdata == held_data)) begin
+    if (rst_n && held_valid && !(m_axis_tvalid && m_axis_tdata == held_data)) begin
       fail("beat changed under back-pressure");
     end
-    held_valid <= m_axis_tvalid && !m_axis_tready;
+    held_valid <= rst_n && m_axis_tvalid && !m_axis_tready;
     held_data  <= m_axis_tdata;
   end
 
@@ -434,6 +438,29 @@ module tb_aligner;
       fail($sformatf("%s: got %0d, expected %0d", what, got, want));
     end
   endtask
+
+  // moves of held frames, by the number of frames they moved
+  int moves_one = 0;
+  int moves_two = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && u_aligner.write_move) begin
+      if (u_aligner.write_enter_second) begin
+        moves_two++;
+      end else begin
+        moves_one++;
+      end
+    end
+  end
+
+  function automatic int held_frames();
+    int count;
+    count = 0;
+    for (int s = 0; s < S; s++) begin
+      count += $countones(u_aligner.stream_held[s]);
+    end
+    return count;
+  endfunction
 
   // ===========================================================================
   // Tests
@@ -678,6 +705,262 @@ module tb_aligner;
   endtask
 
   // ===========================================================================
+  // Read-out stall
+  // ===========================================================================
+
+  // Streams 8 to 15 each open a frame with one of its two bursts while the
+  // queue is empty, and their flushes fill the queue once the read-out has
+  // stopped.
+  int fill_frame = 5000;
+
+  task automatic fill_open();
+    for (int s = 8; s < S; s++) begin
+      send_pdu(s, fill_frame, 0, 2, 1'b1, 4, 1'b0, 60 + s, 7000 + s, ok, slot, reason);
+      if (!ok) fail("claim of a filling frame refused");
+    end
+  endtask
+
+  task automatic fill_close();
+    step(60);
+    stall = 1'b1;
+    step(2);
+    for (int s = 8; s < S; s++) begin
+      pdus = '{'{0, 4, 1'b0, 60 + s, 2 * fill_frame, 60 + s}};
+      expect_frame(s, fill_frame, 1'b1, 2, 8'b01, 8'b0, 7000 + s, pdus);
+      flush(s, fill_frame);
+    end
+    step(10);
+    check_value("frame queue full", u_aligner.queue_count, 8);
+    fill_frame += 10;
+  endtask
+
+  // base of a stream set to the given frame
+  task automatic rebase(int stream, longint frame);
+    flush(stream, frame - 1);
+    step(2);
+  endtask
+
+  // read-out runs until the given number of frames has been sent
+  task automatic release_frames(int count);
+    int target;
+    target = frames_seen + count;
+    stall = 1'b0;
+    while (frames_seen < target) step();
+    stall = 1'b1;
+  endtask
+
+  // A frame that completes against a full queue is held, and its flush,
+  // arriving later, finds it closed, so it is sent complete.
+  task automatic test_held_complete();
+    int at_start;
+    at_start = frames_complete;
+    fill_open();
+    rebase(1, 6000);
+    fill_close();
+    send_pdu(1, 6000, 0, 2, 1'b1, 10, 1'b0, 70, 7100, ok, slot, reason);
+    send_pdu(1, 6000, 1, 2, 1'b1, 12, 1'b1, 71, 7200, ok, slot, reason);
+    step(40);
+    check_value("frame held", u_aligner.stream_held[1] != 2'b00, 1);
+    flush(1, 6000);
+    step(10);
+    pdus = '{'{0, 10, 1'b0, 70, 12000, 70}, '{1, 12, 1'b1, 71, 12001, 71}};
+    expect_frame(1, 6000, wrong("held") ? 1'b1 : 1'b0, 2, 8'b11, 8'b0, 7100, pdus);
+    stall = 1'b0;
+    drain_and_check(2000);
+    check_value("frames complete", frames_complete - at_start, 1);
+    check_value("free count after the held frame", free_count, 32);
+  endtask
+
+  // Ten flushes in consecutive cycles against a full queue, each closing a
+  // frame or nothing, leave the flush queue at the speed of the lane.
+  task automatic test_flush_burst();
+    fill_open();
+    for (int s = 0; s < 8; s++) begin
+      rebase(s, 6100);
+      send_pdu(s, 6100, 0, 2, 1'b1, 6, 1'b0, 80 + s, 7300 + s, ok, slot, reason);
+      send_pdu(s, 6101, 0, 2, 1'b1, 6, 1'b0, 90 + s, 7400 + s, ok, slot, reason);
+    end
+    fill_close();
+    for (int s = 0; s < 8; s++) begin
+      pdus = '{'{0, 6, 1'b0, 80 + s, 12200, 80 + s}};
+      expect_frame(s, 6100, 1'b1, 2, 8'b01, 8'b0, 7300 + s, pdus);
+      flush(s, 6100);
+    end
+    for (int s = 0; s < 2; s++) begin
+      pdus = '{'{0, 6, 1'b0, 90 + s, 12202, 90 + s}};
+      expect_frame(s, 6101, 1'b1, 2, 8'b01, 8'b0, 7400 + s, pdus);
+      flush(s, 6101);
+    end
+    step(4);
+    check_value("flush queue drained during the stall", u_aligner.flush_count, wrong("fifo") ? 1 : 0);
+    check_value("frames held", held_frames(), 10);
+    stall = 1'b0;
+    step(20);
+    for (int s = 2; s < 8; s++) begin
+      pdus = '{'{0, 6, 1'b0, 90 + s, 12202, 90 + s}};
+      expect_frame(s, 6101, 1'b1, 2, 8'b01, 8'b0, 7400 + s, pdus);
+      flush(s, 6101);
+    end
+    drain_and_check(3000);
+    check_value("free count after the flush burst", free_count, 32);
+  endtask
+
+  // While stream 3 holds frame F, claims that would open F+2 or F+3 are
+  // refused as slot overflows and a claim into the open F+1 is taken, and
+  // the frame that it completes is held as well.
+  task automatic test_refused_claim();
+    fill_open();
+    rebase(3, 6200);
+    send_pdu(3, 6200, 0, 2, 1'b1, 8, 1'b0, 100, 7500, ok, slot, reason);
+    send_pdu(3, 6201, 0, 2, 1'b1, 8, 1'b0, 101, 7600, ok, slot, reason);
+    fill_close();
+    flush(3, 6200);
+    step(4);
+    check_value("frame held", u_aligner.stream_held[3] != 2'b00, 1);
+    claim(3, 6202, 0, 2, ok, slot, reason);
+    check_value("claim opening F+2", ok, wrong("refuse") ? 1 : 0);
+    check_value("claim opening F+2 reason", reason, 2);
+    claim(3, 6203, 0, 2, ok, slot, reason);
+    check_value("claim opening F+3", ok, 0);
+    check_value("claim opening F+3 reason", reason, 2);
+    claim(3, 6200, 1, 2, ok, slot, reason);
+    check_value("claim for the held frame reason", reason, 1);
+    send_pdu(3, 6201, 1, 2, 1'b1, 8, 1'b0, 102, 7700, ok, slot, reason);
+    check_value("claim into the open frame", ok, 1);
+    step(40);
+    check_value("both frames held", u_aligner.stream_held[3], 2'b11);
+    pdus = '{'{0, 8, 1'b0, 100, 12400, 100}};
+    expect_frame(3, 6200, 1'b1, 2, 8'b01, 8'b0, 7500, pdus);
+    pdus = '{'{0, 8, 1'b0, 101, 12402, 101}, '{1, 8, 1'b0, 102, 12403, 102}};
+    expect_frame(3, 6201, 1'b0, 2, 8'b11, 8'b0, 7600, pdus);
+    stall = 1'b0;
+    drain_and_check(2000);
+    send_pdu(3, 6202, 0, 1, 1'b1, 8, 1'b0, 103, 7800, ok, slot, reason);
+    check_value("claim after the move", ok, 1);
+    pdus = '{'{0, 8, 1'b0, 103, 6202, 103}};
+    expect_frame(3, 6202, 1'b0, 1, 8'b1, 8'b0, 7800, pdus);
+    drain_and_check();
+    check_value("free count after the refused claims", free_count, 32);
+  endtask
+
+  // Streams 4 and 5 hold two frames each. One release moves one frame, and
+  // two releases while claims hold the lane let one move take two frames.
+  task automatic test_move();
+    int ones;
+    int twos;
+    fill_open();
+    for (int s = 4; s < 6; s++) begin
+      rebase(s, 6300);
+      send_pdu(s, 6300, 0, 2, 1'b1, 5, 1'b0, 110 + s, 7900 + s, ok, slot, reason);
+      send_pdu(s, 6301, 1, 2, 1'b1, 5, 1'b0, 120 + s, 8000 + s, ok, slot, reason);
+    end
+    rebase(6, 6300);
+    fill_close();
+    for (int s = 4; s < 6; s++) begin
+      pdus = '{'{0, 5, 1'b0, 110 + s, 12600, 110 + s}};
+      expect_frame(s, 6300, 1'b1, 2, 8'b01, 8'b0, 7900 + s, pdus);
+      pdus = '{'{1, 5, 1'b0, 120 + s, 12603, 120 + s}};
+      expect_frame(s, 6301, 1'b1, 2, 8'b10, 8'b0, 8000 + s, pdus);
+      flush(s, 6301);
+    end
+    step(4);
+    check_value("stream 4 holds two frames", u_aligner.stream_held[4], 2'b11);
+    check_value("stream 5 holds two frames", u_aligner.stream_held[5], 2'b11);
+    ones = moves_one;
+    twos = moves_two;
+
+    // room for one
+    release_frames(1);
+    step(10);
+    check_value("moves of one frame", moves_one - ones, 1);
+    check_value("moves of two frames", moves_two - twos, 0);
+    check_value("frames held after one release", held_frames(), 3);
+    check_value("frame queue full again", u_aligner.queue_count, 8);
+
+    // room for two
+    claim_valid  = 1'b1;
+    claim_stream = 5'd6;
+    claim_frame  = 39'd10;
+    claim_burst  = 4'd0;
+    claim_bn     = 4'd1;
+    release_frames(2);
+    step(2);
+    check_value("no move while the lane is busy", moves_one - ones + moves_two - twos, 1);
+    claim_valid = 1'b0;
+    step(10);
+    check_value("moves of two frames", moves_two - twos, wrong("move") ? 0 : 1);
+    check_value("frames held after two releases", held_frames(), 1);
+    check_value("frame queue full after the move", u_aligner.queue_count, 8);
+    stall = 1'b0;
+    drain_and_check(3000);
+    check_value("frames held after the read-out", held_frames(), 0);
+    check_value("free count after the moves", free_count, 32);
+  endtask
+
+  // A reload closes the open frame beside a held one, both are held, and
+  // the stream refuses to open again until they have moved.
+  task automatic test_reload_held();
+    fill_open();
+    rebase(7, 6400);
+    send_pdu(7, 6400, 0, 2, 1'b1, 7, 1'b0, 130, 8100, ok, slot, reason);
+    send_pdu(7, 6401, 0, 2, 1'b1, 7, 1'b0, 131, 8200, ok, slot, reason);
+    fill_close();
+    flush(7, 6400);
+    stream_load = S'(1) << 7;
+    step();
+    stream_load = '0;
+    step(10);
+    check_value("both frames held", u_aligner.stream_held[7], 2'b11);
+    check_value("stream closed by the reload", u_aligner.stream_open[7], 0);
+    claim(7, 6500, 0, 1, ok, slot, reason);
+    check_value("claim while held after the reload", ok, wrong("reloadheld") ? 1 : 0);
+    check_value("claim while held after the reload reason", reason, 2);
+    pdus = '{'{0, 7, 1'b0, 130, 12800, 130}};
+    expect_frame(7, 6400, 1'b1, 2, 8'b01, 8'b0, 8100, pdus);
+    pdus = '{'{0, 7, 1'b0, 131, 12802, 131}};
+    expect_frame(7, 6401, 1'b1, 2, 8'b01, 8'b0, 8200, pdus);
+    stall = 1'b0;
+    drain_and_check(2000);
+    send_pdu(7, 6500, 0, 1, 1'b1, 7, 1'b0, 132, 8300, ok, slot, reason);
+    check_value("claim after the move", ok, 1);
+    pdus = '{'{0, 7, 1'b0, 132, 6500, 132}};
+    expect_frame(7, 6500, 1'b0, 1, 8'b1, 8'b0, 8300, pdus);
+    drain_and_check();
+    check_value("free count after the reload", free_count, 32);
+  endtask
+
+  // A core reset clears held frames, the frame queue and the slots.
+  task automatic test_reset_held();
+    fill_open();
+    rebase(2, 6600);
+    send_pdu(2, 6600, 0, 2, 1'b1, 9, 1'b0, 140, 8400, ok, slot, reason);
+    send_pdu(2, 6601, 1, 2, 1'b1, 9, 1'b0, 141, 8500, ok, slot, reason);
+    fill_close();
+    flush(2, 6601);
+    step(4);
+    check_value("both frames held", u_aligner.stream_held[2], 2'b11);
+    rst_n = 1'b0;
+    step(3);
+    rst_n = 1'b1;
+    step(3);
+    for (int s = 0; s < S; s++) begin
+      expected[s].delete();
+    end
+    frame_beats.delete();
+    check_value("frames held after reset", held_frames(), 0);
+    check_value("frame queue after reset", u_aligner.queue_count, 0);
+    check_value("tvalid after reset", m_axis_tvalid, 0);
+    check_value("free count after reset", free_count, wrong("resetheld") ? 31 : 32);
+    stall = 1'b0;
+    send_pdu(2, 20, 0, 1, 1'b1, 9, 1'b0, 142, 8600, ok, slot, reason);
+    check_value("claim after reset", ok, 1);
+    pdus = '{'{0, 9, 1'b0, 142, 20, 142}};
+    expect_frame(2, 20, 1'b0, 1, 8'b1, 8'b0, 8600, pdus);
+    drain_and_check();
+    check_value("free count after the frame", free_count, 32);
+  endtask
+
+  // ===========================================================================
   // Main
   // ===========================================================================
 
@@ -699,6 +982,12 @@ module tb_aligner;
     test_name = "bypass";       test_back_to_back();
     test_name = "reload";       test_reload();
     test_name = "queue";        test_flush_queue();
+    test_name = "held";         test_held_complete();
+    test_name = "fifo";         test_flush_burst();
+    test_name = "refuse";       test_refused_claim();
+    test_name = "move";         test_move();
+    test_name = "reloadheld";   test_reload_held();
+    test_name = "resetheld";    test_reset_held();
 
     $display("frames %0d, jobs %0d, MIC failures %0d, complete %0d, flushed %0d",
              frames_seen, jobs_seen, mic_failures, frames_complete, frames_flushed);
