@@ -101,8 +101,7 @@ module isf_aligner #(
 
   // Open frames are base and base + 1, and the bit vectors are indexed by
   // frame number parity. A closed frame that finds no room in the frame
-  // queue keeps its entry as a held frame, with the BN it closed with, and
-  // held_frame numbers the lower of the held frames.
+  // queue keeps its entry as a held frame, with the BN it closed with.
   typedef struct packed {
     logic [38:0]     base;
     logic [3:0]      bn;
@@ -111,7 +110,6 @@ module isf_aligner #(
     logic [1:0][7:0] mic_fail;
     logic [1:0][2:0] first;
     logic [1:0]      opened;
-    logic [38:0]     held_frame;
     logic [1:0][3:0] held_bn;
   } record_t;
 
@@ -130,6 +128,7 @@ module isf_aligner #(
   // per stream
   logic [S-1:0] stream_open;
   logic [1:0]   stream_held  [S];
+  logic [38:0]  held_frame   [S];
   record_t      record       [S];
   logic [S-1:0] load_pending;
 
@@ -165,6 +164,8 @@ module isf_aligner #(
   logic [S-1:0] write_enable;
   logic         write_open;
   logic [1:0]   write_held;
+  logic         write_held_load;
+  logic [38:0]  write_held_frame;
   record_t      write_record;
   logic         write_claim;
   logic [4:0]   write_claim_slot;
@@ -271,6 +272,7 @@ module isf_aligner #(
   logic [4:0]   load_stream;
   logic         move_valid;
   logic [4:0]   move_stream;
+  logic [38:0]  move_frame;
   logic         issue_request;
 
   always_comb begin
@@ -336,6 +338,17 @@ module isf_aligner #(
     end
   end
 
+  // The lower held frame is read for the move alone, off the claim's select.
+  // It needs no bypass, since it changes only at a move or when its stream
+  // holds nothing, and neither can be in the write stage for the stream
+  // that moves.
+  always_comb begin
+    move_frame = '0;
+    for (int s = 0; s < S; s++) begin
+      move_frame = move_frame | (held_frame[s] & {39{move_select[s]}});
+    end
+  end
+
   // Stream record, read as an AND-OR over the one-hot select, which maps to
   // about half the cells of a mux tree. The stream in the write stage is
   // masked out of the select and its new record enters the same OR, so that
@@ -366,7 +379,6 @@ module isf_aligner #(
   logic [38:0]  frame_less_two;
   logic [38:0]  base_plus_one;
   logic [38:0]  base_plus_two;
-  logic [38:0]  held_plus_one;
   logic         frame_late;
   logic         frame_zero;
   logic         frame_one;
@@ -379,7 +391,6 @@ module isf_aligner #(
   assign frame_less_two = claim_frame - 39'd2;
   assign base_plus_one  = sel.base + 39'd1;
   assign base_plus_two  = sel.base + 39'd2;
-  assign held_plus_one  = sel.held_frame + 39'd1;
   assign frame_late     = op_frame < sel.base;
   assign frame_zero     = op_frame == sel.base;
   assign frame_one      = frame_less_one == sel.base;
@@ -585,7 +596,7 @@ module isf_aligner #(
   assign close_enter  = !hold_any && ((closing_base && closing_next) ? room_two : room_one);
 
   assign move_run     = op_kind == OP_MOVE;
-  assign move_parity  = sel.held_frame[0];
+  assign move_parity  = move_frame[0];
   assign move_both    = room_two && sel_held[!move_parity];
 
   assign enter_first  = move_run || (closing_base && close_enter);
@@ -599,6 +610,14 @@ module isf_aligner #(
     hold_hit                 = close_hit & sel.opened & {2{!close_enter}};
     new_held                 = (sel_held & ~enter_hit) | hold_hit;
   end
+
+  // Lower held frame, loaded while the stream holds none and at a move. A
+  // close always includes the base when it includes base + 1, so the lower
+  // held frame is the base if that entry is open and base + 1 otherwise,
+  // whatever the decision.
+  logic [38:0]  held_next;
+
+  assign held_next = move_run ? move_frame + 39'd1 : sel.opened[base_parity] ? sel.base : base_plus_one;
 
   logic         event_live;
   logic         event_received_ok;
@@ -645,7 +664,9 @@ module isf_aligner #(
       end
     end
 
-    // closed, queued and moved frames and a newly opened stream start empty
+    // Closed, queued and moved frames and a newly opened stream start empty.
+    // The BN of an entry that is not held follows the stream's, so that it
+    // needs no decision when the entry is held.
     for (int k = 0; k < 2; k++) begin
       if (close_hit[k] || fresh_open) begin
         updated.pending[k] = '0;
@@ -655,17 +676,9 @@ module isf_aligner #(
         updated.received[k] = '0;
         updated.mic_fail[k] = '0;
       end
-      if (hold_hit[k]) begin
+      if (!sel_held[k]) begin
         updated.held_bn[k] = sel.bn;
       end
-    end
-
-    // lower held frame
-    if (hold_hit != '0 && !hold_any) begin
-      updated.held_frame = closing_base ? sel.base : base_plus_one;
-    end
-    if (move_run && !move_both) begin
-      updated.held_frame = held_plus_one;
     end
 
     // claim
@@ -716,6 +729,8 @@ module isf_aligner #(
     write_stream        <= op_stream;
     write_open          <= new_open;
     write_held          <= new_held;
+    write_held_load     <= !hold_any || move_run;
+    write_held_frame    <= held_next;
     write_record        <= updated;
     write_claim_slot    <= free_slot;
     write_claim_parity  <= claim_parity;
@@ -725,7 +740,7 @@ module isf_aligner #(
     write_event_frame   <= event_frame && !event_readout;
     write_event_readout <= event_readout;
     write_tail          <= queue_tail;
-    write_base          <= move_run ? sel.held_frame : sel.base;
+    write_base          <= move_run ? move_frame : sel.base;
     write_first_parity  <= first_parity;
     for (int k = 0; k < 2; k++) begin
       write_bn[k]       <= move_run ? sel.held_bn[k] : sel.bn;
@@ -776,6 +791,9 @@ module isf_aligner #(
     for (int s = 0; s < S; s++) begin
       if (write_enable[s]) begin
         record[s] <= write_record;
+      end
+      if (write_enable[s] && write_held_load) begin
+        held_frame[s] <= write_held_frame;
       end
     end
   end
@@ -1416,7 +1434,8 @@ module isf_aligner #(
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(write_valid && (write_record.opened & write_held) != '0));
-      assert (!(write_valid && write_held != '0 && !write_held[write_record.held_frame[0]]));
+      assert (!(write_valid && write_held_load && write_held != '0 && !write_held[write_held_frame[0]]));
+      assert (!(move_run && write_held_load && (write_enable & move_select) != '0));
       assert (!(move_run && !sel_held[move_parity]));
       assert (!(accept && sel_held[claim_parity]));
       assert (!(queue_used > 4'(QUEUE)));
