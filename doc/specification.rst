@@ -240,14 +240,13 @@ Port 0 and port 1 of a bank never address the same word in one cycle, because on
 9.2 Frames
 ~~~~~~~~~~
 
-The aligner keeps, for every stream, a base frame number B (frames below B are closed) and up to two open frames with consecutive numbers. Each open frame has a received and a pending bit per burst, a MIC-fail bit per burst, and the timestamp of its first received PDU. A claim for (stream, frame F, burst b) is answered as the following table shows.
+The aligner keeps, for every stream, a base frame number B (frames below B are closed) and up to two open frames, B and B + 1. A claim for B is accepted while B + 1 is open, so a burst of B that comes after one of B + 1 is kept. Each open frame has a received and a pending bit per burst, a MIC-fail bit per burst, and the timestamp of its first received PDU. A claim for (stream, frame F, burst b) is answered as the following table shows.
 
 =========================================  ===================================================
 Case                                       Answer
 =========================================  ===================================================
 F < B                                      Late, dropped as duplicate
 F open, burst b received or pending        Duplicate
-F not open, an open frame is above F       Late, dropped as duplicate
 F not open, stream holds a closed frame    Slot overflow (section 9.3)
 F not open, open frames at or below F - 2  Slot overflow
 and no room in the frame queue for the

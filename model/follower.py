@@ -748,9 +748,6 @@ class Follower:
             return 'duplicate (late)'
         frame = self.find(s, number)
         if frame is None:
-            if any(f.number > number for f in state.open):
-                return 'duplicate (late)'
-
             # A claim never waits. It is refused while its stream holds a
             # closed frame, and when the frames it closes find no room.
             what = f'PDU {pdu.index}: claim for frame {number}'

@@ -440,6 +440,15 @@ module isf_aligner #(
     event_completes = pick_parity == base_parity && (event_received & bn_mask) == bn_mask;
   end
 
+  // A claim needs room only for the open frames it closes.
+  logic         room_base;
+  logic         room_both;
+
+  assign room_base = !sel.opened[base_parity] || room_one;
+  assign room_both = (sel.opened[base_parity] && sel.opened[!base_parity]) ? room_two
+                     : (sel.opened[base_parity] || sel.opened[!base_parity]) ? room_one
+                     : 1'b1;
+
   // decision
   logic         close_base;
   logic         close_next;
@@ -496,7 +505,7 @@ module isf_aligner #(
           reject_reason = 2'd2;
         end else if (frame_two && !next_complete) begin
           // F+2 closes the base only
-          if (!room_one) begin
+          if (!room_base) begin
             reject_reason = 2'd2;
           end else begin
             close_base    = 1'b1;
@@ -507,7 +516,7 @@ module isf_aligner #(
           end
         end else begin
           // F+2 with a complete successor, or F+3 and later, closes both
-          if (!room_two) begin
+          if (!room_both) begin
             reject_reason = 2'd2;
           end else begin
             close_base    = 1'b1;
