@@ -105,3 +105,59 @@ F7      The target density was set without a result at      minor     Four densi
 F8      The plan's size, street contents and CCM reach      minor     The specification gives the corrected size and  specification, sections 1 and 2
         still describe the 37,000-cell plan.                          the new street contents.
 ======  ==================================================  ========  ==============================================  ========================================
+
+
+2 Read-out back-pressure change
+-------------------------------
+
+The change that lets every lane operation be decided whatever the read-out does (specification, sections 9.3 and 9.4) was reviewed before its RTL by a reviewer who had only the requirements and the changed plan. Findings P1 to P10 come from that review, and the specification and the interface were changed as stated before the RTL was written. P11 and P12 were found while the RTL was written, as differences between the earlier RTL and section 9.2. The following table gives each failing case, its severity, the fix and the test that covers it.
+
+======  ==================================================  ========  ==============================================  ========================================
+ID      Failing case                                        Severity  Fix                                             Covered by
+======  ==================================================  ========  ==============================================  ========================================
+P1      Interface 5.2 said that a stall changes only the    serious   The property is stated with the refused         model stall_rule and its damaged case,
+        dropped PDUs. A claim refused while frame 10 is               claims. The frames, their order within a        generate.py on stalled scenarios, make
+        held would have closed frame 11, so 11's later MIC            stream and the statistics are those of the      check-stall (all ten cases)
+        result is received instead of discarded and 11 is             same input with ``m_axis_tready`` high and
+        sent with a burst.                                            each refused claim forced to a slot overflow.
+P2      The interface refused every PDU that would close a  serious   Only a claim that would open a frame is         check-stall overflow, aligner unit case
+        frame while its stream holds one, which includes a            refused. A PDU of an open frame is taken, and   of refused claims
+        PDU of an open frame whose result completes it.               a frame that it completes is held as well.
+        Specification 9.2 accepts it.
+P3      Frames 10 (incomplete) and 11 (complete) are open   serious   The closing set of an operation includes a      check-stall cascade, model test of the
+        and the queue has room for one. A claim for 12                complete frame that becomes the lowest open     cascade, RTL assertion on open and held
+        closes 10 and then 11, both are held, 12 opens,               frame. A claim's room check counts it, and a    entries
+        and its flush makes a third held frame.                       stream has at most two frames open or held.
+P4      The interface did not say that a claim which would  serious   Interface 4.4, the STAT6 row and section 7      check-stall overflow and cascade (STAT6
+        close frames is refused when the frame queue is               give both refusals.                             compared)
+        full or while its stream holds a frame (sections
+        4.4, 6.4 and 7).
+P5      Read at the pick, the move's room check lets a      minor     The move's room is taken in its decision stage  RTL assertion that the queue never holds
+        move of one stream and a flush of another fill the            with the write stage counted, and a move        more than eight, aligner unit case of
+        eighth entry together.                                        without room does nothing.                      moves with room for one and two, check-
+                                                                                                                      stall pair
+P6      A lowest-index move pick can keep stream 11's held  minor     The move is picked round robin after the        check-stall streams (12 holding
+        frame waiting while the read-out stays overloaded.            stream that moved last, so each holding stream  streams). No test measures the bound.
+                                                                      is served within ``N_STREAMS`` moves.
+P7      The plan did not say whether held frames move       minor     Moves run regardless of the enables, a core     check-stall toggle and reset, aligner
+        while their stream or CTRL.enable is off, that a              reset clears held frames and the frame queue,   unit cases of a reload and a core reset
+        core reset clears them, or who owns their slots.              and a held frame's slots stay with the frame    with held frames
+                                                                      owner until the move.
+P8      The verification text still described flushes that  minor     Specification 13.1, 13.3 and 13.6 describe the  make check-stall (ten cases)
+        wait for room, and no scenario exercised the                  hold and list the stall cases.
+        refusal, two held frames, a held completion or the
+        move.
+P9      The instant at which STAT7 and STAT8 count a frame  minor     Both count at the frame's last beat.            check-stall complete and fifo (reads
+        was not given, so a read during a stall had no                                                                during the stall)
+        defined result.
+P10     Frames of one stream were said to leave in          minor     They leave in the order closed, which is        None, wording only
+        increasing frame number, which fails across a                 increasing frame number between two enables of
+        reload to a lower event_start.                                the stream.
+P11     With the frame queue full and no open frame in the  serious   The claim's room check counts only the open     aligner unit cases of claims that close
+        stream, the RTL refused a claim for B + 2 or                  frames that it closes.                          nothing or one frame against a full
+        later, which closes nothing and which section 9.2                                                             queue
+        accepts.
+P12     The RTL accepts a claim for base B while B + 1 is   minor     The specification and the model accept it, as   aligner unit case of a claim for B with
+        open, where section 9.2 and the model answered it             the RTL always has. No vector set changes.      B + 1 open
+        as late.
+======  ==================================================  ========  ==============================================  ========================================
