@@ -929,6 +929,170 @@ module tb_aligner;
     check_value("free count after the reload", free_count, 32);
   endtask
 
+  // A stream that is not open ignores a flush, so a complete frame of one
+  // burst opens it first. The flush waits for that PDU's result, which it
+  // would otherwise discard.
+  task automatic open_base(int stream, longint frame, int seed, int timestamp);
+    pdus = '{'{0, 4, 1'b0, seed, frame - 10, seed}};
+    expect_frame(stream, frame - 10, 1'b0, 1, 8'b1, 8'b0, timestamp, pdus);
+    send_pdu(stream, frame - 10, 0, 1, 1'b1, 4, 1'b0, seed, timestamp, ok, slot, reason);
+    step(100);
+    rebase(stream, frame);
+  endtask
+
+  // With the queue full and no frame open, claims for B+2 and B+3 close
+  // nothing, so they are accepted and open their frames.
+  task automatic test_claim_unopened();
+    fill_open();
+
+    // stream 0 moved on by a completion, stream 1 by a flush
+    open_base(0, 7000, 149, 8690);
+    pdus = '{'{0, 4, 1'b0, 150, 7000, 150}};
+    expect_frame(0, 7000, 1'b0, 1, 8'b1, 8'b0, 8700, pdus);
+    send_pdu(0, 7000, 0, 1, 1'b1, 4, 1'b0, 150, 8700, ok, slot, reason);
+    open_base(1, 7010, 151, 8710);
+    fill_close();
+    check_value("frames held before the claims", held_frames(), 0);
+
+    // B+2 on stream 0
+    send_pdu(0, 7003, 0, 2, 1'b1, 6, 1'b0, 152, 8720, ok, slot, reason);
+    check_value("claim for B+2 with no open frame", ok, wrong("unopened") ? 0 : 1);
+    check_value("claim for B+2 with no open frame reason", reason, 0);
+    claim(0, 7003, 0, 2, ok, slot, reason);
+    check_value("second copy into the opened B+2 reason", reason, 1);
+
+    // B+3 on stream 1
+    send_pdu(1, 7013, 0, 2, 1'b1, 6, 1'b0, 153, 8730, ok, slot, reason);
+    check_value("claim for B+3 with no open frame", ok, 1);
+    check_value("claim for B+3 with no open frame reason", reason, 0);
+    claim(1, 7013, 0, 2, ok, slot, reason);
+    check_value("second copy into the opened B+3 reason", reason, 1);
+
+    step(10);
+    check_value("frame queue after the claims", u_aligner.queue_count, 8);
+    check_value("frames held after the claims", held_frames(), 0);
+    pdus = '{'{0, 6, 1'b0, 152, 14006, 152}};
+    expect_frame(0, 7003, 1'b1, 2, 8'b01, 8'b0, 8720, pdus);
+    pdus = '{'{0, 6, 1'b0, 153, 14026, 153}};
+    expect_frame(1, 7013, 1'b1, 2, 8'b01, 8'b0, 8730, pdus);
+    step(40);
+    stall = 1'b0;
+    flush(0, 7003);
+    flush(1, 7013);
+    drain_and_check(2000);
+    check_value("free count after the unopened claims", free_count, 32);
+  endtask
+
+  // With room for one frame, a claim for B+3 closes both entries but only
+  // one of them is open, so it is accepted and that frame enters the queue.
+  task automatic test_claim_single();
+    fill_open();
+
+    // stream 2 has B open, stream 3 has B+1 open
+    open_base(2, 7110, 154, 8800);
+    send_pdu(2, 7110, 0, 2, 1'b1, 5, 1'b0, 155, 8810, ok, slot, reason);
+    open_base(3, 7110, 156, 8820);
+    send_pdu(3, 7111, 0, 2, 1'b1, 5, 1'b0, 157, 8830, ok, slot, reason);
+    fill_close();
+    pdus = '{'{0, 5, 1'b0, 155, 14220, 155}};
+    expect_frame(2, 7110, 1'b1, 2, 8'b01, 8'b0, 8810, pdus);
+    pdus = '{'{0, 5, 1'b0, 157, 14222, 157}};
+    expect_frame(3, 7111, 1'b1, 2, 8'b01, 8'b0, 8830, pdus);
+
+    // B open, room for one
+    release_frames(1);
+    step(10);
+    check_value("frame queue with room for one", u_aligner.queue_count, 7);
+    send_pdu(2, 7113, 0, 2, 1'b1, 6, 1'b0, 158, 8840, ok, slot, reason);
+    check_value("claim for B+3 closing B", ok, wrong("single") ? 0 : 1);
+    check_value("claim for B+3 closing B reason", reason, 0);
+    step(10);
+    check_value("frame queue after closing B", u_aligner.queue_count, 8);
+    check_value("frames held after closing B", held_frames(), 0);
+
+    // B+1 open, room for one
+    release_frames(1);
+    step(10);
+    check_value("frame queue with room for one again", u_aligner.queue_count, 7);
+    send_pdu(3, 7113, 0, 2, 1'b1, 6, 1'b0, 159, 8850, ok, slot, reason);
+    check_value("claim for B+3 closing B+1", ok, 1);
+    check_value("claim for B+3 closing B+1 reason", reason, 0);
+    step(10);
+    check_value("frame queue after closing B+1", u_aligner.queue_count, 8);
+    check_value("frames held after closing B+1", held_frames(), 0);
+
+    pdus = '{'{0, 6, 1'b0, 158, 14226, 158}};
+    expect_frame(2, 7113, 1'b1, 2, 8'b01, 8'b0, 8840, pdus);
+    pdus = '{'{0, 6, 1'b0, 159, 14226, 159}};
+    expect_frame(3, 7113, 1'b1, 2, 8'b01, 8'b0, 8850, pdus);
+    step(40);
+    stall = 1'b0;
+    flush(2, 7113);
+    flush(3, 7113);
+    drain_and_check(2000);
+    check_value("free count after the single-room claims", free_count, 32);
+  endtask
+
+  // With the queue full, claims that would close the open B are refused as
+  // slot overflows and B stays open, so its second burst completes it.
+  task automatic test_claim_full();
+    fill_open();
+    open_base(4, 7210, 160, 8900);
+    send_pdu(4, 7210, 0, 2, 1'b1, 7, 1'b0, 161, 8910, ok, slot, reason);
+    fill_close();
+
+    claim(4, 7212, 0, 2, ok, slot, reason);
+    check_value("claim for B+2 without room", ok, 0);
+    check_value("claim for B+2 without room reason", reason, wrong("full") ? 0 : 2);
+    claim(4, 7213, 0, 2, ok, slot, reason);
+    check_value("claim for B+3 without room", ok, 0);
+    check_value("claim for B+3 without room reason", reason, 2);
+    step(10);
+    check_value("frame queue after the refusals", u_aligner.queue_count, 8);
+    check_value("frames held after the refusals", held_frames(), 0);
+
+    // B still open
+    send_pdu(4, 7210, 1, 2, 1'b1, 7, 1'b0, 162, 8920, ok, slot, reason);
+    check_value("claim into B after the refusals", ok, 1);
+    step(40);
+    check_value("completed B held", u_aligner.stream_held[4] != 2'b00, 1);
+    pdus = '{'{0, 7, 1'b0, 161, 14420, 161}, '{1, 7, 1'b0, 162, 14421, 162}};
+    expect_frame(4, 7210, 1'b0, 2, 8'b11, 8'b0, 8910, pdus);
+    stall = 1'b0;
+    drain_and_check(2000);
+    check_value("free count after the refused claims", free_count, 32);
+  endtask
+
+  // A claim for B after one for B+1 opens B, and the complete B+1 waits for
+  // B, so the two leave in frame order.
+  task automatic test_claim_lower();
+    pdu_t lower [$];
+    pdu_t upper [$];
+    open_base(5, 7310, 163, 9000);
+    lower = '{'{0, 8, 1'b0, 165, 14620, 165}, '{1, 8, 1'b0, 164, 14621, 164}};
+    upper = '{'{0, 8, 1'b0, 166, 14622, 166}, '{1, 8, 1'b0, 167, 14623, 167}};
+    if (wrong("lower")) begin
+      expect_frame(5, 7311, 1'b0, 2, 8'b11, 8'b0, 9030, upper);
+      expect_frame(5, 7310, 1'b0, 2, 8'b11, 8'b0, 9040, lower);
+    end else begin
+      expect_frame(5, 7310, 1'b0, 2, 8'b11, 8'b0, 9040, lower);
+      expect_frame(5, 7311, 1'b0, 2, 8'b11, 8'b0, 9030, upper);
+    end
+
+    send_pdu(5, 7311, 0, 2, 1'b1, 8, 1'b0, 166, 9030, ok, slot, reason);
+    check_value("claim for B+1", ok, 1);
+    send_pdu(5, 7310, 1, 2, 1'b1, 8, 1'b0, 164, 9040, ok, slot, reason);
+    check_value("claim for B while B+1 is open", ok, 1);
+    check_value("claim for B while B+1 is open reason", reason, 0);
+    send_pdu(5, 7311, 1, 2, 1'b1, 8, 1'b0, 167, 9050, ok, slot, reason);
+    check_value("claim completing B+1", ok, 1);
+    step(40);
+    send_pdu(5, 7310, 0, 2, 1'b1, 8, 1'b0, 165, 9060, ok, slot, reason);
+    check_value("claim completing B", ok, 1);
+    drain_and_check();
+    check_value("free count after the lower claim", free_count, 32);
+  endtask
+
   // A core reset clears held frames, the frame queue and the slots.
   task automatic test_reset_held();
     fill_open();
@@ -988,6 +1152,10 @@ module tb_aligner;
     test_name = "move";         test_move();
     test_name = "reloadheld";   test_reload_held();
     test_name = "resetheld";    test_reset_held();
+    test_name = "unopened";     test_claim_unopened();
+    test_name = "single";       test_claim_single();
+    test_name = "full";         test_claim_full();
+    test_name = "lower";        test_claim_lower();
 
     $display("frames %0d, jobs %0d, MIC failures %0d, complete %0d, flushed %0d",
              frames_seen, jobs_seen, mic_failures, frames_complete, frames_flushed);
