@@ -16,8 +16,13 @@ STAMP      := $(PYTHON) flow/stamp.py --skip THREADS
 OPENROAD   := openroad -no_init -no_splash -exit -threads $(THREADS)
 OPENROAD_PY := openroad -python -exit -threads $(THREADS)
 SIGNOFF    := signoff
-CONFIG     := signoff/linnet_isf.toml
-SDC        := constraints/linnet_isf.sdc
+CONFIG     := $(SIGNOFF_CONFIG)
+
+# Block names from design.json: the SDC file and the asynchronous reset ports
+design_key  = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print($(1))')
+SDC        := $(call design_key,d["flow"]["sdc"][0])
+export SDC_FILE    := $(SDC)
+export RESET_PORTS := $(call design_key," ".join(r["port"] for r in [d["reset"]] + (d.get("more_resets") or [])))
 
 RTL_FILES  ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export RTL_FILES
@@ -332,7 +337,6 @@ STALL_CASE_DIR ?= tests/cases/stall
 STALL_CASES    ?= complete fifo
 STALL_SLOT     := errors
 
-design_key    = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print($(1))')
 BENCH_TOP    := $(call design_key,d["bench"]["top"])
 BENCH_FILES  := $(call design_key," ".join(d["bench"]["files"]))
 BENCH_MACROS := $(call design_key," ".join(d["macros"]))

@@ -42,8 +42,9 @@ close $file
 puts "check_flow: $unstitched scan data inputs not stitched yet, not judged"
 
 # Inputs without a delay
-# Only the asynchronous resets have none, and only in the functional mode.
-set asynchronous [expr {$sdc_mode eq "func" ? {rst_n presetn} : {}}]
+# Only the asynchronous resets of design.json have none, and only in the
+# functional mode.
+set asynchronous [expr {$sdc_mode eq "func" ? $::env(RESET_PORTS) : {}}]
 check_setup -verbose -no_input_delay > $report.inputs.txt
 set file [open $report.inputs.txt]
 foreach line [split [read $file] "\n"] {

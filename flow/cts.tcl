@@ -187,7 +187,7 @@ detailed_placement
 # The port budgets count from the mean clock arrival, so the constraints are
 # read again with the tree built.
 set ::clock_tree_built 1
-read_sdc constraints/linnet_isf.sdc
+read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 
 

@@ -32,7 +32,7 @@ def fail(message):
 tcl("source flow/load.tcl")
 tcl(f"read_verilog {result}/synth.v")
 tcl(f"link_design {env['DESIGN']}")
-tcl("read_sdc constraints/linnet_isf.sdc")
+tcl("read_sdc $::env(SDC_FILE)")
 tcl("set_dont_use $kit_dont_use")
 
 block = design.getBlock()

@@ -32,7 +32,7 @@ if {[info exists input_db]} {
   }
   read_db $input_db
   set ::env(SIGNOFF_MODE) $sdc_mode
-  read_sdc constraints/linnet_isf.sdc
+  read_sdc $::env(SDC_FILE)
   set_dont_use $kit_dont_use
   # The kit's per-layer RC, then the values fitted to extraction of this
   # block, which replace those of met1 to met4. The kit's met1 value is 14%

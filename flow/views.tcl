@@ -42,7 +42,7 @@ read_spef $results/final_$view.spef
 # Constraints without driving cells
 # write_timing_model would count the clock driver's delay into every arc, and
 # the integrating level adds its own driver.
-set source [open constraints/linnet_isf.sdc]
+set source [open $::env(SDC_FILE)]
 set derived $results/views_$view.sdc
 set target [open $derived w]
 set removed 0
@@ -56,7 +56,7 @@ foreach line [split [read $source] "\n"] {
 close $source
 close $target
 if {!$removed} {
-  error "views.tcl: no set_driving_cell found in constraints/linnet_isf.sdc"
+  error "views.tcl: no set_driving_cell found in $::env(SDC_FILE)"
 }
 
 set ::clock_tree_built 1
@@ -64,4 +64,4 @@ set ::env(SIGNOFF_MODE) $::env(VIEW_SDC_MODE)
 read_sdc $derived
 set_propagated_clock [all_clocks]
 
-write_timing_model -library_name linnet_isf_$view -cell_name linnet_isf $results/final_$view.lib
+write_timing_model -library_name $::env(DESIGN)_$view -cell_name $::env(DESIGN) $results/final_$view.lib
