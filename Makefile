@@ -18,10 +18,12 @@ OPENROAD_PY := openroad -python -exit -threads $(THREADS)
 SIGNOFF    := signoff
 CONFIG     := $(SIGNOFF_CONFIG)
 
-# Block names from design.json: the SDC file and the asynchronous reset ports
+# Block names from design.json: the SDC file, the SRAM macros of the kit and
+# the asynchronous reset ports
 design_key  = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print($(1))')
 SDC        := $(call design_key,d["flow"]["sdc"][0])
 export SDC_FILE    := $(SDC)
+export KIT_MACROS  := $(call design_key," ".join(d["macros"]))
 export RESET_PORTS := $(call design_key," ".join(r["port"] for r in [d["reset"]] + (d.get("more_resets") or [])))
 
 RTL_FILES  ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -48,13 +50,15 @@ all: place report
 kit: $(KIT_DIR)/kit.done
 
 $(KIT_DIR)/kit.inputs: FORCE
-	@$(STAMP) $@ $(KIT_RC_RULES) --scan scripts/kit/kit_views.py scripts/kit/cell_lists.py scripts/kit/layer_rc.py \
-	  --env PDK_ROOT KIT_DIR KIT_RC_RULES
+	@$(STAMP) $@ $(KIT_RC_RULES) $(BLOCK_DIR)/dont_use.txt \
+	  --scan scripts/kit/kit_views.py scripts/kit/cell_lists.py scripts/kit/layer_rc.py \
+	  --env PDK_ROOT KIT_DIR KIT_RC_RULES KIT_MACROS
 
 $(KIT_DIR)/kit.done: $(KIT_DIR)/kit.inputs
-	$(PYTHON) scripts/kit/kit_views.py --pdk $(PDK_ROOT) --out $(KIT_DIR)
+	$(PYTHON) scripts/kit/kit_views.py --pdk $(PDK_ROOT) --out $(KIT_DIR) --macros $(KIT_MACROS)
 	$(PYTHON) scripts/kit/cell_lists.py --liberty $(KIT_DIR)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
-	  --lef $(KIT_DIR)/sky130_fd_sc_hd.lef $(KIT_DIR)/sky130_ef_sc_hd.lef --out $(KIT_DIR)/cells.tcl
+	  --lef $(KIT_DIR)/sky130_fd_sc_hd.lef $(KIT_DIR)/sky130_ef_sc_hd.lef --block $(BLOCK_DIR)/dont_use.txt \
+	  --out $(KIT_DIR)/cells.tcl
 	$(PYTHON) scripts/kit/layer_rc.py --rules $(KIT_RC_RULES) --tech $(KIT_DIR)/tech.lef --out $(KIT_DIR)/rc.tcl
 	@$(STAMP) $@ $(KIT_OUTPUTS) $(KIT_DIR)/*.lef $(KIT_DIR)/*.gds $(KIT_DIR)/lib/*.lib $(KIT_DIR)/sram/*
 	@touch $@

@@ -4,6 +4,7 @@
 
 export DESIGN               := linnet_isf
 export THREADS              := 8
+export BLOCK_DIR            := flow/block
 export SIGNOFF_CONFIG       := signoff/linnet_isf.toml
 
 # -----------------------------------------------------------------------------

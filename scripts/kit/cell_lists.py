@@ -9,16 +9,10 @@ import sys
 
 PREFIX = "sky130_fd_sc_hd__"
 
-# Never used by any step
+# Never used by any step. The block adds its own patterns (--block).
 DONT_USE = [
     ("probe_p_*",   "probe points carry metal on every layer, met5 included"),
     ("probec_p_*",  "probe points carry metal on every layer, met5 included"),
-    ("lpflow_*",    "power-domain cells, and the block has one supply"),
-    ("ebufn_*",     "tri-state drivers, and the block has no shared bus"),
-    ("einvn_*",     "tri-state drivers, and the block has no shared bus"),
-    ("einvp_*",     "tri-state drivers, and the block has no shared bus"),
-    ("dlx*",        "plain latches, and the design has none"),
-    ("dlr*",        "plain latches, and the design has none"),
 ]
 
 # Kept out of synthesis only, so that each is placed by the step that owns it
@@ -40,6 +34,19 @@ SYNTH_DONT_USE = [
 
 def fail(message):
     sys.exit(f"cell_lists: {message}")
+
+
+def block_patterns(path):
+    # Pattern and reason a line, after the banner and blank lines
+    patterns = []
+    for number, line in enumerate(open(path), 1):
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        fields = line.split(None, 1)
+        if len(fields) != 2:
+            fail(f"{path}:{number}: a pattern needs a reason")
+        patterns.append((fields[0], fields[1].strip()))
+    return patterns
 
 
 def liberty_cells(path):
@@ -103,15 +110,17 @@ def main():
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--block", required=True, help="the block's don't-use patterns with their reasons")
     args = parser.parse_args()
 
     cells = liberty_cells(args.liberty)
     classes = lef_classes(args.lef)
+    never = DONT_USE + block_patterns(args.block)
 
     # Don't-use lists
     dont_use = []
     synth_dont_use = []
-    for pattern, _ in DONT_USE:
+    for pattern, _ in never:
         found = matching(cells, pattern)
         if not found:
             fail(f"don't-use pattern {pattern} matches no cell")
@@ -146,7 +155,7 @@ def main():
         out.write("# cells.tcl    Cell lists for this run\n")
         out.write("# " + "=" * 77 + "\n\n")
         out.write("# Don't-use patterns\n")
-        for pattern, reason in DONT_USE:
+        for pattern, reason in never:
             out.write(f"#   {pattern:14s}{reason}\n")
         out.write("# Kept from synthesis\n")
         for pattern, reason in SYNTH_DONT_USE:

@@ -11,7 +11,6 @@ import sys
 
 CELL_LIBRARY = "sky130_fd_sc_hd"
 CORNERS      = ["ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95"]
-MACROS       = ["sky130_sram_1kbyte_1rw1r_32x256_8", "sky130_sram_2kbyte_1rw1r_32x512_8"]
 MACRO_CORNER = "TT_1p8V_25C"
 ANTENNA_LINE = "      ANTENNAGATEAREA 0.06 ;\n"
 # Routing layers that the SRAM views close inside each macro, and how far
@@ -130,6 +129,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--pdk", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--macros", nargs="*", required=True, help="SRAM macros of the block (design.json)")
     args = parser.parse_args()
 
     reference = os.path.join(args.pdk, "sky130A", "libs.ref")
@@ -153,7 +153,7 @@ def main():
     macro_lefs = []
     macro_libs = {corner: [] for corner in CORNERS}
     macro_gds = []
-    for macro in MACROS:
+    for macro in args.macros:
         lef = os.path.join(args.out, "sram", f"{macro}.lef")
         pins = macro_lef(os.path.join(srams, "lef", f"{macro}.lef"), lef)
         for corner in CORNERS:
