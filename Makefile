@@ -87,7 +87,7 @@ global:    $(BUILD)/global.odb
 place:     $(BUILD)/place.odb
 
 $(BUILD)/floorplan.inputs: $(BUILD)/synth.v FORCE
-	@$(STAMP) $@ $(BUILD)/synth.v $(FLOW_COMMON) --scan flow/floorplan.py
+	@$(STAMP) $@ $(BUILD)/synth.v $(FLOW_COMMON) --scan flow/floorplan.py $(BLOCK_DIR)/floorplan.py
 
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.inputs
 	@mkdir -p $(LOGS) $(REPORTS)

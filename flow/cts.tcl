@@ -12,10 +12,9 @@ set dbu   [$block getDbUnitsPerMicron]
 # Trunks
 # =============================================================================
 
-# Each clock port drives one root buffer at the centre of the middle street,
-# reached through the street between u_pay0 and u_pay1, so that the tree
-# starts where the registers and macros are balanced from. The tree is built
-# below the root net only.
+# A trunk moves every load of a clock port to the output of one root buffer
+# at the given point, so that the tree starts where the block's registers and
+# macros are balanced from. The tree is built below the root net only.
 proc make_trunk {port_name master x_um y_um} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
@@ -35,40 +34,10 @@ proc make_trunk {port_name master x_um y_um} {
   return "${port_name}_root"
 }
 
-# Middle street, between the two macro rows
-set core [$block getCoreArea]
-set bottom_row_top 0
-set top_row_bottom [$core yMax]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  if {[$box yMin] < ([$core yMin] + [$core yMax]) / 2} {
-    set bottom_row_top [expr {max($bottom_row_top, [$box yMax])}]
-  } else {
-    set top_row_bottom [expr {min($top_row_bottom, [$box yMin])}]
-  }
-}
-set street_x [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
-set street_y [expr {($bottom_row_top + $top_row_bottom) / 2.0 / $dbu}]
-puts "clock trunk: clk root at ($street_x, $street_y) um"
-
-make_trunk clk $::env(CTS_ROOT_BUFFER) $street_x $street_y
-
-# The APB registers sit together, so pclk's root goes to their centre
-set sum_x 0
-set sum_y 0
-set loads [[[$block findBTerm pclk] getNet] getITerms]
-foreach iterm $loads {
-  set box [[$iterm getInst] getBBox]
-  set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
-  set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
-}
-set apb_x [expr {$sum_x / [llength $loads] / $dbu}]
-set apb_y [expr {$sum_y / [llength $loads] / $dbu}]
-puts "clock trunk: pclk root at ($apb_x, $apb_y) um"
-make_trunk pclk $::env(CTS_ROOT_BUFFER) $apb_x $apb_y
+# The block folder's cts.tcl builds its trunks with make_trunk and lists
+# their root nets in clock_root_nets, the nets that get a tree.
+set clock_root_nets {}
+source $::env(BLOCK_DIR)/cts.tcl
 
 # =============================================================================
 # Tree
@@ -163,10 +132,10 @@ detailed_placement
 # views' clock insertion delay made the builder pad both trees with chains of
 # delay buffers (3 ns before the registers), so it is left out, and the
 # macros are balanced against the registers by the tree itself.
-# Only the two root nets get a tree, so the gates drive their registers
+# Only the root nets get a tree, so the gates drive their registers
 # directly.
 clock_tree_synthesis \
-  -clk_nets {clk_root pclk_root} \
+  -clk_nets $clock_root_nets \
   -no_insertion_delay \
   -buf_list $::env(CTS_BUFFERS) \
   -root_buf $::env(CTS_ROOT_BUFFER) \
