@@ -17,8 +17,11 @@ tech = Tech()
 design = Design(tech)
 tcl = design.evalTclString
 
-# Chains per clock port, in scan port order
-CHAINS = {"clk": [0, 1, 2, 3, 4, 5, 6], "pclk": [7]}
+# Chains per clock port, in scan port order, from the clock port of each chain
+CHAINS = {}
+for index, port in enumerate(env["SCAN_CHAIN_CLOCKS"].split()):
+    CHAINS.setdefault(port, []).append(index)
+
 BUFFER = re.compile(r"__(buf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$")
 TIE = re.compile(r"__conb_\d+$")
 FIRST_STAGE = re.compile(r"\.stage1(\\\[\d+\\\])?\$")
@@ -357,7 +360,7 @@ print(f"{'total':<14}{total_flops:>7}{total_wire:>10.1f}")
 print(f"{len(groups)} synchronizers kept whole, {len(first_stages)} first stages")
 
 with open(os.path.join(result, "scan_chains.txt"), "w") as out:
-    out.write("# Scan chains of linnet_isf, flops from scan_in to scan_out\n")
+    out.write(f"# Scan chains of {env['DESIGN']}, flops from scan_in to scan_out\n")
     for port, indices in CHAINS.items():
         for index in indices:
             out.write(f"chain {index} {port} {len(chains[index])}\n")

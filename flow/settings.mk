@@ -21,5 +21,6 @@ include flow/tech/sky130hd.mk
 
 include flow/settings/floorplan.mk
 include flow/settings/place.mk
+include flow/settings/scan.mk
 include flow/settings/cts.mk
 include flow/settings/route.mk
