@@ -39,7 +39,7 @@ KIT_OUTPUTS := $(KIT_DIR)/views.tcl $(KIT_DIR)/cells.tcl $(KIT_DIR)/rc.tcl
 FLOW_COMMON := flow/load.tcl $(SDC) $(KIT_DIR)/kit.done
 
 .PHONY: all kit synth floorplan pdn global scan place cts route_global route eco antenna finish gds views layout-picture signoff report congestion scan-shift scan-shift-case check-reset-x ci ci-signoff ci-flow early \
-        check-floorplan check-floorplan-cases check-rdmux check-stall check-stamps check-def-splice model-test units model picture clean rc-fit rc-check slack-shift FORCE
+        check-floorplan check-floorplan-cases check-rdmux check-stall check-stamps check-block-names check-def-splice model-test units model picture clean rc-fit rc-check slack-shift FORCE
 
 all: place report
 
@@ -413,6 +413,26 @@ check-stamps:
 	  grep "^FAIL" $(STAMP_WORK)/$$case.txt | sed 's/^/  /' || { echo "check-stamps: case $$case gave no FAIL line"; exit 1; }; \
 	done
 
+# The shared flow on a scratch copy with a second block's files in place of
+# Linnet-ISF's: the kit set-up runs, every shared script and setting must
+# resolve to that block's own names and files, and damaged copies with one
+# Linnet-ISF name put back must each fail with exit status 1.
+BLOCK_WORK  := $(BUILD)/block_names
+BLOCK_CASES := sdc_path kit_macros chain_clocks
+check-block-names:
+	@mkdir -p $(BLOCK_WORK)
+	@$(PYTHON) tests/cases/block/check_block.py $(BLOCK_WORK)/good
+	@for case in $(BLOCK_CASES); do \
+	  echo "case $$case"; \
+	  $(PYTHON) tests/cases/block/check_block.py $(BLOCK_WORK)/$$case --damage tests/cases/block/$$case.py \
+	    > $(BLOCK_WORK)/$$case.txt 2>&1; \
+	  status=$$?; \
+	  if [ $$status -ne 1 ]; then \
+	    cat $(BLOCK_WORK)/$$case.txt; echo "check-block-names: case $$case gave exit $$status, expected 1"; exit 1; \
+	  fi; \
+	  grep "^FAIL" $(BLOCK_WORK)/$$case.txt | sed 's/^/  /' || { echo "check-block-names: case $$case gave no FAIL line"; exit 1; }; \
+	done
+
 # The DEF splice of the antenna rounds on a small case, and damaged copies of
 # it, each of which must stop it with an error
 check-def-splice:
@@ -428,6 +448,7 @@ ci-signoff:
 
 ci: ci-signoff model-test units
 	$(MAKE) check-stamps
+	$(MAKE) check-block-names
 	$(MAKE) check-def-splice
 	$(MAKE) ci-flow
 	$(MAKE) check-floorplan CHECK_DB=$(BUILD)/scan.odb
