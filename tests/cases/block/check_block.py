@@ -75,7 +75,8 @@ def top_ports(path, top):
 
 
 def linnet_names():
-    """Names of the real block from its design.json, settings and top RTL."""
+    """Names of the real block from its design.json, settings and top RTL, and
+    its block folder."""
     design = json.loads((ROOT / "design.json").read_text())
     values = make_values(ROOT, dict(os.environ), ["DESIGN", "BLOCK_DIR", "SDC_FILE", "SIGNOFF_CONFIG",
                                                   "SCAN_CHAIN_CLOCKS", "RESET_PORTS", "KIT_MACROS"])
@@ -91,7 +92,7 @@ def linnet_names():
     patterns = [re.compile(r"(?<!\w)" + re.escape(word) + r"(?![\w*])") for word in sorted(words) if word]
     patterns += [re.compile(re.escape(path)) for path in sorted(paths) if path]
     patterns += [re.compile(pattern) for pattern in FIXED_PATTERNS]
-    return patterns
+    return patterns, values["BLOCK_DIR"]
 
 
 def found_names(patterns, text):
@@ -113,12 +114,13 @@ def make_tree(tree, real_block_dir):
         shutil.rmtree(tree)
     tree.mkdir(parents=True)
     shutil.copy(ROOT / "Makefile", tree)
-    own = {"settings.mk", "settings", Path(real_block_dir).name} if Path(real_block_dir).parent == Path("flow") \
-        else {"settings.mk", "settings"}
-    ignore = shutil.ignore_patterns("__pycache__", "*.pyc")
-    shutil.copytree(ROOT / "flow", tree / "flow",
-                    ignore=lambda folder, names: (ignore(folder, names)
-                                                  | (own & set(names) if Path(folder) == ROOT / "flow" else set())))
+    skipped = {ROOT / "flow" / "settings.mk", ROOT / "flow" / "settings", ROOT / real_block_dir}
+
+    def ignore(folder, names):
+        return {name for name in names
+                if name == "__pycache__" or name.endswith(".pyc") or Path(folder) / name in skipped}
+
+    shutil.copytree(ROOT / "flow", tree / "flow", ignore=ignore)
     shutil.copytree(ROOT / "scripts", tree / "scripts", ignore=ignore)
     shutil.copytree(CASE, tree, dirs_exist_ok=True, ignore=ignore)
 
@@ -217,8 +219,7 @@ def report(passed, label, text):
 
 
 def check(work, damage):
-    patterns = linnet_names()
-    real_block_dir = make_values(ROOT, dict(os.environ), ["BLOCK_DIR"])["BLOCK_DIR"]
+    patterns, real_block_dir = linnet_names()
     tree = work / "tree"
     make_tree(tree, real_block_dir)
     if damage:
