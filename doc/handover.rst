@@ -9,15 +9,19 @@ The flow takes a flat sky130hd block with SRAM macros from RTL to GDS and hand-o
 ================  ================================  =====================================================================
 Target            Script                            Work
 ================  ================================  =====================================================================
-``kit``           scripts/kit/\*.py                 Run-time views, cell lists and per-layer RC from the installed PDK
+``kit``           scripts/kit/\*.py                 Run-time views of the block's macros, cell lists and per-layer RC from
+                                                    the installed PDK
 ``synth``         flow/synth.tcl                    Synthesis to sky130_fd_sc_hd at the slow corner
-``floorplan``     flow/floorplan.py                 Scan replacement, outline, macro rows, streets, channels, taps, pins
+``floorplan``     flow/floorplan.py                 Scan replacement, outline, the block's macro plan and blockages, rows,
+                                                    taps, pins on the block's edges
 ``pdn``           flow/pdn.tcl                      met1 rails, met4 strap pairs, met5 straps, SRAM rings
-``global``        flow/global.tcl                   Ties, removal of the synthesis buffers, global placement, legalization
-``scan``          flow/scan_chains.py               Scan chains stitched in placement order
+``global``        flow/global.tcl                   Ties, removal of the synthesis buffers, the block's partial blockages,
+                                                    global placement, legalization
+``scan``          flow/scan_chains.py               Scan chains of ``SCAN_CHAIN_CLOCKS`` stitched in placement order
 ``place``         flow/place.tcl                    Port buffers, fanout trees, driver buffers of long nets from macros
                                                     and registers, electrical and setup repair, detailed placement
-``cts``           flow/cts.tcl                      Clock trunks, clock-gate copies, clock tree, setup and hold repair
+``cts``           flow/cts.tcl                      The block's clock trunks, clock-gate copies, clock tree, setup and
+                                                    hold repair
 ``route_global``  flow/route_global.tcl,            Global route, then repair and antennas while the overflow stays small
                   flow/route_adjust.tcl             (capacities: layer adjustments and no through routes in macro pin rows)
 ``route``         flow/route.tcl                    Detailed route
@@ -39,7 +43,7 @@ Target            Script                            Work
 2 Settings files
 ----------------
 
-Each setting reaches the stage scripts as an exported make variable. The Makefile includes flow/settings.mk, which belongs to the block. It names the design, includes the technology file flow/tech/sky130hd.mk and then the block's stage files. A stage file that sets a technology variable again replaces its value for that block, and the technology file and the kit scripts stay unchanged. Includes must name a literal path, because the floorplan check (scripts/check_floorplan.py) reads the same files and follows their include lines.
+Each setting reaches the stage scripts as an exported make variable. The Makefile includes flow/settings.mk, which belongs to the block. It names the design, the block folder and the sign-off configuration, includes the technology file flow/tech/sky130hd.mk and then the block's stage files. A stage file that sets a technology variable again replaces its value for that block, and the technology file and the kit scripts stay unchanged. Includes must name a literal path, because the floorplan check (scripts/check_floorplan.py) reads the same files and follows their include lines.
 
 The settings files are listed in the following table.
 
@@ -47,9 +51,10 @@ The settings files are listed in the following table.
 File                        Contents
 ==========================  ===============================================================
 flow/tech/sky130hd.mk       Technology set-up (section 3)
-flow/settings.mk            Design name, threads and include order
+flow/settings.mk            Design name, threads, block folder, sign-off configuration and include order
 flow/settings/floorplan.mk  Outline, macro rows, streets, channels, pins, supplies, met4 straps
 flow/settings/place.mk      Target density, routability mode and outer-street density
+flow/settings/scan.mk       Clock port of each scan chain
 flow/settings/cts.mk        Macro clustering and clock-gate copies
 flow/settings/route.mk      Router iterations, congestion policy, antenna rounds, view mode
 ==========================  ===============================================================
@@ -129,11 +134,13 @@ Settings                                       Value                            
 Script         Output         Contents
 =============  =============  ==========================================================================================
 kit_views.py   views.tcl      Copies of sky130_fd_sc_hd (nominal technology LEF, LEF, GDS, ss, tt and ff Liberty) and of
-                              the two SRAM macros. Each SRAM input pin gets an antenna gate area of 0.06 um2 (one flop
-                              input), because the OpenRAM LEFs state none. The typical SRAM Liberty view stands in for
-                              each corner under its own library name, and its 0.04 ns limit on the address and mask
-                              pins is raised to the view's default of 0.5 ns (Linnet-ISF design review, F1).
-cell_lists.py  cells.tcl      Don't-use patterns with their reasons, cells kept from synthesis, clock buffers and
+                              the SRAM macros that design.json lists. Each SRAM input pin gets an antenna gate area of
+                              0.06 um2 (one flop input), because the OpenRAM LEFs state none. The typical SRAM Liberty
+                              view stands in for each corner under its own library name, and its 0.04 ns limit on the
+                              address and mask pins is raised to the view's default of 0.5 ns (Linnet-ISF design
+                              review, F1).
+cell_lists.py  cells.tcl      Don't-use patterns with their reasons (the probe cells, and the block's own patterns from
+                              dont_use.txt of the block folder), cells kept from synthesis, clock buffers and
                               inverters, hold-fix buffers, tie, tap, fill and decap cells. The script stops when a
                               pattern matches no cell.
 layer_rc.py    rc.tcl         Per-layer RC from ``KIT_RC_RULES`` for a minimum-width wire with neighbours at one pitch
@@ -169,26 +176,58 @@ The setup margins of the place, clock-tree and route stages are not derived. ``m
 6 What a new block supplies
 ---------------------------
 
-A new block supplies the items in the following table and reuses flow/tech/sky130hd.mk, scripts/kit/ and the stage scripts.
+A new block supplies the items in the following table. It reuses flow/tech/sky130hd.mk, scripts/kit/, the flow rules of the Makefile and the stage scripts without an edit.
 
 ======================  ==================================  =======================================================================
 Item                    File                                Contents
 ======================  ==================================  =======================================================================
-Design description      design.json                         Top, RTL files, clocks, resets, bench, macros and platform
-RTL                     rtl/                                The block's sources
-Constraints             constraints/<design>.sdc            The func, shift and flow modes selected by ``SIGNOFF_MODE``, port
-                                                            budgets from the mean clock arrival (``at_mean_arrival``), and the
+Design description      design.json                         Top, RTL files, clocks, resets, bench, macros and platform. The flow
+                                                            reads its one SDC file from ``flow.sdc``, the SRAM macros of the kit
+                                                            from ``macros`` and the asynchronous resets that the constraint
+                                                            check exempts from ``reset`` and ``more_resets``.
+RTL                     rtl/                                The block's sources. The top carries the flow's scan ports
+                                                            ``scan_en``, ``scan_in[i]`` and ``scan_out[i]`` for each chain i, and
+                                                            each ``scan_out`` is tied off until the scan stage stitches it.
+Constraints             the SDC file of design.json         The func, shift and flow modes selected by ``SIGNOFF_MODE``, port
+                        (constraints/<design>.sdc)          budgets from the mean clock arrival (``at_mean_arrival``), and the
                                                             derates (5% on-chip, 10% on the typical-only SRAM views)
-Block settings          flow/settings.mk, flow/settings/    The variables of the following table
-Sign-off configuration  signoff/<design>.toml               Modes, macros with their run-time LEFs, macro-pin limits, with the
-                                                            limits and pending files beside it
+Block settings          flow/settings.mk, flow/settings/    The variables of the third table
+Block folder            the folder of ``BLOCK_DIR``         The block's floorplan, placement blockages, clock trunks and
+                        (flow/block/)                       don't-use patterns (second table)
+Sign-off configuration  the file of ``SIGNOFF_CONFIG``      Modes, macros with their run-time LEFs, macro-pin limits, with the
+                        (signoff/<design>.toml)             limits and pending files beside it
+Block checks            scripts/check_floorplan.py,         Linnet-ISF's pin edges, macro rows, channels and eight chains, the
+                        scripts/scan_shift.py with          explained read-multiplexer warnings and the unit colours of the
+                        tb/scan_shift_tb.sv,                placement picture. A new block replaces these checks or leaves
+                        scripts/trace_rdmux.py,             their targets unused.
+                        scripts/placement_picture.py
 ======================  ==================================  =======================================================================
 
-The block settings and the Linnet-ISF runs that set them are given in the following table. ``DESIGN`` and ``THREADS`` stay in flow/settings.mk.
+The stage scripts call the files of the block folder as given in the following table. The floorplan functions share one namespace (``stage``) that carries the database, the outline, the site and row sizes, and the lines that the plan adds to the floorplan report (``report_lines``).
+
+============  ==============================  ==========================================================================
+File          Called by                       Contents
+============  ==============================  ==========================================================================
+floorplan.py  flow/floorplan.py, as a module  ``macros(stage)`` returns every macro instance by name. ``place_macros``
+                                              places and fixes the macros and returns the boxes, beyond each macro's
+                                              ``MACRO_HALO_UM``, in which no row is built. ``add_blockages`` adds the
+                                              floorplan's blockages. ``pin_edges(stage, ports)`` returns groups of
+                                              port names, layer, edge (west, east or north) and centre, holding every
+                                              port exactly once.
+global.tcl    flow/global.tcl, sourced        Partial blockages (``create_blockage -max_density``) for global
+              before global placement         placement, which the stage removes before legalization
+cts.tcl       flow/cts.tcl, sourced after     One ``make_trunk`` call for each clock port, whose root net is appended
+              the definition of make_trunk    to ``clock_root_nets``, the nets that get a tree
+dont_use.txt  scripts/kit/cell_lists.py       One don't-use pattern (without the sky130_fd_sc_hd\_\_ prefix) and its
+                                              reason a line
+============  ==============================  ==========================================================================
+
+The block settings and the Linnet-ISF runs that set them are given in the following table. ``DESIGN``, ``THREADS``, ``BLOCK_DIR`` and ``SIGNOFF_CONFIG`` stay in flow/settings.mk. Only Linnet-ISF's block folder reads ``MACRO_ROW_*``, ``STREET_SHARE_*``, ``EDGE_GAP_UM``, ``CHANNEL_TRACK_USE``, ``MACRO_GCELL_INSET_UM``, ``BLOCKAGE_DEPTH_UM``, ``PIN_LAYER_*``, ``PLACE_CROSSBAR_*`` and ``PLACE_OUTER_DENSITY``, so a new block sets them only if its own folder reads them.
 
 ==============  ===========================================================  =================================================
 File            Settings                                                     Set for Linnet-ISF by
 ==============  ===========================================================  =================================================
+settings.mk     ``BLOCK_DIR``, ``SIGNOFF_CONFIG``                            flow/block and signoff/linnet_isf.toml
 floorplan.mk    ``CORE_*``, ``DIE_*``                                        RTL freeze (4c53059), 48% at 1.5:1
 floorplan.mk    ``MACRO_ROW_TOP``, ``MACRO_ROW_BOTTOM``                      Linnet-ISF specification, section 2
 floorplan.mk    ``MACRO_HALO_UM``                                            Design review F3
@@ -207,6 +246,7 @@ place.mk        ``PLACE_DENSITY``, ``PLACE_ROUTABILITY_DRIVEN``              r09
 place.mk        ``PLACE_CROSSBAR_*``                                         r17 and r20, the stream crossbar's span and
                                                                              density
 place.mk        ``PLACE_OUTER_DENSITY``                                      r10 (probe P)
+scan.mk         ``SCAN_CHAIN_CLOCKS``                                        Linnet-ISF integration notes, section 8
 cts.mk          ``CTS_MACRO_CLUSTER_*``                                      Clock-tree stage (317c0f4)
 route.mk        ``ROUTE_CONGESTION_ITERATIONS``                              r14
 route.mk        ``ROUTE_REPAIR_OVERFLOW``                                    r11, r20 and r35: repairs at up to 20 tracks
@@ -227,18 +267,4 @@ route.mk        ``VIEW_SDC_MODE``                                            The
 7 Block names in the stage scripts
 ----------------------------------
 
-Some stage scripts still carry Linnet-ISF's names or floorplan. Until they read these from the block's settings, a new block edits the places in the following table.
-
-=========================================  ===================================================================================
-File                                       Fixed content
-=========================================  ===================================================================================
-Makefile                                   ``SDC`` and ``CONFIG`` name constraints/linnet_isf.sdc and signoff/linnet_isf.toml
-flow/load.tcl, cts.tcl and floorplan.py    read_sdc of constraints/linnet_isf.sdc
-flow/views.tcl                             constraints/linnet_isf.sdc, and the Liberty library and cell names
-flow/floorplan.py                          Ports of each edge by name, and two macro rows with three streets
-flow/global.tcl                            Outer-street blockages around the middle street between two macro rows
-flow/cts.tcl                               Clock trunks for ``clk`` in the middle street and ``pclk`` at the APB registers
-flow/scan_chains.py                        Seven chains on ``clk`` and one on ``pclk``
-scripts/kit/kit_views.py                   The two SRAM macros, which design.json also lists
-scripts/kit/cell_lists.py                  Don't-use reasons that hold for Linnet-ISF (one supply, no tri-state bus, no latch)
-=========================================  ===================================================================================
+The technology set-up, the kit scripts and the stage scripts hold no block name, and ``make check-block-names`` checks this in CI with a second block (tests/cases/block/second_block), for which it runs the kit set-up, resolves the files and settings of every stage script and fails on any Linnet-ISF name in them or in the code of the shared scripts.
