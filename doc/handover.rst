@@ -70,7 +70,7 @@ Python    ``os.environ["NAME"]``, ``os.environ.get("NAME")``, ``"NAME" in os.env
           also through ``from os import environ`` and aliases such as ``env = os.environ``
 ========  ====================================================================================================
 
-Any other use of the environment in a scanned script stops make with the file and line, and so does a ``source`` or ``read_sdc`` whose path is not a literal path or an environment value. A script that needs a computed setting name must be rewritten with literal names. ``make check-stamps`` runs the stamp rules on a scratch copy of the flow with dummy databases, and damaged copies of it must fail.
+Any other use of the environment in a scanned script stops make with the file and line, and so does a ``source`` or ``read_sdc`` whose path is not a literal path or an environment value. A script that needs a computed setting name must be rewritten with literal names. The scan follows only ``source`` and ``read_sdc``, so the block folder's floorplan.py, which flow/floorplan.py loads as a Python module, is named after ``--scan`` in the floorplan rule. ``make check-stamps`` runs the stamp rules on a scratch copy of the flow with dummy databases, and damaged copies of it must fail.
 
 3 Technology settings
 ---------------------

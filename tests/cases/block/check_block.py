@@ -283,7 +283,7 @@ def check(work, damage):
         scanned |= set(scripts)
         recipe_settings |= set(settings)
     results.append(report(not absent, "stamp inputs",
-                          f"{len(inputs)} files outside the build, missing: {' '.join(sorted(absent)) or 'none'}"))
+                          f"{len(inputs)} files outside the build, missing: {' '.join(sorted(set(absent))) or 'none'}"))
 
     spec = importlib.util.spec_from_file_location("tree_stamp", tree / "flow" / "stamp.py")
     stamp = importlib.util.module_from_spec(spec)
