@@ -16,8 +16,15 @@ STAMP      := $(PYTHON) flow/stamp.py --skip THREADS
 OPENROAD   := openroad -no_init -no_splash -exit -threads $(THREADS)
 OPENROAD_PY := openroad -python -exit -threads $(THREADS)
 SIGNOFF    := signoff
-CONFIG     := signoff/linnet_isf.toml
-SDC        := constraints/linnet_isf.sdc
+CONFIG     := $(SIGNOFF_CONFIG)
+
+# Block names from design.json: the SDC file, the SRAM macros of the kit and
+# the asynchronous reset ports
+design_key  = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print($(1))')
+SDC        := $(call design_key,d["flow"]["sdc"][0])
+export SDC_FILE    := $(SDC)
+export KIT_MACROS  := $(call design_key," ".join(d["macros"]))
+export RESET_PORTS := $(call design_key," ".join(r["port"] for r in [d["reset"]] + (d.get("more_resets") or [])))
 
 RTL_FILES  ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export RTL_FILES
@@ -32,7 +39,7 @@ KIT_OUTPUTS := $(KIT_DIR)/views.tcl $(KIT_DIR)/cells.tcl $(KIT_DIR)/rc.tcl
 FLOW_COMMON := flow/load.tcl $(SDC) $(KIT_DIR)/kit.done
 
 .PHONY: all kit synth floorplan pdn global scan place cts route_global route eco antenna finish gds views layout-picture signoff report congestion scan-shift scan-shift-case check-reset-x ci ci-signoff ci-flow early \
-        check-floorplan check-floorplan-cases check-rdmux check-stall check-stamps check-def-splice model-test units model picture clean rc-fit rc-check slack-shift FORCE
+        check-floorplan check-floorplan-cases check-rdmux check-stall check-stamps check-block-names check-def-splice model-test units model picture clean rc-fit rc-check slack-shift FORCE
 
 all: place report
 
@@ -43,13 +50,15 @@ all: place report
 kit: $(KIT_DIR)/kit.done
 
 $(KIT_DIR)/kit.inputs: FORCE
-	@$(STAMP) $@ $(KIT_RC_RULES) --scan scripts/kit/kit_views.py scripts/kit/cell_lists.py scripts/kit/layer_rc.py \
-	  --env PDK_ROOT KIT_DIR KIT_RC_RULES
+	@$(STAMP) $@ $(KIT_RC_RULES) $(BLOCK_DIR)/dont_use.txt \
+	  --scan scripts/kit/kit_views.py scripts/kit/cell_lists.py scripts/kit/layer_rc.py \
+	  --env PDK_ROOT KIT_DIR KIT_RC_RULES KIT_MACROS
 
 $(KIT_DIR)/kit.done: $(KIT_DIR)/kit.inputs
-	$(PYTHON) scripts/kit/kit_views.py --pdk $(PDK_ROOT) --out $(KIT_DIR)
+	$(PYTHON) scripts/kit/kit_views.py --pdk $(PDK_ROOT) --out $(KIT_DIR) --macros $(KIT_MACROS)
 	$(PYTHON) scripts/kit/cell_lists.py --liberty $(KIT_DIR)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
-	  --lef $(KIT_DIR)/sky130_fd_sc_hd.lef $(KIT_DIR)/sky130_ef_sc_hd.lef --out $(KIT_DIR)/cells.tcl
+	  --lef $(KIT_DIR)/sky130_fd_sc_hd.lef $(KIT_DIR)/sky130_ef_sc_hd.lef --block $(BLOCK_DIR)/dont_use.txt \
+	  --out $(KIT_DIR)/cells.tcl
 	$(PYTHON) scripts/kit/layer_rc.py --rules $(KIT_RC_RULES) --tech $(KIT_DIR)/tech.lef --out $(KIT_DIR)/rc.tcl
 	@$(STAMP) $@ $(KIT_OUTPUTS) $(KIT_DIR)/*.lef $(KIT_DIR)/*.gds $(KIT_DIR)/lib/*.lib $(KIT_DIR)/sram/*
 	@touch $@
@@ -78,7 +87,7 @@ global:    $(BUILD)/global.odb
 place:     $(BUILD)/place.odb
 
 $(BUILD)/floorplan.inputs: $(BUILD)/synth.v FORCE
-	@$(STAMP) $@ $(BUILD)/synth.v $(FLOW_COMMON) --scan flow/floorplan.py
+	@$(STAMP) $@ $(BUILD)/synth.v $(FLOW_COMMON) --scan flow/floorplan.py $(BLOCK_DIR)/floorplan.py
 
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.inputs
 	@mkdir -p $(LOGS) $(REPORTS)
@@ -344,7 +353,6 @@ STALL_CASES       ?= complete fifo late mic toggle streams overflow cascade pair
 STALL_RESET_CASES := reset
 STALL_SLOT        := errors
 
-design_key    = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print($(1))')
 BENCH_TOP    := $(call design_key,d["bench"]["top"])
 BENCH_FILES  := $(call design_key," ".join(d["bench"]["files"]))
 BENCH_MACROS := $(call design_key," ".join(d["macros"]))
@@ -420,6 +428,26 @@ check-stamps:
 	  grep "^FAIL" $(STAMP_WORK)/$$case.txt | sed 's/^/  /' || { echo "check-stamps: case $$case gave no FAIL line"; exit 1; }; \
 	done
 
+# The shared flow on a scratch copy with a second block's files in place of
+# Linnet-ISF's: the kit set-up runs, every shared script and setting must
+# resolve to that block's own names and files, and damaged copies with one
+# Linnet-ISF name put back must each fail with exit status 1.
+BLOCK_WORK  := $(BUILD)/block_names
+BLOCK_CASES := sdc_path kit_macros chain_clocks
+check-block-names:
+	@mkdir -p $(BLOCK_WORK)
+	@$(PYTHON) tests/cases/block/check_block.py $(BLOCK_WORK)/good
+	@for case in $(BLOCK_CASES); do \
+	  echo "case $$case"; \
+	  $(PYTHON) tests/cases/block/check_block.py $(BLOCK_WORK)/$$case --damage tests/cases/block/$$case.py \
+	    > $(BLOCK_WORK)/$$case.txt 2>&1; \
+	  status=$$?; \
+	  if [ $$status -ne 1 ]; then \
+	    cat $(BLOCK_WORK)/$$case.txt; echo "check-block-names: case $$case gave exit $$status, expected 1"; exit 1; \
+	  fi; \
+	  grep "^FAIL" $(BLOCK_WORK)/$$case.txt | sed 's/^/  /' || { echo "check-block-names: case $$case gave no FAIL line"; exit 1; }; \
+	done
+
 # The DEF splice of the antenna rounds on a small case, and damaged copies of
 # it, each of which must stop it with an error
 check-def-splice:
@@ -435,6 +463,7 @@ ci-signoff:
 
 ci: ci-signoff model-test units
 	$(MAKE) check-stamps
+	$(MAKE) check-block-names
 	$(MAKE) check-def-splice
 	$(MAKE) ci-flow
 	$(MAKE) check-floorplan CHECK_DB=$(BUILD)/scan.odb

@@ -4,6 +4,8 @@
 
 export DESIGN               := linnet_isf
 export THREADS              := 8
+export BLOCK_DIR            := flow/block
+export SIGNOFF_CONFIG       := signoff/linnet_isf.toml
 
 # -----------------------------------------------------------------------------
 # Technology
@@ -19,5 +21,6 @@ include flow/tech/sky130hd.mk
 
 include flow/settings/floorplan.mk
 include flow/settings/place.mk
+include flow/settings/scan.mk
 include flow/settings/cts.mk
 include flow/settings/route.mk
