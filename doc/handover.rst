@@ -90,7 +90,7 @@ Settings                                       Value                            
                                                                                            found taps within 13.8 um (r11).
 ``STRAP4_WIDTH_UM``, ``STRAP5_*``              1.6 and 3.2 um wide, met5 at 54.4 um        First flow (d4fedc4). The met4 strap pitch, spacing and
                                                                                            offset are the block's (section 5).
-``*_SETUP_MARGIN``                             0.40, 0.20 and 0.20 ns                      Place, clock tree and route. Not derived (section 5.2).
+``*_SETUP_MARGIN``                             0.50, 0.55 and 0.05 ns                      Place, clock tree and route. Derived on r48 (section 5.2).
 ``*_SLEW_MARGIN``, ``*_CAP_MARGIN``            20% at place and route                      First flow (d4fedc4), not derived. Sign-off of r15 found
                                                                                            773 slew and 167 capacitance misses at ss.
 ``HOLD_MARGIN``                                0.05 ns                                     Not derived. Sign-off hold of r15 was +0.032 ns at ss and
@@ -116,8 +116,9 @@ Settings                                       Value                            
                                                                                            runs along the row and takes the track that the router adds
                                                                                            for a pin's own net. Derived from the 2 overflowed tracks of
                                                                                            r44 (run r48).
-``ECO_SETUP_MARGIN``, ``ECO_*_MARGIN``         0.05 ns, 5%, 5%                             Not derived. The ECO stage repairs on OpenRCX extraction,
-                                                                                           which gave sign-off's slack to the picosecond on r22.
+``ECO_SETUP_MARGIN``, ``ECO_*_MARGIN``         0.15 ns, 5%, 5%                             The setup margin covers the detailed route's shift to
+                                                                                           sign-off, derived on r48 (section 5.2). The others are not
+                                                                                           derived.
 ``ANTENNA_DIODE_CELL``                         diode_2                                     Route settings (9f990e6)
 ``ANTENNA_ITERATIONS``                         5                                           Route settings (9f990e6), not derived. The repair has not
                                                                                            yet completed on Linnet-ISF (r15, section 8).
@@ -154,24 +155,35 @@ layer_rc.py    rc.tcl         Per-layer RC from ``KIT_RC_RULES`` for a minimum-w
 5.1 Per-layer RC
 ~~~~~~~~~~~~~~~~
 
-Every stage estimates parasitics with rc.tcl of the kit and then with flow/rc_layers.tcl, which replaces the values of met1 to met4. flow/rc_layers.tcl holds the table that ``make rc-fit`` fitted on the routed database of r15, on 27,668 nets over 50 um that neither detour nor cross a macro. The bars are 10% at the median and 20% at the 90th percentile. The two tables are compared in the following table (runs/r15/correlation.txt).
+Every stage estimates parasitics with rc.tcl of the kit and then with flow/rc_layers.tcl, which replaces the values of met1 to met4. flow/rc_layers.tcl holds the table that ``make rc-fit`` fitted on the detailed route of r48, the first route after a global route without overflow, on 13,081 nets over 50 um that neither detour nor cross a macro. The bars are 10% at the median and 20% at the 90th percentile. The kit's values and the fit are compared on that route in the following table (Linnet-ISF RC correlation and stage margins, section 2).
 
 =====  ===========  ============  ===========  ============  =====================  =====================
 Layer  Kit C        Kit R         Fitted C     Fitted R      Kit error              Fitted error
        (fF/um)      (ohm/um)      (fF/um)      (ohm/um)      (median, 90th)         (median, 90th)
 =====  ===========  ============  ===========  ============  =====================  =====================
-met1   0.2193       1.6647        0.1948       1.6929        10.5%, 26.5% (fails)   6.8%, 14.6%
-met2   0.1875       1.6647        0.1879       1.6899        6.6%, 14.8%            6.5%, 14.7%
-met3   0.2392       0.2322        0.2545       0.2394        10.0%, 17.1%           7.0%, 13.9%
-met4   0.1914       0.2322        0.2080       0.2364        10.1%, 16.1% (fails)   5.8%, 11.6%
+met1   0.2193       1.6647        0.1825       1.6985        18.8%, 33.5% (fails)   5.6%, 14.2%
+met2   0.1875       1.6647        0.1746       1.6885        6.5%, 20.6% (fails)    5.5%, 14.2%
+met3   0.2392       0.2322        0.2260       0.2370        6.2%, 20.0% (fails)    6.9%, 15.9%
+met4   0.1914       0.2322        0.1896       0.2357        5.6%, 12.7%            5.7%, 12.5%
 =====  ===========  ============  ===========  ============  =====================  =====================
 
-Up to run r27 no stage sourced the fitted table, because the route it rests on has 1,740 violations and run r11 had set the rule that the fit is repeated on a clean route before a stage uses it. On r27's route (50 router violations, 24,697 nets used) the fitted table gave 5.4% and 15.0% over all nets while the kit's met1 value failed at 14.2% and 29.5% (Linnet-ISF RC correlation and stage margins, section 2), so the stages now source it. r30 was the first run whose stages used it, and its detailed route, which left no router violation, gave 5.4% and 15.3% with every layer within both bars. On later routes it misses the 20% bar at the 90th percentile (r38: 21.3%; r48, the first after a global route without overflow: 20.9%, met2 and met3 over), and a refit on r48's route passes (5.9%, 13.9%); the committed fit has not been replaced, because a new one changes every stage and needs a whole run to judge (Linnet-ISF RC correlation and stage margins, section 2). It rests on the wiring of Linnet-ISF. A new block runs ``make rc-fit`` and ``make rc-check`` on its first routed database.
+The fit that it replaced, made on r15's route, passed on the routes of r27 and r30 and missed the 20% bar at the 90th percentile on later ones (r48: 20.9%, met2 and met3 over). The final run is the first whole run whose stages use the r48 fit, and its ``make rc-check`` judges it. The table rests on the wiring of Linnet-ISF. A new block runs ``make rc-fit`` and ``make rc-check`` on its first routed database.
 
 5.2 Stage margins
 ~~~~~~~~~~~~~~~~~
 
-The setup margins of the place, clock-tree and route stages are not derived. ``make slack-shift`` on r15 compared each stage's slack with sign-off on the 200 worst endpoints. The route stage's median shift was +0.07 ns, but 70 endpoints moved by more than its 0.2 ns margin (up to 12.16 ns) on nets that global routing detours. The clock-tree stage was 2.1 ns optimistic at the median, and the place stage's dump lacked 27 endpoints, the enables of gate copies that the clock-tree stage creates. On r30 the clock-tree stage's placement estimate was 1.135 ns optimistic at the median against the extracted route before the ECO stage, and the global-route estimate stayed within its 0.2 ns margin (Linnet-ISF RC correlation and stage margins, section 4.6). A margin can be derived only on a route without overflow, and r30 left 415 tracks. r48 (16ccef8) is the first run whose global route left none: against sign-off the place stage needs 0.433 ns of its 0.40 ns and the clock tree 0.481 ns of 0.20 ns, each on 2 aligner endpoints, and the route stage none; the comparison with the extracted route before the ECO stage, which section 4.5 of that document takes as the reference of the clock-tree and route stages, was not run (section 4.9). No run has measured the slew, capacitance and hold margins.
+The setup margin of each stage is the largest slack shift among the 200 worst endpoints plus 0.05 ns of headroom, rounded up to a multiple of 0.05 ns. The place stage is compared with sign-off, and the clock-tree and route stages with sign-off and with the extraction of route.odb, which times their netlist before the ECO stage. The detailed route (the extraction of route.odb) is compared with sign-off and held to the ECO stage's margin. The margins derived on r48 are given in the following table (Linnet-ISF RC correlation and stage margins, section 4.10).
+
+==========  ======================  ======  ======  ==========================================
+Stage       Setting                 Needed  Margin  Largest shift
+==========  ======================  ======  ======  ==========================================
+Place       ``PLACE_SETUP_MARGIN``  0.433   0.50    ``u_aligner.flush_fifo_stream[0][2]``
+Clock tree  ``CTS_SETUP_MARGIN``    0.492   0.55    ``u_aligner.flush_fifo_stream[0][2]``
+Route       ``ROUTE_SETUP_MARGIN``  0       0.05    every shift negative (-0.541 ns or less)
+Routed      ``ECO_SETUP_MARGIN``    0.057   0.15    one endpoint, after the ECO and antenna stages
+==========  ======================  ======  ======  ==========================================
+
+The largest place and clock-tree shifts lie on the aligner's flush queue, whose paths the read-out back-pressure change shortens, so the final run may need less. Its ``make slack-shift`` confirms or rejects the margins. No run has measured the slew, capacitance and hold margins.
 
 6 What a new block supplies
 ---------------------------
