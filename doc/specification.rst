@@ -240,38 +240,52 @@ Port 0 and port 1 of a bank never address the same word in one cycle, because on
 9.2 Frames
 ~~~~~~~~~~
 
-The aligner keeps, for every stream, a base frame number B (frames below B are closed) and up to two open frames, B and B + 1. A claim for B is accepted while B + 1 is open, so a burst of B that comes after one of B + 1 is kept. Each open frame has a received and a pending bit per burst, a MIC-fail bit per burst, and the timestamp of its first received PDU. A claim for (stream, frame F, burst b) is answered as the following table shows.
+The aligner keeps, for every stream, an open flag, a base frame number B and up to two open frames, B and B + 1. Frames below B are late. A stream opens at its first accepted claim, which sets B to the claim's frame. A claim for B is accepted while B + 1 is open, so a burst of B that comes after one of B + 1 is kept. Each open frame has a received and a pending bit per burst, a MIC-fail bit per burst, and the timestamp of its first received PDU. A claim for (stream, frame F, burst b) is answered as the following table shows, from the first row that applies.
 
 =========================================  ===================================================
 Case                                       Answer
 =========================================  ===================================================
+Stream not open, and it holds a closed     Slot overflow
+frame (section 9.3) or no slot is free
+Stream not open                            Accepted, stream opened with B = F, frame F opened
 F < B                                      Late, dropped as duplicate
 F open, burst b received or pending        Duplicate
-F not open, stream holds a closed frame    Slot overflow (section 9.3)
-F not open, open frames at or below F - 2  Slot overflow
-and no room in the frame queue for the
-frames that the claim closes
-F not open, open frames at or below F - 2  Those frames are closed first, with F - 1 if it is
-                                           complete, then as below
+F not open, stream holds a closed frame    Slot overflow
+F >= B + 2 and no room in the frame queue  Slot overflow
+for the open frames that the claim closes
+F >= B + 2                                 Frames closed and B moved as the next table shows,
+                                           then as below
 No free slot                               Slot overflow
 Otherwise                                  Accepted, pending bit set, frame F opened if needed
 =========================================  ===================================================
 
+A claim for F from B + 2 up moves the base whether or not a frame is open, as the following table shows. Of the frames it closes, only those that were opened are sent. The base moves even when the claim then finds no free slot, so a later claim for a frame below the new base is late.
+
+=====================================  ====================  ===========
+Claim                                  Frames closed         New B
+=====================================  ====================  ===========
+F = B + 2, B + 1 not complete          B                     F - 1
+F = B + 2, B + 1 complete              B and B + 1           F
+F >= B + 3                             B and B + 1           F - 1
+=====================================  ====================  ===========
+
 A CRC or MIC failure clears the pending bit and frees the slot, so a later copy of the burst is accepted. A MIC failure also sets the burst's MIC-fail bit. A good result sets the received bit.
 
-When a stream is enabled, any frame still open for it is closed, and its base is cleared until the first claim or flush request sets it again. Frames that were never opened produce no output.
+When a stream is enabled, any frame still open for it is closed and the stream is no longer open, so its next accepted claim sets B again. A flush request for a stream that is not open is ignored. Frames that were never opened produce no output.
 
 9.3 Closing a frame
 ~~~~~~~~~~~~~~~~~~~
 
 A frame is closed in four ways.
 
-* It completes (all BN bursts received) while it is the lowest open frame of its stream. A complete frame above an incomplete one waits for it.
-* A flush request for frame X closes every open frame up to X, and B becomes X + 1.
-* A claim for frame F closes the open frames up to F - 2.
+* It completes (all BN bursts received) while it is the base frame B, and B + 1 closes with it if B + 1 is complete as well. B becomes B + 1, or B + 2 when both close. A complete frame above the base waits for the base to close, whether the base is open and incomplete or was never opened.
+* A flush request for frame X >= B closes B, and B + 1 as well when X > B or B + 1 is complete. B becomes X + 1, or X + 2 when a complete B + 1 closes with B = X. A flush request for a frame below B closes nothing.
+* A claim for frame F from B + 2 up closes B, or B and B + 1, as the second table of section 9.2 gives.
 * A reload of an enabled stream closes every open frame of the stream.
 
-The frames that an operation closes include a complete frame that becomes the lowest open frame through the close, because it closes in the same operation. A closed frame keeps its received and MIC-fail bits, its first timestamp and the BN in effect when it closed. It is sent with the flushed bit when it has fewer than BN bursts, and if it has no burst at all it is sent as a descriptor only. A PDU still pending when its frame closes is freed when its result arrives, and a failure is still counted.
+A complete B + 1 above a base that was never opened therefore leaves with the flush of B or with a claim for B + 2 or above. A claim for B before then is accepted and opens B, and B's completion or flush then closes both in frame order.
+
+A closed frame keeps its received and MIC-fail bits, its first timestamp and the BN in effect when it closed. It is sent with the flushed bit when it has fewer than BN bursts, and if it has no burst at all it is sent as a descriptor only. A PDU still pending when its frame closes is freed when its result arrives, and a failure is still counted.
 
 Closing never waits for the read-out. A closed frame enters the frame queue in the write stage of the operation that closed it when the queue has room for every frame that the operation closes and the stream holds no closed frame already. Otherwise the frame is held in its stream's record, and a later move operation (section 9.4) puts it into the queue once the read-out has made room. The frames of one stream therefore enter the queue in the order they closed, which is increasing frame number between two reloads of the stream, and the frames of different streams enter in any order. The slots of a held frame stay with the frame owner of section 9.1 until the move.
 
@@ -408,6 +422,12 @@ Claims during a hold        A claim that would open a frame of a stream that hol
 Claim that closes two       A claim that closes F - 2 with a complete F - 1 is taken with room
 frames                      for two frames and refused with room for one, and then nothing
                             closes.
+Base after a claim          After claims for B + 3 and for B + 2 over no open frame, a claim
+                            for F - 2 is late and one for F - 1 is taken. A model that moves
+                            the base only past the frames a claim closes fails the check.
+Completion over an          A complete B + 1 over an unopened B is sent at the flush of B, and a
+unopened base               claim for B after B + 1 completes is taken and both are sent in
+                            order. A model that closes B + 1 at its completion fails the check.
 Move race                   A claim near the move of its stream's held frames is refused.
 Move order                  Held frames of one stream enter in increasing number, and the
                             entry times of two streams overlap.

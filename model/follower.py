@@ -99,6 +99,8 @@ class Closed:
 
 
 class StreamFrames:
+    """Base frame B, None while the stream is not open, and the open frames B and B + 1."""
+
     def __init__(self):
         self.base = None
         self.open = []
@@ -751,8 +753,7 @@ class Follower:
             # A claim never waits. It is refused while its stream holds a
             # closed frame, and when the frames it closes find no room.
             what = f'PDU {pdu.index}: claim for frame {number}'
-            older = [f for f in state.open if f.number <= number - 2]
-            closing = older + self.following_complete(s, older) if older else []
+            closing, base = self.claim_plan(s, number)
             holding = self.holding(s, interval)
             room = self.has_room(interval, len(closing)) if closing else True
             if holding or room is False:
@@ -763,6 +764,10 @@ class Follower:
                 raise Race(f'{what} at {interval}: the frame queue may or may not have room')
             if closing:
                 self.close_frames(s, closing, interval, what)
+
+            # The base moves with the close, even when no slot is free.
+            if state.base is not None:
+                state.base = base
         else:
             earlier = self.burst_results.get((s, number, burst))
             if earlier is not None and not earlier[1] and overlap(earlier[0], interval):
@@ -782,6 +787,8 @@ class Follower:
         if held >= SLOTS:
             return 'overflow'
         if frame is None:
+            if state.base is None:
+                state.base = number
             frame = Frame(number, bn)
             state.open.append(frame)
             state.open.sort(key=lambda f: f.number)
@@ -821,35 +828,53 @@ class Follower:
         if frame.first_ts is None:
             frame.first_ts = pdu.ts
         pdu.outcome = 'received'
-        self.emit_complete(s, interval)
+        self.emit_complete(s, number, interval)
 
-    def following_complete(self, s, closing):
-        """Complete frames that follow the closing ones and close with them."""
-        frames = []
-        for frame in self.frames[s].open:
-            if frame in closing:
-                continue
-            if frame.received != (1 << frame.bn) - 1:
-                break
-            frames.append(frame)
-        return frames
+    @staticmethod
+    def complete(frame):
+        return frame is not None and frame.received == (1 << frame.bn) - 1
 
-    def emit_complete(self, s, interval):
-        complete = self.following_complete(s, [])
-        if complete:
-            self.close_frames(s, complete, interval, f'completion of stream {s}', checked=False)
+    def claim_plan(self, s, number):
+        """Open frames that a claim for the unopened frame `number` closes, and the base after it."""
+        base = self.frames[s].base
+        if base is None:
+            return [], number
+        if number <= base + 1:
+            return [], base
+        lower, upper = self.find(s, base), self.find(s, base + 1)
+        if number == base + 2 and not self.complete(upper):
+            return [f for f in (lower,) if f], base + 1
+        return [f for f in (lower, upper) if f], number if number == base + 2 else number - 1
+
+    def emit_complete(self, s, number, interval):
+        """A complete frame closes only as the base, taking a complete B + 1 with it."""
+        state = self.frames[s]
+        frame = self.find(s, number)
+        if number != state.base or not self.complete(frame):
+            return
+        closing = [frame]
+        upper = self.find(s, number + 1)
+        if self.complete(upper):
+            closing.append(upper)
+        self.close_frames(s, closing, interval, f'completion of stream {s}', checked=False)
+        state.base = number + len(closing)
 
     def flush(self, s, number, interval):
         state = self.frames[s]
-        closing = [f for f in state.open if f.number <= number]
-        if closing:
-            for frame in closing:
+        base = state.base
+        if base is None or number < base:
+            return
+        lower, upper = self.find(s, base), self.find(s, base + 1)
+        if number == base and not self.complete(upper):
+            closing, state.base = [lower], base + 1
+        else:
+            closing, state.base = [lower, upper], base + 2 if number == base else number + 1
+        closing = [f for f in closing if f]
+        for frame in closing:
+            if frame.number <= number:
                 self.check_close(s, frame, interval)
-            closing += self.following_complete(s, closing)
+        if closing:
             self.close_frames(s, closing, interval, f'flush of stream {s} frame {number}', checked=False)
-        if state.base is None or state.base < number + 1:
-            state.base = number + 1
-        self.emit_complete(s, interval)
 
     # ------------------------------------------------------------------
     # frame queue
@@ -1006,9 +1031,7 @@ class Follower:
     def close(self, s, frame, interval, checked=True):
         if checked:
             self.check_close(s, frame, interval)
-        state = self.frames[s]
-        state.open.remove(frame)
-        state.base = frame.number + 1 if state.base is None else max(state.base, frame.number + 1)
+        self.frames[s].open.remove(frame)
         complete = frame.received == (1 << frame.bn) - 1
         beats = []
         ts = frame.first_ts if frame.first_ts is not None else 0

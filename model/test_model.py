@@ -430,6 +430,109 @@ def test_claim_cascade_needs_room_for_both():
         assert numbers[numbers.index(c):] == [c, c + 1] + ([c + 2] if filled == 6 else [])
 
 
+# -----------------------------------------------------------------------------
+# Frame base
+# -----------------------------------------------------------------------------
+
+class Lane:
+    """Claims, results and flushes of one stream given straight to the model's aligner, 100 cycles apart."""
+
+    def __init__(self, model=Follower, stream=6):
+        self.model = model(16)
+        self.stream = stream
+        self.t = 1000
+        self.count = 0
+
+    def interval(self):
+        self.t += 100
+        return (self.t, self.t + 10)
+
+    def claim(self, frame, burst, bn):
+        pdu = follower.Pdu(self.count, 0, self.t, 0, self.t)
+        self.count += 1
+        pdu.decision = dict(length=4, encrypted=False, header0=0, number=frame * bn + burst, plain=bytes(4),
+                            crc_ok=True, mic_ok=True, eop=(self.t, self.t), done=(self.t, self.t))
+        return self.model.claim(self.stream, frame, burst, bn, self.interval(), pdu), pdu
+
+    def receive(self, frame, burst, bn):
+        outcome, pdu = self.claim(frame, burst, bn)
+        if outcome == 'ok':
+            self.model.result(self.stream, frame, burst, True, self.interval(), pdu)
+        return outcome
+
+    def flush(self, frame):
+        self.model.flush(self.stream, frame, self.interval())
+
+    def sent(self):
+        return [(f[1][3], (f[0][3] >> 8) & 1) for f in self.model.output[self.stream]]
+
+
+class BaseFromClosedFrames(Follower):
+    """Moves the base only past the frames that a claim closes."""
+
+    def claim_plan(self, s, number):
+        closing, base = super().claim_plan(s, number)
+        if self.frames[s].base is None:
+            return closing, base
+        return closing, max([self.frames[s].base] + [f.number + 1 for f in closing])
+
+
+class ClosesLowestComplete(Follower):
+    """Closes a complete frame as soon as no open frame lies below it."""
+
+    def emit_complete(self, s, number, interval):
+        state = self.frames[s]
+        closing = []
+        for frame in state.open:
+            if not self.complete(frame):
+                break
+            closing.append(frame)
+        if closing:
+            self.close_frames(s, closing, interval, f'completion of stream {s}', checked=False)
+            state.base = closing[-1].number + 1
+
+
+def claims_past_the_base(model):
+    """Answers to F - 2 and F - 1 after claims for B + 3 and B + 2 over no open frame."""
+    lane = Lane(model)
+    answers = [lane.receive(20, 0, 1)]
+    answers += [lane.receive(frame, 0, 2) for frame in (24, 22, 23)]
+    lane.flush(24)
+    answers += [lane.receive(frame, 0, 2) for frame in (27, 25, 26)]
+    lane.flush(27)
+    return answers, lane.sent()
+
+
+def test_claim_moves_the_base():
+    """A claim for F from B + 2 up makes F - 1 the base whether or not a frame was open."""
+    late = 'duplicate (late)'
+    expected = ['ok', 'ok', late, 'ok', 'ok', late, 'ok']
+    assert claims_past_the_base(Follower) == (expected, [(20, 0), (23, 1), (24, 1), (26, 1), (27, 1)])
+    answers, sent = claims_past_the_base(BaseFromClosedFrames)
+    assert answers != expected, answers
+
+
+def completion_over_an_unopened_base(model):
+    """B + 1 completes over an unopened B, which a flush closes, then again before a claim for B."""
+    lane = Lane(model)
+    lane.receive(10, 0, 1)
+    lane.receive(12, 0, 1)
+    steps = [lane.sent()]
+    lane.flush(11)
+    steps.append(lane.sent())
+    lane.receive(14, 0, 1)
+    steps.append(lane.receive(13, 0, 1))
+    steps.append(lane.sent())
+    return steps
+
+
+def test_completion_waits_for_the_base():
+    """A complete frame above an unopened base waits for the base to close."""
+    expected = [[(10, 0)], [(10, 0), (12, 0)], 'ok', [(10, 0), (12, 0), (13, 0), (14, 0)]]
+    assert completion_over_an_unopened_base(Follower) == expected
+    assert completion_over_an_unopened_base(ClosesLowestComplete) != expected
+
+
 def main():
     tests = [(name, fn) for name, fn in sorted(globals().items()) if name.startswith('test_')]
     failed = 0
