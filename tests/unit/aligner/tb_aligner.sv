@@ -1093,6 +1093,62 @@ module tb_aligner;
     check_value("free count after the lower claim", free_count, 32);
   endtask
 
+  // A claim for B+3 with no frame open makes F-1 the base, so a claim for
+  // F-2 is late and one for F-1 opens the new base.
+  task automatic test_claim_base();
+    open_base(9, 7400, 168, 9100);
+    send_pdu(9, 7403, 0, 2, 1'b1, 6, 1'b0, 169, 9110, ok, slot, reason);
+    check_value("claim for B+3 with no open frame", ok, 1);
+    claim(9, 7401, 0, 2, ok, slot, reason);
+    check_value("claim for F-2", ok, 0);
+    check_value("claim for F-2 reason", reason, wrong("base") ? 0 : 1);
+    send_pdu(9, 7402, 1, 2, 1'b1, 6, 1'b0, 170, 9120, ok, slot, reason);
+    check_value("claim for F-1", ok, 1);
+    pdus = '{'{1, 6, 1'b0, 170, 14805, 170}};
+    expect_frame(9, 7402, 1'b1, 2, 8'b10, 8'b0, 9120, pdus);
+    pdus = '{'{0, 6, 1'b0, 169, 14806, 169}};
+    expect_frame(9, 7403, 1'b1, 2, 8'b01, 8'b0, 9110, pdus);
+    step(40);
+    flush(9, 7403);
+    drain_and_check();
+    check_value("free count after the base claims", free_count, 32);
+  endtask
+
+  // A complete B+1 over an unopened B waits for B to close. The flush of B
+  // sends B+1 alone, and a claim for B after B+1 completes opens B, so the
+  // two leave in frame order.
+  task automatic test_complete_unopened();
+    int seen;
+    open_base(10, 7410, 171, 9200);
+    drain_and_check();
+    seen = frames_seen;
+    send_pdu(10, 7411, 0, 1, 1'b1, 6, 1'b0, 172, 9210, ok, slot, reason);
+    check_value("claim completing B+1", ok, 1);
+    step(100);
+    check_value("B+1 sent before the flush of B", frames_seen - seen, wrong("wait") ? 1 : 0);
+    pdus = '{'{0, 6, 1'b0, 172, 7411, 172}};
+    expect_frame(10, 7411, 1'b0, 1, 8'b1, 8'b0, 9210, pdus);
+    flush(10, 7410);
+    drain_and_check();
+    check_value("frames sent at the flush of B", frames_seen - seen, 1);
+
+    // claim for B after B+1 completed
+    seen = frames_seen;
+    send_pdu(10, 7413, 0, 1, 1'b1, 6, 1'b0, 173, 9220, ok, slot, reason);
+    step(100);
+    check_value("B+1 sent before B", frames_seen - seen, 0);
+    pdus = '{'{0, 6, 1'b0, 174, 7412, 174}};
+    expect_frame(10, 7412, 1'b0, 1, 8'b1, 8'b0, 9230, pdus);
+    pdus = '{'{0, 6, 1'b0, 173, 7413, 173}};
+    expect_frame(10, 7413, 1'b0, 1, 8'b1, 8'b0, 9220, pdus);
+    send_pdu(10, 7412, 0, 1, 1'b1, 6, 1'b0, 174, 9230, ok, slot, reason);
+    check_value("claim for B after B+1 completed", ok, 1);
+    check_value("claim for B after B+1 completed reason", reason, 0);
+    drain_and_check();
+    check_value("frames sent after B completed", frames_seen - seen, 2);
+    check_value("free count after the unopened base", free_count, 32);
+  endtask
+
   // A core reset clears held frames, the frame queue and the slots.
   task automatic test_reset_held();
     fill_open();
@@ -1156,6 +1212,8 @@ module tb_aligner;
     test_name = "single";       test_claim_single();
     test_name = "full";         test_claim_full();
     test_name = "lower";        test_claim_lower();
+    test_name = "base";         test_claim_base();
+    test_name = "wait";         test_complete_unopened();
 
     $display("frames %0d, jobs %0d, MIC failures %0d, complete %0d, flushed %0d",
              frames_seen, jobs_seen, mic_failures, frames_complete, frames_flushed);
