@@ -110,7 +110,7 @@ F8      The plan's size, street contents and CCM reach      minor     The specif
 2 Read-out back-pressure change
 -------------------------------
 
-The change that lets every lane operation be decided whatever the read-out does (specification, sections 9.3 and 9.4) was reviewed before its RTL by a reviewer who had only the requirements and the changed plan. Findings P1 to P10 come from that review, and the specification and the interface were changed as stated before the RTL was written. P11 and P12 were found while the RTL was written, as differences between the earlier RTL and section 9.2. The following table gives each failing case, its severity, the fix and the test that covers it.
+The change that lets every lane operation be decided whatever the read-out does (specification, sections 9.3 and 9.4) was reviewed before its RTL by a reviewer who had only the requirements and the changed plan. Findings P1 to P10 come from that review, and the specification and the interface were changed as stated before the RTL was written. P11 to P13 were found while the RTL and its tests were written, as differences between the earlier RTL, section 9 and the model. The following table gives each failing case, its severity, the fix and the test that covers it.
 
 ======  ==================================================  ========  ==============================================  ========================================
 ID      Failing case                                        Severity  Fix                                             Covered by
@@ -125,8 +125,8 @@ P2      The interface refused every PDU that would close a  serious   Only a cla
         PDU of an open frame whose result completes it.               a frame that it completes is held as well.
         Specification 9.2 accepts it.
 P3      Frames 10 (incomplete) and 11 (complete) are open   serious   The closing set of an operation includes a      check-stall cascade, model test of the
-        and the queue has room for one. A claim for 12                complete frame that becomes the lowest open     cascade, RTL assertion on open and held
-        closes 10 and then 11, both are held, 12 opens,               frame. A claim's room check counts it, and a    entries
+        and the queue has room for one. A claim for 12                complete successor that closes with the base.   cascade, RTL assertion on open and held
+        closes 10 and then 11, both are held, 12 opens,               A claim's room check counts it, and a           entries
         and its flush makes a third held frame.                       stream has at most two frames open or held.
 P4      The interface did not say that a claim which would  serious   Interface 4.4, the STAT6 row and section 7      check-stall overflow and cascade (STAT6
         close frames is refused when the frame queue is               give both refusals.                             compared)
@@ -153,11 +153,18 @@ P9      The instant at which STAT7 and STAT8 count a frame  minor     Both count
 P10     Frames of one stream were said to leave in          minor     They leave in the order closed, which is        None, wording only
         increasing frame number, which fails across a                 increasing frame number between two enables of
         reload to a lower event_start.                                the stream.
-P11     With the frame queue full and no open frame in the  serious   The claim's room check counts only the open     aligner unit cases of claims that close
-        stream, the RTL refused a claim for B + 2 or                  frames that it closes.                          nothing or one frame against a full
-        later, which closes nothing and which section 9.2                                                             queue
+P11     With the frame queue full and no open frame in the  serious   The claim's room check counts only the open     aligner unit cases unopened, single and
+        stream, the RTL refused a claim for B + 2 or                  frames that it closes.                          full
+        later, which closes nothing and which section 9.2
         accepts.
-P12     The RTL accepts a claim for base B while B + 1 is   minor     The specification and the model accept it, as   aligner unit case of a claim for B with
-        open, where section 9.2 and the model answered it             the RTL always has. No vector set changes.      B + 1 open
+P12     The RTL accepts a claim for base B while B + 1 is   minor     The specification and the model accept it, as   aligner unit case lower
+        open, where section 9.2 and the model answered it             the RTL always has. No vector set changes.
         as late.
+P13     A complete B + 1 over a base B that was never       serious   Sections 9.2 and 9.3 and the model take the     model self-tests of both rules, aligner
+        opened stays open in the RTL until B's flush,                 RTL's base rules: a completion closes only the  unit cases base and wait
+        where section 9.3 and the model sent it at once.              base frame, and a claim from B + 2 up moves
+        After a claim for F >= B + 3 with nothing open the            the base as the second table of section 9.2
+        RTL makes F - 1 the base, where the model kept the            gives. No vector set changes.
+        base of the closed frames, so a later claim for F
+        - 2 was late in one and taken in the other.
 ======  ==================================================  ========  ==============================================  ========================================
