@@ -909,6 +909,36 @@ def bursts():
     return b
 
 
+def reload():
+    b = Builder('reload', 919, origin=0x2000_0000)
+    b.key(7)
+    a0 = 0x5000
+    st = b.stream(6, 0x2E4D_61B3, 0, bn=2, nse=4, sub_interval=160, iso=640, anchor=b.origin + 3000,
+                  event_start=a0, ww=8, max_latency=150, encrypted=True)
+    b.group(0, ALL_CHANNELS)
+    b.pair(3, crc_init=0x61C0DE, key_index=7, irc=2)
+    b.enable(1 << 6)
+    sched = Schedule(b, st)
+    for j in (0, 1):
+        for k in (0, 1):
+            send(b, sched, a0 + j, k, 2 * (a0 + j) + k, 0, 8, 'ok')
+
+    # Frame a2 is open with burst 0 and a3 is not when the stream is
+    # disabled, moved to a5 and enabled again, so the reload closes a2 alone.
+    a2, a5 = a0 + 2, a0 + 5
+    send(b, sched, a2, 0, 2 * a2, 0, 8, 'ok')
+    t2 = b.t_of(sched.start(a2))
+    b.live_write(t2 + 180, 0x010, 0, t_max=t2 + 260)
+    st.anchor, st.event_start = sched.start(a5), a5
+    for w in (5, 6, 7):
+        b.live_write(t2 + 300, 0x100 + 32 * 6 + 4 * w, b.loop_words(6)[w], t_max=t2 + 560)
+    b.live_write(t2 + 600, 0x010, 1 << 6, t_max=t2 + 900)
+    for j in (5, 6):
+        for k in (0, 1):
+            send(b, sched, a0 + j, k, 2 * (a0 + j) + k, 0, 8, 'ok')
+    return b
+
+
 SCENARIOS = {
     'cis_bidir': cis_bidir,
     'cis_retx': cis_retx,
@@ -919,4 +949,5 @@ SCENARIOS = {
     'workload': workload,
     'reconfig': reconfig,
     'bursts': bursts,
+    'reload': reload,
 }

@@ -115,6 +115,7 @@ module linnet_isf_tb;
   string  test_name         = "";
   string  scenario_name     = "";
   string  cut_scenario_name = "";
+  string  then_name         = "";
   int     seed          = 1;
   real    clock_period_ns = 13.333;
   int     error_count   = 0;
@@ -1635,6 +1636,8 @@ module linnet_isf_tb;
       scenario_name = "";
     if (!$value$plusargs("cut_scenario=%s", cut_scenario_name))
       cut_scenario_name = "workload";
+    if (!$value$plusargs("then=%s", then_name))
+      then_name = "";
     if (!$value$plusargs("seed=%d", seed))
       seed = name_seed({test_name, scenario_name});
     if (!$value$plusargs("period_ns=%f", clock_period_ns))
@@ -1656,6 +1659,10 @@ module linnet_isf_tb;
       default:
         fail($sformatf("unknown test %s", test_name));
     endcase
+
+    // second scenario after a fresh reset
+    if (then_name != "")
+      run_vectors(then_name);
 
     note($sformatf("%0d frames and %0d read-out beats checked", frames_checked, beats_checked));
     finish_run();
