@@ -63,7 +63,7 @@
       "+test=drift",
       "+test=longft",
       "+test=errors",
-      "+test=reconfig",
+      "+test=reconfig +then=reload",
       "+test=bursts",
       "+test=backpressure +scenario=cis_bidir",
       "+test=backpressure +scenario=workload",

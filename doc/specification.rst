@@ -445,7 +445,7 @@ A cfg record after go starts when the record before it has been executed, and th
 13.3 Scenarios
 ~~~~~~~~~~~~~~
 
-Every scenario uses streams 0 to 11 only, so the vectors hold for every ``N_STREAMS`` from 12 to 24. The generator runs the model at each even ``N_STREAMS`` in that range and refuses a scenario whose frames or statistics differ between them. The scenarios are listed in the following table. Each is also the name of its testbench run (for example ``bench run test=cis_retx``).
+Every scenario uses streams 0 to 11 only, so the vectors hold for every ``N_STREAMS`` from 12 to 24. The generator runs the model at each even ``N_STREAMS`` in that range and refuses a scenario whose frames or statistics differ between them. The scenarios are listed in the following table. Each is also the name of its testbench run (for example ``bench run test=cis_retx``), except ``reload``, which the reconfig run plays after a fresh reset (``+then=reload``).
 
 =========  ============================================================  ===========
 Scenario   Content                                                       Core cycles
@@ -492,6 +492,10 @@ bursts     Two encrypted BISes of one BIG, BN 6, IRC 2, NSE 12, with     69,856
            bursts 4 and 5 while their frame is open, a MIC failure in
            each MIC byte, CRC error then good copy. The loop registers
            of every other stream hold all ones.
+reload     One encrypted BIS, BN 2, NSE 4. The stream is disabled      11,093
+           while frame a2 is open with burst 0 and a3 is not, moved to
+           a5 and enabled again, so the reload closes a2 alone and
+           sends it flushed.
 =========  ============================================================  ===========
 
 13.4 Timing rules of the vectors
