@@ -492,7 +492,7 @@ bursts     Two encrypted BISes of one BIG, BN 6, IRC 2, NSE 12, with     69,856
            bursts 4 and 5 while their frame is open, a MIC failure in
            each MIC byte, CRC error then good copy. The loop registers
            of every other stream hold all ones.
-reload     One encrypted BIS, BN 2, NSE 4. The stream is disabled      11,093
+reload     One encrypted BIS, BN 2, NSE 4. The stream is disabled        11,093
            while frame a2 is open with burst 0 and a3 is not, moved to
            a5 and enabled again, so the reload closes a2 alone and
            sends it flushed.
@@ -514,7 +514,7 @@ The generator keeps the following rules, so that freedom in the implementation's
 13.5 Surviving mutants
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The mutant check leaves five mutants that no stimulus within this specification can show at the ports. Each was also run by hand through the whole bench, and all runs passed.
+The mutant check leaves six mutants that no stimulus within this specification can show at the ports, and it sets mutant 2 aside, whose argument the table keeps. Every bench run passes with each of them. The numbers are those of the check's default draw.
 
 ===  =====================================================  ==============================================================
 No.  Mutation                                               Why no port activity within the specification shows it
@@ -538,16 +538,41 @@ No.  Mutation                                               Why no port activity
                                                             section 3.3), by about P + 150 ns. Port-1 reads delay a write
                                                             by a few cycles at most. The mutant needs a ``pclk`` about
                                                             three times the specified 25 MHz.
-100  The access fields are reloaded from the hold           The hold registers change only when a new access opens, which
-     registers in every cycle but the one that takes the    needs ``pready``, which needs the core's acknowledge, or after
-     access (isf_regs.sv)                                   ``presetn``, which gives the same timing as mutant 10.
 11   Port 1 of the read-out's banks reads in every cycle    Reads do not change the SRAM. The extra read data lands in the
      without a CCM read (isf_pool.sv)                       wrapper's held data three cycles later, where nothing takes it.
                                                             The CCM takes its data at step 20 from its own step-17 read,
                                                             and its four-bank read overwrites any earlier extra read. The
                                                             read-out takes its data once, three cycles after its request
                                                             is accepted.
-101  ``received_mic`` is also written in the FINISH cycle   Only ``tag_ok`` reads it, in FINISH, before those writes. Every
+94   ``pick_discard`` loses its write-stage term, so a      It matters only for a MIC result that the lane decides in the
+     slot event decided in the cycle after the close of     cycle after the operation that closes its frame, since a CRC
+     its frame is not treated as discarded                  failure frees its slot either way. The model keeps every close
+     (isf_aligner.sv)                                       of a frame at least 4 cycles away from the result interval of
+                                                            each of its bursts, and that interval reaches 50 cycles past
+                                                            the CCM's budget (section 13.1). A result after the close
+                                                            meets the discard flag that the close's write stage sets, and
+                                                            frees its slot without a slot event. A result before the close
+                                                            reaches the lane after it only if other operations hold the
+                                                            lane for longer than that margin, a load that no vector set
+                                                            comes near, and the generator cannot place that cycle. The
+                                                            aligner unit test, case after, moves a flush across a good
+                                                            result cycle by cycle and checks the frames that follow and
+                                                            the free slot count.
+101  A claim for a stream that is not open also sets        A stream is not open after a reset or a reload. The reload
+     ``close_base`` (isf_aligner.sv)                        closes both entries, so neither holds an open frame, and their
+                                                            pending slots already carry the discard flag. Held entries are
+                                                            masked out of the close. The extra close therefore clears bits
+                                                            that are already clear, enters and holds no frame because that
+                                                            needs an open entry, and marks no slot, since the slot claimed
+                                                            in the same write is still free in the slot table. The discard
+                                                            term that it adds for the next slot event matches no live slot
+                                                            of the stream, whose only one is the slot just claimed, which
+                                                            reports after its end of PDU. It changes no output of the
+                                                            aligner, so no unit test covers it.
+102  The access fields are reloaded from the hold           The hold registers change only when a new access opens, which
+     registers in every cycle but the one that takes the    needs ``pready``, which needs the core's acknowledge, or after
+     access (isf_regs.sv)                                   ``presetn``, which gives the same timing as mutant 10.
+103  ``received_mic`` is also written in the FINISH cycle   Only ``tag_ok`` reads it, in FINISH, before those writes. Every
      and the first IDLE cycle after it (isf_ccm.sv)         later job that reads it passes through RUN, where byte j is
                                                             written again at step 20 of period ((L + j) >> 4) + 1, which
                                                             comes before FINISH because floor((L + 3) / 16) is at most

@@ -1124,6 +1124,69 @@ module tb_aligner;
     check_value("free count after the frame", free_count, 32);
   endtask
 
+  // A good result decided in the cycle after the flush that closes its frame
+  // sees the close only through the write-stage bypass, since its discard flag
+  // is set one cycle later. The sweep moves the flush across the result cycle
+  // by cycle, so one step lands on that cycle.
+  longint cycle = 0;
+  longint event_cycle;
+  longint flush_cycle;
+  int     watched_slot = -1;
+  int     bypass_hits = 0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (rst_n && u_aligner.op_kind == 3'd4 && 32'(u_aligner.pick_slot) == watched_slot) begin
+      event_cycle <= cycle;
+      if (u_aligner.write_valid && u_aligner.write_stream == u_aligner.pick_stream
+          && u_aligner.write_close_hit[u_aligner.pick_parity]) begin
+        bypass_hits <= bypass_hits + 1;
+      end
+    end
+    if (rst_n && u_aligner.op_kind == 3'd2) begin
+      flush_cycle <= cycle;
+    end
+  end
+
+  task automatic test_result_after_close();
+    int     at_start;
+    longint frame;
+    rebase(4, 7400);
+    step(30);
+    at_start = free_count;
+    for (int d = 0; d < 12; d++) begin
+      frame = 7400 + d;
+      stall = 1'b1;
+      send_pdu(4, frame, 0, 2, 1'b1, 8, 1'b0, 150 + 2 * d, 9000 + 10 * d, ok, slot, reason);
+      step(30);
+      ccm_hold = 1'b1;
+      send_pdu(4, frame, 1, 2, 1'b1, 8, 1'b0, 151 + 2 * d, 9005 + 10 * d, ok, slot, reason);
+      if (!ok) fail($sformatf("burst 1 of frame %0d refused", frame));
+      watched_slot = slot;
+      event_cycle  = -1;
+      flush_cycle  = -1;
+      step(20);
+      ccm_hold = 1'b0;
+      step(d);
+      flush(4, frame);
+      step(40);
+      watched_slot = -1;
+
+      // expected frame, by decision order
+      pdus = '{'{0, 8, 1'b0, 150 + 2 * d, 2 * frame, 150 + 2 * d}};
+      if (event_cycle >= 0 && event_cycle < flush_cycle) begin
+        pdus.push_back('{1, 8, 1'b0, 151 + 2 * d, 2 * frame + 1, 151 + 2 * d});
+        expect_frame(4, frame, 1'b0, 2, 8'b11, 8'b0, 9000 + 10 * d, pdus);
+      end else begin
+        expect_frame(4, frame, 1'b1, 2, 8'b01, 8'b0, 9000 + 10 * d, pdus);
+      end
+      stall = 1'b0;
+      drain_and_check(200);
+    end
+    check_value("results picked right after their close", bypass_hits > 0, 1);
+    check_value("slots back after the sweep", free_count, wrong("after") ? at_start - 1 : at_start);
+  endtask
+
   // ===========================================================================
   // Main
   // ===========================================================================
@@ -1156,6 +1219,7 @@ module tb_aligner;
     test_name = "single";       test_claim_single();
     test_name = "full";         test_claim_full();
     test_name = "lower";        test_claim_lower();
+    test_name = "after";        test_result_after_close();
 
     $display("frames %0d, jobs %0d, MIC failures %0d, complete %0d, flushed %0d",
              frames_seen, jobs_seen, mic_failures, frames_complete, frames_flushed);
