@@ -14,7 +14,9 @@ const
 type
   stream_t : 0..STREAMS-1;
   frame_t  : 0..FRAMES+1;
+  limit_t  : -1..FRAMES;
   burst_t  : 0..BN-1;
+  parity_t : 0..1;
   slot_t   : 0..SLOTS-1;
   slot_n   : 0..SLOTS;
   tag_t    : 0..READOUT_DEPTH-1;
@@ -25,19 +27,24 @@ type
   slot_entry_t : record
     owner   : owner_t;
     stream  : stream_t;
-    parity  : 0..1;
+    parity  : parity_t;
     burst   : burst_t;
     discard : boolean;
     tag     : tag_t;
-    -- ghost copy of what the claim filed
+    -- ghost: frame the claim filed, and a result that the lane passed over
     frame   : frame_t;
+    offered : boolean;
   end;
 
+  -- Open and held frames share the two entries, indexed by frame parity.
   stream_entry_t : record
-    open     : boolean;
-    base     : frame_t;
-    received : array [0..1] of array [burst_t] of boolean;
-    pending  : array [0..1] of array [burst_t] of boolean;
+    based      : boolean;
+    base       : frame_t;
+    open       : array [parity_t] of boolean;
+    received   : array [parity_t] of array [burst_t] of boolean;
+    pending    : array [parity_t] of array [burst_t] of boolean;
+    held       : 0..2;
+    held_frame : frame_t;
   end;
 
   frame_entry_t : record
@@ -56,8 +63,9 @@ type
   write_t : record
     valid      : boolean;
     stream     : stream_t;
-    hit        : array [0..1] of boolean;
-    tag        : array [0..1] of tag_t;
+    close      : array [parity_t] of boolean;
+    send       : array [parity_t] of boolean;
+    tag        : array [parity_t] of tag_t;
     claim      : slot_n;
     claimed    : slot_entry_t;
     event      : slot_n;
@@ -69,9 +77,12 @@ var
   stream    : array [stream_t] of stream_entry_t;
   slot      : array [slot_t] of slot_entry_t;
 
-  -- slot event picked for the operation lane
-  pick_valid: boolean;
-  pick      : slot_t;
+  -- slot event and move picked for the operation lane
+  pick_valid  : boolean;
+  pick        : slot_t;
+  move_valid  : boolean;
+  move_stream : stream_t;
+  move_last   : stream_t;
 
   -- write stage: ahead holds this cycle's decisions, stage the previous ones
   ahead     : write_t;
@@ -92,7 +103,9 @@ var
   -- environment and ghost state
   claims_left : 0..CLAIMS;
   last_flush  : array [stream_t] of 0..FRAMES;
-  last_pushed : array [stream_t] of 0..FRAMES;
+  kept        : array [stream_t] of array [parity_t] of array [burst_t] of boolean;
+  claim_before: boolean;
+  flush_before: boolean;
   finished    : boolean;
   sampled     : boolean;
   claim_in    : 0..STREAMS*FRAMES*BN;
@@ -102,15 +115,31 @@ var
 -- Helpers
 -- =============================================================================
 
-function frame_of(s: stream_t; parity: 0..1): frame_t;
+function frame_of(s: stream_t; k: parity_t): frame_t;
 begin
-  if stream[s].base % 2 = parity then
+  if stream[s].base % 2 = k then
     return stream[s].base;
   end;
   return stream[s].base + 1;
 end;
 
-function complete(s: stream_t; k: 0..1): boolean;
+function holds(s: stream_t; k: parity_t): boolean;
+begin
+  return stream[s].held = 2 | (stream[s].held = 1 & stream[s].held_frame % 2 = k);
+end;
+
+function entry_frame(s: stream_t; k: parity_t): frame_t;
+begin
+  if holds(s, k) then
+    if stream[s].held_frame % 2 = k then
+      return stream[s].held_frame;
+    end;
+    return stream[s].held_frame + 1;
+  end;
+  return frame_of(s, k);
+end;
+
+function complete(s: stream_t; k: parity_t): boolean;
 begin
   return forall b : burst_t do stream[s].received[k][b] end;
 end;
@@ -124,37 +153,44 @@ procedure clear_write(var w: write_t);
 begin
   undefine w;
   w.valid := false;
-  for k : 0..1 do
-    w.hit[k] := false;
+  for k : parity_t do
+    w.close[k] := false;
+    w.send[k] := false;
   end;
   w.claim := SLOTS;
   w.event := SLOTS;
   w.count := 0;
 end;
 
+procedure release(var e: slot_entry_t);
+begin
+  undefine e;
+  e.owner := FREE;
+  e.discard := false;
+  e.offered := false;
+end;
+
 -- A slot as it reads once the write stage w has been applied.
 function written(i: slot_t; w: write_t): slot_entry_t;
 var e: slot_entry_t;
+var completing: boolean;
 begin
   e := slot[i];
   if w.claim = i then
     return w.claimed;
   end;
-  if w.valid & e.owner != FREE & e.owner != READOUT then
-    if e.stream = w.stream & w.hit[e.parity] then
-      if e.owner = FRAME | (w.event = i & w.event_kind = EVENT_READOUT) then
-        e.owner := READOUT;
-        e.tag := w.tag[e.parity];
-      elsif !e.discard then
-        e.discard := true;
-      end;
+  completing := w.event = i & w.event_kind != EVENT_FREE;
+  if w.valid & e.owner != FREE & e.owner != READOUT & e.stream = w.stream then
+    if w.send[e.parity] & (e.owner = FRAME | completing) then
+      e.owner := READOUT;
+      e.tag := w.tag[e.parity];
+    elsif w.close[e.parity] & e.owner != FRAME & !completing then
+      e.discard := true;
     end;
   end;
-  if w.event = i & e.owner != READOUT then
+  if w.event = i then
     if w.event_kind = EVENT_FREE then
-      undefine e;
-      e.owner := FREE;
-      e.discard := false;
+      release(e);
     elsif w.event_kind = EVENT_FRAME then
       e.owner := FRAME;
     end;
@@ -170,68 +206,137 @@ begin
   return e;
 end;
 
-function frames_to_close(s: stream_t; last: frame_t): 0..2;
+-- Frames of stream s that close when every open frame up to last closes,
+-- together with a complete frame that becomes the lowest open one.
+function closing(s: stream_t; last: limit_t): 0..2;
+var n: 0..2;
+var f: frame_t;
+var blocked: boolean;
 begin
-  if !stream[s].open | last < stream[s].base then
+  n := 0;
+  blocked := false;
+  if !stream[s].based then
     return 0;
   end;
-  if last = stream[s].base then
-    return 1;
+  for j : 0..1 do
+    f := stream[s].base + j;
+    if !blocked & stream[s].open[f % 2] then
+      if f <= last | complete(s, f % 2) then
+        n := n + 1;
+      else
+        blocked := true;
+      end;
+    end;
   end;
-  return 2;
+  return n;
 end;
 
--- Close the oldest open frame of stream s. Its FRAME slots and the slot that
--- completes it in this cycle go to the read-out. Slots still on their way
--- are marked for discard.
-procedure close_oldest(s: stream_t; flushed: boolean; completing: slot_n);
-var k: 0..1;
+-- =============================================================================
+-- Frame queue and held frames
+-- =============================================================================
+
+-- A frame enters above every queued frame of its stream and below every
+-- frame that the stream still holds.
+procedure enqueue(s: stream_t; k: parity_t; f: frame_t);
+var queued: 0..READOUT_DEPTH;
 var tail: tag_t;
 begin
-  k := stream[s].base % 2;
   if readout_space() = 0 then
-    error "read-out queue overflow";
+    error "frame queue overflow";
   end;
-  if stream[s].base < last_pushed[s] then
-    error "frames out of order";
+  queued := readout_count + stage.count + ahead.count;
+  for j : 0..READOUT_DEPTH-1 do
+    if j < queued then
+      if readout[(readout_head + j) % READOUT_DEPTH].stream = s
+         & readout[(readout_head + j) % READOUT_DEPTH].frame >= f then
+        error "frames of a stream enter the queue out of order";
+      end;
+    end;
   end;
-  last_pushed[s] := stream[s].base + 1;
-  tail := (readout_head + readout_count + stage.count + ahead.count) % READOUT_DEPTH;
+  if stream[s].held > 0 & stream[s].held_frame < f then
+    error "frames of a stream enter the queue out of order";
+  end;
+
+  tail := (readout_head + queued) % READOUT_DEPTH;
   readout[tail].stream  := s;
-  readout[tail].frame   := stream[s].base;
-  readout[tail].flushed := flushed & !complete(s, k);
+  readout[tail].frame   := f;
+  readout[tail].flushed := !complete(s, k);
   for b : burst_t do
     readout[tail].received[b] := stream[s].received[k][b];
-    stream[s].received[k][b] := false;
-    stream[s].pending[k][b] := false;
   end;
+  undefine stream[s].received[k];
+  undefine stream[s].pending[k];
+
   ahead.count := ahead.count + 1;
   ahead.valid := true;
   ahead.stream := s;
-  ahead.hit[k] := true;
+  ahead.send[k] := true;
   ahead.tag[k] := tail;
-  if completing != SLOTS then
-    ahead.event := completing;
+end;
+
+procedure hold(s: stream_t; k: parity_t; f: frame_t);
+begin
+  if stream[s].held = 2 then
+    error "third held frame";
+  end;
+  if stream[s].held = 1 & f != stream[s].held_frame + 1 then
+    error "held frames not consecutive";
+  end;
+  if stream[s].held = 0 then
+    stream[s].held_frame := f;
+  end;
+  stream[s].held := stream[s].held + 1;
+  for b : burst_t do
+    kept[s][k][b] := stream[s].received[k][b];
+  end;
+end;
+
+-- Close the lowest open frame of stream s, into the queue or into the record.
+-- Slots still on their way are marked for discard, and the slot whose event
+-- completes the frame follows it.
+procedure close_lowest(s: stream_t; queued: boolean; completing: slot_n);
+var k: parity_t;
+var f: frame_t;
+begin
+  k := stream[s].base % 2;
+  if !stream[s].open[k] then
+    k := 1 - k;
+  end;
+  f := frame_of(s, k);
+
+  for i : slot_t do
+    if slot[i].owner = WAIT_OK & slot[i].offered & slot[i].stream = s & slot[i].parity = k then
+      error "frame closed without a result that reached the lane";
+    end;
+  end;
+
+  ahead.valid := true;
+  ahead.stream := s;
+  ahead.close[k] := true;
+  stream[s].open[k] := false;
+  for b : burst_t do stream[s].pending[k][b] := false; end;
+  if completing != SLOTS & slot[completing].parity = k & queued then
     ahead.event_kind := EVENT_READOUT;
   end;
-  stream[s].base := stream[s].base + 1;
-end;
-
--- A complete successor leaves right behind a closed frame.
-function chained(s: stream_t; needed: 0..2): 0..1;
-begin
-  if needed = 1 & complete(s, (stream[s].base + 1) % 2) then
-    return 1;
+  if queued then
+    enqueue(s, k, f);
+  else
+    hold(s, k, f);
   end;
-  return 0;
+  stream[s].base := f + 1;
 end;
 
--- After the oldest frame closes, a complete successor follows it.
-procedure close_chain(s: stream_t; flushed: boolean; completing: slot_n);
+-- Decide once for every frame that one operation closes. They enter the queue
+-- together or are all held, so that a stream never has a frame in the queue
+-- above one in its record.
+procedure close_frames(s: stream_t; n: 0..2; completing: slot_n);
+var queued: boolean;
 begin
-  close_oldest(s, flushed, completing);
-  if complete(s, stream[s].base % 2) then
-    close_oldest(s, false, SLOTS);
+  queued := stream[s].held = 0 & n <= readout_space();
+  for j : 1..2 do
+    if j <= n then
+      close_lowest(s, queued, completing);
+    end;
   end;
 end;
 
@@ -241,46 +346,58 @@ end;
 
 -- The stream table is the record as the decision stage reads it, with the
 -- write stage bypassed, so it changes in the cycle of the decision. Slots and
--- the frame queue change one cycle later, in the write stage. The flush head
--- and the picked slot are registers set in the cycle before. Stream reloads
--- and the frame read of a CCM job are not modeled.
+-- the frame queue change one cycle later, in the write stage. The flush head,
+-- the picked slot and the picked move are registers set in the cycle before.
+-- Stream reloads and the frame read of a CCM job are not modeled.
 
--- Returns false when the operation must wait for read-out space.
-function claim_op(s: stream_t; f: frame_t; b: burst_t; free: slot_n): boolean;
-var k: 0..1;
-var needed: 0..2;
+procedure claim_op(s: stream_t; f: frame_t; b: burst_t; free: slot_n);
+var k: parity_t;
+var n: 0..2;
 begin
-  if !stream[s].open then
-    stream[s].open := true;
+  k := f % 2;
+  if !stream[s].based then
+    stream[s].based := true;
     stream[s].base := f;
-    for j : 0..1 do
-      for c : burst_t do
-        stream[s].received[j][c] := false;
-        stream[s].pending[j][c] := false;
-      end;
-    end;
   end;
   if f < stream[s].base then
-    return true;
+    return;
   end;
-  if f >= stream[s].base + 2 then
-    needed := frames_to_close(s, f - 2);
-    if needed + chained(s, needed) > readout_space() then
-      return false;
+
+  -- a frame to open
+  if !stream[s].open[k] | frame_of(s, k) != f then
+    if exists j : parity_t do stream[s].open[j] & frame_of(s, j) > f end then
+      return;
     end;
-    close_oldest(s, true, SLOTS);
-    if needed = 2 then
-      close_oldest(s, true, SLOTS);
-    elsif complete(s, stream[s].base % 2) then
-      close_oldest(s, false, SLOTS);
+    if stream[s].held > 0 then
+      return;
+    end;
+    if f >= 2 then
+      n := closing(s, f - 2);
+    else
+      n := 0;
+    end;
+    if n > readout_space() then
+      return;
+    end;
+    close_frames(s, n, SLOTS);
+    if free = SLOTS then
+      return;
     end;
     if f > stream[s].base + 1 then
       stream[s].base := f - 1;
     end;
+    if stream[s].open[k] then
+      error "claim opens a frame over an open one";
+    end;
+    stream[s].open[k] := true;
+    for c : burst_t do
+      stream[s].received[k][c] := false;
+      stream[s].pending[k][c] := false;
+    end;
   end;
-  k := f % 2;
+
   if stream[s].pending[k][b] | stream[s].received[k][b] | free = SLOTS then
-    return true;
+    return;
   end;
   stream[s].pending[k][b] := true;
   ahead.claim := free;
@@ -290,80 +407,80 @@ begin
   ahead.claimed.burst   := b;
   ahead.claimed.discard := false;
   ahead.claimed.frame   := f;
-  return true;
+  ahead.claimed.offered := false;
 end;
 
-function flush_op(s: stream_t; f: frame_t): boolean;
-var needed: 0..2;
+procedure flush_op(s: stream_t; f: frame_t);
 begin
-  needed := frames_to_close(s, f);
-  if needed = 0 then
-    return true;
+  if !stream[s].based then
+    stream[s].based := true;
+    stream[s].base := f + 1;
+    return;
   end;
-  if needed + chained(s, needed) > readout_space() then
-    return false;
-  end;
-  close_oldest(s, true, SLOTS);
-  if needed = 2 then
-    close_oldest(s, true, SLOTS);
-  elsif complete(s, stream[s].base % 2) then
-    close_oldest(s, false, SLOTS);
-  end;
+  close_frames(s, closing(s, f), SLOTS);
   if stream[s].base <= f then
     stream[s].base := f + 1;
   end;
-  return true;
 end;
 
-procedure release(i: slot_t);
-begin
-  undefine slot[i];
-  slot[i].owner := FREE;
-  slot[i].discard := false;
-end;
-
-function event_op(i: slot_t): boolean;
+procedure event_op(i: slot_t);
 var s: stream_t;
-var k: 0..1;
+var k: parity_t;
+var n: 0..2;
 begin
   s := slot[i].stream;
   k := slot[i].parity;
+  ahead.event := i;
+  ahead.event_kind := EVENT_FREE;
+
   -- a close still in the write stage discards the slot as well
-  if slot[i].discard | (stage.valid & stage.stream = s & stage.hit[k]) then
-    ahead.event := i;
-    ahead.event_kind := EVENT_FREE;
-    return true;
-  end;
-  if frame_of(s, k) != slot[i].frame then
-    error "slot refers to a frame that is not open";
+  if slot[i].discard | (stage.valid & stage.stream = s & stage.close[k]) then
+    return;
   end;
   switch slot[i].owner
     case WAIT_CRC, WAIT_MIC:
       stream[s].pending[k][slot[i].burst] := false;
-      ahead.event := i;
-      ahead.event_kind := EVENT_FREE;
     case WAIT_OK:
+      stream[s].pending[k][slot[i].burst] := false;
       stream[s].received[k][slot[i].burst] := true;
-      if k = stream[s].base % 2 & complete(s, k) then
-        if readout_space() < 2 & complete(s, 1 - k) then
-          stream[s].received[k][slot[i].burst] := false;
-          return false;
-        end;
-        if readout_space() < 1 then
-          stream[s].received[k][slot[i].burst] := false;
-          return false;
-        end;
-        stream[s].pending[k][slot[i].burst] := false;
-        close_chain(s, false, i);
-      else
-        stream[s].pending[k][slot[i].burst] := false;
-        ahead.event := i;
-        ahead.event_kind := EVENT_FRAME;
-      end;
+      ahead.event_kind := EVENT_FRAME;
+      n := closing(s, -1);
+      close_frames(s, n, i);
   else
     error "slot event for a slot that is not waiting";
   end;
-  return true;
+end;
+
+-- Moves the lower held frame, or both with room for two. Without room the
+-- move does nothing and stays picked.
+function move_op(s: stream_t): boolean;
+var k: parity_t;
+var n: 0..2;
+begin
+  if stream[s].held = 0 then
+    error "move of a stream that holds no frame";
+  end;
+  n := stream[s].held;
+  if readout_space() < n then
+    n := readout_space();
+  end;
+  for j : 1..2 do
+    if j <= n then
+      k := stream[s].held_frame % 2;
+      if exists b : burst_t do stream[s].received[k][b] != kept[s][k][b] end then
+        error "held frame changed after its close";
+      end;
+      undefine kept[s][k];
+      enqueue(s, k, stream[s].held_frame);
+      stream[s].held := stream[s].held - 1;
+      if stream[s].held = 0 then
+        undefine stream[s].held_frame;
+      else
+        stream[s].held_frame := stream[s].held_frame + 1;
+      end;
+    end;
+  end;
+  return n > 0;
 end;
 
 -- =============================================================================
@@ -374,17 +491,22 @@ startstate
 begin
   for s : stream_t do
     undefine stream[s];
-    stream[s].open := false;
+    stream[s].based := false;
+    stream[s].held := 0;
+    for k : parity_t do
+      stream[s].open[k] := false;
+    end;
     last_flush[s] := 0;
-    last_pushed[s] := 0;
   end;
+  undefine kept;
   for i : slot_t do
-    undefine slot[i];
-    slot[i].owner := FREE;
-    slot[i].discard := false;
+    release(slot[i]);
   end;
   pick_valid := false;
   undefine pick;
+  move_valid := false;
+  undefine move_stream;
+  move_last := STREAMS - 1;
   clear_write(ahead);
   clear_write(stage);
   flush_count := 0;
@@ -397,6 +519,8 @@ begin
   readout_head := 0;
   undefine readout;
   claims_left := CLAIMS;
+  claim_before := false;
+  flush_before := false;
   finished := false;
   sampled := false;
   claim_in := 0;
@@ -411,7 +535,9 @@ end;
 function drained(): boolean;
 begin
   return (forall i : slot_t do slot[i].owner = FREE end)
-    & readout_count = 0 & job_count = 0 & !ccm_busy & flush_count = 0 & !pick_valid
+    & (forall t : stream_t do stream[t].held = 0 end)
+    & readout_count = 0 & job_count = 0 & !ccm_busy & flush_count = 0
+    & !pick_valid & !move_valid
     & !ahead.valid & ahead.claim = SLOTS & ahead.event = SLOTS;
 end;
 
@@ -434,11 +560,14 @@ end;
 -- The inputs of one cycle are taken in two steps to keep the rule count low.
 -- claim: 0 none, else stream, frame and burst
 -- flush: 0 none, else stream and frame
+-- A PDU starts at most every second cycle. Flush requests are held to the
+-- same rate, which a one-entry flush queue must absorb when the lane never
+-- waits for the read-out.
 ruleset claim : 0..STREAMS*FRAMES*BN; flush : 0..STREAMS*FRAMES do
 rule "claim and flush inputs"
-  !sampled & !(spent() & drained())
-  & (claim = 0 | claims_left > 0)
-  & (flush = 0 | ((flush - 1) % FRAMES >= last_flush[(flush - 1) / FRAMES] & flush_count < FLUSH_DEPTH))
+  !sampled & !spent()
+  & (claim = 0 | (claims_left > 0 & !claim_before))
+  & (flush = 0 | ((flush - 1) % FRAMES >= last_flush[(flush - 1) / FRAMES] & !flush_before))
 ==>
 begin
   sampled := true;
@@ -449,9 +578,12 @@ end;
 
 -- end_of_pdu: 0 none, else slot and CRC result
 -- done: 0 none, 1 MIC good, 2 MIC bad
+-- drain: the read-out releases its head frame, at any time it chooses
+-- Once the inputs are spent the cycle runs without the input step, so a
+-- cycle that changes nothing shows as a stuttering state.
 ruleset end_of_pdu : 0..2*SLOTS; done : 0..2; drain : boolean do
 rule "cycle"
-  sampled
+  (sampled | (spent() & !drained()))
   & (end_of_pdu = 0 | slot[(end_of_pdu - 1) / 2].owner = INGEST)
   & (done = 0 | ccm_busy)
   & (!drain | readout_count > 0)
@@ -466,8 +598,10 @@ rule "cycle"
 var claim: 0..STREAMS*FRAMES*BN;
 var flush: 0..STREAMS*FRAMES;
 var free: slot_n;
-var executed: boolean;
 var event_slot: slot_n;
+var moved: boolean;
+var lane_free: boolean;
+var holding: array [stream_t] of boolean;
 var s: stream_t;
 var e: slot_t;
 var waiting: boolean;
@@ -475,6 +609,9 @@ var head: slot_t;
 var old: array [slot_t] of slot_entry_t;
 begin
   old := slot;
+  for t : stream_t do
+    holding[t] := stream[t].held > 0;
+  end;
   stage := ahead;
   clear_write(ahead);
   claim := claim_in;
@@ -482,6 +619,8 @@ begin
   sampled := false;
   claim_in := 0;
   flush_in := 0;
+  claim_before := claim != 0;
+  flush_before := flush != 0;
 
   -- free slot for a claim, from the state at the start of the cycle,
   -- leaving out the slot claimed in the write stage
@@ -492,22 +631,34 @@ begin
     end;
   end;
 
-  -- operation lane: claim, then flush, then slot event
+  -- operation lane: claim, flush, slot event, move
   -- A claim is decided in the cycle it arrives, since its answer is due in
   -- the next one.
   event_slot := SLOTS;
+  moved := false;
+  lane_free := claim = 0 & flush_count = 0;
   if claim != 0 then
     claims_left := claims_left - 1;
-    executed := claim_op((claim - 1) / (FRAMES * BN), ((claim - 1) / BN) % FRAMES, (claim - 1) % BN, free);
+    claim_op((claim - 1) / (FRAMES * BN), ((claim - 1) / BN) % FRAMES, (claim - 1) % BN, free);
   elsif flush_count > 0 then
-    if flush_op(flush_queue[0].stream, flush_queue[0].frame) then
-      flush_count := 0;
-      undefine flush_queue;
+    flush_op(flush_queue[0].stream, flush_queue[0].frame);
+    for j : 0..FLUSH_DEPTH-1 do
+      if j + 1 < flush_count then
+        flush_queue[j] := flush_queue[j+1];
+      end;
     end;
+    undefine flush_queue[flush_count - 1];
+    flush_count := flush_count - 1;
   elsif pick_valid then
-    if event_op(pick) then
-      event_slot := pick;
-    end;
+    event_op(pick);
+    event_slot := pick;
+  elsif move_valid then
+    moved := move_op(move_stream);
+  end;
+
+  -- a slot event that the lane passed over while it was free
+  if lane_free & pick_valid & event_slot = SLOTS then
+    slot[pick].offered := true;
   end;
 
   -- write stage of the previous cycle
@@ -519,7 +670,7 @@ begin
   -- CCM result and next job
   if done != 0 then
     if old[ccm_slot].discard then
-      release(ccm_slot);
+      release(slot[ccm_slot]);
     elsif done = 1 then
       slot[ccm_slot].owner := WAIT_OK;
     else
@@ -537,7 +688,7 @@ begin
     undefine job_queue[job_count - 1];
     job_count := job_count - 1;
     if old[head].discard then
-      release(head);
+      release(slot[head]);
     else
       ccm_busy := true;
       ccm_slot := head;
@@ -548,7 +699,7 @@ begin
   if end_of_pdu != 0 then
     e := (end_of_pdu - 1) / 2;
     if old[e].discard then
-      release(e);
+      release(slot[e]);
     elsif end_of_pdu % 2 = 1 then
       slot[e].owner := WAIT_CRC;
     else
@@ -579,7 +730,7 @@ begin
            | !readout[readout_head].received[slot[i].burst] then
           error "payload in the wrong frame or burst";
         end;
-        release(i);
+        release(slot[i]);
       end;
     end;
     undefine readout[readout_head];
@@ -591,6 +742,9 @@ begin
   if flush != 0 then
     s := (flush - 1) / FRAMES;
     last_flush[s] := (flush - 1) % FRAMES + 1;
+    if flush_count = FLUSH_DEPTH then
+      error "flush queue overflow";
+    end;
     flush_queue[flush_count].stream := s;
     flush_queue[flush_count].frame := (flush - 1) % FRAMES;
     flush_count := flush_count + 1;
@@ -609,13 +763,30 @@ begin
       end;
     end;
   end;
+
+  -- pick the next move round robin after the last stream moved, leaving out
+  -- the stream moved in this cycle
+  if moved then
+    move_last := move_stream;
+  end;
+  if !move_valid | moved then
+    move_valid := false;
+    undefine move_stream;
+    for j : 1..STREAMS do
+      s := (move_last + j) % STREAMS;
+      if !move_valid & holding[s] & !(moved & s = move_last) then
+        move_valid := true;
+        move_stream := s;
+      end;
+    end;
+  end;
   clear_write(stage);
 end;
 end;
 
 -- The drained end state toggles a flag, so only a stall can stutter.
 rule "drained"
-  !sampled & spent() & drained()
+  spent() & drained()
 ==>
 begin
   finished := !finished;
@@ -634,30 +805,50 @@ begin
          & !e.discard;
 end;
 
-function pending_owned(): boolean;
+function settled_all(): array [slot_t] of slot_entry_t;
 var e: array [slot_t] of slot_entry_t;
-var owned: boolean;
 begin
   for i : slot_t do
     e[i] := settled(i);
   end;
-  for s : stream_t do for k : 0..1 do for b : burst_t do
-    if stream[s].open then
-      owned := exists i : slot_t do live(e[i]) & e[i].stream = s & e[i].parity = k & e[i].burst = b end;
-      if owned != stream[s].pending[k][b] then
-        return false;
+  return e;
+end;
+
+-- Counts stand in for a search per burst, because one live or frame slot
+-- per burst is an invariant of its own.
+function pending_owned(): boolean;
+var e: array [slot_t] of slot_entry_t;
+var bits: 0..STREAMS*2*BN;
+var owners: 0..SLOTS;
+begin
+  e := settled_all();
+  bits := 0;
+  for s : stream_t do for k : parity_t do
+    if stream[s].open[k] | holds(s, k) then
+      for b : burst_t do
+        if stream[s].pending[k][b] then
+          bits := bits + 1;
+        end;
       end;
     end;
-  end; end; end;
-  return true;
+  end; end;
+  owners := 0;
+  for i : slot_t do
+    if live(e[i]) then
+      if !(stream[e[i].stream].open[e[i].parity] | holds(e[i].stream, e[i].parity))
+         | !stream[e[i].stream].pending[e[i].parity][e[i].burst] then
+        return false;
+      end;
+      owners := owners + 1;
+    end;
+  end;
+  return bits = owners;
 end;
 
 function bursts_unique(): boolean;
 var e: array [slot_t] of slot_entry_t;
 begin
-  for i : slot_t do
-    e[i] := settled(i);
-  end;
+  e := settled_all();
   return forall i : slot_t do forall j : slot_t do
     (i != j & e[i].owner != FREE & e[j].owner != FREE & e[i].owner != READOUT & e[j].owner != READOUT
      & !e[i].discard & !e[j].discard)
@@ -667,17 +858,56 @@ end;
 
 function received_kept(): boolean;
 var e: array [slot_t] of slot_entry_t;
+var bits: 0..STREAMS*2*BN;
+var owners: 0..SLOTS;
 begin
+  e := settled_all();
+  bits := 0;
+  for s : stream_t do for k : parity_t do
+    if stream[s].open[k] | holds(s, k) then
+      for b : burst_t do
+        if stream[s].received[k][b] then
+          bits := bits + 1;
+        end;
+      end;
+    end;
+  end; end;
+  owners := 0;
   for i : slot_t do
-    e[i] := settled(i);
+    if e[i].owner = FRAME & !e[i].discard then
+      owners := owners + 1;
+    end;
   end;
-  return forall s : stream_t do forall k : 0..1 do forall b : burst_t do
-    (stream[s].open & stream[s].received[k][b]) ->
-    exists i : slot_t do
-      (e[i].owner = FRAME | e[i].owner = WAIT_OK) & !e[i].discard
-      & e[i].stream = s & e[i].parity = k & e[i].burst = b
-    end
-  end end end;
+  return bits = owners;
+end;
+
+-- A frame slot belongs to the open or held frame it was claimed for.
+function frame_slots_placed(): boolean;
+var e: array [slot_t] of slot_entry_t;
+begin
+  e := settled_all();
+  return forall i : slot_t do
+    (e[i].owner = FRAME & !e[i].discard) ->
+      ((stream[e[i].stream].open[e[i].parity] | holds(e[i].stream, e[i].parity))
+       & entry_frame(e[i].stream, e[i].parity) = e[i].frame
+       & stream[e[i].stream].received[e[i].parity][e[i].burst])
+  end;
+end;
+
+-- A read-out slot belongs to a queued frame of its stream and number.
+function readout_slots_placed(): boolean;
+var e: array [slot_t] of slot_entry_t;
+var queued: 0..READOUT_DEPTH;
+begin
+  e := settled_all();
+  queued := readout_count + ahead.count;
+  return forall i : slot_t do
+    e[i].owner = READOUT ->
+      ((e[i].tag + READOUT_DEPTH - readout_head) % READOUT_DEPTH < queued
+       & readout[e[i].tag].stream = e[i].stream
+       & readout[e[i].tag].frame = e[i].frame
+       & readout[e[i].tag].received[e[i].burst])
+  end;
 end;
 
 function owner_of(i: slot_t): owner_t;
@@ -696,6 +926,12 @@ invariant "one live slot per burst"
 invariant "received bit has its frame slot"
   sampled | received_kept();
 
+invariant "frame slot in its own frame"
+  sampled | frame_slots_placed();
+
+invariant "read-out slot in a queued frame"
+  sampled | readout_slots_placed();
+
 invariant "job queue holds CCM slots once"
   sampled | forall j : 0..SLOTS-1 do
     j < job_count ->
@@ -705,7 +941,17 @@ invariant "job queue holds CCM slots once"
 
 invariant "oldest frame never waits complete"
   forall s : stream_t do
-    stream[s].open -> !complete(s, stream[s].base % 2)
+    closing(s, -1) = 0
+  end;
+
+invariant "held frames apart from open ones"
+  forall s : stream_t do forall k : parity_t do
+    holds(s, k) -> !stream[s].open[k]
+  end end;
+
+invariant "held frames lie below the base"
+  forall s : stream_t do
+    stream[s].held > 0 -> (stream[s].based -> stream[s].held_frame + stream[s].held <= stream[s].base)
   end;
 
 invariant "CCM slot is owned by the CCM"
