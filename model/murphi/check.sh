@@ -5,19 +5,59 @@
 set -e
 
 here=$(cd "$(dirname "$0")" && pwd)
+cases=$here/../../tests/cases/murphi
 out=${1:-build/murphi}
 mkdir -p "$out"
 
-run() {
-  model=$1
+build() {
+  name=$1
   deadlock=$2
-  rumur --threads 2 --deadlock-detection "$deadlock" --output "$out/$model.c" "$here/$model.m"
-  cc -std=c11 -O2 -mcx16 -o "$out/$model" "$out/$model.c" -lpthread
-  "$out/$model" > "$out/$model.log" 2>&1 || true
-  tail -4 "$out/$model.log"
-  grep -q "No error found" "$out/$model.log"
+  rumur --threads 2 --deadlock-detection "$deadlock" --output "$out/$name.c" "$out/$name.m"
+  cc -std=c11 -O2 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread
+  start=$(date +%s)
+  "$out/$name" > "$out/$name.log" 2>&1 || true
+  echo "$name: $(grep -E 'states, ' "$out/$name.log" | tr -d '\t') ($(( $(date +%s) - start )) s)"
+}
+
+run() {
+  cp "$here/$1.m" "$out/$1.m"
+  build "$1" "$2"
+  grep -q "No error found" "$out/$1.log" || { tail -20 "$out/$1.log"; exit 1; }
+}
+
+# aligner model at other sizes: streams, BN, frames, frame queue, claims
+sized() {
+  sed -e "s/^  STREAMS  : .*;/  STREAMS  : $2;/" \
+      -e "s/^  BN       : .*;/  BN       : $3;/" \
+      -e "s/^  FRAMES   : .*;/  FRAMES   : $4;/" \
+      -e "s/^  READOUT_DEPTH : .*;/  READOUT_DEPTH : $5;/" \
+      -e "s/^  CLAIMS   : .*;/  CLAIMS   : $6;/" \
+      "$here/isf_aligner.m" > "$out/$1.m"
+  grep -q "^  READOUT_DEPTH : $5;" "$out/$1.m" || { echo "$1: size not applied"; exit 1; }
 }
 
 # The aligner model clocks every cycle, so a stall shows as a stuttering state.
 run isf_link stuck
 run isf_aligner stuttering
+
+for size in "1 1 3 1 3" "1 1 3 2 4"; do
+  name=isf_aligner_$(echo "$size" | tr -d ' ')
+  sized "$name" $size
+  build "$name" stuttering
+  grep -q "No error found" "$out/$name.log" || { tail -20 "$out/$name.log"; exit 1; }
+done
+
+# Every damaged copy must stop with the error that its case names.
+for damage in "$cases"/aligner_*.sed; do
+  name=$(basename "$damage" .sed)
+  expect=$(sed -n 's/^# expect: //p' "$damage")
+  [ -n "$expect" ] || { echo "$name: no expected error"; exit 1; }
+  sized "$name.sized" 1 1 3 1 3
+  sed -f "$damage" "$out/$name.sized.m" > "$out/$name.m"
+  if cmp -s "$out/$name.sized.m" "$out/$name.m"; then
+    echo "$name: the damage matches no line of the model"; exit 1
+  fi
+  build "$name" stuttering
+  grep -qF "$expect" "$out/$name.log" || { echo "$name: expected \"$expect\""; tail -20 "$out/$name.log"; exit 1; }
+  echo "$name: $expect"
+done
