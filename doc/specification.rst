@@ -536,6 +536,67 @@ No.  Mutation                                               Why no port activity
                                                             (unencrypted, or shorter than 4 bytes) never read it.
 ===  =====================================================  ==============================================================
 
+13.6 Aligner model
+~~~~~~~~~~~~~~~~~~
+
+``make model`` checks a cycle-level Murphi model of the aligner with rumur. It contains the operation lane with its decision and write stages and the bypass of section 9.4, the stream records with their open and held frames, the slot table, the CCM job queue, the flush queue and the frame queue. Flush requests and slot events are decided when the lane takes them, and the move is picked round robin in the cycle before it runs. The read-out releases its head frame in any cycle it chooses, so every stall pattern is explored. Claims and flush requests arrive at most every second cycle each. Once the inputs are spent, every unit answers at once, and a cycle that changes nothing is reported as a deadlock.
+
+The model is checked at the sizes given in the following table. The flush queue holds one request and the pool two slots at every size. The whole check, with the damaged copies below, takes about 4 minutes on two threads.
+
+=======  ==  ======  ===========  ======  =========  =====
+Streams  BN  Frames  Frame queue  Claims  States     Time
+=======  ==  ======  ===========  ======  =========  =====
+2        2   2       2            3       8,552,653  190 s
+1        1   3       1            3       116,531    2 s
+1        1   3       2            4       356,717    7 s
+=======  ==  ======  ===========  ======  =========  =====
+
+The two-stream size covers the round robin of the move and the move of two frames. A completion that is held needs a frame queue filled by other frames, and a claim that closes frames needs frame 2, so both are reached only at the one-stream sizes. A claim refused because its stream holds a frame is reached with the frame queue of one, and the claim that closes F - 2 and a complete F - 1 into the queue with the frame queue of two.
+
+The properties in the following table are checked in every state between two cycles or at the step named.
+
+==============================  ===========================================================
+Property                        Check
+==============================  ===========================================================
+Slot ownership                  A pending bit of an open or held frame has exactly one live
+                                slot, a received bit exactly one frame slot of that frame,
+                                and a read-out slot belongs to a queued frame of its stream
+                                and number. The CCM and job queue hold CCM slots only.
+Content at close                A held frame reaches the move with the received bits it had
+                                when it closed. A sent frame carries exactly the bursts of
+                                its read-out slots, with the flushed bit set when a burst is
+                                missing.
+Results before a flush          No frame closes while a good MIC result of it has reached
+                                a free lane without being taken.
+Entry order                     A frame enters the frame queue above every queued frame of
+                                its stream and below every frame the stream still holds.
+Queues                          Neither the frame queue nor the flush queue overflows.
+Held frames                     A stream holds at most two frames, with consecutive numbers
+                                below B, never in an entry of an open frame.
+Open frames                     The lowest open frame of a stream is never complete.
+Deadlock                        With the inputs spent, every slot returns to the free list
+                                and every held frame is sent.
+==============================  ===========================================================
+
+Every check is seen to fail on a damaged copy of the model, run at one stream with a frame queue of one. The damaged copies are given in the following table.
+
+=======================  =================================================  ================================
+Case                     Damage                                             Error reported
+=======================  =================================================  ================================
+upper_held_first         The move sends the upper of two held frames first  Frames enter out of order
+flush_waits              A flush waits at its source for room in the frame  Flush queue overflow
+                         queue, as before the back-pressure change
+event_waits              A slot event waits while the frame queue is full,  Frame closed without a result
+                         as before the back-pressure change                 that reached the lane
+claim_over_held          A claim that opens a frame is taken while its      Held frame in an open entry
+                         stream holds one
+held_results             A held frame keeps its pending PDUs and moves      Held frame changed after its
+                         once they have finished                            close
+move_never               The move is never offered                          Deadlock
+=======================  =================================================  ================================
+
+The model leaves out the reload of an enabled stream (lane source 4), the frame read of a CCM job (source 2), CTRL.enable, STREAM_EN, the core reset, MIC-fail bits, first timestamps and a change of BN. The flush queue check holds flush requests to the rate of the claims at a queue of one entry, and does not derive the bound for eight entries and ``N_STREAMS`` streams.
+
 14 Limitations
 --------------
 
