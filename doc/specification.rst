@@ -637,19 +637,20 @@ reset     A stall over 25 to 85% of the case, under the resets of the
 13.7 Aligner model
 ~~~~~~~~~~~~~~~~~~
 
-``make model`` checks a cycle-level Murphi model of the aligner with rumur. It contains the operation lane with its decision and write stages and the bypass of section 9.4, the stream records with their open and held frames, the slot table, the CCM job queue, the flush queue and the frame queue. Flush requests and slot events are decided when the lane takes them, and the move is picked round robin in the cycle before it runs. The read-out releases its head frame in any cycle it chooses, so every stall pattern is explored. Claims and flush requests arrive at most every second cycle each. Once the inputs are spent, every unit answers at once, and a cycle that changes nothing is reported as a deadlock.
+``make model`` checks a cycle-level Murphi model of the aligner with rumur. It contains the operation lane with its decision and write stages and the bypass of section 9.4, the stream records with their open and held frames, the slot table, the CCM job queue, the flush queue and the frame queue. Flush requests and slot events are decided when the lane takes them, and the move is picked round robin in the cycle before it runs. The read-out releases its head frame in any cycle it chooses, so every stall pattern is explored. Claims and flush requests arrive at most every second cycle each. A stream that is not open takes no claim after its flush of the last frame, because no later flush would close the frame that the claim opens. Once the inputs are spent, every unit answers at once, and a cycle that changes nothing is reported as a deadlock.
 
-The model is checked at the sizes given in the following table. The flush queue holds one request and the pool two slots at every size. The whole check, with the damaged copies below, takes about 4 minutes on two threads.
+The model is checked at the sizes given in the following table. The flush queue holds one request and the pool two slots at every size. The whole check, with the damaged copies below, takes about four and a half minutes on two threads.
 
 =======  ==  ======  ===========  ======  =========  =====
 Streams  BN  Frames  Frame queue  Claims  States     Time
 =======  ==  ======  ===========  ======  =========  =====
-2        2   2       2            3       8,552,653  190 s
-1        1   3       1            3       116,531    2 s
-1        1   3       2            4       356,717    7 s
+2        2   2       2            3       9,443,759  199 s
+1        1   3       1            3       132,027    2 s
+1        1   3       2            4       406,924    8 s
+1        1   4       1            3       401,305    7 s
 =======  ==  ======  ===========  ======  =========  =====
 
-The two-stream size covers the round robin of the move and the move of two frames. A completion that is held needs a frame queue filled by other frames, and a claim that closes frames needs frame 2, so both are reached only at the one-stream sizes. A claim refused because its stream holds a frame is reached with the frame queue of one, and the claim that closes F - 2 and a complete F - 1 into the queue with the frame queue of two.
+The two-stream size covers the round robin of the move and the move of two frames. A completion that is held needs a frame queue filled by other frames, and a claim that closes frames needs frame 2, so both are reached only at the one-stream sizes. So is a complete B + 1 that waits over an unopened base until the flush of B closes it or an accepted claim for B opens the base below it. A claim refused because its stream holds a frame is reached with the frame queue of one, and a claim for B + 2 that closes B and a complete B + 1 into the queue with the frame queue of two. A claim for B + 3, and a claim for B + 2 over an unopened base, need frame 3 and are reached only with four frames, where a claim also moves the base while no frame is open.
 
 The properties in the following table are checked in every state between two cycles or at the step named.
 
@@ -671,7 +672,9 @@ Entry order                     A frame enters the frame queue above every queue
 Queues                          Neither the frame queue nor the flush queue overflows.
 Held frames                     A stream holds at most two frames, with consecutive numbers
                                 below B, never in an entry of an open frame.
-Open frames                     The lowest open frame of a stream is never complete.
+Base frame                      The base frame of a stream is never complete while open,
+                                so a complete frame waits only as B + 1 over a base that
+                                is unopened or incomplete.
 Deadlock                        With the inputs spent, every slot returns to the free list
                                 and every held frame is sent.
 ==============================  ===========================================================
@@ -691,6 +694,8 @@ claim_over_held          A claim that opens a frame is taken while its      Held
 held_results             A held frame keeps its pending PDUs and moves      Held frame changed after its
                          once they have finished                            close
 move_never               The move is never offered                          Deadlock
+base_alone               The completion of B closes it alone and leaves a   Base frame complete while open
+                         complete B + 1 open
 =======================  =================================================  ================================
 
 The model leaves out the reload of an enabled stream (lane source 4), the frame read of a CCM job (source 2), CTRL.enable, STREAM_EN, the core reset, MIC-fail bits, first timestamps and a change of BN. The flush queue check holds flush requests to the rate of the claims at a queue of one entry, and does not derive the bound for eight entries and ``N_STREAMS`` streams.

@@ -40,7 +40,7 @@ sized() {
 run isf_link stuck
 run isf_aligner stuttering
 
-for size in "1 1 3 1 3" "1 1 3 2 4"; do
+for size in "1 1 3 1 3" "1 1 3 2 4" "1 1 4 1 3"; do
   name=isf_aligner_$(echo "$size" | tr -d ' ')
   sized "$name" $size
   build "$name" stuttering

@@ -14,7 +14,6 @@ const
 type
   stream_t : 0..STREAMS-1;
   frame_t  : 0..FRAMES+1;
-  limit_t  : -1..FRAMES;
   burst_t  : 0..BN-1;
   parity_t : 0..1;
   slot_t   : 0..SLOTS-1;
@@ -206,29 +205,37 @@ begin
   return e;
 end;
 
--- Frames of stream s that close when every open frame up to last closes,
--- together with a complete frame that becomes the lowest open one.
-function closing(s: stream_t; last: limit_t): 0..2;
+function upper_complete(s: stream_t): boolean;
+begin
+  if stream[s].open[(stream[s].base + 1) % 2] then
+    return complete(s, (stream[s].base + 1) % 2);
+  end;
+  return false;
+end;
+
+-- open frames from the base up to last
+function opened(s: stream_t; last: frame_t): 0..2;
 var n: 0..2;
-var f: frame_t;
-var blocked: boolean;
 begin
   n := 0;
-  blocked := false;
-  if !stream[s].based then
-    return 0;
-  end;
   for j : 0..1 do
-    f := stream[s].base + j;
-    if !blocked & stream[s].open[f % 2] then
-      if f <= last | complete(s, f % 2) then
-        n := n + 1;
-      else
-        blocked := true;
-      end;
+    if stream[s].base + j <= last & stream[s].open[(stream[s].base + j) % 2] then
+      n := n + 1;
     end;
   end;
   return n;
+end;
+
+-- open frames that a flush for frame x closes
+function closing(s: stream_t; x: frame_t): 0..2;
+begin
+  if !stream[s].based | x < stream[s].base then
+    return 0;
+  end;
+  if x = stream[s].base & !upper_complete(s) then
+    return opened(s, x);
+  end;
+  return opened(s, stream[s].base + 1);
 end;
 
 -- =============================================================================
@@ -291,18 +298,12 @@ begin
   end;
 end;
 
--- Close the lowest open frame of stream s, into the queue or into the record.
 -- Slots still on their way are marked for discard, and the slot whose event
 -- completes the frame follows it.
-procedure close_lowest(s: stream_t; queued: boolean; completing: slot_n);
+procedure close_frame(s: stream_t; f: frame_t; queued: boolean; completing: slot_n);
 var k: parity_t;
-var f: frame_t;
 begin
-  k := stream[s].base % 2;
-  if !stream[s].open[k] then
-    k := 1 - k;
-  end;
-  f := frame_of(s, k);
+  k := f % 2;
 
   for i : slot_t do
     if slot[i].owner = WAIT_OK & slot[i].offered & slot[i].stream = s & slot[i].parity = k then
@@ -323,19 +324,20 @@ begin
   else
     hold(s, k, f);
   end;
-  stream[s].base := f + 1;
 end;
 
--- Decide once for every frame that one operation closes. They enter the queue
--- together or are all held, so that a stream never has a frame in the queue
--- above one in its record.
-procedure close_frames(s: stream_t; n: 0..2; completing: slot_n);
+-- The open frames from the base up to last close in one decision. They enter
+-- the queue together or are all held, so that a stream never has a frame in
+-- the queue above one in its record. The caller moves the base.
+procedure close_frames(s: stream_t; last: frame_t; completing: slot_n);
 var queued: boolean;
+var f: frame_t;
 begin
-  queued := stream[s].held = 0 & n <= readout_space();
-  for j : 1..2 do
-    if j <= n then
-      close_lowest(s, queued, completing);
+  queued := stream[s].held = 0 & opened(s, last) <= readout_space();
+  for j : 0..1 do
+    f := stream[s].base + j;
+    if f <= last & stream[s].open[f % 2] then
+      close_frame(s, f, queued, completing);
     end;
   end;
 end;
@@ -352,10 +354,16 @@ end;
 
 procedure claim_op(s: stream_t; f: frame_t; b: burst_t; free: slot_n);
 var k: parity_t;
-var n: 0..2;
+var last: frame_t;
+var base: frame_t;
 begin
   k := f % 2;
+
+  -- first accepted claim of a stream
   if !stream[s].based then
+    if stream[s].held > 0 | free = SLOTS then
+      return;
+    end;
     stream[s].based := true;
     stream[s].base := f;
   end;
@@ -364,27 +372,31 @@ begin
   end;
 
   -- a frame to open
-  if !stream[s].open[k] | frame_of(s, k) != f then
-    if exists j : parity_t do stream[s].open[j] & frame_of(s, j) > f end then
-      return;
-    end;
+  if f > stream[s].base + 1 | !stream[s].open[k] then
     if stream[s].held > 0 then
       return;
     end;
-    if f >= 2 then
-      n := closing(s, f - 2);
-    else
-      n := 0;
+
+    -- base move, kept when no slot is free
+    if f >= stream[s].base + 2 then
+      last := stream[s].base + 1;
+      base := f - 1;
+      if f = stream[s].base + 2 then
+        if upper_complete(s) then
+          base := f;
+        else
+          last := stream[s].base;
+        end;
+      end;
+      if opened(s, last) > readout_space() then
+        return;
+      end;
+      close_frames(s, last, SLOTS);
+      stream[s].base := base;
     end;
-    if n > readout_space() then
-      return;
-    end;
-    close_frames(s, n, SLOTS);
+
     if free = SLOTS then
       return;
-    end;
-    if f > stream[s].base + 1 then
-      stream[s].base := f - 1;
     end;
     if stream[s].open[k] then
       error "claim opens a frame over an open one";
@@ -410,23 +422,30 @@ begin
   ahead.claimed.offered := false;
 end;
 
-procedure flush_op(s: stream_t; f: frame_t);
+procedure flush_op(s: stream_t; x: frame_t);
+var last: frame_t;
+var base: frame_t;
 begin
-  if !stream[s].based then
-    stream[s].based := true;
-    stream[s].base := f + 1;
+  if !stream[s].based | x < stream[s].base then
     return;
   end;
-  close_frames(s, closing(s, f), SLOTS);
-  if stream[s].base <= f then
-    stream[s].base := f + 1;
+  last := stream[s].base + 1;
+  base := x + 1;
+  if x = stream[s].base then
+    if upper_complete(s) then
+      base := x + 2;
+    else
+      last := x;
+    end;
   end;
+  close_frames(s, last, SLOTS);
+  stream[s].base := base;
 end;
 
 procedure event_op(i: slot_t);
 var s: stream_t;
 var k: parity_t;
-var n: 0..2;
+var last: frame_t;
 begin
   s := slot[i].stream;
   k := slot[i].parity;
@@ -444,8 +463,16 @@ begin
       stream[s].pending[k][slot[i].burst] := false;
       stream[s].received[k][slot[i].burst] := true;
       ahead.event_kind := EVENT_FRAME;
-      n := closing(s, -1);
-      close_frames(s, n, i);
+
+      -- only the base closes, with a complete B + 1
+      if k = stream[s].base % 2 & complete(s, k) then
+        last := stream[s].base;
+        if upper_complete(s) then
+          last := last + 1;
+        end;
+        close_frames(s, last, i);
+        stream[s].base := last + 1;
+      end;
   else
     error "slot event for a slot that is not waiting";
   end;
@@ -562,11 +589,14 @@ end;
 -- flush: 0 none, else stream and frame
 -- A PDU starts at most every second cycle. Flush requests are held to the
 -- same rate, which a one-entry flush queue must absorb when the lane never
--- waits for the read-out.
+-- waits for the read-out. A stream that is not open takes no claim after its
+-- flush of the last frame, since no later flush would close what it opens.
 ruleset claim : 0..STREAMS*FRAMES*BN; flush : 0..STREAMS*FRAMES do
 rule "claim and flush inputs"
   !sampled & !spent()
-  & (claim = 0 | (claims_left > 0 & !claim_before))
+  & (claim = 0 | (claims_left > 0 & !claim_before
+                  & (stream[(claim - 1) / (FRAMES * BN)].based
+                     | last_flush[(claim - 1) / (FRAMES * BN)] < FRAMES)))
   & (flush = 0 | ((flush - 1) % FRAMES >= last_flush[(flush - 1) / FRAMES] & !flush_before))
 ==>
 begin
@@ -939,9 +969,21 @@ invariant "job queue holds CCM slots once"
        & forall m : 0..SLOTS-1 do (m < job_count & m != j) -> job_queue[m] != job_queue[j] end)
   end;
 
-invariant "oldest frame never waits complete"
+-- A complete frame can only be B + 1, over a base that is unopened or
+-- incomplete.
+function waits_for_base(s: stream_t): boolean;
+begin
+  if stream[s].open[stream[s].base % 2] then
+    if complete(s, stream[s].base % 2) then
+      return false;
+    end;
+  end;
+  return true;
+end;
+
+invariant "base frame never complete while open"
   forall s : stream_t do
-    closing(s, -1) = 0
+    stream[s].based -> waits_for_base(s)
   end;
 
 invariant "held frames apart from open ones"
