@@ -81,14 +81,14 @@ Static IR drop within the block is held to 3% of the supply per rail, assuming 6
 8 Test
 ------
 
-All flops are scan flops in eight chains, seven on ``clk`` and one on ``pclk``, so no chain crosses a clock. ``scan_in[i]`` and ``scan_out[i]`` are the ends of chain i. In shift mode ``test_mode`` and ``scan_en`` are high, both clocks run at 25 MHz, and every clock gate is open. Chains are stitched in placement order after placement, so their lengths belong to a layout. Those of run r30 are given in the following table.
+All flops are scan flops in eight chains, seven on ``clk`` and one on ``pclk``, so no chain crosses a clock. ``scan_in[i]`` and ``scan_out[i]`` are the ends of chain i. In shift mode ``test_mode`` and ``scan_en`` are high, both clocks run at 25 MHz, and every clock gate is open. Chains are stitched in placement order after placement, so their lengths belong to a layout. Those of run r50 are given in the following table.
 
 =======  =====  =====================
 Chain    Clock  Flops
 =======  =====  =====================
-0 to 4   clk    2,242 each
-5, 6     clk    2,241 each
+0, 1     clk    2,333 each
+2 to 6   clk    2,332 each
 7        pclk   88
 =======  =====  =====================
 
-A full load therefore takes 2,242 shift cycles for the 15,780 flops of run r34. Outside scan mode ``scan_en`` and ``test_mode`` must be held low, as the functional timing assumes.
+A full load therefore takes 2,333 shift cycles for the 16,414 flops of run r50. Outside scan mode ``scan_en`` and ``test_mode`` must be held low, as the functional timing assumes.

@@ -49,7 +49,7 @@ Two RTL changes followed the freeze. The APB read-back of the per-stream configu
 
 The second moves the decode of the loop register selects ahead of flops (isf_regs.sv, stream and word selects). One decode of the held access address fed the clock-gate enables and read selects of all 96 words, and in run r22 it started 1,018 failing gate-enable endpoints (-2.94 ns at ss) and the read-back select (-3.06 ns), through about 8.5 ns of wire buffers across the crossbar. The 12 stream and 8 word selects are now decoded from the request as the core takes it and held in flops, so the same 20 nets cross the crossbar as before, each starting at a flop. The write selects are high in the execute cycle exactly when the old decode enabled the word, and the read value and its cycle are unchanged. A flop for each of the 96 words was tried first and withdrawn, because its 96 select nets raised global-route overflow from 1,202 to 10,960 tracks (runs/r26.rst). Synthesis gives 95,209 cells with 725,052 um2 (32 flops more). The bench passes, coverage is 98.1% of lines and 96.2% of branches, and mutants are 90% of all (27 of 30) and 90% of control (18 of 20), with one new survivor (2) argued in the specification, section 13.5.
 
-The third change after the freeze is functional. Read-out back-pressure used to hold a flush, a reload or a slot event whose frame found no room in the frame queue at its source. A frame that completed while its close waited was then sent flushed once its flush, which the lane serves first, found room, and a long stall overflowed the flush queue (the two cases of `make check-stall`, which failed on the frozen RTL). That broke the rule of the Linnet-ISF interface, section 5.2, that back-pressure never changes the frames that are sent. Now every lane operation is decided when the lane takes it, a closed frame without room is held in its stream's record and moved into the queue by a sixth lane source, and only claims that would open a frame of a stream holding one are refused (specification, sections 9.3 and 9.4). The change was reviewed before its RTL (doc/design_review.rst, section 2), the reference model follows it, and ten stall cases hold the design to the model's run with the stall. Synthesis gives 98,703 cells with 750,975 um2 (3,494 cells more, mostly the held frame numbers). The same work brought the claim's room check in the RTL, and the base and completion rules of the specification and the reference model, in line with each other (findings P11 to P13).
+The third change after the freeze is functional. Read-out back-pressure used to hold a flush, a reload or a slot event whose frame found no room in the frame queue at its source. A frame that completed while its close waited was then sent flushed once its flush, which the lane serves first, found room, and a long stall overflowed the flush queue (the two cases of `make check-stall`, which failed on the frozen RTL). That broke the rule of the Linnet-ISF interface, section 5.2, that back-pressure never changes the frames that are sent. Now every lane operation is decided when the lane takes it, a closed frame without room is held in its stream's record and moved into the queue by a sixth lane source, and only claims that would open a frame of a stream holding one are refused (specification, sections 9.3 and 9.4). The change was reviewed before its RTL (doc/design_review.rst, section 2), the reference model and the Murphi model of the aligner (`make model`, which passes in 4 minutes 37 seconds with seven damaged copies failing) follow it, and ten stall cases hold the design to the model's run with the stall. Synthesis gives 98,703 cells with 750,975 um2 (3,494 cells more, mostly the held frame numbers). The same work brought the claim's room check in the RTL, and the base and completion rules of the specification and the reference model, in line with each other (findings P11 to P13).
 
 ## Use
 
