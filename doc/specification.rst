@@ -707,6 +707,7 @@ The follower has the following known limitations.
 
 * The NPI bit is not interpreted (section 7.2).
 * The two streams of a pair share CRC init, key index, IRC and PTO. BISes of one BIG whose CRC init or IV differ use separate pairs.
+* A read-out stall drops PDUs as slot overflows once a stream holds a closed frame or the 32 slots are taken (section 9.3). The frames that are sent are otherwise those of the same input without the stall.
 * A CIS PDU whose SN matches the last one seen and whose last payload is not yet past its flush point is taken as a retransmission. If two payloads in a row were lost and both acknowledged within the flush timeout, the next one is misnumbered and fails its MIC.
 
 15 References
