@@ -35,7 +35,7 @@ export REPORT_DIR := $(REPORTS)
 # source, and the settings those scripts read. --env adds settings that only
 # the recipe reads. THREADS is left out, so that a new thread count reruns
 # nothing.
-KIT_OUTPUTS := $(KIT_DIR)/views.tcl $(KIT_DIR)/cells.tcl $(KIT_DIR)/rc.tcl
+KIT_OUTPUTS := $(KIT_DIR)/views.tcl $(KIT_DIR)/abutment.txt $(KIT_DIR)/cells.tcl $(KIT_DIR)/rc.tcl
 FLOW_COMMON := flow/load.tcl $(SDC) $(KIT_DIR)/kit.done
 
 .PHONY: all kit synth floorplan pdn global scan place cts route_global route eco antenna finish gds views layout-picture signoff report congestion scan-shift scan-shift-case check-reset-x ci ci-signoff ci-flow early \
@@ -51,14 +51,16 @@ kit: $(KIT_DIR)/kit.done
 
 $(KIT_DIR)/kit.inputs: FORCE
 	@$(STAMP) $@ $(KIT_RC_RULES) $(BLOCK_DIR)/dont_use.txt \
-	  --scan scripts/kit/kit_views.py scripts/kit/cell_lists.py scripts/kit/layer_rc.py \
-	  --env PDK_ROOT KIT_DIR KIT_RC_RULES KIT_MACROS
+	  --scan scripts/kit/kit_views.py scripts/kit/abutment.py scripts/kit/cell_lists.py scripts/kit/layer_rc.py \
+	  --env PDK_ROOT KIT_DIR KIT_RC_RULES KIT_MACROS KIT_FIXED_CELLS KIT_PADDED_CELLS
 
 $(KIT_DIR)/kit.done: $(KIT_DIR)/kit.inputs
 	$(PYTHON) scripts/kit/kit_views.py --pdk $(PDK_ROOT) --out $(KIT_DIR) --macros $(KIT_MACROS)
+	$(PYTHON) scripts/kit/abutment.py --gds $(KIT_DIR)/sky130_fd_sc_hd.gds --fixed $(foreach p,$(KIT_FIXED_CELLS),'$(p)') \
+	  --padded $(foreach p,$(KIT_PADDED_CELLS),'$(p)') --out $(KIT_DIR)/abutment.txt
 	$(PYTHON) scripts/kit/cell_lists.py --liberty $(KIT_DIR)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
-	  --lef $(KIT_DIR)/sky130_fd_sc_hd.lef $(KIT_DIR)/sky130_ef_sc_hd.lef --block $(BLOCK_DIR)/dont_use.txt \
-	  --out $(KIT_DIR)/cells.tcl
+	  --lef $(KIT_DIR)/sky130_fd_sc_hd.lef $(KIT_DIR)/sky130_ef_sc_hd.lef --abutment $(KIT_DIR)/abutment.txt \
+	  --block $(BLOCK_DIR)/dont_use.txt --out $(KIT_DIR)/cells.tcl
 	$(PYTHON) scripts/kit/layer_rc.py --rules $(KIT_RC_RULES) --tech $(KIT_DIR)/tech.lef --out $(KIT_DIR)/rc.tcl
 	@$(STAMP) $@ $(KIT_OUTPUTS) $(KIT_DIR)/*.lef $(KIT_DIR)/*.gds $(KIT_DIR)/lib/*.lib $(KIT_DIR)/sram/*
 	@touch $@

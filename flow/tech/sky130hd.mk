@@ -14,6 +14,11 @@ export SIGNAL_WIRE_LAYERS            := met2 met3
 export CLOCK_WIRE_LAYERS             := met3 met4
 export SIGNAL_LAYERS                 := met1-met4
 export CLOCK_LAYERS                  := met3-met4
+# Cells that may stand beside any cell, and the tie cell that every stage pads
+# by a site on each side. A cell whose NPC breaks npc.2 beside one of the
+# former is dropped at the kit set-up (scripts/kit/abutment.py).
+export KIT_FIXED_CELLS               := fill_* decap_* lpflow_decapkapwr_* tapvpwrvgnd_*
+export KIT_PADDED_CELLS              := conb_*
 
 # -----------------------------------------------------------------------------
 # Synthesis

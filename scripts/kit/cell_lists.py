@@ -111,11 +111,12 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--block", required=True, help="the block's don't-use patterns with their reasons")
+    parser.add_argument("--abutment", required=True, help="cells that abutment.py drops, with their reasons")
     args = parser.parse_args()
 
     cells = liberty_cells(args.liberty)
     classes = lef_classes(args.lef)
-    never = DONT_USE + block_patterns(args.block)
+    never = DONT_USE + block_patterns(args.abutment) + block_patterns(args.block)
 
     # Don't-use lists
     dont_use = []
