@@ -140,10 +140,16 @@ kit_views.py   views.tcl      Copies of sky130_fd_sc_hd (nominal technology LEF,
                               view stands in for each corner under its own library name, and its 0.04 ns limit on the
                               address and mask pins is raised to the view's default of 0.5 ns (Linnet-ISF design
                               review, F1).
-cell_lists.py  cells.tcl      Don't-use patterns with their reasons (the probe cells, and the block's own patterns from
-                              dont_use.txt of the block folder), cells kept from synthesis, clock buffers and
-                              inverters, hold-fix buffers, tie, tap, fill and decap cells. The script stops when a
-                              pattern matches no cell.
+abutment.py    abutment.txt   Cells dropped because their NPC comes closer than 0.27 um (npc.2) to the NPC of a cell
+                              that can abut them. The script checks every pair of cells of the kit's GDS side by side,
+                              takes the pairs of a cell that every stage pads (``KIT_PADDED_CELLS``, the tie cell) as
+                              covered, and drops first a cell that breaks the rule beside a fill, decap or tap cell
+                              (``KIT_FIXED_CELLS``), then the cell in most remaining pairs. For sky130_fd_sc_hd it drops
+                              and2_0 (13 pairs), which gave run r50 its one deck DRC marker.
+cell_lists.py  cells.tcl      Don't-use patterns with their reasons (the probe cells, the cells of abutment.txt, and the
+                              block's own patterns from dont_use.txt of the block folder), cells kept from synthesis,
+                              clock buffers and inverters, hold-fix buffers, tie, tap, fill and decap cells. The script
+                              stops when a pattern matches no cell.
 layer_rc.py    rc.tcl         Per-layer RC from ``KIT_RC_RULES`` for a minimum-width wire with neighbours at one pitch
                               and the layers above and below filled, the heaviest context of the rules. Via resistance
                               comes from the technology LEF.
