@@ -116,6 +116,20 @@ met4    0.1896   0.2357    1,614    5.7%              12.5%
 Nets    .        .         13,081   5.9%              13.9%
 ======  =======  ========  =======  ================  ==========
 
+``make rc-check`` on the detailed route of r50 (4809352, a clean checkout, the first whole run whose stages used the fit on r48's route) passed. Of its 102,131 routed signal nets, 82,530 are of 50 um or less, 6,233 detour and 490 lie over a macro, and 12,878 are used. Its results are given in the following table.
+
+======  =======  ================  ==========  ==========  ======
+Layer   Pieces   Median            90th        Bar         Result
+======  =======  ================  ==========  ==========  ======
+met1    3,823    5.4%              13.7%       10%, 20%    PASS
+met2    3,901    5.6%              14.5%       10%, 20%    PASS
+met3    5,844    6.4%              15.1%       10%, 20%    PASS
+met4    1,504    5.5%              12.9%       10%, 20%    PASS
+Nets    12,878   5.7%              13.7%       10%, 20%    PASS
+======  =======  ================  ==========  ==========  ======
+
+The net resistance was within 0.4% at the median and 1.0% at the 90th percentile.
+
 The net resistance of the committed file is within 0.4% at the median and 1.0% at the 90th percentile on both routes of r27. With every capacitance of the r27 route raised by 1.5 times, the check failed on every row (32.2% and 38.1% over all nets, 32.0% to 32.9% at the median per layer), as it must.
 
 The stages of r27 estimated with the kit's values (build/kit/rc.tcl, sourced by flow/load.tcl), not with the committed file. From the commit that follows r27, flow/load.tcl sources the committed file after the kit's values. The kit's values and a fit on the r27 route (RTL 29afd09, flow 2972260), written to the build folder only, are compared on the used nets of that route in the following table.
@@ -309,6 +323,22 @@ routed  0.057           .                 0.057     0.05    0.15
 
 The place stage is judged against sign-off only, and its figure against route.odb is shown in parentheses. The largest shifts of the place and cts stages belong to ``u_aligner.flush_fifo_stream[0][0]`` and ``[0][2]``, and the next ones to other flush-queue registers (place +0.321 ns at ``u_aligner.write_record[16]``, cts +0.154 ns against route.odb). The read-out back-pressure change removes the room checks from these paths, so the final run may need less, and its ``make slack-shift`` confirms or rejects these margins. The global-route estimate is pessimistic on every one of the 200 endpoints by 0.54 ns or more, so its margin keeps only the headroom. The routed stage's one endpoint over 0.05 ns lost 0.057 ns in the ECO and antenna stages.
 
+4.11 Shifts on r50
+~~~~~~~~~~~~~~~~~~
+
+r50 (4809352, a clean checkout) is the first whole run with the margins of section 4.10 and the read-out back-pressure change, which removed the aligner's flush-queue paths from the worst endpoints. ``make slack-shift`` gave a worst sign-off slack of +0.297 ns and +0.766 ns at the 200th endpoint, and route.odb +0.318 and +0.769 ns. The needed figures are given in the following table in ns.
+
+======  ======  =====================  =====================  =========================================
+Stage   Margin  Against sign-off       Against route.odb      Largest shifts
+======  ======  =====================  =====================  =========================================
+place   0.50    2.081, 52 over         .                      gate-copy enables of the predictor
+cts     0.55    0.681, 2 over          0.653, 2 over          ``u_regs.local_read[2]`` and ``[1]``
+route   0.05    0.075, 1 over          0.014                  ``u_regs.local_read[2]``
+routed  0.15    0.107                  .                      ``cw_data[7]``
+======  ======  =====================  =====================  =========================================
+
+50 of the 200 worst sign-off endpoints are enables of the clock-gate copies in the predictor's windows, with +0.48 to +0.77 ns at sign-off. The place stage reads each at its gate's own enable, as section 4.4 describes, and sees about 2.5 ns there, so its shift is that of the gate split and not of the estimate. r48's 200 worst endpoints ended at +0.520 ns and held none of them. The configuration read-back registers ``u_regs.local_read[1]`` and ``[2]`` are 0.62 to 0.65 ns optimistic at the clock tree against route.odb, and ``local_read[2]`` lost 61 ps more in the ECO and antenna stages. Margins that cover these shifts (2.1 ns at placement) would make the place stage repair every path for the cost of a split that it does not see, so the next attempt moves the clock-gate split ahead of the place stage's repair instead. The damaged case raised the worst sign-off endpoint by 0.060 ns and failed, as it must.
+
 5 Open items
 ------------
 
@@ -317,8 +347,8 @@ The items that remain open are listed in the following table.
 ==========================  =========================================================================================
 Item                        State
 ==========================  =========================================================================================
-RC of the stages            The fit on r48's route is committed (5.9%, 13.9% on that route) and waits for the final
-                            run to judge it (section 2). The fit it replaced failed on r34's, r38's and r48's routes.
+RC of the stages            Met on r50's route with the fit on r48's route (5.7%, 13.7%, every layer within both
+                            bars, section 2).
 Clean route                 r48's global route leaves no overflow and its detailed route no violation (r38: 2 tracks).
 Nets on macros              The committed file overestimates them by 13.8% at the median on r27, and the cause is not
                             traced.
@@ -326,9 +356,10 @@ met3 on the final route     19.4% at the 90th percentile on r27's first ECO roun
                             r30's route.
 Per-layer resistance        Not measurable, because OpenRCX folds vias into the wire segments. Net resistance is judged.
 Nets kept out of the fit    rc_fit.py does not report their error, and section 3 was computed outside the make targets.
-Stage margins               Derived on r48 with 0.05 ns of headroom (section 4.10): place 0.50, cts 0.55, route
-                            0.05, routed 0.15 ns. The final run confirms them with ``make slack-shift``, which now
-                            also compares with route.odb.
+Stage margins               Derived on r48 with 0.05 ns of headroom (section 4.10) and missed on r50 (section 4.11):
+                            the place stage by 2.081 ns on gate-copy enables, the clock tree by 0.681 ns and the
+                            route by 0.075 ns on the configuration read-back. Next: split the clock gates ahead of
+                            the place stage's repair.
 Place dump                  Copies of a clock gate are read at their gate's endpoint (40 of the 200 on r30), which
                             leaves the copies' own cost in the place shift.
 SDC modes                   The stage dumps time the flow mode and sign-off the func mode.

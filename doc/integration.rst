@@ -76,7 +76,7 @@ The Liberty views give a maximum transition of 0.04 ns on every macro input pin,
 
 The block has one supply pair (VPWR and VGND for the cells, vccd1 and vssd1 for the macros, all at the same rails). The grid uses horizontal met5 straps that cross the macros and reach the macro rings by via4, and vertical met4 straps in pairs 10 um apart at a pitch of 287.36 um, one pair in each edge gap and in the wide channel between the payload banks. It is fed where the chip's met5 rails enter at the west and east edges, so the chip grid must provide met5 rails at both edges at the block's strap pitch.
 
-Static IR drop within the block is held to 3% of the supply per rail, assuming 6 mW per SRAM macro (3.3 mA at 1.8 V, 27 mA for all eight). In run r48 the drop was 0.106% (1.91 mV) on vccd1 and 0.102% (1.84 mV) on vssd1 at 176.4 mW (tt, the workload test), fed at every met5 block pin. A chip that adds its own drop must share the 3% between the levels, because the drops add.
+Static IR drop within the block is held to 3% of the supply per rail, assuming 6 mW per SRAM macro (3.3 mA at 1.8 V, 27 mA for all eight). In run r50 the drop was 0.098% (1.76 mV) on vccd1 and 0.114% (2.05 mV) on vssd1 at 180.3 mW (tt, the workload test), fed at every met5 block pin. A chip that adds its own drop must share the 3% between the levels, because the drops add.
 
 8 Test
 ------

@@ -2,11 +2,11 @@
 
 Linnet-ISF is the LE Audio isochronous stream follower of a wideband Bluetooth protocol analyzer. It takes the PDUs that the analyzer's 40-channel demodulator bank captures, matches them to the tracked connected and broadcast isochronous streams, predicts each stream's schedule and channel, checks CRC-24, decrypts and authenticates the payloads with AES-CCM, drops retransmitted copies and emits one frame per stream and event on a 64-bit AXI4-Stream. It is one flat block, `linnet_isf`, on sky130hd with eight SRAM macros, a 75 MHz core clock and an APB3 port at 25 MHz. The specification is in doc/.
 
-![Routed layout of linnet_isf](runs/r48/layout.png)
+![Routed layout of linnet_isf](runs/r50/layout.png)
 
-The picture shows the GDS of run r48, with met1 blue, met2 red, met3 green, met4 yellow and met5 grey. The eight SRAM macros stand in two rows with the logic in the street between them. The per-stream registers and stream selects in the west half of the street are held to a lower density, so that their wiring fits, and the met4 straps stand in pairs 287 um apart, with one pair in each edge gap and in the channel between the two middle payload banks.
+The picture shows the GDS of run r50, with met1 blue, met2 red, met3 green, met4 yellow and met5 grey. The eight SRAM macros stand in two rows with the logic in the street between them. The per-stream registers and stream selects in the west half of the street are held to a lower density, so that their wiring fits, and the met4 straps stand in pairs 287 um apart, with one pair in each edge gap and in the channel between the two middle payload banks.
 
-**Sign-off: SIGNOFF PASS from a clean checkout (r47) and with a global route without overflow (r48).** Run r47, the whole flow in one `make signoff THREADS=8` from a clean clone of 8fdafb8 into an empty build folder with no change while it ran, gave SIGNOFF PASS with 29 checks passed (runs/r47.rst). Every database it built, from the floorplan to the final netlist, has the bytes of r44's (whose clone had been updated while it ran), so r44's figures stand for it: setup +0.155 ns at ss and hold +0.044 ns at ff in both modes, no register clock pin over 150 ps, no slew, capacitance or fanout miss at any corner, no antenna net, and nothing found by the router, the deck DRC or LVS. Its global route left the 2 overflowed tracks of r38 and r44 at the edge of u_pay3's read port. Run r48 found their cause (runs/r48.rst): nets ran along the routing-cell row that holds a macro's read-port pins and left it through the one track that the global router adds for each pin's own net, so that two pins' nets turned aside into columns with no capacity. Since 16ccef8 the global route gives met1 and met3 no capacity in those rows (flow/route_adjust.tcl, `ROUTE_PIN_ROW_LAYERS`), and the global route leaves no overflow, before and after its repairs. r48 ran `make signoff THREADS=7` in a clean clone of 16ccef8 from the global route on, on r44's clock-tree database, which r47 rebuilt to the byte and which 16ccef8 does not change: SIGNOFF PASS with 29 checks passed, setup +0.079 ns at ss and hold +0.054 ns at ff, no antenna net and no router, deck or LVS finding. No whole run of 16ccef8 or later from an empty build folder has been made. The scan shift simulation, the four-state reset check and the floorplan check pass on the final databases of both runs. The open rows of signoff/pending are the stage margins (on r48 the place and clock-tree stages exceed theirs on 2 aligner endpoints), the per-layer RC (a refit on r48's route passes and waits for a whole run) and the two read-out stall cases that the frozen RTL fails, which await a design decision (`make check-stall`). Release 1.0 is commit 0572997 (runs/release-1.0.rst); r47 and r48 are not releases.
+**Sign-off: not signed off. The release candidate's whole run r50 passed 28 of 29 checks and failed one deck DRC marker.** Run r50, the whole flow of 4809352 in one `make signoff SIGNOFF_FLAGS=--record` from a clean clone into an empty build folder at the 8 threads that flow/settings.mk pins, with nothing changed while it ran, gave SIGNOFF FAIL on one npc.2 marker, where an and2_0 cell abuts an o21ai_1 (runs/r50.rst). Everything else passed: setup +0.297 ns at ss, hold +0.036 ns at ff, no router, antenna or LVS finding, no slew, capacitance or fanout miss, and the scan shift simulation, the four-state reset check, the floorplan check and all ten read-out stall cases. The kit set-up now drops and2_0, found by a scan of the kit's cell GDS for abutting pairs that break npc.2 (scripts/kit/abutment.py, 8a32ab2), and release 1.1 waits for a whole run of that commit. r50 is the first whole run with the read-out back-pressure change (section below), the per-layer RC fitted on r48's route and the stage margins derived on r48. Its detailed route meets the RC bars (5.7% at the median and 13.7% at the 90th percentile over 12,878 nets, every layer within both), but the stage margins derived on r48 miss on its 200 worst endpoints, which now include the enables of the predictor's clock-gate copies (place stage 2.081 ns needed of 0.50) and two configuration read-back registers (clock tree 0.681 of 0.55, route 0.075 of 0.05). The open rows of signoff/pending are this DRC marker and the stage margins. Release 1.0 (0572997) was cut at SIGNOFF OPEN (runs/release-1.0.rst), and r47 and r48 gave SIGNOFF PASS on the RTL before the back-pressure change (runs/r47.rst, runs/r48.rst).
 
 ## Targets and results
 
@@ -14,23 +14,23 @@ The following table compares the specification's targets with the latest measure
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at ss, 1.60 V, 100 C, OCV | 75 MHz (13.333 ns), WNS >= 0 at sign-off | sign-off WNS +0.079 ns (met) after two ECO rounds and the antenna stage, on a global route without overflow (r47, 8fdafb8: +0.155 ns); +0.016 ns on the extracted route before the ECO rounds; -0.561 ns on the global route after its repairs; -0.15 ns after the clock tree (placement parasitics) (r30: -0.453 ns in the predictor's stream select) | r48, 16ccef8 |
-| Placed timing, trial target | WNS >= -0.67 ns (5% of the period) | +0.21 ns, TNS 0, with the place stage's 0.40 ns margin (r30: -0.71 ns); r48 uses the same placement | r47, 8fdafb8 |
-| Hold, also at ff | >= 0 | sign-off +0.054 ns at ff, +0.089 ns at tt, +0.251 ns at ss, in func and shift mode (r47: +0.044, +0.114, +0.304 ns) | r48, 16ccef8 |
-| Global routing | no overflow | none after the clock tree and none after the global route stage's repairs (r47 and r44: 2 overflowed tracks at the top edge of u_pay3's read port; r30: 415) | r48, 16ccef8 |
-| Detailed routing, DRC, LVS | clean | no router marker, no deck violation, no LVS short and no antenna net after the antenna stage, which took the 30 antenna nets of the ECO rounds to none in three rounds (r47: 39 to none in two; r30: 107 markers, 36 deck violations, 12 shorts, 199 antenna nets) | r48, 16ccef8 |
-| APB and scan shift clocks | 25 MHz | constrained at 40 ns; sign-off passes sdc, constrained, exceptions and crossings | r48, 16ccef8 |
-| Scan | full scan, 8 chains | 15,780 flops in 7 chains of 2,241 or 2,242 on clk and 1 of 88 on pclk; the shift simulation passes on the final netlist | r47, 8fdafb8 and r48, 16ccef8 |
-| Planned size | about 37,000 placed cells | 95,201 cells after synthesis (89,018 without buffers and ties, within the 111,000 ceiling of the size check), 113,534 placed without fill and taps, of them 9,299 antenna diodes | r48, 16ccef8 |
-| Outline | 1.5:1 at 48% starting utilization, fixed at freeze | die 2,949.98 x 1,974.72 um and core 2,929.74 x 1,952.96 um, held by the floorplan check; 48.0% at the floorplan, 53.9% with taps and macros at sign-off | r48, 16ccef8 |
+| Core clock at ss, 1.60 V, 100 C, OCV | 75 MHz (13.333 ns), WNS >= 0 at sign-off | sign-off WNS +0.297 ns (met), from u_aligner.issue_state[2] to write_record[78]; +0.318 ns on the extracted route before the ECO rounds; -0.053 ns on the global route after its repairs; +0.27 ns after the clock tree (placement parasitics) (r48, old RTL: +0.079 ns) | r50, 4809352 |
+| Placed timing, trial target | WNS >= -0.67 ns (5% of the period) | +0.47 ns, TNS 0, with the place stage's 0.50 ns margin | r50, 4809352 |
+| Hold, also at ff | >= 0 | sign-off +0.036 ns at ff, +0.117 ns at tt, +0.364 ns at ss, in func and shift mode (r48: +0.054, +0.089, +0.251 ns) | r50, 4809352 |
+| Global routing | no overflow | none after the clock tree and none after the global route stage's repairs | r50, 4809352 |
+| Detailed routing, DRC, LVS | clean | not met: one deck DRC marker (npc.2, an and2_0 abutting an o21ai_1), which the kit set-up now prevents; no router marker, no LVS short and no antenna net after the antenna stage, which took the 41 antenna nets of the ECO rounds to none in two rounds (r48: clean) | r50, 4809352 |
+| APB and scan shift clocks | 25 MHz | constrained at 40 ns; sign-off passes sdc, constrained, exceptions and crossings | r50, 4809352 |
+| Scan | full scan, 8 chains | 16,414 flops in 7 chains of 2,332 or 2,333 on clk and 1 of 88 on pclk; the shift simulation passes on the final netlist | r50, 4809352 |
+| Planned size | about 37,000 placed cells | 98,695 cells after synthesis (92,299 without buffers and ties, within the 111,000 ceiling of the size check), 117,160 placed without fill and taps, of them 10,340 antenna diodes | r50, 4809352 |
+| Outline | 1.5:1 at 48% starting utilization, fixed at freeze | die 2,949.98 x 1,974.72 um and core 2,929.74 x 1,952.96 um, held by the floorplan check; 48.0% at the floorplan, 54.2% with taps and macros at sign-off | r50, 4809352 |
 | Pin sides, signal layers, chains | west, east, north; met1 to met4 | check_floorplan passes, pins inside the die | CI |
-| CCM block period | <= 22 cycles per 16 bytes | 20.98 | r48, 16ccef8 |
-| Decrypted payload rate | >= 80 Mb/s | 377.5 Mb/s | r48, 16ccef8 |
-| Mutants | 85% of all, 70% in control | 90% (27 of 30), 90% (18 of 20); five survivors argued in the specification, section 13.5 | signoff run of mutants, 29afd09 |
-| Coverage | 90% of lines and branches | 98.1% of lines, 96.2% of branches | r48, 16ccef8 |
-| Static IR drop | <= 3% per rail | 0.106% (1.91 mV) on vccd1 and 0.102% (1.84 mV) on vssd1 at 176.4 mW (tt, workload), with met4 strap pairs at 287.36 um | r48, 16ccef8 |
-| RC correlation | 10% median, 20% at the 90th percentile | fails on r48's route: committed per-layer RC 7.2% and 20.9% on 13,081 nets over 50 um (met2 20.8%, met3 27.7% at the 90th percentile), as on r38's (7.4%, 21.3%); a refit on r48's route, the first after a global route without overflow, passes (5.9%, 13.9%) and is not committed until a whole run judges the stages with it (doc/correlation.rst, section 2; r30: 5.4%, 15.3%) | r48, 16ccef8 |
-| Stage setup margins | slack shift inside each margin | on r48, the first run without global-route overflow, the place stage needs 0.433 of its 0.40 ns and the clock tree 0.481 of 0.20 against sign-off, each on 2 aligner endpoints with +0.49 and +0.50 ns at sign-off; the route needs none of 0.20 (r38: 0.473 and 0.515); the comparison with route.odb that derives the margins was not run (doc/correlation.rst, section 4.9) | r48, 16ccef8 |
+| CCM block period | <= 22 cycles per 16 bytes | 20.98 | r50, 4809352 |
+| Decrypted payload rate | >= 80 Mb/s | 377.5 Mb/s | r50, 4809352 |
+| Mutants | 85% of all, 70% in control | 93% (28 of 30), 80% (16 of 20); six survivors argued in the specification, section 13.5 | r50, 4809352 |
+| Coverage | 90% of lines and branches | 98.2% of lines, 96.7% of branches | r50, 4809352 |
+| Static IR drop | <= 3% per rail | 0.098% (1.76 mV) on vccd1 and 0.114% (2.05 mV) on vssd1 at 180.3 mW (tt, workload), with met4 strap pairs at 287.36 um | r50, 4809352 |
+| RC correlation | 10% median, 20% at the 90th percentile | met: 5.7% and 13.7% on 12,878 nets over 50 um, every layer within both bars (met3, the highest, 6.4% and 15.1%), with the fit on r48's route that the stages used (doc/correlation.rst, section 2) | r50, 4809352 |
+| Stage setup margins | slack shift inside each margin | not met with the margins derived on r48 (place 0.50, cts 0.55, route 0.05, routed 0.15 ns): place needs 2.081 ns on 50 clock-gate copy enables, which it reads at their gate's own enable before the clock tree splits them, cts 0.681 ns and route 0.075 ns on the configuration read-back (u_regs.local_read), routed 0.107 ns (within); against route.odb the route needs 0.014 ns (doc/correlation.rst, section 4.11) | r50, 4809352 |
 
 `N_STREAMS` is 12, the smallest accepted size, because the first synthesis at 16 streams came to 104,741 cells against the planned 37,000 (runs/r01.rst). The specification carries the corrected size.
 
@@ -59,12 +59,12 @@ The test command is `make ci`, which CI runs through `.ci/run`.
 |---|---|
 | `make ci` | `signoff run` of lock, design, bench, mutants and coverage; the model's self-test; the unit testbenches; the flow through scan stitching with its checks; the floorplan check and its damaged cases; the trace of the undriven read-multiplexer bits (`make check-rdmux`) and its damaged logs; the stamp check (`make check-stamps`) and its damaged cases; the block-name check (`make check-block-names`) and its damaged cases; the DEF splice of the antenna rounds on a small case and its damaged copies (`make check-def-splice`); `signoff run --early` on the stitched database |
 | `make cts`, `make route_global`, `make route`, `make eco`, `make antenna`, `make gds` | Kit set-up, synthesis, floorplan, power grid, global placement, scan stitching, placement with repair, the clock tree, global routing (with no met1 or met3 capacity in the row of each macro's read-port pins, and its repairs while at most `ROUTE_REPAIR_OVERFLOW` tracks overflow), detailed routing, the ECO stage (rounds of extraction, antenna diodes and repair on the routed wires, each followed by a detailed route of the whole block on the kept guides), the antenna rounds (diodes on the nets still over the ratio, whose nets alone are routed again while every other wire is held), and fill with the final views and GDS, in build/linnet_isf |
-| `make views` | The hand-off views of the final database in build/linnet_isf: SPEF and a func-mode Liberty model for each corner, each in a session of its own, and the abstract LEF, beside the finish stage's netlist, GDS and func-mode SDC; the constraints of every mode are constraints/linnet_isf.sdc. Figures that rest on the typical-only SRAM views are estimates. Built on r30's final database from a clean checkout, not committed |
+| `make views` | The hand-off views of the final database in build/linnet_isf: SPEF and a func-mode Liberty model for each corner, each in a session of its own, and the abstract LEF, beside the finish stage's netlist, GDS and func-mode SDC; the constraints of every mode are constraints/linnet_isf.sdc. Figures that rest on the typical-only SRAM views are estimates. Built on r50's final database from a clean checkout, not committed |
 | `make check-stamps` | The stage stamps on dummy inputs: a setting reruns only the stages that read it, and damaged stamp rules fail |
 | `make check-block-names` | The kit set-up and every stage script's files and settings resolved for a second block (tests/cases/block/second_block) on a scratch copy of the flow, with no Linnet-ISF name in them or in the shared scripts' code; copies with one Linnet-ISF name put back (an SDC path, the kit's macro list, the scan chain plan) must fail |
 | `make congestion` | Global-route overflow by street, by band of the middle street and by root signal, with its map; the router's report must add up to the overflow that the stage's log states, and a missing report stands for none only where the log states none (a copy of the log that states one track more must fail) |
 | `make signoff` | The flow to GDS, the whole `signoff run`, the scan shift simulation, the four-state reset check, the floorplan check and the read-out stall cases, which run whatever the command's verdict (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
-| `make rc-fit`, `make rc-check`, `make slack-shift` | Per-layer RC fitted to extraction of the routed block, its correlation check with a scaled-SPEF case that must fail, and each stage's slack against the finished database with a stage dump that must fail |
+| `make rc-fit`, `make rc-check`, `make slack-shift` | Per-layer RC fitted to extraction of the routed block, its correlation check with a scaled-SPEF case that must fail, and each stage's slack against the finished database (the clock-tree and route stages also against the extracted route.odb) with a stage dump that must fail |
 | `make scan-shift`, `make scan-shift-case` | Shifts a pattern through every chain of the stitched netlist, and shows a netlist with two swapped scan inputs failing it |
 | `make check-reset-x` | Four-state netlist simulation in which no control output may be unknown after reset, and a damaged netlist that must fail it |
 | `make check-floorplan-cases` | Shows the floorplan check failing on each damaged database in tests/cases/floorplan |
