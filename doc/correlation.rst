@@ -235,7 +235,7 @@ The placement estimate of the clock-tree stage is optimistic on every one of the
 
 The 130 endpoints over the clock-tree margin at sign-off are the enables of clock-gate copies in the predictor's windows (40), ``u_header.win_cur_chan`` (35), ``u_predictor.selected_start`` (19), ``csa_req_event`` (11), ``cr_data`` (9), ``u_ccm.round_result`` (8) and eight others. Their worst paths at sign-off carry 8.7 mm of wire at the median, 1.6 mm of it beyond the HPWL of its nets, against 4.6 mm and 0.6 mm for the 70 endpoints within the margin. The wire beyond HPWL holds every detour, which the placement estimate does not see, and the shift follows it (correlation 0.36). Detoured nets carry 45% of the wire on these paths at the median and 27% on the others. Nets over a macro carry at most 44% of any path's wire among the 200, and none on 174 of them.
 
-The place stage's dump holds each original clock gate's enable (``u_cell/GATE``) but none of the copies (``u_cell_split<n>/GATE``), which the clock-tree stage creates. Copy enables are 54 of the 200 worst endpoints at sign-off and 78 before the ECO stage. When each copy is given its original gate's slack, the copies alone shift by 1.642 to 2.408 ns against sign-off. At placement the enable drives a single gate, and only the clock-tree stage spreads it over every copy across the registers.
+Up to r50 the place stage's dump held each original clock gate's enable (``u_cell/GATE``) but none of the copies (``u_cell_split<n>/GATE``), which the clock-tree stage created. From run r51 on, the place stage creates the copies before its repair (section 4.11). Copy enables are 54 of the 200 worst endpoints at sign-off and 78 before the ECO stage. When each copy is given its original gate's slack, the copies alone shift by 1.642 to 2.408 ns against sign-off. At placement the enable drives a single gate, and only the clock-tree stage spreads it over every copy across the registers.
 
 4.5 Deriving a margin
 ~~~~~~~~~~~~~~~~~~~~~

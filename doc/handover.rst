@@ -18,10 +18,10 @@ Target            Script                            Work
 ``global``        flow/global.tcl                   Ties, removal of the synthesis buffers, the block's partial blockages,
                                                     global placement, legalization
 ``scan``          flow/scan_chains.py               Scan chains of ``SCAN_CHAIN_CLOCKS`` stitched in placement order
-``place``         flow/place.tcl                    Port buffers, fanout trees, driver buffers of long nets from macros
-                                                    and registers, electrical and setup repair, detailed placement
-``cts``           flow/cts.tcl                      The block's clock trunks, clock-gate copies, clock tree, setup and
-                                                    hold repair
+``place``         flow/place.tcl,                   Clock-gate copies, port buffers, fanout trees, driver buffers of long
+                  flow/clock_gates.tcl              nets from macros and registers, electrical and setup repair,
+                                                    detailed placement
+``cts``           flow/cts.tcl                      The block's clock trunks, clock tree, setup and hold repair
 ``route_global``  flow/route_global.tcl,            Global route, then repair and antennas while the overflow stays small
                   flow/route_adjust.tcl             (capacities: layer adjustments and no through routes in macro pin rows)
 ``route``         flow/route.tcl                    Detailed route

@@ -67,7 +67,7 @@ In scan shift both clocks run at 40 ns, ``test_mode`` bypasses the reset synchro
 
 The chains are stitched after global placement. Flops are ordered along a Hilbert curve over the die and cut into equal runs, so that each chain covers one compact region, and chains 0 to 6 differ in length by at most one flop (2,225 or 2,226 flops at 12 streams). Chain 7 holds the 88 ``pclk`` flops. A synchronizer shifts as one group, and no first stage ends a chain.
 
-The ``clk`` pin sits at the middle of the north edge, above the street between ``u_pay0`` and ``u_pay1``. The clock tree is rooted in a ``clkbuf_16`` at the centre of the middle street, which the pin reaches down that street, so that both macro rows and the three streets are reached from the centre. The tree below the root is built of ``clkbuf_4`` to ``clkbuf_16`` only, because the smaller clock buffers left slews of several nanoseconds on the long branches. The SRAM clock pins are sinks of the same tree as the registers that capture their read data. The SRAM views' insertion delay is left out of the balancing, because with it the tree builder padded both trees with chains of delay buffers (3 ns before every register). Every clock gate is a ``sdlclkp_4``, since the smallest gate took 1.1 ns to drive its branch. Each gate is split into copies that drive at most 10 registers within 120 um (half perimeter), placed at the centre of their registers, and the copies are sinks of the tree with no tree of their own. The tree builder does not balance a gated branch against the free ones, and a gate with a tree of its own below it clocked its registers 1.2 ns after the free ones, so hold repair put delay cells into setup-critical paths (run r09). The enable of a split gate reaches every copy, so the enables are repaired electrically right after the split, like any other net. Bounding the copies to 120 um took the skew from 2.53 to 1.56 ns (run r11). ``pclk`` has its own root at the centre of the APB registers.
+The ``clk`` pin sits at the middle of the north edge, above the street between ``u_pay0`` and ``u_pay1``. The clock tree is rooted in a ``clkbuf_16`` at the centre of the middle street, which the pin reaches down that street, so that both macro rows and the three streets are reached from the centre. The tree below the root is built of ``clkbuf_4`` to ``clkbuf_16`` only, because the smaller clock buffers left slews of several nanoseconds on the long branches. The SRAM clock pins are sinks of the same tree as the registers that capture their read data. The SRAM views' insertion delay is left out of the balancing, because with it the tree builder padded both trees with chains of delay buffers (3 ns before every register). Every clock gate is a ``sdlclkp_4``, since the smallest gate took 1.1 ns to drive its branch. Each gate is split into copies that drive at most 6 registers within 100 um (half perimeter), placed at the centre of their registers, and the copies are sinks of the tree with no tree of their own. The split is made at the start of the place stage, so that its repair sees each enable drive every copy of its gate (run r51). The tree builder does not balance a gated branch against the free ones, and a gate with a tree of its own below it clocked its registers 1.2 ns after the free ones, so hold repair put delay cells into setup-critical paths (run r09). The enable of a split gate reaches every copy, so the enables are repaired electrically after the split, like any other net. Bounding the copies to 120 um took the skew from 2.53 to 1.56 ns (run r11). ``pclk`` has its own root at the centre of the APB registers.
 
 High-fanout signal nets (``scan_en`` with 15,667 loads, the core reset with 5,858) get a geometric buffer tree of at most 24 loads a buffer before placement repair.
 

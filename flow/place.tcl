@@ -5,6 +5,13 @@
 set input_db $::env(RESULT_DIR)/scan.odb
 source flow/load.tcl
 
+# Clock gates
+# The split runs here and not in the clock-tree stage, so that the repair
+# below sees each enable drive every copy of its gate. Split after the tree,
+# the copies' enables had 2.1 ns less slack at sign-off than the place stage
+# saw at their single gate (run r50).
+source flow/clock_gates.tcl
+
 # Port buffers
 # Each output flop drove its port, its successor's scan input and its logic
 # directly, and the inputs met logic gates, so that sign-off's electrical check
