@@ -339,6 +339,22 @@ routed  0.15    0.107                  .                      ``cw_data[7]``
 
 50 of the 200 worst sign-off endpoints are enables of the clock-gate copies in the predictor's windows, with +0.48 to +0.77 ns at sign-off. The place stage reads each at its gate's own enable, as section 4.4 describes, and sees about 2.5 ns there, so its shift is that of the gate split and not of the estimate. r48's 200 worst endpoints ended at +0.520 ns and held none of them. The configuration read-back registers ``u_regs.local_read[1]`` and ``[2]`` are 0.62 to 0.65 ns optimistic at the clock tree against route.odb, and ``local_read[2]`` lost 61 ps more in the ECO and antenna stages. Margins that cover these shifts (2.1 ns at placement) would make the place stage repair every path for the cost of a split that it does not see, so the next attempt moves the clock-gate split ahead of the place stage's repair instead. The damaged case raised the worst sign-off endpoint by 0.060 ns and failed, as it must.
 
+4.12 Margins derived on r50
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The second attempt at the margins changes two things. The place stage now creates the clock-gate copies before its repair (flow/clock_gates.tcl), so its dump holds each copy's own enable with the delay of an enable that reaches every copy of its gate. In probe r51a, with the margins of section 4.10, 34 of the 50 copy enables among r50's 200 worst sign-off endpoints exist under the same names (the split follows the placement, which the dropped and2_0 changes), and the place stage gives them +0.35 to +1.31 ns (r50: about +2.5 ns), against +0.48 to +0.77 ns at r50's sign-off. The margins are then derived again by the rule of section 4.5 from r50's shifts without the gate-copy artifact, as the following table shows in ns.
+
+======  ==================================  ======  ======
+Stage   Needed on r50                       Old     New
+======  ==================================  ======  ======
+place   0.856 (``u_regs.local_read[1]``)    0.50    0.95
+cts     0.681 (``u_regs.local_read[2]``)    0.55    0.75
+route   0.075 (``u_regs.local_read[2]``)    0.05    0.15
+routed  0.107 (``cw_data[7]``)              0.15    0.20
+======  ==================================  ======  ======
+
+The place figure is the largest shift among r50's 200 worst endpoints that the place stage reads at their own name. Probe r51b ran the same commit with the new margins to the global route: +0.39 ns after placement and +0.40 ns after the clock tree (estimates), +0.072 ns after the global route's repairs with no overflow, and 115,694 cells (r51a: 115,580). The next whole run confirms or rejects these margins with ``make slack-shift``.
+
 5 Open items
 ------------
 
@@ -356,11 +372,10 @@ met3 on the final route     19.4% at the 90th percentile on r27's first ECO roun
                             r30's route.
 Per-layer resistance        Not measurable, because OpenRCX folds vias into the wire segments. Net resistance is judged.
 Nets kept out of the fit    rc_fit.py does not report their error, and section 3 was computed outside the make targets.
-Stage margins               Derived on r48 with 0.05 ns of headroom (section 4.10) and missed on r50 (section 4.11):
-                            the place stage by 2.081 ns on gate-copy enables, the clock tree by 0.681 ns and the
-                            route by 0.075 ns on the configuration read-back. Next: split the clock gates ahead of
-                            the place stage's repair.
-Place dump                  Copies of a clock gate are read at their gate's endpoint (40 of the 200 on r30), which
-                            leaves the copies' own cost in the place shift.
+Stage margins               Missed on r50 with the margins of r48 (section 4.11). Second attempt committed: the clock
+                            gates are split in the place stage and the margins derived on r50 (place 0.95, cts 0.75,
+                            route 0.15, routed 0.20 ns, section 4.12), judged at the global route only.
+Place dump                  From r51 on the place stage creates the clock-gate copies, and its dump holds their own
+                            endpoints. r50 and earlier read each copy at its gate's own enable.
 SDC modes                   The stage dumps time the flow mode and sign-off the func mode.
 ==========================  =========================================================================================

@@ -90,7 +90,7 @@ Settings                                       Value                            
                                                                                            found taps within 13.8 um (r11).
 ``STRAP4_WIDTH_UM``, ``STRAP5_*``              1.6 and 3.2 um wide, met5 at 54.4 um        First flow (d4fedc4). The met4 strap pitch, spacing and
                                                                                            offset are the block's (section 5).
-``*_SETUP_MARGIN``                             0.50, 0.55 and 0.05 ns                      Place, clock tree and route. Derived on r48 (section 5.2).
+``*_SETUP_MARGIN``                             0.95, 0.75 and 0.15 ns                      Place, clock tree and route. Derived on r50 (section 5.2).
 ``*_SLEW_MARGIN``, ``*_CAP_MARGIN``            20% at place and route                      First flow (d4fedc4), not derived. Sign-off of r15 found
                                                                                            773 slew and 167 capacitance misses at ss.
 ``HOLD_MARGIN``                                0.05 ns                                     Not derived. Sign-off hold of r15 was +0.032 ns at ss and
@@ -116,8 +116,8 @@ Settings                                       Value                            
                                                                                            runs along the row and takes the track that the router adds
                                                                                            for a pin's own net. Derived from the 2 overflowed tracks of
                                                                                            r44 (run r48).
-``ECO_SETUP_MARGIN``, ``ECO_*_MARGIN``         0.15 ns, 5%, 5%                             The setup margin covers the detailed route's shift to
-                                                                                           sign-off, derived on r48 (section 5.2). The others are not
+``ECO_SETUP_MARGIN``, ``ECO_*_MARGIN``         0.20 ns, 5%, 5%                             The setup margin covers the detailed route's shift to
+                                                                                           sign-off, derived on r50 (section 5.2). The others are not
                                                                                            derived.
 ``ANTENNA_DIODE_CELL``                         diode_2                                     Route settings (9f990e6)
 ``ANTENNA_ITERATIONS``                         5                                           Route settings (9f990e6), not derived. The repair has not
@@ -178,18 +178,18 @@ The fit that it replaced, made on r15's route, passed on the routes of r27 and r
 5.2 Stage margins
 ~~~~~~~~~~~~~~~~~
 
-The setup margin of each stage is the largest slack shift among the 200 worst endpoints plus 0.05 ns of headroom, rounded up to a multiple of 0.05 ns. The place stage is compared with sign-off, and the clock-tree and route stages with sign-off and with the extraction of route.odb, which times their netlist before the ECO stage. The detailed route (the extraction of route.odb) is compared with sign-off and held to the ECO stage's margin. The margins derived on r48 are given in the following table (Linnet-ISF RC correlation and stage margins, section 4.10).
+The setup margin of each stage is the largest slack shift among the 200 worst endpoints plus 0.05 ns of headroom, rounded up to a multiple of 0.05 ns. The place stage is compared with sign-off, and the clock-tree and route stages with sign-off and with the extraction of route.odb, which times their netlist before the ECO stage. The detailed route (the extraction of route.odb) is compared with sign-off and held to the ECO stage's margin. The margins derived on r48 missed on r50, on the enables of the clock-gate copies, which the place stage did not yet see, and on the configuration read-back registers. The place stage now creates the copies, and the margins derived on r50 are given in the following table (Linnet-ISF RC correlation and stage margins, sections 4.11 and 4.12).
 
 ==========  ======================  ======  ======  ==========================================
-Stage       Setting                 Needed  Margin  Largest shift
+Stage       Setting                 Needed  Margin  Largest shift on r50
 ==========  ======================  ======  ======  ==========================================
-Place       ``PLACE_SETUP_MARGIN``  0.433   0.50    ``u_aligner.flush_fifo_stream[0][2]``
-Clock tree  ``CTS_SETUP_MARGIN``    0.492   0.55    ``u_aligner.flush_fifo_stream[0][2]``
-Route       ``ROUTE_SETUP_MARGIN``  0       0.05    every shift negative (-0.541 ns or less)
-Routed      ``ECO_SETUP_MARGIN``    0.057   0.15    one endpoint, after the ECO and antenna stages
+Place       ``PLACE_SETUP_MARGIN``  0.856   0.95    ``u_regs.local_read[1]``
+Clock tree  ``CTS_SETUP_MARGIN``    0.681   0.75    ``u_regs.local_read[2]``
+Route       ``ROUTE_SETUP_MARGIN``  0.075   0.15    ``u_regs.local_read[2]``
+Routed      ``ECO_SETUP_MARGIN``    0.107   0.20    ``cw_data[7]``
 ==========  ======================  ======  ======  ==========================================
 
-The largest place and clock-tree shifts lie on the aligner's flush queue, whose paths the read-out back-pressure change shortens, so the final run may need less. Its ``make slack-shift`` confirms or rejects the margins. No run has measured the slew, capacitance and hold margins.
+They were judged at the global route only (run r51), and the next whole run confirms or rejects them with ``make slack-shift``. No run has measured the slew, capacitance and hold margins.
 
 6 What a new block supplies
 ---------------------------
