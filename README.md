@@ -6,7 +6,7 @@ Linnet-ISF is the LE Audio isochronous stream follower of a wideband Bluetooth p
 
 The picture shows the GDS of run r50, with met1 blue, met2 red, met3 green, met4 yellow and met5 grey. The eight SRAM macros stand in two rows with the logic in the street between them. The per-stream registers and stream selects in the west half of the street are held to a lower density, so that their wiring fits, and the met4 straps stand in pairs 287 um apart, with one pair in each edge gap and in the channel between the two middle payload banks.
 
-**Sign-off: not signed off. The release candidate's whole run r50 passed 28 of 29 checks and failed one deck DRC marker.** Run r50, the whole flow of 4809352 in one `make signoff SIGNOFF_FLAGS=--record` from a clean clone into an empty build folder at the 8 threads that flow/settings.mk pins, with nothing changed while it ran, gave SIGNOFF FAIL on one npc.2 marker, where an and2_0 cell abuts an o21ai_1 (runs/r50.rst). Everything else passed: setup +0.297 ns at ss, hold +0.036 ns at ff, no router, antenna or LVS finding, no slew, capacitance or fanout miss, and the scan shift simulation, the four-state reset check, the floorplan check and all ten read-out stall cases. The kit set-up now drops and2_0, found by a scan of the kit's cell GDS for abutting pairs that break npc.2 (scripts/kit/abutment.py, 8a32ab2), and release 1.1 waits for a whole run of that commit. r50 is the first whole run with the read-out back-pressure change (section below), the per-layer RC fitted on r48's route and the stage margins derived on r48. Its detailed route meets the RC bars (5.7% at the median and 13.7% at the 90th percentile over 12,878 nets, every layer within both), but the stage margins derived on r48 miss on its 200 worst endpoints, which now include the enables of the predictor's clock-gate copies (place stage 2.081 ns needed of 0.50) and two configuration read-back registers (clock tree 0.681 of 0.55, route 0.075 of 0.05). A second attempt at the margins, which splits the clock gates in the place stage and derives the margins on r50, is committed (69d037e) and gave +0.072 ns after the global route's repairs in probe r51 (runs/r51.rst); it waits for a whole run. The open rows of signoff/pending are the DRC marker and the stage margins. Release 1.0 (0572997) was cut at SIGNOFF OPEN (runs/release-1.0.rst), and r47 and r48 gave SIGNOFF PASS on the RTL before the back-pressure change (runs/r47.rst, runs/r48.rst).
+**Sign-off: not signed off. The release candidate's whole run r50 passed 28 of 29 checks and failed one deck DRC marker.** Run r50, the whole flow of 4809352 in one `make signoff SIGNOFF_FLAGS=--record` from a clean clone into an empty build folder at the 8 threads that flow/settings.mk pins, with nothing changed while it ran, gave SIGNOFF FAIL on one npc.2 marker, where an and2_0 cell abuts an o21ai_1 (runs/r50.rst). Everything else passed: setup +0.297 ns at ss, hold +0.036 ns at ff, no router, antenna or LVS finding, no slew, capacitance or fanout miss, and the scan shift simulation, the four-state reset check, the floorplan check and all ten read-out stall cases. The kit set-up now drops and2_0, found by a scan of the kit's cell GDS for abutting pairs that break npc.2 (scripts/kit/abutment.py, 8a32ab2), and release 1.1 waits for a whole run with this fix. r50 is the first whole run with the read-out back-pressure change (section below), the per-layer RC fitted on r48's route and the stage margins derived on r48. Its detailed route meets the RC bars (5.7% at the median and 13.7% at the 90th percentile over 12,878 nets, every layer within both), but the stage margins derived on r48 miss on its 200 worst endpoints, which now include the enables of the predictor's clock-gate copies (place stage 2.081 ns needed of 0.50) and two configuration read-back registers (clock tree 0.681 of 0.55, route 0.075 of 0.05). A second attempt at the margins, which splits the clock gates in the place stage and derives the margins on r50, is committed (69d037e) and gave +0.072 ns after the global route's repairs in probe r51 (runs/r51.rst); it waits for a whole run. The open rows of signoff/pending are the DRC marker and the stage margins. Release 1.0 (0572997) was cut at SIGNOFF OPEN (runs/release-1.0.rst), and r47 and r48 gave SIGNOFF PASS on the RTL before the back-pressure change (runs/r47.rst, runs/r48.rst).
 
 ## Targets and results
 
