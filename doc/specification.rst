@@ -465,7 +465,7 @@ A cfg record after go starts when the record before it has been executed, and th
 13.3 Scenarios
 ~~~~~~~~~~~~~~
 
-Every scenario uses streams 0 to 11 only, so the vectors hold for every ``N_STREAMS`` from 12 to 24. The generator runs the model at each even ``N_STREAMS`` in that range and refuses a scenario whose frames or statistics differ between them. The scenarios are listed in the following table. Each is also the name of its testbench run (for example ``bench run test=cis_retx``), except ``reload``, which the reconfig run plays after a fresh reset (``+then=reload``).
+Every scenario uses streams 0 to 11 only, so the vectors hold for every ``N_STREAMS`` from 12 to 24. The generator runs the model at each even ``N_STREAMS`` in that range and refuses a scenario whose frames or statistics differ between them. The scenarios are listed in the following table. Each is also the name of its testbench run (for example ``bench run test=cis_retx``), except ``reload``, which the reconfig run plays after a fresh reset (``+then=reload``), and ``edges``, which the drift run plays as described below the table.
 
 =========  ============================================================  ===========
 Scenario   Content                                                       Core cycles
@@ -516,7 +516,14 @@ reload     One encrypted BIS, BN 2, NSE 4. The stream is disabled        11,093
            while frame a2 is open with burst 0 and a3 is not, moved to
            a5 and enabled again, so the reload closes a2 alone and
            sends it flushed.
+edges      Both directions of a CIS in streams 2 and 3, BN 1, NSE 2,     31,347
+           encrypted. Anchor corrections of -3, +5 and -1 cycles, each
+           followed by a central PDU at +ww from the corrected window,
+           peripheral PDUs sent 44 cycles before the next window and
+           delivered 360 cycles late, MIC failure then good copy.
 =========  ============================================================  ===========
+
+The drift run plays ``edges`` after a fresh reset (``+then=edges``).
 
 13.4 Timing rules of the vectors
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

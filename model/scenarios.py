@@ -939,6 +939,65 @@ def reload():
     return b
 
 
+def edges():
+    b = Builder('edges', 1010, origin=0x5800_0000)
+    anchor = b.origin + 3000
+    e0 = 0x3_0A00
+    iso, sub = 2400, 1000
+    b.key(4)
+    c = b.stream(2, 0x71C6_2B5D, 1, bn=1, nse=2, sub_interval=sub, iso=iso, anchor=anchor, event_start=e0,
+                 encrypted=True, direction=1)
+    p = b.stream(3, 0x71C6_2B5D, 2, bn=1, nse=2, sub_interval=sub, iso=iso, anchor=anchor, event_start=e0,
+                 encrypted=True, direction=0)
+    b.group(0, ALL_CHANNELS)
+    b.pair(1, crc_init=0x52A6E3, key_index=4)
+    b.enable(0b1100)
+
+    # Central PDUs by event index, as offsets from the window that the
+    # corrections so far have placed. Corrections of -3, +5 and -1 are each
+    # followed by a PDU at the far edge (+ww) of the next window.
+    central = {1: -3, 2: c.ww, 4: 5, 5: c.ww, 8: -1, 9: c.ww}
+
+    # In these events the peripheral answers 44 cycles before the next window
+    # opens and is delivered 360 cycles late, so it is decided less than 128
+    # cycles before the advance that closes its window.
+    late = (3, 7)
+
+    sc, sp = Schedule(b, c), Schedule(b, p)
+    tc = CisDirection(c.bn, c.ft, e0)
+    tp = CisDirection(p.bn, p.ft, e0)
+    shift = 0
+    for j in range(10):
+        event = e0 + j
+        tc.start_event(event)
+        tp.start_event(event)
+        offset = central.get(j, 0)
+        correction = max(-c.ww, min(c.ww, offset))
+
+        # a MIC failure, then the same payload in subevent 1
+        capture = 'mic' if j == 6 else 'ok'
+        counter = tc.current(event)
+        header = cis_header(tc.sn, b.rng.randrange(2))
+        send(b, sc, event, 0, counter, header, b.rng.randrange(20, 60), capture, offset=shift + offset)
+        if capture == 'mic':
+            counter = tc.current(event)
+            header = cis_header(tc.sn, b.rng.randrange(2))
+            send(b, sc, event, 1, counter, header, b.rng.randrange(20, 60), offset=shift + correction)
+        tc.acknowledged()
+
+        counter = tp.current(event)
+        header = cis_header(tp.sn, b.rng.randrange(2))
+        if j in late:
+            send(b, sp, event, 0, counter, header, b.rng.randrange(20, 40),
+                 offset=shift + correction + sub - 44, latency=360)
+        else:
+            send(b, sp, event, 0, counter, header, b.rng.randrange(20, 60), offset=shift + 600)
+        tp.acknowledged()
+        shift += correction
+    b.drain = 6000
+    return b
+
+
 SCENARIOS = {
     'cis_bidir': cis_bidir,
     'cis_retx': cis_retx,
@@ -950,4 +1009,5 @@ SCENARIOS = {
     'reconfig': reconfig,
     'bursts': bursts,
     'reload': reload,
+    'edges': edges,
 }
