@@ -60,7 +60,7 @@
       "+test=cis_bidir",
       "+test=cis_retx",
       "+test=bis",
-      "+test=drift +then=edges",
+      "+test=drift +then=edges +sweep=enables",
       "+test=longft",
       "+test=errors",
       "+test=reconfig +then=reload",

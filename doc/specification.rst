@@ -465,7 +465,7 @@ A cfg record after go starts when the record before it has been executed, and th
 13.3 Scenarios
 ~~~~~~~~~~~~~~
 
-Every scenario uses streams 0 to 11 only, so the vectors hold for every ``N_STREAMS`` from 12 to 24. The generator runs the model at each even ``N_STREAMS`` in that range and refuses a scenario whose frames or statistics differ between them. The scenarios are listed in the following table. Each is also the name of its testbench run (for example ``bench run test=cis_retx``), except ``reload``, which the reconfig run plays after a fresh reset (``+then=reload``), and ``edges``, which the drift run plays as described below the table.
+Every scenario uses streams 0 to 11 only, so the vectors hold for every ``N_STREAMS`` from 12 to 24. The generator runs the model at each even ``N_STREAMS`` in that range and refuses a scenario whose frames or statistics differ between them. The scenarios are listed in the following table. Each is also the name of its testbench run (for example ``bench run test=cis_retx``), except ``reload``, which the reconfig run plays after a fresh reset (``+then=reload``), and ``edges`` and ``enables``, which the drift run plays as described below the table.
 
 =========  ============================================================  ===========
 Scenario   Content                                                       Core cycles
@@ -521,9 +521,12 @@ edges      Both directions of a CIS in streams 2 and 3, BN 1, NSE 2,     31,347
            followed by a central PDU at +ww from the corrected window,
            peripheral PDUs sent 44 cycles before the next window and
            delivered 360 cycles late, MIC failure then good copy.
+enables    One BIS in stream 1, BN 1, NSE 1, enabled by a live write     2,692
+           after a foreign PDU has loaded ``now``, with one PDU in its
+           first window.
 =========  ============================================================  ===========
 
-The drift run plays ``edges`` after a fresh reset (``+then=edges``).
+The drift run plays ``edges`` and ``enables`` after it, each after a fresh reset (``+then=edges +sweep=enables``). ``enables`` is played repeatedly, because the predictor visits stream (cycle mod ``N_STREAMS``) from the core reset on while an APB write lands in step with ``pclk``, so one pass meets the live enable at one phase of the visit only. Before each pass the testbench cuts two open PDUs with a core reset and checks the reset value of every register. It then moves the release and the traffic after it by whole ``clk`` cycles, until the STREAM_EN write has started at every phase of the visit. The run fails if that takes more than 2 x ``N_STREAMS`` passes. The rest of the two cut PDUs arrives back to back after each release, the later capture time first and the other 1,200 cycles behind it. NOW must then read the first capture time plus the cycles since, within 16 cycles, because only the first of the two beats 0 is ahead of ``now`` (Linnet-ISF interface, section 4.3).
 
 13.4 Timing rules of the vectors
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

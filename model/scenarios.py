@@ -998,6 +998,28 @@ def edges():
     return b
 
 
+def enables():
+    b = Builder('enables', 1111, origin=0x2400_0000)
+    e0 = 0x4C2D
+    st = b.stream(1, 0x29E3_5A17, 0, bn=1, nse=1, sub_interval=400, iso=400, anchor=b.origin + 1400,
+                  event_start=e0, ww=8, max_latency=150, group=0)
+    b.group(0, ALL_CHANNELS)
+    b.pair(0, crc_init=0x3D19A4)
+
+    # The channel of event 1, which a request made from the windows left by
+    # a core reset would give, differs from that of the first window.
+    sched = Schedule(b, st)
+    assert sched.channel(e0, 0) != Schedule(b, Stream(**dict(st.__dict__, event_start=1))).channel(1, 0)
+
+    # A foreign PDU loads now, so the visit that meets the enable could
+    # advance the stream.
+    b.foreign_pdu(200, 38, 12, pace=1)
+    b.live_write(500, 0x010, 1 << 1)
+    send(b, sched, e0, 0, e0, 0, 8, 'ok')
+    b.drain = 1200
+    return b
+
+
 SCENARIOS = {
     'cis_bidir': cis_bidir,
     'cis_retx': cis_retx,
@@ -1010,4 +1032,5 @@ SCENARIOS = {
     'bursts': bursts,
     'reload': reload,
     'edges': edges,
+    'enables': enables,
 }

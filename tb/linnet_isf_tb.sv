@@ -1618,6 +1618,168 @@ module linnet_isf_tb;
   endtask
 
   // ===========================================================================
+  // Enable sweep over the visit phases
+  // ===========================================================================
+
+  // The predictor visits stream (cycle mod N_STREAMS) from the core reset on, while a STREAM_EN write lands
+  // in step with pclk. The scenario is therefore played again after core resets released a chosen number
+  // of clk edges behind a pclk edge, until its live STREAM_EN write has met every phase of the visit.
+  localparam int          SWEEP_PASSES_PER_PHASE = 2;
+  localparam real         SWEEP_EDGE_GUARD_NS    = 0.1;
+  localparam int          CUT_CHANNEL_FIRST      = 30;
+  localparam int          CUT_CHANNEL_SECOND     = 31;
+  localparam logic [31:0] CUT_BEHIND             = 32'd1200;
+  localparam int          NOW_SLACK_CYCLES       = 16;
+
+  string   sweep_name         = "";
+  bit      sweep_watch        = 1'b0;
+  bit      sweep_edge_pending = 1'b0;
+  bit      sweep_enable_seen  = 1'b0;
+  bit      sweep_enable_clean = 1'b0;
+  realtime sweep_pclk_edge_ns = 0;
+  longint  sweep_enable_cycle = 0;
+
+  // First clk edge behind the pclk edge that samples the setup phase of a STREAM_EN write. An edge pair
+  // closer than the guard could be taken in either order, so that write does not count as reached.
+  always @(posedge pclk) begin
+    if (sweep_watch && psel && !penable && pwrite && paddr == 12'h010) begin
+      sweep_edge_pending = 1'b1;
+      sweep_pclk_edge_ns = $realtime;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (sweep_edge_pending) begin
+      sweep_edge_pending = 1'b0;
+      sweep_enable_seen  = 1'b1;
+      sweep_enable_cycle = core_cycle;
+      sweep_enable_clean = $realtime - sweep_pclk_edge_ns > SWEEP_EDGE_GUARD_NS
+                        && $realtime - sweep_pclk_edge_ns < clock_period_ns - SWEEP_EDGE_GUARD_NS;
+    end
+  end
+
+  task automatic present_cut_beat(int channel, logic [31:0] timestamp, bit last);
+    @(posedge clk);
+    #(DRIVE_DELAY_NS);
+    s_axis_tvalid = 1'b1;
+    s_axis_tdata  = $urandom();
+    s_axis_tuser  = {2'b01, 6'(channel), timestamp};
+    s_axis_tkeep  = 4'hF;
+    s_axis_tlast  = last;
+  endtask
+
+  task automatic end_cut_beats();
+    @(posedge clk);
+    #(DRIVE_DELAY_NS);
+    s_axis_tvalid = 1'b0;
+    s_axis_tlast  = 1'b0;
+  endtask
+
+  // A core reset cuts two PDUs, and the traffic after it waits `offset` clk edges more. Every later APB
+  // access starts on a pclk edge, so the release is also moved by up to two clk edges behind its pclk
+  // edge, and the STREAM_EN write then comes exactly `offset` cycles later in the visit. The rest of each
+  // cut PDU is taken as a new one, and the two come back to back with the later capture time first. NOW
+  // must hold the first capture time plus the cycles since, because the second beat 0 is behind it.
+  task automatic cut_two_pdus(int offset, logic [31:0] first_time, output longint released);
+    longint      first_cycle;
+    longint      read_start;
+    logic [31:0] now_value;
+    longint      lead;
+
+    present_cut_beat(CUT_CHANNEL_FIRST, first_time - 2 * CUT_BEHIND, 1'b0);
+    present_cut_beat(CUT_CHANNEL_FIRST, first_time - CUT_BEHIND, 1'b0);
+    present_cut_beat(CUT_CHANNEL_SECOND, first_time - 3 * CUT_BEHIND, 1'b0);
+    present_cut_beat(CUT_CHANNEL_SECOND, first_time - 2 * CUT_BEHIND, 1'b0);
+    end_cut_beats();
+
+    assert_reset(RESET_CORE);
+    #(CORE_RESET_NS);
+    @(posedge pclk);
+    @(posedge clk);
+    repeat ((3 - offset % 3) % 3) @(posedge clk);
+    #(DRIVE_DELAY_NS);
+    release_reset(RESET_CORE);
+    released = core_cycle;
+    repeat (CORE_RELEASE_EDGES + 2 + offset) @(posedge clk);
+    check_core_reset_state();
+
+    present_cut_beat(CUT_CHANNEL_FIRST, first_time, 1'b0);
+    first_cycle = core_cycle;
+    present_cut_beat(CUT_CHANNEL_SECOND, first_time - CUT_BEHIND, 1'b0);
+    present_cut_beat(CUT_CHANNEL_FIRST, first_time + CUT_BEHIND, 1'b1);
+    present_cut_beat(CUT_CHANNEL_SECOND, first_time, 1'b1);
+    end_cut_beats();
+
+    read_start = core_cycle;
+    apb_read(ADDR_NOW, now_value, "NOW after a cut");
+    lead = longint'($signed(now_value - first_time));
+    if (lead < read_start - first_cycle - NOW_SLACK_CYCLES || lead > core_cycle - first_cycle + NOW_SLACK_CYCLES)
+      fail($sformatf("NOW reads 0x%08h after a cut, %0d cycles from the first capture time 0x%08h, read %0d to %0d cycles after it",
+                     now_value, lead, first_time, read_start - first_cycle, core_cycle - first_cycle));
+
+    for (int c = 0; c < 9; c++)
+      apb_write(12'h020 + 12'(4 * c), 32'h0, "statistics clear");
+  endtask
+
+  task automatic run_enable_sweep(string scenario);
+    bit          reached[];
+    int          reached_count;
+    int          offset;
+    int          phase;
+    int          target;
+    int          passes;
+    longint      released;
+    logic [31:0] first_time;
+
+    // The cut PDUs stay below the scenario in capture time, and the second of them must lie ahead of the
+    // invalid NOW of 0.
+    load_stimulus(scenario_path(scenario, "stim.txt"), '0);
+    first_time = lowest_timestamp() - 32'h0100_0000;
+    if (first_time - CUT_BEHIND < 32'd2 || first_time - CUT_BEHIND >= 32'h8000_0000) begin
+      fail($sformatf("%s starts at 0x%08h, too high for the cut PDUs", scenario, lowest_timestamp()));
+      return;
+    end
+
+    reached       = new[n_streams];
+    reached_count = 0;
+    offset        = 0;
+    passes        = 0;
+    while (reached_count < n_streams && passes < SWEEP_PASSES_PER_PHASE * n_streams) begin
+      cut_two_pdus(offset, first_time, released);
+      sweep_enable_seen = 1'b0;
+      sweep_watch       = 1'b1;
+      run_scenario_pass(scenario, '0, 1'b0);
+      sweep_watch       = 1'b0;
+      passes++;
+      if (!sweep_enable_seen) begin
+        fail($sformatf("%s has no STREAM_EN write after go", scenario));
+        return;
+      end
+
+      // The next pass aims at the lowest phase not yet reached. Each cycle of offset moves the phase up
+      // by one.
+      phase = int'((sweep_enable_cycle - released) % n_streams);
+      if (sweep_enable_clean) begin
+        if (!reached[phase])
+          reached_count++;
+        reached[phase] = 1'b1;
+        target = 0;
+        while (target < n_streams - 1 && reached[target])
+          target++;
+        offset = (offset + target - phase + n_streams) % n_streams;
+      end else begin
+        offset = (offset + 1) % n_streams;
+      end
+    end
+
+    if (reached_count < n_streams)
+      fail($sformatf("%s: the STREAM_EN write met %0d of %0d visit phases in %0d passes", scenario, reached_count,
+                     n_streams, passes));
+    else
+      note($sformatf("%s: the STREAM_EN write met all %0d visit phases in %0d passes", scenario, n_streams, passes));
+  endtask
+
+  // ===========================================================================
   // Main
   // ===========================================================================
 
@@ -1638,6 +1800,8 @@ module linnet_isf_tb;
       cut_scenario_name = "workload";
     if (!$value$plusargs("then=%s", then_name))
       then_name = "";
+    if (!$value$plusargs("sweep=%s", sweep_name))
+      sweep_name = "";
     if (!$value$plusargs("seed=%d", seed))
       seed = name_seed({test_name, scenario_name});
     if (!$value$plusargs("period_ns=%f", clock_period_ns))
@@ -1663,6 +1827,10 @@ module linnet_isf_tb;
     // second scenario after a fresh reset
     if (then_name != "")
       run_vectors(then_name);
+
+    // live enable at every visit phase
+    if (sweep_name != "")
+      run_enable_sweep(sweep_name);
 
     note($sformatf("%0d frames and %0d read-out beats checked", frames_checked, beats_checked));
     finish_run();
