@@ -610,6 +610,29 @@ No.  Mutation                                               Why no port activity
                                                             (unencrypted, or shorter than 4 bytes) never read it.
 ===  =====================================================  ==============================================================
 
+The second draw of the mutant check (``--seed 2``) leaves two mutants that no such stimulus can show, given in the following table with that draw's numbers.
+
+===  =====================================================  ==============================================================
+No.  Mutation                                               Why no port activity within the specification shows it
+===  =====================================================  ==============================================================
+7    ``access_write`` is loaded from the hold register in   It is read only in the execute step. There it holds the write
+     every cycle but the one that takes the access          flag of the hold register as the cycle before the take saw
+     (isf_regs.sv)                                          it, which is the flag of the access taken, because the flag
+                                                            is set one ``pclk`` cycle before the request rises and two
+                                                            ``clk`` stages before the core sees it. The flag changes
+                                                            during an access only when a new access opens, which needs
+                                                            ``pready``, which needs the core's acknowledge, or after
+                                                            ``presetn``, which gives the same timing as mutant 10 of the
+                                                            default draw.
+95   ``csa_rsp_valid`` is never reset (isf_csa2.sv)         It takes ``valid[14]`` at every ``clk`` edge, and the core
+                                                            reset clears the valid flags of the whole pipeline. The
+                                                            internal core reset rises at the second ``clk`` edge after
+                                                            ``rst_n`` (Linnet-ISF interface, section 3.2), so at least two
+                                                            edges load 0 into it while the predictor, its only reader, is
+                                                            still held in reset. Only ``test_mode``, which must be low in
+                                                            functional mode, bypasses the synchronizer.
+===  =====================================================  ==============================================================
+
 13.6 Read-out stall cases
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
