@@ -1677,7 +1677,7 @@ module linnet_isf_tb;
 
   // A core reset cuts two PDUs, and the traffic after it waits `offset` clk edges more. Every later APB
   // access starts on a pclk edge, so the release is also moved by up to two clk edges behind its pclk
-  // edge, and the STREAM_EN write then comes exactly `offset` cycles later in the visit. The rest of each
+  // edge, and the STREAM_EN write then comes `offset` cycles later in the visit. The rest of each
   // cut PDU is taken as a new one, and the two come back to back with the later capture time first. NOW
   // must hold the first capture time plus the cycles since, because the second beat 0 is behind it.
   task automatic cut_two_pdus(int offset, logic [31:0] first_time, output longint released);
@@ -1714,8 +1714,9 @@ module linnet_isf_tb;
     apb_read(ADDR_NOW, now_value, "NOW after a cut");
     lead = longint'($signed(now_value - first_time));
     if (lead < read_start - first_cycle - NOW_SLACK_CYCLES || lead > core_cycle - first_cycle + NOW_SLACK_CYCLES)
-      fail($sformatf("NOW reads 0x%08h after a cut, %0d cycles from the first capture time 0x%08h, read %0d to %0d cycles after it",
-                     now_value, lead, first_time, read_start - first_cycle, core_cycle - first_cycle));
+      fail({$sformatf("NOW reads 0x%08h after a cut, %0d cycles from the first capture time 0x%08h, ", now_value, lead,
+                      first_time),
+            $sformatf("read %0d to %0d cycles after it", read_start - first_cycle, core_cycle - first_cycle)});
 
     for (int c = 0; c < 9; c++)
       apb_write(12'h020 + 12'(4 * c), 32'h0, "statistics clear");
