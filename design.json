@@ -64,7 +64,7 @@
       "+test=longft",
       "+test=errors",
       "+test=reconfig +then=reload",
-      "+test=bursts",
+      "+test=bursts +then=queue",
       "+test=backpressure +scenario=cis_bidir",
       "+test=backpressure +scenario=workload",
       "+test=resets +scenario=bis +cut_scenario=workload",

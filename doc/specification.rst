@@ -465,7 +465,7 @@ A cfg record after go starts when the record before it has been executed, and th
 13.3 Scenarios
 ~~~~~~~~~~~~~~
 
-Every scenario uses streams 0 to 11 only, so the vectors hold for every ``N_STREAMS`` from 12 to 24. The generator runs the model at each even ``N_STREAMS`` in that range and refuses a scenario whose frames or statistics differ between them. The scenarios are listed in the following table. Each is also the name of its testbench run (for example ``bench run test=cis_retx``), except ``reload``, which the reconfig run plays after a fresh reset (``+then=reload``).
+Every scenario uses streams 0 to 11 only, so the vectors hold for every ``N_STREAMS`` from 12 to 24. The generator runs the model at each even ``N_STREAMS`` in that range and refuses a scenario whose frames or statistics differ between them. The scenarios are listed in the following table. Each is also the name of its testbench run (for example ``bench run test=cis_retx``), except ``reload`` and ``queue``, which the reconfig and bursts runs play after a fresh reset (``+then=reload``, ``+then=queue``).
 
 =========  ============================================================  ===========
 Scenario   Content                                                       Core cycles
@@ -516,6 +516,15 @@ reload     One encrypted BIS, BN 2, NSE 4. The stream is disabled        11,093
            while frame a2 is open with burst 0 and a3 is not, moved to
            a5 and enabled again, so the reload closes a2 alone and
            sends it flushed.
+queue      A CIS with BN 2 on streams 0 and 1, whose central PDUs are    70,574
+           claimed in framing context 1 while a long PDU of a BIS on
+           stream 4 is open. Then stream 7 alone, an encrypted BIS with
+           BN 2, IRC 2, PTO 1 and NSE 6. Its frames take burst 0 or
+           burst 1 first, and four odd frames lack burst 0 and are
+           flushed together with the complete frame above them. The 48
+           frames pass through the frame queue six times. A read-out
+           stall over the last eleven frames makes the stream hold
+           frames, and four claims overflow.
 =========  ============================================================  ===========
 
 13.4 Timing rules of the vectors

@@ -939,6 +939,85 @@ def reload():
     return b
 
 
+def queue():
+    b = Builder('queue', 1111, origin=0x4800_0000)
+    anchor = b.origin + 3000
+    e0 = 0x3_0A00
+    evens = [c for c in range(37) if c % 2 == 0]
+    odds = [c for c in range(37) if c % 2 == 1]
+    b.key(1)
+    b.key(2)
+
+    # The CIS central PDUs arrive while a long BIS PDU of pair 2 is still
+    # open, so they are claimed in framing context 1 and the flow state that
+    # numbers burst 1 comes from that context.
+    c = b.stream(0, 0x71C3_5A8E, 1, bn=2, nse=4, sub_interval=1000, iso=4800, anchor=anchor,
+                 event_start=e0, encrypted=True, direction=1, group=0, used=evens)
+    p = b.stream(1, 0x71C3_5A8E, 2, bn=2, nse=4, sub_interval=1000, iso=4800, anchor=anchor,
+                 event_start=e0, encrypted=True, direction=0, group=0, used=evens)
+    s4 = b.stream(4, 0x5D2E_94B1, 0, bn=2, nse=2, sub_interval=1000, iso=4800, anchor=anchor - 40,
+                  event_start=e0, encrypted=True, group=1, used=odds)
+    b.group(0, evens)
+    b.group(1, odds)
+    b.pair(0, crc_init=0x52A7E1, key_index=1)
+    b.pair(2, crc_init=0x1E6C39, key_index=2, irc=1)
+    b.enable(0b10011)
+
+    events = 5
+    run_cis(b, Schedule(b, c), Schedule(b, p), events, lambda d, j, k: ('ok', True))
+    bis = Schedule(b, s4)
+    for j in range(events):
+        for k in range(2):
+            send(b, bis, e0 + j, k, (e0 + j) * 2 + k, 0, 180, 'ok', pace=2)
+
+    # Stream 7 alone, BN 2, IRC 2, PTO 1, so subevents 4 and 5 of event E
+    # carry frame E + 1
+    b.key(3)
+    a0 = 0x6101
+    st = b.stream(7, 0x3B95_C62D, 0, bn=2, nse=6, sub_interval=160, iso=960, anchor=b.origin + 32000,
+                  event_start=a0, ww=8, max_latency=150, encrypted=True, group=2, used=ALL_CHANNELS)
+    b.group(2, ALL_CHANNELS)
+    b.pair(3, crc_init=0x2C9D47, key_index=3, irc=2, pto=1)
+    b.live_write(29000, 0x010, 0b10011 | 1 << 7)
+    sched = Schedule(b, st)
+
+    def burst(frame, number, event, se):
+        send(b, sched, event, se, frame * 2 + number, 0, 12, 'ok')
+
+    # Frame a0 + j takes burst 0 then 1 from the pre-transmission (early), or
+    # burst 1 from it and burst 0 in its own event (late), or burst 1 only
+    # (lost), so that it waits for its flush. A lost frame is odd, and its
+    # flush sends it with the complete even frame above it.
+    #
+    # The 15 frames before stream 7 leave the frame queue at entry 7, so frame
+    # a0 + j takes entry (j + 7) mod 8. Frames a0 + 6 and a0 + 7 enter as a
+    # pair and write entry 6 as the second frame. Frames a0 + 15 and a0 + 23
+    # take burst 1 first and write it as a single frame.
+    plan = ['own', 'late', 'early', 'late', 'lost', 'early', 'lost', 'early', 'late', 'early',
+            'lost', 'early', 'late', 'early', 'late', 'late', 'early', 'late', 'lost', 'early',
+            'early', 'late', 'early', 'late']
+    stalled = ['early'] * 11
+    for j, kind in enumerate(plan + stalled):
+        frame = a0 + j
+        if kind == 'own':
+            burst(frame, 0, frame, 0)
+            burst(frame, 1, frame, 1)
+        elif kind == 'early':
+            burst(frame, 0, frame - 1, 4)
+            burst(frame, 1, frame - 1, 5)
+        elif kind == 'late':
+            burst(frame, 1, frame - 1, 5)
+            burst(frame, 0, frame, 0)
+        else:
+            burst(frame, 1, frame - 1, 5)
+
+    # The read-out stalls while the last eleven frames close, so stream 7
+    # holds the frames that find the frame queue full.
+    stall_start = b.t_of(sched.start(a0 + len(plan) - 1, 3))
+    b.stall(stall_start, b.t_of(sched.start(a0 + len(plan) + len(stalled) + 2)))
+    b.drain = 6000
+    return b
+
 SCENARIOS = {
     'cis_bidir': cis_bidir,
     'cis_retx': cis_retx,
@@ -950,4 +1029,5 @@ SCENARIOS = {
     'reconfig': reconfig,
     'bursts': bursts,
     'reload': reload,
+    'queue': queue,
 }
