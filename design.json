@@ -58,7 +58,7 @@
     "seconds": 20,
     "plusargs": [
       "+test=cis_bidir",
-      "+test=cis_retx",
+      "+test=cis_retx +then=flushes",
       "+test=bis",
       "+test=drift",
       "+test=longft",

@@ -465,7 +465,7 @@ A cfg record after go starts when the record before it has been executed, and th
 13.3 Scenarios
 ~~~~~~~~~~~~~~
 
-Every scenario uses streams 0 to 11 only, so the vectors hold for every ``N_STREAMS`` from 12 to 24. The generator runs the model at each even ``N_STREAMS`` in that range and refuses a scenario whose frames or statistics differ between them. The scenarios are listed in the following table. Each is also the name of its testbench run (for example ``bench run test=cis_retx``), except ``reload`` and ``queue``, which the reconfig and bursts runs play after a fresh reset (``+then=reload``, ``+then=queue``).
+Every scenario uses streams 0 to 11 only, so the vectors hold for every ``N_STREAMS`` from 12 to 24. The generator runs the model at each even ``N_STREAMS`` in that range and refuses a scenario whose frames or statistics differ between them. The scenarios are listed in the following table. Each is also the name of its testbench run (for example ``bench run test=cis_retx``), except ``reload``, ``queue`` and ``flushes``, which the reconfig, bursts and cis_retx runs play after a fresh reset (for example ``+then=reload``).
 
 =========  ============================================================  ===========
 Scenario   Content                                                       Core cycles
@@ -525,6 +525,14 @@ queue      A CIS with BN 2 on streams 0 and 1, whose central PDUs are    70,574
            frames pass through the frame queue six times. A read-out
            stall over the last eleven frames makes the stream hold
            frames, and four claims overflow.
+flushes    Twelve BISes with BN 2 on one schedule, so the predictor      10,522
+           issues their flush requests in twelve consecutive cycles.
+           The first frame F of streams 0 to 7 has burst 0 only. The
+           claims of the even streams for frame F + 1 and the frame
+           read of a CCM job take the lane in seven of those cycles, so
+           the flush queue fills to eight entries. Every stream is
+           disabled once frame F + 1 is complete, so no later flush
+           request closes a frame that a lost one left open.
 =========  ============================================================  ===========
 
 13.4 Timing rules of the vectors

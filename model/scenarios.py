@@ -1018,6 +1018,57 @@ def queue():
     b.drain = 6000
     return b
 
+
+def flushes():
+    b = Builder('flushes', 1212, origin=0x5600_0000)
+    anchor = b.origin + 4000
+    e0 = 0x1_4400
+    lanes = [[c for c in range(37) if c % 6 == lane] for lane in range(6)]
+    for lane, used in enumerate(lanes):
+        b.group(lane, used)
+
+    # Twelve BISes on one schedule, so the predictor issues their flush
+    # requests in twelve consecutive cycles
+    scheds = {}
+    for s in range(12):
+        aa = 0x4C30_0000 | (0x7A3 * (s + 5)) & 0xFFFF00 | 0x59 ^ s
+        st = b.stream(s, aa, 0, bn=2, nse=2, sub_interval=400, iso=2000, anchor=anchor, event_start=e0,
+                      ww=60, max_latency=150, group=s // 2, used=lanes[s // 2])
+        scheds[s] = Schedule(b, st)
+    for p in range(6):
+        b.pair(p, crc_init=0x0A0A0B * (p + 3) & 0xFFFFFF, irc=1)
+    b.enable(0xFFF)
+    b.foreign_pdu(300, 37, 4)
+
+    def short(s, event, se, latency=None):
+        sched = scheds[s]
+        body = make_body(0, b'', sched.st.crc_init)
+        b.add_pdu(sched.st.aa, sched.start(event, se), sched.channel(event, se), body, latency=latency,
+                  note=f'stream {s} event {event} se {se}', counter=event * 2 + se)
+
+    # Frame e0 of streams 0 to 7 has burst 0 only and waits for its flush.
+    # Eight frames are as many as the frame queue is sure to take at once.
+    for s in range(8):
+        short(s, e0, 0, latency=80 + 40 * (s % 2))
+
+    # The claims of the even streams for frame e0 + 1 take the lane in every
+    # other cycle of the flush requests, and the frame read of the CCM job of
+    # stream 11 takes one more cycle, so the flush queue fills to all eight
+    # entries. The latencies were set in simulation of the RTL, and the model
+    # gives the same frames for any timing.
+    short(11, e0 + 1, 0, latency=94)
+    for s in range(0, 12, 2):
+        short(s, e0 + 1, 0, latency=104)
+    for s in range(0, 12, 2):
+        short(s, e0 + 1, 1)
+    short(11, e0 + 1, 1, latency=120)
+
+    # Without a later flush request a lost one leaves its frame open for good.
+    b.live_write(b.t_of(scheds[0].start(e0 + 1, 1)) + 700, 0x010, 0)
+    b.drain = 4000
+    return b
+
+
 SCENARIOS = {
     'cis_bidir': cis_bidir,
     'cis_retx': cis_retx,
@@ -1030,4 +1081,5 @@ SCENARIOS = {
     'bursts': bursts,
     'reload': reload,
     'queue': queue,
+    'flushes': flushes,
 }
