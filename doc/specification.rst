@@ -617,6 +617,25 @@ No.  Mutation                                               Why no port activity
                                                             (unencrypted, or shorter than 4 bytes) never read it.
 ===  =====================================================  ==============================================================
 
+The second draw of the check (``--seed 2``) leaves the mutant in the following table, which no stimulus within this specification can show at the ports. The number is that of the second draw.
+
+Second draw (``--seed 2``)
+
+===  =====================================================  ==============================================================
+No.  Mutation                                               Why no port activity within the specification shows it
+===  =====================================================  ==============================================================
+21   A claim in framing context 6 writes ``record_sn`` of   A framing context is taken at the claim of a PDU and freed at
+     context 4 instead (isf_header.sv)                      the end of that PDU or at the refusal at c7, the same events
+                                                            that set and clear the busy flag of its pair, so the contexts
+                                                            in use belong to different busy pairs (section 6.2). A claim
+                                                            needs its own pair free, which at 12 streams leaves at most
+                                                            five other pairs busy. The claim takes the lowest free
+                                                            context, which is therefore at most 5, so the write of
+                                                            context 6 never takes place. The header unit test, case
+                                                            context_six, opens seven pairs at 16 streams and checks that
+                                                            the SN of a CIS PDU in context 6 reaches the flow state.
+===  =====================================================  ==============================================================
+
 13.6 Read-out stall cases
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 

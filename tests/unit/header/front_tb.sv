@@ -815,6 +815,75 @@ module front_tb;
     end_test();
   endtask
 
+  // Above 12 streams a seventh pair can be open, so a CIS PDU decided while
+  // six other pairs are open takes framing context 6. Its SN must reach the
+  // flow state, so that the copy that follows keeps its payload number. The
+  // two rounds use both SN values, so a flow state that keeps any old SN
+  // fails one of them.
+  int highest_context;
+
+  always @(posedge clk) begin
+    if (decision_valid && decision_accept && int'(decision_context) > highest_context) begin
+      highest_context = int'(decision_context);
+    end
+  end
+
+  task automatic test_context_six();
+    logic [N*32-1:0] saved_aa;
+    logic [N-1:0]    saved_en;
+    logic [31:0]     saved_table [2:6][2];
+    byte unsigned    headers [2] = '{8'h0A, 8'h02};
+    int              bursts [2]  = '{0, 1};
+    logic [31:0]     start;
+    pdu_t            pdus [$];
+    claim_t          central [$];
+    begin_test("context_six");
+    saved_aa = cfg_aa;
+    saved_en = stream_en;
+    for (int p = 2; p < 7; p++) begin
+      saved_table[p] = '{u_table.memory[8*p], u_table.memory[8*p+1]};
+      cfg_aa[2*p*32 +: 32]  = 32'h5A5A_3000 + 32'(p);
+      stream_en[2*p]        = 1'b1;
+      u_table.memory[8*p]   = {1'b0, 1'b0, 3'd0, 3'd1, 8'd1, 8'd1, 4'd1, 4'd1};
+      u_table.memory[8*p+1] = {1'b0, 1'b0, 1'b0, 5'd0, INIT_BIS};
+    end
+    highest_context = 0;
+    reload_streams(4'b0011);
+
+    for (int round = 0; round < 2; round++) begin
+      start = 32'(160000 + 20000 * round);
+      pdus.delete();
+      for (int k = 0; k < 6; k++) begin
+        u_windows.set_window(2 * (k + 1), 0, start, 5'd0, 6'(20 + k), 39'(800 + round));
+        pdus.push_back(make_pdu(20 + k, cfg_aa[2*(k+1)*32 +: 32], start + 32'(k), 8'h02, 40, 8'h60 + k, INIT_BIS));
+      end
+      set_cis_event(start, 39'd700);
+      pdus.push_back(make_pdu(9, AA_CIS, start + 32'd5, headers[round], 6, 8'h71, INIT_CIS));
+      send(pdus);
+      send_one(make_pdu(9, AA_CIS, start + 32'd7, headers[round], 6, 8'h71, INIT_CIS));
+    end
+
+    foreach (claims[i]) begin
+      if (claims[i].stream == 0) begin
+        central.push_back(claims[i]);
+      end
+    end
+    expect_equal("highest framing context", highest_context, 6);
+    expect_equal("central claims", central.size(), 4);
+    for (int i = 0; i < central.size() && i < 4; i++) begin
+      expect_equal($sformatf("central claim %0d frame", i), central[i].frame, 699);
+      expect_equal($sformatf("central claim %0d burst", i), central[i].burst, bursts[i / 2]);
+    end
+
+    cfg_aa    = saved_aa;
+    stream_en = saved_en;
+    for (int p = 2; p < 7; p++) begin
+      u_table.memory[8*p]   = saved_table[p][0];
+      u_table.memory[8*p+1] = saved_table[p][1];
+    end
+    end_test();
+  endtask
+
   // ===========================================================================
   // Sequence
   // ===========================================================================
@@ -850,6 +919,7 @@ module front_tb;
     test_cis_floor();
     test_pair_busy();
     test_overflow();
+    test_context_six();
 
     if (errors == 0) begin
       $display("UNIT PASS");
