@@ -58,11 +58,11 @@
     "seconds": 20,
     "plusargs": [
       "+test=cis_bidir",
-      "+test=cis_retx +then=flushes",
+      "+test=cis_retx",
       "+test=bis",
       "+test=drift",
       "+test=longft",
-      "+test=errors",
+      "+test=errors +then=flushes",
       "+test=reconfig +then=reload",
       "+test=bursts +then=queue",
       "+test=backpressure +scenario=cis_bidir",
