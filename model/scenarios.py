@@ -984,10 +984,11 @@ def queue():
     def burst(frame, number, event, se):
         send(b, sched, event, se, frame * 2 + number, 0, 12, 'ok')
 
-    # Frame a0 + j takes burst 0 then 1 from the pre-transmission (early), or
-    # burst 1 from it and burst 0 in its own event (late), or burst 1 only
-    # (lost), so that it waits for its flush. A lost frame is odd, and its
-    # flush sends it with the complete even frame above it.
+    # Frame a0 takes both bursts in its own event. Frame a0 + j takes burst 0
+    # then 1 from the pre-transmission (early), or burst 1 from it and burst 0
+    # in its own event (late), or burst 1 only (lost), so that it waits for
+    # its flush. A lost frame is odd, and its flush sends it with the complete
+    # even frame above it.
     #
     # The 15 frames before stream 7 leave the frame queue at entry 7, so frame
     # a0 + j takes entry (j + 7) mod 8. Frames a0 + 6 and a0 + 7 enter as a
@@ -1064,6 +1065,9 @@ def flushes():
     short(11, e0 + 1, 1, latency=120)
 
     # Without a later flush request a lost one leaves its frame open for good.
+    # The streams whose requests reach the top of the flush queue depend on
+    # the predictor's visit phase at go, so a change to the run before this
+    # scenario can move them off streams 0 to 7.
     b.live_write(b.t_of(scheds[0].start(e0 + 1, 1)) + 700, 0x010, 0)
     b.drain = 4000
     return b
