@@ -62,9 +62,9 @@
       "+test=bis",
       "+test=drift +then=edges +sweep=enables",
       "+test=longft",
-      "+test=errors",
+      "+test=errors +then=flushes",
       "+test=reconfig +then=reload",
-      "+test=bursts",
+      "+test=bursts +then=queue",
       "+test=backpressure +scenario=cis_bidir",
       "+test=backpressure +scenario=workload",
       "+test=resets +scenario=bis +cut_scenario=workload",

@@ -465,7 +465,7 @@ A cfg record after go starts when the record before it has been executed, and th
 13.3 Scenarios
 ~~~~~~~~~~~~~~
 
-Every scenario uses streams 0 to 11 only, so the vectors hold for every ``N_STREAMS`` from 12 to 24. The generator runs the model at each even ``N_STREAMS`` in that range and refuses a scenario whose frames or statistics differ between them. The scenarios are listed in the following table. Each is also the name of its testbench run (for example ``bench run test=cis_retx``), except ``reload``, which the reconfig run plays after a fresh reset (``+then=reload``), and ``edges`` and ``enables``, which the drift run plays as described below the table.
+Every scenario uses streams 0 to 11 only, so the vectors hold for every ``N_STREAMS`` from 12 to 24. The generator runs the model at each even ``N_STREAMS`` in that range and refuses a scenario whose frames or statistics differ between them. The scenarios are listed in the following table. Each is also the name of its testbench run (for example ``bench run test=cis_retx``), except ``reload``, ``queue`` and ``flushes``, which the reconfig, bursts and errors runs play after a fresh reset (for example ``+then=reload``), and ``edges`` and ``enables``, which the drift run plays as described below the table.
 
 =========  ============================================================  ===========
 Scenario   Content                                                       Core cycles
@@ -524,6 +524,23 @@ edges      Both directions of a CIS in streams 2 and 3, BN 1, NSE 2,     31,347
 enables    One BIS in stream 1, BN 1, NSE 1, enabled by a live write     2,692
            after a foreign PDU has loaded ``now``, with one PDU in its
            first window.
+queue      A CIS with BN 2 on streams 0 and 1, whose central PDUs are    70,574
+           claimed in framing context 1 while a long PDU of a BIS on
+           stream 4 is open. Then stream 7 alone, an encrypted BIS with
+           BN 2, IRC 2, PTO 1 and NSE 6. Its frames take burst 0 or
+           burst 1 first, and four odd frames lack burst 0 and are
+           flushed together with the complete frame above them. The 48
+           frames pass through the frame queue six times. A read-out
+           stall over the last eleven frames makes the stream hold
+           frames, and four claims overflow.
+flushes    Twelve BISes with BN 2 on one schedule, so the predictor      10,522
+           issues their flush requests in twelve consecutive cycles.
+           The first frame F of streams 0 to 7 has burst 0 only. The
+           claims of the even streams for frame F + 1 and the frame
+           read of a CCM job take the lane in seven of those cycles, so
+           the flush queue fills to eight entries. Every stream is
+           disabled once frame F + 1 is complete, so no later flush
+           request closes a frame that a lost one left open.
 =========  ============================================================  ===========
 
 The drift run plays ``edges`` and ``enables`` after it, each after a fresh reset (``+then=edges +sweep=enables``). ``enables`` is played repeatedly, because the predictor visits stream (cycle mod ``N_STREAMS``) from the core reset on while an APB write lands in step with ``pclk``, so one pass meets the live enable at one phase of the visit only. Before each pass the testbench cuts two open PDUs with a core reset and checks the reset value of every register. It then moves the release and the traffic after it by whole ``clk`` cycles, until the STREAM_EN write has started at every phase of the visit. The run fails if that takes more than 2 x ``N_STREAMS`` passes. The rest of the two cut PDUs arrives back to back after each release, the later capture time first and the other 1,200 cycles behind it. NOW must then read the first capture time plus the cycles since, within 16 cycles, because only the first of the two beats 0 is ahead of ``now`` (Linnet-ISF interface, section 4.3).
@@ -610,7 +627,7 @@ No.  Mutation                                               Why no port activity
                                                             (unencrypted, or shorter than 4 bytes) never read it.
 ===  =====================================================  ==============================================================
 
-The second draw of the mutant check (``--seed 2``) leaves two mutants that no such stimulus can show, given in the following table with that draw's numbers.
+The second draw of the check (``--seed 2``) leaves three mutants that no stimulus within this specification can show at the ports, given in the following table with that draw's numbers.
 
 ===  =====================================================  ==============================================================
 No.  Mutation                                               Why no port activity within the specification shows it
@@ -624,6 +641,16 @@ No.  Mutation                                               Why no port activity
                                                             ``pready``, which needs the core's acknowledge, or after
                                                             ``presetn``, which gives the same timing as mutant 10 of the
                                                             default draw.
+21   A claim in framing context 6 writes ``record_sn`` of   A framing context is taken at the claim of a PDU and freed at
+     context 4 instead (isf_header.sv)                      the end of that PDU or at the refusal at c7, the same events
+                                                            that set and clear the busy flag of its pair, so the contexts
+                                                            in use belong to different busy pairs (section 6.2). A claim
+                                                            needs its own pair free, which at 12 streams leaves at most
+                                                            five other pairs busy. The claim takes the lowest free
+                                                            context, which is therefore at most 5, so the write of
+                                                            context 6 never takes place. The header unit test, case
+                                                            context_six, opens seven pairs at 16 streams and checks that
+                                                            the SN of a CIS PDU in context 6 reaches the flow state.
 95   ``csa_rsp_valid`` is never reset (isf_csa2.sv)         It takes ``valid[14]`` at every ``clk`` edge, and the core
                                                             reset clears the valid flags of the whole pipeline. The
                                                             internal core reset rises at the second ``clk`` edge after
