@@ -541,9 +541,16 @@ flushes    Twelve BISes with BN 2 on one schedule, so the predictor      10,522
            the flush queue fills to eight entries. Every stream is
            disabled once frame F + 1 is complete, so no later flush
            request closes a frame that a lost one left open.
+reloads    Two encrypted BISes in streams 2 and 6, BN 2, NSE 4. Both     11,173
+           are disabled while frame a2 is open with burst 0, moved to
+           a5 and enabled again in one STREAM_EN write, so their
+           reloads are pending together and the second is picked while
+           the first runs. Each reload sends its a2 flushed.
 =========  ============================================================  ===========
 
 The drift run plays ``edges`` and ``enables`` after it, each after a fresh reset (``+then=edges +sweep=enables``). ``enables`` is played repeatedly, because the predictor visits stream (cycle mod ``N_STREAMS``) from the core reset on while an APB write lands in step with ``pclk``, so one pass meets the live enable at one phase of the visit only. Before each pass the testbench cuts two open PDUs with a core reset and checks the reset value of every register. It then moves the release and the traffic after it by whole ``clk`` cycles, until the STREAM_EN write has started at every phase of the visit. The run fails if that takes more than 2 x ``N_STREAMS`` passes. The rest of the two cut PDUs arrives back to back after each release, the later capture time first and the other 1,200 cycles behind it. NOW must then read the first capture time plus the cycles since, within 16 cycles, because only the first of the two beats 0 is ahead of ``now`` (Linnet-ISF interface, section 4.3).
+
+The backpressure run of ``cis_bidir`` plays ``reloads`` after a fresh reset (``+then=reloads``), with the random back-pressure of that run still applied.
 
 13.4 Timing rules of the vectors
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

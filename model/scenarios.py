@@ -1154,6 +1154,45 @@ def flushes():
     return b
 
 
+def reloads():
+    b = Builder('reloads', 1313, origin=0x2800_0000)
+    b.key(5)
+    a0 = 0x5400
+    scheds = {}
+    for s, aa, shift in ((2, 0x35D1_6A4B, 0), (6, 0x4A93_2C6D, 80)):
+        st = b.stream(s, aa, 0, bn=2, nse=4, sub_interval=160, iso=640, anchor=b.origin + 3000 + shift,
+                      event_start=a0, ww=8, max_latency=150, encrypted=True)
+        scheds[s] = Schedule(b, st)
+    b.group(0, ALL_CHANNELS)
+    b.pair(1, crc_init=0x4D17A5, key_index=5, irc=2)
+    b.pair(3, crc_init=0x61C0DE, key_index=5, irc=2)
+    b.enable(1 << 2 | 1 << 6)
+    for sched in scheds.values():
+        for j in (0, 1):
+            for k in (0, 1):
+                send(b, sched, a0 + j, k, 2 * (a0 + j) + k, 0, 8, 'ok')
+
+    # Streams 2 and 6 each have frame a2 open with burst 0 when both are
+    # disabled, moved to a5 and enabled again in one write. Their reloads are
+    # then pending together, and the second runs from the pick made while the
+    # first one executes.
+    a2, a5 = a0 + 2, a0 + 5
+    for sched in scheds.values():
+        send(b, sched, a2, 0, 2 * a2, 0, 8, 'ok')
+    t2 = b.t_of(scheds[6].start(a2))
+    b.live_write(t2 + 180, 0x010, 0, t_max=t2 + 260)
+    for s, sched in scheds.items():
+        sched.st.anchor, sched.st.event_start = sched.start(a5), a5
+        for w in (5, 6, 7):
+            b.live_write(t2 + 300, 0x100 + 32 * s + 4 * w, b.loop_words(s)[w], t_max=t2 + 1200)
+    b.live_write(t2 + 1300, 0x010, 1 << 2 | 1 << 6, t_max=t2 + 1600)
+    for sched in scheds.values():
+        for j in (5, 6):
+            for k in (0, 1):
+                send(b, sched, a0 + j, k, 2 * (a0 + j) + k, 0, 8, 'ok')
+    return b
+
+
 SCENARIOS = {
     'cis_bidir': cis_bidir,
     'cis_retx': cis_retx,
@@ -1169,4 +1208,5 @@ SCENARIOS = {
     'enables': enables,
     'queue': queue,
     'flushes': flushes,
+    'reloads': reloads,
 }
