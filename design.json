@@ -66,7 +66,7 @@
       "+test=reconfig +then=reload",
       "+test=bursts +then=queue",
       "+test=backpressure +scenario=cis_bidir +then=reloads",
-      "+test=backpressure +scenario=workload",
+      "+test=backpressure +scenario=workload +then=moves",
       "+test=resets +scenario=bis +cut_scenario=workload",
       "+test=workload"
     ]

@@ -546,11 +546,20 @@ reloads    Two encrypted BISes in streams 2 and 6, BN 2, NSE 4. Both     11,173
            a5 and enabled again in one STREAM_EN write, so their
            reloads are pending together and the second is picked while
            the first runs. Each reload sends its a2 flushed.
+moves      Twelve BISes with BN 1 on one schedule, so every advance     16,134
+           brings twelve flush requests in consecutive cycles. During
+           a read-out stall, eight empty frames fill the frame queue
+           and odd frame F of streams 3, 4, 5 and 9 is held, one frame
+           per stream. The stall ends so that two empty frames leave
+           while the flush requests of a later advance hold the lane,
+           so the first move finds room for two frames. The four held
+           frames must leave in round-robin order of their streams
+           (section 9.4), starting at any of them.
 =========  ============================================================  ===========
 
 The drift run plays ``edges`` and ``enables`` after it, each after a fresh reset (``+then=edges +sweep=enables``). ``enables`` is played repeatedly, because the predictor visits stream (cycle mod ``N_STREAMS``) from the core reset on while an APB write lands in step with ``pclk``, so one pass meets the live enable at one phase of the visit only. Before each pass the testbench cuts two open PDUs with a core reset and checks the reset value of every register. It then moves the release and the traffic after it by whole ``clk`` cycles, until the STREAM_EN write has started at every phase of the visit. The run fails if that takes more than 2 x ``N_STREAMS`` passes. The rest of the two cut PDUs arrives back to back after each release, the later capture time first and the other 1,200 cycles behind it. NOW must then read the first capture time plus the cycles since, within 16 cycles, because only the first of the two beats 0 is ahead of ``now`` (Linnet-ISF interface, section 4.3).
 
-The backpressure run of ``cis_bidir`` plays ``reloads`` after a fresh reset (``+then=reloads``), with the random back-pressure of that run still applied.
+The backpressure runs play ``reloads`` and ``moves`` after a fresh reset (``+then=reloads`` after ``cis_bidir``, ``+then=moves`` after ``workload``). A scenario played after a fresh reset drives ``m_axis_tready`` from its own stall records alone, without the random back-pressure of the run. The file order.txt of a scenario lists held frames whose order across streams the testbench checks, and the generator writes it for ``moves``.
 
 13.4 Timing rules of the vectors
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

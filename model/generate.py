@@ -132,6 +132,12 @@ def write(name, directory, command):
                 expect.write(f'frame {s} {len(frame)}\n')
                 for tuser, keep, last, tdata in frame:
                     expect.write(f'{tuser:x} {keep:02x} {last} {tdata:016x}\n')
+    order = getattr(builder, 'move_order', None)
+    if order:
+        with open(os.path.join(directory, 'order.txt'), 'w') as lines:
+            lines.write(header)
+            for s, number in order:
+                lines.write(f'{s} {number:x}\n')
     outcomes = {}
     for pdu in pdus:
         outcomes[pdu.outcome] = outcomes.get(pdu.outcome, 0) + 1

@@ -1193,6 +1193,49 @@ def reloads():
     return b
 
 
+def moves():
+    b = Builder('moves', 1414, origin=0x3000_0000)
+    anchor = b.origin + 4000
+    e0 = 0x2_6001
+    lanes = [[c for c in range(37) if c % 6 == lane] for lane in range(6)]
+    for lane, used in enumerate(lanes):
+        b.group(lane, used)
+
+    # Twelve BISes with BN 1 on one schedule, so every advance brings twelve
+    # flush requests in consecutive cycles
+    scheds = {}
+    for s in range(12):
+        aa = 0x5B20_0000 | (0x6C5 * (s + 3)) & 0xFFFF00 | 0x35 ^ s
+        st = b.stream(s, aa, 0, bn=1, nse=1, sub_interval=400, iso=2000, anchor=anchor, event_start=e0,
+                      ww=60, max_latency=150, group=s // 2, used=lanes[s // 2])
+        scheds[s] = Schedule(b, st)
+    for p in range(6):
+        b.pair(p, crc_init=0x1B2C3D * (p + 5) & 0xFFFFFF, irc=1)
+    b.enable(0xFFF)
+    b.foreign_pdu(300, 37, 4)
+
+    # Frame e0 of streams 0 to 7 fails its CRC and is flushed empty into the
+    # stalled read-out, which then holds eight frames of two beats each.
+    for s in range(8):
+        send(b, scheds[s], e0, 0, e0, 0, 4, 'crc', latency=80 + 40 * (s % 2))
+
+    # Odd frame e0 + 2 of streams 3, 4, 5 and 9 completes against the full
+    # queue, so each of them holds one frame.
+    for s in (3, 4, 5, 9):
+        send(b, scheds[s], e0 + 2, 0, e0 + 2, 0, 8, 'ok', latency=80 + 40 * (s % 2))
+
+    # The stall ends so that the first two empty frames leave while the
+    # flush requests of frame e0 + 3 hold the lane, and the first move after
+    # them finds room for two frames. The end was set in simulation of the
+    # RTL, where offsets 91 to 113 give that, and the model gives the same
+    # frames for any end. The four held frames leave in round-robin order.
+    t_end = b.t_of(scheds[0].start(e0 + 4)) + 102
+    b.stall(b.t_of(scheds[0].start(e0)), t_end)
+    b.move_order = [(s, e0 + 2) for s in (3, 4, 5, 9)]
+    b.drain = 8000
+    return b
+
+
 SCENARIOS = {
     'cis_bidir': cis_bidir,
     'cis_retx': cis_retx,
@@ -1209,4 +1252,5 @@ SCENARIOS = {
     'queue': queue,
     'flushes': flushes,
     'reloads': reloads,
+    'moves': moves,
 }

@@ -839,6 +839,69 @@ module linnet_isf_tb;
   endtask
 
   // ===========================================================================
+  // Move order
+  // ===========================================================================
+
+  // A scenario's order.txt lists held frames of different streams in stream order. Each of them holds one
+  // frame and nothing else enters the frame queue while they move, so they must leave in round-robin order,
+  // starting at any of them.
+  int          move_stream [$];
+  logic [38:0] move_number [$];
+  int          move_next      = -1;
+  int          move_seen      = 0;
+  int          move_candidate = -1;
+
+  task automatic load_move_order(string scenario);
+    int          file;
+    int          stream;
+    logic [38:0] number;
+    string       line;
+
+    move_stream.delete();
+    move_number.delete();
+    move_next = -1;
+    move_seen = 0;
+    file = $fopen(scenario_path(scenario, "order.txt"), "r");
+    if (file == 0)
+      return;
+    while ($fgets(line, file) != 0) begin
+      if (line.substr(0, 0) == "#")
+        continue;
+      if ($sscanf(line, "%d %h", stream, number) == 2) begin
+        move_stream.push_back(stream);
+        move_number.push_back(number);
+      end
+    end
+    $fclose(file);
+    note($sformatf("scenario %s: %0d held frames in round-robin order", scenario, move_stream.size()));
+  endtask
+
+  task automatic check_move(int stream, logic [38:0] number);
+    int index = -1;
+    foreach (move_stream[i])
+      if (move_stream[i] == stream && move_number[i] == number)
+        index = i;
+    if (index < 0)
+      return;
+    if (move_next >= 0 && index != move_next)
+      fail($sformatf("held frame 0x%0h of stream %0d left out of round-robin order, stream %0d was due",
+                     number, stream, move_stream[move_next]));
+    move_next = (index + 1) % move_stream.size();
+    move_seen++;
+  endtask
+
+  always @(posedge clk) begin : move_order_monitor
+    if (rst_n && m_axis_tvalid && m_axis_tready && move_stream.size() != 0) begin
+      if (m_axis_tuser == 4'h1)
+        move_candidate = m_axis_tdata[4:0];
+      else if (m_axis_tuser == 4'h2 && move_candidate >= 0) begin
+        check_move(move_candidate, m_axis_tdata[38:0]);
+        move_candidate = -1;
+      end
+    end
+  end
+
+  // ===========================================================================
   // Resets
   // ===========================================================================
 
@@ -1826,8 +1889,15 @@ module linnet_isf_tb;
     endcase
 
     // second scenario after a fresh reset
-    if (then_name != "")
+    // Its read-out stalls are timed against the lane, so m_axis_tready follows its stall records alone.
+    if (then_name != "") begin
+      ready_random = 1'b0;
+      load_move_order(then_name);
       run_vectors(then_name);
+      if (move_seen != move_stream.size())
+        fail($sformatf("%s: %0d of %0d held frames seen in the move order check", then_name, move_seen,
+                       move_stream.size()));
+    end
 
     // live enable at every visit phase
     if (sweep_name != "")
