@@ -546,7 +546,7 @@ reloads    Two encrypted BISes in streams 2 and 6, BN 2, NSE 4. Both     11,173
            a5 and enabled again in one STREAM_EN write, so their
            reloads are pending together and the second is picked while
            the first runs. Each reload sends its a2 flushed.
-moves      Twelve BISes with BN 1 on one schedule, so every advance     16,134
+moves      Twelve BISes with BN 1 on one schedule, so every advance      16,134
            brings twelve flush requests in consecutive cycles. During
            a read-out stall, eight empty frames fill the frame queue
            and odd frame F of streams 3, 4, 5 and 9 is held, one frame
@@ -674,6 +674,37 @@ No.  Mutation                                               Why no port activity
                                                             edges load 0 into it while the predictor, its only reader, is
                                                             still held in reset. Only ``test_mode``, which must be low in
                                                             functional mode, bypasses the synchronizer.
+===  =====================================================  ==============================================================
+
+The third draw (``--seed 3``) leaves two aligner mutants that no stimulus within this specification can show at the ports, given in the following table with that draw's numbers.
+
+===  =====================================================  ==============================================================
+No.  Mutation                                               Why no port activity within the specification shows it
+===  =====================================================  ==============================================================
+1    ``slot_free`` keeps the slot claimed in the write      A new PDU can start at most every second cycle (section 6.1),
+     stage in the free list (isf_aligner.sv)                so claims are at least two cycles apart, and the slot that one
+                                                            claim takes is in the slot table when the next is decided.
+                                                            Only ``free_count`` changes, which is one slot too high in the
+                                                            cycle after each claim's write stage. STATUS.free_slots takes
+                                                            that count at a core cycle that the Linnet-ISF interface,
+                                                            section 6.1, leaves open within an access of up to 16 ``pclk``
+                                                            cycles, so no read can be placed on that cycle. The aligner
+                                                            unit test, case bypass, presents claims in consecutive cycles,
+                                                            gives two of them one slot and fails.
+20   The reload pick outside a running reload starts at     Only the order of reloads pending together changes. They still
+     the highest pending stream, not the lowest             run in consecutive cycles, each within ``N_STREAMS`` - 1 cycles
+     (isf_aligner.sv)                                       of its place in the correct order. A reload decides from its
+                                                            own stream's record alone, and frames of different streams may
+                                                            leave in any order (Linnet-ISF interface, section 5.2). Slot
+                                                            events wait behind the reloads, and a stream that was just
+                                                            enabled has no claim or flush request before its first window
+                                                            (section 13.4). The frame read of a CCM job can fall between
+                                                            two reloads, and it reads the base and BN, which a reload
+                                                            leaves unchanged. Whether a queued job of the reloaded stream
+                                                            is dropped before the CCM depends on the reload's cycle, which
+                                                            the STREAM_EN write sets only to within 60 core cycles (section
+                                                            13.2). It changes no specified output of the aligner, so no
+                                                            unit test covers it.
 ===  =====================================================  ==============================================================
 
 13.6 Read-out stall cases
