@@ -59,7 +59,7 @@
     "plusargs": [
       "+test=cis_bidir",
       "+test=cis_retx",
-      "+test=bis",
+      "+test=bis +then=contexts",
       "+test=drift +then=edges +sweep=enables",
       "+test=longft",
       "+test=errors +then=flushes",

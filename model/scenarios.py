@@ -1154,6 +1154,53 @@ def flushes():
     return b
 
 
+def contexts():
+    b = Builder('contexts', 1313, origin=0x3400_0000)
+    anchor = b.origin + 3000
+    e0 = 0x2_5C00
+    lanes = [[c for c in range(37) if c % 6 == lane] for lane in range(6)]
+    for p in range(6):
+        b.key(p)
+        b.group(p, lanes[p])
+
+    # The central direction of a CIS in each pair, all on one schedule and
+    # each on its own channels. With BN 5 and every payload acknowledged,
+    # subevent k carries burst k, and the 30 slots of an event stay just
+    # within the pool.
+    scheds = {}
+    senders = {}
+    for p in range(6):
+        s = 2 * p
+        aa = 0x6A10_0000 | (0x5C3 * (p + 7)) & 0xFFFF00 | 0x2D ^ s
+        st = b.stream(s, aa, 1, bn=5, nse=5, sub_interval=700, iso=5000, anchor=anchor, event_start=e0,
+                      encrypted=True, direction=1, group=p, used=lanes[p])
+        scheds[s] = Schedule(b, st)
+        senders[s] = CisDirection(st.bn, st.ft, e0)
+    for p in range(6):
+        b.pair(p, crc_init=0x2B0C17 * (p + 1) & 0xFFFFFF, key_index=p)
+    b.enable(0b0101_0101_0101)
+
+    # The six PDUs of a subevent arrive 3 cycles apart and stay open until
+    # the last is claimed, so the PDU in position i takes framing context i,
+    # and the next PDU of its stream is numbered from the flow state that
+    # this context wrote. The order turns by one stream per subevent and per
+    # event, so every context carries every burst number.
+    for j in range(2):
+        event = e0 + j
+        for sender in senders.values():
+            sender.start_event(event)
+        for k in range(5):
+            for position in range(6):
+                s = 2 * ((position + k + j) % 6)
+                sender = senders[s]
+                counter = sender.current(event)
+                header = cis_header(sender.sn, b.rng.randrange(2))
+                send(b, scheds[s], event, k, counter, header, b.rng.randrange(24, 37), 'ok',
+                     latency=MIN_LATENCY + 24 + 3 * position, pace=3)
+                sender.acknowledged()
+    b.drain = 6000
+    return b
+
 SCENARIOS = {
     'cis_bidir': cis_bidir,
     'cis_retx': cis_retx,
@@ -1169,4 +1216,5 @@ SCENARIOS = {
     'enables': enables,
     'queue': queue,
     'flushes': flushes,
+    'contexts': contexts,
 }
