@@ -465,7 +465,7 @@ A cfg record after go starts when the record before it has been executed, and th
 13.3 Scenarios
 ~~~~~~~~~~~~~~
 
-Every scenario uses streams 0 to 11 only, so the vectors hold for every ``N_STREAMS`` from 12 to 24. The generator runs the model at each even ``N_STREAMS`` in that range and refuses a scenario whose frames or statistics differ between them. The scenarios are listed in the following table. Each is also the name of its testbench run (for example ``bench run test=cis_retx``), except ``reload``, ``queue`` and ``flushes``, which the reconfig, bursts and errors runs play after a fresh reset (for example ``+then=reload``), and ``edges`` and ``enables``, which the drift run plays as described below the table.
+Every scenario uses streams 0 to 11 only, so the vectors hold for every ``N_STREAMS`` from 12 to 24. The generator runs the model at each even ``N_STREAMS`` in that range and refuses a scenario whose frames or statistics differ between them. The scenarios are listed in the following table. Each is also the name of its testbench run (for example ``bench run test=cis_retx``), except ``reload``, ``queue``, ``flushes`` and ``contexts``, which the reconfig, bursts, errors and bis runs play after a fresh reset (for example ``+then=reload``), and ``edges`` and ``enables``, which the drift run plays as described below the table.
 
 =========  ============================================================  ===========
 Scenario   Content                                                       Core cycles
@@ -541,6 +541,13 @@ flushes    Twelve BISes with BN 2 on one schedule, so the predictor      10,522
            the flush queue fills to eight entries. Every stream is
            disabled once frame F + 1 is complete, so no later flush
            request closes a frame that a lost one left open.
+contexts   Six CIS central directions in streams 0, 2, 4, 6, 8 and 10,   16,966
+           BN 5, NSE 5, encrypted, on one schedule. The six PDUs of a
+           subevent overlap, so each takes the framing context of its
+           position, and the next PDU of its stream is numbered from
+           the flow state that this context wrote. The order turns by
+           one stream every subevent and every event, so each of
+           contexts 0 to 5 carries bursts 0 to 4.
 =========  ============================================================  ===========
 
 The drift run plays ``edges`` and ``enables`` after it, each after a fresh reset (``+then=edges +sweep=enables``). ``enables`` is played repeatedly, because the predictor visits stream (cycle mod ``N_STREAMS``) from the core reset on while an APB write lands in step with ``pclk``, so one pass meets the live enable at one phase of the visit only. Before each pass the testbench cuts two open PDUs with a core reset and checks the reset value of every register. It then moves the release and the traffic after it by whole ``clk`` cycles, until the STREAM_EN write has started at every phase of the visit. The run fails if that takes more than 2 x ``N_STREAMS`` passes. The rest of the two cut PDUs arrives back to back after each release, the later capture time first and the other 1,200 cycles behind it. NOW must then read the first capture time plus the cycles since, within 16 cycles, because only the first of the two beats 0 is ahead of ``now`` (Linnet-ISF interface, section 4.3).
@@ -659,6 +666,7 @@ No.  Mutation                                               Why no port activity
                                                             still held in reset. Only ``test_mode``, which must be low in
                                                             functional mode, bypasses the synchronizer.
 ===  =====================================================  ==============================================================
+
 
 13.6 Read-out stall cases
 ~~~~~~~~~~~~~~~~~~~~~~~~~
