@@ -656,7 +656,7 @@ No.  Mutation                                               Why no port activity
                                                             five other pairs busy. The claim takes the lowest free
                                                             context, which is therefore at most 5, so the write of
                                                             context 6 never takes place. The header unit test, case
-                                                            context_six, opens seven pairs at 16 streams and checks that
+                                                            context_six, opens seven pairs at 24 streams and checks that
                                                             the SN of a CIS PDU in context 6 reaches the flow state.
 95   ``csa_rsp_valid`` is never reset (isf_csa2.sv)         It takes ``valid[14]`` at every ``clk`` edge, and the core
                                                             reset clears the valid flags of the whole pipeline. The

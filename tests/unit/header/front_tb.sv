@@ -6,7 +6,7 @@
 
 module front_tb;
 
-  localparam int N = 16;
+  localparam int N = 24;
 
   localparam logic [31:0] AA_CIS      = 32'h7176_4129;
   localparam logic [31:0] AA_BIS_LOW  = 32'h5A5A_1234;
@@ -884,6 +884,88 @@ module front_tb;
     end_test();
   endtask
 
+  // Nine pairs open at 24 streams: six BIS PDUs take framing contexts 0 to 5,
+  // a CIS PDU context 6 and a seventh BIS PDU context 7, so the last BIS PDU
+  // passes every check but finds no free context and counts as a slot
+  // overflow. The two decisions after the CIS claim must leave the frame of
+  // context 6 alone, so that its end of PDU carries the CIS frame into the
+  // flow state and the copy that follows keeps the payload number.
+  task automatic test_context_full();
+    logic [N*32-1:0] saved_aa;
+    logic [N-1:0]    saved_en;
+    logic [31:0]     saved_table [2:8][2];
+    logic [31:0]     start;
+    pdu_t            pdus [$];
+    claim_t          central [$];
+    int              central_end;
+    int              last_claims;
+    begin_test("context_full");
+    saved_aa = cfg_aa;
+    saved_en = stream_en;
+    for (int p = 2; p < 9; p++) begin
+      saved_table[p] = '{u_table.memory[8*p], u_table.memory[8*p+1]};
+      cfg_aa[2*p*32 +: 32]  = 32'h5A5A_4000 + 32'(p);
+      stream_en[2*p]        = 1'b1;
+      u_table.memory[8*p]   = {1'b0, 1'b0, 3'd0, 3'd1, 8'd1, 8'd1, 4'd1, 4'd1};
+      u_table.memory[8*p+1] = {1'b0, 1'b0, 1'b0, 5'd0, INIT_BIS};
+    end
+    highest_context = 0;
+    reload_streams(4'b0011);
+
+    start = 32'd220000;
+    for (int k = 0; k < 8; k++) begin
+      u_windows.set_window(2 * (k + 1), 0, start, 5'd0, 6'(20 + k), 39'(900 + k));
+    end
+    set_cis_event(start, 39'd750);
+    for (int k = 0; k < 8; k++) begin
+      if (k == 6) begin
+        pdus.push_back(make_pdu(9, AA_CIS, start + 32'd5, 8'h0A, 6, 8'h75, INIT_CIS));
+      end
+      pdus.push_back(make_pdu(20 + k, cfg_aa[2*(k+1)*32 +: 32], start + 32'(k), 8'h02, 40, 8'h80 + k, INIT_BIS));
+    end
+    send(pdus);
+    last_claims = claims.size();
+    send_one(make_pdu(9, AA_CIS, start + 32'd7, 8'h0A, 6, 8'h75, INIT_CIS));
+
+    expect_equal("highest framing context", highest_context, 7);
+    expect_equal("claims of the nine pairs", last_claims, 8);
+    expect_equal("stat overflow", count_overflow, 1);
+    foreach (claims[i]) begin
+      if (claims[i].stream == 16) begin
+        $display("ERROR: %s: claim for stream 16 without a free context", test_name);
+        errors++;
+      end
+      if (claims[i].stream == 0) begin
+        central.push_back(claims[i]);
+      end
+    end
+    expect_equal("central claims", central.size(), 2);
+    for (int i = 0; i < central.size() && i < 2; i++) begin
+      expect_equal($sformatf("central claim %0d frame", i), central[i].frame, 749);
+      expect_equal($sformatf("central claim %0d burst", i), central[i].burst, 0);
+    end
+    central_end = -1;
+    foreach (eops[i]) begin
+      if (eops[i].stream == 0 && central_end < 0) begin
+        central_end = i;
+      end
+    end
+    if (central_end < 0) begin
+      $display("ERROR: %s: end of the CIS PDU missing", test_name);
+      errors++;
+    end else begin
+      expect_equal("CIS counter", eops[central_end].counter, 749 * 2);
+    end
+
+    cfg_aa    = saved_aa;
+    stream_en = saved_en;
+    for (int p = 2; p < 9; p++) begin
+      u_table.memory[8*p]   = saved_table[p][0];
+      u_table.memory[8*p+1] = saved_table[p][1];
+    end
+    end_test();
+  endtask
+
   // ===========================================================================
   // Sequence
   // ===========================================================================
@@ -920,6 +1002,7 @@ module front_tb;
     test_pair_busy();
     test_overflow();
     test_context_six();
+    test_context_full();
 
     if (errors == 0) begin
       $display("UNIT PASS");
