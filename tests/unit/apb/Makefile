@@ -9,7 +9,7 @@ THREADS  ?= 2
 SEEDS    ?= 1 2 3
 
 CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
-TESTS := registers statistics tables collision core_reset apb_reset both_resets
+TESTS := registers statistics tables collision core_reset apb_reset both_resets word_edges
 
 SOURCES := \
 	$(CELLS)/primitives.v \

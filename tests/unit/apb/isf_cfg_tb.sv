@@ -1075,6 +1075,53 @@ module isf_cfg_tb;
   endtask
 
   // ===========================================================================
+  // Word clocks
+  // ===========================================================================
+
+  // Every loop register word must take its write at the rising clk edge that
+  // ends the execute step. The words are compared just after each falling
+  // edge with their copy from just after the rising edge before it, so a word
+  // whose gated clock is out of phase with clk changes in between.
+  logic [N_STREAMS-1:0][7:0][31:0] words_after_rise;
+  logic                            watch_word_edges;
+  int                              word_edge_changes;
+
+  initial begin
+    watch_word_edges  = 1'b0;
+    word_edge_changes = 0;
+  end
+
+  always @(posedge clk) begin
+    #1000;
+    words_after_rise = u_regs.stream_word;
+  end
+
+  always @(negedge clk) begin
+    #1000;
+    if (watch_word_edges && u_regs.stream_word !== words_after_rise)
+      word_edge_changes++;
+  end
+
+  task automatic test_word_edges();
+    logic [31:0] value [N_STREAMS][8];
+
+    watch_word_edges = 1'b1;
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int s = 0; s < N_STREAMS; s++) begin
+        for (int w = 0; w < 8; w++) begin
+          value[s][w] = (pass == 0) ? $urandom : ~value[s][w];
+          apb_write(stream_address(s, w), value[s][w]);
+          if (u_regs.stream_word[s][w] !== (value[s][w] & WORD_MASK[w]))
+            fail($sformatf("word %0d of stream %0d not written", w, s));
+        end
+      end
+    end
+    watch_word_edges = 1'b0;
+    if (word_edge_changes != 0)
+      fail($sformatf("loop register words changed away from a rising clk edge %0d times", word_edge_changes));
+  endtask
+
+  // ===========================================================================
   // Sequence
   // ===========================================================================
 
@@ -1094,6 +1141,7 @@ module isf_cfg_tb;
       "core_reset":  test_resets(1);
       "apb_reset":   test_resets(2);
       "both_resets": test_resets(3);
+      "word_edges":  test_word_edges();
       default:       fail({"unknown test ", test_name});
     endcase
 
