@@ -667,6 +667,42 @@ No.  Mutation                                               Why no port activity
                                                             functional mode, bypasses the synchronizer.
 ===  =====================================================  ==============================================================
 
+The third draw of the check (``--seed 3``) leaves the mutants in the following table, which no stimulus within this specification can show at the ports. The numbers are those of that draw.
+
+===  =====================================================  ==============================================================
+No.  Mutation                                               Why no port activity within the specification shows it
+===  =====================================================  ==============================================================
+12   The clock gate of loop register word 1 of stream 1     The word then takes its write at the falling edge in the
+     (sub_interval) takes ``clk`` inverted (isf_regs.sv)    middle of the execute step instead of the rising edge at its
+                                                            end, with the same data, which is held through the step. Two
+                                                            registers sample the word at that rising edge. The read-back
+                                                            register is loaded in every cycle, so the response of the
+                                                            write itself carries the new value instead of the old one,
+                                                            but ``prdata`` of a write is defined neither by APB3 nor by
+                                                            the Linnet-ISF interface. The predictor selects the loop
+                                                            parameters of a stream in the cycle before its visit, so a
+                                                            write executed in that cycle applies at that visit instead
+                                                            of one visit later. Both timings lie within the 60 cycles in
+                                                            which a write takes effect (section 13.2), and the vectors
+                                                            keep every write away from a read of its word (section
+                                                            13.4). The APB unit test, case word_edges, writes every word
+                                                            and checks that none changes away from a rising ``clk``
+                                                            edge.
+109  The frame of framing context 6 is loaded from          Context 6 is never taken at 12 streams, as the row of
+     ``claim_frame`` in every cycle, not only at a claim    mutant 21 of the second draw shows, and the frame of a
+     in that context (isf_header.sv)                        context is used only at the end of an accepted PDU open in
+                                                            it. The header unit test, case context_full, puts a CIS PDU
+                                                            in context 6 at 24 streams with two decisions after its
+                                                            claim, and checks the payload counter at its end of PDU and
+                                                            the number of the copy that follows.
+111  A PDU that passes every check but finds no free        Its claim is still withheld. A PDU reaches the context check
+     framing context is not counted as a slot overflow      only with its own pair free, so at 12 streams at most five of
+     (isf_header.sv)                                        the eight contexts are in use and one is always found (row
+                                                            of mutant 21 of the second draw). The header unit
+                                                            test, case context_full, fills all eight contexts with eight
+                                                            pairs at 24 streams and checks that the PDU of a ninth pair
+                                                            is counted as a slot overflow and not claimed.
+===  =====================================================  ==============================================================
 
 13.6 Read-out stall cases
 ~~~~~~~~~~~~~~~~~~~~~~~~~
