@@ -884,12 +884,12 @@ module front_tb;
     end_test();
   endtask
 
-  // Nine pairs open at 24 streams: six BIS PDUs take framing contexts 0 to 5,
-  // a CIS PDU context 6 and a seventh BIS PDU context 7, so the last BIS PDU
-  // passes every check but finds no free context and counts as a slot
-  // overflow. The two decisions after the CIS claim must leave the frame of
-  // context 6 alone, so that its end of PDU carries the CIS frame into the
-  // flow state and the copy that follows keeps the payload number.
+  // At 24 streams nine pairs can be open at once. Six BIS PDUs take framing
+  // contexts 0 to 5, a CIS PDU context 6 and a seventh BIS PDU context 7, so
+  // the last BIS PDU passes every check but finds no free context and counts
+  // as a slot overflow. The two decisions after the CIS claim must leave the
+  // frame of context 6 alone, so that its end of PDU carries the CIS frame
+  // into the flow state and the copy that follows keeps the payload number.
   task automatic test_context_full();
     logic [N*32-1:0] saved_aa;
     logic [N-1:0]    saved_en;
