@@ -1201,6 +1201,7 @@ def contexts():
     b.drain = 6000
     return b
 
+
 SCENARIOS = {
     'cis_bidir': cis_bidir,
     'cis_retx': cis_retx,
