@@ -465,7 +465,7 @@ A cfg record after go starts when the record before it has been executed, and th
 13.3 Scenarios
 ~~~~~~~~~~~~~~
 
-Every scenario uses streams 0 to 11 only, so the vectors hold for every ``N_STREAMS`` from 12 to 24. The generator runs the model at each even ``N_STREAMS`` in that range and refuses a scenario whose frames or statistics differ between them. The scenarios are listed in the following table. Each is also the name of its testbench run (for example ``bench run test=cis_retx``), except ``reload``, ``queue`` and ``flushes``, which the reconfig, bursts and errors runs play after a fresh reset (for example ``+then=reload``), and ``edges`` and ``enables``, which the drift run plays as described below the table.
+Every scenario uses streams 0 to 11 only, so the vectors hold for every ``N_STREAMS`` from 12 to 24. The generator runs the model at each even ``N_STREAMS`` in that range and refuses a scenario whose frames or statistics differ between them. The scenarios are listed in the following table. Each is also the name of its testbench run (for example ``bench run test=cis_retx``), except ``reload``, ``queue``, ``flushes`` and ``contexts``, which the reconfig, bursts, errors and bis runs play after a fresh reset (for example ``+then=reload``), ``reloads`` and ``moves``, which the two backpressure runs play as described below the table, and ``edges`` and ``enables``, which the drift run plays as described below the table.
 
 =========  ============================================================  ===========
 Scenario   Content                                                       Core cycles
@@ -555,6 +555,13 @@ moves      Twelve BISes with BN 1 on one schedule, so every advance      16,134
            so the first move finds room for two frames. The four held
            frames must leave in round-robin order of their streams
            (section 9.4), starting at any of them.
+contexts   Six CIS central directions in streams 0, 2, 4, 6, 8 and 10,   16,966
+           BN 5, NSE 5, encrypted, on one schedule. The six PDUs of a
+           subevent overlap, so each takes the framing context of its
+           position, and the next PDU of its stream is numbered from
+           the flow state that this context wrote. The order turns by
+           one stream every subevent and every event, so each of
+           contexts 0 to 5 carries bursts 0 to 4.
 =========  ============================================================  ===========
 
 The drift run plays ``edges`` and ``enables`` after it, each after a fresh reset (``+then=edges +sweep=enables``). ``enables`` is played repeatedly, because the predictor visits stream (cycle mod ``N_STREAMS``) from the core reset on while an APB write lands in step with ``pclk``, so one pass meets the live enable at one phase of the visit only. Before each pass the testbench cuts two open PDUs with a core reset and checks the reset value of every register. It then moves the release and the traffic after it by whole ``clk`` cycles, until the STREAM_EN write has started at every phase of the visit. The run fails if that takes more than 2 x ``N_STREAMS`` passes. The rest of the two cut PDUs arrives back to back after each release, the later capture time first and the other 1,200 cycles behind it. NOW must then read the first capture time plus the cycles since, within 16 cycles, because only the first of the two beats 0 is ahead of ``now`` (Linnet-ISF interface, section 4.3).
@@ -665,7 +672,7 @@ No.  Mutation                                               Why no port activity
                                                             five other pairs busy. The claim takes the lowest free
                                                             context, which is therefore at most 5, so the write of
                                                             context 6 never takes place. The header unit test, case
-                                                            context_six, opens seven pairs at 16 streams and checks that
+                                                            context_six, opens seven pairs at 24 streams and checks that
                                                             the SN of a CIS PDU in context 6 reaches the flow state.
 95   ``csa_rsp_valid`` is never reset (isf_csa2.sv)         It takes ``valid[14]`` at every ``clk`` edge, and the core
                                                             reset clears the valid flags of the whole pipeline. The
@@ -676,7 +683,7 @@ No.  Mutation                                               Why no port activity
                                                             functional mode, bypasses the synchronizer.
 ===  =====================================================  ==============================================================
 
-The third draw (``--seed 3``) leaves two aligner mutants that no stimulus within this specification can show at the ports, given in the following table with that draw's numbers.
+The third draw of the check (``--seed 3``) leaves the mutants in the following table, which no stimulus within this specification can show at the ports. The numbers are those of that draw.
 
 ===  =====================================================  ==============================================================
 No.  Mutation                                               Why no port activity within the specification shows it
@@ -691,6 +698,22 @@ No.  Mutation                                               Why no port activity
                                                             cycles, so no read can be placed on that cycle. The aligner
                                                             unit test, case bypass, presents claims in consecutive cycles,
                                                             gives two of them one slot and fails.
+12   The clock gate of loop register word 1 of stream 1     The word then takes its write at the falling edge in the
+     (sub_interval) takes ``clk`` inverted (isf_regs.sv)    middle of the execute step instead of the rising edge at its
+                                                            end, with the same data, which is held through the step. Two
+                                                            registers sample the word at that rising edge. The read-back
+                                                            register is loaded in every cycle, so the response of the
+                                                            write itself carries the new value instead of the old one,
+                                                            but ``prdata`` of a write is defined neither by APB3 nor by
+                                                            the Linnet-ISF interface. The predictor selects the loop
+                                                            parameters of a stream in the cycle before its visit, so a
+                                                            write executed in that cycle applies at that visit instead
+                                                            of one visit later. Both timings lie within the 60 cycles in
+                                                            which a write takes effect (section 13.2), and the vectors
+                                                            keep every write away from a read of its word (section
+                                                            13.4). The APB unit test, case word_edges, writes every word
+                                                            and checks that none changes away from a rising ``clk``
+                                                            edge.
 20   The reload pick outside a running reload starts at     Only the order of reloads pending together changes. They still
      the highest pending stream, not the lowest             run in consecutive cycles, each within ``N_STREAMS`` - 1 cycles
      (isf_aligner.sv)                                       of its place in the correct order. A reload decides from its
@@ -705,6 +728,20 @@ No.  Mutation                                               Why no port activity
                                                             the STREAM_EN write sets only to within 60 core cycles (section
                                                             13.2). It changes no specified output of the aligner, so no
                                                             unit test covers it.
+109  The frame of framing context 6 is loaded from          Context 6 is never taken at 12 streams, as the row of
+     ``claim_frame`` in every cycle, not only at a claim    mutant 21 of the second draw shows, and the frame of a
+     in that context (isf_header.sv)                        context is used only at the end of an accepted PDU open in
+                                                            it. The header unit test, case context_full, puts a CIS PDU
+                                                            in context 6 at 24 streams with two decisions after its
+                                                            claim, and checks the payload counter at its end of PDU and
+                                                            the number of the copy that follows.
+111  A PDU that passes every check but finds no free        Its claim is still withheld. A PDU reaches the context check
+     framing context is not counted as a slot overflow      only with its own pair free, so at 12 streams at most five of
+     (isf_header.sv)                                        the eight contexts are in use and one is always found (row
+                                                            of mutant 21 of the second draw). The header unit
+                                                            test, case context_full, fills all eight contexts with eight
+                                                            pairs at 24 streams and checks that the PDU of a ninth pair
+                                                            is counted as a slot overflow and not claimed.
 ===  =====================================================  ==============================================================
 
 13.6 Read-out stall cases
