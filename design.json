@@ -59,14 +59,14 @@
     "plusargs": [
       "+test=cis_bidir",
       "+test=cis_retx",
-      "+test=bis",
-      "+test=drift",
+      "+test=bis +then=contexts",
+      "+test=drift +then=edges +sweep=enables",
       "+test=longft",
-      "+test=errors",
+      "+test=errors +then=flushes",
       "+test=reconfig +then=reload",
-      "+test=bursts",
-      "+test=backpressure +scenario=cis_bidir",
-      "+test=backpressure +scenario=workload",
+      "+test=bursts +then=queue",
+      "+test=backpressure +scenario=cis_bidir +then=reloads",
+      "+test=backpressure +scenario=workload +then=moves",
       "+test=resets +scenario=bis +cut_scenario=workload",
       "+test=workload"
     ]

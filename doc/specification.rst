@@ -465,7 +465,7 @@ A cfg record after go starts when the record before it has been executed, and th
 13.3 Scenarios
 ~~~~~~~~~~~~~~
 
-Every scenario uses streams 0 to 11 only, so the vectors hold for every ``N_STREAMS`` from 12 to 24. The generator runs the model at each even ``N_STREAMS`` in that range and refuses a scenario whose frames or statistics differ between them. The scenarios are listed in the following table. Each is also the name of its testbench run (for example ``bench run test=cis_retx``), except ``reload``, which the reconfig run plays after a fresh reset (``+then=reload``).
+Every scenario uses streams 0 to 11 only, so the vectors hold for every ``N_STREAMS`` from 12 to 24. The generator runs the model at each even ``N_STREAMS`` in that range and refuses a scenario whose frames or statistics differ between them. The scenarios are listed in the following table. Each is also the name of its testbench run (for example ``bench run test=cis_retx``), except ``reload``, ``queue``, ``flushes`` and ``contexts``, which the reconfig, bursts, errors and bis runs play after a fresh reset (for example ``+then=reload``), ``reloads`` and ``moves``, which the two backpressure runs play as described below the table, and ``edges`` and ``enables``, which the drift run plays as described below the table.
 
 =========  ============================================================  ===========
 Scenario   Content                                                       Core cycles
@@ -516,7 +516,57 @@ reload     One encrypted BIS, BN 2, NSE 4. The stream is disabled        11,093
            while frame a2 is open with burst 0 and a3 is not, moved to
            a5 and enabled again, so the reload closes a2 alone and
            sends it flushed.
+edges      Both directions of a CIS in streams 2 and 3, BN 1, NSE 2,     31,347
+           encrypted. Anchor corrections of -3, +5 and -1 cycles, each
+           followed by a central PDU at +ww from the corrected window,
+           peripheral PDUs sent 44 cycles before the next window and
+           delivered 360 cycles late, MIC failure then good copy.
+enables    One BIS in stream 1, BN 1, NSE 1, enabled by a live write     2,692
+           after a foreign PDU has loaded ``now``, with one PDU in its
+           first window.
+queue      A CIS with BN 2 on streams 0 and 1, whose central PDUs are    70,574
+           claimed in framing context 1 while a long PDU of a BIS on
+           stream 4 is open. Then stream 7 alone, an encrypted BIS with
+           BN 2, IRC 2, PTO 1 and NSE 6. Its frames take burst 0 or
+           burst 1 first, and four odd frames lack burst 0 and are
+           flushed together with the complete frame above them. The 48
+           frames pass through the frame queue six times. A read-out
+           stall over the last eleven frames makes the stream hold
+           frames, and four claims overflow.
+flushes    Twelve BISes with BN 2 on one schedule, so the predictor      10,522
+           issues their flush requests in twelve consecutive cycles.
+           The first frame F of streams 0 to 7 has burst 0 only. The
+           claims of the even streams for frame F + 1 and the frame
+           read of a CCM job take the lane in seven of those cycles, so
+           the flush queue fills to eight entries. Every stream is
+           disabled once frame F + 1 is complete, so no later flush
+           request closes a frame that a lost one left open.
+reloads    Two encrypted BISes in streams 2 and 6, BN 2, NSE 4. Both     11,173
+           are disabled while frame a2 is open with burst 0, moved to
+           a5 and enabled again in one STREAM_EN write, so their
+           reloads are pending together and the second is picked while
+           the first runs. Each reload sends its a2 flushed.
+moves      Twelve BISes with BN 1 on one schedule, so every advance      16,134
+           brings twelve flush requests in consecutive cycles. During
+           a read-out stall, eight empty frames fill the frame queue
+           and odd frame F of streams 3, 4, 5 and 9 is held, one frame
+           per stream. The stall ends so that two empty frames leave
+           while the flush requests of a later advance hold the lane,
+           so the first move finds room for two frames. The four held
+           frames must leave in round-robin order of their streams
+           (section 9.4), starting at any of them.
+contexts   Six CIS central directions in streams 0, 2, 4, 6, 8 and 10,   16,966
+           BN 5, NSE 5, encrypted, on one schedule. The six PDUs of a
+           subevent overlap, so each takes the framing context of its
+           position, and the next PDU of its stream is numbered from
+           the flow state that this context wrote. The order turns by
+           one stream every subevent and every event, so each of
+           contexts 0 to 5 carries bursts 0 to 4.
 =========  ============================================================  ===========
+
+The drift run plays ``edges`` and ``enables`` after it, each after a fresh reset (``+then=edges +sweep=enables``). ``enables`` is played repeatedly, because the predictor visits stream (cycle mod ``N_STREAMS``) from the core reset on while an APB write lands in step with ``pclk``, so one pass meets the live enable at one phase of the visit only. Before each pass the testbench cuts two open PDUs with a core reset and checks the reset value of every register. It then moves the release and the traffic after it by whole ``clk`` cycles, until the STREAM_EN write has started at every phase of the visit. The run fails if that takes more than 2 x ``N_STREAMS`` passes. The rest of the two cut PDUs arrives back to back after each release, the later capture time first and the other 1,200 cycles behind it. NOW must then read the first capture time plus the cycles since, within 16 cycles, because only the first of the two beats 0 is ahead of ``now`` (Linnet-ISF interface, section 4.3).
+
+The backpressure runs play ``reloads`` and ``moves`` after a fresh reset (``+then=reloads`` after ``cis_bidir``, ``+then=moves`` after ``workload``). A scenario played after a fresh reset drives ``m_axis_tready`` from its own stall records alone, without the random back-pressure of the run. The file order.txt of a scenario lists held frames whose order across streams the testbench checks, and the generator writes it for ``moves``.
 
 13.4 Timing rules of the vectors
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -598,6 +648,100 @@ No.  Mutation                                               Why no port activity
                                                             comes before FINISH because floor((L + 3) / 16) is at most
                                                             ceil(L / 16) for every length L. Jobs that skip RUN
                                                             (unencrypted, or shorter than 4 bytes) never read it.
+===  =====================================================  ==============================================================
+
+The second draw of the check (``--seed 2``) leaves three mutants that no stimulus within this specification can show at the ports, given in the following table with that draw's numbers.
+
+===  =====================================================  ==============================================================
+No.  Mutation                                               Why no port activity within the specification shows it
+===  =====================================================  ==============================================================
+7    ``access_write`` is loaded from the hold register in   It is read only in the execute step. There it holds the write
+     every cycle but the one that takes the access          flag of the hold register as the cycle before the take saw
+     (isf_regs.sv)                                          it, which is the flag of the access taken, because the flag
+                                                            is set one ``pclk`` cycle before the request rises and two
+                                                            ``clk`` stages before the core sees it. The flag changes
+                                                            during an access only when a new access opens, which needs
+                                                            ``pready``, which needs the core's acknowledge, or after
+                                                            ``presetn``, which gives the same timing as mutant 10 of the
+                                                            default draw.
+21   A claim in framing context 6 writes ``record_sn`` of   A framing context is taken at the claim of a PDU and freed at
+     context 4 instead (isf_header.sv)                      the end of that PDU or at the refusal at c7, the same events
+                                                            that set and clear the busy flag of its pair, so the contexts
+                                                            in use belong to different busy pairs (section 6.2). A claim
+                                                            needs its own pair free, which at 12 streams leaves at most
+                                                            five other pairs busy. The claim takes the lowest free
+                                                            context, which is therefore at most 5, so the write of
+                                                            context 6 never takes place. The header unit test, case
+                                                            context_six, opens seven pairs at 24 streams and checks that
+                                                            the SN of a CIS PDU in context 6 reaches the flow state.
+95   ``csa_rsp_valid`` is never reset (isf_csa2.sv)         It takes ``valid[14]`` at every ``clk`` edge, and the core
+                                                            reset clears the valid flags of the whole pipeline. The
+                                                            internal core reset rises at the second ``clk`` edge after
+                                                            ``rst_n`` (Linnet-ISF interface, section 3.2), so at least two
+                                                            edges load 0 into it while the predictor, its only reader, is
+                                                            still held in reset. Only ``test_mode``, which must be low in
+                                                            functional mode, bypasses the synchronizer.
+===  =====================================================  ==============================================================
+
+The third draw of the check (``--seed 3``) leaves the mutants in the following table, which no stimulus within this specification can show at the ports. The numbers are those of that draw.
+
+===  =====================================================  ==============================================================
+No.  Mutation                                               Why no port activity within the specification shows it
+===  =====================================================  ==============================================================
+1    ``slot_free`` keeps the slot claimed in the write      A new PDU can start at most every second cycle (section 6.1),
+     stage in the free list (isf_aligner.sv)                so claims are at least two cycles apart, and the slot that one
+                                                            claim takes is in the slot table when the next is decided.
+                                                            Only ``free_count`` changes, which is one slot too high in the
+                                                            cycle after each claim's write stage. STATUS.free_slots takes
+                                                            that count at a core cycle that the Linnet-ISF interface,
+                                                            section 6.1, leaves open within an access of up to 16 ``pclk``
+                                                            cycles, so no read can be placed on that cycle. The aligner
+                                                            unit test, case bypass, presents claims in consecutive cycles,
+                                                            gives two of them one slot and fails.
+12   The clock gate of loop register word 1 of stream 1     The word then takes its write at the falling edge in the
+     (sub_interval) takes ``clk`` inverted (isf_regs.sv)    middle of the execute step instead of the rising edge at its
+                                                            end, with the same data, which is held through the step. Two
+                                                            registers sample the word at that rising edge. The read-back
+                                                            register is loaded in every cycle, so the response of the
+                                                            write itself carries the new value instead of the old one,
+                                                            but ``prdata`` of a write is defined neither by APB3 nor by
+                                                            the Linnet-ISF interface. The predictor selects the loop
+                                                            parameters of a stream in the cycle before its visit, so a
+                                                            write executed in that cycle applies at that visit instead
+                                                            of one visit later. Both timings lie within the 60 cycles in
+                                                            which a write takes effect (section 13.2), and the vectors
+                                                            keep every write away from a read of its word (section
+                                                            13.4). The APB unit test, case word_edges, writes every word
+                                                            and checks that none changes away from a rising ``clk``
+                                                            edge.
+20   The reload pick outside a running reload starts at     Only the order of reloads pending together changes. They still
+     the highest pending stream, not the lowest             run in consecutive cycles, each within ``N_STREAMS`` - 1 cycles
+     (isf_aligner.sv)                                       of its place in the correct order. A reload decides from its
+                                                            own stream's record alone, and frames of different streams may
+                                                            leave in any order (Linnet-ISF interface, section 5.2). Slot
+                                                            events wait behind the reloads, and a stream that was just
+                                                            enabled has no claim or flush request before its first window
+                                                            (section 13.4). The frame read of a CCM job can fall between
+                                                            two reloads, and it reads the base and BN, which a reload
+                                                            leaves unchanged. Whether a queued job of the reloaded stream
+                                                            is dropped before the CCM depends on the reload's cycle, which
+                                                            the STREAM_EN write sets only to within 60 core cycles (section
+                                                            13.2). It changes no specified output of the aligner, so no
+                                                            unit test covers it.
+109  The frame of framing context 6 is loaded from          Context 6 is never taken at 12 streams, as the row of
+     ``claim_frame`` in every cycle, not only at a claim    mutant 21 of the second draw shows, and the frame of a
+     in that context (isf_header.sv)                        context is used only at the end of an accepted PDU open in
+                                                            it. The header unit test, case context_full, puts a CIS PDU
+                                                            in context 6 at 24 streams with two decisions after its
+                                                            claim, and checks the payload counter at its end of PDU and
+                                                            the number of the copy that follows.
+111  A PDU that passes every check but finds no free        Its claim is still withheld. A PDU reaches the context check
+     framing context is not counted as a slot overflow      only with its own pair free, so at 12 streams at most five of
+     (isf_header.sv)                                        the eight contexts are in use and one is always found (row
+                                                            of mutant 21 of the second draw). The header unit
+                                                            test, case context_full, fills all eight contexts with eight
+                                                            pairs at 24 streams and checks that the PDU of a ninth pair
+                                                            is counted as a slot overflow and not claimed.
 ===  =====================================================  ==============================================================
 
 13.6 Read-out stall cases

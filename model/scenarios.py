@@ -939,6 +939,351 @@ def reload():
     return b
 
 
+def edges():
+    b = Builder('edges', 1010, origin=0x5800_0000)
+    anchor = b.origin + 3000
+    e0 = 0x3_0A00
+    iso, sub = 2400, 1000
+    b.key(4)
+    c = b.stream(2, 0x71C6_2B5D, 1, bn=1, nse=2, sub_interval=sub, iso=iso, anchor=anchor, event_start=e0,
+                 encrypted=True, direction=1)
+    p = b.stream(3, 0x71C6_2B5D, 2, bn=1, nse=2, sub_interval=sub, iso=iso, anchor=anchor, event_start=e0,
+                 encrypted=True, direction=0)
+    b.group(0, ALL_CHANNELS)
+    b.pair(1, crc_init=0x52A6E3, key_index=4)
+    b.enable(0b1100)
+
+    # Central PDUs by event index, as offsets from the window that the
+    # corrections so far have placed. Corrections of -3, +5 and -1 are each
+    # followed by a PDU at the far edge (+ww) of the next window.
+    central = {1: -3, 2: c.ww, 4: 5, 5: c.ww, 8: -1, 9: c.ww}
+
+    # In these events the peripheral answers 44 cycles before the next window
+    # opens and is delivered 360 cycles late, so it is decided less than 128
+    # cycles before the advance that closes its window.
+    late = (3, 7)
+
+    sc, sp = Schedule(b, c), Schedule(b, p)
+    tc = CisDirection(c.bn, c.ft, e0)
+    tp = CisDirection(p.bn, p.ft, e0)
+    shift = 0
+    for j in range(10):
+        event = e0 + j
+        tc.start_event(event)
+        tp.start_event(event)
+        offset = central.get(j, 0)
+        correction = max(-c.ww, min(c.ww, offset))
+
+        # a MIC failure, then the same payload in subevent 1
+        capture = 'mic' if j == 6 else 'ok'
+        counter = tc.current(event)
+        header = cis_header(tc.sn, b.rng.randrange(2))
+        send(b, sc, event, 0, counter, header, b.rng.randrange(20, 60), capture, offset=shift + offset)
+        if capture == 'mic':
+            counter = tc.current(event)
+            header = cis_header(tc.sn, b.rng.randrange(2))
+            send(b, sc, event, 1, counter, header, b.rng.randrange(20, 60), offset=shift + correction)
+        tc.acknowledged()
+
+        counter = tp.current(event)
+        header = cis_header(tp.sn, b.rng.randrange(2))
+        if j in late:
+            send(b, sp, event, 0, counter, header, b.rng.randrange(20, 40),
+                 offset=shift + correction + sub - 44, latency=360)
+        else:
+            send(b, sp, event, 0, counter, header, b.rng.randrange(20, 60), offset=shift + 600)
+        tp.acknowledged()
+        shift += correction
+    b.drain = 6000
+    return b
+
+
+def enables():
+    b = Builder('enables', 1111, origin=0x2400_0000)
+    e0 = 0x4C2D
+    st = b.stream(1, 0x29E3_5A17, 0, bn=1, nse=1, sub_interval=400, iso=400, anchor=b.origin + 1400,
+                  event_start=e0, ww=8, max_latency=150, group=0)
+    b.group(0, ALL_CHANNELS)
+    b.pair(0, crc_init=0x3D19A4)
+
+    # The channel of event 1, which a request made from the windows left by
+    # a core reset would give, differs from that of the first window.
+    sched = Schedule(b, st)
+    assert sched.channel(e0, 0) != Schedule(b, Stream(**dict(st.__dict__, event_start=1))).channel(1, 0)
+
+    # A foreign PDU loads now, so the visit that meets the enable could
+    # advance the stream.
+    b.foreign_pdu(200, 38, 12, pace=1)
+    b.live_write(500, 0x010, 1 << 1)
+    send(b, sched, e0, 0, e0, 0, 8, 'ok')
+    b.drain = 1200
+    return b
+
+
+def queue():
+    b = Builder('queue', 1111, origin=0x4800_0000)
+    anchor = b.origin + 3000
+    e0 = 0x3_0A00
+    evens = [c for c in range(37) if c % 2 == 0]
+    odds = [c for c in range(37) if c % 2 == 1]
+    b.key(1)
+    b.key(2)
+
+    # The CIS central PDUs arrive while a long BIS PDU of pair 2 is still
+    # open, so they are claimed in framing context 1 and the flow state that
+    # numbers burst 1 comes from that context.
+    c = b.stream(0, 0x71C3_5A8E, 1, bn=2, nse=4, sub_interval=1000, iso=4800, anchor=anchor,
+                 event_start=e0, encrypted=True, direction=1, group=0, used=evens)
+    p = b.stream(1, 0x71C3_5A8E, 2, bn=2, nse=4, sub_interval=1000, iso=4800, anchor=anchor,
+                 event_start=e0, encrypted=True, direction=0, group=0, used=evens)
+    s4 = b.stream(4, 0x5D2E_94B1, 0, bn=2, nse=2, sub_interval=1000, iso=4800, anchor=anchor - 40,
+                  event_start=e0, encrypted=True, group=1, used=odds)
+    b.group(0, evens)
+    b.group(1, odds)
+    b.pair(0, crc_init=0x52A7E1, key_index=1)
+    b.pair(2, crc_init=0x1E6C39, key_index=2, irc=1)
+    b.enable(0b10011)
+
+    events = 5
+    run_cis(b, Schedule(b, c), Schedule(b, p), events, lambda d, j, k: ('ok', True))
+    bis = Schedule(b, s4)
+    for j in range(events):
+        for k in range(2):
+            send(b, bis, e0 + j, k, (e0 + j) * 2 + k, 0, 180, 'ok', pace=2)
+
+    # Stream 7 alone, BN 2, IRC 2, PTO 1, so subevents 4 and 5 of event E
+    # carry frame E + 1
+    b.key(3)
+    a0 = 0x6101
+    st = b.stream(7, 0x3B95_C62D, 0, bn=2, nse=6, sub_interval=160, iso=960, anchor=b.origin + 32000,
+                  event_start=a0, ww=8, max_latency=150, encrypted=True, group=2, used=ALL_CHANNELS)
+    b.group(2, ALL_CHANNELS)
+    b.pair(3, crc_init=0x2C9D47, key_index=3, irc=2, pto=1)
+    b.live_write(29000, 0x010, 0b10011 | 1 << 7)
+    sched = Schedule(b, st)
+
+    def burst(frame, number, event, se):
+        send(b, sched, event, se, frame * 2 + number, 0, 12, 'ok')
+
+    # Frame a0 takes both bursts in its own event. Frame a0 + j takes burst 0
+    # then 1 from the pre-transmission (early), or burst 1 from it and burst 0
+    # in its own event (late), or burst 1 only (lost), so that it waits for
+    # its flush. A lost frame is odd, and its flush sends it with the complete
+    # even frame above it.
+    #
+    # The 15 frames before stream 7 leave the frame queue at entry 7, so frame
+    # a0 + j takes entry (j + 7) mod 8. Frames a0 + 6 and a0 + 7 enter as a
+    # pair and write entry 6 as the second frame. Frames a0 + 15 and a0 + 23
+    # take burst 1 first and write it as a single frame.
+    plan = ['own', 'late', 'early', 'late', 'lost', 'early', 'lost', 'early', 'late', 'early',
+            'lost', 'early', 'late', 'early', 'late', 'late', 'early', 'late', 'lost', 'early',
+            'early', 'late', 'early', 'late']
+    stalled = ['early'] * 11
+    for j, kind in enumerate(plan + stalled):
+        frame = a0 + j
+        if kind == 'own':
+            burst(frame, 0, frame, 0)
+            burst(frame, 1, frame, 1)
+        elif kind == 'early':
+            burst(frame, 0, frame - 1, 4)
+            burst(frame, 1, frame - 1, 5)
+        elif kind == 'late':
+            burst(frame, 1, frame - 1, 5)
+            burst(frame, 0, frame, 0)
+        else:
+            burst(frame, 1, frame - 1, 5)
+
+    # The read-out stalls while the last eleven frames close, so stream 7
+    # holds the frames that find the frame queue full.
+    stall_start = b.t_of(sched.start(a0 + len(plan) - 1, 3))
+    b.stall(stall_start, b.t_of(sched.start(a0 + len(plan) + len(stalled) + 2)))
+    b.drain = 6000
+    return b
+
+
+def flushes():
+    b = Builder('flushes', 1212, origin=0x5600_0000)
+    anchor = b.origin + 4000
+    e0 = 0x1_4400
+    lanes = [[c for c in range(37) if c % 6 == lane] for lane in range(6)]
+    for lane, used in enumerate(lanes):
+        b.group(lane, used)
+
+    # Twelve BISes on one schedule, so the predictor issues their flush
+    # requests in twelve consecutive cycles
+    scheds = {}
+    for s in range(12):
+        aa = 0x4C30_0000 | (0x7A3 * (s + 5)) & 0xFFFF00 | 0x59 ^ s
+        st = b.stream(s, aa, 0, bn=2, nse=2, sub_interval=400, iso=2000, anchor=anchor, event_start=e0,
+                      ww=60, max_latency=150, group=s // 2, used=lanes[s // 2])
+        scheds[s] = Schedule(b, st)
+    for p in range(6):
+        b.pair(p, crc_init=0x0A0A0B * (p + 3) & 0xFFFFFF, irc=1)
+    b.enable(0xFFF)
+    b.foreign_pdu(300, 37, 4)
+
+    def short(s, event, se, latency=None):
+        sched = scheds[s]
+        body = make_body(0, b'', sched.st.crc_init)
+        b.add_pdu(sched.st.aa, sched.start(event, se), sched.channel(event, se), body, latency=latency,
+                  note=f'stream {s} event {event} se {se}', counter=event * 2 + se)
+
+    # Frame e0 of streams 0 to 7 has burst 0 only and waits for its flush.
+    # Eight frames are as many as the frame queue is sure to take at once.
+    for s in range(8):
+        short(s, e0, 0, latency=80 + 40 * (s % 2))
+
+    # The claims of the even streams for frame e0 + 1 take the lane in every
+    # other cycle of the flush requests, and the frame read of the CCM job of
+    # stream 11 takes one more cycle, so the flush queue fills to all eight
+    # entries. The latencies were set in simulation of the RTL, and the model
+    # gives the same frames for any timing.
+    short(11, e0 + 1, 0, latency=94)
+    for s in range(0, 12, 2):
+        short(s, e0 + 1, 0, latency=104)
+    for s in range(0, 12, 2):
+        short(s, e0 + 1, 1)
+    short(11, e0 + 1, 1, latency=120)
+
+    # Without a later flush request a lost one leaves its frame open for good.
+    # The streams whose requests reach the top of the flush queue depend on
+    # the predictor's visit phase at go, so a change to the run before this
+    # scenario can move them off streams 0 to 7.
+    b.live_write(b.t_of(scheds[0].start(e0 + 1, 1)) + 700, 0x010, 0)
+    b.drain = 4000
+    return b
+
+
+def reloads():
+    b = Builder('reloads', 1313, origin=0x2800_0000)
+    b.key(5)
+    a0 = 0x5400
+    scheds = {}
+    for s, aa, shift in ((2, 0x35D1_6A4B, 0), (6, 0x4A93_2C6D, 80)):
+        st = b.stream(s, aa, 0, bn=2, nse=4, sub_interval=160, iso=640, anchor=b.origin + 3000 + shift,
+                      event_start=a0, ww=8, max_latency=150, encrypted=True)
+        scheds[s] = Schedule(b, st)
+    b.group(0, ALL_CHANNELS)
+    b.pair(1, crc_init=0x4D17A5, key_index=5, irc=2)
+    b.pair(3, crc_init=0x61C0DE, key_index=5, irc=2)
+    b.enable(1 << 2 | 1 << 6)
+    for sched in scheds.values():
+        for j in (0, 1):
+            for k in (0, 1):
+                send(b, sched, a0 + j, k, 2 * (a0 + j) + k, 0, 8, 'ok')
+
+    # Streams 2 and 6 each have frame a2 open with burst 0 when both are
+    # disabled, moved to a5 and enabled again in one write. Their reloads are
+    # then pending together, and the second runs from the pick made while the
+    # first one executes.
+    a2, a5 = a0 + 2, a0 + 5
+    for sched in scheds.values():
+        send(b, sched, a2, 0, 2 * a2, 0, 8, 'ok')
+    t2 = b.t_of(scheds[6].start(a2))
+    b.live_write(t2 + 180, 0x010, 0, t_max=t2 + 260)
+    for s, sched in scheds.items():
+        sched.st.anchor, sched.st.event_start = sched.start(a5), a5
+        for w in (5, 6, 7):
+            b.live_write(t2 + 300, 0x100 + 32 * s + 4 * w, b.loop_words(s)[w], t_max=t2 + 1200)
+    b.live_write(t2 + 1300, 0x010, 1 << 2 | 1 << 6, t_max=t2 + 1600)
+    for sched in scheds.values():
+        for j in (5, 6):
+            for k in (0, 1):
+                send(b, sched, a0 + j, k, 2 * (a0 + j) + k, 0, 8, 'ok')
+    return b
+
+
+def moves():
+    b = Builder('moves', 1414, origin=0x3000_0000)
+    anchor = b.origin + 4000
+    e0 = 0x2_6001
+    lanes = [[c for c in range(37) if c % 6 == lane] for lane in range(6)]
+    for lane, used in enumerate(lanes):
+        b.group(lane, used)
+
+    # Twelve BISes with BN 1 on one schedule, so every advance brings twelve
+    # flush requests in consecutive cycles
+    scheds = {}
+    for s in range(12):
+        aa = 0x5B20_0000 | (0x6C5 * (s + 3)) & 0xFFFF00 | 0x35 ^ s
+        st = b.stream(s, aa, 0, bn=1, nse=1, sub_interval=400, iso=2000, anchor=anchor, event_start=e0,
+                      ww=60, max_latency=150, group=s // 2, used=lanes[s // 2])
+        scheds[s] = Schedule(b, st)
+    for p in range(6):
+        b.pair(p, crc_init=0x1B2C3D * (p + 5) & 0xFFFFFF, irc=1)
+    b.enable(0xFFF)
+    b.foreign_pdu(300, 37, 4)
+
+    # Frame e0 of streams 0 to 7 fails its CRC and is flushed empty into the
+    # stalled read-out, which then holds eight frames of two beats each.
+    for s in range(8):
+        send(b, scheds[s], e0, 0, e0, 0, 4, 'crc', latency=80 + 40 * (s % 2))
+
+    # Odd frame e0 + 2 of streams 3, 4, 5 and 9 completes against the full
+    # queue, so each of them holds one frame.
+    for s in (3, 4, 5, 9):
+        send(b, scheds[s], e0 + 2, 0, e0 + 2, 0, 8, 'ok', latency=80 + 40 * (s % 2))
+
+    # The stall ends so that the first two empty frames leave while the
+    # flush requests of frame e0 + 3 hold the lane, and the first move after
+    # them finds room for two frames. The end was set in simulation of the
+    # RTL, where offsets 91 to 113 give that, and the model gives the same
+    # frames for any end. The four held frames leave in round-robin order.
+    t_end = b.t_of(scheds[0].start(e0 + 4)) + 102
+    b.stall(b.t_of(scheds[0].start(e0)), t_end)
+    b.move_order = [(s, e0 + 2) for s in (3, 4, 5, 9)]
+    b.drain = 8000
+    return b
+
+
+def contexts():
+    b = Builder('contexts', 1313, origin=0x3400_0000)
+    anchor = b.origin + 3000
+    e0 = 0x2_5C00
+    lanes = [[c for c in range(37) if c % 6 == lane] for lane in range(6)]
+    for p in range(6):
+        b.key(p)
+        b.group(p, lanes[p])
+
+    # The central direction of a CIS in each pair, all on one schedule and
+    # each on its own channels. With BN 5 and every payload acknowledged,
+    # subevent k carries burst k, and the 30 slots of an event stay just
+    # within the pool.
+    scheds = {}
+    senders = {}
+    for p in range(6):
+        s = 2 * p
+        aa = 0x6A10_0000 | (0x5C3 * (p + 7)) & 0xFFFF00 | 0x2D ^ s
+        st = b.stream(s, aa, 1, bn=5, nse=5, sub_interval=700, iso=5000, anchor=anchor, event_start=e0,
+                      encrypted=True, direction=1, group=p, used=lanes[p])
+        scheds[s] = Schedule(b, st)
+        senders[s] = CisDirection(st.bn, st.ft, e0)
+    for p in range(6):
+        b.pair(p, crc_init=0x2B0C17 * (p + 1) & 0xFFFFFF, key_index=p)
+    b.enable(0b0101_0101_0101)
+
+    # The six PDUs of a subevent arrive 3 cycles apart and stay open until
+    # the last is claimed, so the PDU in position i takes framing context i,
+    # and the next PDU of its stream is numbered from the flow state that
+    # this context wrote. The order turns by one stream per subevent and per
+    # event, so every context carries every burst number.
+    for j in range(2):
+        event = e0 + j
+        for sender in senders.values():
+            sender.start_event(event)
+        for k in range(5):
+            for position in range(6):
+                s = 2 * ((position + k + j) % 6)
+                sender = senders[s]
+                counter = sender.current(event)
+                header = cis_header(sender.sn, b.rng.randrange(2))
+                send(b, scheds[s], event, k, counter, header, b.rng.randrange(24, 37), 'ok',
+                     latency=MIN_LATENCY + 24 + 3 * position, pace=3)
+                sender.acknowledged()
+    b.drain = 6000
+    return b
+
+
 SCENARIOS = {
     'cis_bidir': cis_bidir,
     'cis_retx': cis_retx,
@@ -950,4 +1295,11 @@ SCENARIOS = {
     'reconfig': reconfig,
     'bursts': bursts,
     'reload': reload,
+    'edges': edges,
+    'enables': enables,
+    'queue': queue,
+    'flushes': flushes,
+    'reloads': reloads,
+    'moves': moves,
+    'contexts': contexts,
 }
