@@ -355,6 +355,36 @@ routed  0.107 (``cw_data[7]``)              0.15    0.20
 
 The place figure is the largest shift among r50's 200 worst endpoints that the place stage reads at their own name. Probe r51b ran the same commit with the new margins to the global route: +0.39 ns after placement and +0.40 ns after the clock tree (estimates), +0.072 ns after the global route's repairs with no overflow, and 115,694 cells (r51a: 115,580). The next whole run confirms or rejects these margins with ``make slack-shift``.
 
+4.13 Shifts on r52 and the third attempt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+r52 is the first whole run with the margins of section 4.12. Its needed figures are given in ns in the following table (runs/r52.rst, section 4).
+
+======  ======  ===============  ================  ==============================================
+Stage   Margin  Against          Against           Largest shift
+                sign-off         route.odb
+======  ======  ===============  ================  ==============================================
+place   0.95    1.129 (2 over)   .                 ``u_predictor.priming[10]``, ``need_request[10]``
+cts     0.75    0.523            0.544             ``csa_req_event[2]``
+route   0.15    0.174 (1 over)   0.195 (1 over)    ``csa_req_event[2]``
+routed  0.20    0.173            .                 ``csa_req_event[2]``
+======  ======  ===============  ================  ==============================================
+
+The split in the place stage did what it was meant to do: no clock-gate copy is among the large shifts. The three endpoints over their margins are all reached from ``u_predictor.visit[10]``. Its clock arrives 0.55 ns after the clock of ``csa_req_event[2]``, which the ideal clocks of the place stage cannot see, and its select drives a net of 15 buffers whose global-route estimate is 0.17 ns optimistic. The two predictor flags lose 0.70 ns from placement to the clock tree and 0.61 ns more to the global route, and recover 0.18 ns on the routed database.
+
+The largest shift of each stage moved between r50 and r52 by 0.27 ns at placement, 0.16 ns at the clock tree, 0.18 ns at the route (against route.odb) and 0.07 ns on the routed database, on netlists that differ by one dropped cell type and the place of the split. A fixed headroom of 0.05 ns therefore cannot hold from one run to the next, and deriving the margins again on r52 alone would repeat the second attempt's rule on one more sample. The third attempt takes for each stage the largest needed figure of the two runs, r50 without the copy artifact (section 4.12) and r52, and adds their difference as headroom, rounded up to a multiple of 0.05 ns, as the following table shows in ns.
+
+======  ==================  ==================  ==========  ======  ======
+Stage   Needed on r50       Needed on r52       Difference  Old     New
+======  ==================  ==================  ==========  ======  ======
+place   0.856               1.129               0.273       0.95    1.45
+cts     0.681               0.544               0.137       0.75    0.85
+route   0.075 (0.014)       0.174 (0.195)       0.181       0.15    0.40
+routed  0.107               0.173               0.066       0.20    0.25
+======  ==================  ==================  ==========  ======  ======
+
+Route figures in parentheses are those against route.odb, and the route stage takes the larger of its two comparisons and their larger difference. Probe r53 ran r52's scan-stitched database, which no margin reads, through the place stage, the clock tree and the global route with these margins (runs/r53.rst). The place stage gave +0.88 ns (r52: +0.39 ns), the clock tree +0.69 ns after its repair (r52: +0.40 ns), and the global route +0.191 ns after its repairs (r52: +0.072 ns) with no overflow and 198 cells more. The next whole run confirms or rejects these margins with ``make slack-shift``, and it is the last attempt that the requirements allow before the row stays listed with its best figure.
+
 5 Open items
 ------------
 
@@ -363,8 +393,8 @@ The items that remain open are listed in the following table.
 ==========================  =========================================================================================
 Item                        State
 ==========================  =========================================================================================
-RC of the stages            Met on r50's route with the fit on r48's route (5.7%, 13.7%, every layer within both
-                            bars, section 2).
+RC of the stages            Met on the routes of r50 and r52 with the fit on r48's route (r52: 5.8%, 13.6%, every
+                            layer within both bars, section 2).
 Clean route                 r48's global route leaves no overflow and its detailed route no violation (r38: 2 tracks).
 Nets on macros              The committed file overestimates them by 13.8% at the median on r27, and the cause is not
                             traced.
@@ -372,9 +402,10 @@ met3 on the final route     19.4% at the 90th percentile on r27's first ECO roun
                             r30's route.
 Per-layer resistance        Not measurable, because OpenRCX folds vias into the wire segments. Net resistance is judged.
 Nets kept out of the fit    rc_fit.py does not report their error, and section 3 was computed outside the make targets.
-Stage margins               Missed on r50 with the margins of r48 (section 4.11). Second attempt committed: the clock
-                            gates are split in the place stage and the margins derived on r50 (place 0.95, cts 0.75,
-                            route 0.15, routed 0.20 ns, section 4.12), judged at the global route only.
+Stage margins               Missed on r50 with the margins of r48 (section 4.11) and on r52 with those of r50 (place
+                            1.129 and route 0.174 ns needed, section 4.13). Third attempt committed: the margins over
+                            both runs with their difference as headroom (place 1.45, cts 0.85, route 0.40, routed
+                            0.25 ns), judged at the global route only.
 Place dump                  From r51 on the place stage creates the clock-gate copies, and its dump holds their own
                             endpoints. r50 and earlier read each copy at its gate's own enable.
 SDC modes                   The stage dumps time the flow mode and sign-off the func mode.

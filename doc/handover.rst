@@ -90,7 +90,7 @@ Settings                                       Value                            
                                                                                            found taps within 13.8 um (r11).
 ``STRAP4_WIDTH_UM``, ``STRAP5_*``              1.6 and 3.2 um wide, met5 at 54.4 um        First flow (d4fedc4). The met4 strap pitch, spacing and
                                                                                            offset are the block's (section 5).
-``*_SETUP_MARGIN``                             0.95, 0.75 and 0.15 ns                      Place, clock tree and route. Derived on r50 (section 5.2).
+``*_SETUP_MARGIN``                             1.45, 0.85 and 0.40 ns                      Place, clock tree and route. Derived on r50 and r52 (section 5.2).
 ``*_SLEW_MARGIN``, ``*_CAP_MARGIN``            20% at place and route                      First flow (d4fedc4), not derived. Sign-off of r15 found
                                                                                            773 slew and 167 capacitance misses at ss.
 ``HOLD_MARGIN``                                0.05 ns                                     Not derived. Sign-off hold of r15 was +0.032 ns at ss and
@@ -116,9 +116,9 @@ Settings                                       Value                            
                                                                                            runs along the row and takes the track that the router adds
                                                                                            for a pin's own net. Derived from the 2 overflowed tracks of
                                                                                            r44 (run r48).
-``ECO_SETUP_MARGIN``, ``ECO_*_MARGIN``         0.20 ns, 5%, 5%                             The setup margin covers the detailed route's shift to
-                                                                                           sign-off, derived on r50 (section 5.2). The others are not
-                                                                                           derived.
+``ECO_SETUP_MARGIN``, ``ECO_*_MARGIN``         0.25 ns, 5%, 5%                             The setup margin covers the detailed route's shift to
+                                                                                           sign-off, derived on r50 and r52 (section 5.2). The others
+                                                                                           are not derived.
 ``ANTENNA_DIODE_CELL``                         diode_2                                     Route settings (9f990e6)
 ``ANTENNA_ITERATIONS``                         5                                           Route settings (9f990e6), not derived. The repair has not
                                                                                            yet completed on Linnet-ISF (r15, section 8).
@@ -145,7 +145,7 @@ abutment.py    abutment.txt   Cells dropped because their NPC comes closer than 
                               takes the pairs of a cell that every stage pads (``KIT_PADDED_CELLS``, the tie cell) as
                               covered, and drops first a cell that breaks the rule beside a fill, decap or tap cell
                               (``KIT_FIXED_CELLS``), then the cell in most remaining pairs. For sky130_fd_sc_hd it drops
-                              and2_0 (13 pairs), which gave run r50 its one deck DRC marker.
+                              and2_0 (13 pairs), which gave run r50 its one deck DRC marker. r52 has none.
 cell_lists.py  cells.tcl      Don't-use patterns with their reasons (the probe cells, the cells of abutment.txt, and the
                               block's own patterns from dont_use.txt of the block folder), cells kept from synthesis,
                               clock buffers and inverters, hold-fix buffers, tie, tap, fill and decap cells. The script
@@ -173,23 +173,23 @@ met3   0.2392       0.2322        0.2260       0.2370        6.2%, 20.0% (fails)
 met4   0.1914       0.2322        0.1896       0.2357        5.6%, 12.7%            5.7%, 12.5%
 =====  ===========  ============  ===========  ============  =====================  =====================
 
-The fit that it replaced, made on r15's route, passed on the routes of r27 and r30 and missed the 20% bar at the 90th percentile on later ones (r48: 20.9%, met2 and met3 over). The final run is the first whole run whose stages use the r48 fit, and its ``make rc-check`` judges it. The table rests on the wiring of Linnet-ISF. A new block runs ``make rc-fit`` and ``make rc-check`` on its first routed database.
+The fit that it replaced, made on r15's route, passed on the routes of r27 and r30 and missed the 20% bar at the 90th percentile on later ones (r48: 20.9%, met2 and met3 over). On the routes of r50 and r52, the first whole runs whose stages use it, it meets both bars (r52: 5.8% at the median and 13.6% at the 90th percentile over 12,660 nets, every layer within both). The table rests on the wiring of Linnet-ISF. A new block runs ``make rc-fit`` and ``make rc-check`` on its first routed database.
 
 5.2 Stage margins
 ~~~~~~~~~~~~~~~~~
 
-The setup margin of each stage is the largest slack shift among the 200 worst endpoints plus 0.05 ns of headroom, rounded up to a multiple of 0.05 ns. The place stage is compared with sign-off, and the clock-tree and route stages with sign-off and with the extraction of route.odb, which times their netlist before the ECO stage. The detailed route (the extraction of route.odb) is compared with sign-off and held to the ECO stage's margin. The margins derived on r48 missed on r50, on the enables of the clock-gate copies, which the place stage did not yet see, and on the configuration read-back registers. The place stage now creates the copies, and the margins derived on r50 are given in the following table (Linnet-ISF RC correlation and stage margins, sections 4.11 and 4.12).
+The setup margin of each stage covers the largest slack shift among the 200 worst endpoints. The place stage is compared with sign-off, and the clock-tree and route stages with sign-off and with the extraction of route.odb, which times their netlist before the ECO stage. The detailed route (the extraction of route.odb) is compared with sign-off and held to the ECO stage's margin. The margins derived on r48 missed on r50, and those derived on r50, with the clock-gate copies created in the place stage, missed on r52 at the place stage (1.129 ns needed) and the route stage (0.174 ns). The largest shifts moved by up to 0.27 ns between the two runs, so the margins are now the largest needed figure of r50 and r52 plus the difference between the two, rounded up to a multiple of 0.05 ns, as the following table shows (Linnet-ISF RC correlation and stage margins, section 4.13).
 
-==========  ======================  ======  ======  ==========================================
-Stage       Setting                 Needed  Margin  Largest shift on r50
-==========  ======================  ======  ======  ==========================================
-Place       ``PLACE_SETUP_MARGIN``  0.856   0.95    ``u_regs.local_read[1]``
-Clock tree  ``CTS_SETUP_MARGIN``    0.681   0.75    ``u_regs.local_read[2]``
-Route       ``ROUTE_SETUP_MARGIN``  0.075   0.15    ``u_regs.local_read[2]``
-Routed      ``ECO_SETUP_MARGIN``    0.107   0.20    ``cw_data[7]``
-==========  ======================  ======  ======  ==========================================
+==========  ======================  ================  ======  ==========================================
+Stage       Setting                 Needed, r50, r52  Margin  Largest shift on r52
+==========  ======================  ================  ======  ==========================================
+Place       ``PLACE_SETUP_MARGIN``  0.856, 1.129      1.45    ``u_predictor.priming[10]``
+Clock tree  ``CTS_SETUP_MARGIN``    0.681, 0.544      0.85    ``csa_req_event[2]``
+Route       ``ROUTE_SETUP_MARGIN``  0.075, 0.195      0.40    ``csa_req_event[2]``
+Routed      ``ECO_SETUP_MARGIN``    0.107, 0.173      0.25    ``csa_req_event[2]``
+==========  ======================  ================  ======  ==========================================
 
-They were judged at the global route only (run r51), and the next whole run confirms or rejects them with ``make slack-shift``. No run has measured the slew, capacitance and hold margins.
+They were judged at the global route only (probe r53), and the next whole run confirms or rejects them with ``make slack-shift``. A new block derives its own margins from its first two whole runs. No run has measured the slew, capacitance and hold margins.
 
 6 What a new block supplies
 ---------------------------

@@ -46,10 +46,10 @@ export STRAP5_PITCH_UM               := 54.4
 # Placement
 # -----------------------------------------------------------------------------
 
-# Setup margins from the slack shifts of r50 with 0.05 ns of headroom
-# (Linnet-ISF RC correlation and stage margins, section 4.12). No run has
-# measured the slew and capacitance margins.
-export PLACE_SETUP_MARGIN            := 0.95
+# Setup margins from the slack shifts of r50 and r52, the larger of the two
+# plus their difference (Linnet-ISF RC correlation and stage margins, section
+# 4.13). No run has measured the slew and capacitance margins.
+export PLACE_SETUP_MARGIN            := 1.45
 export PLACE_SLEW_MARGIN             := 20
 export PLACE_CAP_MARGIN              := 20
 export FANOUT_TREE_ABOVE             := 128
@@ -77,20 +77,20 @@ export CTS_GATE_CELL                 := sky130_fd_sc_hd__sdlclkp_4
 # under 141 ps.
 export CTS_GATE_GROUP                := 6
 export CTS_GATE_SPAN_UM              := 100
-export CTS_SETUP_MARGIN              := 0.75
+export CTS_SETUP_MARGIN              := 0.85
 
 # -----------------------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------------------
 
 export ROUTE_LAYER_ADJUSTMENT        := met1 0.45 met2 0.35 met3 0.10 met4 0.10
-export ROUTE_SETUP_MARGIN            := 0.15
+export ROUTE_SETUP_MARGIN            := 0.40
 export ROUTE_SLEW_MARGIN             := 20
 export ROUTE_CAP_MARGIN              := 20
 export HOLD_MARGIN                   := 0.05
 # The ECO stage repairs on extracted parasitics, so its margins are small.
 # Its setup margin covers the detailed route's shift to sign-off.
-export ECO_SETUP_MARGIN              := 0.20
+export ECO_SETUP_MARGIN              := 0.25
 export ECO_SLEW_MARGIN               := 5
 export ECO_CAP_MARGIN                := 5
 export ANTENNA_DIODE_CELL            := sky130_fd_sc_hd__diode_2

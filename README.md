@@ -2,11 +2,11 @@
 
 Linnet-ISF is the LE Audio isochronous stream follower of a wideband Bluetooth protocol analyzer. It takes the PDUs that the analyzer's 40-channel demodulator bank captures, matches them to the tracked connected and broadcast isochronous streams, predicts each stream's schedule and channel, checks CRC-24, decrypts and authenticates the payloads with AES-CCM, drops retransmitted copies and emits one frame per stream and event on a 64-bit AXI4-Stream. It is one flat block, `linnet_isf`, on sky130hd with eight SRAM macros, a 75 MHz core clock and an APB3 port at 25 MHz. The specification is in doc/.
 
-![Routed layout of linnet_isf](runs/r50/layout.png)
+![Routed layout of linnet_isf](runs/r52/layout.png)
 
-The picture shows the GDS of run r50, with met1 blue, met2 red, met3 green, met4 yellow and met5 grey. The eight SRAM macros stand in two rows with the logic in the street between them. The per-stream registers and stream selects in the west half of the street are held to a lower density, so that their wiring fits, and the met4 straps stand in pairs 287 um apart, with one pair in each edge gap and in the channel between the two middle payload banks.
+The picture shows the GDS of run r52, with met1 blue, met2 red, met3 green, met4 yellow and met5 grey. The eight SRAM macros stand in two rows with the logic in the street between them. The per-stream registers and stream selects in the west half of the street are held to a lower density, so that their wiring fits, and the met4 straps stand in pairs 287 um apart, with one pair in each edge gap and in the channel between the two middle payload banks.
 
-**Sign-off: not signed off. The release candidate's whole run r50 passed 28 of 29 checks and failed one deck DRC marker.** Run r50, the whole flow of 4809352 in one `make signoff SIGNOFF_FLAGS=--record` from a clean clone into an empty build folder at the 8 threads that flow/settings.mk pins, with nothing changed while it ran, gave SIGNOFF FAIL on one npc.2 marker, where an and2_0 cell abuts an o21ai_1 (runs/r50.rst). Everything else passed: setup +0.297 ns at ss, hold +0.036 ns at ff, no router, antenna or LVS finding, no slew, capacitance or fanout miss, and the scan shift simulation, the four-state reset check, the floorplan check and all ten read-out stall cases. The kit set-up now drops and2_0, found by a scan of the kit's cell GDS for abutting pairs that break npc.2 (scripts/kit/abutment.py, 8a32ab2), and release 1.1 waits for a whole run with this fix. r50 is the first whole run with the read-out back-pressure change (section below), the per-layer RC fitted on r48's route and the stage margins derived on r48. Its detailed route meets the RC bars (5.7% at the median and 13.7% at the 90th percentile over 12,878 nets, every layer within both), but the stage margins derived on r48 miss on its 200 worst endpoints, which now include the enables of the predictor's clock-gate copies (place stage 2.081 ns needed of 0.50) and two configuration read-back registers (clock tree 0.681 of 0.55, route 0.075 of 0.05). A second attempt at the margins, which splits the clock gates in the place stage and derives the margins on r50, is committed (69d037e) and gave +0.072 ns after the global route's repairs in probe r51 (runs/r51.rst); it waits for a whole run. The open rows of signoff/pending are the DRC marker and the stage margins. Release 1.0 (0572997) was cut at SIGNOFF OPEN (runs/release-1.0.rst), and r47 and r48 gave SIGNOFF PASS on the RTL before the back-pressure change (runs/r47.rst, runs/r48.rst).
+**Sign-off: SIGNOFF PASS on the database of run r52. The project's own check of the stage margins (requirements item 7) still misses on three endpoints at its second attempt, so release 1.1 is not cut.** Run r52, the whole flow of 6de1931 in one `make signoff SIGNOFF_FLAGS=--record` from a clean clone into an empty build folder at the 8 threads that flow/settings.mk pins, with nothing changed while it ran, passed every check of the sign-off and found no deck DRC marker, which confirms the kit set-up's drop of and2_0 (8a32ab2). Its verdict was nevertheless SIGNOFF FAIL, because nothing failed under the pending row of the deck DRC that r50's marker had put there. 69aa55b removes that row and changes no input of any stage, and `signoff run --record` on r52's database at 69aa55b gave SIGNOFF PASS with 29 checks passed, and `signoff run --release` passed as well (runs/r52.rst). Setup is +0.270 ns at ss and hold +0.042 ns at ff, and the scan shift simulation, the four-state reset check, the floorplan check and all ten read-out stall cases pass. The per-layer RC meets both bars on r52's route (5.8% at the median, 13.6% at the 90th percentile, every layer within both). The stage margins' second attempt (69d037e: the clock gates split in the place stage, margins derived on r50) removed the clock-gate copies from the misses, but the place stage needs 1.129 ns of its 0.95 on two predictor flags of stream 10 and the route stage 0.174 ns of its 0.15 on `csa_req_event[2]`, so the row slack_shift stays in signoff/pending and release 1.1 waits for a whole run of the third attempt, which is committed and gave +0.191 ns after the global route's repairs in probe r53 (doc/correlation.rst, section 4.13). Three more draws of the mutant check showed that the default draw's 93% overstates the bench: the second draw caught 73% of all mutants on the release candidate's bench. Seven scenarios and three unit cases added since (8e5ba61) bring the second and third draws to 93% and 90%, but a fourth draw, run afterwards, catches 80% and fails the 85% bar (runs/mutant_draws.rst). Release 1.0 (0572997) was cut at SIGNOFF OPEN (runs/release-1.0.rst), and r47 and r48 gave SIGNOFF PASS on the RTL before the read-out back-pressure change (runs/r47.rst, runs/r48.rst).
 
 ## Targets and results
 
@@ -14,23 +14,23 @@ The following table compares the specification's targets with the latest measure
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at ss, 1.60 V, 100 C, OCV | 75 MHz (13.333 ns), WNS >= 0 at sign-off | sign-off WNS +0.297 ns (met), from u_aligner.issue_state[2] to write_record[78]; +0.318 ns on the extracted route before the ECO rounds; -0.053 ns on the global route after its repairs; +0.27 ns after the clock tree (placement parasitics) (r48, old RTL: +0.079 ns) | r50, 4809352 |
-| Placed timing, trial target | WNS >= -0.67 ns (5% of the period) | +0.47 ns, TNS 0, with the place stage's 0.50 ns margin | r50, 4809352 |
-| Hold, also at ff | >= 0 | sign-off +0.036 ns at ff, +0.117 ns at tt, +0.364 ns at ss, in func and shift mode (r48: +0.054, +0.089, +0.251 ns) | r50, 4809352 |
-| Global routing | no overflow | none after the clock tree and none after the global route stage's repairs | r50, 4809352 |
-| Detailed routing, DRC, LVS | clean | not met: one deck DRC marker (npc.2, an and2_0 abutting an o21ai_1), which the kit set-up now prevents; no router marker, no LVS short and no antenna net after the antenna stage, which took the 41 antenna nets of the ECO rounds to none in two rounds (r48: clean) | r50, 4809352 |
-| APB and scan shift clocks | 25 MHz | constrained at 40 ns; sign-off passes sdc, constrained, exceptions and crossings | r50, 4809352 |
-| Scan | full scan, 8 chains | 16,414 flops in 7 chains of 2,332 or 2,333 on clk and 1 of 88 on pclk; the shift simulation passes on the final netlist | r50, 4809352 |
-| Planned size | about 37,000 placed cells | 98,695 cells after synthesis (92,299 without buffers and ties, within the 111,000 ceiling of the size check), 117,160 placed without fill and taps, of them 10,340 antenna diodes | r50, 4809352 |
-| Outline | 1.5:1 at 48% starting utilization, fixed at freeze | die 2,949.98 x 1,974.72 um and core 2,929.74 x 1,952.96 um, held by the floorplan check; 48.0% at the floorplan, 54.2% with taps and macros at sign-off | r50, 4809352 |
+| Core clock at ss, 1.60 V, 100 C, OCV | 75 MHz (13.333 ns), WNS >= 0 at sign-off | sign-off WNS +0.270 ns (met), from u_predictor.visit[10] to csa_req_event[2]; +0.249 ns on the extracted route before the ECO rounds; +0.072 ns on the global route after its repairs; +0.40 ns after the clock tree (placement parasitics) (r50: +0.297 ns) | r52, 6de1931 |
+| Placed timing, trial target | WNS >= -0.67 ns (5% of the period) | +0.39 ns, TNS 0, with the place stage's 0.95 ns margin | r52, 6de1931 |
+| Hold, also at ff | >= 0 | sign-off +0.042 ns at ff, +0.109 ns at tt, +0.295 ns at ss, in func and shift mode (r50: +0.036, +0.117, +0.364 ns) | r52, 6de1931 |
+| Global routing | no overflow | none after the clock tree and none after the global route stage's repairs | r52, 6de1931 |
+| Detailed routing, DRC, LVS | clean | met: no deck DRC marker, no router marker, no LVS short and no antenna net after the antenna stage, which took the 27 antenna nets of the ECO rounds to none in three rounds (r50: one npc.2 marker) | r52, 6de1931 |
+| APB and scan shift clocks | 25 MHz | constrained at 40 ns; sign-off passes sdc, constrained, exceptions and crossings | r52, 6de1931 |
+| Scan | full scan, 8 chains | 16,414 flops in 7 chains of 2,332 or 2,333 on clk and 1 of 88 on pclk; the shift simulation passes on the final netlist | r52, 6de1931 |
+| Planned size | about 37,000 placed cells | 98,673 cells after synthesis (92,278 without buffers and ties, within the 111,000 ceiling of the size check), 116,853 placed without fill and taps, of them 9,992 antenna diodes | r52, 6de1931 |
+| Outline | 1.5:1 at 48% starting utilization, fixed at freeze | die 2,949.98 x 1,974.72 um and core 2,929.74 x 1,952.96 um, held by the floorplan check; 48.0% at the floorplan, 54.2% with taps and macros at sign-off | r52, 6de1931 |
 | Pin sides, signal layers, chains | west, east, north; met1 to met4 | check_floorplan passes, pins inside the die | CI |
-| CCM block period | <= 22 cycles per 16 bytes | 20.98 | r50, 4809352 |
-| Decrypted payload rate | >= 80 Mb/s | 377.5 Mb/s | r50, 4809352 |
-| Mutants | 85% of all, 70% in control | 93% (28 of 30), 80% (16 of 20); six survivors argued in the specification, section 13.5 | r50, 4809352 |
-| Coverage | 90% of lines and branches | 98.2% of lines, 96.7% of branches | r50, 4809352 |
-| Static IR drop | <= 3% per rail | 0.098% (1.76 mV) on vccd1 and 0.114% (2.05 mV) on vssd1 at 180.3 mW (tt, workload), with met4 strap pairs at 287.36 um | r50, 4809352 |
-| RC correlation | 10% median, 20% at the 90th percentile | met: 5.7% and 13.7% on 12,878 nets over 50 um, every layer within both bars (met3, the highest, 6.4% and 15.1%), with the fit on r48's route that the stages used (doc/correlation.rst, section 2) | r50, 4809352 |
-| Stage setup margins | slack shift inside each margin | not met with the margins derived on r48 (place 0.50, cts 0.55, route 0.05, routed 0.15 ns); the second attempt (split at the place stage, margins 0.95, 0.75, 0.15 and 0.20 ns from r50) waits for a whole run. On r50: place needs 2.081 ns on 50 clock-gate copy enables, which it reads at their gate's own enable before the clock tree splits them, cts 0.681 ns and route 0.075 ns on the configuration read-back (u_regs.local_read), routed 0.107 ns (within); against route.odb the route needs 0.014 ns (doc/correlation.rst, section 4.11) | r50, 4809352 |
+| CCM block period | <= 22 cycles per 16 bytes | 20.98 | r52, 6de1931 |
+| Decrypted payload rate | >= 80 Mb/s | 377.5 Mb/s | r52, 6de1931 |
+| Mutants | 85% of all, 70% in control | default draw 93% (28 of 30) and 80% (16 of 20), six survivors argued in the specification, section 13.5; with the bench of 8e5ba61 the second and third draws give 93% and 90% of all, and the fourth draw 80% of all (fails) and 75% in control (runs/mutant_draws.rst) | r52, 6de1931; draws on 8e5ba61 |
+| Coverage | 90% of lines and branches | 98.2% of lines, 96.7% of branches (98.5% and 97.0% with the bench of 8e5ba61) | r52, 6de1931 |
+| Static IR drop | <= 3% per rail | 0.111% (1.99 mV) on vccd1 and 0.106% (1.91 mV) on vssd1 at 180.5 mW (tt, workload), with met4 strap pairs at 287.36 um | r52, 6de1931 |
+| RC correlation | 10% median, 20% at the 90th percentile | met: 5.8% and 13.6% on 12,660 nets over 50 um, every layer within both bars (met3, the highest, 6.7% and 15.3%), with the fit on r48's route that the stages used (doc/correlation.rst, section 2) | r52, 6de1931 |
+| Stage setup margins | slack shift inside each margin | not met at the second attempt (split at the place stage, margins 0.95, 0.75, 0.15 and 0.20 ns derived on r50): place needs 1.129 ns on u_predictor.priming[10] and need_request[10], route 0.174 ns on csa_req_event[2] (0.195 against route.odb); the clock tree (0.523 ns) and the routed database (0.173 ns) are within. The first attempt needed 2.081, 0.681, 0.075 and 0.107 ns on r50. The third attempt (place 1.45, cts 0.85, route 0.40, routed 0.25 ns, the larger needed figure of r50 and r52 plus their difference) is committed and gave +0.191 ns after the global route's repairs in probe r53 (runs/r53.rst, doc/correlation.rst, section 4.13) | r52, 6de1931; r53 |
 
 `N_STREAMS` is 12, the smallest accepted size, because the first synthesis at 16 streams came to 104,741 cells against the planned 37,000 (runs/r01.rst). The specification carries the corrected size.
 
@@ -59,7 +59,7 @@ The test command is `make ci`, which CI runs through `.ci/run`.
 |---|---|
 | `make ci` | `signoff run` of lock, design, bench, mutants and coverage; the model's self-test; the unit testbenches; the flow through scan stitching with its checks; the floorplan check and its damaged cases; the trace of the undriven read-multiplexer bits (`make check-rdmux`) and its damaged logs; the stamp check (`make check-stamps`) and its damaged cases; the block-name check (`make check-block-names`) and its damaged cases; the DEF splice of the antenna rounds on a small case and its damaged copies (`make check-def-splice`); `signoff run --early` on the stitched database |
 | `make cts`, `make route_global`, `make route`, `make eco`, `make antenna`, `make gds` | Kit set-up, synthesis, floorplan, power grid, global placement, scan stitching, placement with repair, the clock tree, global routing (with no met1 or met3 capacity in the row of each macro's read-port pins, and its repairs while at most `ROUTE_REPAIR_OVERFLOW` tracks overflow), detailed routing, the ECO stage (rounds of extraction, antenna diodes and repair on the routed wires, each followed by a detailed route of the whole block on the kept guides), the antenna rounds (diodes on the nets still over the ratio, whose nets alone are routed again while every other wire is held), and fill with the final views and GDS, in build/linnet_isf |
-| `make views` | The hand-off views of the final database in build/linnet_isf: SPEF and a func-mode Liberty model for each corner, each in a session of its own, and the abstract LEF, beside the finish stage's netlist, GDS and func-mode SDC; the constraints of every mode are constraints/linnet_isf.sdc. Figures that rest on the typical-only SRAM views are estimates. Built on r50's final database from a clean checkout, not committed |
+| `make views` | The hand-off views of the final database in build/linnet_isf: SPEF and a func-mode Liberty model for each corner, each in a session of its own, and the abstract LEF, beside the finish stage's netlist, GDS and func-mode SDC; the constraints of every mode are constraints/linnet_isf.sdc. Figures that rest on the typical-only SRAM views are estimates. Built on r52's final database from a clean checkout, not committed |
 | `make check-stamps` | The stage stamps on dummy inputs: a setting reruns only the stages that read it, and damaged stamp rules fail |
 | `make check-block-names` | The kit set-up and every stage script's files and settings resolved for a second block (tests/cases/block/second_block) on a scratch copy of the flow, with no Linnet-ISF name in them or in the shared scripts' code; copies with one Linnet-ISF name put back (an SDC path, the kit's macro list, the scan chain plan) must fail |
 | `make congestion` | Global-route overflow by street, by band of the middle street and by root signal, with its map; the router's report must add up to the overflow that the stage's log states, and a missing report stands for none only where the log states none (a copy of the log that states one track more must fail) |
