@@ -58,7 +58,7 @@
     "seconds": 20,
     "plusargs": [
       "+test=cis_bidir",
-      "+test=cis_retx",
+      "+test=cis_retx +then=rooms",
       "+test=bis +then=contexts",
       "+test=drift +then=edges +sweep=enables",
       "+test=longft",

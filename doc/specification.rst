@@ -562,6 +562,15 @@ contexts   Six CIS central directions in streams 0, 2, 4, 6, 8 and 10,   16,966
            the flow state that this context wrote. The order turns by
            one stream every subevent and every event, so each of
            contexts 0 to 5 carries bursts 0 to 4.
+rooms      Two BISes in streams 6 and 2, BN 2, IRC 1, PTO 2, NSE 4,      18,932
+           so subevents 2 and 3 of event E carry frame E + 2. During a
+           read-out stall, five frames of stream 6 fill the frame
+           queue, and a claim then closes an open frame and a complete
+           one above it into the queue together. At seven frames, a
+           claim that would close such a pair is refused as a slot
+           overflow and the flush holds both frames. A claim of stream
+           2 then closes a complete frame over its unopened base into
+           the last entry.
 =========  ============================================================  ===========
 
 The drift run plays ``edges`` and ``enables`` after it, each after a fresh reset (``+then=edges +sweep=enables``). ``enables`` is played repeatedly, because the predictor visits stream (cycle mod ``N_STREAMS``) from the core reset on while an APB write lands in step with ``pclk``, so one pass meets the live enable at one phase of the visit only. Before each pass the testbench cuts two open PDUs with a core reset and checks the reset value of every register. It then moves the release and the traffic after it by whole ``clk`` cycles, until the STREAM_EN write has started at every phase of the visit. The run fails if that takes more than 2 x ``N_STREAMS`` passes. The rest of the two cut PDUs arrives back to back after each release, the later capture time first and the other 1,200 cycles behind it. NOW must then read the first capture time plus the cycles since, within 16 cycles, because only the first of the two beats 0 is ahead of ``now`` (Linnet-ISF interface, section 4.3).

@@ -1284,6 +1284,60 @@ def contexts():
     return b
 
 
+def rooms():
+    b = Builder('rooms', 1515, origin=0x3800_0000)
+    a0 = 0x7200
+    scheds = {}
+    for s, aa, shift in ((6, 0x2B74_C91D, 0), (2, 0x5E0B_3A67, 80)):
+        st = b.stream(s, aa, 0, bn=2, nse=4, sub_interval=160, iso=640, anchor=b.origin + 3000 + shift,
+                      event_start=a0, ww=8, max_latency=150)
+        scheds[s] = Schedule(b, st)
+    b.group(0, ALL_CHANNELS)
+    b.pair(1, crc_init=0x3A5C17, irc=1, pto=2)
+    b.pair(3, crc_init=0x47E2B9, irc=1, pto=2)
+    b.enable(1 << 2 | 1 << 6)
+    s6, s2 = scheds[6], scheds[2]
+    a = [a0 + j for j in range(16)]
+
+    # Subevents 2 and 3 of event E carry bursts 0 and 1 of frame E + 2.
+    # Stream 2 opens with a complete a0, which leaves before the stall, and
+    # then sends nothing until a7, so that its flushes leave both entries
+    # unopened.
+    for k in (0, 1):
+        send(b, s2, a[0], k, 2 * a[0] + k, 0, 8, 'ok')
+
+    # Stream 6 fills the stalled frame queue with a1 to a4, flushed with
+    # burst 0 only, and a5, which the claim of a7 closes. The claim of a8
+    # then closes a6 and the complete a7 as a pair into a queue of five.
+    for j in range(1, 6):
+        send(b, s6, a[j], 0, 2 * a[j], 0, 8, 'ok')
+    for k in (0, 1):
+        send(b, s6, a[5], 2 + k, 2 * a[7] + k, 0, 8, 'ok')
+    send(b, s6, a[6], 0, 2 * a[6], 0, 8, 'ok')
+    send(b, s6, a[6], 2, 2 * a[8], 0, 8, 'ok')
+
+    # With seven frames queued, the claim of a10 that would close a8 and the
+    # complete a9 is refused, and the flush of a8 holds both.
+    for k in (0, 1):
+        send(b, s6, a[7], 2 + k, 2 * a[9] + k, 0, 8, 'ok')
+    send(b, s6, a[8], 2, 2 * a[10], 0, 8, 'ok')
+
+    # Stream 2 completes a9 over its unopened base a8, and its claim of a10,
+    # just after the refused one, closes a9 alone into the last entry.
+    for k in (0, 1):
+        send(b, s2, a[7], 2 + k, 2 * a[9] + k, 0, 8, 'ok')
+    send(b, s2, a[8], 2, 2 * a[10], 0, 8, 'ok')
+
+    # Both streams go on once the held frames have moved.
+    for sched in scheds.values():
+        for j in (14, 15):
+            for k in (0, 1):
+                send(b, sched, a[j], k, 2 * a[j] + k, 0, 8, 'ok')
+    b.stall(b.t_of(s6.start(a[1])) - 60, b.t_of(s6.start(a[12])))
+    b.drain = 6000
+    return b
+
+
 SCENARIOS = {
     'cis_bidir': cis_bidir,
     'cis_retx': cis_retx,
@@ -1302,4 +1356,5 @@ SCENARIOS = {
     'reloads': reloads,
     'moves': moves,
     'contexts': contexts,
+    'rooms': rooms,
 }
