@@ -61,7 +61,7 @@
       "+test=cis_retx +then=rooms",
       "+test=bis +then=contexts",
       "+test=drift +then=edges +sweep=enables",
-      "+test=longft",
+      "+test=longft +then=shifts",
       "+test=errors +then=flushes",
       "+test=reconfig +then=reload",
       "+test=bursts +then=queue",

@@ -571,6 +571,13 @@ rooms      Two BISes in streams 6 and 2, BN 2, IRC 1, PTO 2, NSE 4,      18,932
            overflow and the flush holds both frames. A claim of stream
            2 then closes a complete frame over its unopened base into
            the last entry.
+shifts     As flushes, with frame F + 5s at the shared event in stream   10,542
+           s, so that the streams of the flush queue carry different
+           frame numbers. Frame F + 5s + 1 completes in the even
+           streams and in streams 9 and 11 before every stream is
+           disabled, so a lost flush request leaves a frame open in
+           any stream, and a flush that moves a base too far refuses
+           a later burst.
 =========  ============================================================  ===========
 
 The drift run plays ``edges`` and ``enables`` after it, each after a fresh reset (``+then=edges +sweep=enables``). ``enables`` is played repeatedly, because the predictor visits stream (cycle mod ``N_STREAMS``) from the core reset on while an APB write lands in step with ``pclk``, so one pass meets the live enable at one phase of the visit only. Before each pass the testbench cuts two open PDUs with a core reset and checks the reset value of every register. It then moves the release and the traffic after it by whole ``clk`` cycles, until the STREAM_EN write has started at every phase of the visit. The run fails if that takes more than 2 x ``N_STREAMS`` passes. The rest of the two cut PDUs arrives back to back after each release, the later capture time first and the other 1,200 cycles behind it. NOW must then read the first capture time plus the cycles since, within 16 cycles, because only the first of the two beats 0 is ahead of ``now`` (Linnet-ISF interface, section 4.3).

@@ -1338,6 +1338,59 @@ def rooms():
     return b
 
 
+def shifts():
+    b = Builder('shifts', 1616, origin=0x5A00_0000)
+    anchor = b.origin + 4000
+    e0 = 0x1_7300
+    lanes = [[c for c in range(37) if c % 6 == lane] for lane in range(6)]
+    for lane, used in enumerate(lanes):
+        b.group(lane, used)
+
+    # The flushes scenario with its own frame numbers in every stream, so
+    # that a flush request carrying another stream's frame or stream number
+    # closes the wrong frames. Stream s has frame F(s) = e0 + 5 s at the
+    # shared event.
+    scheds = {}
+    for s in range(12):
+        aa = 0x4E50_0000 | (0x6B1 * (s + 9)) & 0xFFFF00 | 0x3C ^ s
+        st = b.stream(s, aa, 0, bn=2, nse=2, sub_interval=400, iso=2000, anchor=anchor, event_start=e0 + 5 * s,
+                      ww=60, max_latency=150, group=s // 2, used=lanes[s // 2])
+        scheds[s] = Schedule(b, st)
+    for p in range(6):
+        b.pair(p, crc_init=0x0B0C0D * (p + 5) & 0xFFFFFF, irc=1)
+    b.enable(0xFFF)
+    b.foreign_pdu(300, 37, 4)
+
+    def short(s, step, se, latency=None):
+        sched = scheds[s]
+        event = e0 + 5 * s + step
+        body = make_body(0, b'', sched.st.crc_init)
+        b.add_pdu(sched.st.aa, sched.start(event, se), sched.channel(event, se), body, latency=latency,
+                  note=f'stream {s} event {event} se {se}', counter=event * 2 + se)
+
+    # F(s) of streams 0 to 7 has burst 0 only and waits for its flush.
+    for s in range(8):
+        short(s, 0, 0, latency=80 + 40 * (s % 2))
+
+    # The claims of F(s) + 1 of the even streams hold the lane during the
+    # flush requests, as in the flushes scenario, so the flush queue fills.
+    # F(s) + 1 of the even streams and of streams 9 and 11 then completes.
+    # A lost flush leaves F(s) or F(s) + 1 open, and a flush that moves the
+    # base past F(s) + 1 refuses its later burst.
+    short(11, 1, 0, latency=94)
+    for s in range(0, 12, 2):
+        short(s, 1, 0, latency=104)
+    short(9, 1, 0, latency=150)
+    for s in range(0, 12, 2):
+        short(s, 1, 1)
+    short(9, 1, 1, latency=140)
+    short(11, 1, 1, latency=120)
+
+    b.live_write(b.t_of(scheds[0].start(e0 + 1, 1)) + 700, 0x010, 0)
+    b.drain = 4000
+    return b
+
+
 SCENARIOS = {
     'cis_bidir': cis_bidir,
     'cis_retx': cis_retx,
@@ -1357,4 +1410,5 @@ SCENARIOS = {
     'moves': moves,
     'contexts': contexts,
     'rooms': rooms,
+    'shifts': shifts,
 }
