@@ -582,7 +582,7 @@ shifts     As flushes, with frame F + 5s at the shared event in stream   10,542
 
 The drift run plays ``edges`` and ``enables`` after it, each after a fresh reset (``+then=edges +sweep=enables``). ``enables`` is played repeatedly, because the predictor visits stream (cycle mod ``N_STREAMS``) from the core reset on while an APB write lands in step with ``pclk``, so one pass meets the live enable at one phase of the visit only. Before each pass the testbench cuts two open PDUs with a core reset and checks the reset value of every register. It then moves the release and the traffic after it by whole ``clk`` cycles, until the STREAM_EN write has started at every phase of the visit. The run fails if that takes more than 2 x ``N_STREAMS`` passes. The rest of the two cut PDUs arrives back to back after each release, the later capture time first and the other 1,200 cycles behind it. NOW must then read the first capture time plus the cycles since, within 16 cycles, because only the first of the two beats 0 is ahead of ``now`` (Linnet-ISF interface, section 4.3).
 
-The backpressure runs play ``reloads`` and ``moves`` after a fresh reset (``+then=reloads`` after ``cis_bidir``, ``+then=moves`` after ``workload``). A scenario played after a fresh reset drives ``m_axis_tready`` from its own stall records alone, without the random back-pressure of the run. The file order.txt of a scenario lists held frames whose order across streams the testbench checks, and the generator writes it for ``moves``.
+The backpressure runs play ``reloads`` and ``moves`` after a fresh reset (``+then=reloads`` after ``cis_bidir``, ``+then=moves`` after ``workload``). The cis_retx and longft runs play ``rooms`` and ``shifts`` after a fresh reset in the same way (``+then=rooms`` and ``+then=shifts``). A scenario played after a fresh reset drives ``m_axis_tready`` from its own stall records alone, without the random back-pressure of the run. The file order.txt of a scenario lists held frames whose order across streams the testbench checks, and the generator writes it for ``moves``.
 
 13.4 Timing rules of the vectors
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -758,6 +758,20 @@ No.  Mutation                                               Why no port activity
                                                             test, case context_full, fills all eight contexts with eight
                                                             pairs at 24 streams and checks that the PDU of a ninth pair
                                                             is counted as a slot overflow and not claimed.
+===  =====================================================  ==============================================================
+
+The fourth draw of the check (``--seed 4``) leaves the mutant in the following table, which no stimulus within this specification can show at the ports. The number is that of the fourth draw.
+
+===  =====================================================  ==============================================================
+No.  Mutation                                               Why no port activity within the specification shows it
+===  =====================================================  ==============================================================
+0    The reload pick made while a reload runs takes the     This is the pick that follows a running reload, and mutant 20
+     highest pending stream, not the lowest                 of the third draw changes the other one. The select and the
+     (isf_aligner.sv)                                       stream number move together, so only the order of three or
+                                                            more reloads pending together changes, and they still run in
+                                                            consecutive cycles. The argument for mutant 20 of the third
+                                                            draw applies unchanged. It changes no specified output of the
+                                                            aligner, so no unit test covers it.
 ===  =====================================================  ==============================================================
 
 13.6 Read-out stall cases
