@@ -600,7 +600,7 @@ The generator keeps the following rules, so that freedom in the implementation's
 13.5 Surviving mutants
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The mutant check leaves six mutants that no stimulus within this specification can show at the ports, and it sets mutant 2 aside, whose argument the table keeps. Every bench run passes with each of them. The numbers are those of the check's default draw.
+The mutant check leaves five mutants that no stimulus within this specification can show at the ports, and it sets mutant 2 aside, whose argument the table keeps. Every bench run passes with each of them. The numbers are those of the check's default draw.
 
 ===  =====================================================  ==============================================================
 No.  Mutation                                               Why no port activity within the specification shows it
@@ -644,17 +644,6 @@ No.  Mutation                                               Why no port activity
                                                             aligner unit test, case after, moves a flush across a good
                                                             result cycle by cycle and checks the frames that follow and
                                                             the free slot count.
-101  A claim for a stream that is not open also sets        A stream is not open after a reset or a reload. The reload
-     ``close_base`` (isf_aligner.sv)                        closes both entries, so neither holds an open frame, and their
-                                                            pending slots already carry the discard flag. Held entries are
-                                                            masked out of the close. The extra close therefore clears bits
-                                                            that are already clear, enters and holds no frame because that
-                                                            needs an open entry, and marks no slot, since the slot claimed
-                                                            in the same write is still free in the slot table. The discard
-                                                            term that it adds for the next slot event matches no live slot
-                                                            of the stream, whose only one is the slot just claimed, which
-                                                            reports after its end of PDU. It changes no output of the
-                                                            aligner, so no unit test covers it.
 102  The access fields are reloaded from the hold           The hold registers change only when a new access opens, which
      registers in every cycle but the one that takes the    needs ``pready``, which needs the core's acknowledge, or after
      access (isf_regs.sv)                                   ``presetn``, which gives the same timing as mutant 10.
