@@ -696,10 +696,50 @@ module tb_predictor;
     finish_scenario("long interval", 35);
   endtask
 
+  // Four streams, one of them reloaded with its channel request out. The
+  // answer to that request is dropped, and every later answer must fill the
+  // stream's channel again, so its windows keep opening with one.
+  task automatic scenario_discard();
+    int reloads_before;
+
+    reset_device();
+    ready_percent = 100;
+    reloads_before = reload_count;
+
+    for (int s = 0; s < 4; s++) begin
+      nse[s]          = 2;
+      sub_interval[s] = 300 + 17 * s;
+      event_gap[s]    = 700 + 23 * s;
+      max_latency[s]  = 40;
+      ww[s]           = 20;
+      kind[s]         = s % 3;
+      ft[s]           = 2;
+      anchor[s]       = 32'd2000 + 32'(100 * s);
+      event_start[s]  = 39'(10 * s);
+    end
+
+    now = 32'd1000;
+    now_valid = 1'b1;
+    cycles(1);
+    load_request[3:0] = 4'hF;
+
+    cycles(5000);
+    reload_stream = 5'd2;
+    reload_anchor = now + 32'd1000;
+    reload_armed = 1'b1;
+
+    cycles(20000);
+    if (reload_count != reloads_before + 1) begin
+      fail("reload with a request out did not happen");
+    end
+    finish_scenario("discard", 10);
+  endtask
+
   initial begin
     scenario_schedule();
     scenario_drift();
     scenario_long_interval();
+    scenario_discard();
 
     if (errors == 0) begin
       $display("PASS predictor N_STREAMS=%0d", N_STREAMS);
