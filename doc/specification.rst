@@ -744,6 +744,57 @@ No.  Mutation                                               Why no port activity
                                                             is counted as a slot overflow and not claimed.
 ===  =====================================================  ==============================================================
 
+The fourth draw of the check (``--seed 4``) leaves the mutants in the following table, which no stimulus within this specification can show at the ports. The numbers are those of that draw.
+
+===  =====================================================  ==============================================================
+No.  Mutation                                               Why no port activity within the specification shows it
+===  =====================================================  ==============================================================
+3    Bit 1 of the partial product ``partial_low`` is stuck  The index product adds ``partial_middle`` two bits up and
+     at 0 (isf_csa2.sv)                                     ``partial_high`` four bits up, so its two lowest bits are
+                                                            those of ``partial_low`` and carry nothing into bit 2. Only
+                                                            bits 21 to 16 of the product are used, as the scaled index, so
+                                                            no channel identifier, counter or channel map gives a
+                                                            different channel. No unit test can show it either, since no
+                                                            output of ``isf_csa2`` changes.
+8    ``discard`` keeps its value when the answer arrives,   ``discard`` is set only by a load of a stream whose channel
+     so once set it stays set until the next load           request is out. A load needs a STREAM_EN write that clears the
+     (isf_predictor.sv)                                     stream's bit and a later one that sets it. The stream makes no
+                                                            request once the first write has executed, and the answer to
+                                                            its last request arrives 16 core cycles after the request, so
+                                                            the load would have to come within 15 core cycles of the first
+                                                            write. Between the two writes lie the acknowledge through the
+                                                            two-stage ``pclk`` synchronizer, ``pready``, the setup and
+                                                            access phases of the second write, its request and the
+                                                            two-stage ``clk`` synchronizer, at least 6 ``pclk`` and 5
+                                                            ``clk`` cycles (307 ns, 23 core cycles). An APB reset only
+                                                            lengthens this, as the row of mutant 10 of the default draw
+                                                            shows, and a core reset clears the request. The mutant needs a
+                                                            ``pclk`` of about 45 MHz. The predictor unit test, case
+                                                            discard, reloads a stream with its request out and checks that
+                                                            its later windows open with their channels.
+10   The clock gate of loop register word 7 of stream 11    As for mutant 12 of the third draw, the word takes its write
+     (bits 38 to 32 of ``event_start``) takes ``clk``       at the falling edge in the middle of the execute step, with
+     inverted (isf_regs.sv)                                 the same data. The read-back register then gives the new value
+                                                            in the response of the write itself, whose ``prdata`` is
+                                                            undefined. The only other reader is the window load of the
+                                                            predictor, in the cycle after a STREAM_EN write, which
+                                                            executes at least 23 core cycles after any earlier access (row
+                                                            of mutant 8). The APB unit test, case word_edges, writes every
+                                                            word of all 16 streams, this word included, and fails with
+                                                            this mutant.
+101  ``p0_read_q`` of the group table's wrapper is stuck    Port 0 of the group table serves only APB accesses to
+     at 1, so the wrapper takes the port-0 output of the    TBL_GROUP. The data of a read reaches the wrapper's output at
+     macro in every cycle (isf_sram_256x32.sv)              the third edge after the request, and the response register of
+                                                            ``isf_apb`` takes it at the next edge, at which the mutated
+                                                            wrapper still holds it. Every read therefore returns the same
+                                                            value. Between reads the output follows the macro's undefined
+                                                            output, which only the response of a write carries, and
+                                                            ``prdata`` of a write is defined neither by APB3 nor by the
+                                                            Linnet-ISF interface. The SRAM wrapper unit test checks the
+                                                            read data of both ports in every cycle between reads and fails
+                                                            with this mutant.
+===  =====================================================  ==============================================================
+
 13.6 Read-out stall cases
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
