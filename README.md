@@ -6,7 +6,7 @@ Linnet-ISF is the LE Audio isochronous stream follower of a wideband Bluetooth p
 
 The picture shows the GDS of run r52, with met1 blue, met2 red, met3 green, met4 yellow and met5 grey. The eight SRAM macros stand in two rows with the logic in the street between them. The per-stream registers and stream selects in the west half of the street are held to a lower density, so that their wiring fits, and the met4 straps stand in pairs 287 um apart, with one pair in each edge gap and in the channel between the two middle payload banks.
 
-**Sign-off: SIGNOFF PASS on the database of run r52. The project's own check of the stage margins (requirements item 7) still misses on three endpoints at its second attempt, so release 1.1 is not cut.** Run r52, the whole flow of 6de1931 in one `make signoff SIGNOFF_FLAGS=--record` from a clean clone into an empty build folder at the 8 threads that flow/settings.mk pins, with nothing changed while it ran, passed every check of the sign-off and found no deck DRC marker, which confirms the kit set-up's drop of and2_0 (8a32ab2). Its verdict was nevertheless SIGNOFF FAIL, because nothing failed under the pending row of the deck DRC that r50's marker had put there. 69aa55b removes that row and changes no input of any stage, and `signoff run --record` on r52's database at 69aa55b gave SIGNOFF PASS with 29 checks passed, and `signoff run --release` passed as well (runs/r52.rst). Setup is +0.270 ns at ss and hold +0.042 ns at ff, and the scan shift simulation, the four-state reset check, the floorplan check and all ten read-out stall cases pass. The per-layer RC meets both bars on r52's route (5.8% at the median, 13.6% at the 90th percentile, every layer within both). The stage margins' second attempt (69d037e: the clock gates split in the place stage, margins derived on r50) removed the clock-gate copies from the misses, but the place stage needs 1.129 ns of its 0.95 on two predictor flags of stream 10 and the route stage 0.174 ns of its 0.15 on `csa_req_event[2]`, so the row slack_shift stays in signoff/pending and release 1.1 waits for a whole run of the third attempt, which is committed and gave +0.191 ns after the global route's repairs in probe r53 (doc/correlation.rst, section 4.13). Three more draws of the mutant check showed that the default draw's 93% overstates the bench: the second draw caught 73% of all mutants on the release candidate's bench. Seven scenarios and three unit cases added since (8e5ba61) bring the second and third draws to 93% and 90%, but a fourth draw, run afterwards, catches 80% and fails the 85% bar (runs/mutant_draws.rst). Release 1.0 (0572997) was cut at SIGNOFF OPEN (runs/release-1.0.rst), and r47 and r48 gave SIGNOFF PASS on the RTL before the read-out back-pressure change (runs/r47.rst, runs/r48.rst).
+**Sign-off: SIGNOFF PASS on the database of run r52. The project's own check of the stage margins (requirements item 7) still misses on three endpoints at its second attempt, so release 1.1 is not cut.** Run r52, the whole flow of 6de1931 in one `make signoff SIGNOFF_FLAGS=--record` from a clean clone into an empty build folder at the 8 threads that flow/settings.mk pins, with nothing changed while it ran, passed every check of the sign-off and found no deck DRC marker, which confirms the kit set-up's drop of and2_0 (8a32ab2). Its verdict was nevertheless SIGNOFF FAIL, because nothing failed under the pending row of the deck DRC that r50's marker had put there. 69aa55b removes that row and changes no input of any stage, and `signoff run --record` on r52's database at 69aa55b gave SIGNOFF PASS with 29 checks passed, and `signoff run --release` passed as well (runs/r52.rst). Setup is +0.270 ns at ss and hold +0.042 ns at ff, and the scan shift simulation, the four-state reset check, the floorplan check and all ten read-out stall cases pass. The per-layer RC meets both bars on r52's route (5.8% at the median, 13.6% at the 90th percentile, every layer within both). The stage margins' second attempt (69d037e: the clock gates split in the place stage, margins derived on r50) removed the clock-gate copies from the misses, but the place stage needs 1.129 ns of its 0.95 on two predictor flags of stream 10 and the route stage 0.174 ns of its 0.15 on `csa_req_event[2]`, so the row slack_shift stays in signoff/pending and release 1.1 waits for a whole run of the third attempt, which is committed and gave +0.191 ns after the global route's repairs in probe r53 (doc/correlation.rst, section 4.13). Four more draws of the mutant check showed that the default draw's 93% overstated the bench: the second draw caught 73% of all mutants on the release candidate's bench. Nine scenarios and five unit tests or cases added since, each for the survivors of one draw, bring the second to fourth draws to 93%, 90% and 87%, and the fifth draw, run only on the final bench, to 87% of all and 75% in control, both above their bars (runs/mutant_draws.rst). Release 1.0 (0572997) was cut at SIGNOFF OPEN (runs/release-1.0.rst), and r47 and r48 gave SIGNOFF PASS on the RTL before the read-out back-pressure change (runs/r47.rst, runs/r48.rst).
 
 ## Targets and results
 
@@ -26,8 +26,8 @@ The following table compares the specification's targets with the latest measure
 | Pin sides, signal layers, chains | west, east, north; met1 to met4 | check_floorplan passes, pins inside the die | CI |
 | CCM block period | <= 22 cycles per 16 bytes | 20.98 | r52, 6de1931 |
 | Decrypted payload rate | >= 80 Mb/s | 377.5 Mb/s | r52, 6de1931 |
-| Mutants | 85% of all, 70% in control | default draw 93% (28 of 30) and 80% (16 of 20), six survivors argued in the specification, section 13.5; with the bench of 8e5ba61 the second and third draws give 93% and 90% of all, and the fourth draw 80% of all (fails) and 75% in control (runs/mutant_draws.rst) | r52, 6de1931; draws on 8e5ba61 |
-| Coverage | 90% of lines and branches | 98.2% of lines, 96.7% of branches (98.5% and 97.0% with the bench of 8e5ba61) | r52, 6de1931 |
+| Mutants | 85% of all, 70% in control | default draw 93% (28 of 30) and 80% (16 of 20), six survivors argued in the specification, section 13.5; with the bench of 3fec51f the default draw gives 93% and 85% (one argument found wrong, its mutant now caught), the second to fourth draws 93%, 90% and 87% of all, and the fifth, held out, 87% and 75% (runs/mutant_draws.rst) | r52, 6de1931; draws on 3fec51f |
+| Coverage | 90% of lines and branches | 98.2% of lines, 96.7% of branches (99.4% and 98.1% with the bench of 3fec51f) | r52, 6de1931 |
 | Static IR drop | <= 3% per rail | 0.111% (1.99 mV) on vccd1 and 0.106% (1.91 mV) on vssd1 at 180.5 mW (tt, workload), with met4 strap pairs at 287.36 um | r52, 6de1931 |
 | RC correlation | 10% median, 20% at the 90th percentile | met: 5.8% and 13.6% on 12,660 nets over 50 um, every layer within both bars (met3, the highest, 6.7% and 15.3%), with the fit on r48's route that the stages used (doc/correlation.rst, section 2) | r52, 6de1931 |
 | Stage setup margins | slack shift inside each margin | not met at the second attempt (split at the place stage, margins 0.95, 0.75, 0.15 and 0.20 ns derived on r50): place needs 1.129 ns on u_predictor.priming[10] and need_request[10], route 0.174 ns on csa_req_event[2] (0.195 against route.odb); the clock tree (0.523 ns) and the routed database (0.173 ns) are within. The first attempt needed 2.081, 0.681, 0.075 and 0.107 ns on r50. The third attempt (place 1.45, cts 0.85, route 0.40, routed 0.25 ns, the larger needed figure of r50 and r52 plus their difference) is committed and gave +0.191 ns after the global route's repairs in probe r53 (runs/r53.rst, doc/correlation.rst, section 4.13) | r52, 6de1931; r53 |
