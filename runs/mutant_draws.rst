@@ -54,4 +54,4 @@ The fifth draw was run only on the final testbench, which was not written for it
 
 Scenario flushes catches second-draw mutant 25 only if the predictor's visit phase at its start lets the lost flush requests fall on streams with open frames. By count, 3 of the 12 phases would miss it. Every run that it was tried after caught it, but no run sweeps the phase. Scenario shifts catches fourth-draw mutants 28 and 96 after each of three different runs.
 
-The testbench after 6de1931 has not run in a whole ``make signoff``. On r52's synthesized and final netlists, ``signoff run --only bench,gatesim`` passed with the testbench of 69d24a9 (16 and 24 items); the scenarios rooms and shifts came later and have run on the RTL only.
+The testbench after 6de1931 has not run in a whole ``make signoff``. On r52's synthesized and final netlists, ``signoff run --only bench,gatesim`` passed with the testbench of 69d24a9 and again with that of ad5c365, which has every scenario above (16 and 24 items each).
