@@ -358,8 +358,8 @@ routed  0.107 (``cw_data[7]``)              0.15    0.20
 
 The place figure is the largest shift among r50's 200 worst endpoints that the place stage reads at their own name. Probe r51b ran the same commit with the new margins to the global route: +0.39 ns after placement and +0.40 ns after the clock tree (estimates), +0.072 ns after the global route's repairs with no overflow, and 115,694 cells (r51a: 115,580). The next whole run confirms or rejects these margins with ``make slack-shift``.
 
-4.13 Shifts on r52 and the third attempt
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+4.13 Shifts on r52 and the third attempt, confirmed on r54
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 r52 is the first whole run with the margins of section 4.12. Its needed figures are given in ns in the following table (runs/r52.rst, section 4).
 
@@ -386,7 +386,19 @@ route   0.075 (0.014)       0.174 (0.195)       0.181       0.15    0.40
 routed  0.107               0.173               0.066       0.20    0.25
 ======  ==================  ==================  ==========  ======  ======
 
-Route figures in parentheses are those against route.odb, and the route stage takes the larger of its two comparisons and their larger difference. Probe r53 ran r52's scan-stitched database, which no margin reads, through the place stage, the clock tree and the global route with these margins (runs/r53.rst). The place stage gave +0.88 ns (r52: +0.39 ns), the clock tree +0.69 ns after its repair (r52: +0.40 ns), and the global route +0.191 ns after its repairs (r52: +0.072 ns) with no overflow and 198 cells more. The next whole run confirms or rejects these margins with ``make slack-shift``, and it is the last attempt that the requirements allow before the row stays listed with its best figure.
+Route figures in parentheses are those against route.odb, and the route stage takes the larger of its two comparisons and their larger difference. Probe r53 ran r52's scan-stitched database, which no margin reads, through the place stage, the clock tree and the global route with these margins (runs/r53.rst). The place stage gave +0.88 ns (r52: +0.39 ns), the clock tree +0.69 ns after its repair (r52: +0.40 ns), and the global route +0.191 ns after its repairs (r52: +0.072 ns) with no overflow and 198 cells more. Run r54, the next whole run, confirmed them. Its needed figures are given in ns in the following table (runs/r54.rst, section 4).
+
+======  ======  ===============  ================
+Stage   Margin  Against          Against
+                sign-off         route.odb
+======  ======  ===============  ================
+place   1.45    1.283            .
+cts     0.85    0.481            0.522
+route   0.40    0.126            0.000
+routed  0.25    0.222            .
+======  ======  ===============  ================
+
+Every stage is within its margin. The place stage's figure rose by 0.15 ns from r52 and the routed one by 0.05 ns, so the headroom of the third attempt was used in part.
 
 5 Open items
 ------------
@@ -396,8 +408,8 @@ The items that remain open are listed in the following table.
 ==========================  =========================================================================================
 Item                        State
 ==========================  =========================================================================================
-RC of the stages            Met on the routes of r50 and r52 with the fit on r48's route (r52: 5.8%, 13.6%, every
-                            layer within both bars, section 2).
+RC of the stages            Met on the routes of r50, r52 and r54 with the fit on r48's route, and on every net over
+                            50 um of r54's final route (5.3%, 12.9%, every layer within both bars, section 1.2).
 Clean route                 r48's global route leaves no overflow and its detailed route no violation (r38: 2 tracks).
 Nets on macros              The committed file overestimates them by 13.8% at the median on r27, and the cause is not
                             traced.
@@ -405,10 +417,8 @@ met3 on the final route     19.4% at the 90th percentile on r27's first ECO roun
                             r30's route.
 Per-layer resistance        Not measurable, because OpenRCX folds vias into the wire segments. Net resistance is judged.
 Nets kept out of the fit    rc_fit.py does not report their error, and section 3 was computed outside the make targets.
-Stage margins               Missed on r50 with the margins of r48 (section 4.11) and on r52 with those of r50 (place
-                            1.129 and route 0.174 ns needed, section 4.13). Third attempt committed: the margins over
-                            both runs with their difference as headroom (place 1.45, cts 0.85, route 0.40, routed
-                            0.25 ns), judged at the global route only.
+Stage margins               Met on r54 at the third attempt (place 1.283 of 1.45, cts 0.481 of 0.85, route 0.126 of
+                            0.40, routed 0.222 of 0.25 ns, section 4.13), after misses on r50 and r52.
 Place dump                  From r51 on the place stage creates the clock-gate copies, and its dump holds their own
                             endpoints. r50 and earlier read each copy at its gate's own enable.
 SDC modes                   The stage dumps time the flow mode and sign-off the func mode.

@@ -173,7 +173,7 @@ met3   0.2392       0.2322        0.2260       0.2370        6.2%, 20.0% (fails)
 met4   0.1914       0.2322        0.1896       0.2357        5.6%, 12.7%            5.7%, 12.5%
 =====  ===========  ============  ===========  ============  =====================  =====================
 
-The fit that it replaced, made on r15's route, passed on the routes of r27 and r30 and missed the 20% bar at the 90th percentile on later ones (r48: 20.9%, met2 and met3 over). On the routes of r50 and r52, the first whole runs whose stages use it, it meets both bars (r52: 5.8% at the median and 13.6% at the 90th percentile over 12,660 nets, every layer within both). The table rests on the wiring of Linnet-ISF. A new block runs ``make rc-fit`` and ``make rc-check`` on its first routed database.
+The fit that it replaced, made on r15's route, passed on the routes of r27 and r30 and missed the 20% bar at the 90th percentile on later ones (r48: 20.9%, met2 and met3 over). On the routes of r50, r52 and r54, the first whole runs whose stages use it, it meets both bars, and on every net over 50 um of r54's final route it gives 5.3% at the median and 12.9% at the 90th percentile over 19,656 nets, every layer within both. The table rests on the wiring of Linnet-ISF. A new block runs ``make rc-fit`` and ``make rc-check`` on its first routed database.
 
 5.2 Stage margins
 ~~~~~~~~~~~~~~~~~
@@ -189,7 +189,7 @@ Route       ``ROUTE_SETUP_MARGIN``  0.075, 0.195      0.40    ``csa_req_event[2]
 Routed      ``ECO_SETUP_MARGIN``    0.107, 0.173      0.25    ``csa_req_event[2]``
 ==========  ======================  ================  ======  ==========================================
 
-They were judged at the global route only (probe r53), and the next whole run confirms or rejects them with ``make slack-shift``. A new block derives its own margins from its first two whole runs. No run has measured the slew, capacitance and hold margins.
+Run r54 confirmed them: it needed 1.283, 0.481, 0.126 and 0.222 ns. A new block derives its own margins from its first two whole runs. No run has measured the slew, capacitance and hold margins.
 
 6 What a new block supplies
 ---------------------------

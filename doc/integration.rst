@@ -76,12 +76,12 @@ The Liberty views give a maximum transition of 0.04 ns on every macro input pin,
 
 The block has one supply pair (VPWR and VGND for the cells, vccd1 and vssd1 for the macros, all at the same rails). The grid uses horizontal met5 straps that cross the macros and reach the macro rings by via4, and vertical met4 straps in pairs 10 um apart at a pitch of 287.36 um, one pair in each edge gap and in the wide channel between the payload banks. It is fed where the chip's met5 rails enter at the west and east edges, so the chip grid must provide met5 rails at both edges at the block's strap pitch.
 
-Static IR drop within the block is held to 3% of the supply per rail, assuming 6 mW per SRAM macro (3.3 mA at 1.8 V, 27 mA for all eight). In run r52 the drop was 0.111% (1.99 mV) on vccd1 and 0.106% (1.91 mV) on vssd1 at 180.5 mW (tt, the workload test), fed at every met5 block pin. A chip that adds its own drop must share the 3% between the levels, because the drops add.
+Static IR drop within the block is held to 3% of the supply per rail, assuming 6 mW per SRAM macro (3.3 mA at 1.8 V, 27 mA for all eight). In run r54 the drop was 0.110% (1.98 mV) on vccd1 and 0.104% (1.88 mV) on vssd1 at 177.8 mW (tt, the workload test), fed at every met5 block pin. A chip that adds its own drop must share the 3% between the levels, because the drops add.
 
 8 Test
 ------
 
-All flops are scan flops in eight chains, seven on ``clk`` and one on ``pclk``, so no chain crosses a clock. ``scan_in[i]`` and ``scan_out[i]`` are the ends of chain i. In shift mode ``test_mode`` and ``scan_en`` are high, both clocks run at 25 MHz, and every clock gate is open. Chains are stitched in placement order after placement, so their lengths belong to a layout. Those of run r52 are given in the following table.
+All flops are scan flops in eight chains, seven on ``clk`` and one on ``pclk``, so no chain crosses a clock. ``scan_in[i]`` and ``scan_out[i]`` are the ends of chain i. In shift mode ``test_mode`` and ``scan_en`` are high, both clocks run at 25 MHz, and every clock gate is open. Chains are stitched in placement order after placement, so their lengths belong to a layout. Those of run r54 are given in the following table.
 
 =======  =====  =====================
 Chain    Clock  Flops
@@ -91,4 +91,4 @@ Chain    Clock  Flops
 7        pclk   88
 =======  =====  =====================
 
-A full load therefore takes 2,333 shift cycles for the 16,414 flops of run r52. Outside scan mode ``scan_en`` and ``test_mode`` must be held low, as the functional timing assumes.
+A full load therefore takes 2,333 shift cycles for the 16,414 flops of run r54. Outside scan mode ``scan_en`` and ``test_mode`` must be held low, as the functional timing assumes.

@@ -2,11 +2,13 @@
 
 Linnet-ISF is the LE Audio isochronous stream follower of a wideband Bluetooth protocol analyzer. It takes the PDUs that the analyzer's 40-channel demodulator bank captures, matches them to the tracked connected and broadcast isochronous streams, predicts each stream's schedule and channel, checks CRC-24, decrypts and authenticates the payloads with AES-CCM, drops retransmitted copies and emits one frame per stream and event on a 64-bit AXI4-Stream. It is one flat block, `linnet_isf`, on sky130hd with eight SRAM macros, a 75 MHz core clock and an APB3 port at 25 MHz. The specification is in doc/.
 
-![Routed layout of linnet_isf](runs/r52/layout.png)
+![Routed layout of linnet_isf](runs/r54/layout.png)
 
-The picture shows the GDS of run r52, with met1 blue, met2 red, met3 green, met4 yellow and met5 grey. The eight SRAM macros stand in two rows with the logic in the street between them. The per-stream registers and stream selects in the west half of the street are held to a lower density, so that their wiring fits, and the met4 straps stand in pairs 287 um apart, with one pair in each edge gap and in the channel between the two middle payload banks.
+The picture shows the GDS of run r54, with met1 blue, met2 red, met3 green, met4 yellow and met5 grey. The eight SRAM macros stand in two rows with the logic in the street between them. The per-stream registers and stream selects in the west half of the street are held to a lower density, so that their wiring fits, and the met4 straps stand in pairs 287 um apart, with one pair in each edge gap and in the channel between the two middle payload banks.
 
-**Sign-off: SIGNOFF PASS on the database of run r52. The project's own check of the stage margins (requirements item 7) still misses on three endpoints at its second attempt, so release 1.1 is not cut.** Run r52, the whole flow of 6de1931 in one `make signoff SIGNOFF_FLAGS=--record` from a clean clone into an empty build folder at the 8 threads that flow/settings.mk pins, with nothing changed while it ran, passed every check of the sign-off and found no deck DRC marker, which confirms the kit set-up's drop of and2_0 (8a32ab2). Its verdict was nevertheless SIGNOFF FAIL, because nothing failed under the pending row of the deck DRC that r50's marker had put there. 69aa55b removes that row and changes no input of any stage, and `signoff run --record` on r52's database at 69aa55b gave SIGNOFF PASS with 29 checks passed, and `signoff run --release` passed as well (runs/r52.rst). Setup is +0.270 ns at ss and hold +0.042 ns at ff, and the scan shift simulation, the four-state reset check, the floorplan check and all ten read-out stall cases pass. The per-layer RC meets both bars on r52's route (5.8% at the median, 13.6% at the 90th percentile, every layer within both). The stage margins' second attempt (69d037e: the clock gates split in the place stage, margins derived on r50) removed the clock-gate copies from the misses, but the place stage needs 1.129 ns of its 0.95 on two predictor flags of stream 10 and the route stage 0.174 ns of its 0.15 on `csa_req_event[2]`, so the row slack_shift stays in signoff/pending and release 1.1 waits for a whole run of the third attempt, which is committed and gave +0.191 ns after the global route's repairs in probe r53 (doc/correlation.rst, section 4.13). Four more draws of the mutant check showed that the default draw's 93% overstated the bench: the second draw caught 73% of all mutants on the release candidate's bench. Nine scenarios and five unit tests or cases added since, each for the survivors of one draw, bring the second to fourth draws to 93%, 90% and 87%, and the fifth draw, run only on the final bench, to 87% of all and 75% in control, both above their bars (runs/mutant_draws.rst). Release 1.0 (0572997) was cut at SIGNOFF OPEN (runs/release-1.0.rst), and r47 and r48 gave SIGNOFF PASS on the RTL before the read-out back-pressure change (runs/r47.rst, runs/r48.rst).
+**Sign-off: release 1.1 is ad6ce46, the design of 2fd83bc laid out by run r54, with SIGNOFF PASS and `signoff run --release` passing on r54's database (runs/release-1.1.rst). The RTL repairs that followed it are in main and have not yet been laid out by a whole run, so no figure below is of them.** Run r54, the whole flow of 2fd83bc in one `make signoff SIGNOFF_FLAGS=--record` from a clean clone into an empty build folder at the 8 threads that flow/settings.mk pins, with nothing changed while it ran, passed all 29 checks of the sign-off with no deck DRC marker, and the scan shift simulation, the four-state reset check, the floorplan check and all ten read-out stall cases passed (runs/r54.rst). Setup is +0.390 ns at ss and hold +0.054 ns at ff. The stage margins of the third attempt hold on r54 (place 1.283 of 1.45 ns, cts 0.481 of 0.85, route 0.126 of 0.40, routed 0.222 of 0.25), so the row slack_shift has left signoff/pending. The per-layer RC meets both bars on every net over 50 um of r54's final route (5.3% at the median and 12.9% at the 90th percentile over 19,656 nets). The project's check of the SRAM address and mask pins at 0.5 ns, which sign-off holds only to the SDC's 1.5 ns, misses at ss on r54: one pin, `u_pay2.u_macro/addr1[3]`, has 0.666 ns behind a buf_6 that the second ECO round inserted, and the row macro_pin_slew stands in signoff/pending with its cause (runs/r54.rst, section 5). Release 1.0 (0572997) was cut at SIGNOFF OPEN (runs/release-1.0.rst).
+
+Since 2fd83bc, main repairs the following in its RTL, each with a test that fails on the RTL before it: a missed or stall-refused CIS payload no longer shifts the numbering of the later ones (specification 7.2: the acknowledgement count from the peer's NESN, and a CRC check of a PDU refused as a slot overflow); a BIS pre-transmitted copy three or more frames ahead no longer closes frames that still wait for their own copies, and IRC and PTO take 1 to 15 and 0 to 15 (specification 9.2, interface 6.6); payloads of 249 to 255 bytes leave with their 32 payload beats; channel requests are served round robin one window ahead, with a bound on the wait and the limits it sets on max_latency and the step (specification 5.3, interface 6.5); CSA#2 takes the subevent index modulo the channel count after a map change; and the ingest's beat-order assertion accepts the last beat of a PDU cut by a reset. The remaining limits of these rules are stated in the specification, section 14. The default mutant draw on this RTL gives 90% of all and 85% in control (runs/mutant_draws.rst). Synthesis gives 100,699 cells in Yosys's count, 2,018 more than 2fd83bc.
 
 ## Targets and results
 
@@ -14,23 +16,24 @@ The following table compares the specification's targets with the latest measure
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at ss, 1.60 V, 100 C, OCV | 75 MHz (13.333 ns), WNS >= 0 at sign-off | sign-off WNS +0.270 ns (met), from u_predictor.visit[10] to csa_req_event[2]; +0.249 ns on the extracted route before the ECO rounds; +0.072 ns on the global route after its repairs; +0.40 ns after the clock tree (placement parasitics) (r50: +0.297 ns) | r52, 6de1931 |
-| Placed timing, trial target | WNS >= -0.67 ns (5% of the period) | +0.39 ns, TNS 0, with the place stage's 0.95 ns margin | r52, 6de1931 |
-| Hold, also at ff | >= 0 | sign-off +0.042 ns at ff, +0.109 ns at tt, +0.295 ns at ss, in func and shift mode (r50: +0.036, +0.117, +0.364 ns) | r52, 6de1931 |
-| Global routing | no overflow | none after the clock tree and none after the global route stage's repairs | r52, 6de1931 |
-| Detailed routing, DRC, LVS | clean | met: no deck DRC marker, no router marker, no LVS short and no antenna net after the antenna stage, which took the 27 antenna nets of the ECO rounds to none in three rounds (r50: one npc.2 marker) | r52, 6de1931 |
-| APB and scan shift clocks | 25 MHz | constrained at 40 ns; sign-off passes sdc, constrained, exceptions and crossings | r52, 6de1931 |
-| Scan | full scan, 8 chains | 16,414 flops in 7 chains of 2,332 or 2,333 on clk and 1 of 88 on pclk; the shift simulation passes on the final netlist | r52, 6de1931 |
-| Planned size | about 37,000 placed cells | 98,673 cells after synthesis (92,278 without buffers and ties, within the 111,000 ceiling of the size check), 116,853 placed without fill and taps, of them 9,992 antenna diodes | r52, 6de1931 |
-| Outline | 1.5:1 at 48% starting utilization, fixed at freeze | die 2,949.98 x 1,974.72 um and core 2,929.74 x 1,952.96 um, held by the floorplan check; 48.0% at the floorplan, 54.2% with taps and macros at sign-off | r52, 6de1931 |
+| Core clock at ss, 1.60 V, 100 C, OCV | 75 MHz (13.333 ns), WNS >= 0 at sign-off | sign-off WNS +0.390 ns (met), from u_predictor.visit[11] to csa_req_event[2]; +0.562 ns on the extracted route before the ECO rounds; +0.191 ns on the global route after its repairs; +0.69 ns after the clock tree (placement parasitics) (r52: +0.270 ns) | r54, 2fd83bc |
+| Placed timing, trial target | WNS >= -0.67 ns (5% of the period) | +0.88 ns, TNS 0, with the place stage's 1.45 ns margin | r54, 2fd83bc |
+| Hold, also at ff | >= 0 | sign-off +0.054 ns at ff, +0.120 ns at tt, +0.293 ns at ss, in func and shift mode (r52: +0.042, +0.109, +0.295 ns) | r54, 2fd83bc |
+| Global routing | no overflow | none after the clock tree and none after the global route stage's repairs | r54, 2fd83bc |
+| Detailed routing, DRC, LVS | clean | met: no deck DRC marker, no router marker, no LVS short and no antenna net after the antenna stage, which took the antenna nets of the ECO rounds to none in two rounds | r54, 2fd83bc |
+| APB and scan shift clocks | 25 MHz | constrained at 40 ns; sign-off passes sdc, constrained, exceptions and crossings | r54, 2fd83bc |
+| Scan | full scan, 8 chains | 16,414 flops in 7 chains of 2,332 or 2,333 on clk and 1 of 88 on pclk; the shift simulation passes on the final netlist | r54, 2fd83bc |
+| Planned size | about 37,000 placed cells | 98,673 cells after synthesis (92,278 without buffers and ties, within the 111,000 ceiling of the size check), 116,934 placed without fill and taps, of them 10,003 antenna diodes; the RTL after 2fd83bc synthesizes to 100,699 cells in Yosys's count, against 98,681 for 2fd83bc (not laid out) | r54, 2fd83bc; synthesis of 7f95fd5 |
+| Outline | 1.5:1 at 48% starting utilization, fixed at freeze | die 2,949.98 x 1,974.72 um and core 2,929.74 x 1,952.96 um, held by the floorplan check; 48.0% at the floorplan, 54.2% with taps and macros at sign-off | r54, 2fd83bc |
 | Pin sides, signal layers, chains | west, east, north; met1 to met4 | check_floorplan passes, pins inside the die | CI |
-| CCM block period | <= 22 cycles per 16 bytes | 20.98 | r52, 6de1931 |
-| Decrypted payload rate | >= 80 Mb/s | 377.5 Mb/s | r52, 6de1931 |
-| Mutants | 85% of all, 70% in control | default draw 93% (28 of 30) and 80% (16 of 20), six survivors argued in the specification, section 13.5; with the bench of 3fec51f the default draw gives 93% and 85% (one argument found wrong, its mutant now caught), the second to fourth draws 93%, 90% and 87% of all, and the fifth, held out, 87% and 75%; on the RTL after the channel request repair the default draw gives 90% (27 of 30) and 85% (17 of 20), six survivors argued in the specification, section 13.5 (runs/mutant_draws.rst) | r52, 6de1931; draws on 3fec51f and 397770e |
-| Coverage | 90% of lines and branches | 98.2% of lines, 96.7% of branches (99.4% and 98.1% with the bench of 3fec51f) | r52, 6de1931 |
-| Static IR drop | <= 3% per rail | 0.111% (1.99 mV) on vccd1 and 0.106% (1.91 mV) on vssd1 at 180.5 mW (tt, workload), with met4 strap pairs at 287.36 um | r52, 6de1931 |
-| RC correlation | 10% median, 20% at the 90th percentile | met: 5.8% and 13.6% on 12,660 nets over 50 um, every layer within both bars (met3, the highest, 6.7% and 15.3%), with the fit on r48's route that the stages used (doc/correlation.rst, section 2) | r52, 6de1931 |
-| Stage setup margins | slack shift inside each margin | not met at the second attempt (split at the place stage, margins 0.95, 0.75, 0.15 and 0.20 ns derived on r50): place needs 1.129 ns on u_predictor.priming[10] and need_request[10], route 0.174 ns on csa_req_event[2] (0.195 against route.odb); the clock tree (0.523 ns) and the routed database (0.173 ns) are within. The first attempt needed 2.081, 0.681, 0.075 and 0.107 ns on r50. The third attempt (place 1.45, cts 0.85, route 0.40, routed 0.25 ns, the larger needed figure of r50 and r52 plus their difference) is committed and gave +0.191 ns after the global route's repairs in probe r53 (runs/r53.rst, doc/correlation.rst, section 4.13) | r52, 6de1931; r53 |
+| CCM block period | <= 22 cycles per 16 bytes | 20.98 | r54, 2fd83bc |
+| Decrypted payload rate | >= 80 Mb/s | 377.5 Mb/s | r54, 2fd83bc |
+| Mutants | 85% of all, 70% in control | default draw 93% (28 of 30) and 85% (17 of 20) on the RTL and bench of 2fd83bc; on the RTL after the repairs that followed it, 90% (27 of 30) and 85% (17 of 20), six survivors argued in the specification, section 13.5; held-out draws on the bench of 3fec51f 93%, 90%, 87% and 87% of all (runs/mutant_draws.rst) | r54, 2fd83bc; draws on 3fec51f and 6245878 |
+| Coverage | 90% of lines and branches | 99.4% of lines, 98.1% of branches | r54, 2fd83bc |
+| Static IR drop | <= 3% per rail | 0.110% (1.98 mV) on the worse rail at 177.8 mW (tt, workload), with met4 strap pairs at 287.36 um | r54, 2fd83bc |
+| RC correlation | 10% median, 20% at the 90th percentile | met on every net over 50 um of the final route: 5.3% and 12.9% over 19,656 nets, every layer within both bars (met3, the highest, 6.4% and 15.3%); the 727 nets over a macro alone give 8.8% and 30.4%, which no bar judges by itself; with the fit on r48's route that the stages used (doc/correlation.rst, section 1.2; runs/r54/rc_check_final.txt) | r54, 2fd83bc; check of 4026cd6 |
+| SRAM address and mask pin slew | 0.5 ns, the views' limit for other inputs (sign-off waives the views' 0.04 ns) | not met at ss: 0.666 ns at u_pay2.u_macro/addr1[3], behind a buf_6 of the second ECO round; 0.424 ns at tt and 0.290 ns at ff; every other pin within 0.472 ns (runs/r54/macro_pin_slew.txt) | r54, 2fd83bc; check of 4026cd6 |
+| Stage setup margins | slack shift inside each margin | met at the third attempt (place 1.45, cts 0.85, route 0.40, routed 0.25 ns): needed 1.283, 0.481, 0.126 and 0.222 ns against sign-off, and 0.522 (cts) and 0.000 (route) against route.odb; the second attempt needed 1.129 ns of 0.95 at the place stage and 0.174 of 0.15 at the route stage on r52 (doc/correlation.rst, section 4.13) | r54, 2fd83bc |
 
 `N_STREAMS` is 12, the smallest accepted size, because the first synthesis at 16 streams came to 104,741 cells against the planned 37,000 (runs/r01.rst). The specification carries the corrected size.
 
@@ -51,6 +54,8 @@ The second moves the decode of the loop register selects ahead of flops (isf_reg
 
 The third change after the freeze is functional. Read-out back-pressure used to hold a flush, a reload or a slot event whose frame found no room in the frame queue at its source. A frame that completed while its close waited was then sent flushed once its flush, which the lane serves first, found room, and a long stall overflowed the flush queue (the two cases of `make check-stall`, which failed on the frozen RTL). That broke the rule of the Linnet-ISF interface, section 5.2, that back-pressure never changes the frames that are sent. Now every lane operation is decided when the lane takes it, a closed frame without room is held in its stream's record and moved into the queue by a sixth lane source, and only claims that would open a frame of a stream holding one are refused (specification, sections 9.3 and 9.4). The change was reviewed before its RTL (doc/design_review.rst, section 2), the reference model and the Murphi model of the aligner (`make model`, which passes in 4 minutes 37 seconds with seven damaged copies failing) follow it, and ten stall cases hold the design to the model's run with the stall. Synthesis gives 98,703 cells with 750,975 um2 (3,494 cells more, mostly the held frame numbers). The same work brought the claim's room check in the RTL, and the base and completion rules of the specification and the reference model, in line with each other (findings P11 to P13).
 
+The repairs listed at the top of this file are the fourth change after the freeze, also functional. Each changes a rule of the specification or the interface where it must, with the reference model and, for the CIS numbering and the BIS claim rule, the Murphi models (`make model`) following it. Synthesis of 7f95fd5 gives 100,699 cells in Yosys's count, 2,018 more than the 98,681 of 2fd83bc, and `make check-rdmux` traces its 672 undriven read-multiplexer bits. The outline stays fixed.
+
 ## Use
 
 The test command is `make ci`, which CI runs through `.ci/run`.
@@ -59,7 +64,7 @@ The test command is `make ci`, which CI runs through `.ci/run`.
 |---|---|
 | `make ci` | `signoff run` of lock, design, bench, mutants and coverage; the model's self-test; the unit testbenches; the flow through scan stitching with its checks; the floorplan check and its damaged cases; the trace of the undriven read-multiplexer bits (`make check-rdmux`) and its damaged logs; the stamp check (`make check-stamps`) and its damaged cases; the block-name check (`make check-block-names`) and its damaged cases; the DEF splice of the antenna rounds on a small case and its damaged copies (`make check-def-splice`); `signoff run --early` on the stitched database |
 | `make cts`, `make route_global`, `make route`, `make eco`, `make antenna`, `make gds` | Kit set-up, synthesis, floorplan, power grid, global placement, scan stitching, placement with repair, the clock tree, global routing (with no met1 or met3 capacity in the row of each macro's read-port pins, and its repairs while at most `ROUTE_REPAIR_OVERFLOW` tracks overflow), detailed routing, the ECO stage (rounds of extraction, antenna diodes and repair on the routed wires, each followed by a detailed route of the whole block on the kept guides), the antenna rounds (diodes on the nets still over the ratio, whose nets alone are routed again while every other wire is held), and fill with the final views and GDS, in build/linnet_isf |
-| `make views` | The hand-off views of the final database in build/linnet_isf: SPEF and a func-mode Liberty model for each corner, each in a session of its own, and the abstract LEF, beside the finish stage's netlist, GDS and func-mode SDC; the constraints of every mode are constraints/linnet_isf.sdc. Figures that rest on the typical-only SRAM views are estimates. Built on r52's final database from a clean checkout, not committed |
+| `make views` | The hand-off views of the final database in build/linnet_isf: SPEF and a func-mode Liberty model for each corner, each in a session of its own, and the abstract LEF, beside the finish stage's netlist, GDS and func-mode SDC; the constraints of every mode are constraints/linnet_isf.sdc. Figures that rest on the typical-only SRAM views are estimates. Built on r54's final database from a clean checkout, not committed |
 | `make check-stamps` | The stage stamps on dummy inputs: a setting reruns only the stages that read it, and damaged stamp rules fail |
 | `make check-block-names` | The kit set-up and every stage script's files and settings resolved for a second block (tests/cases/block/second_block) on a scratch copy of the flow, with no Linnet-ISF name in them or in the shared scripts' code; copies with one Linnet-ISF name put back (an SDC path, the kit's macro list, the scan chain plan) must fail |
 | `make congestion` | Global-route overflow by street, by band of the middle street and by root signal, with its map; the router's report must add up to the overflow that the stage's log states, and a missing report stands for none only where the log states none (a copy of the log that states one track more must fail) |
