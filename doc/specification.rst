@@ -173,7 +173,7 @@ A pair is busy from the claim of a PDU until the end of that PDU (section 6.4). 
 6.3 Window and direction
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-A PDU is compared with the current and next window of the selected stream. For a CIS both streams of the pair keep the same schedule, and the timestamp also gives the direction. The rule is given in the following table, where d is ts - cur.start and dn is ts - next.start. The conditions are evaluated in the order of the table, and the first that holds names the window. A BIS PDU is checked against the two central rows only and belongs to the selected stream.
+A PDU is compared with the current and next window of the selected stream. For a CIS both streams of the pair keep the same schedule, and the timestamp also gives the direction. The rule is given in the following table, where d is ts - cur.start and dn is ts - next.start. The conditions are evaluated in the order of the table, each with its window's channel equal to the PDU's channel, and the first that holds names the window. A BIS PDU is checked against the two central rows only and belongs to the selected stream.
 
 =====================  ======  =======  ==========================
 Direction              Stream  Window   Timestamp condition
@@ -186,7 +186,7 @@ Peripheral to central  2p+1    next     ``dn > ww``
 
 A peripheral PDU can be decided before its window becomes current, because the advance waits for max_latency after the window start. The last row therefore needs no upper bound. A central PDU of the window after next cannot be decided before that advance, because max_latency keeps its margin below sub_interval (section 5.3).
 
-The PDU's channel (``s_axis_tuser[37:32]``) must equal the channel of the named window, and the stream of the chosen direction must itself be enabled with the PDU's access address. A PDU that meets none of the conditions, finds its window's channel unknown or different, or names a direction whose stream is not enabled is a window miss.
+The PDU's channel (``s_axis_tuser[37:32]``) must equal the channel of the named window, and the stream of the chosen direction must itself be enabled with the PDU's access address. A PDU that meets none of the conditions or names a direction whose stream is not enabled is a window miss.
 
 6.4 Framing and the beat order
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -195,7 +195,7 @@ The demodulator interleaves beats of different channels at word granularity, bec
 
 A CIS PDU refused as a slot overflow keeps its context for the CRC alone when the flow state read for it at c1 is valid. Its beats are not written to the pool, and its end reaches the header decision but not the aligner. There a good CRC writes the flow state of its stream and moves the count of the other stream (section 7.2), exactly as for an accepted PDU, and a bad CRC changes nothing. The PDU gives no anchor correction, and it is counted once, as a slot overflow, whatever its CRC. Only an accepted PDU starts a flow state. A refused PDU opens no frame, and a flow state without an open frame would let a later PDU with a corrupted SN and a bad CRC open the stream above the refused payload, so that the next copy of that payload would be late. A refused BIS PDU is not checked either, because a BIS has no flow state.
 
-The ingest realigns the payload by two bytes per open PDU, so that byte i of a slot holds payload byte i. The two header bytes travel with the claim, and the CRC bytes are not stored. A PDU that holds a context ends a fixed delay after its last beat, when the ingest reports its CRC result (Linnet-ISF interface, section 4.1). A PDU whose beat 0 comes 10 or more cycles after that last beat finds the pair and a framing context free. When an accepted PDU fails its CRC, the header decision counts a CRC error and the aligner frees the slot.
+The ingest realigns the payload by two bytes per open PDU, so that byte i of a slot holds payload byte i. The two header bytes travel with the claim, and the CRC bytes are not stored. A PDU that holds a context ends a fixed delay after its last beat, when the ingest reports its CRC result (Linnet-ISF interface, section 4.1). A PDU whose beat 0 comes 11 or more cycles after that last beat finds the pair and a framing context free. When an accepted PDU fails its CRC, the header decision counts a CRC error and the aligner frees the slot.
 
 7 Payload numbering
 -------------------
