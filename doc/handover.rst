@@ -279,6 +279,9 @@ route.mk        ``ECO_ROUTE_END_ITERATION``                                  r31
 route.mk        ``ECO_SPLIT_BUFFER``                                         r30 and r31: the same 24 pins over the slew limit
                                                                              at ss after every round; a buffer halfway along
                                                                              each net still over a limit after the repair
+route.mk        ``ECO_NEW_NET_SPAN_UM``                                      r54: a buffer that a round added drove an SRAM
+                                                                             address pin over 733 um (0.666 ns at ss); each new
+                                                                             net with a load over 400 um away is split too
 route.mk        ``VIEW_SDC_MODE``                                            The func mode of the block's SDC
 ==============  ===========================================================  =================================================
 

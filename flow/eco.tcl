@@ -129,7 +129,7 @@ repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MA
 # gets a buffer halfway between its driver and the centre of its loads, so
 # that each half carries about half the wire.
 source flow/eco_split.tcl
-split_slow_nets $::env(ECO_SPLIT_BUFFER) $output
+split_slow_nets $::env(ECO_SPLIT_BUFFER) $output [long_new_nets $before $::env(ECO_NEW_NET_SPAN_UM)]
 
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)

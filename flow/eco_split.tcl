@@ -26,9 +26,47 @@ proc iterm_xy {iterm} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Nets of those pins with one driving cell and no port or clock; a buffer
-# halfway between the driver and the centre of the loads
-proc split_slow_nets {buffer_cell prefix} {
+# Output nets of the cells that the repair added, whose driver lies more
+# than span_um from one of its loads
+# Such a net has no extracted wire, so the repair sized its driver on no
+# load. In run r54 the second round put a buf_6 beside the driver of an SRAM
+# address net, 733 um of wire from the pin, which then had 0.666 ns at ss
+# against its 0.5 ns limit, and no later step judged it.
+proc long_new_nets {before span_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      lassign [iterm_xy $iterm] x0 y0
+      set span 0
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          lassign [iterm_xy $load] x y
+          set span [expr {max($span, abs($x - $x0) + abs($y - $y0))}]
+        }
+      }
+      if {$span > $span_um * $dbu} {
+        set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+        if {$pin eq ""} {
+          error "eco: pin [$inst getName]/[[$iterm getMTerm] getName] of a new cell is not in the timer"
+        }
+        lappend nets [get_nets -of_objects $pin]
+      }
+    }
+  }
+  return $nets
+}
+
+# Nets of those pins, and the given nets, with one driving cell and no port
+# or clock; a buffer halfway between the driver and the centre of the loads
+proc split_slow_nets {buffer_cell prefix {more_nets {}}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set clock_nets [dict create]
@@ -36,6 +74,12 @@ proc split_slow_nets {buffer_cell prefix} {
     dict set clock_nets [get_full_name $net] 1
   }
   set nets [dict create]
+  foreach sta_net $more_nets {
+    set name [get_full_name $sta_net]
+    if {![dict exists $clock_nets $name]} {
+      dict set nets $name $sta_net
+    }
+  }
   foreach pin [limit_violators] {
     set sta_net [get_nets -quiet -of_objects [get_pins $pin]]
     if {$sta_net eq ""} {

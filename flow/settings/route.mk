@@ -52,6 +52,10 @@ export ECO_CLOCK_BUFFER            := sky130_fd_sc_hd__clkbuf_8
 # Nets still over a slew or capacitance limit after the repair get a buffer
 # halfway along (flow/eco_split.tcl).
 export ECO_SPLIT_BUFFER            := sky130_fd_sc_hd__buf_8
+# Output nets of cells that the repair adds are split there as well when a
+# load lies farther than this from the driver, since they have no extracted
+# wire. A buf_6 left 0.666 ns on 733 um at ss, and the SRAM pins allow 0.5.
+export ECO_NEW_NET_SPAN_UM         := 400
 # Buffers that the ECO stage's repair does not use (flow/eco.tcl)
 export ECO_WEAK_BUFFERS            := sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2
 
