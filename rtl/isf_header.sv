@@ -99,13 +99,13 @@ module isf_header #(
   // Shared state
   // ===========================================================================
 
-  // CIS flow state per stream
+  // CIS flow state per stream, reference payload R with its SN
   logic                flow_valid [N_STREAMS];
+  logic                flow_acked [N_STREAMS];
+  logic                move_nesn  [N_STREAMS];
   logic                flow_sn    [N_STREAMS];
   logic [38:0]         flow_frame [N_STREAMS];
   logic [2:0]          flow_burst [N_STREAMS];
-  logic [1:0]          flow_acks  [N_STREAMS];
-  logic                acks_nesn  [N_STREAMS];
 
   // A pair is busy from its claim until its PDU ends. The busy flag is
   // sampled in every stage from c1 to c5 because the flow state read in c1
@@ -118,6 +118,7 @@ module isf_header #(
   logic                record_cis     [CONTEXTS];
   logic [16:0]         record_corr    [CONTEXTS];
   logic                record_corr_ok [CONTEXTS];
+  logic [3:0]          record_peer_bn [CONTEXTS];
 
   // ===========================================================================
   // c1  pair and stream select
@@ -166,7 +167,6 @@ module isf_header #(
   logic [1:0]  s2_flow_sn;
   logic [38:0] s2_flow_frame [2];
   logic [2:0]  s2_flow_burst [2];
-  logic [1:0]  s2_flow_acks [2];
   logic        s2_conflict;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -202,7 +202,6 @@ module isf_header #(
         s2_flow_sn[d]    <= flow_sn[{pair_index, d[0]}];
         s2_flow_frame[d] <= flow_frame[{pair_index, d[0]}];
         s2_flow_burst[d] <= flow_burst[{pair_index, d[0]}];
-        s2_flow_acks[d]  <= flow_acks[{pair_index, d[0]}];
       end
     end
   end
@@ -233,7 +232,6 @@ module isf_header #(
   logic [1:0]  s3_flow_sn;
   logic [38:0] s3_flow_frame [2];
   logic [2:0]  s3_flow_burst [2];
-  logic [1:0]  s3_flow_acks [2];
   logic        s3_conflict;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -267,7 +265,6 @@ module isf_header #(
       s3_flow_sn      <= s2_flow_sn;
       s3_flow_frame   <= s2_flow_frame;
       s3_flow_burst   <= s2_flow_burst;
-      s3_flow_acks    <= s2_flow_acks;
       s3_conflict     <= s2_conflict | pair_busy[s2_pair];
     end
   end
@@ -344,7 +341,6 @@ module isf_header #(
   logic        s4_flow_sn;
   logic [38:0] s4_flow_frame;
   logic [2:0]  s4_flow_burst;
-  logic        s4_flow_ahead;
   logic        s4_conflict;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -372,7 +368,6 @@ module isf_header #(
       s4_flow_sn     <= s3_flow_sn[stream_high];
       s4_flow_frame  <= s3_flow_frame[stream_high];
       s4_flow_burst  <= s3_flow_burst[stream_high];
-      s4_flow_ahead  <= s3_flow_acks[stream_high] == 2'd2;
       s4_conflict    <= s3_conflict | pair_busy[s3_pair];
     end
   end
@@ -430,9 +425,8 @@ module isf_header #(
     new_payload             = ~s4_flow_valid | (s4_sn != s4_flow_sn);
   end
 
-  // A new SN steps one payload past the last. A repeated SN steps two when
-  // the peer has acknowledged the payload after the last, or when the last
-  // payload is past its flush point.
+  // A new SN steps one payload past R. A repeated SN steps two when R is
+  // past its flush point.
   always_comb begin
     step_sum  = 4'(s4_flow_burst) + (new_payload ? 4'd1 : 4'd2);
     step_over = step_sum - bn;
@@ -477,13 +471,13 @@ module isf_header #(
   logic [3:0]  s5_pto;
   logic [2:0]  s5_position_burst;
   logic        s5_new_payload;
-  logic        s5_flow_ahead;
   logic        s5_flow_valid;
   logic [38:0] s5_flow_frame;
   logic [2:0]  s5_flow_burst;
   logic [38:0] s5_step_frame;
   logic [2:0]  s5_step_burst;
   logic [38:0] s5_floor_frame;
+  logic [3:0]  s5_peer_bn;
   logic        s5_conflict;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -513,7 +507,6 @@ module isf_header #(
       s5_pto                 <= pto;
       s5_position_burst      <= position_burst;
       s5_new_payload         <= new_payload;
-      s5_flow_ahead          <= s4_flow_ahead;
       s5_flow_valid          <= s4_flow_valid;
       s5_flow_frame          <= s4_flow_frame;
       s5_flow_burst          <= s4_flow_burst;
@@ -521,6 +514,7 @@ module isf_header #(
       s5_step_burst          <= step_burst[2:0];
       // An event number below FT - 1 has no earlier frame to skip to
       s5_floor_frame         <= floor_below_zero ? '0 : floor_frame;
+      s5_peer_bn             <= s4_stream_high ? tbl_p1_rdata[3:0] : tbl_p1_rdata[7:4];
       s5_conflict            <= s4_conflict | pair_busy[s4_pair];
     end
   end
@@ -564,7 +558,7 @@ module isf_header #(
     if (!s5_cis) begin
       frame = position_frame;
       burst = s5_position_burst;
-    end else if (!s5_new_payload && !s5_flow_ahead && !floor_passed) begin
+    end else if (!s5_new_payload && !floor_passed) begin
       frame = s5_flow_frame;
       burst = s5_flow_burst;
     end else if (!s5_flow_valid || floor_ahead) begin
@@ -609,6 +603,7 @@ module isf_header #(
   logic        s6_sn;
   logic        s6_cis;
   logic        s6_flow_valid;
+  logic [3:0]  s6_peer_bn;
   logic [16:0] s6_corr;
   logic        s6_corr_ok;
   logic        s6_encrypted;
@@ -643,6 +638,7 @@ module isf_header #(
       s6_sn         <= s5_sn;
       s6_cis        <= s5_cis;
       s6_flow_valid <= s5_flow_valid;
+      s6_peer_bn    <= s5_peer_bn;
       s6_corr       <= s5_corr;
       s6_corr_ok    <= s5_corr_ok;
       s6_encrypted  <= s5_encrypted;
@@ -729,6 +725,7 @@ module isf_header #(
         record_cis[c]              <= s6_cis;
         record_corr[c]             <= s6_corr;
         record_corr_ok[c]          <= s6_corr_ok;
+        record_peer_bn[c]          <= s6_peer_bn;
       end
       if (accept && s7_context == 3'(c)) begin
         context_slot[c*5 +: 5]     <= claim_slot;
@@ -767,42 +764,73 @@ module isf_header #(
     end
   end
 
-  // Flow state changes only on a good CRC, and a reload forgets it. The
-  // count of the other direction steps when the NESN equals acks_nesn, the
-  // inverse of the last SN until the first step. The bit is kept apart from
-  // flow_sn, which has no reset, so that no read at peer_stream reaches the
-  // empty read-mux leaves of flow_sn.
+  // A good CRC writes the flow state of its stream and moves that of the
+  // peer. move_nesn is the peer NESN that moves it, the inverse of the SN of
+  // R until the peer has acknowledged R and the SN of R after that, so it
+  // inverts at every move. It is kept apart from flow_sn, which has no reset,
+  // so that no read at peer_stream reaches the empty read-mux leaves of
+  // flow_sn. The new SN of R is therefore taken from the NESN itself.
+  logic flow_write;
+  logic peer_move;
+  logic peer_step;
+
+  assign flow_write = pdu_end & eop_crc_ok & record_cis[end_context];
+  assign peer_move  = flow_valid[peer_stream] & (eop_nesn == move_nesn[peer_stream]);
+  assign peer_step  = peer_move & flow_acked[peer_stream];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int s = 0; s < N_STREAMS; s++) begin
         flow_valid[s] <= 1'b0;
-        flow_acks[s]  <= '0;
-        acks_nesn[s]  <= 1'b0;
+        flow_acked[s] <= 1'b0;
+        move_nesn[s]  <= 1'b0;
       end
     end else begin
-      if (pdu_end & eop_crc_ok & record_cis[end_context]) begin
+      if (flow_write) begin
         flow_valid[end_stream] <= 1'b1;
-        flow_acks[end_stream]  <= '0;
-        acks_nesn[end_stream]  <= ~record_sn[end_context];
-        if (flow_valid[peer_stream] && flow_acks[peer_stream] != 2'd2 && eop_nesn == acks_nesn[peer_stream]) begin
-          flow_acks[peer_stream] <= flow_acks[peer_stream] + 2'd1;
-          acks_nesn[peer_stream] <= ~acks_nesn[peer_stream];
+        flow_acked[end_stream] <= 1'b0;
+        move_nesn[end_stream]  <= ~record_sn[end_context];
+        if (peer_move) begin
+          flow_acked[peer_stream] <= 1'b1;
+          move_nesn[peer_stream]  <= ~move_nesn[peer_stream];
         end
       end
       for (int s = 0; s < N_STREAMS; s++) begin
         if (stream_load[s]) begin
           flow_valid[s] <= 1'b0;
-          flow_acks[s]  <= '0;
+          flow_acked[s] <= 1'b0;
         end
       end
     end
   end
 
+  // Each stream steps its own R, so the increment starts at its flops. The
+  // BN of the stream that moves was read with the PDU at c4.
+  logic [3:0] end_peer_bn;
+  logic       burst_wrap [N_STREAMS];
+
+  assign end_peer_bn = record_peer_bn[end_context];
+
+  always_comb begin
+    for (int s = 0; s < N_STREAMS; s++) begin
+      burst_wrap[s] = 4'(flow_burst[s]) + 4'd1 >= end_peer_bn;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (pdu_end & eop_crc_ok & record_cis[end_context]) begin
+    if (flow_write) begin
       flow_sn[end_stream]    <= record_sn[end_context];
       flow_frame[end_stream] <= context_frame[end_context*39 +: 39];
       flow_burst[end_stream] <= context_burst[end_context*3 +: 3];
+    end
+    for (int s = 0; s < N_STREAMS; s++) begin
+      if (flow_write && peer_step && peer_stream == 5'(s)) begin
+        flow_sn[s]    <= ~eop_nesn;
+        flow_burst[s] <= burst_wrap[s] ? 3'd0 : flow_burst[s] + 3'd1;
+        if (burst_wrap[s]) begin
+          flow_frame[s] <= flow_frame[s] + 39'd1;
+        end
+      end
     end
   end
 

@@ -14,11 +14,12 @@ const
   ENCRYPTED : true;
 
   -- payload numbering, 0 by SN change only, 1 also by SN parity,
-  -- 2 by the table of the specification with the acknowledgement count
+  -- 2 by the table of the specification with the reference payload
   NUMBERING : 2;
 
 type
   payload_t : 0..PAYLOADS;
+  number_t  : 0..2*PAYLOADS;
   frame_t   : 0..FRAMES;
   burst_t   : 0..BN-1;
   slot_t    : 0..SLOTS-1;
@@ -64,14 +65,21 @@ var
   tx_next   : payload_t;
   rx_next   : payload_t;
 
-  -- follower header flow state, its acknowledgement count from the
-  -- peripheral's NESN, and the payload really carried by the copy that
-  -- wrote it
+  -- follower header flow state: reference payload R with its SN and the
+  -- acknowledged flag. flow_truth is the payload really carried by the copy
+  -- that wrote R, stepped with R.
   flow_valid: boolean;
   flow_sn   : boolean;
-  flow_num  : payload_t;
-  flow_acks : 0..2;
-  flow_truth: payload_t;
+  flow_num  : number_t;
+  flow_acked: boolean;
+  flow_truth: number_t;
+
+  -- R was written by a correctly numbered copy, and since then the
+  -- peripheral has taken at most one payload between two of its PDUs that
+  -- the follower took. seen_rx is the payload that the peripheral expected
+  -- at the last of them, or R at the write.
+  tracked   : boolean;
+  seen_rx   : payload_t;
 
   -- payload of the last correctly numbered good copy that held a framing
   -- context, taken or refused
@@ -230,15 +238,15 @@ begin
   return (event + 1 - FT) * BN;
 end;
 
-function table_number(sn: boolean): 0..PAYLOADS+1;
-var number: 0..PAYLOADS+1;
+function table_number(sn: boolean): number_t;
+var number: number_t;
 begin
   if !flow_valid then
     return lower_bound();
   end;
   if sn != flow_sn then
     number := flow_num + 1;
-  elsif flow_acks = 2 | flow_num < lower_bound() then
+  elsif flow_num < lower_bound() then
     number := flow_num + 2;
   else
     return flow_num;
@@ -250,7 +258,7 @@ begin
 end;
 
 procedure capture(sn: boolean; truth: payload_t; crc_ok: boolean; inject: boolean; refused: boolean);
-var number: 0..PAYLOADS+1;
+var number: number_t;
 var accepted: boolean;
 var checked: boolean;
 begin
@@ -283,10 +291,12 @@ begin
     good_seen[truth] := true;
   end;
 
-  -- A good copy of the last payload, of the next one, or of the one after
-  -- that once the peer has acknowledged the next, keeps its own number.
+  -- Once a correctly numbered copy has written R, a good copy of R or of
+  -- the payload after it keeps its own number. So does a good copy whose
+  -- previous payload the follower has seen the peripheral take, while it
+  -- has seen every change of the peripheral's NESN since R was written.
   if NUMBERING = 2 & crc_ok & !inject & flow_valid & flow_num = flow_truth & number != truth
-     & (truth <= flow_truth + 1 | (truth = flow_truth + 2 & flow_acks = 2)) then
+     & (truth <= flow_truth + 1 | tracked & truth <= seen_rx) then
     error "good copy misnumbered";
   end;
 
@@ -315,8 +325,10 @@ begin
       flow_valid := true;
       flow_sn    := sn;
       flow_num   := number;
-      flow_acks  := 0;
+      flow_acked := false;
       flow_truth := truth;
+      tracked    := number = truth;
+      seen_rx    := truth;
     end;
   end;
 end;
@@ -335,8 +347,10 @@ begin
   flow_valid := false;
   undefine flow_sn;
   undefine flow_num;
-  flow_acks := 0;
+  flow_acked := false;
   undefine flow_truth;
+  tracked := false;
+  seen_rx := 0;
   checked_valid := false;
   undefine checked_truth;
   undefine base;
@@ -442,11 +456,17 @@ ruleset rx_ok : boolean; ack_ok : boolean; seen : capture_t; corrupt_sn : boolea
       end;
       if peer_seen & flow_valid then
         nesn := (rx_next % 2 = 1);
-        if flow_acks = 0 & nesn != flow_sn then
-          flow_acks := 1;
-        elsif flow_acks = 1 & nesn = flow_sn then
-          flow_acks := 2;
+        if !flow_acked & nesn != flow_sn then
+          flow_acked := true;
+        elsif flow_acked & nesn = flow_sn then
+          flow_num   := flow_num + 1;
+          flow_sn    := !flow_sn;
+          flow_truth := flow_truth + 1;
         end;
+        if rx_next > seen_rx + 1 then
+          tracked := false;
+        end;
+        seen_rx := rx_next;
       end;
       if ack_ok & rx_next > tx_next then
         tx_next := tx_next + 1;
@@ -569,9 +589,9 @@ invariant "pending matches slots"
     -> pending[slot[s].frame % 2][slot[s].burst]
   end;
 
--- The count only runs ahead of the last payload that the peer has taken
-invariant "acknowledgement count behind the peer"
-  flow_valid -> (flow_acks = 0 | rx_next >= flow_truth + flow_acks);
+-- R never runs ahead of the payloads that the peer has taken
+invariant "reference payload behind the peer"
+  (flow_valid & flow_acked) -> rx_next >= flow_truth + 1;
 
 invariant "drained at the end"
   (event = EVENTS + FT & !opened & to_aligner.count = 0 & to_ccm.count = 0 & to_flush.count = 0)

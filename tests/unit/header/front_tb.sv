@@ -1165,6 +1165,93 @@ module front_tb;
     end_test();
   endtask
 
+  // CIS, BN 1, FT 3, NSE 3, payload k in event k, every payload acknowledged
+  // at its first transmission. The central payloads of events 2 and 3 are
+  // missed while both peripheral PDUs that acknowledge them are captured, so
+  // payload 4 must keep its number. Headers: 0x02 SN 0 NESN 0, 0x06 SN 0
+  // NESN 1, 0x0A SN 1 NESN 0, 0x0E SN 1 NESN 1.
+  task automatic test_cis_two_missed();
+    logic [31:0]  saved;
+    byte unsigned central [6]    = '{8'h02, 8'h0E, 8'h02, 8'h0E, 8'h02, 8'h0E};
+    byte unsigned peripheral [6] = '{8'h06, 8'h0A, 8'h06, 8'h0A, 8'h06, 8'h0A};
+    logic [31:0]  start;
+    int           central_ends [$];
+    begin_test("cis_two_missed");
+    saved = u_table.memory[0];
+    u_table.memory[0] = cis_word(1'b1, 1'b1, 3, 3, 1, 1);
+    reload_streams(4'b0011);
+
+    // Frames 0 to 5 of earlier cases are forgotten, so that no claim is a duplicate
+    u_aligner.bursts.delete();
+    for (int e = 0; e < 6; e++) begin
+      start = 32'(360000 + 10000 * e);
+      set_cis_event(start, 39'(e));
+      if (e != 2 && e != 3) begin
+        send_one(make_pdu(9, AA_CIS, start + 32'd5, central[e], 6, 8'hA0 + e, INIT_CIS));
+      end
+      send_one(make_pdu(9, AA_CIS, start + 32'd500, peripheral[e], 6, 8'hB0 + e, INIT_CIS));
+    end
+    u_table.memory[0] = saved;
+
+    expect_equal("claims", claims.size(), 10);
+    expect_claim(0, 0, 0, 0);
+    expect_claim(1, 1, 0, 0);
+    expect_claim(2, 0, 1, 0);
+    expect_claim(3, 1, 1, 0);
+    expect_claim(4, 1, 2, 0);
+    expect_claim(5, 1, 3, 0);
+    expect_claim(6, 0, 4, 0);
+    expect_claim(7, 1, 4, 0);
+    expect_claim(8, 0, 5, 0);
+    expect_claim(9, 1, 5, 0);
+    foreach (eops[i]) begin
+      if (eops[i].stream == 0) begin
+        central_ends.push_back(int'(eops[i].counter));
+      end
+    end
+    expect_equal("central ends", central_ends.size(), 4);
+    if (central_ends.size() == 4) begin
+      expect_equal("counter after the missed payloads", central_ends[2], 4);
+      expect_equal("counter of the payload after", central_ends[3], 5);
+    end
+    expect_equal("stat duplicate", count_duplicate, 0);
+    end_test();
+  endtask
+
+  // CIS, central BN 2, peripheral BN 1, FT 20, every window in event 200,
+  // so that the floors are frame 181 of both streams. The central payloads
+  // (181, 1) and (182, 0) are missed, and each peripheral PDU that
+  // acknowledges one moves the central R by one burst of the central BN.
+  task automatic test_cis_peer_bn();
+    logic [31:0]  saved;
+    byte unsigned headers [9] = '{8'h02, 8'h06, 8'h00, 8'h0A, 8'h00, 8'h06, 8'h0E, 8'h0A, 8'h02};
+    logic [31:0]  start;
+    begin_test("cis_peer_bn");
+    saved = u_table.memory[0];
+    u_table.memory[0] = cis_word(1'b1, 1'b1, 20, 20, 1, 2);
+    reload_streams(4'b0011);
+    u_aligner.bursts.delete();
+    for (int k = 0; k < 9; k++) begin
+      start = 32'(430000 + 4000 * (k / 2));
+      set_cis_event(start, 39'd200);
+      if (headers[k] != 8'h00) begin
+        send_one(make_pdu(9, AA_CIS, start + ((k % 2) ? 32'd500 : 32'd5), headers[k], 6, 8'hC0 + k, INIT_CIS));
+      end
+    end
+    u_table.memory[0] = saved;
+
+    expect_equal("claims", claims.size(), 7);
+    expect_claim(0, 0, 181, 0);
+    expect_claim(1, 1, 181, 0);
+    expect_claim(2, 1, 182, 0);
+    expect_claim(3, 1, 183, 0);
+    expect_claim(4, 0, 182, 1);
+    expect_claim(5, 1, 184, 0);
+    expect_claim(6, 0, 183, 0);
+    expect_equal("stat duplicate", count_duplicate, 0);
+    end_test();
+  endtask
+
   // ===========================================================================
   // Sequence
   // ===========================================================================
@@ -1205,6 +1292,8 @@ module front_tb;
     test_context_full();
     test_cis_acks();
     test_refused_crc();
+    test_cis_two_missed();
+    test_cis_peer_bn();
 
     if (errors == 0) begin
       $display("UNIT PASS");
