@@ -88,6 +88,7 @@ module isf_aligner #(
   localparam int FLUSH_SIZE = 2 ** $clog2(N_STREAMS / 2);
   localparam int FI         = $clog2(FLUSH_SIZE);
   localparam int INFO_SIZE  = 8;
+  localparam int PARK       = 16;
 
   typedef enum logic [2:0] {
     FREE     = 3'd0,
@@ -125,6 +126,15 @@ module isf_aligner #(
   logic [2:0]   slot_burst   [SLOTS];
   logic         slot_discard [SLOTS];
   logic [2:0]   slot_tag     [SLOTS];
+  logic [SLOTS-1:0] slot_parked;
+
+  // parked copies
+  logic [PARK-1:0] park_valid;
+  logic [4:0]   park_slot    [PARK];
+  logic [4:0]   park_stream  [PARK];
+  logic [38:0]  park_frame   [PARK];
+  logic [2:0]   park_burst   [PARK];
+  logic [3:0]   park_bn      [PARK];
 
   // per stream
   logic [S-1:0] stream_open;
@@ -169,6 +179,9 @@ module isf_aligner #(
   logic [38:0]  write_held_frame;
   record_t      write_record;
   logic         write_claim;
+  logic         write_park;
+  logic [3:0]   write_park_entry;
+  logic         write_load;
   logic [4:0]   write_claim_slot;
   logic         write_claim_parity;
   logic [2:0]   write_claim_burst;
@@ -207,6 +220,21 @@ module isf_aligner #(
   logic [2:0]   issue_burst;
   logic         issue_known;
 
+  // take of a parked slot
+  logic [3:0]   visit;
+  logic         take_held;
+  logic [3:0]   take_entry;
+  logic [4:0]   take_slot;
+  logic [4:0]   take_stream;
+  logic [S-1:0] take_select;
+  logic [38:0]  take_frame;
+  logic [2:0]   take_burst;
+  logic         take_ready;
+  logic         take_free_early;
+  logic         take_stay;
+  logic         take_completes;
+  logic         take_go;
+
   // ===========================================================================
   // Free slots
   // ===========================================================================
@@ -224,6 +252,21 @@ module isf_aligner #(
       if (slot_free[i]) begin
         free_any  = 1'b1;
         free_slot = 5'(i);
+      end
+    end
+  end
+
+  // Parking entry, with the one being filled in the write stage left out.
+  logic            park_any;
+  logic [3:0]      park_entry;
+
+  always_comb begin
+    park_any   = 1'b0;
+    park_entry = '0;
+    for (int e = PARK - 1; e >= 0; e--) begin
+      if (!park_valid[e] && !(write_park && write_park_entry == 4'(e))) begin
+        park_any   = 1'b1;
+        park_entry = 4'(e);
       end
     end
   end
@@ -249,6 +292,7 @@ module isf_aligner #(
   localparam logic [2:0] OP_LOAD  = 3'd3;
   localparam logic [2:0] OP_EVENT = 3'd4;
   localparam logic [2:0] OP_MOVE  = 3'd5;
+  localparam logic [2:0] OP_TAKE  = 3'd6;
 
   // queue room, counting the frames the write stage adds
   logic [3:0]   queue_used;
@@ -262,7 +306,9 @@ module isf_aligner #(
   assign queue_tail = queue_head + queue_used[2:0];
 
   // Every source but the claim holds its stream as a registered one-hot, so
-  // that the record select is a decode of claim_stream and one mux level.
+  // that the record select is a decode of claim_stream and one mux level. A
+  // take that waits for the write stage still selects its stream, with no
+  // operation.
   logic [S-1:0] claim_select;
   logic [S-1:0] issue_select;
   logic [S-1:0] flush_select;
@@ -311,6 +357,9 @@ module isf_aligner #(
     end else if (move_valid && room_one) begin
       op_kind   = OP_MOVE;
       op_stream = move_stream;
+    end else if (take_go) begin
+      op_kind   = OP_TAKE;
+      op_stream = take_stream;
     end
   end
 
@@ -320,12 +369,15 @@ module isf_aligner #(
   logic         use_load;
   logic         use_pick;
   logic         use_move;
+  logic         use_take;
 
   assign use_issue = issue_request;
   assign use_flush = !issue_request && flush_any;
   assign use_load  = !issue_request && !flush_any && load_valid;
   assign use_pick  = !issue_request && !flush_any && !load_valid && pick_valid;
   assign use_move  = !issue_request && !flush_any && !load_valid && !pick_valid && move_valid;
+  assign use_take  = !issue_request && !flush_any && !load_valid && !pick_valid && !(move_valid && room_one)
+                     && take_ready;
 
   always_comb begin
     if (claim_valid) begin
@@ -335,7 +387,8 @@ module isf_aligner #(
                   | (flush_select & {S{use_flush}})
                   | (load_select & {S{use_load}})
                   | (pick_select & {S{use_pick}})
-                  | (move_select & {S{use_move}});
+                  | (move_select & {S{use_move}})
+                  | (take_select & {S{use_take}});
     end
   end
 
@@ -426,19 +479,26 @@ module isf_aligner #(
   logic [7:0]   event_received;
   logic         event_completes;
   logic         pick_discard;
+  logic         gain_parity;
+  logic [2:0]   gain_burst;
 
   assign claim_parity = claim_frame[0];
   assign claim_bit    = 8'(1) << claim_burst[2:0];
   assign claim_taken  = ((sel.received[claim_parity] | sel.pending[claim_parity]) & claim_bit) != '0;
-  assign event_bit    = 8'(1) << pick_burst;
+
+  // A take runs only while no slot event is picked, so the pick flag, a
+  // register, selects the slot that the result belongs to.
+  assign gain_parity  = pick_valid ? pick_parity : take_frame[0];
+  assign gain_burst   = pick_valid ? pick_burst : take_burst;
+  assign event_bit    = 8'(1) << gain_burst;
 
   // A close in the write stage reaches the slot's discard flag one cycle late.
   assign pick_discard = slot_discard[pick_slot]
                         || (write_valid && write_stream == pick_stream && write_close_hit[pick_parity]);
 
   always_comb begin
-    event_received  = sel.received[pick_parity] | event_bit;
-    event_completes = pick_parity == base_parity && (event_received & bn_mask) == bn_mask;
+    event_received  = sel.received[gain_parity] | event_bit;
+    event_completes = gain_parity == base_parity && (event_received & bn_mask) == bn_mask;
   end
 
   // A claim needs room only for the open frames it closes.
@@ -457,6 +517,9 @@ module isf_aligner #(
   logic [38:0]  new_base;
   logic         new_open;
   logic         accept;
+  logic         park;
+  logic         take_free;
+  logic         take_accept;
   logic [1:0]   reject_reason;
   logic         pop_flush;
   logic         clear_load;
@@ -471,6 +534,9 @@ module isf_aligner #(
     new_base      = base_plus_one;
     new_open      = sel_open;
     accept        = 1'b0;
+    park          = 1'b0;
+    take_free     = 1'b0;
+    take_accept   = 1'b0;
     reject_reason = 2'd0;
     pop_flush     = 1'b0;
     clear_load    = 1'b0;
@@ -481,12 +547,13 @@ module isf_aligner #(
     case (op_kind)
 
       // A pre-transmitted copy that would pass frames still due for their
-      // own copies is dropped as early: lead 2 or more on a stream that is
-      // not open, lead 3 or more above B + 1.
+      // own copies is parked: lead 2 or more on a stream that is not open,
+      // lead 3 or more above B + 1.
       OP_CLAIM: begin
         if (!sel_open) begin
           if (claim_ahead >= 2'd2) begin
-            reject_reason = 2'd1;
+            park          = free_any && park_any;
+            reject_reason = free_any && park_any ? 2'd0 : 2'd2;
           end else if (free_any && !hold_any) begin
             accept   = 1'b1;
             new_open = 1'b1;
@@ -508,7 +575,8 @@ module isf_aligner #(
             accept = 1'b1;
           end
         end else if (claim_ahead == 2'd3) begin
-          reject_reason = 2'd1;
+          park          = free_any && park_any;
+          reject_reason = free_any && park_any ? 2'd0 : 2'd2;
         end else if (hold_any) begin
           reject_reason = 2'd2;
         end else if (frame_two && !next_complete) begin
@@ -575,6 +643,21 @@ module isf_aligner #(
         end
       end
 
+      // The take's answer was decided with its check, on the same record.
+      OP_TAKE: begin
+        if (take_free_early) begin
+          take_free = 1'b1;
+        end else if (!take_stay) begin
+          take_accept = 1'b1;
+          if (take_completes) begin
+            close_base = 1'b1;
+            close_next = next_done;
+            set_base   = 1'b1;
+            new_base   = next_done ? base_plus_two : base_plus_one;
+          end
+        end
+      end
+
       default: begin
       end
     endcase
@@ -608,8 +691,14 @@ module isf_aligner #(
     close_hit = close_hit & ~sel_held;
   end
 
-  assign closing_base = close_base && sel.opened[base_parity];
-  assign closing_next = close_next && sel.opened[!base_parity];
+  // A take opens the frame that it may close. A take closes only when it is
+  // accepted, so the operation kind stands for the decision here and keeps
+  // the take's answer out of the close path.
+  logic [1:0]   opened_close;
+
+  assign opened_close = sel.opened | ({1'b0, op_kind == OP_TAKE} << gain_parity);
+  assign closing_base = close_base && opened_close[base_parity];
+  assign closing_next = close_next && opened_close[!base_parity];
   assign close_enter  = !hold_any && ((closing_base && closing_next) ? room_two : room_one);
 
   assign move_run     = op_kind == OP_MOVE;
@@ -624,7 +713,7 @@ module isf_aligner #(
     enter_hit                = '0;
     enter_hit[first_parity]  = enter_first;
     enter_hit[!first_parity] = enter_second;
-    hold_hit                 = close_hit & sel.opened & {2{!close_enter}};
+    hold_hit                 = close_hit & opened_close & {2{!close_enter}};
     new_held                 = (sel_held & ~enter_hit) | hold_hit;
   end
 
@@ -634,15 +723,17 @@ module isf_aligner #(
   // whatever the decision.
   logic [38:0]  held_next;
 
-  assign held_next = move_run ? move_frame + 39'd1 : sel.opened[base_parity] ? sel.base : base_plus_one;
+  assign held_next = move_run ? move_frame + 39'd1 : opened_close[base_parity] ? sel.base : base_plus_one;
 
   logic         event_live;
   logic         event_received_ok;
   logic         event_readout;
+  logic         gain;
 
   assign event_live        = op_kind == OP_EVENT && event_done && !pick_discard;
   assign event_received_ok = event_live && pick_owner == WAIT_OK;
-  assign event_readout     = event_received_ok && event_completes && close_enter;
+  assign gain              = event_received_ok || take_accept;
+  assign event_readout     = gain && event_completes && close_enter;
 
   // new stream record
   record_t      updated;
@@ -660,19 +751,22 @@ module isf_aligner #(
     for (int k = 0; k < 2; k++) begin
       close_received[k] = sel.received[k];
       close_first[k]    = sel.first[k];
-      if (event_received_ok && pick_parity == 1'(k)) begin
+      if (gain && gain_parity == 1'(k)) begin
         close_received[k] = event_received;
         if (sel.received[k] == '0) begin
-          close_first[k] = pick_burst;
+          close_first[k] = gain_burst;
         end
       end
     end
 
-    // slot event
-    if (event_received_ok) begin
-      updated.received[pick_parity] = event_received;
-      updated.pending[pick_parity]  = sel.pending[pick_parity] & ~event_bit;
-      updated.first[pick_parity]    = close_first[pick_parity];
+    // slot event and take
+    if (gain) begin
+      updated.received[gain_parity] = event_received;
+      updated.pending[gain_parity]  = sel.pending[gain_parity] & ~event_bit;
+      updated.first[gain_parity]    = close_first[gain_parity];
+    end
+    if (take_accept) begin
+      updated.opened[gain_parity] = 1'b1;
     end
     if (event_live && event_free) begin
       updated.pending[pick_parity] = sel.pending[pick_parity] & ~event_bit;
@@ -723,6 +817,8 @@ module isf_aligner #(
       write_valid        <= 1'b0;
       write_enable       <= '0;
       write_claim        <= 1'b0;
+      write_park         <= 1'b0;
+      write_load         <= 1'b0;
       write_enter_first  <= 1'b0;
       write_enter_second <= 1'b0;
       write_close_hit    <= '0;
@@ -732,12 +828,14 @@ module isf_aligner #(
     end else begin
       write_valid        <= op_write;
       write_enable       <= op_write ? op_select : '0;
-      write_claim        <= accept;
+      write_claim        <= accept || park;
+      write_park         <= park;
+      write_load         <= clear_load;
       write_enter_first  <= enter_first;
       write_enter_second <= enter_second;
       write_close_hit    <= close_hit;
       write_enter_hit    <= enter_hit;
-      write_event        <= op_kind == OP_EVENT && event_done;
+      write_event        <= (op_kind == OP_EVENT && event_done) || take_free || take_accept;
       write_move         <= move_run;
     end
   end
@@ -750,11 +848,12 @@ module isf_aligner #(
     write_held_frame    <= held_next;
     write_record        <= updated;
     write_claim_slot    <= free_slot;
+    write_park_entry    <= park_entry;
     write_claim_parity  <= claim_parity;
     write_claim_burst   <= claim_burst[2:0];
-    write_event_slot    <= pick_slot;
-    write_event_free    <= event_free;
-    write_event_frame   <= event_frame && !event_readout;
+    write_event_slot    <= pick_valid ? pick_slot : take_slot;
+    write_event_free    <= event_free || take_free;
+    write_event_frame   <= (event_frame || take_accept) && !event_readout;
     write_event_readout <= event_readout;
     write_tail          <= queue_tail;
     write_base          <= move_run ? move_frame : sel.base;
@@ -1157,9 +1256,24 @@ module isf_aligner #(
     end
   end
 
-  // The frame is read through the lane in a cycle without a claim, and the
-  // counter is frame * BN + burst, by shift and add from the top BN bit,
-  // with the burst added in a fifth step on the same adder.
+  // A parked slot takes its frame and BN from its parking entry.
+  logic [38:0] issue_park_frame;
+  logic [3:0]  issue_park_bn;
+
+  always_comb begin
+    issue_park_frame = '0;
+    issue_park_bn    = '0;
+    for (int e = 0; e < PARK; e++) begin
+      if (park_valid[e] && park_slot[e] == issue_slot) begin
+        issue_park_frame = issue_park_frame | park_frame[e];
+        issue_park_bn    = issue_park_bn | park_bn[e];
+      end
+    end
+  end
+
+  // The frame of any other slot is read through the lane in a cycle without
+  // a claim, and the counter is frame * BN + burst, by shift and add from the
+  // top BN bit, with the burst added in a fifth step on the same adder.
   always_comb begin
     issue_shifted = issue_sum << 1;
     issue_addend  = '0;
@@ -1178,7 +1292,6 @@ module isf_aligner #(
       ISSUE_IDLE: begin
         issue_wait   <= '0;
         issue_step   <= '0;
-        issue_known  <= 1'b0;
         issue_sum    <= '0;
         job_slot     <= issue_slot;
         issue_stream <= slot_stream[issue_slot];
@@ -1187,6 +1300,9 @@ module isf_aligner #(
         end
         issue_parity <= slot_parity[issue_slot];
         issue_burst  <= slot_burst[issue_slot];
+        issue_known  <= slot_parked[issue_slot];
+        issue_frame  <= issue_park_frame;
+        issue_bn     <= issue_park_bn;
       end
       ISSUE_READ: begin
         if (issue_wait != 2'd3) begin
@@ -1237,6 +1353,7 @@ module isf_aligner #(
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
       slot_waiting[i] = (slot_owner[i] == WAIT_CRC || slot_owner[i] == WAIT_OK || slot_owner[i] == WAIT_MIC)
+                        && !slot_parked[i]
                         && !(pick_valid && pick_slot == 5'(i))
                         && !(write_event && write_event_slot == 5'(i));
     end
@@ -1293,14 +1410,16 @@ module isf_aligner #(
   logic [SLOTS-1:0] slot_in_write;
   logic [SLOTS-1:0] slot_closed;
   logic [SLOTS-1:0] slot_entered;
+  logic [SLOTS-1:0] slot_unload;
 
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
       slot_in_write[i] = write_valid && slot_stream[i] == write_stream;
-      slot_closed[i]   = slot_in_write[i] && write_close_hit[slot_parity[i]]
+      slot_closed[i]   = slot_in_write[i] && write_close_hit[slot_parity[i]] && !slot_parked[i]
                          && !(write_event && write_event_slot == 5'(i));
       slot_entered[i]  = slot_in_write[i] && write_enter_hit[slot_parity[i]]
                          && (slot_owner[i] == FRAME || (write_event_readout && write_event_slot == 5'(i)));
+      slot_unload[i]   = slot_in_write[i] && write_load && slot_parked[i];
     end
   end
 
@@ -1310,6 +1429,7 @@ module isf_aligner #(
         slot_owner[i]   <= FREE;
         slot_discard[i] <= 1'b0;
       end
+      slot_parked <= '0;
     end else begin
       for (int i = 0; i < SLOTS; i++) begin
 
@@ -1317,6 +1437,7 @@ module isf_aligner #(
         if (write_claim && write_claim_slot == 5'(i)) begin
           slot_owner[i]   <= INGEST;
           slot_discard[i] <= 1'b0;
+          slot_parked[i]  <= write_park;
         end
 
         // frames closed by the operation
@@ -1325,13 +1446,24 @@ module isf_aligner #(
           slot_discard[i] <= 1'b1;
         end
 
+        // parked slots of a reloaded stream
+        if (slot_unload[i] && slot_owner[i] != FREE) begin
+          slot_discard[i] <= 1'b1;
+        end
+        if (slot_parked[i] && slot_discard[i] && slot_owner[i] == WAIT_OK) begin
+          slot_owner[i]   <= FREE;
+          slot_discard[i] <= 1'b0;
+          slot_parked[i]  <= 1'b0;
+        end
+
         // frames entering the queue
         if (slot_entered[i]) begin
           slot_owner[i] <= READOUT;
         end
 
-        // slot event
+        // slot event or take
         if (write_event && write_event_slot == 5'(i)) begin
+          slot_parked[i] <= 1'b0;
           if (write_event_free) begin
             slot_owner[i]   <= FREE;
             slot_discard[i] <= 1'b0;
@@ -1342,9 +1474,10 @@ module isf_aligner #(
 
         // end of PDU
         if (eop_valid && eop_slot == 5'(i)) begin
-          if (slot_discard[i]) begin
+          if (slot_discard[i] || (slot_parked[i] && !eop_crc_ok)) begin
             slot_owner[i]   <= FREE;
             slot_discard[i] <= 1'b0;
+            slot_parked[i]  <= 1'b0;
           end else begin
             slot_owner[i] <= eop_crc_ok ? CCM : WAIT_CRC;
           end
@@ -1352,9 +1485,10 @@ module isf_aligner #(
 
         // CCM result
         if (done_valid && done_slot == 5'(i)) begin
-          if (slot_discard[i]) begin
+          if (slot_discard[i] || (slot_parked[i] && !done_mic_ok)) begin
             slot_owner[i]   <= FREE;
             slot_discard[i] <= 1'b0;
+            slot_parked[i]  <= 1'b0;
           end else begin
             slot_owner[i] <= done_mic_ok ? WAIT_OK : WAIT_MIC;
           end
@@ -1364,6 +1498,7 @@ module isf_aligner #(
         if (issue_drop && issue_slot == 5'(i)) begin
           slot_owner[i]   <= FREE;
           slot_discard[i] <= 1'b0;
+          slot_parked[i]  <= 1'b0;
         end
 
         // read-out release
@@ -1388,6 +1523,151 @@ module isf_aligner #(
   end
 
   // ===========================================================================
+  // Parked copies
+  // ===========================================================================
+
+  // A claim fills the free entry whatever its answer, since a free entry is
+  // never read. The entry becomes valid with its slot in the write stage and
+  // is freed in the cycle after its slot leaves parking.
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < PARK; e++) begin
+      if (claim_valid && park_any && park_entry == 4'(e)) begin
+        park_slot[e]   <= free_slot;
+        park_stream[e] <= claim_stream;
+        park_frame[e]  <= claim_frame;
+        park_burst[e]  <= claim_burst[2:0];
+        park_bn[e]     <= claim_bn;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      park_valid <= '0;
+    end else begin
+      for (int e = 0; e < PARK; e++) begin
+        if (write_park && write_park_entry == 4'(e)) begin
+          park_valid[e] <= 1'b1;
+        end else if (!slot_parked[park_slot[e]]) begin
+          park_valid[e] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Entries are visited in turn. A visited entry is held while its frame is
+  // due, at most B + 1 of an open stream, until the lane takes it. The take's
+  // answer is registered for the lane, and it is stale once the stream's
+  // record is written, so a take waits while its stream is in the write stage.
+  // An entry that is not due is passed over one cycle after its check, so
+  // that the wide compare never reaches the enables of the visit registers.
+  logic [38:0]  take_base;
+  logic         take_open;
+  logic         take_block;
+  logic         take_keep;
+  logic         take_result;
+  logic         take_due;
+  logic         take_below;
+  logic         take_skip;
+  logic         take_next;
+
+  record_t      take_record;
+  logic         take_hold;
+
+  always_comb begin
+    take_record = '0;
+    take_open   = 1'b0;
+    take_hold   = 1'b0;
+    for (int s = 0; s < S; s++) begin
+      take_record = take_record | (record[s] & {$bits(record_t){take_select[s]}});
+      take_open   = take_open | (stream_open[s] & take_select[s]);
+      take_hold   = take_hold | (stream_held[s] != '0 && take_select[s]);
+    end
+  end
+
+  assign take_base = take_record.base;
+
+  // Late or with its burst received, the slot is freed. While its frame
+  // cannot open or its burst is pending it stays parked, because the pending
+  // copy can still fail.
+  logic         take_parity;
+  logic [7:0]   take_bit;
+  logic [7:0]   take_bn_mask;
+  logic         take_opened;
+  logic         take_received;
+  logic         take_pending;
+
+  assign take_parity   = take_frame[0];
+  assign take_bit      = 8'(1) << take_burst;
+  assign take_opened   = take_record.opened[take_parity];
+  assign take_received = (take_record.received[take_parity] & take_bit) != '0;
+  assign take_pending  = (take_record.pending[take_parity] & take_bit) != '0;
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      take_bn_mask[b] = 4'(b) < take_record.bn;
+    end
+  end
+
+  // visited stream in the write stage, registered from the lane
+  logic [S-1:0] take_select_next;
+
+  always_comb begin
+    take_select_next = take_select;
+    if (take_next) begin
+      for (int s = 0; s < S; s++) begin
+        take_select_next[s] = park_stream[visit] == 5'(s);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      take_block <= 1'b0;
+    end else begin
+      take_block <= op_write && (op_select & take_select_next) != '0;
+    end
+  end
+
+  assign take_keep   = park_valid[take_entry] && slot_parked[take_slot];
+  assign take_result = slot_owner[take_slot] == WAIT_OK && !slot_discard[take_slot];
+  assign take_below  = take_frame < take_base;
+  assign take_due    = take_open && (take_below || take_frame == take_base || take_frame == take_base + 39'd1);
+  assign take_next   = !take_held || take_skip || op_kind == OP_TAKE;
+  assign take_go     = take_ready && !take_block;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      visit      <= '0;
+      take_held  <= 1'b0;
+      take_ready <= 1'b0;
+      take_skip  <= 1'b0;
+    end else begin
+      take_ready <= take_held && !take_next && take_keep && !take_block && take_result && take_due;
+      take_skip  <= take_held && !take_next && (!take_keep || (!take_block && !(take_result && take_due)));
+      if (take_next) begin
+        visit     <= visit + 4'd1;
+        take_held <= park_valid[visit];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    take_free_early <= take_below || (take_opened && take_received);
+    take_stay       <= (!take_opened && take_hold) || (take_opened && !take_received && take_pending);
+    take_completes  <= take_frame == take_base
+                       && ((take_record.received[take_parity] | take_bit) & take_bn_mask) == take_bn_mask;
+    take_select     <= take_select_next;
+    if (take_next) begin
+      take_entry  <= visit;
+      take_slot   <= park_slot[visit];
+      take_stream <= park_stream[visit];
+      take_frame  <= park_frame[visit];
+      take_burst  <= park_burst[visit];
+    end
+  end
+
+  // ===========================================================================
   // Claim answer and statistics
   // ===========================================================================
 
@@ -1400,7 +1680,7 @@ module isf_aligner #(
       stat_mic_fail <= 1'b0;
     end else begin
       claim_ack     <= claim_valid;
-      claim_ok      <= accept;
+      claim_ok      <= accept || park;
       claim_slot    <= free_slot;
       claim_reason  <= reject_reason;
       stat_mic_fail <= done_valid && !done_mic_ok;
@@ -1414,11 +1694,28 @@ module isf_aligner #(
   logic [4:0]  eop_owner_stream;
   logic [38:0] eop_owner_base;
   logic [38:0] expected_counter;
+  logic [38:0] eop_park_frame;
+  logic [3:0]  eop_park_bn;
+  int          eop_park_hits;
+
+  always_comb begin
+    eop_park_frame = '0;
+    eop_park_bn    = '0;
+    eop_park_hits  = 0;
+    for (int e = 0; e < PARK; e++) begin
+      if (park_valid[e] && park_slot[e] == eop_slot) begin
+        eop_park_frame = park_frame[e];
+        eop_park_bn    = park_bn[e];
+        eop_park_hits++;
+      end
+    end
+  end
 
   assign eop_owner_stream = slot_stream[eop_slot];
   assign eop_owner_base   = record[eop_owner_stream[SI-1:0]].base;
-  assign expected_counter = (eop_owner_base + 39'(slot_parity[eop_slot] != eop_owner_base[0]))
-                            * 39'(record[eop_owner_stream[SI-1:0]].bn) + 39'(slot_burst[eop_slot]);
+  assign expected_counter = slot_parked[eop_slot] ? eop_park_frame * 39'(eop_park_bn) + 39'(slot_burst[eop_slot])
+                            : (eop_owner_base + 39'(slot_parity[eop_slot] != eop_owner_base[0]))
+                              * 39'(record[eop_owner_stream[SI-1:0]].bn) + 39'(slot_burst[eop_slot]);
 
   // registered selects against the streams they stand for
   logic [S-1:0] issue_decoded;
@@ -1456,6 +1753,45 @@ module isf_aligner #(
       assert (!(move_run && !sel_held[move_parity]));
       assert (!(accept && sel_held[claim_parity]));
       assert (!(queue_used > 4'(QUEUE)));
+    end
+  end
+
+  // parked slots, each with exactly one entry, never in a frame
+  int               park_count [SLOTS];
+  logic [SLOTS-1:0] slot_parked_last;
+
+  always_ff @(posedge clk) begin
+    slot_parked_last <= slot_parked;
+  end
+
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      park_count[i] = 0;
+      for (int e = 0; e < PARK; e++) begin
+        park_count[i] += int'(park_valid[e] && park_slot[e] == 5'(i));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int i = 0; i < SLOTS; i++) begin
+        assert (!(slot_parked[i] && !(slot_owner[i] inside {INGEST, CCM, WAIT_OK})));
+        assert (!(slot_parked[i] && park_count[i] != 1));
+        assert (!(!slot_parked[i] && !slot_parked_last[i] && park_count[i] != 0));
+      end
+      assert (!(take_block != ((write_enable & take_select) != '0)));
+      assert (!(op_kind == OP_TAKE && (!sel_open || bypass)));
+      assert (!(take_accept && sel_held[gain_parity]));
+      assert (!(op_kind == OP_TAKE && !(slot_parked[take_slot] && slot_owner[take_slot] == WAIT_OK)));
+      assert (!(op_kind == OP_TAKE && !(take_frame < sel.base) && take_frame != sel.base && take_frame != base_plus_one));
+      assert (!(op_kind == OP_TAKE && take_accept && take_completes != event_completes));
+      assert (!(op_kind == OP_TAKE && take_free_early != (take_frame < sel.base
+                                                          || (sel.opened[gain_parity] && (sel.received[gain_parity] & event_bit) != '0))));
+      assert (!(op_kind == OP_TAKE && !take_free_early && take_stay
+                != ((!sel.opened[gain_parity] && hold_any)
+                    || (sel.opened[gain_parity] && (sel.pending[gain_parity] & event_bit) != '0))));
+      assert (!(eop_valid && slot_parked[eop_slot] && eop_park_hits != 1));
     end
   end
 

@@ -10,6 +10,7 @@ const
   READOUT_DEPTH : 2;
   FLUSH_DEPTH   : 1;
   CLAIMS   : 3;
+  PARK     : 1;
 
 type
   stream_t : 0..STREAMS-1;
@@ -33,9 +34,13 @@ type
     burst   : burst_t;
     discard : boolean;
     tag     : tag_t;
-    -- ghost: frame the claim filed, and a result that the lane passed over
+    -- a parked copy keeps its frame, which is otherwise a ghost
+    parked  : boolean;
     frame   : frame_t;
+    -- ghost: a result that the lane passed over, and a parked copy whose
+    -- burst has left in a closed frame
     offered : boolean;
+    covered : boolean;
   end;
 
   -- Open and held frames share the two entries, indexed by frame parity.
@@ -170,7 +175,9 @@ begin
   undefine e;
   e.owner := FREE;
   e.discard := false;
+  e.parked := false;
   e.offered := false;
+  e.covered := false;
 end;
 
 -- A slot as it reads once the write stage w has been applied.
@@ -183,7 +190,7 @@ begin
     return w.claimed;
   end;
   completing := w.event = i & w.event_kind != EVENT_FREE;
-  if w.valid & e.owner != FREE & e.owner != READOUT & e.stream = w.stream then
+  if w.valid & e.owner != FREE & e.owner != READOUT & e.stream = w.stream & (!e.parked | completing) then
     if w.send[e.parity] & (e.owner = FRAME | completing) then
       e.owner := READOUT;
       e.tag := w.tag[e.parity];
@@ -192,6 +199,7 @@ begin
     end;
   end;
   if w.event = i then
+    e.parked := false;
     if w.event_kind = EVENT_FREE then
       release(e);
     elsif w.event_kind = EVENT_FRAME then
@@ -315,6 +323,12 @@ begin
     end;
   end;
 
+  for i : slot_t do
+    if slot[i].parked & slot[i].stream = s & slot[i].frame = f & stream[s].received[k][slot[i].burst] then
+      slot[i].covered := true;
+    end;
+  end;
+
   ahead.valid := true;
   ahead.stream := s;
   ahead.close[k] := true;
@@ -356,6 +370,38 @@ end;
 -- the picked slot and the picked move are registers set in the cycle before.
 -- Stream reloads and the frame read of a CCM job are not modeled.
 
+-- slots parked, counting the claim in the write stage
+function parked_count(): 0..SLOTS;
+var n: 0..SLOTS;
+begin
+  n := 0;
+  for i : slot_t do
+    if slot[i].parked | (stage.claim = i & stage.claimed.parked) then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+-- A copy whose lead would pass frames still due takes a slot and leaves the
+-- stream record alone.
+procedure park(s: stream_t; f: frame_t; b: burst_t; free: slot_n);
+begin
+  if free = SLOTS | parked_count() >= PARK then
+    return;
+  end;
+  ahead.claim := free;
+  ahead.claimed.owner   := INGEST;
+  ahead.claimed.stream  := s;
+  ahead.claimed.parity  := f % 2;
+  ahead.claimed.burst   := b;
+  ahead.claimed.discard := false;
+  ahead.claimed.parked  := true;
+  ahead.claimed.frame   := f;
+  ahead.claimed.offered := false;
+  ahead.claimed.covered := false;
+end;
+
 procedure claim_op(s: stream_t; f: frame_t; b: burst_t; lead: lead_t; free: slot_n);
 var k: parity_t;
 var last: frame_t;
@@ -363,8 +409,8 @@ var base: frame_t;
 begin
   k := f % 2;
 
-  -- early copies change nothing
   if !stream[s].based & lead > 0 then
+    park(s, f, b, free);
     return;
   end;
 
@@ -380,6 +426,7 @@ begin
     return;
   end;
   if f >= stream[s].base + 2 & lead = 2 then
+    park(s, f, b, free);
     return;
   end;
 
@@ -430,8 +477,10 @@ begin
   ahead.claimed.parity  := k;
   ahead.claimed.burst   := b;
   ahead.claimed.discard := false;
+  ahead.claimed.parked  := false;
   ahead.claimed.frame   := f;
   ahead.claimed.offered := false;
+  ahead.claimed.covered := false;
 end;
 
 procedure flush_op(s: stream_t; x: frame_t);
@@ -522,6 +571,63 @@ begin
   return n > 0;
 end;
 
+-- A waiting parked slot of a frame at most B + 1, taken as a claim of lead 0
+-- whose result is known. It stays parked while its frame cannot open or its
+-- burst is pending.
+function take_due(i: slot_t): boolean;
+begin
+  return slot[i].parked & slot[i].owner = WAIT_OK & !slot[i].discard & stage.event != i
+         & stream[slot[i].stream].based & slot[i].frame <= stream[slot[i].stream].base + 1;
+end;
+
+procedure take_op(i: slot_t);
+var s: stream_t;
+var k: parity_t;
+var b: burst_t;
+var last: frame_t;
+begin
+  s := slot[i].stream;
+  k := slot[i].frame % 2;
+  b := slot[i].burst;
+  ahead.event := i;
+  ahead.event_kind := EVENT_FREE;
+
+  if slot[i].frame < stream[s].base then
+    return;
+  end;
+  if !stream[s].open[k] & stream[s].held > 0 then
+    ahead.event := SLOTS;
+    return;
+  end;
+  if stream[s].open[k] then
+    if stream[s].received[k][b] then
+      slot[i].covered := true;
+      return;
+    end;
+    if stream[s].pending[k][b] then
+      ahead.event := SLOTS;
+      return;
+    end;
+  else
+    stream[s].open[k] := true;
+    for c : burst_t do
+      stream[s].received[k][c] := false;
+      stream[s].pending[k][c] := false;
+    end;
+  end;
+
+  stream[s].received[k][b] := true;
+  ahead.event_kind := EVENT_FRAME;
+  if k = stream[s].base % 2 & complete(s, k) then
+    last := stream[s].base;
+    if upper_complete(s) then
+      last := last + 1;
+    end;
+    close_frames(s, last, i);
+    stream[s].base := last + 1;
+  end;
+end;
+
 -- =============================================================================
 -- Start
 -- =============================================================================
@@ -574,7 +680,10 @@ end;
 
 function drained(): boolean;
 begin
-  return (forall i : slot_t do slot[i].owner = FREE end)
+  return (forall i : slot_t do
+            slot[i].owner = FREE
+            | (slot[i].parked & slot[i].owner = WAIT_OK & !stream[slot[i].stream].based)
+          end)
     & (forall t : stream_t do stream[t].held = 0 end)
     & readout_count = 0 & job_count = 0 & !ccm_busy & flush_count = 0
     & !pick_valid & !move_valid
@@ -591,6 +700,68 @@ begin
   if d then n := n + 1; end;
   if e then n := n + 1; end;
   return n;
+end;
+
+-- A parked copy of stream s not yet freed or taken, with the decisions of
+-- the last cycle applied.
+function parked_below(s: stream_t; f: frame_t): boolean;
+var e: slot_entry_t;
+begin
+  for i : slot_t do
+    e := written(i, ahead);
+    if e.parked & e.owner != FREE & e.stream = s & e.frame < f then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+-- The schedule keeps every operation that would pass a parked frame until
+-- after its take (specification, section 9.2). Only claims of lead at most
+-- 2 that open the stream or move its base, and flushes, pass frames. A flush
+-- waits while a claim can still open its stream.
+function claim_passes(c: 0..STREAMS*FRAMES*BN; lead: lead_t): boolean;
+var s: stream_t;
+var f: frame_t;
+begin
+  if c = 0 | lead = 2 then
+    return false;
+  end;
+  s := (c - 1) / (FRAMES * BN);
+  f := ((c - 1) / BN) % FRAMES;
+  if stream[s].based then
+    return f >= stream[s].base + 2 & parked_below(s, f);
+  end;
+  return lead = 0 & parked_below(s, f);
+end;
+
+-- A copy is never captured after the flush of its frame.
+function parks_flushed(c: 0..STREAMS*FRAMES*BN; lead: lead_t): boolean;
+var s: stream_t;
+var f: frame_t;
+begin
+  if c = 0 | lead = 0 then
+    return false;
+  end;
+  s := (c - 1) / (FRAMES * BN);
+  f := ((c - 1) / BN) % FRAMES;
+  if stream[s].based & (lead = 1 | f < stream[s].base + 2) then
+    return false;
+  end;
+  return f < last_flush[s];
+end;
+
+function flush_passes(x: 0..STREAMS*FRAMES; c: 0..STREAMS*FRAMES*BN; lead: lead_t): boolean;
+var s: stream_t;
+begin
+  if x = 0 then
+    return false;
+  end;
+  s := (x - 1) / FRAMES;
+  if c != 0 & lead > 0 & (c - 1) / (FRAMES * BN) = s & ((c - 1) / BN) % FRAMES <= (x - 1) % FRAMES then
+    return true;
+  end;
+  return (stream[s].based | claims_left > 0) & parked_below(s, (x - 1) % FRAMES + 1);
 end;
 
 -- =============================================================================
@@ -613,6 +784,7 @@ rule "claim and flush inputs"
                   & (stream[(claim - 1) / (FRAMES * BN)].based
                      | last_flush[(claim - 1) / (FRAMES * BN)] < FRAMES)))
   & (flush = 0 | ((flush - 1) % FRAMES >= last_flush[(flush - 1) / FRAMES] & !flush_before))
+  & !claim_passes(claim, lead) & !parks_flushed(claim, lead) & !flush_passes(flush, claim, lead)
 ==>
 begin
   sampled := true;
@@ -646,6 +818,7 @@ var lead: lead_t;
 var flush: 0..STREAMS*FRAMES;
 var free: slot_n;
 var event_slot: slot_n;
+var taken: slot_n;
 var moved: boolean;
 var lane_free: boolean;
 var holding: array [stream_t] of boolean;
@@ -705,6 +878,19 @@ begin
     moved := move_op(move_stream);
   end;
 
+  -- take of a parked slot, when no other source uses the lane
+  taken := SLOTS;
+  if lane_free & !pick_valid & !moved then
+    for i : slot_t do
+      if taken = SLOTS & take_due(i) then
+        taken := i;
+      end;
+    end;
+    if taken != SLOTS then
+      take_op(taken);
+    end;
+  end;
+
   -- a slot event that the lane passed over while it was free
   if lane_free & pick_valid & event_slot = SLOTS then
     slot[pick].offered := true;
@@ -712,6 +898,9 @@ begin
 
   -- write stage of the previous cycle
   for i : slot_t do
+    if stage.event = i & stage.event_kind = EVENT_FREE & slot[i].parked & !slot[i].covered then
+      error "good parked copy freed without its payload";
+    end;
     slot[i] := written(i, stage);
   end;
   readout_count := readout_count + stage.count;
@@ -722,6 +911,8 @@ begin
       release(slot[ccm_slot]);
     elsif done = 1 then
       slot[ccm_slot].owner := WAIT_OK;
+    elsif slot[ccm_slot].parked then
+      release(slot[ccm_slot]);
     else
       slot[ccm_slot].owner := WAIT_MIC;
     end;
@@ -750,7 +941,11 @@ begin
     if old[e].discard then
       release(slot[e]);
     elsif end_of_pdu % 2 = 1 then
-      slot[e].owner := WAIT_CRC;
+      if slot[e].parked then
+        release(slot[e]);
+      else
+        slot[e].owner := WAIT_CRC;
+      end;
     else
       slot[e].owner := CCM;
       job_queue[job_count] := e;
@@ -805,7 +1000,7 @@ begin
     pick_valid := false;
     undefine pick;
     for i : slot_t do
-      waiting := old[i].owner = WAIT_CRC | old[i].owner = WAIT_OK | old[i].owner = WAIT_MIC;
+      waiting := (old[i].owner = WAIT_CRC | old[i].owner = WAIT_OK | old[i].owner = WAIT_MIC) & !old[i].parked;
       if !pick_valid & waiting & i != event_slot & i != stage.event then
         pick_valid := true;
         pick := i;
@@ -851,7 +1046,7 @@ end;
 function live(e: slot_entry_t): boolean;
 begin
   return (e.owner = INGEST | e.owner = CCM | e.owner = WAIT_CRC | e.owner = WAIT_OK | e.owner = WAIT_MIC)
-         & !e.discard;
+         & !e.discard & !e.parked;
 end;
 
 function settled_all(): array [slot_t] of slot_entry_t;
@@ -900,7 +1095,7 @@ begin
   e := settled_all();
   return forall i : slot_t do forall j : slot_t do
     (i != j & e[i].owner != FREE & e[j].owner != FREE & e[i].owner != READOUT & e[j].owner != READOUT
-     & !e[i].discard & !e[j].discard)
+     & !e[i].discard & !e[j].discard & !e[i].parked & !e[j].parked)
     -> (e[i].stream != e[j].stream | e[i].parity != e[j].parity | e[i].burst != e[j].burst)
   end end;
 end;

@@ -20,7 +20,8 @@ grep -q "^PASS" run.log
 # Every test must catch its own wrong expectation.
 for name in claim crc mic complete flush two backpressure exhaust bypass reload queue \
             held fifo refuse move reloadheld resetheld unopened single full lower \
-            base wait after early; do
+            base wait after early park parkfree parkfull \
+            parkpending parkheld; do
   if ./obj_dir/tb +break=$name | grep -q "^PASS"; then
     echo "FAIL: +break=$name passed"
     exit 1

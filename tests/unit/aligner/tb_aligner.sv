@@ -1245,26 +1245,29 @@ module tb_aligner;
   endtask
 
   // Copies of leads 2 and 3 on stream 11 after a reload leaves it not open:
-  // lead 2 does not open it, lead 3 does not pass B + 1, lead 3 is taken
-  // into B + 1, and lead 2 for B + 2 closes B.
+  // lead 2 parks on the stream that is not open, lead 3 parks above B + 1,
+  // lead 3 is taken into B + 1, and lead 2 for B + 2 closes B. Each parked
+  // copy is taken once the flushes bring its frame to B + 1.
   task automatic test_claim_early();
     int seen;
+    int parked [2];
     stream_load = S'(1) << 11;
     step();
     stream_load = '0;
     step(10);
     seen = frames_seen;
     claim_ahead = 2'd2;
-    claim(11, 7500, 0, 2, ok, slot, reason);
-    check_value("lead 2 opening the stream", ok, wrong("early") ? 1 : 0);
-    check_value("lead 2 opening the stream reason", reason, 1);
+    send_pdu(11, 7502, 1, 2, 1'b1, 5, 1'b0, 183, 9290, ok, slot, reason);
+    check_value("lead 2 on a stream that is not open", ok, wrong("early") ? 0 : 1);
+    check_value("lead 2 on a stream that is not open reason", reason, 0);
+    parked[0] = slot;
     claim_ahead = 2'd0;
     send_pdu(11, 7498, 0, 2, 1'b1, 5, 1'b0, 180, 9300, ok, slot, reason);
     check_value("own copy opening the stream", ok, 1);
     claim_ahead = 2'd3;
-    claim(11, 7501, 0, 2, ok, slot, reason);
-    check_value("lead 3 for B+3", ok, 0);
-    check_value("lead 3 for B+3 reason", reason, 1);
+    send_pdu(11, 7501, 1, 2, 1'b1, 5, 1'b0, 184, 9305, ok, slot, reason);
+    check_value("lead 3 for B+3", ok, 1);
+    parked[1] = slot;
     step(60);
     check_value("frames closed by lead 3 for B+3", frames_seen - seen, 0);
     send_pdu(11, 7499, 1, 2, 1'b1, 5, 1'b0, 181, 9310, ok, slot, reason);
@@ -1277,13 +1280,226 @@ module tb_aligner;
     expect_frame(11, 7498, 1'b1, 2, 8'b01, 8'b0, 9300, pdus);
     step(60);
     check_value("frames closed by lead 2 for B+2", frames_seen - seen, 1);
+    check_value("job counter of the lead 2 copy", job_seen_counter[parked[0]], 15005);
+    check_value("job counter of the lead 3 copy", job_seen_counter[parked[1]], 15003);
+
+    // B moves to 7500, then to 7501 and 7502
     pdus = '{'{1, 5, 1'b0, 181, 14999, 181}};
     expect_frame(11, 7499, 1'b1, 2, 8'b10, 8'b0, 9310, pdus);
+    flush(11, 7499);
+    step(60);
     pdus = '{'{0, 5, 1'b0, 182, 15000, 182}};
     expect_frame(11, 7500, 1'b1, 2, 8'b01, 8'b0, 9320, pdus);
     flush(11, 7500);
+    step(60);
+    send_pdu(11, 7501, 0, 2, 1'b1, 5, 1'b0, 185, 9330, ok, slot, reason);
+    check_value("own copy beside a taken copy", ok, 1);
+    pdus = '{'{0, 5, 1'b0, 185, 15002, 185}, '{1, 5, 1'b0, 184, 15003, 184}};
+    expect_frame(11, 7501, 1'b0, 2, 8'b11, 8'b0, 9305, pdus);
+    step(60);
+    pdus = '{'{1, 5, 1'b0, 183, 15005, 183}};
+    expect_frame(11, 7502, 1'b1, 2, 8'b10, 8'b0, 9290, pdus);
+    flush(11, 7502);
     drain_and_check();
     check_value("free count after the early claims", free_count, 32);
+  endtask
+
+  // decision cycle of the take of a watched slot
+  int     watched_take = -1;
+  longint take_cycle;
+
+  always @(posedge clk) begin
+    if (rst_n && u_aligner.op_kind == 3'd6 && 32'(u_aligner.take_slot) == watched_take) begin
+      take_cycle <= cycle;
+    end
+  end
+
+  // One BIS at BN 1 whose subevent 1 carries payload E + 3 in event E. A
+  // payload whose own copy is missed leaves in its own frame from its
+  // pre-transmitted copy, and the own copy of a taken payload is late. A
+  // parked copy that fails its CRC or MIC is freed, one whose result comes
+  // after its frame closed is freed, and a reload frees the parked slots.
+  task automatic test_parked_copies();
+    int seen;
+    int mic_start;
+    int at_start;
+    stream_load = S'(1) << 13;
+    step();
+    stream_load = '0;
+    step(10);
+    at_start  = free_count;
+    mic_start = mic_failures;
+
+    // event 200, stream opens at 200, copy of 203 parks
+    send_pdu(13, 200, 0, 1, 1'b1, 6, 1'b0, 190, 12000, ok, slot, reason);
+    pdus = '{'{0, 6, 1'b0, 190, 200, 190}};
+    expect_frame(13, 200, 1'b0, 1, 8'b1, 8'b0, 12000, pdus);
+    claim_ahead = 2'd3;
+    send_pdu(13, 203, 0, 1, 1'b1, 7, 1'b0, 191, 12010, ok, slot, reason);
+    check_value("copy of 203 parked", ok, wrong("park") ? 0 : 1);
+    watched_take = slot;
+
+    // event 201, own copy missed, copy of 204 fails its CRC
+    send_pdu(13, 204, 0, 1, 1'b0, 7, 1'b0, 192, 12020, ok, slot, reason);
+    check_value("copy of 204 parked", ok, 1);
+    claim_ahead = 2'd0;
+    step(60);
+    check_value("slot of the bad copy freed", free_count, at_start - 1);
+
+    // event 202, own copy waits over the missed base, copy of 205 fails its MIC
+    flush(13, 200);
+    send_pdu(13, 202, 0, 1, 1'b1, 6, 1'b0, 193, 12030, ok, slot, reason);
+    check_value("own copy of 202", ok, 1);
+    claim_ahead = 2'd3;
+    send_pdu(13, 205, 0, 1, 1'b1, 10, 1'b1, 194, 12040, ok, slot, reason);
+    check_value("copy of 205 parked", ok, 1);
+    mic_plan[slot] = 1'b0;
+    claim_ahead = 2'd0;
+    step(40);
+    mic_plan[slot] = 1'b1;
+    check_value("MIC failure of the parked copy counted", mic_failures - mic_start, 1);
+    check_value("slot of the failed copy freed", free_count, at_start - 2);
+
+    // Flush of 201 closes the unopened base with 202, and 203 is taken as B.
+    pdus = '{'{0, 6, 1'b0, 193, 202, 193}};
+    expect_frame(13, 202, 1'b0, 1, 8'b1, 8'b0, 12030, pdus);
+    pdus = '{'{0, 7, 1'b0, 191, 203, 191}};
+    expect_frame(13, 203, 1'b0, 1, 8'b1, 8'b0, 12010, pdus);
+    take_cycle = -1;
+    flush(13, 201);
+    step(80);
+    watched_take = -1;
+    check_value("take of 203 within 33 cycles of the flush", take_cycle > flush_cycle && take_cycle - flush_cycle <= 33, 1);
+    claim(13, 203, 0, 1, ok, slot, reason);
+    check_value("own copy of a taken payload", ok, 0);
+    check_value("own copy of a taken payload reason", reason, 1);
+    send_pdu(13, 204, 0, 1, 1'b1, 6, 1'b0, 195, 12050, ok, slot, reason);
+    pdus = '{'{0, 6, 1'b0, 195, 204, 195}};
+    expect_frame(13, 204, 1'b0, 1, 8'b1, 8'b0, 12050, pdus);
+    step(40);
+
+    // copy of 207 whose result comes after 207 was flushed
+    claim_ahead = 2'd3;
+    ccm_hold = 1'b1;
+    send_pdu(13, 207, 0, 1, 1'b1, 6, 1'b0, 196, 12060, ok, slot, reason);
+    check_value("copy of 207 parked", ok, 1);
+    claim_ahead = 2'd0;
+    flush(13, 207);
+    step(20);
+    ccm_hold = 1'b0;
+    step(60);
+    claim(13, 207, 0, 1, ok, slot, reason);
+    check_value("207 late after its flush", reason, 1);
+
+    // A reload frees a waiting parked slot at once and one still in the
+    // ingest at its end of PDU.
+    claim_ahead = 2'd3;
+    send_pdu(13, 300, 0, 1, 1'b1, 6, 1'b0, 197, 12070, ok, slot, reason);
+    check_value("copy of 300 parked", ok, 1);
+    step(40);
+    claim(13, 301, 0, 1, ok, slot, reason);
+    check_value("copy of 301 parked", ok, 1);
+    claim_ahead = 2'd0;
+    stream_load = S'(1) << 13;
+    step();
+    stream_load = '0;
+    step(4);
+    end_of_pdu(slot, 1'b1, 13, 301, 6, 1'b0, 0, 12080);
+    drain_and_check();
+    check_value("free count after the reload", free_count, wrong("parkfree") ? at_start - 1 : at_start);
+  endtask
+
+  // A parked copy due while the own copy of its burst is pending stays
+  // parked, and is taken once that copy fails its CRC. The own copy is long,
+  // so that at least one visit falls while it is pending.
+  task automatic test_park_pending();
+    int seen;
+    stream_load = S'(1) << 15;
+    step();
+    stream_load = '0;
+    step(10);
+    send_pdu(15, 500, 0, 1, 1'b1, 6, 1'b0, 200, 13000, ok, slot, reason);
+    pdus = '{'{0, 6, 1'b0, 200, 500, 200}};
+    expect_frame(15, 500, 1'b0, 1, 8'b1, 8'b0, 13000, pdus);
+    claim_ahead = 2'd3;
+    send_pdu(15, 503, 0, 1, 1'b1, 8, 1'b0, 201, 13010, ok, slot, reason);
+    check_value("copy of 503 parked", ok, 1);
+    claim_ahead = 2'd0;
+    step(60);
+    send_pdu(15, 503, 0, 1, 1'b0, 200, 1'b0, 202, 13020, ok, slot, reason);
+    check_value("own copy of 503", ok, 1);
+    step(60);
+    pdus = '{'{0, 8, 1'b0, 201, 503, 201}};
+    expect_frame(15, 503, 1'b0, 1, 8'b1, 8'b0, 13010, pdus);
+    if (!wrong("parkpending")) flush(15, 502);
+    drain_and_check();
+    check_value("free count after the pending copy", free_count, 32);
+  endtask
+
+  // A parked copy whose frame is B + 1 but cannot open while its stream holds
+  // a closed frame stays parked, and is taken once the move has sent the
+  // held frame.
+  task automatic test_park_held();
+    int parked;
+    stream_load = S'(16'hFF08);
+    step();
+    stream_load = '0;
+    step(10);
+    fill_open();
+    claim_ahead = 2'd3;
+    send_pdu(3, 9102, 0, 2, 1'b1, 9, 1'b0, 210, 14000, ok, slot, reason);
+    check_value("copy of 9102 parked", ok, 1);
+    parked = slot;
+    claim_ahead = 2'd0;
+    send_pdu(3, 9100, 0, 2, 1'b1, 7, 1'b0, 211, 14010, ok, slot, reason);
+    check_value("own copy of 9100", ok, 1);
+    step(40);
+    fill_close();
+    pdus = '{'{0, 7, 1'b0, 211, 18200, 211}};
+    expect_frame(3, 9100, 1'b1, 2, 8'b01, 8'b0, 14010, pdus);
+    flush(3, 9100);
+    step(60);
+    check_value("9100 held", u_aligner.stream_held[3] != 2'b00, 1);
+    check_value("copy of 9102 still parked", u_aligner.slot_parked[parked], wrong("parkheld") ? 0 : 1);
+    stall = 1'b0;
+    step(400);
+    check_value("copy of 9102 taken", u_aligner.slot_parked[parked], 0);
+    pdus = '{'{0, 9, 1'b0, 210, 18204, 210}};
+    expect_frame(3, 9102, 1'b1, 2, 8'b01, 8'b0, 14000, pdus);
+    flush(3, 9101);
+    flush(3, 9102);
+    drain_and_check(2000);
+    check_value("free count after the held frame", free_count, 32);
+  endtask
+
+  // Sixteen copies park on a stream that is not open, and the seventeenth is
+  // refused as a slot overflow.
+  task automatic test_park_full();
+    int parked [$];
+    stream_load = S'(1) << 14;
+    step();
+    stream_load = '0;
+    step(10);
+    claim_ahead = 2'd2;
+    for (int k = 0; k < 16; k++) begin
+      claim(14, 400 + k, 0, 1, ok, slot, reason);
+      if (!ok) fail($sformatf("copy %0d refused", k));
+      parked.push_back(slot);
+    end
+    claim(14, 420, 0, 1, ok, slot, reason);
+    check_value("seventeenth copy", ok, wrong("parkfull") ? 1 : 0);
+    check_value("seventeenth copy reason", reason, 2);
+    check_value("free count with sixteen parked", free_count, 16);
+    foreach (parked[k]) begin
+      end_of_pdu(parked[k], 1'b0, 14, 400 + k, 4, 1'b0, 0, 0);
+    end
+    step(10);
+    claim(14, 421, 0, 1, ok, slot, reason);
+    check_value("copy after the slots were freed", ok, 1);
+    end_of_pdu(slot, 1'b0, 14, 421, 4, 1'b0, 0, 0);
+    claim_ahead = 2'd0;
+    step(10);
+    check_value("free count after the bad copies", free_count, 32);
   endtask
 
   // ===========================================================================
@@ -1322,6 +1538,10 @@ module tb_aligner;
     test_name = "wait";         test_complete_unopened();
     test_name = "after";        test_result_after_close();
     test_name = "early";        test_claim_early();
+    test_name = "park";         test_parked_copies();
+    test_name = "parkfull";     test_park_full();
+    test_name = "parkpending";  test_park_pending();
+    test_name = "parkheld";     test_park_held();
 
     $display("frames %0d, jobs %0d, MIC failures %0d, complete %0d, flushed %0d",
              frames_seen, jobs_seen, mic_failures, frames_complete, frames_flushed);
