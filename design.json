@@ -58,10 +58,10 @@
     "seconds": 20,
     "plusargs": [
       "+test=cis_bidir +then=lengths,acks,lockstep",
-      "+test=cis_retx +then=rooms",
+      "+test=cis_retx +then=rooms,parks",
       "+test=bis +then=contexts,ahead",
       "+test=drift +then=edges +sweep=enables",
-      "+test=longft +then=shifts",
+      "+test=longft +then=shifts,misses",
       "+test=errors +then=flushes,refusals",
       "+test=reconfig +then=reload,catchup",
       "+test=bursts +then=queue",

@@ -10,6 +10,7 @@ MASK32 = 0xFFFFFFFF
 MASK39 = (1 << 39) - 1
 SLOTS = 32
 CONTEXTS = 8
+PARK_LIMIT = 16
 
 # Closed frames that the aligner's frame queue holds, the one being sent
 # included. A closed frame that finds no room waits in its stream's record.
@@ -23,6 +24,10 @@ READ_WINDOW = (2, 6)
 CLAIM_WINDOW = (5, 10)
 EOP_WINDOW = (6, 16)
 APB_EFFECT = (0, 60)
+
+# A parked slot is taken within this many cycles of the operation or result
+# that makes its frame at most B + 1.
+TAKE_WINDOW = (1, 40)
 
 
 def channel_bound(enabled):
@@ -141,7 +146,7 @@ class Follower:
         self.k_from = 0
         self.pred = [Predictor() for _ in range(n_streams)]
         self.flow = [None] * n_streams
-        self.acks = [0] * n_streams
+        self.acknowledged = [0] * n_streams
         self.flow_writes = [[] for _ in range(n_streams)]
         self.frames = [StreamFrames() for _ in range(n_streams)]
         self.pair_busy = [None] * (n_streams // 2)
@@ -156,7 +161,10 @@ class Follower:
         self.closed = {}
         self.held_discards = 0
         self.refused_claims = set()
+        self.parked = []
+        self.take_windows = [[] for _ in range(n_streams)]
         self.burst_results = {}
+        self.takes_after_result = {}
         self.output = [[] for _ in range(n_streams)]
         self.events = []
         self.sequence = 0
@@ -346,7 +354,11 @@ class Follower:
 
         # a newly enabled stream starts with no flow state and no frames
         self.flow[s] = None
-        self.acks[s] = 0
+        self.acknowledged[s] = 0
+        self.lane_mark(s, interval, f'reload of stream {s}')
+        for entry in [e for e in self.parked if e['stream'] == s and e['gone'] is None]:
+            entry['pdu'].outcome = 'discarded (reload)'
+            self.unpark(entry, interval, free=entry['ready'] is not None)
         if self.frames[s].open:
             self.close_frames(s, list(self.frames[s].open), interval, f'reload of stream {s}')
         self.frames[s].base = None
@@ -612,33 +624,33 @@ class Follower:
         return ('hit', stream, window.key(), window, 'next' if window is nxt else 'current')
 
     @staticmethod
-    def cis_number(flow, sn, event, ft, bn, acks=0):
-        """CIS payload number from the flow state (last SN, last number), its count and the SN bit."""
+    def cis_number(flow, sn, event, ft, bn):
+        """CIS payload number from the flow state (SN of R, reference payload R) and the SN bit."""
         floor = max(event - ft + 1, 0) * bn
         if flow is None:
             return floor
-        last_sn, last = flow
-        if sn != last_sn:
-            return max(last + 1, floor)
+        reference_sn, reference = flow
+        if sn != reference_sn:
+            return max(reference + 1, floor)
+        if reference >= floor:
+            return reference
 
-        # the peer has acknowledged the payload after the last one seen
-        if acks == 2:
-            return max(last + 2, floor)
-        if last >= floor:
-            return last
-
-        # the last payload seen is past its flush point, so the same SN
-        # means at least two new payloads since then
-        return max(last + 2, floor)
+        # R is past its flush point, so the same SN means at least two new
+        # payloads since then
+        return max(reference + 2, floor)
 
     @staticmethod
-    def next_acks(acks, nesn, last_sn):
-        """Count of a stream after a good PDU of the other stream of its pair."""
-        if acks == 0 and nesn != last_sn:
-            return 1
-        if acks == 1 and nesn == last_sn:
-            return 2
-        return acks
+    def next_reference(flow, acknowledged, nesn):
+        """Flow state and acknowledged flag after a good PDU of the other stream of the pair."""
+        reference_sn, reference = flow
+        if not acknowledged and nesn != reference_sn:
+            return flow, 1
+        if acknowledged and nesn == reference_sn:
+            return (reference_sn ^ 1, (reference + 1) & MASK39), 1
+        return flow, acknowledged
+
+    def number_cis(self, stream, sn, event, ft, bn):
+        return self.cis_number(self.flow[stream], sn, event, ft, bn)
 
     def decide(self, pdu):
         t0 = pdu.t0
@@ -702,7 +714,7 @@ class Follower:
                 if overlap(write, read):
                     raise Race(f'PDU {pdu.index}: flow state of stream {stream} is written near its decision')
             sn = (header0 >> 3) & 1
-            number = self.cis_number(self.flow[stream], sn, window.event, table['ft'][odd], bn, self.acks[stream])
+            number = self.number_cis(stream, sn, window.event, table['ft'][odd], bn)
         number &= MASK39
         frame, burst = divmod(number, bn)
 
@@ -719,7 +731,7 @@ class Follower:
 
         # claim
         outcome = self.claim(stream, frame, burst, bn, lead, claim, pdu)
-        if outcome != 'ok':
+        if outcome not in ('ok', 'parked'):
             self.count(self.STAT_OVERFLOW if outcome == 'overflow' else self.STAT_DUP, claim)
             pdu.outcome = outcome
 
@@ -736,7 +748,7 @@ class Follower:
             self.pair_busy[pair] = (claim[1] + 1, claim[1] + 2, claim[1])
             return
         self.count(self.STAT_PDU, claim)
-        pdu.outcome = 'accepted'
+        pdu.outcome = 'accepted' if outcome == 'ok' else 'parked'
 
         # framing context, pair busy, flow state and correction timing
         self.open_context(pdu, pair, claim, eop, crc_ok)
@@ -807,11 +819,12 @@ class Follower:
             return
         stream = d['stream']
         self.flow[stream] = (d['sn'], d['number'])
-        self.acks[stream] = 0
+        self.acknowledged[stream] = 0
         peer = stream ^ 1
         if self.flow[peer] is not None:
             nesn = (d['header0'] >> 2) & 1
-            self.acks[peer] = self.next_acks(self.acks[peer], nesn, self.flow[peer][0])
+            moved = self.next_reference(self.flow[peer], self.acknowledged[peer], nesn)
+            self.flow[peer], self.acknowledged[peer] = moved
 
     def ccm_done(self, pdu):
         d = pdu.decision
@@ -849,13 +862,14 @@ class Follower:
             return 'overflow'
 
         # A pre-transmitted copy may not pass frames that can still receive
-        # their own copies, so one that would is dropped and changes nothing.
+        # their own copies, so one that would is parked in a slot of its own.
         if state.base is None and lead >= 2:
-            return 'duplicate (early)'
+            return self.park(s, number, burst, bn, interval, pdu)
         if state.base is not None and number < state.base:
             return 'duplicate (late)'
         if state.base is not None and number >= state.base + 2 and lead >= 3:
-            return 'duplicate (early)'
+            return self.park(s, number, burst, bn, interval, pdu)
+        self.lane_mark(s, interval, f'PDU {pdu.index}: claim for frame {number}')
         frame = self.find(s, number)
         if frame is None:
             # A claim never waits. It is refused while its stream holds a
@@ -874,8 +888,9 @@ class Follower:
                 self.close_frames(s, closing, interval, what)
 
             # The base moves with the close, even when no slot is free.
-            if state.base is not None:
+            if state.base is not None and state.base != base:
                 state.base = base
+                self.offer_takes(s, interval)
         else:
             earlier = self.burst_results.get((s, number, burst))
             if earlier is not None and not earlier[1] and overlap(earlier[0], interval):
@@ -897,6 +912,7 @@ class Follower:
         if frame is None:
             if state.base is None:
                 state.base = number
+                self.offer_takes(s, interval)
             frame = Frame(number, bn)
             state.open.append(frame)
             state.open.sort(key=lambda f: f.number)
@@ -911,7 +927,13 @@ class Follower:
         self.slots_held.pop(slot)
 
     def result(self, s, number, burst, ok, interval, pdu, crc=False):
+        entry = getattr(pdu, 'parked', None)
+        if entry is not None:
+            self.parked_result(entry, ok, interval, crc)
+            return
         self.burst_results[(s, number, burst)] = (interval, ok)
+        for waiting in self.takes_after_result.pop((s, number, burst), []):
+            self.schedule_take(waiting, (interval[0] + TAKE_WINDOW[0], interval[1] + TAKE_WINDOW[1]))
         frame = self.find(s, number)
         if frame is None or frame.pending_pdu.get(burst) is not pdu:
             pdu.outcome = 'discarded (frame closed)'
@@ -966,12 +988,14 @@ class Follower:
             closing.append(upper)
         self.close_frames(s, closing, interval, f'completion of stream {s}', checked=False)
         state.base = number + len(closing)
+        self.offer_takes(s, interval)
 
     def flush(self, s, number, interval):
         state = self.frames[s]
         base = state.base
         if base is None or number < base:
             return
+        self.lane_mark(s, interval, f'flush of stream {s} frame {number}')
         lower, upper = self.find(s, base), self.find(s, base + 1)
         if number == base and not self.complete(upper):
             closing, state.base = [lower], base + 1
@@ -983,6 +1007,138 @@ class Follower:
                 self.check_close(s, frame, interval)
         if closing:
             self.close_frames(s, closing, interval, f'flush of stream {s} frame {number}', checked=False)
+        self.offer_takes(s, interval)
+
+
+    # ------------------------------------------------------------------
+    # parked copies
+    #
+    # A parked copy goes through its CRC check and CCM job like any other,
+    # but opens no frame and moves no base. Once its result is good and its
+    # stream is open with the frame at most B + 1, the aligner takes it into
+    # the frame within TAKE_WINDOW of whatever made that true. Every claim,
+    # flush or reload of the stream that may change the answer must stay clear
+    # of that window.
+
+    def parked_count(self, interval):
+        """Parked slots at `interval`, or None when a take or free may fall on either side."""
+        most = sum(1 for e in self.parked if e['gone'] is None or e['gone'][1] + MARGIN >= interval[0])
+        least = sum(1 for e in self.parked if e['gone'] is None or e['gone'][0] > interval[1] + MARGIN)
+        if most >= PARK_LIMIT > least:
+            return None
+        return least
+
+    def park(self, s, number, burst, bn, interval, pdu):
+        self.parked = [e for e in self.parked if e['gone'] is None or e['gone'][1] + MARGIN >= interval[0]]
+        count = self.parked_count(interval)
+        if count is None:
+            raise Race(f'PDU {pdu.index}: parked slot count is uncertain at its claim')
+        held = len(self.slots_held)
+        if held >= SLOTS - 1:
+            for release in self.slots_held.values():
+                if release is not None and overlap(release, interval):
+                    raise Race(f'PDU {pdu.index}: free slot count is uncertain at its claim')
+        if count >= PARK_LIMIT or held >= SLOTS:
+            return 'overflow'
+        entry = dict(stream=s, frame=number, burst=burst, bn=bn, pdu=pdu, ready=None, take=None, gone=None)
+        self.parked.append(entry)
+        pdu.parked = entry
+        pdu.slot = self.next_slot_id
+        self.next_slot_id += 1
+        self.slots_held[pdu.slot] = None
+        return 'parked'
+
+    def unpark(self, entry, interval, free=True):
+        if entry['gone'] is None:
+            entry['gone'] = interval
+        if free and entry['pdu'].slot in self.slots_held:
+            self.free_slot(entry['pdu'].slot, interval)
+
+    def parked_result(self, entry, ok, interval, crc):
+        pdu = entry['pdu']
+        if entry['gone'] is not None:
+            self.unpark(entry, interval)
+            return
+        if not ok:
+            pdu.outcome = 'crc error' if crc else 'mic failure'
+            self.unpark(entry, interval)
+            return
+        entry['ready'] = interval
+        self.offer_takes(entry['stream'], interval)
+
+    def offer_takes(self, s, interval):
+        base = self.frames[s].base
+        if base is None:
+            return
+        for entry in self.parked:
+            if (entry['stream'] != s or entry['gone'] is not None or entry['ready'] is None
+                    or entry['take'] is not None or entry['frame'] > base + 1):
+                continue
+            ready = entry['ready']
+            window = (max(interval[0], ready[0]) + TAKE_WINDOW[0], max(interval[1], ready[1]) + TAKE_WINDOW[1])
+            self.schedule_take(entry, window)
+
+    def schedule_take(self, entry, window):
+        # The aligner visits its parking entries in turn, so of two copies of
+        # one burst that are due together either may be taken first.
+        for other in self.parked:
+            if (other is not entry and other['gone'] is None and other['take'] is not None
+                    and (other['stream'], other['frame'], other['burst']) == (entry['stream'], entry['frame'], entry['burst'])
+                    and overlap(other['take'], window)):
+                raise Race(f'PDU {entry["pdu"].index}: take at {window} meets the take of another parked copy '
+                           f'of the same burst at {other["take"]}')
+        entry['take'] = window
+        self.take_windows[entry['stream']].append(window)
+        self.schedule((window[0] + window[1]) // 2, self.take, entry)
+
+    def lane_mark(self, s, interval, what):
+        """An operation of stream s that may change the answer to a take."""
+        for window in self.take_windows[s]:
+            if overlap(window, interval):
+                raise Race(f'{what} at {interval} meets the take of a parked slot at {window}')
+
+    def take(self, entry):
+        if entry['gone'] is not None:
+            return
+        s, number, burst = entry['stream'], entry['frame'], entry['burst']
+        window, pdu = entry['take'], entry['pdu']
+        state = self.frames[s]
+        frame = self.find(s, number)
+        if number < state.base:
+            pdu.outcome = 'discarded (late)'
+            self.unpark(entry, window)
+            return
+        if frame is not None and (frame.received >> burst) & 1:
+            pdu.outcome = 'discarded (duplicate)'
+            self.unpark(entry, window)
+            return
+        if frame is not None and (frame.pending >> burst) & 1:
+            # kept parked, since the pending copy may still fail, and taken
+            # again after that copy's result
+            self.takes_after_result.setdefault((s, number, burst), []).append(entry)
+            return
+        if frame is None:
+            holding = self.holding(s, window)
+            if holding is None:
+                raise Race(f'PDU {pdu.index}: take at {window} meets the move of the held frames of stream {s}')
+            if holding:
+                # kept parked and taken at a visit after the move
+                last = [c for c in self.waiting if c.stream == s][-1]
+                self.schedule_take(entry, (last.entered[0] + TAKE_WINDOW[0], last.entered[1] + TAKE_WINDOW[1]))
+                return
+            frame = Frame(number, entry['bn'])
+            state.open.append(frame)
+            state.open.sort(key=lambda f: f.number)
+        entry['gone'] = window
+        d = pdu.decision
+        frame.received |= 1 << burst
+        length = d['length'] - (4 if d['encrypted'] else 0)
+        frame.bursts[burst] = (length, d['header0'], d['number'], d['plain'], pdu.slot)
+        if frame.first_ts is None:
+            frame.first_ts = pdu.ts
+        self.burst_results[(s, number, burst)] = (window, True)
+        pdu.outcome = 'received'
+        self.emit_complete(s, number, window)
 
     # ------------------------------------------------------------------
     # frame queue

@@ -1524,7 +1524,7 @@ def ahead():
     # every frame must leave with its own copy.
     a0 = 0x2_4C10
     big = {}
-    for s, aa, shift in ((8, 0x5B3E_1C47, 0), (9, 0x5B3F_92D5, 120)):
+    for s, aa, shift in ((8, 0x5B3E_1C47, 0), (9, 0x5B3F_92D5, 350)):
         st = b.stream(s, aa, 0, bn=1, nse=2, sub_interval=300, iso=700, anchor=anchor + shift, event_start=a0,
                       ww=16, max_latency=200, encrypted=s == 8, group=0, used=list(range(0, 37, 2)))
         big[s] = Schedule(b, st)
@@ -1541,6 +1541,8 @@ def ahead():
     # Streams 10 and 11, BN 1, IRC 1, NSE 4, PTO 1: event E carries frames
     # E to E + 3. Stream 10 first sees copies two and three frames ahead,
     # which must not open it, and stream 11 opens with one a frame ahead.
+    # The second copy of frame 3 of stream 10 is lost, since two parked
+    # copies of one burst that fall due together are taken in either order.
     # Later copies are lost at random, so that copies three frames ahead
     # meet a base both near and far.
     b0 = 0x9_0300
@@ -1550,7 +1552,7 @@ def ahead():
                       ww=16, max_latency=150, group=1, used=list(range(1, 37, 2)))
         near[s] = Schedule(b, st)
     b.pair(5, crc_init=0x3E90C7, irc=1, pto=1)
-    first = {(10, 0, 0): 'miss', (10, 0, 1): 'miss', (11, 0, 0): 'miss'}
+    first = {(10, 0, 0): 'miss', (10, 0, 1): 'miss', (10, 1, 2): 'miss', (11, 0, 0): 'miss'}
     for j in range(34):
         event = b0 + j
         for s, sched in near.items():
@@ -1560,7 +1562,9 @@ def ahead():
 
     # Then IRC and PTO above 7. Stream 4, encrypted, BN 1, IRC 1, NSE 3,
     # PTO 9, carries frames E + 9 and E + 18 in subevents 1 and 2, and every
-    # fourth own copy is lost. Stream 6, BN 1, IRC 9, NSE 11, PTO 1, sends
+    # fourth own copy is lost. Copies of frames beyond the last event are not
+    # sent, and every third frame loses its copy of lead 9, so that no chain
+    # of parked copies fills the frame queue when the base reaches it. Stream 6, BN 1, IRC 9, NSE 11, PTO 1, sends
     # one of its nine own copies and frames E + 1 and E + 2 in subevents 9
     # and 10. Every third own copy is lost, and so are both pre-transmitted
     # copies of every fourth frame.
@@ -1574,7 +1578,9 @@ def ahead():
         event = c0 + j
         send(b, far, event, 0, event, (event % 8) << 2, 16, 'miss' if j % 4 == 3 else 'ok')
         for k in (1, 2):
-            send(b, far, event, k, event + 9 * k, ((event + 9 * k) % 8) << 2, 16, 'ok')
+            frame = event + 9 * k
+            if frame < c0 + 16:
+                send(b, far, event, k, frame, (frame % 8) << 2, 16, 'miss' if (frame - c0) % 3 == 0 else 'ok')
     st = b.stream(6, 0x52E8_14B7, 0, bn=1, nse=11, sub_interval=150, iso=2000, anchor=late + 90, event_start=c0,
                   ww=16, max_latency=120, group=1, used=list(range(1, 37, 2)))
     many = Schedule(b, st)
@@ -1700,6 +1706,87 @@ def catchup():
     b.pdus[-1]['t0'] = t_jump
     return b
 
+
+def misses():
+    b = Builder('misses', 2323, origin=0x3A00_0000)
+    anchor = b.origin + 3000
+    e0 = 0x3_1A20
+    b.key(3)
+    b.group(0, ALL_CHANNELS)
+
+    # Three CIS, FT 3, 4 and 5, 1,000 cycles apart. Every payload is taken
+    # and acknowledged at its first transmission. From event 2 on, when the
+    # payloads carried over from before the first event are through, payload
+    # n is sent in subevent 0 of event n. The central PDUs of four, three and
+    # two events in a row from event 2 are not captured, while the peripheral
+    # PDUs that acknowledge them are. The frames after the gap wait for the
+    # flush of its last frame.
+    for p, ft, aa, crc_init in ((0, 3, 0x29C4_B7E5, 0x1B7E43), (1, 4, 0x2A51_6D38, 0x52D0A9),
+                                (2, 5, 0x2B0E_93C1, 0x6E3B17)):
+        start = anchor + 1000 * p
+        c = b.stream(2 * p, aa, 1, bn=1, nse=3, sub_interval=3000, iso=12000, anchor=start, event_start=e0,
+                     ww=16, max_latency=600, ft=ft, encrypted=True, direction=1)
+        q = b.stream(2 * p + 1, aa, 2, bn=1, nse=3, sub_interval=3000, iso=12000, anchor=start, event_start=e0,
+                     ww=16, max_latency=600, ft=ft, encrypted=True, direction=0)
+        b.pair(p, crc_init=crc_init, key_index=3)
+        missed = range(2, 9 - ft)
+        run_cis(b, Schedule(b, c), Schedule(b, q), 7,
+                lambda d, j, k, missed=missed: ('miss' if d == 'c' and k == 0 and j in missed else 'ok', True))
+    b.enable(0x3F)
+    b.drain = 24000
+    return b
+
+
+def parks():
+    b = Builder('parks', 2424, origin=0x7400_0000)
+    anchor = b.origin + 3000
+    e0 = 0x1_5E30
+    events = 18
+    b.group(0, ALL_CHANNELS)
+
+    # One BIS in each of pairs 0, 1 and 2, BN 1, IRC 1, NSE 2 and PTO 3, 7
+    # and 15, so subevent 1 of event E carries frame E + PTO. Every fifth own
+    # copy and every seventh pre-transmitted copy is lost. Streams 0 and 4
+    # miss their first own copies, so their first far copies arrive before
+    # they open. The transmitter sends no copy of a frame beyond the last
+    # event.
+    scheds = {}
+    for p, pto, aa, crc_init in ((0, 3, 0x3C71_A2D9, 0x4F2A6B), (1, 7, 0x3D18_5E67, 0x2E95C3),
+                                 (2, 15, 0x3E4B_C90A, 0x71D04E)):
+        st = b.stream(2 * p, aa, 0, bn=1, nse=2, sub_interval=2000, iso=5000, anchor=anchor + 700 * p,
+                      event_start=e0, ww=12, max_latency=400)
+        b.pair(p, crc_init=crc_init, irc=1, pto=pto)
+        scheds[2 * p] = (Schedule(b, st), pto)
+    b.enable(0b10101)
+
+    # Stream 2 is disabled while it holds parked copies, moved on by two
+    # events and enabled again, so its reload frees them and the frame whose
+    # own copy is lost after it is not sent.
+    gap = (5, 6)
+    sched = scheds[2][0]
+    t9 = b.t_of(sched.start(e0 + gap[0]))
+    b.live_write(t9 - 1600, 0x010, 0b10001, t_max=t9 - 1200)
+    st = b.streams[2]
+    st.anchor, st.event_start = sched.start(e0 + gap[-1] + 1), e0 + gap[-1] + 1
+    for w in (5, 6, 7):
+        b.live_write(t9 - 1000, 0x100 + 32 * 2 + 4 * w, b.loop_words(2)[w], t_max=t9)
+    b.live_write(t9 + 2000, 0x010, 0b10101, t_max=t9 + 3000)
+
+    for s, (sched, pto) in scheds.items():
+        copies = 0
+        for j in range(events):
+            if s == 2 and j in gap:
+                continue
+            event = e0 + j
+            own = 'miss' if (j + s) % 5 == 4 or (s == 0 and j < 2) else 'ok'
+            send(b, sched, event, 0, event, 0, 12, own)
+            if j + pto < events:
+                copies += 1
+                send(b, sched, event, 1, event + pto, 0, 12, 'miss' if copies % 7 == 0 else 'ok')
+    b.drain = 7000
+    return b
+
+
 SCENARIOS = {
     'cis_bidir': cis_bidir,
     'cis_retx': cis_retx,
@@ -1727,4 +1814,6 @@ SCENARIOS = {
     'lockstep': lockstep,
     'refusals': refusals,
     'catchup': catchup,
+    'misses': misses,
+    'parks': parks,
 }

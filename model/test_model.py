@@ -201,37 +201,92 @@ def test_cis_numbering():
     assert number((0, 10), 0, 7, 3, 2) == 10
     assert number((0, 4), 0, 7, 3, 2) == 10
     assert number((0, 9), 0, 7, 3, 2) == 11
-    assert number((0, 10), 0, 7, 3, 2, 1) == 10
-    assert number((0, 10), 0, 7, 3, 2, 2) == 12
-    assert number((0, 4), 0, 7, 3, 2, 2) == 10
-    assert number((0, 10), 1, 7, 3, 2, 2) == 11
-    step = Follower.next_acks
-    assert [step(0, 1, 0), step(0, 0, 0), step(0, 0, 1)] == [1, 0, 1]
-    assert [step(1, 0, 0), step(1, 1, 0), step(1, 1, 1)] == [2, 1, 2]
-    assert [step(2, 0, 0), step(2, 1, 0)] == [2, 2]
+    assert number((1, 12), 0, 7, 3, 2) == 13
+    assert number((1, 12), 1, 7, 3, 2) == 12
 
 
-class WithoutCount(Follower):
-    """Numbers CIS payloads as if the peer had acknowledged nothing."""
+def test_reference_follows_the_peer():
+    step = Follower.next_reference
+    assert step((0, 5), 0, 1) == ((0, 5), 1)
+    assert step((0, 5), 0, 0) == ((0, 5), 0)
+    assert step((0, 5), 1, 1) == ((0, 5), 1)
+    assert step((0, 5), 1, 0) == ((1, 6), 1)
+    assert step((1, 6), 1, 1) == ((0, 7), 1)
+    assert step((0, follower.MASK39), 1, 0) == ((1, 0), 1)
+
+    # three payloads taken by the peer and missed by the follower
+    flow, acknowledged = (1, 20), 0
+    for nesn in (0, 1, 0, 1):
+        flow, acknowledged = step(flow, acknowledged, nesn)
+    assert flow == (0, 23) and Follower.cis_number(flow, 1, 30, 5, 1) == 26
+
+
+class StillReference(Follower):
+    """Keeps R at the last payload taken, whatever the peer acknowledges."""
 
     @staticmethod
-    def cis_number(flow, sn, event, ft, bn, acks=0):
-        return Follower.cis_number(flow, sn, event, ft, bn)
+    def next_reference(flow, acknowledged, nesn):
+        return flow, acknowledged
 
 
-def test_acks_need_the_count():
-    """After a missed or refused payload every later payload keeps its number, and not without the count."""
+class CountToTwo(Follower):
+    """Counts the peer's acknowledgements past the last payload taken up to 2, as before the reference payload."""
+
+    def number_cis(self, stream, sn, event, ft, bn):
+        floor = max(event - ft + 1, 0) * bn
+        flow = self.flow[stream]
+        if flow is None or sn != flow[0]:
+            return self.cis_number(flow, sn, event, ft, bn)
+        if self.acknowledged[stream] == 2:
+            return max(flow[1] + 2, floor)
+        return self.cis_number(flow, sn, event, ft, bn)
+
+    def write_flow(self, d):
+        if d['sn'] is None:
+            return
+        stream, peer = d['stream'], d['stream'] ^ 1
+        self.flow[stream] = (d['sn'], d['number'])
+        self.acknowledged[stream] = 0
+        if self.flow[peer] is not None:
+            nesn, count = (d['header0'] >> 2) & 1, self.acknowledged[peer]
+            if count == 0 and nesn != self.flow[peer][0]:
+                self.acknowledged[peer] = 1
+            elif count == 1 and nesn == self.flow[peer][0]:
+                self.acknowledged[peer] = 2
+
+
+def test_acks_need_the_reference():
+    """After a missed or refused payload every later payload keeps its number, and not with R left behind."""
     builder, model, pdus, records, end = generate.build('acks')
-    truth = {(p['ts'], p['chan']): p for p in builder.pdus}
     refused = [p for p in pdus if p.outcome == 'overflow']
     assert len(refused) == 1 and refused[0].decision['stream'] == 0
     later = [p for p in pdus if p.decision and p.decision['stream'] == 0 and p.index > refused[0].index]
     assert later and all(p.outcome == 'received' for p in later)
     sent = sum(1 for p in builder.pdus if p['note'] != 'foreign')
     assert model.stats[Follower.STAT_COMPLETE] == sent - 1 and model.stats[Follower.STAT_MIC] == 0
-    plain = WithoutCount(16)
+    plain = StillReference(16)
     plain.run(records)
     assert plain.stats[Follower.STAT_MIC] > 10, plain.stats
+
+
+def test_missed_central_payloads_in_a_row():
+    """Central payloads missed in a row while the peripheral acknowledges them cost only themselves."""
+    builder, model, pdus, records, end = generate.build('misses')
+    truth = {(p['ts'], p['chan']): p for p in builder.pdus}
+    assert model.stats[Follower.STAT_MIC] == 0 and model.stats[Follower.STAT_DUP] == 0
+    assert model.stats[Follower.STAT_COMPLETE] == len(builder.pdus) == len(pdus)
+    gaps = {}
+    for pdu in pdus:
+        d = pdu.decision
+        assert pdu.outcome == 'received' and d['number'] == truth[(pdu.ts, pdu.chan)]['counter'], pdu.index
+        if d['stream'] % 2 == 0:
+            gaps.setdefault(d['stream'], []).append(d['event'])
+    runs = sorted(max(b - a for a, b in zip(events, events[1:])) - 1 for events in gaps.values())
+    assert runs == [2, 3, 4], runs
+    for model_class in (CountToTwo, StillReference):
+        other = model_class(16)
+        other.run(records)
+        assert other.stats[Follower.STAT_MIC] >= 6, (model_class.__name__, other.stats)
 
 
 class RefusalsUnchecked(Follower):
@@ -509,6 +564,7 @@ class Lane:
 
     def interval(self):
         self.t += 100
+        self.model.run_until(self.t)
         return (self.t, self.t + 10)
 
     def claim(self, frame, burst, bn, lead=0):
@@ -520,7 +576,7 @@ class Lane:
 
     def receive(self, frame, burst, bn, lead=0):
         outcome, pdu = self.claim(frame, burst, bn, lead)
-        if outcome == 'ok':
+        if outcome in ('ok', 'parked'):
             self.model.result(self.stream, frame, burst, True, self.interval(), pdu)
         return outcome
 
@@ -613,15 +669,85 @@ def early_copies(model):
     steps.append(lane.sent())
     lane.flush(30)
     steps.append(lane.sent())
-    return answers, steps
+    lane.flush(31)
+    lane.interval()
+    steps.append(lane.sent())
+    received = (lane.model.output[lane.stream][-1][0][3] >> 16) & 0xFF
+    return answers, steps, received
 
 
 def test_early_copies():
-    """A copy that would pass frames still due for their own copies is dropped and changes nothing."""
-    early = 'duplicate (early)'
-    expected = ([early, 'ok', early, 'ok', 'ok'], [[], [(28, 1)], [(28, 1), (29, 1), (30, 1)]])
+    """A copy that would pass frames still due for their own copies is parked and taken once its frame is near."""
+    expected = (['parked', 'ok', 'parked', 'ok', 'ok'],
+                [[], [(28, 1)], [(28, 1), (29, 1), (30, 1)], [(28, 1), (29, 1), (30, 1), (31, 1)]], 1)
     assert early_copies(Follower) == expected
     assert early_copies(IgnoresLead) != expected
+
+
+def test_parking_limit():
+    """At most 16 copies are parked, and a take makes room for the next."""
+    lane = Lane()
+    outcome, opener = lane.claim(10, 0, 1)
+    answers = [lane.receive(frame, 0, 1, lead=3) for frame in range(12, 29)]
+    assert outcome == 'ok' and answers == ['parked'] * 16 + ['overflow'], answers
+    assert len(lane.model.slots_held) == 17
+    lane.model.result(lane.stream, 10, 0, True, lane.interval(), opener)
+    lane.interval()
+    assert lane.sent() == [(10, 0)] and lane.model.find(lane.stream, 12) is not None
+    assert lane.receive(29, 0, 1, lead=3) == 'parked'
+    assert lane.receive(30, 0, 1, lead=3) == 'overflow'
+
+
+def test_parked_copy_waits_for_a_pending_burst():
+    """A parked copy whose burst is pending stays parked, and is taken if that copy fails and freed if it passes."""
+    outcomes = []
+    for own_ok in (False, True):
+        lane = Lane()
+        lane.receive(10, 0, 2)
+        parked, copy = lane.claim(12, 0, 2, lead=3)
+        lane.model.result(lane.stream, 12, 0, True, lane.interval(), copy)
+        own, pdu = lane.claim(12, 0, 2)
+        lane.interval()
+        waiting = copy.parked['gone'] is None
+        lane.model.result(lane.stream, 12, 0, own_ok, lane.interval(), pdu, crc=True)
+        lane.interval()
+        frame = lane.model.find(lane.stream, 12)
+        outcomes.append((parked, own, waiting, copy.outcome, frame.received))
+    assert outcomes == [('parked', 'ok', True, 'received', 1),
+                        ('parked', 'ok', True, 'discarded (duplicate)', 1)], outcomes
+
+
+class DropsFarCopies(Follower):
+    """Drops a copy that would park, as before parking."""
+
+    def park(self, s, number, burst, bn, interval, pdu):
+        return 'duplicate (early)'
+
+
+def test_parked_copies_reach_their_frames():
+    """Every payload with a good copy leaves in its own frame, unless a reload freed its only copy."""
+    builder, model, pdus, records, end = generate.build('parks')
+    truth = {(p['ts'], p['chan']): p for p in builder.pdus}
+    outcomes = {}
+    for pdu in pdus:
+        d = pdu.decision
+        outcomes.setdefault((d['stream'], d['frame']), []).append(pdu.outcome)
+    kept = {key for key, seen in outcomes.items() if set(seen) != {'discarded (reload)'}}
+    sent = {(s, f[1][3]) for s in range(16) for f in model.output[s]}
+    assert sent == kept, sorted(sent ^ kept)
+    assert model.stats[Follower.STAT_FLUSHED] == 0 and model.stats[Follower.STAT_OVERFLOW] == 0
+    assert 0 < len(outcomes) - len(kept) and sum(seen.count('discarded (reload)') for seen in outcomes.values()) >= 3
+
+    # frames that only a parked copy brings, in every stream
+    own = {(p.decision['stream'], p.decision['frame']) for p in pdus if p.decision['se'] == 0}
+    rescued = {s for s, frame in sent - own}
+    assert rescued == {0, 2, 4}, rescued
+    for pdu in pdus:
+        if pdu.outcome == 'received':
+            assert pdu.decision['number'] == truth[(pdu.ts, pdu.chan)]['counter']
+    dropped = DropsFarCopies(16)
+    dropped.run(records)
+    assert sum(map(len, dropped.output)) <= sum(map(len, model.output)) - 4
 
 
 def main():
