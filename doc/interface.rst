@@ -191,14 +191,18 @@ Duplicate      Another PDU of the same pair is claimed and not yet ended, or
                already closed (late).
 Slot overflow  No free slot or no free framing context. A PDU whose claim
                would close frames also overflows when the frame queue has no
-               room for them, and a PDU whose claim would open a frame when
-               its stream holds a closed frame (section 5.2).
+               room for them, a PDU whose claim would open a frame when
+               its stream holds a closed frame (section 5.2), and a
+               pre-transmitted BIS copy that would be parked while 16 slots
+               are parked.
 CRC error      Accepted, and the CRC fails or the byte count is not L + 5.
                The slot is freed.
 MIC failure    Accepted, CRC good, encrypted, and the MIC fails. The slot
                is freed.
 Received       Accepted, CRC good, MIC good or not encrypted. The payload
-               joins its frame.
+               joins its frame, or, for a pre-transmitted BIS copy ahead of
+               the frames that its stream can open, waits parked in its
+               slot until its frame can take it or has taken another copy.
 Discarded      Accepted, but its frame was closed before its CRC or MIC
                result. The slot is freed.
 =============  ============================================================
@@ -238,7 +242,7 @@ The descriptor fields have the following meaning.
 
 Frames of one stream leave in the order they closed, which is increasing frame number between two enables of the stream. A frame that completes while an older frame of its stream is still open waits until the older frame has been sent. Frames of different streams may leave in any order. A frame's slots return to the free list after its last beat.
 
-The read-out honours ``m_axis_tready`` on every beat, and ``m_axis_tdata``, ``m_axis_tkeep``, ``m_axis_tuser`` and ``m_axis_tlast`` stay stable while ``m_axis_tvalid`` is high and ``m_axis_tready`` is low. Back-pressure delays frames, and it can cause slot overflow at the input (STAT6) in two ways. Frames waiting to be sent hold their slots, and a stream whose closed frames wait for room in the read-out refuses every PDU whose claim would open a frame. A PDU of a frame that is already open is taken as usual. The frames that are sent, their order within each stream and the statistics are the ones that the same input gives with ``m_axis_tready`` held high when each PDU dropped in this way is refused at its claim as a slot overflow.
+The read-out honours ``m_axis_tready`` on every beat, and ``m_axis_tdata``, ``m_axis_tkeep``, ``m_axis_tuser`` and ``m_axis_tlast`` stay stable while ``m_axis_tvalid`` is high and ``m_axis_tready`` is low. Back-pressure delays frames, and it can cause slot overflow at the input (STAT6) in two ways. Frames waiting to be sent hold their slots, and a stream whose closed frames wait for room in the read-out refuses every PDU whose claim would open a frame. A PDU of a frame that is already open is taken as usual. The frames that are sent, their order within each stream and the statistics are the ones that the same input gives with ``m_axis_tready`` held high when each PDU dropped in this way is refused at its claim as a slot overflow. The exception is a parked pre-transmitted BIS copy whose frame cannot open while its stream waits for room, when the flush of that frame comes first. The copy is then freed and its burst is missing from the frame (Linnet-ISF specification, section 9.2).
 
 6 Configuration interface
 -------------------------
@@ -311,8 +315,7 @@ Offset  Name   Counter          Counts
 0x028   STAT2  Address misses   PDUs whose access address matched no enabled stream, and every
                                 PDU while CTRL.enable is 0
 0x02C   STAT3  Window misses    PDUs rejected by the window, direction or channel check
-0x030   STAT4  Duplicates       PDUs dropped as open pair, duplicate burst, late frame or
-                                early copy
+0x030   STAT4  Duplicates       PDUs dropped as open pair, duplicate burst or late frame
 0x034   STAT5  MIC failures     Accepted PDUs whose MIC failed
 0x038   STAT6  Slot overflows   PDUs dropped as slot overflows (section 4.4)
 0x03C   STAT7  Frames complete  Frames sent with all BN bursts, counted at the last beat
@@ -476,10 +479,10 @@ Burst              Retransmission against a copy       The later copy is dropped
                    still pending in the ingest or CCM  after the first one failed its CRC or MIC is accepted.
 Pair               Two PDUs of one pair open at the    The later PDU is dropped as a duplicate.
                    same time
-Flow state         CRC result of a CIS PDU against     The flow state of its direction and the acknowledgement count
-                   the next PDU of either direction    of the other direction are written at the CRC result, also
-                   of the pair                         for a PDU checked at a refused claim. A PDU decided before
-                                                       that result uses the previous values.
+Flow state         CRC result of a CIS PDU against     The flow state of its direction is written, and that of the
+                   the next PDU of either direction    other direction moved, at the CRC result, also for a PDU
+                   of the pair                         checked at a refused claim. A PDU decided before that result
+                                                       uses the previous values.
 Anchor             New correction against the visit    The new correction becomes the pending one and is applied at
                    that consumes the pending one       the following advance, to the window that it makes current.
                                                        It replaces, and is never added to, an older pending

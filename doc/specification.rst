@@ -193,7 +193,7 @@ The PDU's channel (``s_axis_tuser[37:32]``) must equal the channel of the named 
 
 The demodulator interleaves beats of different channels at word granularity, because an eight-word channel FIFO fills in 128 us at 2 Mb/s while a maximum-length PDU takes about 1.06 ms. The ingest therefore keeps framing state per channel (open flag, byte count, CRC register, slot and decision). Full contexts, with CRC and pool write state, exist for accepted PDUs and for the refused CIS PDUs of the next paragraph. There are eight of them, more than the six pairs at 12 streams. A PDU that passes every check but finds none free at c5 is counted as a slot overflow and makes no claim. The context and the pair of any other refused claim are held through that PDU's c7, so a PDU whose c5 falls in that cycle does not find them free. A dropped PDU's channel is only marked to discard its beats up to ``tlast``.
 
-A CIS PDU refused as a slot overflow keeps its context for the CRC alone when the flow state read for it at c1 is valid. Its beats are not written to the pool, and its end reaches the header decision but not the aligner. There a good CRC writes the flow state of its stream and moves the count of the other stream (section 7.2), exactly as for an accepted PDU, and a bad CRC changes nothing. The PDU gives no anchor correction, and it is counted once, as a slot overflow, whatever its CRC. Only an accepted PDU starts a flow state. A refused PDU opens no frame, and a flow state without an open frame would let a later PDU with a corrupted SN and a bad CRC open the stream above the refused payload, so that the next copy of that payload would be late. A refused BIS PDU is not checked either, because a BIS has no flow state.
+A CIS PDU refused as a slot overflow keeps its context for the CRC alone when the flow state read for it at c1 is valid. Its beats are not written to the pool, and its end reaches the header decision but not the aligner. There a good CRC writes the flow state of its stream and moves that of the other stream (section 7.2), exactly as for an accepted PDU, and a bad CRC changes nothing. The PDU gives no anchor correction, and it is counted once, as a slot overflow, whatever its CRC. Only an accepted PDU starts a flow state. A refused PDU opens no frame, and a flow state without an open frame would let a later PDU with a corrupted SN and a bad CRC open the stream above the refused payload, so that the next copy of that payload would be late. A refused BIS PDU is not checked either, because a BIS has no flow state.
 
 The ingest realigns the payload by two bytes per open PDU, so that byte i of a slot holds payload byte i. The two header bytes travel with the claim, and the CRC bytes are not stored. A PDU that holds a context ends a fixed delay after its last beat, when the ingest reports its CRC result (Linnet-ISF interface, section 4.1). A PDU whose beat 0 comes 11 or more cycles after that last beat finds the pair and a framing context free. When an accepted PDU fails its CRC, the header decision counts a CRC error and the aligner frees the slot.
 
@@ -212,32 +212,31 @@ The lead of a PDU is the number of events by which its frame lies ahead of the e
 7.2 CIS
 ~~~~~~~
 
-A CIS payload number follows from the acknowledgement history, which the follower sees through the SN and NESN bits (header byte 0, bits 3 and 2) of both directions (Bluetooth Core Specification, Vol 6, Part B, Section 4.5.13). The header keeps a flow state per stream: valid flag, last SN, last payload number and an acknowledgement count from 0 to 2. With floor = max(E - FT + 1, 0) x BN, the first payload that is not yet past its flush point in event E, the number is chosen by the first row of the following table that applies. An event below FT - 1 has no earlier frame, so its floor is 0.
+A CIS payload number follows from the acknowledgement history, which the follower sees through the SN and NESN bits (header byte 0, bits 3 and 2) of both directions (Bluetooth Core Specification, Vol 6, Part B, Section 4.5.13). The header keeps a flow state per stream: valid flag, a reference payload number R with its SN, and an acknowledged flag. R is the last payload of the direction that the follower took, or a later one that the peer has acknowledged since. With floor = max(E - FT + 1, 0) x BN, the first payload that is not yet past its flush point in event E, the number is chosen by the first row of the following table that applies. An event below FT - 1 has no earlier frame, so its floor is 0.
 
 ===================================  =====================
 Flow state and SN                    Payload number
 ===================================  =====================
 Not valid                            floor
-SN differs from last SN              max(last + 1, floor)
-SN equals last SN, count 2           max(last + 2, floor)
-SN equals last SN, last >= floor     last (retransmission)
-SN equals last SN, last < floor      max(last + 2, floor)
+SN differs from the SN of R          max(R + 1, floor)
+SN equals the SN of R, R >= floor    R (retransmission)
+SN equals the SN of R, R < floor     max(R + 2, floor)
 ===================================  =====================
 
-The count tells how many payloads past the last one seen the peer has acknowledged. It is set to 0 whenever the stream's flow state is written, and a PDU of the other stream of the pair that passes its CRC moves it as the following table shows, while the stream's flow state is valid. NESN is the bit of that PDU, and last SN is the SN in the stream's flow state.
+A PDU of the stream that passes its CRC writes the flow state: R becomes its payload number, the SN its SN, and the acknowledged flag 0. A PDU of the other stream of the pair that passes its CRC moves the flow state, while it is valid, as the following table shows. NESN is the bit of that PDU.
 
-=====  =====================  =========
-Count  NESN                   New count
-=====  =====================  =========
-0      differs from last SN   1
-1      equals last SN         2
-=====  =====================  =========
+============  ======================  ==================================================
+Acknowledged  NESN                    Change
+============  ======================  ==================================================
+0             differs from SN of R    acknowledged set to 1
+1             equals SN of R          R becomes R + 1, its SN is inverted
+============  ======================  ==================================================
 
-In every other case the count is kept. The peripheral's PDU acknowledges the central's PDU of the same subevent, and the central's PDU acknowledges the peripheral's PDU of the subevent before. A peer also moves its NESN past a payload that reaches its flush point without being received. Count 2 therefore means that the payload after the last one seen was sent and acknowledged, or flushed, without the follower taking it, because it was not captured, failed its CRC or was not checked at its claim (section 6.4). The next payload carries the same SN as the last one seen and is two payloads later.
+In every other case the flow state is kept. R + 1 steps the burst index and carries into the frame at BN, with the BN of the stream whose flow state moves. The peripheral's PDU acknowledges the central's PDU of the same subevent, and the central's PDU acknowledges the peripheral's PDU of the subevent before. A peer also moves its NESN past a payload that reaches its flush point without being received. The acknowledged flag therefore tells that the peer has taken R, and every further change of the peer's NESN tells that the peer has taken, or flushed, the payload after R, so that R follows the peer through any number of payloads that the follower does not take, because they were not captured, failed their CRC or were not checked at their claim (section 6.4), as long as the follower takes a PDU of the peer between any two changes of its NESN. A payload whose SN differs from that of R is the payload after R, and a payload with the SN of R is R sent again, because the sender missed the peer's acknowledgement.
 
-The last row covers a missed payload whose acknowledgement was not captured either. The peer may still have acknowledged it, so the next payload carries the same SN as the last one seen. That last payload is past its flush point and cannot be sent again, so the PDU is new and at least two payloads later.
+The last row covers a payload whose acknowledgement was not captured. R is then past its flush point and cannot be sent again, so the PDU is new and at least two payloads later.
 
-The flow state becomes invalid, with count 0, when the stream is enabled. The new SN and number are held with the PDU and written to the flow state only when its CRC passes, and the count of the other stream moves only on a PDU that passes its CRC. Both happen at the end of an accepted PDU, and at the end of a PDU refused as a slot overflow once the flow state is valid (section 6.4), so a read-out stall leaves the numbering of later payloads unchanged. A PDU dropped before its claim or refused as a duplicate writes neither. A PDU whose SN or NESN bit was corrupted fails its CRC and so cannot move either. The flow state is never reset at a flush point, because it alone tells a payload carried over into the next event from a new one.
+The flow state becomes invalid, with the acknowledged flag 0, when the stream is enabled. The new SN and number are held with the PDU and written to the flow state only when its CRC passes, and the flow state of the other stream moves only on a PDU that passes its CRC. Both happen at the end of an accepted PDU, and at the end of a PDU refused as a slot overflow once the flow state is valid (section 6.4), so a read-out stall leaves the numbering of later payloads unchanged. A PDU dropped before its claim or refused as a duplicate writes neither. A PDU whose SN or NESN bit was corrupted fails its CRC and so cannot move either. The flow state is never reset at a flush point, because it alone tells a payload carried over into the next event from a new one.
 
 The follower does not interpret the NPI bit, so a null PDU is numbered and filed like a payload of length 0.
 
@@ -263,12 +262,17 @@ The pool has 32 slots of 256 bytes. Word w of slot s is in bank w mod 4 at addre
 =========  ==============================  ===========================================
 Owner      Enters when                     Leaves when
 =========  ==============================  ===========================================
-Free list  reset, or release               claim accepted at c6
-Ingest     claim accepted                  last beat written. CRC fail frees the slot.
+Free list  reset, or release               claim accepted or parked at c6
+Ingest     claim accepted or parked        last beat written. CRC fail frees the slot.
 CCM        CRC good (job queued in order)  MIC result. MIC fail frees the slot.
-Frame      MIC good, or not encrypted      frame enters the frame queue (section 9.3)
+Park       MIC good, or not encrypted, of  take (section 9.2), or freed at a take or by
+           a parked copy                   a reload
+Frame      MIC good, or not encrypted, or  frame enters the frame queue (section 9.3)
+           take
 Read-out   frame enters the frame queue    last beat of the frame sent, then free
 =========  ==============================  ===========================================
+
+A parked slot (section 9.2) is marked as such from its claim until its take. It belongs to no frame while it is marked, so the close of a frame, the slot events and the read-out's lookup of a burst pass over it.
 
 Port 0 and port 1 of a bank never address the same word in one cycle, because only the slot's owner reads or writes it. An assertion in the RTL checks this on every macro.
 
@@ -280,12 +284,12 @@ The aligner keeps, for every stream, an open flag, a base frame number B and up 
 =========================================  ===================================================
 Case                                       Answer
 =========================================  ===================================================
-Stream not open, lead 2 or more            Early, dropped as duplicate
+Stream not open, lead 2 or more            Parked, or slot overflow (below)
 Stream not open, and it holds a closed     Slot overflow
 frame (section 9.3) or no slot is free
 Stream not open                            Accepted, stream opened with B = F, frame F opened
 F < B                                      Late, dropped as duplicate
-F >= B + 2, lead 3 or more                 Early, dropped as duplicate
+F >= B + 2, lead 3 or more                 Parked, or slot overflow (below)
 F open, burst b received or pending        Duplicate
 F not open, stream holds a closed frame    Slot overflow
 F >= B + 2 and no room in the frame queue  Slot overflow
@@ -308,7 +312,29 @@ F = B + 2, B + 1 complete              B and B + 1           F
 F >= B + 3                             B and B + 1           F - 1
 =====================================  ====================  ===========
 
-The groups of a BIS event are sent in subevent order, so a copy with lead L, sent in event F - L, comes after every copy of the frames up to F - L. A claim for F from B + 2 up moves the base past every frame below F - 1, and past F - 1 only when it is complete, and a claim that opens the stream sets the base to F. Each is therefore taken only while the incomplete frames it passes are at or below F - L, which a lead of at most 2 ensures for the first and a lead of at most 1 for the second. A copy with a larger lead would pass frames whose own copies are still to come, and with two frame entries per stream there is no room to keep it, so it is dropped and changes nothing. Its frame takes a later copy with a smaller lead, at the latest the copy of its own event.
+The groups of a BIS event are sent in subevent order, so a copy with lead L, sent in event F - L, comes after every copy of the frames up to F - L. A claim for F from B + 2 up moves the base past every frame below F - 1, and past F - 1 only when it is complete, and a claim that opens the stream sets the base to F. Each is therefore taken only while the incomplete frames it passes are at or below F - L, which a lead of at most 2 ensures for the first and a lead of at most 1 for the second. A copy with a larger lead would pass frames whose own copies are still to come, so it is parked instead: it takes a slot, which goes through the CRC check and CCM as any other, but it opens no frame and moves no base. A parking table of 16 entries holds the frame number, stream, burst and BN of every parked slot, and the CCM job of a parked slot takes its frame and BN from there. A copy that would park while the 16 entries are in use, or while no slot is free, is refused as a slot overflow. An entry is freed in the cycle after its slot leaves parking. Parking does not depend on the stream's closed frames.
+
+A parked slot whose CRC or MIC fails is freed at its end of PDU or at its CCM result, without an operation of the lane, and a MIC failure is counted, with no frame bit set. A parked slot with a good result waits. The aligner visits the 16 entries in turn, one per cycle, and holds a visited entry whose slot waits while its stream is open and its frame F is at most B + 1. Its answer is decided when the entry is checked, from the stream's record one cycle before the take, and registered for the lane. The take is an operation of the lane (section 9.4), answered as a claim of frame F with lead 0 whose result is already known, from the first row of the following table that applies.
+
+=========================================  ===================================================
+Case                                       Answer
+=========================================  ===================================================
+F < B                                      Freed (late)
+F not open, stream holds a closed frame    Kept parked, taken at a later visit
+F open, burst b received                   Freed (duplicate)
+F open, burst b pending                    Kept parked, taken at a later visit
+Otherwise                                  Burst received, frame F opened if needed, and a
+                                           base frame that it completes closes as at a good
+                                           result (section 9.3)
+=========================================  ===================================================
+
+A pending copy of the burst can still fail its CRC or MIC, so the parked copy waits for that result rather than being freed. A parked slot is counted once, as an accepted PDU at its claim, and a freed one is not counted again. A reload of its stream frees it, at once when its result is known and otherwise at its end of PDU or CCM result. A parked slot of a stream that never opens waits for a reload.
+
+A visited entry holds the visit for two cycles, one in which it is checked and one in which it is taken or passed over. The lane serves a take only in a cycle without any other operation, and not while its stream is in the write stage, because the registered answer is then out of date. The check also waits while the entry's stream is in the write stage. Each operation of another source that the lane takes therefore delays a take by at most three cycles. The take of a parked slot of frame F is decided at most 33 cycles after the later of its good result and the decision that brings F to B + 1 or B, plus these delays for the operations that the lane takes in that time.
+
+F cannot close before that take when the next operation that closes it, a flush of F or above or a claim for F + 2 or above with a lead of at most 2, is decided later. For a stream that follows its schedule, F is at most B + 1 from the flush of F - 2 on, which comes with the advance into event F - 1 (section 5.4), and the earliest of those operations belongs to event F. It comes at least one ISO interval less max_latency - min_latency + ``N_STREAMS`` cycles later, and the limits of the Linnet-ISF interface, section 6.5, keep that above event_gap + ww, since pre-transmission needs nse of 2 or more. At nse 2 with a sub_interval of 2,000 cycles, an event_gap of 3,000 and max_latency 400, it is at least 4,588 cycles at 12 streams. The race remains in two cases. A stream that walks its windows behind the watermark (section 5.2) issues its flushes at its advances, at most one per visit, so at nse 2 the flush of F can follow that of F - 2 by four visits, 48 cycles at 12 streams, and the take misses it when the lane's other operations delay it by 15 cycles or more. A read-out stall delays a take whose frame cannot open while its stream holds a closed frame, and a flush of F then closes F without it. In either case the copy is freed as late and its payload is lost, unless another copy of it reached the frame.
+
+Otherwise the payload of a pre-transmitted copy leaves in its own frame whenever one of its copies is captured with a good CRC and MIC and finds a free parking entry and slot. Frames below the frame that opens a stream are not followed, so a copy parked for such a frame is freed as late.
 
 A CRC or MIC failure clears the pending bit and frees the slot, so a later copy of the burst is accepted. A MIC failure also sets the burst's MIC-fail bit. A good result sets the received bit.
 
@@ -332,7 +358,7 @@ Closing never waits for the read-out. A closed frame enters the frame queue in t
 
 While a stream holds a closed frame, a claim for it that would open a frame is refused as a slot overflow. A claim for a frame that is already open is answered as usual, and a frame that its PDU completes is held as well. The stream's two frame entries carry its open and held frames together, so a stream has at most two frames open or held, and its held frames have consecutive numbers. The record keeps the number of the lower held frame.
 
-A flush, a reload and a slot event are decided as they would be with room in the frame queue, given the same open frames. Back-pressure at the read-out therefore changes the frames that are sent only through the claims that it refuses as slot overflows (Linnet-ISF interface, section 5.2). Held frames are moved whether or not their stream and CTRL.enable are set, and a core reset clears them with the frame queue.
+A flush, a reload and a slot event are decided as they would be with room in the frame queue, given the same open frames. Back-pressure at the read-out therefore changes the frames that are sent only through the claims that it refuses as slot overflows (Linnet-ISF interface, section 5.2) and through the takes of parked slots that it delays (section 9.2). Held frames are moved whether or not their stream and CTRL.enable are set, and a core reset clears them with the frame queue.
 
 9.4 Operation lane
 ~~~~~~~~~~~~~~~~~~
@@ -348,9 +374,10 @@ Priority  Operation                              Stream select
 4         Reload of an enabled stream            register, picked in the cycle before
 5         Slot event (CRC fail, MIC result)      register beside the picked slot
 6         Move of held frames to the queue       register, picked in the cycle before
+7         Take of a parked slot                  register of the visited parking entry
 ========  =====================================  ==========================================
 
-Every source but the claim presents its stream as a one-hot register, so that the record read in the decision stage is a decode of ``claim_stream`` and a single select level. The reload and the move are picked in the cycle before they run, from the requests pending in that cycle, leaving out the stream that the lane is executing for that source. A reload therefore runs at the earliest two cycles after its ``stream_load`` pulse, and reloads pending together run in consecutive cycles. The move is picked round robin, starting after the stream that moved last (after a core reset, as if stream ``N_STREAMS`` - 1 had moved last), so every stream that holds a frame is served within ``N_STREAMS`` moves. Its room is taken in its decision stage, like that of every other operation, counting the frames that the write stage adds. It moves the stream's lower held frame, or both when the queue has room for two, and without room it does nothing and stays pending.
+Every source but the claim presents its stream as a one-hot register, so that the record read in the decision stage is a decode of ``claim_stream`` and a single select level. The reload and the move are picked in the cycle before they run, from the requests pending in that cycle, leaving out the stream that the lane is executing for that source. A reload therefore runs at the earliest two cycles after its ``stream_load`` pulse, and reloads pending together run in consecutive cycles. The move is picked round robin, starting after the stream that moved last (after a core reset, as if stream ``N_STREAMS`` - 1 had moved last), so every stream that holds a frame is served within ``N_STREAMS`` moves. Its room is taken in its decision stage, like that of every other operation, counting the frames that the write stage adds. It moves the stream's lower held frame, or both when the queue has room for two, and without room it does nothing and stays pending. A take runs in a cycle in which no other source has an operation, a move without room not counted, and its stream is not in the write stage (section 9.2). A parked slot that fails its CRC or MIC is freed at its end of PDU or CCM result, so a parked slot is never a slot event of source 5.
 
 An operation on the stream whose record is in the write stage reads that record instead of the stored one, so operations on one stream in consecutive cycles see every earlier result. The decision stage also allows for the rest of the write stage. The slot claimed there is left out of the free list, the frames it puts into the queue count against the room in the queue, and a slot event of a frame it closes is treated as discarded.
 
@@ -401,6 +428,12 @@ Read-out stream    80 Mb/s             0.96 Gb/s         64 bits in 5 cycles (re
                                                          latency, beat) with port 1 free of CCM reads
 Slot size          255 bytes           256 bytes         largest length byte
 Framing contexts   6                   8                 one open PDU per busy pair, 6 pairs at 12 streams
+Parked copies      BN x PTO            16 entries        copies of frames E + 1 to E + PTO in event E, above
+                                                         B + 1, with one pre-transmission group, 15 at BN 1 and
+                                                         PTO 15
+Parked take        before the close    33 cycles         one visit of 16 entries at two cycles each and one cycle
+                   of its frame                          to pass the stale entry over, plus the lane's other
+                                                         operations (section 9.2)
 Time comparison    4 s                 28.6 s            2^31 cycles at 75 MHz
 Flush point        1,020 s             2^39 events       FT 255 x 4 s, kept as event count
 event_gap          4 s                 7.16 s            29 bits
@@ -452,8 +485,13 @@ CRC-24                      Zero residue. The residue form and the compare form 
                             and errors.
 CIS payload numbering       Every row of both tables in section 7.2, and a floor of 0 below
                             event FT - 1
-Acknowledgement count       In the acks scenario every payload after a missed or refused one
-                            is received, and a model without the count gives MIC failures.
+Reference payload           R follows three payloads that the peer takes and the follower
+                            misses. In the acks scenario every payload after a missed or
+                            refused one is received, and a model whose R stays at the last
+                            payload taken gives MIC failures. In the misses scenario two,
+                            three and four central payloads missed in a row cost only
+                            themselves, and both a model that counts to 2 and one whose R
+                            stays give MIC failures.
 Refused CIS PDUs            In the refusals scenario both PDUs of one subevent are refused as
                             slot overflows and every later payload is received. A model in
                             which a refused PDU writes no flow state gives MIC failures. A
@@ -484,9 +522,16 @@ Base after a claim          After claims for B + 3 and for B + 2 over no open fr
 Completion over an          A complete B + 1 over an unopened B is sent at the flush of B, and a
 unopened base               claim for B after B + 1 completes is taken and both are sent in
                             order. A model that closes B + 1 at its completion fails the check.
-Early copies                A claim of lead 2 does not open a stream, one of lead 3 for B + 3
-                            closes nothing, one of lead 3 for B + 1 is taken, and one of lead 2
-                            for B + 2 closes B. A model that ignores the lead fails the check.
+Early copies                A claim of lead 2 for a stream that is not open and one of lead 3
+                            for B + 3 are parked and close nothing, one of lead 3 for B + 1 is
+                            taken, and one of lead 2 for B + 2 closes B. A model that ignores
+                            the lead fails the check.
+Parking limit               The 17th copy that would park is a slot overflow, and a take makes
+                            room for the next.
+Parked copies               In the parks scenario every payload with a good copy leaves in its
+                            own frame, each stream has a frame that only a parked copy brings,
+                            and a reload frees its stream's parked copies. A model that drops
+                            far copies sends at least four frames fewer.
 Move race                   A claim near the move of its stream's held frames is refused.
 Move order                  Held frames of one stream enter in increasing number, and the
                             entry times of two streams overlap.
@@ -545,10 +590,10 @@ bis        Two BISes of one BIG, BN 2, IRC 2, PTO 1, NSE 6, one          54,400
            Timestamps in the upper half of the 32-bit range.
 drift      BIS followed for 300 events with a transmitter clock offset   125,198
            of +50 ppm and a window widening of 3 cycles.
-longft     CIS with a 4 s ISO interval, FT 9, NSE 4, encrypted. Capture  85,003
-           time jumps one ISO interval per event, crosses 2^32, and
-           event numbers cross 2^32. A burst is received two events
-           after the rest of its frame.
+longft     CIS with a 4 s ISO interval, FT 9, NSE 4, encrypted.          85,003
+           Capture time jumps one ISO interval per event, crosses
+           2^32, and event numbers cross 2^32. A burst is received two
+           events after the rest of its frame.
 errors     Untracked addresses, wrong channel, timestamp between         47,293
            windows, timestamp one cycle before a window, a zero byte
            after the CRC, pool overflow by 35 claims, open pair, a PDU
@@ -656,16 +701,20 @@ acks       Both directions of a CIS in streams 0 and 1, BN 1, NSE 3,     53,500
            the frame queue, so that the central claim of event 15 is
            refused and the peripheral PDU after it is taken.
 ahead      Two BISes in streams 8 and 9, BN 1, IRC 1, NSE 2, PTO 4,      68,683
-           where every seventh pre-transmitted copy is lost and every
-           frame leaves with its own copy. Two BISes in streams 10 and
-           11, BN 1, IRC 1, NSE 4, PTO 1, with copies lost at random.
-           Stream 10 first sees copies of leads 2 and 3, which leave
-           it unopened, and stream 11 opens with a copy of lead 1.
+           350 cycles apart, where every seventh pre-transmitted copy
+           is lost. The first copies are parked and taken in a chain
+           once the base reaches them, and later frames mostly leave
+           with their pre-transmitted copy. Two BISes in streams 10
+           and 11, BN 1, IRC 1, NSE 4, PTO 1, with copies lost at
+           random. Stream 10 first sees copies of leads 2 and 3, which
+           are parked, and stream 11 opens with a copy of lead 1.
            Copies of lead 3 find their frame at B, B + 1 and B + 2.
            Then an encrypted BIS in stream 4, BN 1, IRC 1, NSE 3,
-           PTO 9, which loses every fourth own copy, and a BIS in
-           stream 6, BN 1, IRC 9, NSE 11, PTO 1, some of whose frames
-           arrive only in their own copies.
+           PTO 9, which loses every fourth own copy and the copy of
+           lead 9 of every third frame, with no copy of a frame beyond
+           its last event. A BIS in stream 6, BN 1, IRC 9, NSE 11,
+           PTO 1, some of whose frames arrive only in their own
+           copies.
 lockstep   Twelve BISes with BN 1 on one schedule, NSE 2, sub_interval   38,025
            and event_gap 2,000, ww 4, min_latency 0 and max_latency
            1,972, the largest allowed at 24 streams (section 5.3). All
@@ -680,7 +729,7 @@ refusals   Both directions of a CIS in streams 2 and 3, BN 1, NSE 3,     48,702
            and makes both streams hold a frame, so that both PDUs of
            subevent 0 of event 9 are refused as slot overflows. The
            stall ends before the next central PDU.
-catchup    Twelve BISes with BN 1 and NSE 1. Stream 4 follows a         14,491
+catchup    Twelve BISes with BN 1 and NSE 1. Stream 4 follows a          14,491
            schedule of 4,300 cycles, stream 3 one of 200,000 and the
            other ten schedules of 300 cycles. A PDU of an unknown
            address raises ``now`` by 30,000 cycles, so the fast
@@ -688,11 +737,27 @@ catchup    Twelve BISes with BN 1 and NSE 1. Stream 4 follows a         14,491
            stream 3 none. The next PDU of stream 4 falls in the first
            window that the walk rate of section 5.2 must have reached,
            and every PDU must be filed.
+misses     Three CIS in streams 0 to 5, FT 3, 4 and 5, BN 1, NSE 3,      101,698
+           sub_interval 3,000, event_gap 6,000, encrypted. Every
+           payload is acknowledged at its first transmission, so from
+           event 2 on payload n is sent in subevent 0 of event n. The
+           central PDUs of four, three and two events in a row from
+           event 2 are missed while the peripheral PDUs that
+           acknowledge them are captured, and every later payload must
+           be filed under its own number and decrypt.
+parks      Three BISes in streams 0, 2 and 4, BN 1, IRC 1, NSE 2, PTO    96,493
+           3, 7 and 15, sub_interval 2,000, event_gap 3,000. Every
+           fifth own copy and every seventh pre-transmitted copy is
+           lost, and each stream leaves a frame to its parked copy
+           alone. Streams 0 and 4 park their first far copies before
+           they open. Stream 2 is reloaded two events on while five
+           copies are parked, so a frame whose own copy is lost after
+           the reload is not sent.
 =========  ============================================================  ===========
 
 The drift run plays ``edges`` and ``enables`` after it, each after a fresh reset (``+then=edges +sweep=enables``). ``enables`` is played repeatedly, because the predictor visits stream (cycle mod ``N_STREAMS``) from the core reset on while an APB write lands in step with ``pclk``, so one pass meets the live enable at one phase of the visit only. Before each pass the testbench cuts two open PDUs with a core reset and checks the reset value of every register. It then moves the release and the traffic after it by whole ``clk`` cycles, until the STREAM_EN write has started at every phase of the visit. The run fails if that takes more than 2 x ``N_STREAMS`` passes. The rest of the two cut PDUs arrives back to back after each release, the later capture time first and the other 1,200 cycles behind it. NOW must then read the first capture time plus the cycles since, within 16 cycles, because only the first of the two beats 0 is ahead of ``now`` (Linnet-ISF interface, section 4.3).
 
-The backpressure runs play ``reloads`` and ``moves`` after a fresh reset (``+then=reloads`` after ``cis_bidir``, ``+then=moves`` after ``workload``). The cis_retx and longft runs play ``rooms`` and ``shifts`` after a fresh reset in the same way (``+then=rooms`` and ``+then=shifts``). The cis_bidir run plays ``lengths``, ``acks`` and ``lockstep`` in the same way (``+then=lengths,acks,lockstep``), and the errors run plays ``refusals`` after ``flushes`` (``+then=flushes,refusals``). The backpressure run of ``cis_bidir`` plays ``regroup`` after ``reloads`` (``+then=reloads,regroup``). The reconfig run plays ``catchup`` after ``reload`` (``+then=reload,catchup``). A scenario played after a fresh reset drives ``m_axis_tready`` from its own stall records alone, without the random back-pressure of the run. The file order.txt of a scenario lists held frames whose order across streams the testbench checks, and the generator writes it for ``moves``.
+The backpressure runs play ``reloads`` and ``moves`` after a fresh reset (``+then=reloads`` after ``cis_bidir``, ``+then=moves`` after ``workload``). The cis_retx and longft runs play ``rooms`` and ``shifts`` after a fresh reset in the same way, and then ``parks`` and ``misses`` (``+then=rooms,parks`` and ``+then=shifts,misses``). The cis_bidir run plays ``lengths``, ``acks`` and ``lockstep`` in the same way (``+then=lengths,acks,lockstep``), and the errors run plays ``refusals`` after ``flushes`` (``+then=flushes,refusals``). The backpressure run of ``cis_bidir`` plays ``regroup`` after ``reloads`` (``+then=reloads,regroup``). The reconfig run plays ``catchup`` after ``reload`` (``+then=reload,catchup``). A scenario played after a fresh reset drives ``m_axis_tready`` from its own stall records alone, without the random back-pressure of the run. The file order.txt of a scenario lists held frames whose order across streams the testbench checks, and the generator writes it for ``moves``.
 
 13.4 Timing rules of the vectors
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -724,7 +789,7 @@ No.  Mutation                                               Why no port activity
                                                             uses that address then. This holds for every input sequence,
                                                             including ones that break the beat order of the Linnet-ISF
                                                             interface, section 4.2.
-2    ``pick[1]`` enters ``after_pick[5]`` inverted, so     A waiting stream 5 is taken ahead of the streams after a pick
+2    ``pick[1]`` enters ``after_pick[5]`` inverted, so      A waiting stream 5 is taken ahead of the streams after a pick
      stream 5 counts as after every pick but that of        in 6 to 11, and with the pick at 1 and streams 2 to 4 idle it
      stream 1 (isf_predictor.sv)                            is passed over once and taken at the next pick. A stream asks
                                                             again no sooner than 17 cycles after its request goes out, so
@@ -969,20 +1034,23 @@ reset     A stall over 25 to 85% of the case, under the resets of the
 13.7 Aligner model
 ~~~~~~~~~~~~~~~~~~
 
-``make model`` checks a cycle-level Murphi model of the aligner with rumur. It contains the operation lane with its decision and write stages and the bypass of section 9.4, the stream records with their open and held frames, the slot table, the CCM job queue, the flush queue and the frame queue. Flush requests and slot events are decided when the lane takes them, and the move is picked round robin in the cycle before it runs. The read-out releases its head frame in any cycle it chooses, so every stall pattern is explored. Claims and flush requests arrive at most every second cycle each, and a claim may carry any lead, which the model reduces to three classes (at most 1, 2, and 3 or more). A stream that is not open takes no claim after its flush of the last frame, because no later flush would close the frame that the claim opens. Once the inputs are spent, every unit answers at once, and a cycle that changes nothing is reported as a deadlock.
+``make model`` checks a cycle-level Murphi model of the aligner with rumur. It contains the operation lane with its decision and write stages and the bypass of section 9.4, the stream records with their open and held frames, the slot table, the parked slots and their takes, the CCM job queue, the flush queue and the frame queue. Flush requests and slot events are decided when the lane takes them, and the move is picked round robin in the cycle before it runs. The read-out releases its head frame in any cycle it chooses, so every stall pattern is explored. Claims and flush requests arrive at most every second cycle each, and a claim may carry any lead, which the model reduces to three classes (at most 1, 2, and 3 or more). A stream that is not open takes no claim after its flush of the last frame, because no later flush would close the frame that the claim opens. Once the inputs are spent, every unit answers at once, and a cycle that changes nothing is reported as a deadlock.
 
-The model is checked at the sizes given in the following table. The flush queue holds one request and the pool two slots at every size. The whole check, with the damaged copies below, takes about eleven minutes on two threads.
+A claim parks as section 9.2 gives, in a parking table whose size is given as Park below. The take is served after the move, for the lowest parked slot that waits with its frame at most B + 1 of an open stream, and it is decided against the record as the lane reads it, which the RTL ensures by waiting while the stream is in the write stage. The inputs keep the condition of section 9.2 under which a frame cannot close before its parked copy is taken: while a parked slot of frame F has not been taken or freed, no flush of F or above is requested, no claim of lead at most 2 opens its stream or moves its base above F, and a flush also waits while a claim could still open the stream. No copy parks after the flush of its frame, since it would come after the watermark.
 
-=======  ==  ======  ===========  ======  ==========  =====
-Streams  BN  Frames  Frame queue  Claims  States      Time
-=======  ==  ======  ===========  ======  ==========  =====
-2        2   2       2            3       18,867,263  521 s
-1        1   3       1            3       228,216     4 s
-1        1   3       2            4       765,499     18 s
-1        1   4       1            3       738,376     17 s
-=======  ==  ======  ===========  ======  ==========  =====
+The model is checked at the sizes given in the following table. The flush queue holds one request and the pool two slots at every size. Parking is left out at the two-stream size of BN 2, where a trial with a parking table of one entry had not finished after nine minutes, and the second two-stream size covers it with two streams. The whole check, with the damaged copies below, takes about fifteen minutes on two threads.
 
-The two-stream size covers the round robin of the move and the move of two frames. A completion that is held needs a frame queue filled by other frames, and a claim that closes frames needs frame 2, so both are reached only at the one-stream sizes. So is a complete B + 1 that waits over an unopened base until the flush of B closes it or an accepted claim for B opens the base below it. A claim refused because its stream holds a frame is reached with the frame queue of one, and a claim for B + 2 that closes B and a complete B + 1 into the queue with the frame queue of two. A claim for B + 3, and a claim for B + 2 over an unopened base, need frame 3 and are reached only with four frames, where a claim also moves the base while no frame is open.
+=======  ==  ======  ===========  ======  ====  ==========  =====
+Streams  BN  Frames  Frame queue  Claims  Park  States      Time
+=======  ==  ======  ===========  ======  ====  ==========  =====
+2        2   2       2            3       0     16,706,261  562 s
+2        1   2       1            3       1     4,019,965   117 s
+1        1   3       1            3       1     277,245     7 s
+1        1   3       2            4       1     931,620     23 s
+1        1   4       1            3       1     907,654     23 s
+=======  ==  ======  ===========  ======  ====  ==========  =====
+
+The two-stream sizes cover the round robin of the move, and the first the move of two frames. A completion that is held needs a frame queue filled by other frames, and a claim that closes frames needs frame 2, so both are reached at the one-stream sizes. So is a complete B + 1 that waits over an unopened base until the flush of B closes it or an accepted claim for B opens the base below it. A claim refused because its stream holds a frame is reached with the frame queue of one, and a claim for B + 2 that closes B and a complete B + 1 into the queue with the frame queue of two. A claim for B + 3, and a claim for B + 2 over an unopened base, need frame 3 and are reached only with four frames, where a claim also moves the base while no frame is open. A copy parks on a stream that is not open at every size with parking, and above B + 1 from three frames on. The takes that open a frame, complete the base, find the burst received or pending, wait over a held frame or find their frame below B, and a copy refused with a free slot because the parking table is full, are each reached at the one-stream sizes.
 
 The properties in the following table are checked in every state between two cycles or at the step named.
 
@@ -993,12 +1061,17 @@ Slot ownership                  A pending bit of an open or held frame has exact
                                 slot, a received bit exactly one frame slot of that frame,
                                 and a read-out slot belongs to a queued frame of its stream
                                 and number. The CCM and job queue hold CCM slots only.
+                                Parked slots belong to no frame until their take.
 Content at close                A held frame reaches the move with the received bits it had
                                 when it closed. A sent frame carries exactly the bursts of
                                 its read-out slots, with the flushed bit set when a burst is
                                 missing.
 Results before a flush          No frame closes while a good MIC result of it has reached
                                 a free lane without being taken.
+Parked copies                   A parked slot with a good result is freed at a take only
+                                when its burst has been received in its own frame, by its
+                                take or by another copy, so its payload leaves in its own
+                                frame.
 Entry order                     A frame enters the frame queue above every queued frame of
                                 its stream and below every frame the stream still holds.
 Queues                          Neither the frame queue nor the flush queue overflows.
@@ -1007,11 +1080,12 @@ Held frames                     A stream holds at most two frames, with consecut
 Base frame                      The base frame of a stream is never complete while open,
                                 so a complete frame waits only as B + 1 over a base that
                                 is unopened or incomplete.
-Deadlock                        With the inputs spent, every slot returns to the free list
-                                and every held frame is sent.
+Deadlock                        With the inputs spent, every slot returns to the free list,
+                                except a parked slot of a stream that never opened, and
+                                every held frame is sent.
 ==============================  ===========================================================
 
-Every check is seen to fail on a damaged copy of the model, run at one stream with a frame queue of one. The damaged copies are given in the following table.
+Every check is seen to fail on a damaged copy of the model, run at one stream with a frame queue of one and a parking table of one entry. The damaged copies are given in the following table.
 
 =======================  =================================================  ================================
 Case                     Damage                                             Error reported
@@ -1028,14 +1102,46 @@ held_results             A held frame keeps its pending PDUs and moves      Held
 move_never               The move is never offered                          Deadlock
 base_alone               The completion of B closes it alone and leaves a   Base frame complete while open
                          complete B + 1 open
+parked_freed             A take frees its parked slot instead of opening    Good parked copy freed without
+                         its frame                                          its payload
 =======================  =================================================  ================================
 
-The model leaves out the reload of an enabled stream (lane source 4), the frame read of a CCM job (source 2), CTRL.enable, STREAM_EN, the core reset, MIC-fail bits, first timestamps and a change of BN. The flush queue check holds flush requests to the rate of the claims at a queue of one entry, and does not derive the bound for eight entries and ``N_STREAMS`` streams.
+The model leaves out the reload of an enabled stream (lane source 4), the frame read of a CCM job (source 2), CTRL.enable, STREAM_EN, the core reset, MIC-fail bits, first timestamps and a change of BN. Of parking it leaves out the visit of the parking table in turn, the registered frame relation, the one-cycle lag of a freed entry, the timing bound of section 9.2, which its inputs assume, and the counting of parked copies. The flush queue check holds flush requests to the rate of the claims at a queue of one entry, and does not derive the bound for eight entries and ``N_STREAMS`` streams.
 
 13.8 CIS direction model
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make model`` also checks a message-level Murphi model of one CIS direction at BN 2, FT 2 and NSE 3 over four events, with its slot claims, CCM jobs and flushes. The central sends each payload until the peripheral acknowledges it or it reaches its flush point, and the SN of payload p is p mod 2. In every subevent the follower may miss the central PDU, take it with a bad or good CRC, take a copy whose MIC fails or refuse the claim of a good copy as a slot overflow, and it may take the peripheral's PDU or check it at a refused claim. The follower numbers the central PDUs by the table of section 7.2, moves the count on the peripheral's NESN, and lets a refused copy move a valid flow state (section 6.4). A good copy of the last payload seen, of the next one, or of the one after that at count 2 must keep its own number, and so must a good copy of the payload after the last correctly numbered copy that was taken or checked at a refused claim. The count must never run ahead of the payloads that the peripheral has taken. The check covers 672,240 states in 13 s. Three damaged copies fail these checks, one that ignores the count, one whose first NESN change sets the count to 2 and one whose refused claims leave the flow state alone.
+``make model`` also checks a message-level Murphi model of one CIS direction at BN 2, FT 2 and NSE 3 over four events, with its slot claims, CCM jobs and flushes. The central sends each payload until the peripheral acknowledges it or it reaches its flush point, and the SN of payload p is p mod 2. In every subevent the follower may miss the central PDU, take it with a bad or good CRC, take a copy whose MIC fails or refuse the claim of a good copy as a slot overflow, and it may take the peripheral's PDU or check it at a refused claim. The follower numbers the central PDUs by the table of section 7.2, moves the flow state on the peripheral's NESN, and lets a refused copy write a valid flow state (section 6.4).
+
+The properties in the following table are checked at every capture or in every state.
+
+==================  ===================================================================
+Property            Check
+==================  ===================================================================
+Numbering           Once a correctly numbered good copy has written R, a good copy of R
+                    or of the payload after R keeps its own number. So does a good copy
+                    whose previous payload the follower has seen the peripheral take,
+                    while the peripheral has taken at most one payload between any two
+                    of its PDUs that the follower took since R was written. So does a
+                    good copy of the payload after the last correctly numbered copy that
+                    was taken or checked at a refused claim.
+Acknowledged flag   While the flag is set, the peripheral has taken R.
+==================  ===================================================================
+
+The condition on the peripheral's PDUs is needed, because two changes of its NESN between two of its PDUs that the follower takes cannot be seen. Without it the model reaches a misnumbered copy in two ways. Two payloads reach their flush point at one event start, or the follower takes a copy of R after the peripheral has taken R and then misses the PDU that acknowledges it.
+
+The check covers 853,629 states in 21 s. Every check is seen to fail on a damaged copy of the model, as the following table shows.
+
+=================  =======================================================  =================================
+Case               Damage                                                   Error reported
+=================  =======================================================  =================================
+reference_fixed    The peripheral's NESN sets the flag but never moves R    Good copy misnumbered
+flag_ignored       A NESN equal to the SN of R moves R whatever the flag    Reference payload behind the peer
+flag_kept          A write of the flow state leaves the flag                Reference payload behind the peer
+flag_cleared       A move of R clears the flag                              Good copy misnumbered
+sn_kept            A move of R keeps the SN of R                            Reference payload behind the peer
+refused_unchecked  A claim refused as a slot overflow writes no flow state  Good copy misnumbered
+=================  =======================================================  =================================
 
 14 Limitations
 --------------
@@ -1044,10 +1150,11 @@ The follower has the following known limitations.
 
 * The NPI bit is not interpreted (section 7.2).
 * The two streams of a pair share CRC init, key index, IRC and PTO. BISes of one BIG whose CRC init or IV differ use separate pairs.
-* A read-out stall drops PDUs as slot overflows once a stream holds a closed frame or the 32 slots are taken (section 9.3). The frames that are sent are those of the same input without the stall in which the refused PDUs are refused at their claims. A refused CIS PDU still moves a valid flow state when its CRC passes (section 6.4), so only the refused payloads are lost.
+* A read-out stall drops PDUs as slot overflows once a stream holds a closed frame or the 32 slots are taken (section 9.3). The frames that are sent are those of the same input without the stall in which the refused PDUs are refused at their claims, except where the stall delays the take of a parked copy past the flush of its frame (section 9.2). A refused CIS PDU still moves a valid flow state when its CRC passes (section 6.4), so only the refused payloads are lost.
 * A CIS PDU that finds no free framing context, or that is refused as a slot overflow before its stream has a valid flow state, is not checked for its CRC and counts as a missed payload in section 7.2. The first needs eight other pairs busy at once, so it cannot happen at 16 streams or fewer.
-* A CIS PDU whose SN matches the last one seen is taken as a retransmission while the count of section 7.2 is below 2 and its last payload is not yet past its flush point. If two payloads of one direction in a row are missed, or one is missed together with the peer's PDU that acknowledges it, and the payloads are acknowledged within the flush timeout, the later payloads of that direction are numbered too low and fail their MIC. This lasts until the stream is enabled again or its payloads fall back to their flush point.
-* A pre-transmitted BIS copy is dropped when its lead is 3 or more and its frame is above B + 1, or when its lead is 2 or more and its stream is not open (section 9.2), because a stream has two frame entries. Its payload is lost when no copy with a smaller lead, its own copy included, is captured. With a PTO of 3 or more a BIS is therefore followed from the copies of its own events.
+* Two changes of a peer's NESN between two of its PDUs that the follower takes cannot be seen, and they leave the reference payload of section 7.2 one behind the peer. This happens when a payload is missed together with the peer's PDU that acknowledges it, when two payloads reach their flush point at one event start, and when the follower takes a copy of R after the peer has taken R and then misses the peer's PDU that acknowledges it. The next payload with the SN of R is then taken as its retransmission while R is not yet past its flush point, so the later payloads of that direction are numbered two too low and fail their MIC, until the stream is enabled again or its payloads fall back to their flush point.
+* At most 16 pre-transmitted BIS copies are parked at a time (section 9.2). A copy refused for that reason is lost when no other copy of its payload, its own included, is captured.
+* The take of a parked copy is bounded by 33 cycles plus the operations that the lane serves meanwhile, and nothing holds back the operation that closes its frame (section 9.2). A stream that walks its windows behind the watermark can flush the frame 48 cycles after bringing it to B + 1, so a parked copy can be lost when the lane is busy, and so can one whose take a read-out stall delays. A parked copy of a stream that never opens keeps its slot and parking entry until the stream is reloaded.
 
 15 References
 -------------

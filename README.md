@@ -8,7 +8,7 @@ The picture shows the GDS of run r54, with met1 blue, met2 red, met3 green, met4
 
 **Sign-off: release 1.1 is ad6ce46, the design of 2fd83bc laid out by run r54, with SIGNOFF PASS and `signoff run --release` passing on r54's database (runs/release-1.1.rst). The RTL repairs that followed it are in main and have not yet been laid out by a whole run, so no figure below is of them.** Run r54, the whole flow of 2fd83bc in one `make signoff SIGNOFF_FLAGS=--record` from a clean clone into an empty build folder at the 8 threads that flow/settings.mk pins, with nothing changed while it ran, passed all 29 checks of the sign-off with no deck DRC marker, and the scan shift simulation, the four-state reset check, the floorplan check and all ten read-out stall cases passed (runs/r54.rst). Setup is +0.390 ns at ss and hold +0.054 ns at ff. The stage margins of the third attempt hold on r54 (place 1.283 of 1.45 ns, cts 0.481 of 0.85, route 0.126 of 0.40, routed 0.222 of 0.25), so the row slack_shift has left signoff/pending. The per-layer RC meets both bars on every net over 50 um of r54's final route (5.3% at the median and 12.9% at the 90th percentile over 19,656 nets). The project's check of the SRAM address and mask pins at 0.5 ns, which sign-off holds only to the SDC's 1.5 ns, misses at ss on r54: one pin, `u_pay2.u_macro/addr1[3]`, has 0.666 ns behind a buf_6 that the second ECO round inserted, and the row macro_pin_slew stands in signoff/pending with its cause (runs/r54.rst, section 5). Release 1.0 (0572997) was cut at SIGNOFF OPEN (runs/release-1.0.rst).
 
-Since 2fd83bc, main repairs the following in its RTL, each with a test that fails on the RTL before it: a missed or stall-refused CIS payload no longer shifts the numbering of the later ones (specification 7.2: the acknowledgement count from the peer's NESN, and a CRC check of a PDU refused as a slot overflow); a BIS pre-transmitted copy three or more frames ahead no longer closes frames that still wait for their own copies, and IRC and PTO take 1 to 15 and 0 to 15 (specification 9.2, interface 6.6); payloads of 249 to 255 bytes leave with their 32 payload beats; channel requests are served round robin one window ahead, with a bound on the wait and the limits it sets on max_latency and the step (specification 5.3, interface 6.5); CSA#2 takes the subevent index modulo the channel count after a map change; and the ingest's beat-order assertion accepts the last beat of a PDU cut by a reset. The remaining limits of these rules are stated in the specification, section 14. The default mutant draw on this RTL gives 90% of all and 85% in control (runs/mutant_draws.rst). Synthesis gives 100,699 cells in Yosys's count, 2,018 more than 2fd83bc.
+Since 2fd83bc, main repairs the following in its RTL, each with a test that fails on the RTL before it: a missed or stall-refused CIS payload no longer shifts the numbering of the later ones (specification 7.2: the acknowledgement count from the peer's NESN, and a CRC check of a PDU refused as a slot overflow); a BIS pre-transmitted copy three or more frames ahead no longer closes frames that still wait for their own copies but is parked and taken into its own frame once that frame is at most B + 1, so its payload leaves when its own copy is missed, and IRC and PTO take 1 to 15 and 0 to 15 (specification 9.2, interface 6.6); payloads of 249 to 255 bytes leave with their 32 payload beats; channel requests are served round robin one window ahead, with a bound on the wait and the limits it sets on max_latency and the step (specification 5.3, interface 6.5); CSA#2 takes the subevent index modulo the channel count after a map change; and the ingest's beat-order assertion accepts the last beat of a PDU cut by a reset. The remaining limits of these rules are stated in the specification, section 14. The default mutant draw on this RTL gives 90% of all and 85% in control (runs/mutant_draws.rst). Synthesis gives 109,760 cells in Yosys's count, 11,079 more than 2fd83bc, of them 9,061 for the parking of pre-transmitted copies.
 
 ## Targets and results
 
@@ -23,7 +23,7 @@ The following table compares the specification's targets with the latest measure
 | Detailed routing, DRC, LVS | clean | met: no deck DRC marker, no router marker, no LVS short and no antenna net after the antenna stage, which took the antenna nets of the ECO rounds to none in two rounds | r54, 2fd83bc |
 | APB and scan shift clocks | 25 MHz | constrained at 40 ns; sign-off passes sdc, constrained, exceptions and crossings | r54, 2fd83bc |
 | Scan | full scan, 8 chains | 16,414 flops in 7 chains of 2,332 or 2,333 on clk and 1 of 88 on pclk; the shift simulation passes on the final netlist | r54, 2fd83bc |
-| Planned size | about 37,000 placed cells | 98,673 cells after synthesis (92,278 without buffers and ties, within the 111,000 ceiling of the size check), 116,934 placed without fill and taps, of them 10,003 antenna diodes; the RTL after 2fd83bc synthesizes to 100,699 cells in Yosys's count, against 98,681 for 2fd83bc (not laid out) | r54, 2fd83bc; synthesis of 7f95fd5 |
+| Planned size | about 37,000 placed cells | 98,673 cells after synthesis (92,278 without buffers and ties, within the 111,000 ceiling of the size check), 116,934 placed without fill and taps, of them 10,003 antenna diodes; the RTL after 2fd83bc synthesizes to 109,760 cells in Yosys's count, against 98,681 for 2fd83bc (not laid out) | r54, 2fd83bc; synthesis of 96ab97d |
 | Outline | 1.5:1 at 48% starting utilization, fixed at freeze | die 2,949.98 x 1,974.72 um and core 2,929.74 x 1,952.96 um, held by the floorplan check; 48.0% at the floorplan, 54.2% with taps and macros at sign-off | r54, 2fd83bc |
 | Pin sides, signal layers, chains | west, east, north; met1 to met4 | check_floorplan passes, pins inside the die | CI |
 | CCM block period | <= 22 cycles per 16 bytes | 20.98 | r54, 2fd83bc |
@@ -54,7 +54,7 @@ The second moves the decode of the loop register selects ahead of flops (isf_reg
 
 The third change after the freeze is functional. Read-out back-pressure used to hold a flush, a reload or a slot event whose frame found no room in the frame queue at its source. A frame that completed while its close waited was then sent flushed once its flush, which the lane serves first, found room, and a long stall overflowed the flush queue (the two cases of `make check-stall`, which failed on the frozen RTL). That broke the rule of the Linnet-ISF interface, section 5.2, that back-pressure never changes the frames that are sent. Now every lane operation is decided when the lane takes it, a closed frame without room is held in its stream's record and moved into the queue by a sixth lane source, and only claims that would open a frame of a stream holding one are refused (specification, sections 9.3 and 9.4). The change was reviewed before its RTL (doc/design_review.rst, section 2), the reference model and the Murphi model of the aligner (`make model`, which passes in 4 minutes 37 seconds with seven damaged copies failing) follow it, and ten stall cases hold the design to the model's run with the stall. Synthesis gives 98,703 cells with 750,975 um2 (3,494 cells more, mostly the held frame numbers). The same work brought the claim's room check in the RTL, and the base and completion rules of the specification and the reference model, in line with each other (findings P11 to P13).
 
-The repairs listed at the top of this file are the fourth change after the freeze, also functional. Each changes a rule of the specification or the interface where it must, with the reference model and, for the CIS numbering and the BIS claim rule, the Murphi models (`make model`) following it. Synthesis of 7f95fd5 gives 100,699 cells in Yosys's count, 2,018 more than the 98,681 of 2fd83bc, and `make check-rdmux` traces its 672 undriven read-multiplexer bits. The outline stays fixed.
+The repairs listed at the top of this file are the fourth change after the freeze, also functional. Each changes a rule of the specification or the interface where it must, with the reference model and, for the CIS numbering and the BIS claim rule, the Murphi models (`make model`) following it. Synthesis of 96ab97d gives 109,760 cells in Yosys's count, 11,079 more than the 98,681 of 2fd83bc, and `make check-rdmux` traces its 672 undriven read-multiplexer bits. The outline stays fixed.
 
 ## Use
 
