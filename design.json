@@ -61,7 +61,7 @@
       "+test=cis_retx +then=rooms,parks",
       "+test=bis +then=contexts,ahead",
       "+test=drift +then=edges +sweep=enables",
-      "+test=longft +then=shifts,misses",
+      "+test=longft +then=shifts,misses,bnmisses",
       "+test=errors +then=flushes,refusals",
       "+test=reconfig +then=reload,catchup",
       "+test=bursts +then=queue",

@@ -753,11 +753,24 @@ parks      Three BISes in streams 0, 2 and 4, BN 1, IRC 1, NSE 2, PTO    96,493
            they open. Stream 2 is reloaded two events on while five
            copies are parked, so a frame whose own copy is lost after
            the reload is not sent.
+bnmisses   Two CIS in streams 0 to 3, BN 2 in both directions, NSE 4,    139,398
+           FT 3, sub_interval 2,500, event_gap 4,500, encrypted. Every
+           payload is acknowledged at its first transmission, so from
+           event 2 on payloads 2n and 2n + 1 are sent in subevents 0
+           and 1 of event n. Four central payloads in a row are
+           missed, those of events 3 and 4 (first CIS) and those from
+           subevent 1 of event 3 to subevent 0 of event 5 (second
+           CIS), and the peripheral PDU of subevent 1 of event 7
+           (both), while the PDUs that acknowledge them are captured.
+           The reference payload steps through the bursts of each
+           frame and into the next on acknowledgements alone, and
+           every later payload must be filed under its own number and
+           decrypt.
 =========  ============================================================  ===========
 
 The drift run plays ``edges`` and ``enables`` after it, each after a fresh reset (``+then=edges +sweep=enables``). ``enables`` is played repeatedly, because the predictor visits stream (cycle mod ``N_STREAMS``) from the core reset on while an APB write lands in step with ``pclk``, so one pass meets the live enable at one phase of the visit only. Before each pass the testbench cuts two open PDUs with a core reset and checks the reset value of every register. It then moves the release and the traffic after it by whole ``clk`` cycles, until the STREAM_EN write has started at every phase of the visit. The run fails if that takes more than 2 x ``N_STREAMS`` passes. The rest of the two cut PDUs arrives back to back after each release, the later capture time first and the other 1,200 cycles behind it. NOW must then read the first capture time plus the cycles since, within 16 cycles, because only the first of the two beats 0 is ahead of ``now`` (Linnet-ISF interface, section 4.3).
 
-The backpressure runs play ``reloads`` and ``moves`` after a fresh reset (``+then=reloads`` after ``cis_bidir``, ``+then=moves`` after ``workload``). The cis_retx and longft runs play ``rooms`` and ``shifts`` after a fresh reset in the same way, and then ``parks`` and ``misses`` (``+then=rooms,parks`` and ``+then=shifts,misses``). The cis_bidir run plays ``lengths``, ``acks`` and ``lockstep`` in the same way (``+then=lengths,acks,lockstep``), and the errors run plays ``refusals`` after ``flushes`` (``+then=flushes,refusals``). The backpressure run of ``cis_bidir`` plays ``regroup`` after ``reloads`` (``+then=reloads,regroup``). The reconfig run plays ``catchup`` after ``reload`` (``+then=reload,catchup``). A scenario played after a fresh reset drives ``m_axis_tready`` from its own stall records alone, without the random back-pressure of the run. The file order.txt of a scenario lists held frames whose order across streams the testbench checks, and the generator writes it for ``moves``.
+The backpressure runs play ``reloads`` and ``moves`` after a fresh reset (``+then=reloads`` after ``cis_bidir``, ``+then=moves`` after ``workload``). The cis_retx and longft runs play ``rooms`` and ``shifts`` after a fresh reset in the same way, and then ``parks`` and ``misses``, and the longft run ``bnmisses`` after ``misses`` (``+then=rooms,parks`` and ``+then=shifts,misses,bnmisses``). The cis_bidir run plays ``lengths``, ``acks`` and ``lockstep`` in the same way (``+then=lengths,acks,lockstep``), and the errors run plays ``refusals`` after ``flushes`` (``+then=flushes,refusals``). The backpressure run of ``cis_bidir`` plays ``regroup`` after ``reloads`` (``+then=reloads,regroup``). The reconfig run plays ``catchup`` after ``reload`` (``+then=reload,catchup``). A scenario played after a fresh reset drives ``m_axis_tready`` from its own stall records alone, without the random back-pressure of the run. The file order.txt of a scenario lists held frames whose order across streams the testbench checks, and the generator writes it for ``moves``.
 
 13.4 Timing rules of the vectors
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -775,12 +788,12 @@ The generator keeps the following rules, so that freedom in the implementation's
 13.5 Surviving mutants
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The mutant check leaves six mutants that no stimulus within this specification can show at the ports. It sets mutants 1 and 6 aside by its own rule, and the table keeps the argument for mutant 1. Every bench run passes with each of them. The numbers are those of the check's default draw.
+The mutant check leaves seven mutants that no stimulus within this specification can show at the ports, given in the following table with the numbers of the check's default draw on the current RTL. Every bench run passes with each of them. The draw's mutant 1, a wrong stream's burst index in the step of the reference payload (isf_header.sv), survived the bench until the scenario ``bnmisses`` (section 13.3), which steps the reference payload of a BN 2 stream through four payloads in a row, and fails with it. The check sets mutant 7 aside by its own rule.
 
 ===  =====================================================  ==============================================================
 No.  Mutation                                               Why no port activity within the specification shows it
 ===  =====================================================  ==============================================================
-1    ``head_channel``, ``head_hit`` and ``head_ts`` are     The header decision samples them only while ``head_valid`` is
+2    ``head_channel``, ``head_hit`` and ``head_ts`` are     The header decision samples them only while ``head_valid`` is
      loaded in every cycle, not only from beat 0            high. ``head_valid`` is set at the same edge and by the same
      (isf_ingest.sv)                                        condition that loads them from beat 0, so the decision always
                                                             sees the beat-0 values. In other cycles ``head_hit`` moves
@@ -789,19 +802,21 @@ No.  Mutation                                               Why no port activity
                                                             uses that address then. This holds for every input sequence,
                                                             including ones that break the beat order of the Linnet-ISF
                                                             interface, section 4.2.
-2    ``pick[1]`` enters ``after_pick[5]`` inverted, so      A waiting stream 5 is taken ahead of the streams after a pick
-     stream 5 counts as after every pick but that of        in 6 to 11, and with the pick at 1 and streams 2 to 4 idle it
-     stream 1 (isf_predictor.sv)                            is passed over once and taken at the next pick. A stream asks
-                                                            again no sooner than 17 cycles after its request goes out, so
-                                                            stream 5 goes out of turn at most once in 17 cycles, and any
-                                                            other stream waits for a few more requests than round robin
-                                                            gives. The vectors must hold at 24 streams, where a visit round
-                                                            is 12 cycles longer than on the 12-stream testbench, which
-                                                            leaves room for three more requests of 4 cycles per window. A
-                                                            cycle model of the pick delayed no stream by more than 36
-                                                            cycles over 8 walked windows in 400 random loads. This rests on
-                                                            that model, not on a proof, and a cycle-exact case of the
-                                                            predictor unit test could show the mutant.
+3    ``pick[1]`` enters ``after_pick[s]`` inverted for      A waiting stream s is taken ahead of the streams after a pick
+     one stream s from 2 up, which the check does not       later than s, and with the pick at 1 and the streams between
+     name, so stream s counts as after every pick but       them idle it is passed over once and taken at the next pick.
+     that of stream 1 (isf_predictor.sv)                    A stream asks again no sooner than 17 cycles after its request
+                                                            goes out, so stream s goes out of turn at most once in 17
+                                                            cycles, and any other stream waits for a few more requests
+                                                            than round robin gives. The vectors must hold at 24 streams,
+                                                            where a visit round is 12 cycles longer than on the 12-stream
+                                                            testbench, which leaves room for three more requests of 4
+                                                            cycles per window. A cycle model of the pick, for s = 5 in an
+                                                            earlier draw and not run again for this one, delayed no
+                                                            stream by more than 36 cycles over 8 walked windows in 400
+                                                            random loads. This rests on that model, not on a proof, and a
+                                                            cycle-exact case of the predictor unit test could show the
+                                                            mutant.
 10   ``request_dropped`` is never set (isf_apb.sv)          It matters only if ``request_seen`` falls and rises again
                                                             within one core access. Only ``presetn`` can do that. After
                                                             ``presetn`` falls at P, a new access opens no earlier than

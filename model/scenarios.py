@@ -1787,6 +1787,42 @@ def parks():
     return b
 
 
+def bnmisses():
+    b = Builder('bnmisses', 2525, origin=0x3C00_0000)
+    anchor = b.origin + 3000
+    e0 = 0x2_6B40
+    b.key(3)
+    b.group(0, ALL_CHANNELS)
+
+    # Two CIS with BN 2 in both directions, NSE 4 and FT 3, in streams 0 and
+    # 1 and in streams 2 and 3, 1,200 cycles apart. Every payload is taken
+    # and acknowledged at its first transmission, so from event 2 on
+    # payloads 2n and 2n + 1 are sent in subevents 0 and 1 of event n. The
+    # reference payload then steps through both bursts of a frame on the
+    # peer's acknowledgements alone (specification 7.2), four payloads in a
+    # row: in the first CIS the central PDUs of both subevents of events 3
+    # and 4, in the second those from subevent 1 of event 3 to subevent 0
+    # of event 5, and in both the peripheral PDU of subevent 1 of event 7
+    # are not captured, while the PDUs of the other direction that
+    # acknowledge them are.
+    plans = (
+        {('c', 3, 0), ('c', 3, 1), ('c', 4, 0), ('c', 4, 1), ('p', 7, 1)},
+        {('c', 3, 1), ('c', 4, 0), ('c', 4, 1), ('c', 5, 0), ('p', 7, 1)},
+    )
+    for p, (aa, crc_init) in enumerate(((0x2C57_0E9B, 0x3A61D5), (0x2D93_B46E, 0x5C0E27))):
+        start = anchor + 1200 * p
+        c = b.stream(2 * p, aa, 1, bn=2, nse=4, sub_interval=2500, iso=12000, anchor=start, event_start=e0,
+                     ww=16, max_latency=600, ft=3, encrypted=True, direction=1)
+        q = b.stream(2 * p + 1, aa, 2, bn=2, nse=4, sub_interval=2500, iso=12000, anchor=start, event_start=e0,
+                     ww=16, max_latency=600, ft=3, encrypted=True, direction=0)
+        b.pair(p, crc_init=crc_init, key_index=3)
+        run_cis(b, Schedule(b, c), Schedule(b, q), 10,
+                lambda d, j, k, plan=plans[p]: ('miss' if (d, j, k) in plan else 'ok', True))
+    b.enable(0xF)
+    b.drain = 24000
+    return b
+
+
 SCENARIOS = {
     'cis_bidir': cis_bidir,
     'cis_retx': cis_retx,
@@ -1816,4 +1852,5 @@ SCENARIOS = {
     'catchup': catchup,
     'misses': misses,
     'parks': parks,
+    'bnmisses': bnmisses,
 }
