@@ -753,19 +753,18 @@ parks      Three BISes in streams 0, 2 and 4, BN 1, IRC 1, NSE 2, PTO    96,493
            they open. Stream 2 is reloaded two events on while five
            copies are parked, so a frame whose own copy is lost after
            the reload is not sent.
-bnmisses   Two CIS in streams 0 to 3, BN 2 in both directions, NSE 4,    139,398
-           FT 3, sub_interval 2,500, event_gap 4,500, encrypted. Every
-           payload is acknowledged at its first transmission, so from
-           event 2 on payloads 2n and 2n + 1 are sent in subevents 0
-           and 1 of event n. Four central payloads in a row are
-           missed, those of events 3 and 4 (first CIS) and those from
-           subevent 1 of event 3 to subevent 0 of event 5 (second
-           CIS), and the peripheral PDU of subevent 1 of event 7
-           (both), while the PDUs that acknowledge them are captured.
-           The reference payload steps through the bursts of each
-           frame and into the next on acknowledgements alone, and
-           every later payload must be filed under its own number and
-           decrypt.
+bnmisses   Three CIS in streams 0 to 5, BN 2 in both directions, NSE    152,605
+           4, FT 3, sub_interval 2,500, event_gap 4,500, encrypted.
+           Every payload is acknowledged at its first transmission, so
+           from event 2 on payloads 2n and 2n + 1 are sent in
+           subevents 0 and 1 of event n. Five central payloads in a
+           row are missed, from subevent 0 of event 3, subevent 1 of
+           event 3 and subevent 0 of event 4 in the three CIS, and the
+           peripheral PDU of subevent 1 of event 8 in each, while the
+           PDUs that acknowledge them are captured. The reference
+           payload steps through the bursts of each frame and into
+           the next on acknowledgements alone, and every later payload
+           must be filed under its own number and decrypt.
 =========  ============================================================  ===========
 
 The drift run plays ``edges`` and ``enables`` after it, each after a fresh reset (``+then=edges +sweep=enables``). ``enables`` is played repeatedly, because the predictor visits stream (cycle mod ``N_STREAMS``) from the core reset on while an APB write lands in step with ``pclk``, so one pass meets the live enable at one phase of the visit only. Before each pass the testbench cuts two open PDUs with a core reset and checks the reset value of every register. It then moves the release and the traffic after it by whole ``clk`` cycles, until the STREAM_EN write has started at every phase of the visit. The run fails if that takes more than 2 x ``N_STREAMS`` passes. The rest of the two cut PDUs arrives back to back after each release, the later capture time first and the other 1,200 cycles behind it. NOW must then read the first capture time plus the cycles since, within 16 cycles, because only the first of the two beats 0 is ahead of ``now`` (Linnet-ISF interface, section 4.3).
@@ -788,7 +787,7 @@ The generator keeps the following rules, so that freedom in the implementation's
 13.5 Surviving mutants
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The mutant check leaves seven mutants that no stimulus within this specification can show at the ports, given in the following table with the numbers of the check's default draw on the current RTL. Every bench run passes with each of them. The draw's mutant 1, a wrong stream's burst index in the step of the reference payload (isf_header.sv), survived the bench until the scenario ``bnmisses`` (section 13.3), which steps the reference payload of a BN 2 stream through four payloads in a row, and fails with it. The check sets mutant 7 aside by its own rule.
+The mutant check leaves seven mutants that no stimulus within this specification can show at the ports, given in the following table with the numbers of the check's default draw on the current RTL. Every bench run passes with each of them. The draw's mutant 1, a wrong stream's burst index in the step of the reference payload (isf_header.sv), survived the bench until the scenario ``bnmisses`` (section 13.3), which steps the reference payload of three BN 2 streams through five payloads in a row, and fails with it: a stream 4 that reads a burst index of 0 or 1 in place of its own sends frames that differ from the model's. The check sets mutant 7 aside by its own rule.
 
 ===  =====================================================  ==============================================================
 No.  Mutation                                               Why no port activity within the specification shows it

@@ -1794,34 +1794,32 @@ def bnmisses():
     b.key(3)
     b.group(0, ALL_CHANNELS)
 
-    # Two CIS with BN 2 in both directions, NSE 4 and FT 3, in streams 0 and
-    # 1 and in streams 2 and 3, 1,200 cycles apart. Every payload is taken
-    # and acknowledged at its first transmission, so from event 2 on
-    # payloads 2n and 2n + 1 are sent in subevents 0 and 1 of event n. The
-    # reference payload then steps through both bursts of a frame on the
-    # peer's acknowledgements alone (specification 7.2), four payloads in a
-    # row: in the first CIS the central PDUs of both subevents of events 3
-    # and 4, in the second those from subevent 1 of event 3 to subevent 0
-    # of event 5, and in both the peripheral PDU of subevent 1 of event 7
-    # are not captured, while the PDUs of the other direction that
-    # acknowledge them are.
-    plans = (
-        {('c', 3, 0), ('c', 3, 1), ('c', 4, 0), ('c', 4, 1), ('p', 7, 1)},
-        {('c', 3, 1), ('c', 4, 0), ('c', 4, 1), ('c', 5, 0), ('p', 7, 1)},
-    )
-    for p, (aa, crc_init) in enumerate(((0x2C57_0E9B, 0x3A61D5), (0x2D93_B46E, 0x5C0E27))):
+    # Three CIS with BN 2 in both directions, NSE 4 and FT 3, in streams 0
+    # to 5, 1,200 cycles apart. Every payload is taken and acknowledged at
+    # its first transmission, so from event 2 on payloads 2n and 2n + 1 are
+    # sent in subevents 0 and 1 of event n. The reference payload then steps
+    # through the bursts of a frame and into the next on the peer's
+    # acknowledgements alone (specification 7.2), five payloads in a row:
+    # the central PDUs from subevent 0 of event 3 to subevent 0 of event 5,
+    # from subevent 1 of event 3 to subevent 1 of event 5, and from subevent
+    # 0 of event 4 to subevent 0 of event 6 are not captured, and in each
+    # CIS the peripheral PDU of subevent 1 of event 8, while the PDUs of the
+    # other direction that acknowledge them are.
+    slots = [(j, k) for j in range(3, 8) for k in (0, 1)]
+    plans = [{('c',) + slot for slot in slots[first:first + 5]} | {('p', 8, 1)} for first in (0, 1, 2)]
+    for p, (aa, crc_init) in enumerate(((0x2C57_0E9B, 0x3A61D5), (0x2D93_B46E, 0x5C0E27),
+                                        (0x2E1A_6CD3, 0x47B3E9))):
         start = anchor + 1200 * p
         c = b.stream(2 * p, aa, 1, bn=2, nse=4, sub_interval=2500, iso=12000, anchor=start, event_start=e0,
                      ww=16, max_latency=600, ft=3, encrypted=True, direction=1)
         q = b.stream(2 * p + 1, aa, 2, bn=2, nse=4, sub_interval=2500, iso=12000, anchor=start, event_start=e0,
                      ww=16, max_latency=600, ft=3, encrypted=True, direction=0)
         b.pair(p, crc_init=crc_init, key_index=3)
-        run_cis(b, Schedule(b, c), Schedule(b, q), 10,
+        run_cis(b, Schedule(b, c), Schedule(b, q), 11,
                 lambda d, j, k, plan=plans[p]: ('miss' if (d, j, k) in plan else 'ok', True))
-    b.enable(0xF)
+    b.enable(0x3F)
     b.drain = 24000
     return b
-
 
 SCENARIOS = {
     'cis_bidir': cis_bidir,
