@@ -753,8 +753,8 @@ parks      Three BISes in streams 0, 2 and 4, BN 1, IRC 1, NSE 2, PTO    96,493
            they open. Stream 2 is reloaded two events on while five
            copies are parked, so a frame whose own copy is lost after
            the reload is not sent.
-bnmisses   Three CIS in streams 0 to 5, BN 2 in both directions, NSE    152,605
-           4, FT 3, sub_interval 2,500, event_gap 4,500, encrypted.
+bnmisses   Three CIS in streams 0 to 5, BN 2 in both directions,         152,605
+           NSE 4, FT 3, sub_interval 2,500, event_gap 4,500, encrypted.
            Every payload is acknowledged at its first transmission, so
            from event 2 on payloads 2n and 2n + 1 are sent in
            subevents 0 and 1 of event n. Five central payloads in a
