@@ -44,7 +44,14 @@ foreach inst [$block getInsts] {
 # Global routing follows the edits from here on, so that only the nets that
 # they change get new guides
 apply_route_adjustments
-global_route -start_incremental
+# global_route sets the congestion policy at each call, and the repairs'
+# incremental updates keep the one of -start_incremental: without the
+# setting here they stop on GRT-0232 at any overflow that the setting allows
+set start_options [list -start_incremental]
+if {$::env(ROUTE_ALLOW_CONGESTION)} {
+  lappend start_options -allow_congestion
+}
+global_route {*}$start_options
 
 # =============================================================================
 # Antenna diodes

@@ -59,7 +59,14 @@ report_worst_slack -min -digits 3
 # on such parasitics ran for 50 minutes without finishing its first
 # iteration.
 if {!$congested} {
-  global_route -start_incremental
+  # global_route sets the congestion policy at each call, and the repairs'
+  # incremental updates keep the one of -start_incremental: without the
+  # setting here they stop on GRT-0232 at any overflow that the setting allows
+  set start_options [list -start_incremental]
+  if {$::env(ROUTE_ALLOW_CONGESTION)} {
+    lappend start_options -allow_congestion
+  }
+  global_route {*}$start_options
 
   # Electrical and setup repair
   repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
