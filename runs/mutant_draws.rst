@@ -57,3 +57,5 @@ Scenario flushes catches second-draw mutant 25 only if the predictor's visit pha
 The testbench after 6de1931 has not run in a whole ``make signoff``. On r52's synthesized and final netlists, ``signoff run --only bench,gatesim`` passed with the testbench of 69d24a9 and again with that of ad5c365, which has every scenario above (16 and 24 items each).
 
 The default draw was run again on the RTL after the channel request repair (89ce7d7) and gave 87% of all mutants (26 of 30) and 85% in control (17 of 20). Its new survivors 2 and 21 each change one stream's place in the channel request pick, stream 5 and stream 4. Scenario catchup on the reconfig run catches mutant 21, and with it the draw gives 90% (27 of 30) and 85% (17 of 20) on the testbench of 397770e. Mutant 2 is argued in the specification, section 13.5, on a cycle model of the pick rather than a proof. The older survivors keep their arguments as mutants 1 (set aside), 10, 11, 95, 102 and 104.
+
+The repairs of the reference payload and of parked pre-transmitted copies (a30f53c) changed the default draw. Under ``make ci`` on a30f53c it gave 83.3% of all mutants (25 of 30), under the bar, and 85% in control (17 of 20). Its new survivor 1 reads the burst index of another stream, an entry past the table for stream 4, in the step of the reference payload (isf_header.sv). Scenario bnmisses on the longft run, three CIS with BN 2 and five central payloads missed in a row, catches it (f5035df; a four-payload version on streams 0 to 3, 2ffa01d, did not, because the mutant changes stream 4 alone), and the draw gives 86.7% (26 of 30) and 85% (17 of 20) on the testbench of 8d1eb4e. The ingest mutant that earlier draws set aside is now counted as survivor 2, and the pick mutant is survivor 3; with 10, 11, 95, 102 and 104 they keep their arguments in the specification, section 13.5. The other draws (``--seed 2`` to 5) were not run on this RTL.
