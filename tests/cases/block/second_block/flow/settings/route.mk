@@ -12,6 +12,7 @@ export ECO_ROUNDS                  := 1
 export ECO_CLOCK_SLEW_NS           := 0.22
 export ECO_CLOCK_BUFFER            := sky130_fd_sc_hd__clkbuf_8
 export ECO_SPLIT_BUFFER            := sky130_fd_sc_hd__buf_8
+export ECO_NEW_NET_SPAN_UM         := 400
 export ECO_WEAK_BUFFERS            := sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_1
 export ECO_ROUTE_END_ITERATION     := 20
 export ANTENNA_ROUNDS              := 1
