@@ -6,7 +6,7 @@ Linnet-ISF is the LE Audio isochronous stream follower of a wideband Bluetooth p
 
 The picture shows the GDS of run r54, with met1 blue, met2 red, met3 green, met4 yellow and met5 grey. The eight SRAM macros stand in two rows with the logic in the street between them. The per-stream registers and stream selects in the west half of the street are held to a lower density, so that their wiring fits, and the met4 straps stand in pairs 287 um apart, with one pair in each edge gap and in the channel between the two middle payload banks.
 
-**Sign-off: release 1.1 is ad6ce46, the design of 2fd83bc laid out by run r54, with SIGNOFF PASS and `signoff run --release` passing on r54's database (runs/release-1.1.rst). The RTL repairs that followed it are in main and have not yet been laid out by a whole run, so no figure below is of them.** Run r54, the whole flow of 2fd83bc in one `make signoff SIGNOFF_FLAGS=--record` from a clean clone into an empty build folder at the 8 threads that flow/settings.mk pins, with nothing changed while it ran, passed all 29 checks of the sign-off with no deck DRC marker, and the scan shift simulation, the four-state reset check, the floorplan check and all ten read-out stall cases passed (runs/r54.rst). Setup is +0.390 ns at ss and hold +0.054 ns at ff. The stage margins of the third attempt hold on r54 (place 1.283 of 1.45 ns, cts 0.481 of 0.85, route 0.126 of 0.40, routed 0.222 of 0.25), so the row slack_shift has left signoff/pending. The per-layer RC meets both bars on every net over 50 um of r54's final route (5.3% at the median and 12.9% at the 90th percentile over 19,656 nets). The project's check of the SRAM address and mask pins at 0.5 ns, which sign-off holds only to the SDC's 1.5 ns, misses at ss on r54: one pin, `u_pay2.u_macro/addr1[3]`, has 0.666 ns behind a buf_6 that the second ECO round inserted, and the row macro_pin_slew stands in signoff/pending with its cause (runs/r54.rst, section 5). Release 1.0 (0572997) was cut at SIGNOFF OPEN (runs/release-1.0.rst).
+**Sign-off: release 1.1 is ad6ce46, the design of 2fd83bc laid out by run r54, with SIGNOFF PASS and `signoff run --release` passing on r54's database (runs/release-1.1.rst). The RTL repairs that followed it are in main and are not signed off: run r56 laid them out to the detailed route with no router marker and was stopped in its first ECO round, whose repair took setup on the extracted route from -0.668 to -0.226 ns, so no figure below is of them (runs/r56.rst).** Of the 626 endpoints that missed setup at r56's global route, most are logic depth in two places that the repairs deepened, the frame step of the CIS reference payload (u_header.flow_frame, 418 endpoints) and the lane's record update with the take of a parked copy (u_aligner.write_record, 80), and the rest of the block was about 1.1 ns slower at the clock tree than r54, at 10% more cells in the fixed outline. Run r54, the whole flow of 2fd83bc in one `make signoff SIGNOFF_FLAGS=--record` from a clean clone into an empty build folder at the 8 threads that flow/settings.mk pins, with nothing changed while it ran, passed all 29 checks of the sign-off with no deck DRC marker, and the scan shift simulation, the four-state reset check, the floorplan check and all ten read-out stall cases passed (runs/r54.rst). Setup is +0.390 ns at ss and hold +0.054 ns at ff. The stage margins of the third attempt hold on r54 (place 1.283 of 1.45 ns, cts 0.481 of 0.85, route 0.126 of 0.40, routed 0.222 of 0.25), so the row slack_shift has left signoff/pending. The per-layer RC meets both bars on every net over 50 um of r54's final route (5.3% at the median and 12.9% at the 90th percentile over 19,656 nets). The project's check of the SRAM address and mask pins at 0.5 ns, which sign-off holds only to the SDC's 1.5 ns, misses at ss on r54: one pin, `u_pay2.u_macro/addr1[3]`, has 0.666 ns behind a buf_6 that the second ECO round inserted, and the row macro_pin_slew stands in signoff/pending with its cause (runs/r54.rst, section 5). Release 1.0 (0572997) was cut at SIGNOFF OPEN (runs/release-1.0.rst).
 
 Since 2fd83bc, main repairs the following in its RTL, each with a test that fails on the RTL before it: a missed or stall-refused CIS payload no longer shifts the numbering of the later ones (specification 7.2: a reference payload with an acknowledged flag, moved by the peer's NESN, so that the numbering follows any number of payloads that the follower misses while it takes a PDU of the peer between two changes of its NESN, and a CRC check of a PDU refused as a slot overflow); a BIS pre-transmitted copy three or more frames ahead no longer closes frames that still wait for their own copies but is parked and taken into its own frame once that frame is at most B + 1, so its payload leaves when its own copy is missed, and IRC and PTO take 1 to 15 and 0 to 15 (specification 9.2, interface 6.6); payloads of 249 to 255 bytes leave with their 32 payload beats; channel requests are served round robin one window ahead, with a bound on the wait and the limits it sets on max_latency and the step (specification 5.3, interface 6.5); CSA#2 takes the subevent index modulo the channel count after a map change; and the ingest's beat-order assertion accepts the last beat of a PDU cut by a reset. The remaining limits of these rules are stated in the specification, section 14. The default mutant draw on this RTL gives 86.7% of all (26 of 30) and 85% in control (17 of 20) under `make ci` at 8d1eb4e; its mutant 1, in the step of the reference payload, survived until the scenario bnmisses was added, and the seven survivors are argued in the specification, section 13.5. Synthesis gives 109,760 cells in Yosys's count, 11,079 more than 2fd83bc, of them 9,061 for the parking of pre-transmitted copies.
 
