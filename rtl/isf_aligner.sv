@@ -300,8 +300,16 @@ module isf_aligner #(
   logic         room_two;
   logic [2:0]   queue_tail;
 
+  // room_one lies ahead of the record select, so the count's compares come
+  // from flops and only the write stage's two enters are added here.
+  logic         queue_upto_five;
+  logic         queue_at_six;
+  logic         queue_at_seven;
+
   assign queue_used = queue_count + 4'(write_enter_first) + 4'(write_enter_second);
-  assign room_one   = queue_used <= 4'(QUEUE - 1);
+  assign room_one   = queue_upto_five
+                      | (queue_at_six && !(write_enter_first && write_enter_second))
+                      | (queue_at_seven && !write_enter_first && !write_enter_second);
   assign room_two   = queue_used <= 4'(QUEUE - 2);
   assign queue_tail = queue_head + queue_used[2:0];
 
@@ -375,7 +383,7 @@ module isf_aligner #(
   assign use_flush = !issue_request && flush_any;
   assign use_load  = !issue_request && !flush_any && load_valid;
   assign use_pick  = !issue_request && !flush_any && !load_valid && pick_valid;
-  assign use_move  = !issue_request && !flush_any && !load_valid && !pick_valid && move_valid;
+  assign use_move  = !issue_request && !flush_any && !load_valid && !pick_valid && move_valid && room_one;
   assign use_take  = !issue_request && !flush_any && !load_valid && !pick_valid && !(move_valid && room_one)
                      && take_ready;
 
@@ -1045,15 +1053,28 @@ module isf_aligner #(
 
   assign write_tail_next = write_tail + 3'(write_enter_first);
 
+  logic [3:0] queue_count_next;
+
+  assign queue_count_next = queue_used - 4'(frame_release);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_head  <= '0;
-      queue_count <= '0;
+      queue_head      <= '0;
+      queue_count     <= '0;
+      queue_upto_five <= 1'b1;
+      queue_at_six    <= 1'b0;
+      queue_at_seven  <= 1'b0;
     end else begin
-      queue_head  <= queue_head + 3'(frame_release);
-      queue_count <= queue_count + 4'(write_enter_first) + 4'(write_enter_second) - 4'(frame_release);
+      queue_head      <= queue_head + 3'(frame_release);
+      queue_count     <= queue_count_next;
+      queue_upto_five <= queue_count_next <= 4'(QUEUE - 3);
+      queue_at_six    <= queue_count_next == 4'(QUEUE - 2);
+      queue_at_seven  <= queue_count_next == 4'(QUEUE - 1);
     end
   end
+
+  room_from_count : assert property (@(posedge clk) disable iff (!rst_n)
+    room_one == (queue_used <= 4'(QUEUE - 1)));
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < QUEUE; j++) begin
@@ -1741,6 +1762,7 @@ module isf_aligner #(
       assert (!(load_valid && (load_select != load_decoded || (load_select & load_pending) == '0)));
       assert (!(pick_valid && pick_select != pick_decoded));
       assert (!(move_valid && (move_select != move_decoded || (move_select & held_streams) == '0)));
+      assert ($onehot0(op_select));
     end
   end
 

@@ -38,7 +38,9 @@ module isf_header #(
   input  logic                     eop_refused,
   input  logic                     eop_crc_ok,
   input  logic                     eop_nesn,
+  input  logic [4:0]               eop_stream,
   input  logic [2:0]               end_context,
+  input  logic [7:0]               end_select,
 
   // Configuration
   input  logic [N_STREAMS*16-1:0]  cfg_ww,
@@ -119,6 +121,7 @@ module isf_header #(
   logic [16:0]         record_corr    [CONTEXTS];
   logic                record_corr_ok [CONTEXTS];
   logic [3:0]          record_peer_bn [CONTEXTS];
+  logic                record_copy    [CONTEXTS];
 
   // ===========================================================================
   // c1  pair and stream select
@@ -603,6 +606,7 @@ module isf_header #(
   logic        s6_sn;
   logic        s6_cis;
   logic        s6_flow_valid;
+  logic        s6_copy;
   logic [3:0]  s6_peer_bn;
   logic [16:0] s6_corr;
   logic        s6_corr_ok;
@@ -638,6 +642,7 @@ module isf_header #(
       s6_sn         <= s5_sn;
       s6_cis        <= s5_cis;
       s6_flow_valid <= s5_flow_valid;
+      s6_copy       <= s5_cis & ~s5_new_payload & ~floor_passed;
       s6_peer_bn    <= s5_peer_bn;
       s6_corr       <= s5_corr;
       s6_corr_ok    <= s5_corr_ok;
@@ -726,6 +731,7 @@ module isf_header #(
         record_corr[c]             <= s6_corr;
         record_corr_ok[c]          <= s6_corr_ok;
         record_peer_bn[c]          <= s6_peer_bn;
+        record_copy[c]             <= s6_copy;
       end
       if (accept && s7_context == 3'(c)) begin
         context_slot[c*5 +: 5]     <= claim_slot;
@@ -736,13 +742,11 @@ module isf_header #(
   logic       pdu_end;
   logic [4:0] end_stream;
   logic [3:0] end_pair;
-  logic [4:0] peer_stream;
 
   assign pdu_end     = eop_valid | eop_refused;
 
-  assign end_stream  = context_stream[end_context*5 +: 5];
+  assign end_stream  = eop_stream;
   assign end_pair    = end_stream[4:1];
-  assign peer_stream = {end_pair, ~end_stream[0]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -764,19 +768,62 @@ module isf_header #(
     end
   end
 
+  // End of PDU record
+  // The end reads its record through end_select, a registered one-hot of
+  // end_context, and each stream decodes its own part from eop_stream. The
+  // step of R then starts a few gates from flops, where a read at a computed
+  // context ahead of its increment did not meet setup.
+  logic        end_cis;
+  logic        end_sn;
+  logic        end_copy;
+  logic [3:0]  end_peer_bn;
+  logic [38:0] end_frame;
+  logic [2:0]  end_burst;
+
+  always_comb begin
+    end_cis     = 1'b0;
+    end_sn      = 1'b0;
+    end_copy    = 1'b0;
+    end_peer_bn = '0;
+    end_frame   = '0;
+    end_burst   = '0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      end_cis     = end_cis | (end_select[c] & record_cis[c]);
+      end_sn      = end_sn | (end_select[c] & record_sn[c]);
+      end_copy    = end_copy | (end_select[c] & record_copy[c]);
+      end_peer_bn = end_peer_bn | (record_peer_bn[c] & {4{end_select[c]}});
+      end_frame   = end_frame | (context_frame[c*39 +: 39] & {39{end_select[c]}});
+      end_burst   = end_burst | (context_burst[c*3 +: 3] & {3{end_select[c]}});
+    end
+  end
+
+  end_select_onehot : assert property (@(posedge clk) disable iff (!rst_n)
+    !pdu_end || (end_select == 8'(1) << end_context
+                 && eop_stream == context_stream[end_context*5 +: 5]));
+
   // A good CRC writes the flow state of its stream and moves that of the
   // peer. move_nesn is the peer NESN that moves it, the inverse of the SN of
   // R until the peer has acknowledged R and the SN of R after that, so it
-  // inverts at every move. It is kept apart from flow_sn, which has no reset,
-  // so that no read at peer_stream reaches the empty read-mux leaves of
-  // flow_sn. The new SN of R is therefore taken from the NESN itself.
-  logic flow_write;
-  logic peer_move;
-  logic peer_step;
+  // inverts at every move. A copy of R keeps the flag and move_nesn, since
+  // the peer answers a copy that it holds with an unchanged NESN.
+  logic                 end_write;
+  logic [N_STREAMS-1:0] own_write;
+  logic [N_STREAMS-1:0] keep_flag;
+  logic [N_STREAMS-1:0] peer_move;
+  logic [N_STREAMS-1:0] peer_step;
+  logic [N_STREAMS-1:0] burst_wrap;
 
-  assign flow_write = pdu_end & eop_crc_ok & record_cis[end_context];
-  assign peer_move  = flow_valid[peer_stream] & (eop_nesn == move_nesn[peer_stream]);
-  assign peer_step  = peer_move & flow_acked[peer_stream];
+  assign end_write = pdu_end & eop_crc_ok & end_cis;
+
+  always_comb begin
+    for (int s = 0; s < N_STREAMS; s++) begin
+      own_write[s]  = end_write & (eop_stream == 5'(s));
+      keep_flag[s]  = end_copy & flow_valid[s];
+      peer_move[s]  = end_write & (eop_stream == 5'(s ^ 1)) & flow_valid[s] & (eop_nesn == move_nesn[s]);
+      peer_step[s]  = peer_move[s] & flow_acked[s];
+      burst_wrap[s] = 4'(flow_burst[s]) + 4'd1 >= end_peer_bn;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -786,16 +833,18 @@ module isf_header #(
         move_nesn[s]  <= 1'b0;
       end
     end else begin
-      if (flow_write) begin
-        flow_valid[end_stream] <= 1'b1;
-        flow_acked[end_stream] <= 1'b0;
-        move_nesn[end_stream]  <= ~record_sn[end_context];
-        if (peer_move) begin
-          flow_acked[peer_stream] <= 1'b1;
-          move_nesn[peer_stream]  <= ~move_nesn[peer_stream];
-        end
-      end
       for (int s = 0; s < N_STREAMS; s++) begin
+        if (own_write[s]) begin
+          flow_valid[s] <= 1'b1;
+          if (!keep_flag[s]) begin
+            flow_acked[s] <= 1'b0;
+            move_nesn[s]  <= ~end_sn;
+          end
+        end
+        if (peer_move[s]) begin
+          flow_acked[s] <= 1'b1;
+          move_nesn[s]  <= ~move_nesn[s];
+        end
         if (stream_load[s]) begin
           flow_valid[s] <= 1'b0;
           flow_acked[s] <= 1'b0;
@@ -804,27 +853,15 @@ module isf_header #(
     end
   end
 
-  // Each stream steps its own R, so the increment starts at its flops. The
-  // BN of the stream that moves was read with the PDU at c4.
-  logic [3:0] end_peer_bn;
-  logic       burst_wrap [N_STREAMS];
-
-  assign end_peer_bn = record_peer_bn[end_context];
-
-  always_comb begin
-    for (int s = 0; s < N_STREAMS; s++) begin
-      burst_wrap[s] = 4'(flow_burst[s]) + 4'd1 >= end_peer_bn;
-    end
-  end
-
+  // Step of R
   always_ff @(posedge clk) begin
-    if (flow_write) begin
-      flow_sn[end_stream]    <= record_sn[end_context];
-      flow_frame[end_stream] <= context_frame[end_context*39 +: 39];
-      flow_burst[end_stream] <= context_burst[end_context*3 +: 3];
-    end
     for (int s = 0; s < N_STREAMS; s++) begin
-      if (flow_write && peer_step && peer_stream == 5'(s)) begin
+      if (own_write[s]) begin
+        flow_sn[s]    <= end_sn;
+        flow_frame[s] <= end_frame;
+        flow_burst[s] <= end_burst;
+      end
+      if (peer_step[s]) begin
         flow_sn[s]    <= ~eop_nesn;
         flow_burst[s] <= burst_wrap[s] ? 3'd0 : flow_burst[s] + 3'd1;
         if (burst_wrap[s]) begin

@@ -49,6 +49,7 @@ module isf_ingest #(
   input  logic [7:0]               context_enc,
   input  logic [8*32-1:0]          context_ts,
   output logic [2:0]               end_context,
+  output logic [7:0]               end_select,
 
   // Pool write
   output logic                     pw_valid,
@@ -555,6 +556,7 @@ module isf_ingest #(
   always_ff @(posedge clk) begin
     if (close_valid) begin
       end_context <= close_context;
+      end_select  <= 8'(1) << close_context;
       eop_slot    <= context_slot[close_context*5 +: 5];
       eop_crc_ok  <= close_length_ok & (close_crc == '0);
       eop_stream  <= context_stream[close_context*5 +: 5];

@@ -275,6 +275,7 @@ module linnet_isf #(
   logic [7:0]              context_enc;
   logic [8*32-1:0]         context_ts;
   logic [2:0]              end_context;
+  logic [7:0]              end_select;
 
   logic                    pw_valid;
   logic [4:0]              pw_slot;
@@ -354,6 +355,7 @@ module linnet_isf #(
     .context_enc       (context_enc),
     .context_ts        (context_ts),
     .end_context       (end_context),
+    .end_select        (end_select),
     .pw_valid          (pw_valid),
     .pw_slot           (pw_slot),
     .pw_word           (pw_word),
@@ -399,7 +401,9 @@ module linnet_isf #(
     .eop_refused       (eop_refused),
     .eop_crc_ok        (eop_crc_ok),
     .eop_nesn          (eop_hdr[2]),
+    .eop_stream        (eop_stream),
     .end_context       (end_context),
+    .end_select        (end_select),
     .cfg_ww            (cfg_ww),
     .cfg_type          (cfg_type),
     .stream_load       (stream_load),

@@ -65,6 +65,7 @@ module front_tb;
   logic [7:0]      context_enc;
   logic [8*32-1:0] context_ts;
   logic [2:0]      end_context;
+  logic [7:0]      end_select;
 
   logic            pw_valid;
   logic [4:0]      pw_slot;
