@@ -21,7 +21,7 @@ grep -q "^PASS" run.log
 for name in claim crc mic complete flush two backpressure exhaust bypass reload queue \
             held fifo refuse move reloadheld resetheld unopened single full lower \
             base wait after early park parkfree parkfull \
-            parkpending parkheld; do
+            parkpending parkheld parkmove; do
   if ./obj_dir/tb +break=$name | grep -q "^PASS"; then
     echo "FAIL: +break=$name passed"
     exit 1

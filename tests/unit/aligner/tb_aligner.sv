@@ -463,6 +463,16 @@ module tb_aligner;
     return count;
   endfunction
 
+  // Every lane operation selects the record of its own stream alone. The
+  // check samples on the falling edge, so that its line comes out before the
+  // aligner's own assertions stop the run at the next rising edge.
+  always @(negedge clk) begin
+    if (rst_n && u_aligner.op_kind != 3'd0 && u_aligner.op_select != S'(1) << u_aligner.op_stream) begin
+      fail($sformatf("operation %0d of stream %0d selects records %b", u_aligner.op_kind,
+                     u_aligner.op_stream, u_aligner.op_select));
+    end
+  end
+
   // ===========================================================================
   // Tests
   // ===========================================================================
@@ -1502,6 +1512,87 @@ module tb_aligner;
     check_value("free count after the bad copies", free_count, 32);
   endtask
 
+  // takes beside a waiting move
+  int takes_beside_move = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && u_aligner.op_kind == 3'd6 && u_aligner.move_valid && !u_aligner.room_one
+        && u_aligner.move_stream != u_aligner.take_stream) begin
+      takes_beside_move++;
+    end
+  end
+
+  // Stream 4 holds a flushed frame against a full queue while the parked copy
+  // of frame F + 3 on stream 6 becomes due, so the take runs beside a move
+  // without room. The take must read and write the record of stream 6 alone,
+  // and stream 4 moves its frame once the read-out runs again. The flush that
+  // makes the copy due is swept across the hold of stream 4, since the visit
+  // of the parking entries sets the take's cycle.
+  task automatic test_park_move();
+    int     parked;
+    int     offset;
+    int     seed;
+    int     timestamp;
+    int     takes_start;
+    longint frame4;
+    longint frame6;
+    pdu_t   held [$];
+    takes_start = takes_beside_move;
+    for (int k = 0; k < 7; k++) begin
+      offset    = 4 * k - 8;
+      frame4    = 7600 + 10 * k;
+      frame6    = 7700 + 10 * k;
+      seed      = 220 + 3 * k;
+      timestamp = 15000 + 10 * k;
+      stream_load = (S'(1) << 4) | (S'(1) << 6);
+      step();
+      stream_load = '0;
+      step(10);
+      fill_open();
+
+      // stream 6 sends F and parks the copy of F + 3
+      pdus = '{'{0, 6, 1'b0, seed, frame6, seed}};
+      expect_frame(6, frame6, 1'b0, 1, 8'b1, 8'b0, timestamp, pdus);
+      send_pdu(6, frame6, 0, 1, 1'b1, 6, 1'b0, seed, timestamp, ok, slot, reason);
+      check_value("own copy of F", ok, 1);
+      claim_ahead = 2'd3;
+      send_pdu(6, frame6 + 3, 0, 1, 1'b1, 7, 1'b0, seed + 1, timestamp + 1, ok, slot, reason);
+      check_value("copy of F + 3 parked", ok, 1);
+      parked = slot;
+      claim_ahead = 2'd0;
+
+      // stream 4 opens a frame with one of its two bursts
+      send_pdu(4, frame4, 0, 2, 1'b1, 5, 1'b0, seed + 2, timestamp + 2, ok, slot, reason);
+      check_value("burst 0 of stream 4", ok, 1);
+      fill_close();
+
+      // hold of stream 4 and the flush that makes the copy due
+      if (offset < 0) begin
+        flush(6, frame6 + 2);
+        step(-offset);
+        flush(4, frame4);
+      end else begin
+        flush(4, frame4);
+        step(offset);
+        flush(6, frame6 + 2);
+      end
+      step(60);
+      check_value("frame of stream 4 held", u_aligner.stream_held[4] != 2'b00, 1);
+      check_value("copy of F + 3 taken in the stall", u_aligner.slot_parked[parked], 0);
+
+      // the same frames as without the stall
+      held = '{'{0, 5, 1'b0, seed + 2, 2 * frame4, seed + 2}};
+      expect_frame(4, frame4, 1'b1, wrong("parkmove") ? 3 : 2, 8'b01, 8'b0, timestamp + 2, held);
+      pdus = '{'{0, 7, 1'b0, seed + 1, frame6 + 3, seed + 1}};
+      expect_frame(6, frame6 + 3, 1'b0, 1, 8'b1, 8'b0, timestamp + 1, pdus);
+      stall = 1'b0;
+      drain_and_check(2000);
+      check_value("frames held after the read-out", held_frames(), 0);
+      check_value("free count after the take", free_count, 32);
+    end
+    check_value("takes beside a move without room", takes_beside_move - takes_start > 0, 1);
+  endtask
+
   // ===========================================================================
   // Main
   // ===========================================================================
@@ -1542,9 +1633,10 @@ module tb_aligner;
     test_name = "parkfull";     test_park_full();
     test_name = "parkpending";  test_park_pending();
     test_name = "parkheld";     test_park_held();
+    test_name = "parkmove";     test_park_move();
 
-    $display("frames %0d, jobs %0d, MIC failures %0d, complete %0d, flushed %0d",
-             frames_seen, jobs_seen, mic_failures, frames_complete, frames_flushed);
+    $display("frames %0d, jobs %0d, MIC failures %0d, complete %0d, flushed %0d, takes beside a move %0d",
+             frames_seen, jobs_seen, mic_failures, frames_complete, frames_flushed, takes_beside_move);
     if (errors == 0) begin
       $display("PASS");
     end else begin
