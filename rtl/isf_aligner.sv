@@ -1762,7 +1762,7 @@ module isf_aligner #(
       assert (!(load_valid && (load_select != load_decoded || (load_select & load_pending) == '0)));
       assert (!(pick_valid && pick_select != pick_decoded));
       assert (!(move_valid && (move_select != move_decoded || (move_select & held_streams) == '0)));
-      assert ($onehot0(op_select));
+      assert ((op_select & (op_select - 1'b1)) == '0);
     end
   end
 
