@@ -1253,6 +1253,71 @@ module front_tb;
     end_test();
   endtask
 
+  // CIS, BN 1, FT 3, NSE 3, payload k in event k. In event 2 the central
+  // payload is missed while the peripheral PDU that takes it is captured, so
+  // R steps to 2. A copy of payload 2 in subevent 1 must then keep the
+  // acknowledged flag, so that the peripheral PDU of event 3 steps R past
+  // the missed payload 3 and payload 4 keeps its number. The second round
+  // refuses the copy as a slot overflow, which writes the flow state too.
+  task automatic test_cis_copy_of_r();
+    logic [31:0]  saved;
+    byte unsigned central [8]    = '{8'h02, 8'h0E, 8'h02, 8'h0E, 8'h02, 8'h0E, 8'h02, 8'h0E};
+    byte unsigned peripheral [8] = '{8'h06, 8'h0A, 8'h06, 8'h0A, 8'h06, 8'h0A, 8'h06, 8'h0A};
+    int           claim_stream [15] = '{0, 1, 0, 1, 1, 0, 1, 0, 1, 0, 1, 0, 1, 0, 1};
+    longint       claim_frame [15]  = '{0, 0, 1, 1, 2, 2, 3, 4, 4, 5, 5, 6, 6, 7, 7};
+    longint       filed [2][$]      = '{'{0, 1, 2, 4, 5, 6, 7}, '{0, 1, 4, 5, 6, 7}};
+    logic [31:0]  start;
+    int           first_claim;
+    int           first_end;
+    longint       central_ends [$];
+    begin_test("cis_copy_of_r");
+    saved = u_table.memory[0];
+    u_table.memory[0] = cis_word(1'b1, 1'b1, 3, 3, 1, 1);
+
+    for (int round = 0; round < 2; round++) begin
+      reload_streams(4'b0011);
+      u_aligner.bursts.delete();
+      first_claim = claims.size();
+      first_end   = eops.size();
+      for (int e = 0; e < 8; e++) begin
+        start = 32'(470000 + 100000 * round + 10000 * e);
+        set_cis_event(start, 39'(e));
+        if (e != 2 && e != 3) begin
+          send_one(make_pdu(9, AA_CIS, start + 32'd5, central[e], 6, 8'hD0 + e, INIT_CIS));
+        end
+        send_one(make_pdu(9, AA_CIS, start + 32'd500, peripheral[e], 6, 8'hE0 + e, INIT_CIS));
+
+        // Copy of payload 2, whose peripheral answer is missed
+        if (e == 2) begin
+          u_aligner.refuse_all = 1'(round);
+          send_one(make_pdu(11, AA_CIS, start + 32'd2005, central[e], 6, 8'hD2, INIT_CIS));
+          u_aligner.refuse_all = 1'b0;
+        end
+      end
+
+      expect_equal($sformatf("round %0d claims", round), claims.size() - first_claim, 15);
+      for (int i = 0; i < 15; i++) begin
+        expect_claim(first_claim + i, claim_stream[i], claim_frame[i], 0);
+      end
+
+      central_ends.delete();
+      for (int i = first_end; i < eops.size(); i++) begin
+        if (eops[i].stream == 0) begin
+          central_ends.push_back(eops[i].counter);
+        end
+      end
+      expect_equal($sformatf("round %0d central ends", round), central_ends.size(), filed[round].size());
+      for (int i = 0; i < central_ends.size() && i < filed[round].size(); i++) begin
+        expect_equal($sformatf("round %0d central end %0d counter", round, i), central_ends[i], filed[round][i]);
+      end
+    end
+    u_table.memory[0] = saved;
+
+    expect_equal("stat duplicate", count_duplicate, 0);
+    expect_equal("stat overflow", count_overflow, 1);
+    end_test();
+  endtask
+
   // ===========================================================================
   // Sequence
   // ===========================================================================
@@ -1295,6 +1360,7 @@ module front_tb;
     test_refused_crc();
     test_cis_two_missed();
     test_cis_peer_bn();
+    test_cis_copy_of_r();
 
     if (errors == 0) begin
       $display("UNIT PASS");
