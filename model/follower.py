@@ -818,8 +818,12 @@ class Follower:
         if d['sn'] is None:
             return
         stream = d['stream']
+
+        # A copy of R keeps the acknowledged flag, because the peer answers a
+        # payload that it holds with the same NESN.
+        if self.flow[stream] is None or self.flow[stream][1] != d['number']:
+            self.acknowledged[stream] = 0
         self.flow[stream] = (d['sn'], d['number'])
-        self.acknowledged[stream] = 0
         peer = stream ^ 1
         if self.flow[peer] is not None:
             nesn = (d['header0'] >> 2) & 1

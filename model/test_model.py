@@ -289,6 +289,76 @@ def test_missed_central_payloads_in_a_row():
         assert other.stats[Follower.STAT_MIC] >= 6, (model_class.__name__, other.stats)
 
 
+class CopyClearsFlag(Follower):
+    """Clears the acknowledged flag at every write of the flow state, also by a copy of R."""
+
+    def write_flow(self, d):
+        super().write_flow(d)
+        if d['sn'] is not None:
+            self.acknowledged[d['stream']] = 0
+
+
+COPY_EVENTS = 12
+COPY_MISSED = 3
+
+
+def copy_of_r(ft):
+    """One CIS, BN 1, NSE 3, payload k sent in subevent 0 of event k and taken at once.
+
+    In event COPY_MISSED the central payload is not captured and the
+    peripheral PDU that takes it is. The central misses that answer and
+    sends the payload again in subevent 1, which is captured, and the
+    peripheral's answer to the copy is not. In the next event only the
+    peripheral PDU that takes the central payload is captured.
+    """
+    b = scenarios.Builder('copy_of_r', 2600 + ft, origin=0x3E00_0000)
+    anchor = b.origin + 3000
+    b.key(3)
+    b.group(0, scenarios.ALL_CHANNELS)
+    fields = dict(bn=1, nse=3, sub_interval=3000, iso=12000, anchor=anchor, event_start=0, ww=16,
+                  max_latency=600, ft=ft, encrypted=True)
+    central = scenarios.Schedule(b, b.stream(0, 0x2F6A_1C59, 1, direction=1, **fields))
+    peripheral = scenarios.Schedule(b, b.stream(1, 0x2F6A_1C59, 2, direction=0, **fields))
+    b.pair(0, crc_init=0x4D2B83, key_index=3)
+    b.enable(0b11)
+
+    for event in range(COPY_EVENTS):
+        sn = event % 2
+        capture = 'miss' if event in (COPY_MISSED, COPY_MISSED + 1) else 'ok'
+        scenarios.send(b, central, event, 0, event, scenarios.cis_header(sn, sn), b.rng.randrange(20, 60),
+                       capture)
+        scenarios.send(b, peripheral, event, 0, event, scenarios.cis_header(sn, sn ^ 1),
+                       b.rng.randrange(20, 60), offset=600)
+        if event == COPY_MISSED:
+            scenarios.send(b, central, event, 1, event, scenarios.cis_header(sn, sn), b.rng.randrange(20, 60))
+    end = max(t for t, _, _ in b.schedule_beats()) + 24000
+    records, _ = b.records(end)
+    return b, records
+
+
+def test_copy_of_r_keeps_the_flag():
+    """A copy of R taken after the peer has taken R costs only the payload missed after it."""
+    captured = [k for k in range(COPY_EVENTS) if k != COPY_MISSED + 1]
+    for ft in (3, 4, 5):
+        builder, records = copy_of_r(ft)
+        truth = {(p['ts'], p['chan']): p['counter'] for p in builder.pdus}
+        for model_class in (Follower, CopyClearsFlag):
+            model = model_class(16)
+            filed = {0: [], 1: []}
+            lost = []
+            for pdu in model.run(records):
+                counter = truth[(pdu.ts, pdu.chan)]
+                if pdu.outcome == 'received' and pdu.decision['number'] == counter:
+                    filed[pdu.decision['stream']].append(counter)
+                elif pdu.decision and pdu.decision['stream'] == 0:
+                    lost.append(counter)
+            if model_class is Follower:
+                assert filed == {0: captured, 1: list(range(COPY_EVENTS))}, (ft, filed)
+                assert model.stats[Follower.STAT_MIC] == 0 and model.stats[Follower.STAT_DUP] == 0, model.stats
+            else:
+                assert lost == list(range(COPY_MISSED + 2, COPY_EVENTS)), (ft, lost)
+
+
 class RefusalsUnchecked(Follower):
     """Treats a CIS PDU refused as a slot overflow as one that was not captured."""
 
