@@ -322,13 +322,19 @@ begin
     -- flow state that an accepted PDU has started
     checked := accepted | refused & flow_valid;
     if checked & crc_ok then
+
+      -- A copy of R keeps the acknowledged flag, and with it the payload
+      -- that R carries and the tracking of the peripheral since R was
+      -- written.
+      if !(flow_valid & number = flow_num) then
+        flow_acked := false;
+        flow_truth := truth;
+        tracked    := number = truth;
+        seen_rx    := truth;
+      end;
       flow_valid := true;
       flow_sn    := sn;
       flow_num   := number;
-      flow_acked := false;
-      flow_truth := truth;
-      tracked    := number = truth;
-      seen_rx    := truth;
     end;
   end;
 end;
