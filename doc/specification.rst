@@ -223,7 +223,7 @@ SN equals the SN of R, R >= floor    R (retransmission)
 SN equals the SN of R, R < floor     max(R + 2, floor)
 ===================================  =====================
 
-A PDU of the stream that passes its CRC writes the flow state: R becomes its payload number, the SN its SN, and the acknowledged flag 0. A PDU of the other stream of the pair that passes its CRC moves the flow state, while it is valid, as the following table shows. NESN is the bit of that PDU.
+A PDU of the stream that passes its CRC writes the flow state. R becomes its payload number with its SN, and the acknowledged flag becomes 0, except that a copy of R, with the frame and burst index of a valid R, keeps the flag. A peer answers every copy of a payload that it already holds with the same NESN, so the copy leaves what the peer has acknowledged unchanged. A PDU of the other stream of the pair that passes its CRC moves the flow state, while it is valid, as the following table shows. NESN is the bit of that PDU.
 
 ============  ======================  ==================================================
 Acknowledged  NESN                    Change
@@ -1142,9 +1142,9 @@ Numbering           Once a correctly numbered good copy has written R, a good co
 Acknowledged flag   While the flag is set, the peripheral has taken R.
 ==================  ===================================================================
 
-The condition on the peripheral's PDUs is needed, because two changes of its NESN between two of its PDUs that the follower takes cannot be seen. Without it the model reaches a misnumbered copy in two ways. Two payloads reach their flush point at one event start, or the follower takes a copy of R after the peripheral has taken R and then misses the PDU that acknowledges it.
+The condition on the peripheral's PDUs is needed, because the follower cannot see every change of the peripheral's NESN. Without it the model reaches a misnumbered copy in three ways. The follower misses the peripheral's PDU that acknowledges a payload, the PDU that makes the flow state valid carries a payload that the peripheral has already taken, or two payloads reach their flush point at one event start.
 
-The check covers 853,629 states in 21 s. Every check is seen to fail on a damaged copy of the model, as the following table shows.
+The check covers 876,288 states in 18 s. Every check is seen to fail on a damaged copy of the model, as the following table shows.
 
 =================  =======================================================  =================================
 Case               Damage                                                   Error reported
@@ -1155,6 +1155,7 @@ flag_kept          A write of the flow state leaves the flag                Refe
 flag_cleared       A move of R clears the flag                              Good copy misnumbered
 sn_kept            A move of R keeps the SN of R                            Reference payload behind the peer
 refused_unchecked  A claim refused as a slot overflow writes no flow state  Good copy misnumbered
+copy_clears_flag   A copy of R clears the flag                              Good copy misnumbered
 =================  =======================================================  =================================
 
 14 Limitations
@@ -1166,7 +1167,7 @@ The follower has the following known limitations.
 * The two streams of a pair share CRC init, key index, IRC and PTO. BISes of one BIG whose CRC init or IV differ use separate pairs.
 * A read-out stall drops PDUs as slot overflows once a stream holds a closed frame or the 32 slots are taken (section 9.3). The frames that are sent are those of the same input without the stall in which the refused PDUs are refused at their claims, except where the stall delays the take of a parked copy past the flush of its frame (section 9.2). A refused CIS PDU still moves a valid flow state when its CRC passes (section 6.4), so only the refused payloads are lost.
 * A CIS PDU that finds no free framing context, or that is refused as a slot overflow before its stream has a valid flow state, is not checked for its CRC and counts as a missed payload in section 7.2. The first needs eight other pairs busy at once, so it cannot happen at 16 streams or fewer.
-* Two changes of a peer's NESN between two of its PDUs that the follower takes cannot be seen, and they leave the reference payload of section 7.2 one behind the peer. This happens when a payload is missed together with the peer's PDU that acknowledges it, when two payloads reach their flush point at one event start, and when the follower takes a copy of R after the peer has taken R and then misses the peer's PDU that acknowledges it. The next payload with the SN of R is then taken as its retransmission while R is not yet past its flush point, so the later payloads of that direction are numbered two too low and fail their MIC, until the stream is enabled again or its payloads fall back to their flush point.
+* Two changes of a peer's NESN between two of its PDUs that the follower takes cannot be seen, and they leave the reference payload of section 7.2 one behind the peer. This happens when a payload is missed together with the peer's PDU that acknowledges it, and when two payloads reach their flush point at one event start. R is also left one behind when the PDU that makes its flow state valid carries a payload that the peer has already taken, because the peer's PDU that acknowledged it came before the flow state and set no flag. The next payload with the SN of R is then taken as its retransmission while R is not yet past its flush point, so the later payloads of that direction are numbered two too low and fail their MIC, until the stream is enabled again or its payloads fall back to their flush point.
 * At most 16 pre-transmitted BIS copies are parked at a time (section 9.2). A copy refused for that reason is lost when no other copy of its payload, its own included, is captured.
 * The take of a parked copy is bounded by 33 cycles plus the operations that the lane serves meanwhile, and nothing holds back the operation that closes its frame (section 9.2). A stream that walks its windows behind the watermark can flush the frame 48 cycles after bringing it to B + 1, so a parked copy can be lost when the lane is busy, and so can one whose take a read-out stall delays. A parked copy of a stream that never opens keeps its slot and parking entry until the stream is reloaded.
 
