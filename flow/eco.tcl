@@ -138,7 +138,14 @@ repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MA
 source flow/eco_split.tcl
 split_slow_nets $::env(ECO_SPLIT_BUFFER) $output [long_new_nets $before $::env(ECO_NEW_NET_SPAN_UM)]
 
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+# Setup repair by sizing and pin swaps only
+# The moves that add, remove or clone cells change nets that this stage
+# times with no wire. In run r57 the first round took the extracted route
+# from -0.140 to +0.259 ns in its own estimate and to -1.090 ns on its own
+# extraction, where loads moved from a driver buffer to register outputs
+# (0.086 pF of wire on an sdfrbp_1) and rebuffer chains stood on the path.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) \
+  -skip_buffering -skip_buffer_removal -skip_gate_cloning
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 report_eco "after repair"
 
