@@ -35,6 +35,16 @@ proc report_eco {when} {
 }
 report_eco "before repair"
 
+# A later round with nothing to mend keeps its input, since a round's whole
+# detailed route can only move the extracted timing
+if {$input ne "route"
+    && [worst_slack -max] >= 0 && [worst_slack -min] >= 0
+    && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
+  puts "eco: $input meets setup, hold, slew and capacitance, written unchanged"
+  write_db $::env(RESULT_DIR)/$output.odb
+  exit
+}
+
 # Instances before the repair, with their masters and places
 set before [dict create]
 foreach inst [$block getInsts] {

@@ -39,9 +39,12 @@ export ANTENNA_ROUTE_ROUNDS        := 0
 # -----------------------------------------------------------------------------
 
 # The repair estimates the nets that it changes with no wire, since the
-# stage's parasitics come from SPEF only, so a second round repairs on the
-# extraction of the first round's wires.
-export ECO_ROUNDS                  := 2
+# stage's parasitics come from SPEF only, so each later round repairs on the
+# extraction of the round before. Run r58 measured -0.083 ns after the first
+# round and -0.009 ns after the second, so a third round is allowed. A round
+# whose input already meets setup, hold, slew and capacitance on its own
+# extraction writes that input unchanged (flow/eco.tcl).
+export ECO_ROUNDS                  := 3
 
 # Register clock pins over this slew at ss get their own clock buffer. In run
 # r22 the 23 pins over 150 ps at tt had 0.23 to 0.51 ns at ss, 1.54 to 1.57
