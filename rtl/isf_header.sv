@@ -122,6 +122,17 @@ module isf_header #(
   logic                record_corr_ok [CONTEXTS];
   logic [3:0]          record_peer_bn [CONTEXTS];
   logic                record_copy    [CONTEXTS];
+  logic                record_held    [CONTEXTS];
+
+  // Last CIS PDU of each pair that reached its claim: its event, subevent
+  // and stream from the claim, and from its end whether it passed its CRC
+  // and its NESN. It tells whether the peer already holds the payload of the
+  // PDU that makes a flow state valid (section 7.2).
+  logic                last_ok    [PAIRS];
+  logic                last_high  [PAIRS];
+  logic                last_nesn  [PAIRS];
+  logic [38:0]         last_event [PAIRS];
+  logic [4:0]          last_se    [PAIRS];
 
   // ===========================================================================
   // c1  pair and stream select
@@ -413,6 +424,9 @@ module isf_header #(
   logic [38:0] step_frame;
   logic [38:0] floor_frame;
   logic        floor_below_zero;
+  logic [2:0]  upper_burst;
+  logic        flow_over;
+  logic        last_before;
 
   // A BIS pair holds IRC and PTO in the bits where a CIS pair holds FT
   always_comb begin
@@ -426,6 +440,26 @@ module isf_header #(
     floor_frame             = s4_event + 39'd1 - 39'(ft);
     floor_below_zero        = (s4_event[38:8] == '0) & ({1'b0, s4_event[7:0]} + 9'd1 < {1'b0, ft});
     new_payload             = ~s4_flow_valid | (s4_sn != s4_flow_sn);
+  end
+
+  // Highest payload that subevent k of event E can carry: E x BN +
+  // min(k, BN - 1), since a sender sends a payload of its event only once
+  // the one before it was acknowledged, and no payload before its event.
+  always_comb begin
+    upper_burst = (s4_se >= 5'(bn)) ? 3'(bn - 4'd1) : s4_se[2:0];
+    flow_over   = (s4_flow_frame > s4_event)
+                | ((s4_flow_frame == s4_event) & (s4_flow_burst > upper_burst));
+  end
+
+  // The peer's PDU just before this one in the same event: the peripheral
+  // PDU of the subevent before for a central PDU, the central PDU of the
+  // same subevent for a peripheral PDU. The pair is busy from a claim to its
+  // end, so the record read here is the one that the claim sees.
+  always_comb begin
+    last_before = last_ok[s4_pair] & (last_event[s4_pair] == s4_event)
+                & (s4_stream_high ? (~last_high[s4_pair] & (last_se[s4_pair] == s4_se))
+                                  : (last_high[s4_pair] & (s4_se != '0)
+                                     & (last_se[s4_pair] == s4_se - 5'd1)));
   end
 
   // A new SN steps one payload past R. A repeated SN steps two when R is
@@ -482,6 +516,11 @@ module isf_header #(
   logic [38:0] s5_floor_frame;
   logic [3:0]  s5_peer_bn;
   logic        s5_conflict;
+  logic [4:0]  s5_se;
+  logic [2:0]  s5_upper_burst;
+  logic        s5_flow_over;
+  logic        s5_last_before;
+  logic        s5_last_nesn;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -519,6 +558,11 @@ module isf_header #(
       s5_floor_frame         <= floor_below_zero ? '0 : floor_frame;
       s5_peer_bn             <= s4_stream_high ? tbl_p1_rdata[3:0] : tbl_p1_rdata[7:4];
       s5_conflict            <= s4_conflict | pair_busy[s4_pair];
+      s5_se                  <= s4_se;
+      s5_upper_burst         <= upper_burst;
+      s5_flow_over           <= flow_over;
+      s5_last_before         <= last_before;
+      s5_last_nesn           <= last_nesn[s4_pair];
     end
   end
 
@@ -531,6 +575,8 @@ module isf_header #(
   logic [38:0] position_frame;
   logic        floor_passed;
   logic        floor_ahead;
+  logic        step_above;
+  logic        retransmit;
   logic [38:0] frame;
   logic [2:0]  burst;
   logic [1:0]  ahead;
@@ -551,6 +597,9 @@ module isf_header #(
   always_comb begin
     floor_passed = s5_flow_frame < s5_floor_frame;
     floor_ahead  = s5_floor_frame > s5_step_frame;
+    step_above   = (s5_step_frame > s5_event)
+                 | ((s5_step_frame == s5_event) & (s5_step_burst > s5_upper_burst));
+    retransmit   = ~s5_new_payload & ~floor_passed;
 
     // lead of a pre-transmitted copy, saturated at 3
     ahead = 2'd0;
@@ -561,10 +610,16 @@ module isf_header #(
     if (!s5_cis) begin
       frame = position_frame;
       burst = s5_position_burst;
-    end else if (!s5_new_payload && !floor_passed) begin
+    end else if (!s5_flow_valid || (retransmit && s5_flow_over)
+                 || (!retransmit && !floor_ahead && step_above)) begin
+      // no flow state, or a number above the highest that the subevent can
+      // carry
+      frame = s5_event;
+      burst = s5_upper_burst;
+    end else if (retransmit) begin
       frame = s5_flow_frame;
       burst = s5_flow_burst;
-    end else if (!s5_flow_valid || floor_ahead) begin
+    end else if (floor_ahead) begin
       frame = s5_floor_frame;
       burst = 3'd0;
     end else begin
@@ -607,6 +662,7 @@ module isf_header #(
   logic        s6_cis;
   logic        s6_flow_valid;
   logic        s6_copy;
+  logic        s6_held;
   logic [3:0]  s6_peer_bn;
   logic [16:0] s6_corr;
   logic        s6_corr_ok;
@@ -642,7 +698,8 @@ module isf_header #(
       s6_sn         <= s5_sn;
       s6_cis        <= s5_cis;
       s6_flow_valid <= s5_flow_valid;
-      s6_copy       <= s5_cis & ~s5_new_payload & ~floor_passed;
+      s6_copy       <= s5_cis & retransmit & ~s5_flow_over;
+      s6_held       <= s5_cis & ~s5_flow_valid & s5_last_before & (s5_last_nesn != s5_sn);
       s6_peer_bn    <= s5_peer_bn;
       s6_corr       <= s5_corr;
       s6_corr_ok    <= s5_corr_ok;
@@ -732,6 +789,7 @@ module isf_header #(
         record_corr_ok[c]          <= s6_corr_ok;
         record_peer_bn[c]          <= s6_peer_bn;
         record_copy[c]             <= s6_copy;
+        record_held[c]             <= s6_held;
       end
       if (accept && s7_context == 3'(c)) begin
         context_slot[c*5 +: 5]     <= claim_slot;
@@ -776,6 +834,7 @@ module isf_header #(
   logic        end_cis;
   logic        end_sn;
   logic        end_copy;
+  logic        end_held;
   logic [3:0]  end_peer_bn;
   logic [38:0] end_frame;
   logic [2:0]  end_burst;
@@ -784,6 +843,7 @@ module isf_header #(
     end_cis     = 1'b0;
     end_sn      = 1'b0;
     end_copy    = 1'b0;
+    end_held    = 1'b0;
     end_peer_bn = '0;
     end_frame   = '0;
     end_burst   = '0;
@@ -791,6 +851,7 @@ module isf_header #(
       end_cis     = end_cis | (end_select[c] & record_cis[c]);
       end_sn      = end_sn | (end_select[c] & record_sn[c]);
       end_copy    = end_copy | (end_select[c] & record_copy[c]);
+      end_held    = end_held | (end_select[c] & record_held[c]);
       end_peer_bn = end_peer_bn | (record_peer_bn[c] & {4{end_select[c]}});
       end_frame   = end_frame | (context_frame[c*39 +: 39] & {39{end_select[c]}});
       end_burst   = end_burst | (context_burst[c*3 +: 3] & {3{end_select[c]}});
@@ -805,7 +866,9 @@ module isf_header #(
   // peer. move_nesn is the peer NESN that moves it, the inverse of the SN of
   // R until the peer has acknowledged R and the SN of R after that, so it
   // inverts at every move. A copy of R keeps the flag and move_nesn, since
-  // the peer answers a copy that it holds with an unchanged NESN.
+  // the peer answers a copy that it holds with an unchanged NESN. The write
+  // that makes the flow state valid sets the flag when the peer's PDU just
+  // before it in its event already held the payload (end_held).
   logic                 end_write;
   logic [N_STREAMS-1:0] own_write;
   logic [N_STREAMS-1:0] keep_flag;
@@ -837,8 +900,8 @@ module isf_header #(
         if (own_write[s]) begin
           flow_valid[s] <= 1'b1;
           if (!keep_flag[s]) begin
-            flow_acked[s] <= 1'b0;
-            move_nesn[s]  <= ~end_sn;
+            flow_acked[s] <= end_held;
+            move_nesn[s]  <= end_sn ^ ~end_held;
           end
         end
         if (peer_move[s]) begin
@@ -852,6 +915,48 @@ module isf_header #(
       end
     end
   end
+
+  // Last CIS PDU of each pair: position at its claim, CRC and NESN at its
+  // end. A claim needs its pair free, so no end of the same pair falls in
+  // the cycle of a claim.
+  logic last_claim;
+  assign last_claim = s5_valid & s5_cis & (reason == PASS) & context_found;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int p = 0; p < PAIRS; p++) begin
+        last_ok[p] <= 1'b0;
+      end
+    end else begin
+      for (int p = 0; p < PAIRS; p++) begin
+        if (pdu_end && end_cis && end_pair == 4'(p)) begin
+          last_ok[p] <= eop_crc_ok;
+        end
+        if (last_claim && s5_pair == 4'(p)) begin
+          last_ok[p] <= 1'b0;
+        end
+        if (stream_load[2*p] || stream_load[2*p+1]) begin
+          last_ok[p] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PAIRS; p++) begin
+      if (pdu_end && end_cis && end_pair == 4'(p)) begin
+        last_nesn[p] <= eop_nesn;
+      end
+      if (last_claim && s5_pair == 4'(p)) begin
+        last_high[p]  <= s5_stream_high;
+        last_event[p] <= s5_event;
+        last_se[p]    <= s5_se;
+      end
+    end
+  end
+
+  last_claim_free : assert property (@(posedge clk) disable iff (!rst_n)
+    !(last_claim && pdu_end && end_cis && end_pair == s5_pair));
 
   // Step of R
   always_ff @(posedge clk) begin
