@@ -583,7 +583,7 @@ module front_tb;
     send(pdus);
     expect_equal("claims", claims.size(), 2);
     expect_claim(0, 2, 200, 0);
-    expect_claim(1, 0, 49, 0);
+    expect_claim(1, 0, 50, 0);
     // The shorter CIS PDU ends first
     expect_equal("ends", eops.size(), 2);
     expect_equal("first crc ok", eops[1].crc_ok, 1);
@@ -591,7 +591,7 @@ module front_tb;
     expect_payload(1, first);
     expect_payload(0, second);
     expect_equal("second stream", eops[0].stream, 0);
-    expect_equal("second counter", eops[0].counter, 98);
+    expect_equal("second counter", eops[0].counter, 100);
     expect_equal("second key", eops[0].key, 3);
     expect_equal("second dir", eops[0].dir, 1);
     expect_equal("second enc", eops[0].enc, 1);
@@ -658,19 +658,22 @@ module front_tb;
     end_test();
   endtask
 
-  // CIS, BN 2, FT 2: SN toggles, a retransmission and a flush gap
+  // CIS, BN 2, FT 2, NSE 3: SN toggles, a retransmission and a flush gap.
+  // Event 39 carries payloads 78 and 79, the second sent again in subevent
+  // 2, and payload 80 comes in subevent 2 of event 40, where the current
+  // window is the last of its event.
   task automatic test_cis_numbering();
     begin_test("cis_numbering");
     reload_streams(4'b0011);
-    u_windows.set_window(0, 0, 32'd20000, 5'd0, 6'd9, 39'd40);
-    u_windows.set_window(0, 1, 32'd22000, 5'd1, 6'd11, 39'd40);
+    set_cis_event(32'd20000, 39'd39);
     send_one(make_pdu(9, AA_CIS, 32'd20010, 8'h02, 8, 8'h01, INIT_CIS));
     send_one(make_pdu(9, AA_CIS, 32'd20500, 8'h02, 8, 8'h02, INIT_CIS));
     send_one(make_pdu(11, AA_CIS, 32'd22005, 8'h0A, 8, 8'h03, INIT_CIS));
-    send_one(make_pdu(11, AA_CIS, 32'd22008, 8'h0A, 8, 8'h03, INIT_CIS));
-    u_windows.set_window(0, 0, 32'd24000, 5'd2, 6'd13, 39'd40);
-    u_windows.set_window(0, 1, 32'd26000, 5'd0, 6'd9, 39'd41);
-    send_one(make_pdu(13, AA_CIS, 32'd23995, 8'h02, 8, 8'h04, INIT_CIS));
+    set_cis_event(32'd24000, 39'd39, 2);
+    send_one(make_pdu(13, AA_CIS, 32'd24008, 8'h0A, 8, 8'h03, INIT_CIS));
+    u_windows.set_window(0, 0, 32'd34000, 5'd2, 6'd13, 39'd40);
+    u_windows.set_window(0, 1, 32'd36000, 5'd0, 6'd9, 39'd41);
+    send_one(make_pdu(13, AA_CIS, 32'd33995, 8'h02, 8, 8'h04, INIT_CIS));
     u_windows.set_window(0, 0, 32'd40000, 5'd0, 6'd9, 39'd45);
     u_windows.set_window(0, 1, 32'd42000, 5'd1, 6'd11, 39'd45);
     send_one(make_pdu(9, AA_CIS, 32'd40001, 8'h0A, 8, 8'h05, INIT_CIS));
@@ -782,84 +785,114 @@ module front_tb;
     end_test();
   endtask
 
-  task automatic set_cis_event(input logic [31:0] start, input logic [38:0] event_number);
-    u_windows.set_window(0, 0, start, 5'd0, 6'd9, event_number);
-    u_windows.set_window(0, 1, start + 32'd2000, 5'd1, 6'd11, event_number);
+  // Subevent k on channel 9 + 2k, the next subevent 2000 later
+  task automatic set_cis_event(input logic [31:0] start, input logic [38:0] event_number,
+                               input int subevent = 0);
+    u_windows.set_window(0, 0, start, 5'(subevent), 6'(9 + 2 * subevent), event_number);
+    u_windows.set_window(0, 1, start + 32'd2000, 5'(subevent + 1), 6'(11 + 2 * subevent),
+                         event_number);
   endtask
 
   // CIS, BN 2, FT 2: a repeated SN whose last payload is past its flush point
-  // is a new payload, at least two after the last
+  // is a new payload, at least two after the last. Payload 121 follows 119
+  // in event 61, and payload 138 follows 122 in event 70, where the floor
+  // is above 124.
   task automatic test_cis_flush_skip();
     begin_test("cis_flush_skip");
     reload_streams(4'b0011);
-    set_cis_event(32'd80000, 39'd60);
+    set_cis_event(32'd80000, 39'd59);
     send_one(make_pdu(9, AA_CIS, 32'd80005, 8'h02, 6, 8'h31, INIT_CIS));
-    send_one(make_pdu(9, AA_CIS, 32'd80007, 8'h0A, 6, 8'h32, INIT_CIS));
+    send_one(make_pdu(11, AA_CIS, 32'd82007, 8'h0A, 6, 8'h32, INIT_CIS));
     set_cis_event(32'd90000, 39'd61);
     send_one(make_pdu(9, AA_CIS, 32'd90003, 8'h0A, 6, 8'h33, INIT_CIS));
+    send_one(make_pdu(11, AA_CIS, 32'd92005, 8'h02, 6, 8'h35, INIT_CIS));
     set_cis_event(32'd100000, 39'd70);
-    send_one(make_pdu(9, AA_CIS, 32'd100004, 8'h0A, 6, 8'h34, INIT_CIS));
-    send_one(make_pdu(9, AA_CIS, 32'd100006, 8'h0A, 6, 8'h34, INIT_CIS));
+    send_one(make_pdu(9, AA_CIS, 32'd100004, 8'h02, 6, 8'h34, INIT_CIS));
+    send_one(make_pdu(11, AA_CIS, 32'd102006, 8'h02, 6, 8'h34, INIT_CIS));
 
     expect_claim(0, 0, 59, 0);
     expect_claim(1, 0, 59, 1);
     expect_claim(2, 0, 60, 1);
-    expect_claim(3, 0, 69, 0);
+    expect_claim(3, 0, 61, 0);
     expect_claim(4, 0, 69, 0);
+    expect_claim(5, 0, 69, 0);
     expect_equal("stat duplicate", count_duplicate, 1);
-    expect_equal("ends", eops.size(), 4);
+    expect_equal("ends", eops.size(), 5);
     expect_equal("counter of last + 2", eops[2].counter, 121);
-    expect_equal("counter of floor", eops[3].counter, 138);
+    expect_equal("counter of floor", eops[4].counter, 138);
     end_test();
   endtask
 
-  // FT 200: the floor is frame 0 for every event below FT - 1
+  // FT 200: the floor is frame 0 for every event below FT - 1. Each round
+  // starts the flow state at the bound of one event and then sends a new SN
+  // many events later, which takes the larger of R + 1 and the floor.
   task automatic test_cis_floor();
     logic [31:0] saved;
     begin_test("cis_floor");
     saved = u_table.memory[0];
     u_table.memory[0][15:8] = 8'd200;
+
+    // Event 160, floor 0: R + 1
     reload_streams(4'b0011);
     set_cis_event(32'd130000, 39'd150);
     send_one(make_pdu(9, AA_CIS, 32'd130005, 8'h02, 6, 8'h51, INIT_CIS));
+    set_cis_event(32'd134000, 39'd160);
+    send_one(make_pdu(9, AA_CIS, 32'd134005, 8'h0A, 6, 8'h54, INIT_CIS));
+
+    // Event 200, floor frame 1
     reload_streams(4'b0011);
+    set_cis_event(32'd138000, 39'd0);
+    send_one(make_pdu(9, AA_CIS, 32'd138005, 8'h02, 6, 8'h55, INIT_CIS));
     set_cis_event(32'd140000, 39'd200);
-    send_one(make_pdu(9, AA_CIS, 32'd140005, 8'h02, 6, 8'h52, INIT_CIS));
+    send_one(make_pdu(9, AA_CIS, 32'd140005, 8'h0A, 6, 8'h52, INIT_CIS));
+
+    // Floor across bit 32 of the event
     reload_streams(4'b0011);
+    set_cis_event(32'd144000, 39'h00_FFFF_FF00);
+    send_one(make_pdu(9, AA_CIS, 32'd144005, 8'h02, 6, 8'h56, INIT_CIS));
     set_cis_event(32'd150000, 39'h01_0000_0005);
-    send_one(make_pdu(9, AA_CIS, 32'd150005, 8'h02, 6, 8'h53, INIT_CIS));
+    send_one(make_pdu(9, AA_CIS, 32'd150005, 8'h0A, 6, 8'h53, INIT_CIS));
     u_table.memory[0] = saved;
 
-    expect_claim(0, 0, 0, 0);
-    expect_claim(1, 0, 1, 0);
-    expect_claim(2, 0, 39'h00_FFFF_FF3E, 0);
+    expect_claim(0, 0, 150, 0);
+    expect_claim(1, 0, 150, 1);
+    expect_claim(2, 0, 0, 0);
+    expect_claim(3, 0, 1, 0);
+    expect_claim(4, 0, 39'h00_FFFF_FF00, 0);
+    expect_claim(5, 0, 39'h00_FFFF_FF3E, 0);
+    expect_equal("ends", eops.size(), 6);
+    end_test();
+  endtask
+
+  // Enabling a stream forgets its flow state and leaves the other direction
+  // alone. CIS, BN 2, FT 2: payload 159 comes one event late, so only the
+  // kept flow state numbers it, and after the central stream is enabled
+  // payload 162 of event 81 takes its bound, where the old flow state would
+  // give 160.
+  task automatic test_cis_enable();
+    begin_test("cis_enable");
+    reload_streams(4'b0011);
+    set_cis_event(32'd120000, 39'd79);
+    send_one(make_pdu(9, AA_CIS, 32'd120005, 8'h02, 6, 8'h41, INIT_CIS));
+    reload_streams(4'b0010);
+    set_cis_event(32'd124000, 39'd80);
+    send_one(make_pdu(11, AA_CIS, 32'd126005, 8'h0A, 6, 8'h42, INIT_CIS));
+    reload_streams(4'b0001);
+    set_cis_event(32'd128000, 39'd81);
+    send_one(make_pdu(9, AA_CIS, 32'd128005, 8'h02, 6, 8'h43, INIT_CIS));
+
+    expect_claim(0, 0, 79, 0);
+    expect_claim(1, 0, 79, 1);
+    expect_claim(2, 0, 81, 0);
+    expect_equal("stat duplicate", count_duplicate, 0);
     expect_equal("ends", eops.size(), 3);
     end_test();
   endtask
 
-  // Enabling a stream forgets its flow state and leaves the other direction alone
-  task automatic test_cis_enable();
-    begin_test("cis_enable");
-    reload_streams(4'b0011);
-    set_cis_event(32'd120000, 39'd80);
-    send_one(make_pdu(9, AA_CIS, 32'd120005, 8'h0A, 6, 8'h41, INIT_CIS));
-    reload_streams(4'b0010);
-    send_one(make_pdu(9, AA_CIS, 32'd120007, 8'h02, 6, 8'h42, INIT_CIS));
-    reload_streams(4'b0001);
-    send_one(make_pdu(9, AA_CIS, 32'd120009, 8'h0A, 6, 8'h43, INIT_CIS));
-
-    expect_claim(0, 0, 79, 0);
-    expect_claim(1, 0, 79, 1);
-    expect_claim(2, 0, 79, 0);
-    expect_equal("stat duplicate", count_duplicate, 1);
-    expect_equal("ends", eops.size(), 2);
-    end_test();
-  endtask
-
-  // CIS, BN 2, FT 20, every window in event 90 so that the floor stays at
-  // 142. Headers: 0x02 SN 0 NESN 0, 0x06 SN 0 NESN 1, 0x0A SN 1 NESN 0,
-  // 0x0E SN 1 NESN 1. The central payload 143 and the peripheral payload 144
-  // are missed, and the other direction's next PDU acknowledges each.
+  // CIS, BN 2, FT 20, NSE 3, payloads 142 to 146 in events 71 to 73.
+  // Headers: 0x02 SN 0 NESN 0, 0x06 SN 0 NESN 1, 0x0A SN 1 NESN 0, 0x0E SN 1
+  // NESN 1. The central payload 143 and the peripheral payload 144 are
+  // missed, and the other direction's next PDU acknowledges each.
   task automatic test_cis_acks();
     logic [31:0] saved;
     pdu_t        pdu;
@@ -867,28 +900,29 @@ module front_tb;
     saved = u_table.memory[0];
     u_table.memory[0][23:8] = {8'd20, 8'd20};
     reload_streams(4'b0011);
-    set_cis_event(32'd300000, 39'd90);
+    set_cis_event(32'd300000, 39'd71);
     send_one(make_pdu(9, AA_CIS, 32'd300005, 8'h02, 6, 8'h81, INIT_CIS));
     send_one(make_pdu(9, AA_CIS, 32'd300500, 8'h06, 6, 8'h82, INIT_CIS));
     send_one(make_pdu(11, AA_CIS, 32'd302500, 8'h0A, 6, 8'h83, INIT_CIS));
 
     // Count 2: the repeated SN is payload 144, then count 0 takes a copy
-    set_cis_event(32'd310000, 39'd90);
+    set_cis_event(32'd310000, 39'd72);
     send_one(make_pdu(9, AA_CIS, 32'd310005, 8'h02, 6, 8'h84, INIT_CIS));
-    send_one(make_pdu(9, AA_CIS, 32'd310007, 8'h02, 6, 8'h84, INIT_CIS));
+    send_one(make_pdu(11, AA_CIS, 32'd312007, 8'h02, 6, 8'h84, INIT_CIS));
 
     // The same for the peripheral, acknowledged by the central PDU before it
-    set_cis_event(32'd320000, 39'd90);
-    send_one(make_pdu(9, AA_CIS, 32'd320005, 8'h0E, 6, 8'h85, INIT_CIS));
-    send_one(make_pdu(9, AA_CIS, 32'd320500, 8'h0A, 6, 8'h86, INIT_CIS));
+    set_cis_event(32'd320000, 39'd72, 2);
+    send_one(make_pdu(13, AA_CIS, 32'd320005, 8'h0E, 6, 8'h85, INIT_CIS));
+    send_one(make_pdu(13, AA_CIS, 32'd320500, 8'h0A, 6, 8'h86, INIT_CIS));
 
-    // Count 1 takes a copy, and a peer PDU with a bad CRC leaves the count
-    send_one(make_pdu(11, AA_CIS, 32'd322005, 8'h0E, 6, 8'h85, INIT_CIS));
-    pdu = make_pdu(11, AA_CIS, 32'd322500, 8'h06, 6, 8'h87, INIT_CIS);
+    // Count 1 takes a copy in the next event, and a peer PDU with a bad CRC
+    // leaves the count
+    set_cis_event(32'd330000, 39'd73);
+    send_one(make_pdu(9, AA_CIS, 32'd330005, 8'h0E, 6, 8'h85, INIT_CIS));
+    pdu = make_pdu(9, AA_CIS, 32'd330500, 8'h06, 6, 8'h87, INIT_CIS);
     pdu.corrupt = 1;
     send_one(pdu);
-    set_cis_event(32'd330000, 39'd90);
-    send_one(make_pdu(9, AA_CIS, 32'd330005, 8'h0E, 6, 8'h85, INIT_CIS));
+    send_one(make_pdu(11, AA_CIS, 32'd332005, 8'h0E, 6, 8'h85, INIT_CIS));
     u_table.memory[0] = saved;
 
     expect_claim(0, 0, 71, 0);
@@ -909,10 +943,11 @@ module front_tb;
     end_test();
   endtask
 
-  // CIS, BN 2, FT 2, floor 188. Once the flow state is valid, a claim refused
-  // as a slot overflow keeps its context for the CRC alone. The good one
-  // writes the flow state, the bad one does not, neither writes the pool or
-  // ends at the aligner, and the pair stays busy until the refused PDU ends.
+  // CIS, BN 2, FT 2, NSE 3, payload 186 in event 93 and payloads 188 to 190
+  // in events 94 and 95. Once the flow state is valid, a claim refused as a
+  // slot overflow keeps its context for the CRC alone. The good one writes
+  // the flow state, the bad one does not, neither writes the pool or ends at
+  // the aligner, and the pair stays busy until the refused PDU ends.
   // Headers 0x02 SN 0, 0x0A SN 1.
   task automatic test_refused_crc();
     pdu_t  pdu;
@@ -921,20 +956,23 @@ module front_tb;
     int    writes;
     begin_test("refused_crc");
     reload_streams(4'b0011);
-    set_cis_event(32'd340000, 39'd95);
 
-    // Refused before the flow state is valid, so SN 0 still takes the floor
+    // Refused before the flow state is valid, so the next PDU, with the same
+    // SN, still takes its bound instead of a copy of 186
+    set_cis_event(32'd340000, 39'd93);
     u_aligner.refuse_all = 1'b1;
-    send_one(make_pdu(9, AA_CIS, 32'd340003, 8'h0A, 6, 8'h90, INIT_CIS));
+    send_one(make_pdu(9, AA_CIS, 32'd340003, 8'h02, 6, 8'h90, INIT_CIS));
     u_aligner.refuse_all = 1'b0;
-    send_one(make_pdu(9, AA_CIS, 32'd340005, 8'h02, 6, 8'h91, INIT_CIS));
+    set_cis_event(32'd344000, 39'd94);
+    send_one(make_pdu(9, AA_CIS, 32'd344005, 8'h02, 6, 8'h91, INIT_CIS));
 
     // Refused payload 189, and a central PDU of the next window that starts
     // after the refusal but before the refused PDU ends
+    set_cis_event(32'd348000, 39'd94, 1);
     writes = count_pool_write;
     u_aligner.refuse_all = 1'b1;
-    build_beats(make_pdu(9, AA_CIS, 32'd340007, 8'h0A, 40, 8'h92, INIT_CIS), long_beats);
-    build_beats(make_pdu(11, AA_CIS, 32'd342003, 8'h02, 6, 8'h93, INIT_CIS), late_beats);
+    build_beats(make_pdu(11, AA_CIS, 32'd348007, 8'h0A, 40, 8'h92, INIT_CIS), long_beats);
+    build_beats(make_pdu(13, AA_CIS, 32'd350003, 8'h02, 6, 8'h93, INIT_CIS), late_beats);
     for (int i = 0; i < 10; i++) begin
       drive_beat(long_beats[i]);
     end
@@ -951,20 +989,23 @@ module front_tb;
     expect_equal("pool writes of the refused PDU", count_pool_write, writes);
 
     // A new SN after the refused payload is 190
-    send_one(make_pdu(9, AA_CIS, 32'd340009, 8'h02, 6, 8'h94, INIT_CIS));
+    set_cis_event(32'd352000, 39'd95);
+    send_one(make_pdu(9, AA_CIS, 32'd352009, 8'h02, 6, 8'h94, INIT_CIS));
 
-    // A refused copy with a bad CRC leaves the flow state, so SN 0 is a copy of 190
+    // A refused copy of 190 whose SN bit was damaged fails its CRC and
+    // leaves the flow state, so SN 0 in subevent 2 is a copy of 190
     writes = count_pool_write;
     u_aligner.refuse_all = 1'b1;
-    pdu = make_pdu(9, AA_CIS, 32'd340011, 8'h0A, 6, 8'h95, INIT_CIS);
+    pdu = make_pdu(11, AA_CIS, 32'd354011, 8'h0A, 6, 8'h95, INIT_CIS);
     pdu.corrupt = 1;
     send_one(pdu);
     u_aligner.refuse_all = 1'b0;
     expect_equal("pool writes of the bad refused PDU", count_pool_write, writes);
-    send_one(make_pdu(9, AA_CIS, 32'd340013, 8'h02, 6, 8'h94, INIT_CIS));
+    set_cis_event(32'd356000, 39'd95, 2);
+    send_one(make_pdu(13, AA_CIS, 32'd356013, 8'h02, 6, 8'h94, INIT_CIS));
 
     expect_equal("claims", claims.size(), 6);
-    expect_claim(0, 0, 94, 0);
+    expect_claim(0, 0, 93, 0);
     expect_claim(1, 0, 94, 0);
     expect_claim(2, 0, 94, 1);
     expect_claim(3, 0, 95, 0);
@@ -1017,9 +1058,10 @@ module front_tb;
 
   // Above 12 streams a seventh pair can be open, so a CIS PDU decided while
   // six other pairs are open takes framing context 6. Its SN must reach the
-  // flow state, so that the copy that follows keeps its payload number. The
-  // two rounds use both SN values, so a flow state that keeps any old SN
-  // fails one of them.
+  // flow state, so that the copy that follows in subevent 1 keeps its
+  // payload number below the bound. The two rounds use both SN values, so a
+  // flow state that keeps any old SN fails one of them: payload 1398 in
+  // event 699, then payload 1399 one event late in event 700.
   int highest_context;
 
   always @(posedge clk) begin
@@ -1057,10 +1099,10 @@ module front_tb;
         u_windows.set_window(2 * (k + 1), 0, start, 5'd0, 6'(20 + k), 39'(800 + round));
         pdus.push_back(make_pdu(20 + k, cfg_aa[2*(k+1)*32 +: 32], start + 32'(k), 8'h02, 40, 8'h60 + k, INIT_BIS));
       end
-      set_cis_event(start, 39'd700);
+      set_cis_event(start, 39'(699 + round));
       pdus.push_back(make_pdu(9, AA_CIS, start + 32'd5, headers[round], 6, 8'h71, INIT_CIS));
       send(pdus);
-      send_one(make_pdu(9, AA_CIS, start + 32'd7, headers[round], 6, 8'h71, INIT_CIS));
+      send_one(make_pdu(11, AA_CIS, start + 32'd2007, headers[round], 6, 8'h71, INIT_CIS));
     end
 
     foreach (claims[i]) begin
@@ -1089,7 +1131,8 @@ module front_tb;
   // the last BIS PDU passes every check but finds no free context and counts
   // as a slot overflow. The two decisions after the CIS claim must leave the
   // frame of context 6 alone, so that its end of PDU carries the CIS frame
-  // into the flow state and the copy that follows keeps the payload number.
+  // into the flow state and the copy that follows in subevent 1 keeps the
+  // payload number, below the bound of that subevent.
   task automatic test_context_full();
     logic [N*32-1:0] saved_aa;
     logic [N-1:0]    saved_en;
@@ -1116,7 +1159,7 @@ module front_tb;
     for (int k = 0; k < 8; k++) begin
       u_windows.set_window(2 * (k + 1), 0, start, 5'd0, 6'(20 + k), 39'(900 + k));
     end
-    set_cis_event(start, 39'd750);
+    set_cis_event(start, 39'd749);
     for (int k = 0; k < 8; k++) begin
       if (k == 6) begin
         pdus.push_back(make_pdu(9, AA_CIS, start + 32'd5, 8'h0A, 6, 8'h75, INIT_CIS));
@@ -1125,7 +1168,7 @@ module front_tb;
     end
     send(pdus);
     last_claims = claims.size();
-    send_one(make_pdu(9, AA_CIS, start + 32'd7, 8'h0A, 6, 8'h75, INIT_CIS));
+    send_one(make_pdu(11, AA_CIS, start + 32'd2007, 8'h0A, 6, 8'h75, INIT_CIS));
 
     expect_equal("highest framing context", highest_context, 7);
     expect_equal("claims of the nine pairs", last_claims, 8);
@@ -1219,25 +1262,29 @@ module front_tb;
     end_test();
   endtask
 
-  // CIS, central BN 2, peripheral BN 1, FT 20, every window in event 200,
-  // so that the floors are frame 181 of both streams. The central payloads
-  // (181, 1) and (182, 0) are missed, and each peripheral PDU that
-  // acknowledges one moves the central R by one burst of the central BN.
+  // CIS, central BN 2, peripheral BN 1, FT 20, NSE 2, events 181 to 184,
+  // with the peripheral payloads in subevent 0 of their own events. The
+  // central payloads (181, 1) and (182, 0) are missed, and each peripheral
+  // PDU that acknowledges one moves the central R by one burst of the
+  // central BN. The central then sends (182, 1) and (183, 0) an event late,
+  // in subevent 1, where a step by the peripheral BN would reach the bound.
   task automatic test_cis_peer_bn();
     logic [31:0]  saved;
-    byte unsigned headers [9] = '{8'h02, 8'h06, 8'h00, 8'h0A, 8'h00, 8'h06, 8'h0E, 8'h0A, 8'h02};
+    bit           peripheral [7] = '{0, 1, 1, 1, 0, 1, 0};
+    int           events [7]     = '{181, 181, 182, 183, 183, 184, 184};
+    int           subevent [7]   = '{0, 0, 0, 0, 1, 0, 1};
+    byte unsigned headers [7]    = '{8'h02, 8'h06, 8'h0A, 8'h06, 8'h0E, 8'h0A, 8'h02};
     logic [31:0]  start;
     begin_test("cis_peer_bn");
     saved = u_table.memory[0];
     u_table.memory[0] = cis_word(1'b1, 1'b1, 20, 20, 1, 2);
     reload_streams(4'b0011);
     u_aligner.bursts.delete();
-    for (int k = 0; k < 9; k++) begin
-      start = 32'(430000 + 4000 * (k / 2));
-      set_cis_event(start, 39'd200);
-      if (headers[k] != 8'h00) begin
-        send_one(make_pdu(9, AA_CIS, start + ((k % 2) ? 32'd500 : 32'd5), headers[k], 6, 8'hC0 + k, INIT_CIS));
-      end
+    for (int i = 0; i < 7; i++) begin
+      start = 32'(430000 + 4000 * i);
+      set_cis_event(start, 39'(events[i]), subevent[i]);
+      send_one(make_pdu(9 + 2 * subevent[i], AA_CIS, start + (peripheral[i] ? 32'd500 : 32'd5),
+                        headers[i], 6, 8'hC0 + i, INIT_CIS));
     end
     u_table.memory[0] = saved;
 
@@ -1319,6 +1366,220 @@ module front_tb;
   endtask
 
   // ===========================================================================
+  // CIS link scenarios
+  // ===========================================================================
+
+  // One captured PDU: the payload that it carries, the peer payload that its
+  // sender expects next (its NESN) and the number that the follower must give
+  typedef struct {
+    bit     peripheral;
+    longint event_number;
+    int     subevent;
+    longint payload;
+    longint expects;
+    longint number;
+    bit     duplicate;
+  } cis_step_t;
+
+  function automatic cis_step_t cis_step(input bit peripheral, input longint event_number,
+                                         input int subevent, input longint payload,
+                                         input longint expects, input longint number,
+                                         input bit duplicate = 1'b0);
+    return '{peripheral, event_number, subevent, payload, expects, number, duplicate};
+  endfunction
+
+  // Payload n carries SN n + offset of its direction, offset[0] central
+  function automatic byte unsigned cis_header(input cis_step_t step, input bit [1:0] offset);
+    bit sn;
+    bit nesn;
+    sn   = step.payload[0] ^ offset[step.peripheral];
+    nesn = step.expects[0] ^ offset[!step.peripheral];
+    return {4'b0000, sn, nesn, 2'b10};
+  endfunction
+
+  // Both senders in step: payload E x BN + k in subevent k of event E
+  function automatic void add_in_step(ref cis_step_t steps [$], input int bn,
+                                      input longint first_event, input int events);
+    for (longint e = first_event; e < first_event + events; e++) begin
+      for (int k = 0; k < bn; k++) begin
+        steps.push_back(cis_step(1'b0, e, k, e * bn + k, e * bn + k, e * bn + k));
+        steps.push_back(cis_step(1'b1, e, k, e * bn + k, e * bn + k + 1, e * bn + k));
+      end
+    end
+  endfunction
+
+  // Fresh pair 0 with BN and FT in both directions, one window pair per PDU
+  task automatic run_cis_steps(input string round, input cis_step_t steps [$], input int bn,
+                               input int ft, input bit [1:0] offset, input logic [31:0] base);
+    logic [31:0] saved;
+    logic [31:0] start;
+    int          first_claim;
+    int          first_end;
+    int          first_duplicate;
+    int          filed;
+    int          duplicates;
+    string       name;
+    string       direction;
+
+    saved = u_table.memory[0];
+    u_table.memory[0] = cis_word(1'b1, 1'b1, ft, ft, bn, bn);
+    reload_streams(4'b0011);
+    u_aligner.bursts.delete();
+    first_claim     = claims.size();
+    first_end       = eops.size();
+    first_duplicate = count_duplicate;
+    foreach (steps[i]) begin
+      start = base + 32'(4000 * i);
+      set_cis_event(start, 39'(steps[i].event_number), steps[i].subevent);
+      send_one(make_pdu(9 + 2 * steps[i].subevent, AA_CIS,
+                        start + (steps[i].peripheral ? 32'd500 : 32'd5),
+                        cis_header(steps[i], offset), 6, 8'(i), INIT_CIS));
+    end
+    u_table.memory[0] = saved;
+
+    // Claims in order, ends in order except for the duplicates
+    expect_equal($sformatf("%s claims", round), claims.size() - first_claim, steps.size());
+    filed      = first_end;
+    duplicates = 0;
+    foreach (steps[i]) begin
+      direction = "central";
+      if (steps[i].peripheral) begin
+        direction = "peripheral";
+      end
+      name = $sformatf("%s %s payload %0d in event %0d subevent %0d", round, direction,
+                       steps[i].payload, steps[i].event_number, steps[i].subevent);
+      if (first_claim + i < claims.size()) begin
+        expect_equal({name, " stream"}, claims[first_claim + i].stream, int'(steps[i].peripheral));
+        expect_equal({name, " frame"}, claims[first_claim + i].frame, steps[i].number / bn);
+        expect_equal({name, " burst"}, claims[first_claim + i].burst, steps[i].number % bn);
+      end
+      if (steps[i].duplicate) begin
+        duplicates++;
+      end else if (filed < eops.size()) begin
+        expect_equal({name, " end stream"}, eops[filed].stream, int'(steps[i].peripheral));
+        expect_equal({name, " end counter"}, eops[filed].counter, steps[i].number);
+        expect_equal({name, " end crc"}, eops[filed].crc_ok, 1);
+        filed++;
+      end else begin
+        $display("ERROR: %s: %s: end missing", test_name, name);
+        errors++;
+      end
+    end
+    expect_equal($sformatf("%s ends", round), eops.size() - first_end, filed - first_end);
+    expect_equal($sformatf("%s stat duplicate", round), count_duplicate - first_duplicate,
+                 duplicates);
+  endtask
+
+  // A follower that joins a CIS late, NSE 3, every PDU captured. Senders in
+  // step are numbered right from their first PDU, BN 2 FT 2 from event 1183
+  // and BN 1 FT 5 from event 1069.
+  task automatic test_cis_join_later();
+    cis_step_t steps [$];
+    begin_test("cis_join_later");
+    add_in_step(steps, 2, 1183, 4);
+    run_cis_steps("bn 2", steps, 2, 2, 2'b00, 32'd700000);
+    steps.delete();
+    add_in_step(steps, 1, 1069, 4);
+    run_cis_steps("bn 1", steps, 1, 5, 2'b00, 32'd800000);
+    end_test();
+  endtask
+
+  // BN 2, FT 2, NSE 3, the follower joins at event 1301 while the central is
+  // two payloads behind and catches up by one payload per event. Each
+  // central PDU is numbered too high by the payloads that it is behind its
+  // bound, and from payload 2605, the first sent at its bound, every number
+  // is right. The central PDUs of subevent 1 in events 1301 and 1302 are
+  // missed, since each would take the bound that the PDU after it needs.
+  task automatic test_cis_join_behind();
+    cis_step_t steps [$];
+    begin_test("cis_join_behind");
+    steps.push_back(cis_step(1'b0, 1301, 0, 2600, 2602, 2602));
+    steps.push_back(cis_step(1'b1, 1301, 0, 2602, 2601, 2602));
+    steps.push_back(cis_step(1'b1, 1301, 1, 2603, 2602, 2603));
+    steps.push_back(cis_step(1'b0, 1301, 2, 2602, 2604, 2603));
+    steps.push_back(cis_step(1'b0, 1302, 0, 2603, 2604, 2604));
+    steps.push_back(cis_step(1'b1, 1302, 0, 2604, 2604, 2604));
+    steps.push_back(cis_step(1'b1, 1302, 1, 2605, 2605, 2605));
+    steps.push_back(cis_step(1'b0, 1302, 2, 2605, 2606, 2605));
+    add_in_step(steps, 2, 1303, 2);
+    run_cis_steps("behind", steps, 2, 2, 2'b00, 32'd900000);
+    end_test();
+  endtask
+
+  // BN 1, NSE 3 from event 0. The peripheral takes central payload 0 in
+  // subevent 0, but the central misses the answer and sends payload 0 again
+  // in subevent 1, which makes its flow state valid. The peripheral PDU just
+  // before it already holds the payload, so the acknowledged flag is set and
+  // the peripheral PDU of event 1 steps R past the missed payload 1. Payload
+  // 2 is then new, not a copy of 0. Rounds with FT 3 and FT 5 and both SN
+  // values of payload 0.
+  task automatic test_cis_ack_before_start();
+    cis_step_t steps [$];
+    begin_test("cis_ack_before_start");
+    steps.push_back(cis_step(1'b1, 0, 0, 0, 1, 0));
+    steps.push_back(cis_step(1'b0, 0, 1, 0, 0, 0));
+    steps.push_back(cis_step(1'b1, 1, 0, 1, 2, 1));
+    add_in_step(steps, 1, 2, 4);
+    run_cis_steps("ft 3", steps, 1, 3, 2'b00, 32'd1000000);
+    run_cis_steps("ft 5", steps, 1, 5, 2'b11, 32'd1100000);
+    end_test();
+  endtask
+
+  // The mirror for the peripheral: it misses the central PDUs of subevents 0
+  // and 1 in event 0 and sends its payload 0 again in subevent 1, after the
+  // central PDU that acknowledges it. Its payload 1 of event 1 is missed, and
+  // the central PDU of subevent 1 that acknowledges it steps R to 1.
+  task automatic test_cis_ack_peripheral();
+    cis_step_t steps [$];
+    begin_test("cis_ack_peripheral");
+    steps.push_back(cis_step(1'b0, 0, 1, 0, 1, 0));
+    steps.push_back(cis_step(1'b1, 0, 1, 0, 0, 0));
+    steps.push_back(cis_step(1'b0, 1, 1, 1, 2, 1));
+    add_in_step(steps, 1, 2, 4);
+    run_cis_steps("ft 3", steps, 1, 3, 2'b00, 32'd1200000);
+    end_test();
+  endtask
+
+  // BN 1, FT 3, NSE 3 from event 40. The central sends payload 0 again up to
+  // subevent 2, and only the peripheral PDU of subevent 0 is captured, which
+  // is not the one just before. The flag stays 0, so the step past payload
+  // 41 is lost: payload 42 is taken as a copy of 40 and dropped as a
+  // duplicate, and later payloads are numbered two too low.
+  task automatic test_cis_ack_not_adjacent();
+    cis_step_t steps [$];
+    begin_test("cis_ack_not_adjacent");
+    steps.push_back(cis_step(1'b1, 40, 0, 40, 41, 40));
+    steps.push_back(cis_step(1'b0, 40, 2, 40, 40, 40));
+    steps.push_back(cis_step(1'b1, 41, 0, 41, 42, 41));
+    for (int e = 42; e < 47; e++) begin
+      steps.push_back(cis_step(1'b0, e, 0, e, e, e - 2, e == 42));
+      steps.push_back(cis_step(1'b1, e, 0, e, e + 1, e));
+    end
+    run_cis_steps("ft 3", steps, 1, 3, 2'b00, 32'd1300000);
+    end_test();
+  endtask
+
+  // BN 1, FT 3, NSE 3 from event 60. The central misses every peripheral PDU
+  // of event 60 and sends payload 60 again in subevent 0 of event 61, its
+  // first captured PDU, one payload behind. The peripheral PDU of subevent 2
+  // of event 60 holds the payload, but it belongs to the event before, so
+  // the flag stays 0. Payload 60 takes the bound 61, payload 62 is a copy of
+  // it, and later payloads are numbered one too low.
+  task automatic test_cis_ack_subevent_zero();
+    cis_step_t steps [$];
+    begin_test("cis_ack_subevent_zero");
+    steps.push_back(cis_step(1'b1, 60, 2, 60, 61, 60));
+    steps.push_back(cis_step(1'b0, 61, 0, 60, 60, 61));
+    steps.push_back(cis_step(1'b1, 61, 1, 61, 62, 61));
+    for (int e = 62; e < 67; e++) begin
+      steps.push_back(cis_step(1'b0, e, 0, e, e, e - 1, e == 62));
+      steps.push_back(cis_step(1'b1, e, 0, e, e + 1, e));
+    end
+    run_cis_steps("ft 3", steps, 1, 3, 2'b00, 32'd1400000);
+    end_test();
+  endtask
+
+  // ===========================================================================
   // Sequence
   // ===========================================================================
 
@@ -1361,6 +1622,12 @@ module front_tb;
     test_cis_two_missed();
     test_cis_peer_bn();
     test_cis_copy_of_r();
+    test_cis_join_later();
+    test_cis_join_behind();
+    test_cis_ack_before_start();
+    test_cis_ack_peripheral();
+    test_cis_ack_not_adjacent();
+    test_cis_ack_subevent_zero();
 
     if (errors == 0) begin
       $display("UNIT PASS");
