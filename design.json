@@ -62,8 +62,8 @@
       "+test=bis +then=contexts,ahead",
       "+test=drift +then=edges +sweep=enables",
       "+test=longft +then=shifts,misses,bnmisses",
-      "+test=errors +then=flushes,refusals",
-      "+test=reconfig +then=reload,catchup",
+      "+test=errors +then=flushes,refusals,ackfirst",
+      "+test=reconfig +then=reload,catchup,joins",
       "+test=bursts +then=queue",
       "+test=backpressure +scenario=cis_bidir +then=reloads,regroup",
       "+test=backpressure +scenario=workload +then=moves",

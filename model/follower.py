@@ -147,6 +147,7 @@ class Follower:
         self.pred = [Predictor() for _ in range(n_streams)]
         self.flow = [None] * n_streams
         self.acknowledged = [0] * n_streams
+        self.last = [None] * (n_streams // 2)
         self.flow_writes = [[] for _ in range(n_streams)]
         self.frames = [StreamFrames() for _ in range(n_streams)]
         self.pair_busy = [None] * (n_streams // 2)
@@ -355,6 +356,8 @@ class Follower:
         # a newly enabled stream starts with no flow state and no frames
         self.flow[s] = None
         self.acknowledged[s] = 0
+        if self.last[s // 2] is not None:
+            self.last[s // 2]['passed'] = False
         self.lane_mark(s, interval, f'reload of stream {s}')
         for entry in [e for e in self.parked if e['stream'] == s and e['gone'] is None]:
             entry['pdu'].outcome = 'discarded (reload)'
@@ -624,20 +627,26 @@ class Follower:
         return ('hit', stream, window.key(), window, 'next' if window is nxt else 'current')
 
     @staticmethod
-    def cis_number(flow, sn, event, ft, bn):
-        """CIS payload number from the flow state (SN of R, reference payload R) and the SN bit."""
+    def cis_number(flow, sn, event, se, ft, bn):
+        """CIS payload number from the flow state (SN of R, reference payload R) and the SN bit,
+        and whether the PDU is a copy of R."""
         floor = max(event - ft + 1, 0) * bn
+        upper = event * bn + min(se, bn - 1)
         if flow is None:
-            return floor
+            return upper, False
         reference_sn, reference = flow
         if sn != reference_sn:
-            return max(reference + 1, floor)
+            return min(max(reference + 1, floor), upper), False
+        # Only this row is a copy of R. A number clamped to the bound is none,
+        # even where the bound equals R.
         if reference >= floor:
-            return reference
+            if reference <= upper:
+                return reference, True
+            return upper, False
 
         # R is past its flush point, so the same SN means at least two new
         # payloads since then
-        return max(reference + 2, floor)
+        return min(max(reference + 2, floor), upper), False
 
     @staticmethod
     def next_reference(flow, acknowledged, nesn):
@@ -649,8 +658,20 @@ class Follower:
             return (reference_sn ^ 1, (reference + 1) & MASK39), 1
         return flow, acknowledged
 
-    def number_cis(self, stream, sn, event, ft, bn):
-        return self.cis_number(self.flow[stream], sn, event, ft, bn)
+    def number_cis(self, stream, sn, event, se, ft, bn):
+        return self.cis_number(self.flow[stream], sn, event, se, ft, bn)
+
+    def peer_holds(self, stream, window, sn):
+        """True when the pair's last claimed PDU is the peer's PDU just before
+        this one in its event, passed its CRC, and holds this payload by its NESN."""
+        last = self.last[stream // 2]
+        if last is None or not last['passed'] or last['event'] != window.event:
+            return False
+        if stream & 1:
+            before = not last['peripheral'] and last['se'] == window.se
+        else:
+            before = last['peripheral'] and window.se > 0 and last['se'] == window.se - 1
+        return before and last['nesn'] != sn
 
     def decide(self, pdu):
         t0 = pdu.t0
@@ -703,6 +724,7 @@ class Follower:
         # payload number
         header0 = pdu.body[0]
         lead = 0
+        copy = held = False
         if self.stype(stream) == 0:
             group, burst = divmod(window.se, bn)
             if group >= table['irc']:
@@ -714,7 +736,8 @@ class Follower:
                 if overlap(write, read):
                     raise Race(f'PDU {pdu.index}: flow state of stream {stream} is written near its decision')
             sn = (header0 >> 3) & 1
-            number = self.number_cis(stream, sn, window.event, table['ft'][odd], bn)
+            number, copy = self.number_cis(stream, sn, window.event, window.se, table['ft'][odd], bn)
+            held = self.flow[stream] is None and self.peer_holds(stream, window, sn)
         number &= MASK39
         frame, burst = divmod(number, bn)
 
@@ -725,11 +748,13 @@ class Follower:
         d = dict(stream=stream, pair=pair, event=window.event, se=window.se, start=window.start,
                  number=number, frame=frame, burst=burst, bn=bn, sn=sn, header0=header0,
                  length=length, table=table, ww=self.ww(stream), crc_ok=crc_ok,
-                 encrypted=encrypted, eop=eop, window=result[4])
+                 encrypted=encrypted, eop=eop, window=result[4], copy=copy, held=held)
         d['plain'], d['mic_ok'] = self.decrypt(d, body)
         pdu.decision = d
 
-        # claim
+        # claim, recorded as the pair's last CIS PDU whatever its answer
+        if sn is not None:
+            self.last[pair] = dict(peripheral=odd, event=window.event, se=window.se, passed=False, nesn=None)
         outcome = self.claim(stream, frame, burst, bn, lead, claim, pdu)
         if outcome not in ('ok', 'parked'):
             self.count(self.STAT_OVERFLOW if outcome == 'overflow' else self.STAT_DUP, claim)
@@ -782,6 +807,7 @@ class Follower:
     def end_of_pdu(self, pdu):
         d = pdu.decision
         stream, pair, eop = d['stream'], d['pair'], d['eop']
+        self.record_end(d)
         if not d['crc_ok']:
             self.count(self.STAT_CRC, eop)
             self.result(stream, d['frame'], d['burst'], False, eop, pdu, crc=True)
@@ -811,8 +837,13 @@ class Follower:
 
     def end_of_refused(self, pdu):
         # no CRC count, slot, CCM job or anchor correction
+        self.record_end(pdu.decision)
         if pdu.decision['crc_ok']:
             self.write_flow(pdu.decision)
+
+    def record_end(self, d):
+        if d['sn'] is not None:
+            self.last[d['pair']].update(passed=d['crc_ok'], nesn=(d['header0'] >> 2) & 1)
 
     def write_flow(self, d):
         if d['sn'] is None:
@@ -820,9 +851,11 @@ class Follower:
         stream = d['stream']
 
         # A copy of R keeps the acknowledged flag, because the peer answers a
-        # payload that it holds with the same NESN.
-        if self.flow[stream] is None or self.flow[stream][1] != d['number']:
-            self.acknowledged[stream] = 0
+        # payload that it holds with the same NESN. Any other write takes the
+        # flag from the peer's PDU before it, which is 0 unless the write
+        # makes the flow state valid.
+        if not (d['copy'] and self.flow[stream] is not None):
+            self.acknowledged[stream] = int(d['held'])
         self.flow[stream] = (d['sn'], d['number'])
         peer = stream ^ 1
         if self.flow[peer] is not None:

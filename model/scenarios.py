@@ -362,14 +362,20 @@ def send(b, sched, event, se, counter, header0, length, capture='ok', offset=0, 
 # =============================================================================
 
 class CisDirection:
-    """One direction of a CIS: sends the oldest payload that is neither acknowledged nor flushed."""
+    """One direction of a CIS: sends the oldest payload that is neither acknowledged nor flushed.
 
-    def __init__(self, bn, ft, first_event):
+    A sender joins in step, with every payload before its first event
+    acknowledged, or, with behind, FT - 1 events behind at the oldest payload
+    not yet flushed.
+    """
+
+    def __init__(self, bn, ft, first_event, behind=False):
         self.bn = bn
         self.ft = ft
-        self.payload = max(first_event - ft + 1, 0) * bn
+        self.payload = (max(first_event - ft + 1, 0) if behind else first_event) * bn
         self.sn = 0
         self.sent = None
+        self.held = None
 
     def start_event(self, event):
         oldest = max(event - self.ft + 1, 0) * self.bn
@@ -387,9 +393,13 @@ class CisDirection:
     def acknowledged(self):
         self.payload += 1
 
+    def unseen(self):
+        """The peer takes the payload sent, and the sender misses its answer."""
+        self.held = self.sent
+
     def expected_sn(self):
         """SN of the payload that the peer expects next, which is the NESN it sends."""
-        if self.sent is None or self.sent == self.payload:
+        if self.sent is None or (self.sent == self.payload and self.held != self.sent):
             return self.sn
         return self.sn ^ 1
 
@@ -406,15 +416,25 @@ def link_header(b, sender, peer):
     return cis_header(sender.sn, peer.expected_sn())
 
 
-def run_cis(b, central, peripheral, events, script, lengths=(20, 60), peripheral_offset=600, early=()):
+def acknowledge(sender, ack):
+    if ack == 'unseen':
+        sender.unseen()
+    elif ack:
+        sender.acknowledged()
+
+
+def run_cis(b, central, peripheral, events, script, lengths=(20, 60), peripheral_offset=600, early=(),
+            behind=False):
     """script(direction, j, k) -> (capture, acknowledged) with direction 'c' or 'p'.
 
-    In the events listed in early the peripheral answers soon enough to be
-    decided before its window becomes current.
+    acknowledged is 'unseen' when the peer takes the payload and the sender
+    misses the answer, so that it sends the payload again. In the events
+    listed in early the peripheral answers soon enough to be decided before
+    its window becomes current.
     """
     sc, sp = central, peripheral
-    tc = CisDirection(sc.st.bn, sc.st.ft, sc.st.event_start)
-    tp = CisDirection(sp.st.bn, sp.st.ft, sp.st.event_start)
+    tc = CisDirection(sc.st.bn, sc.st.ft, sc.st.event_start, behind)
+    tp = CisDirection(sp.st.bn, sp.st.ft, sp.st.event_start, behind)
     for j in range(events):
         event = sc.st.event_start + j
         tc.start_event(event)
@@ -426,8 +446,7 @@ def run_cis(b, central, peripheral, events, script, lengths=(20, 60), peripheral
             capture, ack = script('c', j, k)
             header = link_header(b, tc, tp)
             send(b, sc, event, k, pc, header, b.rng.randrange(*lengths), capture)
-            if ack:
-                tc.acknowledged()
+            acknowledge(tc, ack)
             pp = tp.current(event)
             if pp is None:
                 continue
@@ -435,8 +454,7 @@ def run_cis(b, central, peripheral, events, script, lengths=(20, 60), peripheral
             header = link_header(b, tp, tc)
             offset = 120 if j in early else peripheral_offset
             send(b, sp, event, k, pp, header, b.rng.randrange(*lengths), capture, offset=offset)
-            if ack:
-                tp.acknowledged()
+            acknowledge(tp, ack)
 
 
 # =============================================================================
@@ -631,7 +649,11 @@ def longft():
         ('c', 2, 1): ('miss', False), ('c', 2, 2): ('crc', False), ('c', 2, 3): ('miss', False),
         ('c', 3, 0): ('crc', False), ('c', 3, 1): ('miss', False), ('c', 3, 2): ('miss', False),
         ('c', 3, 3): ('miss', False),
-        ('c', 4, 1): ('mic', False), ('p', 5, 1): ('ok', False), ('c', 7, 3): ('ok', False),
+        ('c', 4, 1): ('mic', False), ('p', 5, 1): ('ok', False),
+        # burst 1 of event 7 comes again in event 8, after its frame has left
+        ('c', 7, 1): ('ok', False), ('c', 7, 2): ('miss', False), ('c', 7, 3): ('miss', False),
+        # burst 1 of the last event is lost, so its frame leaves at a flush
+        ('c', 11, 1): ('miss', False), ('c', 11, 2): ('miss', False), ('c', 11, 3): ('miss', False),
     }
     sc, sp = Schedule(b, c), Schedule(b, p)
     run_cis(b, sc, sp, 12, lambda d, j, k: plan.get((d, j, k), ('ok', True)), lengths=(16, 40))
@@ -1715,12 +1737,11 @@ def misses():
     b.group(0, ALL_CHANNELS)
 
     # Three CIS, FT 3, 4 and 5, 1,000 cycles apart. Every payload is taken
-    # and acknowledged at its first transmission. From event 2 on, when the
-    # payloads carried over from before the first event are through, payload
-    # n is sent in subevent 0 of event n. The central PDUs of four, three and
-    # two events in a row from event 2 are not captured, while the peripheral
-    # PDUs that acknowledge them are. The frames after the gap wait for the
-    # flush of its last frame.
+    # and acknowledged at its first transmission, so payload n is sent in
+    # subevent 0 of event n. The central PDUs of four, three and two events in
+    # a row from event 2 are not captured, while the peripheral PDUs that
+    # acknowledge them are. The frames after the gap wait for the flush of its
+    # last frame.
     for p, ft, aa, crc_init in ((0, 3, 0x29C4_B7E5, 0x1B7E43), (1, 4, 0x2A51_6D38, 0x52D0A9),
                                 (2, 5, 0x2B0E_93C1, 0x6E3B17)):
         start = anchor + 1000 * p
@@ -1796,8 +1817,8 @@ def bnmisses():
 
     # Three CIS with BN 2 in both directions, NSE 4 and FT 3, in streams 0
     # to 5, 1,200 cycles apart. Every payload is taken and acknowledged at
-    # its first transmission, so from event 2 on payloads 2n and 2n + 1 are
-    # sent in subevents 0 and 1 of event n. The reference payload then steps
+    # its first transmission, so payloads 2n and 2n + 1 are sent in
+    # subevents 0 and 1 of event n. The reference payload then steps
     # through the bursts of a frame and into the next on the peer's
     # acknowledgements alone (specification 7.2), five payloads in a row:
     # the central PDUs from subevent 0 of event 3 to subevent 0 of event 5,
@@ -1820,6 +1841,79 @@ def bnmisses():
     b.enable(0x3F)
     b.drain = 24000
     return b
+
+
+def joins():
+    b = Builder('joins', 2626, origin=0x4600_0000)
+    anchor = b.origin + 3000
+    b.key(2)
+    b.group(0, ALL_CHANNELS)
+
+    # Two CIS followed from a late event, 1,500 cycles apart: BN 2 and FT 2
+    # from event 1183, and BN 1 and FT 5 from event 1069. Both senders of
+    # each are in step and every PDU is captured, so every payload is
+    # numbered from the first PDU of its direction on.
+    for p, bn, ft, e0, aa, crc_init in ((0, 2, 2, 1183, 0x2D4B_86E3, 0x5A17C2),
+                                        (1, 1, 5, 1069, 0x2E19_C475, 0x3B9E06)):
+        start = anchor + 1500 * p
+        c = b.stream(2 * p, aa, 1, bn=bn, nse=3, sub_interval=3000, iso=12000, anchor=start, event_start=e0,
+                     ww=16, max_latency=600, ft=ft, encrypted=True, direction=1)
+        q = b.stream(2 * p + 1, aa, 2, bn=bn, nse=3, sub_interval=3000, iso=12000, anchor=start, event_start=e0,
+                     ww=16, max_latency=600, ft=ft, encrypted=True, direction=0)
+        b.pair(p, crc_init=crc_init, key_index=2)
+        run_cis(b, Schedule(b, c), Schedule(b, q), 30, lambda d, j, k: ('ok', True))
+    b.enable(0b1111)
+    return b
+
+
+def ackfirst():
+    b = Builder('ackfirst', 2727, origin=0x4A00_0000)
+    anchor = b.origin + 3000
+    b.key(6)
+    b.group(0, ALL_CHANNELS)
+
+    # Four CIS from event 0, BN 1, 750 cycles apart. In pairs 0 to 2, FT 3,
+    # 4 and 5, the central's payload 0 is not captured in subevent 0 and the
+    # peripheral's answer that takes it is. The central misses that answer
+    # and sends payload 0 again in subevent 1, where it is captured and its
+    # answer is not. Payload 1 is not captured, and the peripheral's answer
+    # that takes it is.
+    central = {
+        ('c', 0, 0): ('miss', 'unseen'),
+        ('p', 0, 0): ('ok', False),
+        ('c', 0, 1): ('ok', True),
+        ('p', 0, 1): ('miss', True),
+        ('c', 1, 0): ('miss', True),
+    }
+
+    # Pair 3, FT 4, turns it round. The peripheral's payload 0 is not
+    # captured, and the central's answer that takes it is, in subevent 1.
+    # The peripheral misses that answer and sends payload 0 again, which is
+    # captured. The central's payload 1 is sent twice in event 1, so that its
+    # second copy answers the peripheral's payload 1, which is not captured.
+    peripheral = {
+        ('c', 0, 0): ('miss', False),
+        ('p', 0, 0): ('miss', 'unseen'),
+        ('c', 0, 1): ('ok', False),
+        ('p', 0, 1): ('ok', True),
+        ('c', 0, 2): ('miss', True),
+        ('c', 1, 0): ('miss', False),
+        ('p', 1, 0): ('miss', True),
+    }
+    for p, ft, plan, aa, crc_init in ((0, 3, central,    0x2A6C_D193, 0x61B4E5),
+                                      (1, 4, central,    0x2B35_8E4D, 0x17C9A3),
+                                      (2, 5, central,    0x2C8E_57B2, 0x4E2D71),
+                                      (3, 4, peripheral, 0x2DD1_3A6C, 0x7A5C19)):
+        start = anchor + 750 * p
+        c = b.stream(2 * p, aa, 1, bn=1, nse=3, sub_interval=3000, iso=12000, anchor=start, event_start=0,
+                     ww=16, max_latency=600, ft=ft, encrypted=True, direction=1)
+        q = b.stream(2 * p + 1, aa, 2, bn=1, nse=3, sub_interval=3000, iso=12000, anchor=start, event_start=0,
+                     ww=16, max_latency=600, ft=ft, encrypted=True, direction=0)
+        b.pair(p, crc_init=crc_init, key_index=6)
+        run_cis(b, Schedule(b, c), Schedule(b, q), 40, lambda d, j, k, plan=plan: plan.get((d, j, k), ('ok', True)))
+    b.enable(0xFF)
+    return b
+
 
 SCENARIOS = {
     'cis_bidir': cis_bidir,
@@ -1851,4 +1945,6 @@ SCENARIOS = {
     'misses': misses,
     'parks': parks,
     'bnmisses': bnmisses,
+    'joins': joins,
+    'ackfirst': ackfirst,
 }

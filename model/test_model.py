@@ -194,15 +194,34 @@ def test_frame_queue_hold():
 
 def test_cis_numbering():
     number = Follower.cis_number
-    assert number(None, 0, 0, 3, 2) == 0
-    assert number(None, 1, 7, 3, 2) == 10
-    assert number((0, 4), 1, 1, 3, 2) == 5
-    assert number((0, 4), 1, 7, 3, 2) == 10
-    assert number((0, 10), 0, 7, 3, 2) == 10
-    assert number((0, 4), 0, 7, 3, 2) == 10
-    assert number((0, 9), 0, 7, 3, 2) == 11
-    assert number((1, 12), 0, 7, 3, 2) == 13
-    assert number((1, 12), 1, 7, 3, 2) == 12
+
+    # BN 2 and FT 3: floor 10 in event 7, bound 14 in subevent 0 and 15 after it
+    assert number(None, 0, 0, 0, 3, 2) == (0, False)
+    assert number(None, 1, 7, 0, 3, 2) == (14, False)
+    assert number(None, 1, 7, 1, 3, 2) == (15, False)
+    assert number(None, 0, 7, 2, 3, 2) == (15, False)
+    assert number((0, 4), 1, 3, 1, 3, 2) == (5, False)
+    assert number((0, 4), 1, 7, 1, 3, 2) == (10, False)
+    assert number((0, 10), 0, 7, 0, 3, 2) == (10, True)
+    assert number((0, 4), 0, 7, 1, 3, 2) == (10, False)
+    assert number((0, 9), 0, 7, 1, 3, 2) == (11, False)
+    assert number((1, 12), 0, 7, 1, 3, 2) == (13, False)
+    assert number((1, 12), 1, 7, 1, 3, 2) == (12, True)
+
+
+def test_cis_number_bound():
+    """Every row is clamped to E x BN + min(k, BN - 1), and a clamped PDU is no copy of R."""
+    number = Follower.cis_number
+    assert number((0, 14), 1, 7, 1, 3, 2) == (15, False)
+    assert number((0, 15), 1, 7, 1, 3, 2) == (15, False)
+    assert number((0, 15), 0, 7, 1, 3, 2) == (15, True)
+    assert number((0, 15), 0, 7, 0, 3, 2) == (14, False)
+
+    # the bound equals R, and the row is still not the copy row
+    assert number((0, 14), 1, 7, 0, 3, 2) == (14, False)
+
+    # R past its flush point, with R + 2 above the bound
+    assert number((0, 6), 0, 7, 2, 1, 1) == (7, False)
 
 
 def test_reference_follows_the_peer():
@@ -218,7 +237,7 @@ def test_reference_follows_the_peer():
     flow, acknowledged = (1, 20), 0
     for nesn in (0, 1, 0, 1):
         flow, acknowledged = step(flow, acknowledged, nesn)
-    assert flow == (0, 23) and Follower.cis_number(flow, 1, 30, 5, 1) == 26
+    assert flow == (0, 23) and Follower.cis_number(flow, 1, 30, 0, 5, 1) == (26, False)
 
 
 class StillReference(Follower):
@@ -232,14 +251,14 @@ class StillReference(Follower):
 class CountToTwo(Follower):
     """Counts the peer's acknowledgements past the last payload taken up to 2, as before the reference payload."""
 
-    def number_cis(self, stream, sn, event, ft, bn):
+    def number_cis(self, stream, sn, event, se, ft, bn):
         floor = max(event - ft + 1, 0) * bn
         flow = self.flow[stream]
         if flow is None or sn != flow[0]:
-            return self.cis_number(flow, sn, event, ft, bn)
+            return self.cis_number(flow, sn, event, se, ft, bn)
         if self.acknowledged[stream] == 2:
-            return max(flow[1] + 2, floor)
-        return self.cis_number(flow, sn, event, ft, bn)
+            return max(flow[1] + 2, floor), False
+        return self.cis_number(flow, sn, event, se, ft, bn)
 
     def write_flow(self, d):
         if d['sn'] is None:
@@ -383,13 +402,224 @@ def test_refused_pdus_keep_the_numbering():
     unchecked.run(records)
     assert unchecked.stats[Follower.STAT_MIC] > 5, unchecked.stats
 
-    # refused before the flow state is valid, so the next payload takes the floor
+    # refused before the flow state is valid, so the next payload starts at its bound
+    truth = {(p['ts'], p['chan']): p['counter'] for p in builder.pdus}
     first = [p for p in pdus if p.decision and p.decision['stream'] == 2][0]
     early = Follower(16)
     early.refused_claims = {first.index}
     central = [p for p in early.run(records) if p.decision and p.decision['stream'] == 2]
     assert central[0].outcome == 'overflow'
-    assert central[1].decision['number'] == central[0].decision['number']
+    assert central[1].outcome == 'received'
+    number = central[1].decision['number']
+    assert number == truth[(central[1].ts, central[1].chan)] == central[0].decision['number'] + 1
+
+
+# -----------------------------------------------------------------------------
+# Joins and acknowledgements before the flow state
+# -----------------------------------------------------------------------------
+
+def cis_pair(name, bn, ft, nse=3, event_start=0):
+    """One encrypted CIS in streams 0 and 1, with the timing of the misses scenario."""
+    b = scenarios.Builder(name, 2800 + bn * 10 + ft, origin=0x3E00_0000)
+    b.key(3)
+    b.group(0, scenarios.ALL_CHANNELS)
+    fields = dict(bn=bn, nse=nse, sub_interval=3000, iso=3000 * nse + 6000, anchor=b.origin + 3000,
+                  event_start=event_start, ww=16, max_latency=600, ft=ft, encrypted=True)
+    central = scenarios.Schedule(b, b.stream(0, 0x2F6A_1C59, 1, direction=1, **fields))
+    peripheral = scenarios.Schedule(b, b.stream(1, 0x2F6A_1C59, 2, direction=0, **fields))
+    b.pair(0, crc_init=0x4D2B83, key_index=3)
+    b.enable(0b11)
+    b.drain = 24000
+    return b, central, peripheral
+
+
+def play(b, model_class=Follower):
+    end = max(t for t, _, _ in b.schedule_beats()) + b.drain
+    records, _ = b.records(end)
+    model = model_class(16)
+    pdus = model.run(records)
+    truth = {(p['ts'], p['chan']): p['counter'] for p in b.pdus}
+    return model, pdus, truth
+
+
+def filed(pdus, truth):
+    """Payloads received under their own number, by stream."""
+    streams = {}
+    for pdu in pdus:
+        d = pdu.decision
+        if d and pdu.outcome == 'received' and d['number'] == truth[(pdu.ts, pdu.chan)]:
+            streams.setdefault(d['stream'], []).append(d['number'])
+    return streams
+
+
+def scripted(plan):
+    return lambda d, j, k: plan.get((d, j, k), ('ok', True))
+
+
+def test_clamped_number_is_no_copy():
+    """A write numbered by a row other than the copy row clears the flag, even at the number of R."""
+    model = Follower(16)
+    model.flow[0], model.acknowledged[0] = (0, 14), 1
+    model.write_flow(dict(stream=0, pair=0, sn=1, number=14, copy=False, held=False,
+                          header0=scenarios.cis_header(1, 0)))
+    assert model.flow[0] == (1, 14) and model.acknowledged[0] == 0
+
+    model.acknowledged[0] = 1
+    model.write_flow(dict(stream=0, pair=0, sn=1, number=14, copy=True, held=False,
+                          header0=scenarios.cis_header(1, 0)))
+    assert model.flow[0] == (1, 14) and model.acknowledged[0] == 1
+
+
+class UnboundedSteps(Follower):
+    """Starts a flow state at the bound, but leaves the other rows unclamped."""
+
+    @staticmethod
+    def cis_number(flow, sn, event, se, ft, bn):
+        if flow is None:
+            return Follower.cis_number(flow, sn, event, se, ft, bn)
+        floor = max(event - ft + 1, 0) * bn
+        reference_sn, reference = flow
+        if sn != reference_sn:
+            return max(reference + 1, floor), False
+        if reference >= floor:
+            return reference, True
+        return max(reference + 2, floor), False
+
+
+def test_sender_behind_comes_right_at_the_bound():
+    """Senders two payloads behind at the join are numbered at the bound until they reach it."""
+    b, central, peripheral = cis_pair('behind', bn=1, ft=3, event_start=10)
+    scenarios.run_cis(b, central, peripheral, 6, scripted({}), behind=True)
+    model, pdus, truth = play(b)
+    numbers = {0: [], 1: []}
+    for pdu in pdus:
+        numbers[pdu.decision['stream']].append(pdu.decision['number'])
+    assert numbers[0] == numbers[1] == [10, 10, 10, 11, 12, 13, 14, 15], numbers
+    assert filed(pdus, truth) == {0: list(range(10, 16)), 1: list(range(10, 16))}
+    assert model.stats[Follower.STAT_MIC] == 4, model.stats
+
+    other, pdus, truth = play(b, UnboundedSteps)
+    assert other.stats[Follower.STAT_MIC] == len(pdus), other.stats
+
+
+def test_join_in_step():
+    """Senders in step at a late join are numbered right from their first PDU."""
+    b = scenarios.joins()
+    model, pdus, truth = play(b)
+    assert all(p.outcome == 'received' for p in pdus)
+    assert sum(map(len, filed(pdus, truth).values())) == len(pdus) == 180
+    assert model.stats[Follower.STAT_MIC] == 0 and model.stats[Follower.STAT_COMPLETE] == 120, model.stats
+    for s in range(4):
+        first = [p for p in pdus if p.decision['stream'] == s][0]
+        st = b.streams[s]
+        assert first.decision['number'] == st.event_start * st.bn, (s, first.decision)
+
+
+class WithoutHeld(Follower):
+    """Leaves the flag at 0 at the write that makes a flow state valid."""
+
+    def peer_holds(self, stream, window, sn):
+        return False
+
+
+def test_acknowledgement_before_the_flow_state():
+    """The peer's PDU just before the write that makes the flow state valid sets the flag when it holds the payload."""
+    model, pdus, truth = play(scenarios.ackfirst())
+    after = [0] + list(range(2, 40))
+    assert filed(pdus, truth) == {0: after, 1: list(range(40)), 2: after, 3: list(range(40)), 4: after,
+                                  5: list(range(40)), 6: list(range(40)), 7: after}
+    assert model.stats[Follower.STAT_MIC] == 0 and model.stats[Follower.STAT_DUP] == 0, model.stats
+    held = sorted((p.decision['stream'], p.decision['event'], p.decision['se']) for p in pdus if p.decision['held'])
+    assert held == [(0, 0, 1), (2, 0, 1), (4, 0, 1), (7, 0, 1)], held
+
+    # 37 MIC failures and 38 payloads lost in each of the four streams
+    other, pdus, truth = play(scenarios.ackfirst(), WithoutHeld)
+    assert other.stats[Follower.STAT_MIC] == 4 * 37, other.stats
+    assert sum(map(len, filed(pdus, truth).values())) == 4 * 40 + 4 * 1
+
+
+class WrapsToLastSubevent(Follower):
+    """Takes the peripheral PDU of the last subevent of the event before as the one before subevent 0."""
+
+    def peer_holds(self, stream, window, sn):
+        last = self.last[stream // 2]
+        if stream & 1 or window.se or last is None or not last['passed']:
+            return super().peer_holds(stream, window, sn)
+        return (last['peripheral'] and last['event'] == window.event - 1 and last['se'] == self.nse(stream) - 1
+                and last['nesn'] != sn)
+
+
+def test_no_held_flag_in_subevent_0():
+    """The peripheral PDU of the event before says nothing of a central PDU in subevent 0.
+
+    BN 2, FT 1, NSE 2. No central PDU of event 0 is captured and the
+    peripheral takes none of them, so its NESN differs from the SN of payload
+    2, which is new in event 1. The peripheral does not take payload 2 in
+    subevent 0 and takes its copy in subevent 1.
+    """
+    b, central, peripheral = cis_pair('subevent0', bn=2, ft=1, nse=2)
+    plan = {('c', 0, 0): ('miss', False), ('c', 0, 1): ('miss', False), ('c', 1, 0): ('ok', False)}
+    scenarios.run_cis(b, central, peripheral, 4, scripted(plan))
+    model, pdus, truth = play(b)
+    first = [p for p in pdus if p.decision['stream'] == 0][0]
+    assert (first.decision['event'], first.decision['se'], first.decision['held']) == (1, 0, False)
+    assert first.outcome == 'received' and first.decision['number'] == 2
+    assert model.stats[Follower.STAT_MIC] == 0 and model.stats[Follower.STAT_DUP] == 1, model.stats
+
+    other, pdus, truth = play(b, WrapsToLastSubevent)
+    assert other.stats[Follower.STAT_MIC] >= 1, other.stats
+
+
+class ClaimKeepsVerdict(Follower):
+    """Leaves the CRC verdict and NESN of the pair's last PDU in place at a claim."""
+
+    def decide(self, pdu):
+        before = list(self.last)
+        super().decide(pdu)
+        for pair, last in enumerate(self.last):
+            if last is not before[pair] and before[pair] is not None:
+                last.update(passed=before[pair]['passed'], nesn=before[pair]['nesn'])
+
+
+def test_claim_clears_the_record():
+    """A claim refused as a duplicate leaves the pair's record without a verdict.
+
+    BN 2, FT 2. The peripheral's payload 0 is captured twice, since the
+    central misses it first, and the second copy is refused as a duplicate.
+    The central's payload 1 is captured next, in subevent 2, and the
+    peripheral does not take it until its copy in event 1.
+    """
+    b, central, peripheral = cis_pair('claim', bn=2, ft=2)
+    plan = {('c', 0, 0): ('miss', False), ('p', 0, 0): ('ok', False), ('c', 0, 1): ('miss', True),
+            ('c', 0, 2): ('ok', False)}
+    scenarios.run_cis(b, central, peripheral, 4, scripted(plan))
+    model, pdus, truth = play(b)
+    outcomes = [(p.decision['stream'], p.decision['event'], p.decision['se'], p.outcome) for p in pdus[:5]]
+    assert outcomes == [(1, 0, 0, 'received'), (1, 0, 1, 'duplicate'), (0, 0, 2, 'received'),
+                        (1, 0, 2, 'received'), (0, 1, 0, 'duplicate')], outcomes
+    assert not pdus[2].decision['held']
+    assert model.stats[Follower.STAT_MIC] == 0, model.stats
+
+    other, pdus, truth = play(b, ClaimKeepsVerdict)
+    assert other.stats[Follower.STAT_MIC] >= 1, other.stats
+
+
+def test_enable_clears_the_record():
+    """A reload of the peripheral stream between its PDU and the central's leaves the central's flag at 0."""
+    held = {}
+    for reload in (False, True):
+        b, central, peripheral = cis_pair('enable', bn=1, ft=3)
+        plan = {('c', 0, 0): ('miss', 'unseen'), ('p', 0, 0): ('ok', False), ('p', 0, 1): ('miss', True)}
+        scenarios.run_cis(b, central, peripheral, 3, scripted(plan))
+        if reload:
+            t = b.t_of(central.start(0, 0)) + 1200
+            b.live_write(t, 0x010, 0b01)
+            b.live_write(t + 400, 0x010, 0b11)
+        model, pdus, truth = play(b)
+        first = [p for p in pdus if p.decision['stream'] == 0][0]
+        assert (first.decision['event'], first.decision['se']) == (0, 1)
+        held[reload] = first.decision['held']
+    assert held == {False: True, True: False}, held
 
 
 def test_peripheral_in_next_window():
