@@ -212,18 +212,24 @@ The lead of a PDU is the number of events by which its frame lies ahead of the e
 7.2 CIS
 ~~~~~~~
 
-A CIS payload number follows from the acknowledgement history, which the follower sees through the SN and NESN bits (header byte 0, bits 3 and 2) of both directions (Bluetooth Core Specification, Vol 6, Part B, Section 4.5.13). The header keeps a flow state per stream: valid flag, a reference payload number R with its SN, and an acknowledged flag. R is the last payload of the direction that the follower took, or a later one that the peer has acknowledged since. With floor = max(E - FT + 1, 0) x BN, the first payload that is not yet past its flush point in event E, the number is chosen by the first row of the following table that applies. An event below FT - 1 has no earlier frame, so its floor is 0.
+A CIS payload number follows from the acknowledgement history, which the follower sees through the SN and NESN bits (header byte 0, bits 3 and 2) of both directions (Bluetooth Core Specification, Vol 6, Part B, Section 4.5.13). The header keeps a flow state per stream: valid flag, a reference payload number R with its SN, and an acknowledged flag. R is the last payload of the direction that the follower took, or a later one that the peer has acknowledged since.
 
-===================================  =====================
+Two bounds hold for the PDU in subevent k of event E. No payload below floor = max(E - FT + 1, 0) x BN can still be sent, because the earlier ones are past their flush point, and an event below FT - 1 has no earlier frame, so its floor is 0. No payload above bound = E x BN + min(k, BN - 1) can be sent yet, because a payload is first sent in its own event, and within it only once the payload before it was acknowledged. A peripheral PDU has the subevent index of the central PDU before it, and BN and FT are those of the PDU's own stream. The number is chosen by the first row of the following table that applies.
+
+===================================  ============================
 Flow state and SN                    Payload number
-===================================  =====================
-Not valid                            floor
-SN differs from the SN of R          max(R + 1, floor)
-SN equals the SN of R, R >= floor    R (retransmission)
-SN equals the SN of R, R < floor     max(R + 2, floor)
-===================================  =====================
+===================================  ============================
+Not valid                            bound
+SN differs from the SN of R          min(max(R + 1, floor), bound)
+SN equals the SN of R, R >= floor    min(R, bound)
+SN equals the SN of R, R < floor     min(max(R + 2, floor), bound)
+===================================  ============================
 
-A PDU of the stream that passes its CRC writes the flow state. R becomes its payload number with its SN, and the acknowledged flag becomes 0, except that a copy of R, with the frame and burst index of a valid R, keeps the flag. A peer answers every copy of a payload that it already holds with the same NESN, so the copy leaves what the peer has acknowledged unchanged. A PDU of the other stream of the pair that passes its CRC moves the flow state, while it is valid, as the following table shows. NESN is the bit of that PDU.
+A sender that has had every payload acknowledged at its first transmission, here called in step, sends exactly the bound in every subevent below BN, so it is numbered right from the first PDU that the follower takes, whatever the event at which the stream is followed. A sender that is still behind at that PDU, because it sends a payload of an earlier event, is numbered too high by the payloads that it is behind, and the later payloads keep that offset. The bound takes the number down to the right one at the first PDU that such a sender sends in step, at the latest in subevent 0 of the first event in which it is in step.
+
+A PDU of the stream that passes its CRC writes the flow state. R becomes its payload number with its SN, and the acknowledged flag becomes 0, with two exceptions. A copy of R, numbered by the third row with R not above the bound, keeps the flag, because a peer answers every copy of a payload that it already holds with the same NESN, so the copy leaves what the peer has acknowledged unchanged. The PDU that makes the flow state valid sets the flag when the peer's PDU just before it in its event was taken with a good CRC and its NESN differs from the PDU's SN, because that NESN then shows that the peer already holds the payload. For a central PDU in subevent k of at least 1 that is the peripheral PDU of subevent k - 1, and for a peripheral PDU in subevent k it is the central PDU of subevent k. A central PDU in subevent 0 has none, because its peer's PDU before it lies before an event start, at which a payload can reach its flush point. The header keeps, per pair, the event, subevent and stream of the last PDU of the pair that reached its claim, whether the aligner accepted it or not, and from its end whether it passed its CRC and its NESN bit. Enabling either stream of the pair clears it.
+
+A PDU of the other stream of the pair that passes its CRC moves the flow state, while it is valid, as the following table shows. NESN is the bit of that PDU.
 
 ============  ======================  ==================================================
 Acknowledged  NESN                    Change
@@ -232,7 +238,7 @@ Acknowledged  NESN                    Change
 1             equals SN of R          R becomes R + 1, its SN is inverted
 ============  ======================  ==================================================
 
-In every other case the flow state is kept. R + 1 steps the burst index and carries into the frame at BN, with the BN of the stream whose flow state moves. The peripheral's PDU acknowledges the central's PDU of the same subevent, and the central's PDU acknowledges the peripheral's PDU of the subevent before. A peer also moves its NESN past a payload that reaches its flush point without being received. The acknowledged flag therefore tells that the peer has taken R, and every further change of the peer's NESN tells that the peer has taken, or flushed, the payload after R, so that R follows the peer through any number of payloads that the follower does not take, because they were not captured, failed their CRC or were not checked at their claim (section 6.4), as long as the follower takes a PDU of the peer between any two changes of its NESN. A payload whose SN differs from that of R is the payload after R, and a payload with the SN of R is R sent again, because the sender missed the peer's acknowledgement.
+In every other case the flow state is kept. R + 1 steps the burst index and carries into the frame at BN, with the BN of the stream whose flow state moves. The peripheral's PDU acknowledges the central's PDU of the same subevent, and the central's PDU acknowledges the peripheral's PDU of the subevent before. Each sender decides its next payload from the peer's PDU just before its own. A peer also moves its NESN past a payload that reaches its flush point without being received. The acknowledged flag therefore tells that the peer has taken R, and every further change of the peer's NESN tells that the peer has taken, or flushed, the payload after R, so that R follows the peer through any number of payloads that the follower does not take, because they were not captured, failed their CRC or were not checked at their claim (section 6.4), as long as the follower takes a PDU of the peer between any two changes of its NESN. A payload whose SN differs from that of R is the payload after R, and a payload with the SN of R is R sent again, because the sender missed the peer's acknowledgement.
 
 The last row covers a payload whose acknowledgement was not captured. R is then past its flush point and cannot be sent again, so the PDU is new and at least two payloads later.
 
@@ -483,8 +489,15 @@ Algorithm #2
 CRC-24                      Zero residue. The residue form and the compare form give the same
                             verdict on random PDUs and on every decided PDU of cis_bidir, bis
                             and errors.
-CIS payload numbering       Every row of both tables in section 7.2, and a floor of 0 below
-                            event FT - 1
+CIS payload numbering       Every row of both tables in section 7.2, the bound of each row,
+                            and a floor of 0 below event FT - 1. A number brought down to
+                            the bound is no copy of R. A sender in step is numbered right
+                            from its first PDU at any event, and one behind at the join
+                            comes right at its first PDU at the bound.
+Flag at the start           The PDU that makes the flow state valid sets the flag from the
+                            peer's PDU just before it, in both directions, and not from a
+                            peer PDU of the event before or one that a later claim of the
+                            pair has replaced, and enabling a stream forgets it.
 Reference payload           R follows three payloads that the peer takes and the follower
                             misses. In the acks scenario every payload after a missed or
                             refused one is received, and a model whose R stays at the last
@@ -593,7 +606,9 @@ drift      BIS followed for 300 events with a transmitter clock offset   125,198
 longft     CIS with a 4 s ISO interval, FT 9, NSE 4, encrypted.          85,003
            Capture time jumps one ISO interval per event, crosses
            2^32, and event numbers cross 2^32. A burst is received two
-           events after the rest of its frame.
+           events after the rest of its frame, another comes again in
+           the event after its frame has left, and the last frame
+           leaves at its flush with a burst lost.
 errors     Untracked addresses, wrong channel, timestamp between         47,293
            windows, timestamp one cycle before a window, a zero byte
            after the CRC, pool overflow by 35 claims, open pair, a PDU
@@ -693,7 +708,7 @@ regroup    Both directions of a CIS in streams 4 and 5, BN 1, NSE 4,     21,501
            2 and 3 take it with a previous index of 28. Both payloads
            of that event are captured first in subevent 2, on
            channel 2.
-acks       Both directions of a CIS in streams 0 and 1, BN 1, NSE 3,     53,500
+acks       Both directions of a CIS in streams 0 and 1, BN 1, NSE 3,     53,496
            FT 5 and 3, encrypted. Every payload is acknowledged at its
            first transmission. The central payload of event 3 and the
            peripheral payload of event 7 are missed while the PDUs
@@ -723,7 +738,7 @@ lockstep   Twelve BISes with BN 1 on one schedule, NSE 2, sub_interval   38,025
            even or the odd streams send a PDU in subevent 1 at the
            window's start, with beats 0 two cycles apart from two
            cycles after it, and every PDU must be filed.
-refusals   Both directions of a CIS in streams 2 and 3, BN 1, NSE 3,     48,702
+refusals   Both directions of a CIS in streams 2 and 3, BN 1, NSE 3,     48,704
            FT 4 and 3, encrypted. Every payload is acknowledged at its
            first transmission. A read-out stall fills the frame queue
            and makes both streams hold a frame, so that both PDUs of
@@ -737,10 +752,10 @@ catchup    Twelve BISes with BN 1 and NSE 1. Stream 4 follows a          14,491
            stream 3 none. The next PDU of stream 4 falls in the first
            window that the walk rate of section 5.2 must have reached,
            and every PDU must be filed.
-misses     Three CIS in streams 0 to 5, FT 3, 4 and 5, BN 1, NSE 3,      101,698
+misses     Three CIS in streams 0 to 5, FT 3, 4 and 5, BN 1, NSE 3,      101,705
            sub_interval 3,000, event_gap 6,000, encrypted. Every
-           payload is acknowledged at its first transmission, so from
-           event 2 on payload n is sent in subevent 0 of event n. The
+           payload is acknowledged at its first transmission, so
+           payload n is sent in subevent 0 of event n. The
            central PDUs of four, three and two events in a row from
            event 2 are missed while the peripheral PDUs that
            acknowledge them are captured, and every later payload must
@@ -753,11 +768,11 @@ parks      Three BISes in streams 0, 2 and 4, BN 1, IRC 1, NSE 2, PTO    96,493
            they open. Stream 2 is reloaded two events on while five
            copies are parked, so a frame whose own copy is lost after
            the reload is not sent.
-bnmisses   Three CIS in streams 0 to 5, BN 2 in both directions,         152,605
+bnmisses   Three CIS in streams 0 to 5, BN 2 in both directions,         152,597
            NSE 4, FT 3, sub_interval 2,500, event_gap 4,500, encrypted.
            Every payload is acknowledged at its first transmission, so
-           from event 2 on payloads 2n and 2n + 1 are sent in
-           subevents 0 and 1 of event n. Five central payloads in a
+           payloads 2n and 2n + 1 are sent in subevents 0 and 1 of
+           event n. Five central payloads in a
            row are missed, from subevent 0 of event 3, subevent 1 of
            event 3 and subevent 0 of event 4 in the three CIS, and the
            peripheral PDU of subevent 1 of event 8 in each, while the
@@ -765,11 +780,26 @@ bnmisses   Three CIS in streams 0 to 5, BN 2 in both directions,         152,605
            payload steps through the bursts of each frame and into
            the next on acknowledgements alone, and every later payload
            must be filed under its own number and decrypt.
+joins      Two CIS followed from a late event, both senders in step,     358,700
+           NSE 3, sub_interval 3,000, event_gap 6,000, ww 16,
+           max_latency 600, encrypted, every PDU captured for 30
+           events. Streams 0 and 1 have BN 2 and FT 2 from event 1183,
+           streams 2 and 3 BN 1 and FT 5 from event 1069. Every payload
+           must be filed under its own number and decrypt.
+ackfirst   Four CIS from event 0, BN 1, NSE 3, FT 3, 4, 5 and 4,         477,948
+           encrypted, 40 events. In the first three the central's
+           payload 0 is missed while the peripheral PDU that takes it
+           is captured, the central misses that answer and sends
+           payload 0 again in subevent 1, where it is captured and its
+           answer is not, and payload 1 is missed while its answer is
+           captured. The fourth does the same with the directions
+           exchanged. Payload 0 must be filed once, and payload 2 and
+           every later one under its own number.
 =========  ============================================================  ===========
 
 The drift run plays ``edges`` and ``enables`` after it, each after a fresh reset (``+then=edges +sweep=enables``). ``enables`` is played repeatedly, because the predictor visits stream (cycle mod ``N_STREAMS``) from the core reset on while an APB write lands in step with ``pclk``, so one pass meets the live enable at one phase of the visit only. Before each pass the testbench cuts two open PDUs with a core reset and checks the reset value of every register. It then moves the release and the traffic after it by whole ``clk`` cycles, until the STREAM_EN write has started at every phase of the visit. The run fails if that takes more than 2 x ``N_STREAMS`` passes. The rest of the two cut PDUs arrives back to back after each release, the later capture time first and the other 1,200 cycles behind it. NOW must then read the first capture time plus the cycles since, within 16 cycles, because only the first of the two beats 0 is ahead of ``now`` (Linnet-ISF interface, section 4.3).
 
-The backpressure runs play ``reloads`` and ``moves`` after a fresh reset (``+then=reloads`` after ``cis_bidir``, ``+then=moves`` after ``workload``). The cis_retx and longft runs play ``rooms`` and ``shifts`` after a fresh reset in the same way, and then ``parks`` and ``misses``, and the longft run ``bnmisses`` after ``misses`` (``+then=rooms,parks`` and ``+then=shifts,misses,bnmisses``). The cis_bidir run plays ``lengths``, ``acks`` and ``lockstep`` in the same way (``+then=lengths,acks,lockstep``), and the errors run plays ``refusals`` after ``flushes`` (``+then=flushes,refusals``). The backpressure run of ``cis_bidir`` plays ``regroup`` after ``reloads`` (``+then=reloads,regroup``). The reconfig run plays ``catchup`` after ``reload`` (``+then=reload,catchup``). A scenario played after a fresh reset drives ``m_axis_tready`` from its own stall records alone, without the random back-pressure of the run. The file order.txt of a scenario lists held frames whose order across streams the testbench checks, and the generator writes it for ``moves``.
+The backpressure runs play ``reloads`` and ``moves`` after a fresh reset (``+then=reloads`` after ``cis_bidir``, ``+then=moves`` after ``workload``). The cis_retx and longft runs play ``rooms`` and ``shifts`` after a fresh reset in the same way, and then ``parks`` and ``misses``, and the longft run ``bnmisses`` after ``misses`` (``+then=rooms,parks`` and ``+then=shifts,misses,bnmisses``). The cis_bidir run plays ``lengths``, ``acks`` and ``lockstep`` in the same way (``+then=lengths,acks,lockstep``), and the errors run plays ``refusals`` and ``ackfirst`` after ``flushes`` (``+then=flushes,refusals,ackfirst``). The backpressure run of ``cis_bidir`` plays ``regroup`` after ``reloads`` (``+then=reloads,regroup``). The reconfig run plays ``catchup`` and ``joins`` after ``reload`` (``+then=reload,catchup,joins``). A scenario played after a fresh reset drives ``m_axis_tready`` from its own stall records alone, without the random back-pressure of the run. The file order.txt of a scenario lists held frames whose order across streams the testbench checks, and the generator writes it for ``moves``.
 
 13.4 Timing rules of the vectors
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1167,7 +1197,8 @@ The follower has the following known limitations.
 * The two streams of a pair share CRC init, key index, IRC and PTO. BISes of one BIG whose CRC init or IV differ use separate pairs.
 * A read-out stall drops PDUs as slot overflows once a stream holds a closed frame or the 32 slots are taken (section 9.3). The frames that are sent are those of the same input without the stall in which the refused PDUs are refused at their claims, except where the stall delays the take of a parked copy past the flush of its frame (section 9.2). A refused CIS PDU still moves a valid flow state when its CRC passes (section 6.4), so only the refused payloads are lost.
 * A CIS PDU that finds no free framing context, or that is refused as a slot overflow before its stream has a valid flow state, is not checked for its CRC and counts as a missed payload in section 7.2. The first needs eight other pairs busy at once, so it cannot happen at 16 streams or fewer.
-* Two changes of a peer's NESN between two of its PDUs that the follower takes cannot be seen, and they leave the reference payload of section 7.2 one behind the peer. This happens when a payload is missed together with the peer's PDU that acknowledges it, and when two payloads reach their flush point at one event start. R is also left one behind when the PDU that makes its flow state valid carries a payload that the peer has already taken, because the peer's PDU that acknowledged it came before the flow state and set no flag. The next payload with the SN of R is then taken as its retransmission while R is not yet past its flush point, so the later payloads of that direction are numbered two too low and fail their MIC, until the stream is enabled again or its payloads fall back to their flush point.
+* Two changes of a peer's NESN between two of its PDUs that the follower takes cannot be seen, and they leave the reference payload of section 7.2 one behind the peer. This happens when a payload is missed together with the peer's PDU that acknowledges it, and when two payloads reach their flush point at one event start. R is also left one behind when the PDU that makes its flow state valid carries a payload that the peer already holds while the follower did not take the peer's PDU just before it in its event, or when that PDU is a central PDU in subevent 0, because no flag is then set (section 7.2). The next payload with the SN of R is then taken as its retransmission while R is not yet past its flush point, so the later payloads of that direction are numbered two too low and fail their MIC, until the stream is enabled again or its payloads fall back to their flush point.
+* A CIS sender that is still behind, sending a payload of an earlier event, at the first PDU of its stream that the follower takes is numbered too high by the payloads that it is behind, until it sends a PDU in step (section 7.2). Those payloads fail their MIC.
 * At most 16 pre-transmitted BIS copies are parked at a time (section 9.2). A copy refused for that reason is lost when no other copy of its payload, its own included, is captured.
 * The take of a parked copy is bounded by 33 cycles plus the operations that the lane serves meanwhile, and nothing holds back the operation that closes its frame (section 9.2). A stream that walks its windows behind the watermark can flush the frame 48 cycles after bringing it to B + 1, so a parked copy can be lost when the lane is busy, and so can one whose take a read-out stall delays. A parked copy of a stream that never opens keeps its slot and parking entry until the stream is reloaded.
 
