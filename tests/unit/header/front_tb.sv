@@ -1579,6 +1579,66 @@ module front_tb;
     end_test();
   endtask
 
+  // BN 1, FT 4, NSE 3, both senders three payloads behind at the join in
+  // event 1500. The follower takes the central payload 1497, numbered at the
+  // bound 1500, and misses 1498 to 1500, while the peripheral PDUs that take
+  // 1497 to 1499 set the flag and step R to 1502. In subevent 1 of event
+  // 1501 the central sends payload 1501 with the SN of R, and the third row
+  // clamps it to the bound 1501. The peripheral takes it with a bad CRC and
+  // answers with an unchanged NESN. The clamped PDU is no copy and cleared
+  // the flag, so that answer leaves R. A kept flag would step R to 1502, and
+  // the copy of payload 1501 in event 1502 would be numbered 1502.
+  task automatic test_cis_bound_retransmission();
+    logic [31:0] saved;
+    logic [31:0] start;
+    cis_step_t   steps [$];
+    bit          forget [7] = '{0, 0, 1, 1, 0, 0, 0};
+    int          filed;
+    begin_test("cis_bound_retransmission");
+    steps.push_back(cis_step(1'b0, 1500, 0, 1497, 1497, 1500));
+    steps.push_back(cis_step(1'b1, 1500, 0, 1497, 1498, 1500));
+    steps.push_back(cis_step(1'b1, 1500, 1, 1498, 1499, 1500));
+    steps.push_back(cis_step(1'b1, 1500, 2, 1499, 1500, 1500));
+    steps.push_back(cis_step(1'b0, 1501, 1, 1501, 1501, 1501));
+    steps.push_back(cis_step(1'b1, 1501, 1, 1500, 1501, 1501));
+    steps.push_back(cis_step(1'b0, 1502, 0, 1501, 1501, 1501, 1'b1));
+
+    saved = u_table.memory[0];
+    u_table.memory[0] = cis_word(1'b1, 1'b1, 4, 4, 1, 1);
+    reload_streams(4'b0011);
+    u_aligner.bursts.delete();
+    foreach (steps[i]) begin
+      start = 32'(1500000 + 4000 * i);
+      set_cis_event(start, 39'(steps[i].event_number), steps[i].subevent);
+      // The peripheral PDUs of event 1500 all take its bound, so the aligner
+      // model forgets every frame before the second and third. They then end
+      // and move R as PDUs of distinct frames would.
+      if (forget[i]) begin
+        u_aligner.bursts.delete();
+      end
+      send_one(make_pdu(9 + 2 * steps[i].subevent, AA_CIS,
+                        start + (steps[i].peripheral ? 32'd500 : 32'd5),
+                        cis_header(steps[i], 2'b00), 6, 8'hF0 + i, INIT_CIS));
+    end
+    u_table.memory[0] = saved;
+
+    // Claims in order, ends in order except for the duplicate copy
+    expect_equal("claims", claims.size(), steps.size());
+    filed = 0;
+    foreach (steps[i]) begin
+      expect_claim(i, int'(steps[i].peripheral), steps[i].number, 0);
+      if (!steps[i].duplicate && filed < eops.size()) begin
+        expect_equal($sformatf("end %0d stream", filed), eops[filed].stream, int'(steps[i].peripheral));
+        expect_equal($sformatf("end %0d counter", filed), eops[filed].counter, steps[i].number);
+        expect_equal($sformatf("end %0d crc", filed), eops[filed].crc_ok, 1);
+        filed++;
+      end
+    end
+    expect_equal("ends", eops.size(), 6);
+    expect_equal("stat duplicate", count_duplicate, 1);
+    end_test();
+  endtask
+
   // ===========================================================================
   // Sequence
   // ===========================================================================
@@ -1628,6 +1688,7 @@ module front_tb;
     test_cis_ack_peripheral();
     test_cis_ack_not_adjacent();
     test_cis_ack_subevent_zero();
+    test_cis_bound_retransmission();
 
     if (errors == 0) begin
       $display("UNIT PASS");
