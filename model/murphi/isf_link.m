@@ -74,12 +74,25 @@ var
   flow_acked: boolean;
   flow_truth: number_t;
 
-  -- R was written by a correctly numbered copy, and since then the
-  -- peripheral has taken at most one payload between two of its PDUs that
-  -- the follower took. seen_rx is the payload that the peripheral expected
-  -- at the last of them, or R at the write.
+  -- Since R was written the peripheral has taken at most one payload
+  -- between two of its PDUs that the follower took. seen_rx is the payload
+  -- that the peripheral expected at the last of them. The write of R counts
+  -- as one that expects R, or, when it makes the flow state valid, as the
+  -- peripheral's PDU just before it if the follower took that one.
   tracked   : boolean;
   seen_rx   : payload_t;
+
+  -- the follower took the peripheral's PDU of the subevent before
+  peer_before : boolean;
+
+  -- Header record of the pair's last PDU that reached its claim, with its
+  -- position and NESN only for a peripheral PDU that passed its CRC. A
+  -- peripheral PDU that the follower does not take leaves the record, as a
+  -- missed one does.
+  last_peer    : boolean;
+  last_event   : event_t;
+  last_subevent: subevent_t;
+  last_nesn    : boolean;
 
   -- payload of the last correctly numbered good copy that held a framing
   -- context, taken or refused
@@ -238,32 +251,53 @@ begin
   return (event + 1 - FT) * BN;
 end;
 
-function table_number(sn: boolean): number_t;
-var number: number_t;
+-- highest payload that the subevent can carry
+function upper_bound(): number_t;
 begin
-  if !flow_valid then
-    return lower_bound();
+  if subevent < BN - 1 then
+    return event * BN + subevent;
   end;
-  if sn != flow_sn then
+  return event * BN + BN - 1;
+end;
+
+-- A row clamped to the bound is no copy of R, even when the bound equals R
+procedure table_number(sn: boolean; var number: number_t; var copy: boolean);
+begin
+  copy := false;
+  if !flow_valid then
+    number := upper_bound();
+  elsif sn != flow_sn then
     number := flow_num + 1;
   elsif flow_num < lower_bound() then
     number := flow_num + 2;
   else
-    return flow_num;
+    number := flow_num;
+    copy   := flow_num <= upper_bound();
   end;
   if number < lower_bound() then
     number := lower_bound();
   end;
-  return number;
+  if number > upper_bound() then
+    number := upper_bound();
+  end;
+end;
+
+-- the peripheral's PDU just before the claim already held the payload
+function held_before(sn: boolean): boolean;
+begin
+  return !flow_valid & last_peer & last_event = event & subevent > 0
+         & last_subevent + 1 = subevent & last_nesn != sn;
 end;
 
 procedure capture(sn: boolean; truth: payload_t; crc_ok: boolean; inject: boolean; refused: boolean);
 var number: number_t;
+var copy: boolean;
+var held: boolean;
 var accepted: boolean;
 var checked: boolean;
 begin
   if NUMBERING = 2 then
-    number := table_number(sn);
+    table_number(sn, number, copy);
   elsif flow_valid & sn = flow_sn then
     number := flow_num;
   else
@@ -286,6 +320,10 @@ begin
       number := number + 1;
     end;
   end;
+  if NUMBERING != 2 then
+    copy := flow_valid & number = flow_num;
+  end;
+  held := held_before(sn);
 
   if crc_ok & !inject & number = truth & !refused then
     good_seen[truth] := true;
@@ -307,7 +345,21 @@ begin
     error "good copy misnumbered";
   end;
 
+  -- A good copy sent at the bound of its subevent keeps its own number as
+  -- the first capture, and, under the same conditions on the peripheral,
+  -- once R is at or above the payload of the copy that wrote it.
+  if NUMBERING = 2 & crc_ok & !inject & truth = upper_bound() & number != truth
+     & (!flow_valid
+        | flow_num >= flow_truth & (truth <= flow_truth + 1 | tracked & truth <= seen_rx)) then
+    error "good copy misnumbered at the bound";
+  end;
+
   if number < PAYLOADS then
+    last_peer := false;
+    undefine last_event;
+    undefine last_subevent;
+    undefine last_nesn;
+
     if refused then
       accepted := false;
     else
@@ -326,11 +378,15 @@ begin
       -- A copy of R keeps the acknowledged flag, and with it the payload
       -- that R carries and the tracking of the peripheral since R was
       -- written.
-      if !(flow_valid & number = flow_num) then
-        flow_acked := false;
+      if !copy then
+        if !flow_valid & peer_before then
+          seen_rx := rx_next;
+        else
+          seen_rx := truth;
+        end;
+        flow_acked := held;
         flow_truth := truth;
-        tracked    := number = truth;
-        seen_rx    := truth;
+        tracked    := true;
       end;
       flow_valid := true;
       flow_sn    := sn;
@@ -357,6 +413,11 @@ begin
   undefine flow_truth;
   tracked := false;
   seen_rx := 0;
+  peer_before := false;
+  last_peer := false;
+  undefine last_event;
+  undefine last_subevent;
+  undefine last_nesn;
   checked_valid := false;
   undefine checked_truth;
   undefine base;
@@ -409,6 +470,7 @@ begin
     end;
     send(to_flush, FLUSH, 0, true, event - FT);
   end;
+  peer_before := false;
   if event < EVENTS then
     opened := true;
     subevent := 0;
@@ -460,8 +522,15 @@ ruleset rx_ok : boolean; ack_ok : boolean; seen : capture_t; corrupt_sn : boolea
       if rx_ok & rx_next = tx_next then
         rx_next := rx_next + 1;
       end;
+      nesn := (rx_next % 2 = 1);
+      if peer_seen then
+        last_peer     := true;
+        last_event    := event;
+        last_subevent := subevent;
+        last_nesn     := nesn;
+      end;
+      peer_before := peer_seen;
       if peer_seen & flow_valid then
-        nesn := (rx_next % 2 = 1);
         if !flow_acked & nesn != flow_sn then
           flow_acked := true;
         elsif flow_acked & nesn = flow_sn then
@@ -477,6 +546,8 @@ ruleset rx_ok : boolean; ack_ok : boolean; seen : capture_t; corrupt_sn : boolea
       if ack_ok & rx_next > tx_next then
         tx_next := tx_next + 1;
       end;
+    else
+      peer_before := false;
     end;
 
     if subevent = NSE - 1 then
