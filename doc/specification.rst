@@ -1155,7 +1155,7 @@ The model leaves out the reload of an enabled stream (lane source 4), the frame 
 13.8 CIS direction model
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make model`` also checks a message-level Murphi model of one CIS direction at BN 2, FT 2 and NSE 3 over four events, with its slot claims, CCM jobs and flushes. The central sends each payload until the peripheral acknowledges it or it reaches its flush point, and the SN of payload p is p mod 2. In every subevent the follower may miss the central PDU, take it with a bad or good CRC, take a copy whose MIC fails or refuse the claim of a good copy as a slot overflow, and it may take the peripheral's PDU or check it at a refused claim. The follower numbers the central PDUs by the table of section 7.2, moves the flow state on the peripheral's NESN, and lets a refused copy write a valid flow state (section 6.4).
+``make model`` also checks a message-level Murphi model of the central direction of one CIS at BN 2, FT 2 and NSE 3 over four events, with its slot claims, CCM jobs and flushes. The central sends each payload from event 0 until the peripheral acknowledges it or it reaches its flush point, and the SN of payload p is p mod 2. A follower that joins later is the same follower missing the first events. In every subevent the follower may miss the central PDU, take it with a bad or good CRC, take a copy whose MIC fails or refuse the claim of a good copy as a slot overflow, and it may take the peripheral's PDU or check it at a refused claim. The follower numbers the central PDUs by the table of section 7.2, moves the flow state on the peripheral's NESN, sets the flag at the start from the pair's last claimed PDU, and lets a refused copy write a valid flow state (section 6.4). The peripheral direction, whose flag at the start comes from the central PDU of the same subevent, is not modelled.
 
 The properties in the following table are checked at every capture or in every state.
 
@@ -1166,19 +1166,28 @@ Numbering           Once a correctly numbered good copy has written R, a good co
                     or of the payload after R keeps its own number. So does a good copy
                     whose previous payload the follower has seen the peripheral take,
                     while the peripheral has taken at most one payload between any two
-                    of its PDUs that the follower took since R was written. So does a
-                    good copy of the payload after the last correctly numbered copy that
-                    was taken or checked at a refused claim.
+                    of its PDUs that the follower took since R was written. The write
+                    of R counts as such a PDU that expects R, and when the write makes
+                    the flow state valid, the peripheral's PDU just before it in its
+                    event counts instead, if the follower took it. So does a good copy
+                    of the payload after the last correctly numbered copy that was
+                    taken or checked at a refused claim.
+Copy at the bound   A good copy sent at the bound of its subevent keeps its own number
+                    when it finds no valid flow state. Under the condition on the
+                    peripheral's PDUs above, it also keeps it once R is at or above the
+                    payload of the copy that wrote it.
 Acknowledged flag   While the flag is set, the peripheral has taken R.
 ==================  ===================================================================
 
-The condition on the peripheral's PDUs is needed, because the follower cannot see every change of the peripheral's NESN. Without it the model reaches a misnumbered copy in three ways. The follower misses the peripheral's PDU that acknowledges a payload, the PDU that makes the flow state valid carries a payload that the peripheral has already taken, or two payloads reach their flush point at one event start.
+A first capture is numbered at the bound of its subevent. It is right when the central sends in step, and otherwise too high by the payloads that the central is behind, so the numbering property starts at the first correctly numbered copy, and the bound property shows that a central that was behind comes right at its first copy sent at the bound.
 
-The check covers 876,288 states in 18 s. Every check is seen to fail on a damaged copy of the model, as the following table shows.
+The condition on the peripheral's PDUs is needed, because the follower cannot see every change of the peripheral's NESN. Without it the model reaches a misnumbered copy whenever the peripheral's NESN changes twice between two of its PDUs that the follower takes, counting the write of R as above. The first change goes unseen in four ways. The follower misses the peripheral's PDU that acknowledges a payload, a payload reaches its flush point without the peripheral taking it, the PDU that makes the flow state valid carries a payload that the peripheral has already taken while the follower did not take the peripheral's PDU just before it in its event, or a retransmission of R brought down to the bound after a first capture numbered too high clears the flag of a payload that the peripheral holds. The second change is a payload that the peripheral takes or that reaches its flush point. With all four excused the model finds no error, and with any one of them not excused it finds one.
 
-=================  =======================================================  =================================
+The check covers 2,380,601 states in 68 s. Every check is seen to fail on a damaged copy of the model, as the following table shows.
+
+=================  =======================================================  ==================================
 Case               Damage                                                   Error reported
-=================  =======================================================  =================================
+=================  =======================================================  ==================================
 reference_fixed    The peripheral's NESN sets the flag but never moves R    Good copy misnumbered
 flag_ignored       A NESN equal to the SN of R moves R whatever the flag    Reference payload behind the peer
 flag_kept          A write of the flow state leaves the flag                Reference payload behind the peer
@@ -1186,7 +1195,19 @@ flag_cleared       A move of R clears the flag                              Good
 sn_kept            A move of R keeps the SN of R                            Reference payload behind the peer
 refused_unchecked  A claim refused as a slot overflow writes no flow state  Good copy misnumbered
 copy_clears_flag   A copy of R clears the flag                              Good copy misnumbered
-=================  =======================================================  =================================
+no_clamp           A number above the bound of its subevent is kept         Good copy misnumbered at the bound
+first_at_floor     The first number is the floor instead of the bound       Good copy misnumbered at the bound
+clamp_copy         A number brought down to the bound counts as a copy      Reference payload behind the peer
+                   when it equals R
+held_ignored       The write that makes the flow state valid always         Good copy misnumbered
+                   clears the flag
+held_any_subevent  The flag at that write comes from any earlier            Reference payload behind the peer
+                   peripheral PDU of the event
+held_any_event     The flag at that write comes from the peripheral PDU     Reference payload behind the peer
+                   of the subevent before, in any event
+=================  =======================================================  ==================================
+
+The model runs on two threads, so the first error that a damaged copy reaches can differ between runs. Where both numbering checks can stop it, the case expects the text that both messages begin with.
 
 14 Limitations
 --------------
@@ -1197,8 +1218,8 @@ The follower has the following known limitations.
 * The two streams of a pair share CRC init, key index, IRC and PTO. BISes of one BIG whose CRC init or IV differ use separate pairs.
 * A read-out stall drops PDUs as slot overflows once a stream holds a closed frame or the 32 slots are taken (section 9.3). The frames that are sent are those of the same input without the stall in which the refused PDUs are refused at their claims, except where the stall delays the take of a parked copy past the flush of its frame (section 9.2). A refused CIS PDU still moves a valid flow state when its CRC passes (section 6.4), so only the refused payloads are lost.
 * A CIS PDU that finds no free framing context, or that is refused as a slot overflow before its stream has a valid flow state, is not checked for its CRC and counts as a missed payload in section 7.2. The first needs eight other pairs busy at once, so it cannot happen at 16 streams or fewer.
-* Two changes of a peer's NESN between two of its PDUs that the follower takes cannot be seen, and they leave the reference payload of section 7.2 one behind the peer. This happens when a payload is missed together with the peer's PDU that acknowledges it, and when two payloads reach their flush point at one event start. R is also left one behind when the PDU that makes its flow state valid carries a payload that the peer already holds while the follower did not take the peer's PDU just before it in its event, or when that PDU is a central PDU in subevent 0, because no flag is then set (section 7.2). The next payload with the SN of R is then taken as its retransmission while R is not yet past its flush point, so the later payloads of that direction are numbered two too low and fail their MIC, until the stream is enabled again or its payloads fall back to their flush point.
-* A CIS sender that is still behind, sending a payload of an earlier event, at the first PDU of its stream that the follower takes is numbered too high by the payloads that it is behind, until it sends a PDU in step (section 7.2). Those payloads fail their MIC.
+* Two changes of a peer's NESN between two of its PDUs that the follower takes cannot be seen, and they leave the reference payload of section 7.2 one behind the peer. This happens when a payload is missed together with the peer's PDU that acknowledges it, and when a payload reaches its flush point without the peer taking it and the peer takes the next before the follower takes a PDU of the peer. R is also left one behind when the PDU that makes its flow state valid carries a payload that the peer already holds while the follower did not take the peer's PDU just before it in its event, or when that PDU is a central PDU in subevent 0, because no flag is then set (section 7.2). The next payload with the SN of R is then taken as its retransmission while R is not yet past its flush point, so the later payloads of that direction are numbered two too low and fail their MIC, until the stream is enabled again or its payloads fall back to their flush point.
+* A CIS sender that is still behind, sending a payload of an earlier event, at the first PDU of its stream that the follower takes is numbered too high by the payloads that it is behind, until it sends a PDU in step (section 7.2). Those payloads fail their MIC. The PDU that the bound brings down to its own number clears the acknowledged flag, as every write other than a copy of R does, so when the peer already holds that payload, R is left one behind as in the entry above.
 * At most 16 pre-transmitted BIS copies are parked at a time (section 9.2). A copy refused for that reason is lost when no other copy of its payload, its own included, is captured.
 * The take of a parked copy is bounded by 33 cycles plus the operations that the lane serves meanwhile, and nothing holds back the operation that closes its frame (section 9.2). A stream that walks its windows behind the watermark can flush the frame 48 cycles after bringing it to B + 1, so a parked copy can be lost when the lane is busy, and so can one whose take a read-out stall delays. A parked copy of a stream that never opens keeps its slot and parking entry until the stream is reloaded.
 
