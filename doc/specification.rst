@@ -768,7 +768,7 @@ parks      Three BISes in streams 0, 2 and 4, BN 1, IRC 1, NSE 2, PTO    96,493
            they open. Stream 2 is reloaded two events on while five
            copies are parked, so a frame whose own copy is lost after
            the reload is not sent.
-bnmisses   Three CIS in streams 0 to 5, BN 2 in both directions,         152,597
+bnmisses   Three CIS in streams 0 to 5, BN 2 in both directions,         152,603
            NSE 4, FT 3, sub_interval 2,500, event_gap 4,500, encrypted.
            Every payload is acknowledged at its first transmission, so
            payloads 2n and 2n + 1 are sent in subevents 0 and 1 of
@@ -779,7 +779,10 @@ bnmisses   Three CIS in streams 0 to 5, BN 2 in both directions,         152,597
            PDUs that acknowledge them are captured. The reference
            payload steps through the bursts of each frame and into
            the next on acknowledgements alone, and every later payload
-           must be filed under its own number and decrypt.
+           must be filed under its own number and decrypt. In the
+           third CIS the central misses the acknowledgement of the
+           last missed payload and sends it again in subevent 1, where
+           it is captured as a copy of R.
 joins      Two CIS followed from a late event, both senders in step,     358,700
            NSE 3, sub_interval 3,000, event_gap 6,000, ww 16,
            max_latency 600, encrypted, every PDU captured for 30
@@ -817,7 +820,7 @@ The generator keeps the following rules, so that freedom in the implementation's
 13.5 Surviving mutants
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The mutant check leaves seven mutants that no stimulus within this specification can show at the ports, given in the following table with the numbers of the check's default draw on the current RTL. Every bench run passes with each of them. The draw's mutant 1, a wrong stream's burst index in the step of the reference payload (isf_header.sv), survived the bench until the scenario ``bnmisses`` (section 13.3), which steps the reference payload of three BN 2 streams through five payloads in a row, and fails with it: a stream 4 that reads a burst index of 0 or 1 in place of its own sends frames that differ from the model's. The check sets mutant 7 aside by its own rule.
+The mutant check leaves seven mutants that no stimulus within this specification can show at the ports, given in the following table with the numbers of the check's default draw on the current RTL. Every bench run passes with each of them. The draw's mutant 1, a wrong stream's burst index in the step of the reference payload (isf_header.sv), is caught by the scenario ``bnmisses`` (section 13.3), which steps the reference payload of three BN 2 streams through five payloads in a row. With the bound of section 7.2 a wrong step no longer shows in the number of a new payload of a sender in step, which the bound brings back, so the third CIS of the scenario sends the payload that the step reached again as a copy of R, and stream 4 then sends a frame that differs from the model's. The check sets mutant 7 aside by its own rule.
 
 ===  =====================================================  ==============================================================
 No.  Mutation                                               Why no port activity within the specification shows it

@@ -1825,9 +1825,13 @@ def bnmisses():
     # from subevent 1 of event 3 to subevent 1 of event 5, and from subevent
     # 0 of event 4 to subevent 0 of event 6 are not captured, and in each
     # CIS the peripheral PDU of subevent 1 of event 8, while the PDUs of the
-    # other direction that acknowledge them are.
+    # other direction that acknowledge them are. In the third CIS the central
+    # misses the acknowledgement of the last of them, which steps the
+    # reference payload into a new frame, and sends it again in subevent 1,
+    # where it is captured as a copy of R.
     slots = [(j, k) for j in range(3, 8) for k in (0, 1)]
     plans = [{('c',) + slot for slot in slots[first:first + 5]} | {('p', 8, 1)} for first in (0, 1, 2)]
+    unseen = {('c', 6, 0)}
     for p, (aa, crc_init) in enumerate(((0x2C57_0E9B, 0x3A61D5), (0x2D93_B46E, 0x5C0E27),
                                         (0x2E1A_6CD3, 0x47B3E9))):
         start = anchor + 1200 * p
@@ -1837,7 +1841,8 @@ def bnmisses():
                      ww=16, max_latency=600, ft=3, encrypted=True, direction=0)
         b.pair(p, crc_init=crc_init, key_index=3)
         run_cis(b, Schedule(b, c), Schedule(b, q), 11,
-                lambda d, j, k, plan=plans[p]: ('miss' if (d, j, k) in plan else 'ok', True))
+                lambda d, j, k, plan=plans[p], p=p: ('miss' if (d, j, k) in plan else 'ok',
+                                                     'unseen' if p == 2 and (d, j, k) in unseen else True))
     b.enable(0x3F)
     b.drain = 24000
     return b
