@@ -21,7 +21,12 @@ export ROUTE_ALLOW_CONGESTION      := 1
 # went from -1.077 to -0.593 ns, the route stage left 87 antenna nets
 # instead of r34's 1,238, the ECO rounds changed 521 and 280 instances
 # instead of 8,659 and 594, and sign-off found no slew or capacitance miss.
-export ROUTE_REPAIR_OVERFLOW       := 20
+# In run r59 one hot spot of 36 routing cells at the north edge, by the APB
+# pins and u_pay0's port, left 38 tracks, which skipped the repairs and sent
+# -1.012 ns to the detailed route. Such a spot leaves the rest of the
+# block's parasitics as they will be routed, so the limit stands well above
+# it and far below the street-wide overflow of r22.
+export ROUTE_REPAIR_OVERFLOW       := 100
 # Horizontal layers that get no global-route capacity in the routing-cell row
 # that holds each macro's read-port pins, so that no net runs along that row
 # and takes the track that the router adds for a pin's own net
