@@ -820,7 +820,7 @@ The generator keeps the following rules, so that freedom in the implementation's
 13.5 Surviving mutants
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The mutant check leaves seven mutants that no stimulus within this specification can show at the ports, given in the following table with the numbers of the check's default draw on the current RTL. Every bench run passes with each of them. The draw's mutant 1, a wrong stream's burst index in the step of the reference payload (isf_header.sv), is caught by the scenario ``bnmisses`` (section 13.3), which steps the reference payload of three BN 2 streams through five payloads in a row. With the bound of section 7.2 a wrong step no longer shows in the number of a new payload of a sender in step, which the bound brings back, so the third CIS of the scenario sends the payload that the step reached again as a copy of R, and stream 4 then sends a frame that differs from the model's. The check sets mutant 7 aside by its own rule.
+The mutant check leaves eight mutants that no stimulus can show at the ports, seven of them within this specification and mutant 19 under any input, given in the following table with the numbers of the check's default draw on the current RTL. Five of them are in the draw over all modules, one more than its bar of 26 of 30 allows, so that bar is not met on this RTL (signoff/pending). Every bench run passes with each of them. The draw's mutant 1, a wrong stream's burst index in the step of the reference payload (isf_header.sv), is caught by the scenario ``bnmisses`` (section 13.3), which steps the reference payload of three BN 2 streams through five payloads in a row. With the bound of section 7.2 a wrong step no longer shows in the number of a new payload of a sender in step, which the bound brings back, so the third CIS of the scenario sends the payload that the step reached again as a copy of R, and stream 4 then sends a frame that differs from the model's. The check sets mutant 7 aside by its own rule.
 
 ===  =====================================================  ==============================================================
 No.  Mutation                                               Why no port activity within the specification shows it
@@ -865,6 +865,15 @@ No.  Mutation                                               Why no port activity
                                                             and its four-bank read overwrites any earlier extra read. The
                                                             read-out takes its data once, three cycles after its request
                                                             is accepted.
+19   A stream's enable sets its acknowledged flag in        The flag is read only by a move of a valid flow state
+     place of clearing it (isf_header.sv)                   (``peer_step`` needs ``peer_move``, which needs
+                                                            ``flow_valid``), and the enable clears ``flow_valid`` in the
+                                                            same cycle. The only write that makes the flow state valid
+                                                            again is a write of its own stream, and that write is no
+                                                            copy of R (``keep_flag`` needs ``flow_valid``), so it sets
+                                                            the flag from ``end_held`` whatever the enable left. The
+                                                            mutant is equivalent, and the check's proof, limited to
+                                                            20 s of CPU time, does not decide it.
 95   ``write_valid`` is inverted in the write-stage term    ``write_close_hit`` is set only in the cycle after an
      of ``pick_discard``, so a slot event decided in the    operation, while ``write_valid`` is high, so the inverted term
      cycle after the close of its frame is not treated as   is always 0. It matters only for a MIC result that the lane
