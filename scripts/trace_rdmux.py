@@ -45,6 +45,21 @@ REVIEWED = {
          ("flow/synth.tcl", "chformal -remove")]),
 }
 
+# The header's last-PDU records are read at c4 through the pipeline's pair,
+# which holds any value before the first PDU, since the stage registers have
+# no reset
+LAST_PDU_REVIEW = (
+    "s4_pair has no reset, so 6 and 7 reach the read before the first PDU. Each stage loads the "
+    "pair only under its valid flag, from pair_index, which stays below PAIRS, and the read "
+    "value enters s5 only under s4_valid, so a value read at 6 or 7 is never loaded.",
+    [("rtl/isf_header.sv", "s2_pair         <= pair_index;"),
+     ("rtl/isf_header.sv", "s3_pair         <= s2_pair;"),
+     ("rtl/isf_header.sv", "s4_pair        <= s3_pair;"),
+     ("rtl/isf_header.sv", "s5_last_before         <= last_before;"),
+     ("rtl/isf_header.sv", "s5_last_nesn           <= last_nesn[s4_pair];")])
+for name in ("last_event", "last_high", "last_nesn", "last_se"):
+    REVIEWED[(f"u_header.{name}", "u_header.s4_pair")] = LAST_PDU_REVIEW
+
 # RTL lines behind index bounds that the SAT queries prove
 GUARDS = {
     "u_header.pair_index": [("rtl/isf_header.sv", "for (int p = PAIRS - 1; p >= 0; p--) begin")],
