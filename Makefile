@@ -39,7 +39,7 @@ KIT_OUTPUTS := $(KIT_DIR)/views.tcl $(KIT_DIR)/abutment.txt $(KIT_DIR)/cells.tcl
 FLOW_COMMON := flow/load.tcl $(SDC) $(KIT_DIR)/kit.done
 
 .PHONY: all kit synth floorplan pdn global scan place cts route_global route eco antenna finish gds views layout-picture signoff report congestion scan-shift scan-shift-case check-reset-x ci ci-signoff ci-flow early \
-        check-floorplan check-floorplan-cases check-macro-slew check-rdmux check-stall check-stamps check-block-names check-def-splice model-test units model picture clean rc-fit rc-check slack-shift FORCE
+        check-floorplan check-floorplan-cases check-macro-slew check-antenna-gds check-antenna-cases check-rdmux check-stall check-stamps check-block-names check-def-splice model-test units model picture clean rc-fit rc-check slack-shift FORCE
 
 all: place report
 
@@ -238,6 +238,32 @@ check-macro-slew: $(foreach corner,$(CORNERS),$(BUILD)/final_$(corner).spef)
 	grep -h '^macro_pin_slew:' $(LOGS)/macro_pin_slew_case.log; \
 	exit $$status
 
+# Antenna ratios of every gate on the GDS, one metal step at a time, with the
+# metal and gates inside the SRAM macros and cells, which check_antennas does
+# not see; then the small cases, each of which must give its expected result
+ANTENNA_GDS ?= $(BUILD)/final.gds
+ANTENNA_DEF ?= $(BUILD)/final.def
+ANTENNA_REPORT ?= $(REPORTS)/gds_antenna.txt
+ANTENNA_LEFS = $(KIT_DIR)/sky130_fd_sc_hd.lef $(KIT_DIR)/sky130_ef_sc_hd.lef $(foreach macro,$(KIT_MACROS),$(KIT_DIR)/sram/$(macro).lef)
+check-antenna-gds: $(ANTENNA_GDS) check-antenna-cases
+	@mkdir -p $(dir $(ANTENNA_REPORT))
+	$(PYTHON_EXE) scripts/gds_antenna.py --gds $(ANTENNA_GDS) --tech $(KIT_DIR)/tech.lef --def $(ANTENNA_DEF) \
+	  --lef $(ANTENNA_LEFS) --macros $(KIT_MACROS) --threads $(THREADS) --report $(ANTENNA_REPORT)
+
+ANTENNA_CASES := $(BUILD)/antenna_cases
+check-antenna-cases: $(KIT_DIR)/kit.done
+	@mkdir -p $(ANTENNA_CASES)
+	$(PYTHON_EXE) tests/cases/antenna/make_cases.py $(ANTENNA_CASES)
+	@while read -r name expected layer; do \
+	  case "$$name" in ''|'#'*) continue;; esac; \
+	  $(PYTHON_EXE) scripts/gds_antenna.py --gds $(ANTENNA_CASES)/$$name.gds --tech $(KIT_DIR)/tech.lef \
+	    --report $(ANTENNA_CASES)/$$name.txt --threads 1 > $(ANTENNA_CASES)/$$name.log 2>&1; status=$$?; \
+	  [ $$status -eq $$expected ] || { echo "check-antenna-cases: $$name gave exit $$status, expected $$expected"; cat $(ANTENNA_CASES)/$$name.log; exit 1; }; \
+	  if [ -n "$$layer" ] && ! grep -q "^$$layer " $(ANTENNA_CASES)/$$name.txt; then \
+	    echo "check-antenna-cases: $$name has no ratio over the limit on $$layer"; exit 1; fi; \
+	  echo "check-antenna-cases: $$name exit $$status as expected $$layer"; \
+	done < tests/cases/antenna/expected.txt
+
 # Layout picture for the README
 layout-picture: $(BUILD)/final.gds
 	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/final.gds $(BUILD)/layout.png
@@ -258,6 +284,7 @@ signoff: $(BUILD)/final.gds
 	$(MAKE) check-floorplan CHECK_DB=$(BUILD)/final.odb || status=1; \
 	$(MAKE) check-stall || status=1; \
 	$(MAKE) check-macro-slew || status=1; \
+	$(MAKE) check-antenna-gds || status=1; \
 	exit $$status
 
 report: $(BUILD)/place.odb
@@ -493,6 +520,7 @@ ci: ci-signoff model-test units
 	$(MAKE) check-stamps
 	$(MAKE) check-block-names
 	$(MAKE) check-def-splice
+	$(MAKE) check-antenna-cases
 	$(MAKE) ci-flow
 	$(MAKE) check-floorplan CHECK_DB=$(BUILD)/scan.odb
 	$(MAKE) check-floorplan-cases CHECK_DB=$(BUILD)/scan.odb

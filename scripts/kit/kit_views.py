@@ -57,6 +57,29 @@ def macro_lef(source, target):
     return pins
 
 
+def cell_lef(source, target):
+    # The diode cells' LEF gives their diode pin a gate area equal to its
+    # diffusion, but the layout has no poly there. check_antennas counts it
+    # as gate oxide, so each diode added to a net divides the net's ratio
+    # instead of only raising its limit. The copy keeps the diffusion area.
+    text = open(source).read()
+    cleared = []
+
+    def clear(match):
+        body = match.group(0)
+        if re.search(r"^\s*CLASS\s+CORE\s+ANTENNACELL\s*;", body, flags=re.M) is None:
+            return body
+        body, count = re.subn(r"^\s*ANTENNAGATEAREA\s+[\d.]+\s*;[^\n]*\n", "", body, flags=re.M)
+        if count:
+            cleared.append(match.group(1))
+        return body
+
+    text = re.sub(r"^MACRO\s+(\S+)\s*\n.*?^END\s+\1\s*$", clear, text, flags=re.S | re.M)
+    with open(target, "w") as out:
+        out.write(text)
+    return cleared
+
+
 def close_interior(source, text):
     # The OpenRAM views obstruct met1 and met2 but leave most of met3 and met4
     # open over the macro. Global routing laid guides there, and the detailed
@@ -141,8 +164,17 @@ def main():
     # Technology and cells
     tech_lef = copy(os.path.join(cells, "techlef", f"{CELL_LIBRARY}__nom.tlef"),
                     os.path.join(args.out, "tech.lef"))
-    cell_lefs = [copy(os.path.join(cells, "lef", f"{name}.lef"), os.path.join(args.out, f"{name}.lef"))
-                 for name in (CELL_LIBRARY, "sky130_ef_sc_hd")]
+    cell_lefs = []
+    diodes = []
+    for name in (CELL_LIBRARY, "sky130_ef_sc_hd"):
+        source = os.path.join(cells, "lef", f"{name}.lef")
+        if not os.path.isfile(source):
+            fail(f"missing kit file {source}")
+        cell_lefs.append(os.path.join(args.out, f"{name}.lef"))
+        diodes += cell_lef(source, cell_lefs[-1])
+    if not diodes:
+        fail("no diode cell with a gate area in the cell LEFs")
+    print(f"kit_views: gate area cleared on the diode pin of {' '.join(diodes)}")
     cell_gds = copy(os.path.join(cells, "gds", f"{CELL_LIBRARY}.gds"), os.path.join(args.out, f"{CELL_LIBRARY}.gds"))
     cell_libs = {}
     for corner in CORNERS:
