@@ -135,8 +135,10 @@ Settings                                       Value                            
 Script         Output         Contents
 =============  =============  ==========================================================================================
 kit_views.py   views.tcl      Copies of sky130_fd_sc_hd (nominal technology LEF, LEF, GDS, ss, tt and ff Liberty) and of
-                              the SRAM macros that design.json lists. Each SRAM input pin gets an antenna gate area of
-                              0.06 um2 (one flop input), because the OpenRAM LEFs state none. The typical SRAM Liberty
+                              the SRAM macros that design.json lists. The diode pin of diode_2 loses its antenna gate
+                              area, because its layout has no poly and check_antennas would count each diode as gate
+                              oxide. Each SRAM input pin gets an antenna gate area of 0.06 um2, because the OpenRAM
+                              LEFs state none. The typical SRAM Liberty
                               view stands in for each corner under its own library name, and its 0.04 ns limit on the
                               address and mask pins is raised to the view's default of 0.5 ns (Linnet-ISF design
                               review, F1).

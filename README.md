@@ -62,14 +62,15 @@ The test command is `make ci`, which CI runs through `.ci/run`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | `signoff run` of lock, design, bench, mutants and coverage; the model's self-test; the unit testbenches; the flow through scan stitching with its checks; the floorplan check and its damaged cases; the trace of the undriven read-multiplexer bits (`make check-rdmux`) and its damaged logs; the stamp check (`make check-stamps`) and its damaged cases; the block-name check (`make check-block-names`) and its damaged cases; the DEF splice of the antenna rounds on a small case and its damaged copies (`make check-def-splice`); `signoff run --early` on the stitched database |
+| `make ci` | `signoff run` of lock, design, bench, mutants and coverage; the model's self-test; the unit testbenches; the flow through scan stitching with its checks; the floorplan check and its damaged cases; the trace of the undriven read-multiplexer bits (`make check-rdmux`) and its damaged logs; the stamp check (`make check-stamps`) and its damaged cases; the block-name check (`make check-block-names`) and its damaged cases; the DEF splice of the antenna rounds on a small case and its damaged copies (`make check-def-splice`); the GDS antenna check on three small cases, two of which must fail (`make check-antenna-cases`); `signoff run --early` on the stitched database |
 | `make cts`, `make route_global`, `make route`, `make eco`, `make antenna`, `make gds` | Kit set-up, synthesis, floorplan, power grid, global placement, scan stitching, placement with repair, the clock tree, global routing (with no met1 or met3 capacity in the row of each macro's read-port pins, and its repairs while at most `ROUTE_REPAIR_OVERFLOW` tracks overflow), detailed routing, the ECO stage (rounds of extraction, antenna diodes and repair on the routed wires, each followed by a detailed route of the whole block on the kept guides), the antenna rounds (diodes on the nets still over the ratio, whose nets alone are routed again while every other wire is held), and fill with the final views and GDS, in build/linnet_isf |
 | `make views` | The hand-off views of the final database in build/linnet_isf: SPEF and a func-mode Liberty model for each corner, each in a session of its own, and the abstract LEF, beside the finish stage's netlist, GDS and func-mode SDC; the constraints of every mode are constraints/linnet_isf.sdc. Figures that rest on the typical-only SRAM views are estimates. Built on r54's final database from a clean checkout, not committed |
 | `make check-stamps` | The stage stamps on dummy inputs: a setting reruns only the stages that read it, and damaged stamp rules fail |
 | `make check-block-names` | The kit set-up and every stage script's files and settings resolved for a second block (tests/cases/block/second_block) on a scratch copy of the flow, with no Linnet-ISF name in them or in the shared scripts' code; copies with one Linnet-ISF name put back (an SDC path, the kit's macro list, the scan chain plan) must fail |
 | `make congestion` | Global-route overflow by street, by band of the middle street and by root signal, with its map; the router's report must add up to the overflow that the stage's log states, and a missing report stands for none only where the log states none (a copy of the log that states one track more must fail) |
-| `make signoff` | The flow to GDS, the whole `signoff run`, the scan shift simulation, the four-state reset check, the floorplan check, the read-out stall cases and the SRAM pin slew check, which run whatever the command's verdict (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
+| `make signoff` | The flow to GDS, the whole `signoff run`, the scan shift simulation, the four-state reset check, the floorplan check, the read-out stall cases, the SRAM pin slew check and the GDS antenna check, which run whatever the command's verdict (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
 | `make check-macro-slew` | The slew at the 168 address and mask pins of the SRAM macros (`addr0`, `addr1`, `wmask0`), whose 0.04 ns limit of the views sign-off waives, held to 0.5 ns at every corner and mode on the extracted final layout; the views' 0.04 ns limit must fail |
+| `make check-antenna-gds` | The antenna ratio of every gate on the final GDS against the technology LEF's limits, one metal at a time, so that a diode or driver counts only once a metal at or below the step joins it, with the metal and gates inside the cells and SRAM macros that check_antennas does not see; ratios on nets wholly inside an SRAM macro are listed apart as the kit's |
 | `make rc-fit`, `make rc-check`, `make slack-shift` | Per-layer RC fitted to extraction of the routed block, its correlation check on every net over 50 um of the final route (detours and nets over a macro also shown apart) with a scaled-SPEF case that must fail, and each stage's slack against the finished database (the clock-tree and route stages also against the extracted route.odb) with a stage dump that must fail |
 | `make scan-shift`, `make scan-shift-case` | Shifts a pattern through every chain of the stitched netlist, and shows a netlist with two swapped scan inputs failing it |
 | `make check-reset-x` | Four-state netlist simulation in which no control output may be unknown after reset, and a damaged netlist that must fail it |
@@ -88,7 +89,7 @@ The project needs the installed `signoff` command (the sign-off), Yosys with `re
 | rtl/ | SystemVerilog, one module per file |
 | tb/ | Top-level testbench |
 | model/ | Python reference model, vector generator and Murphi models |
-| tests/ | Unit testbenches, generated vectors, floorplan, read-multiplexer, stall and block-name cases |
+| tests/ | Unit testbenches, generated vectors, floorplan, read-multiplexer, stall, block-name and antenna cases |
 | constraints/ | SDC for the func, shift and flow modes |
 | flow/, scripts/ | Flow stages, the technology set-up (flow/tech), block settings (flow/settings), the block's floorplan, blockages, clock trunks and don't-use cells (flow/block), kit set-up and checks |
 | signoff/ | Sign-off configuration and the locked limits |
