@@ -39,7 +39,7 @@ KIT_OUTPUTS := $(KIT_DIR)/views.tcl $(KIT_DIR)/abutment.txt $(KIT_DIR)/cells.tcl
 FLOW_COMMON := flow/load.tcl $(SDC) $(KIT_DIR)/kit.done
 
 .PHONY: all kit synth floorplan pdn global scan place cts route_global route eco antenna finish gds views layout-picture signoff report congestion scan-shift scan-shift-case check-reset-x ci ci-signoff ci-flow early \
-        check-floorplan check-floorplan-cases check-macro-slew check-antenna-gds check-antenna-cases check-rdmux check-stall check-stamps check-block-names check-def-splice model-test units model picture clean rc-fit rc-check slack-shift FORCE
+        check-floorplan check-floorplan-cases check-macro-slew check-antenna-gds check-antenna-cases check-kit-antenna check-rdmux check-stall check-stamps check-block-names check-def-splice model-test units model picture clean rc-fit rc-check slack-shift FORCE
 
 all: place report
 
@@ -249,6 +249,19 @@ check-antenna-gds: $(ANTENNA_GDS) check-antenna-cases
 	@mkdir -p $(dir $(ANTENNA_REPORT))
 	$(PYTHON_EXE) scripts/gds_antenna.py --gds $(ANTENNA_GDS) --tech $(KIT_DIR)/tech.lef --def $(ANTENNA_DEF) \
 	  --lef $(ANTENNA_LEFS) --macros $(KIT_MACROS) --threads $(THREADS) --report $(ANTENNA_REPORT)
+
+# Gate areas that check_antennas reads from the kit copy's LEFs, against the
+# poly over diffusion of each input pin's net in the layout; the kit's own
+# cell LEF, whose diode pin states a gate, must fail
+KIT_GDS = $(KIT_DIR)/sky130_fd_sc_hd.gds $(foreach macro,$(KIT_MACROS),$(KIT_DIR)/sram/$(macro).gds)
+check-kit-antenna: $(KIT_DIR)/kit.done
+	$(PYTHON_EXE) scripts/kit/antenna_gates.py --lef $(ANTENNA_LEFS) --gds $(KIT_GDS)
+	@if $(PYTHON_EXE) scripts/kit/antenna_gates.py --lef $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
+	    --gds $(KIT_DIR)/sky130_fd_sc_hd.gds > $(KIT_DIR)/antenna_gates_case.txt 2>&1; then \
+	  echo "check-kit-antenna: passed the kit's own cell LEF"; exit 1; \
+	fi; \
+	grep -q "over the layout's$$" $(KIT_DIR)/antenna_gates_case.txt || { cat $(KIT_DIR)/antenna_gates_case.txt; exit 1; }; \
+	grep "^antenna_gates" $(KIT_DIR)/antenna_gates_case.txt
 
 ANTENNA_CASES := $(BUILD)/antenna_cases
 check-antenna-cases: $(KIT_DIR)/kit.done
@@ -521,6 +534,7 @@ ci: ci-signoff model-test units
 	$(MAKE) check-block-names
 	$(MAKE) check-def-splice
 	$(MAKE) check-antenna-cases
+	$(MAKE) check-kit-antenna
 	$(MAKE) ci-flow
 	$(MAKE) check-floorplan CHECK_DB=$(BUILD)/scan.odb
 	$(MAKE) check-floorplan-cases CHECK_DB=$(BUILD)/scan.odb
