@@ -257,18 +257,18 @@ def main():
         l2n.extract_netlist()
 
         thickness = rules[metal]["thickness"]
-        side_limit = pwl_expression(rules[metal]["ANTENNADIFFSIDEAREARATIO"], "d")
+        side_limit = pwl_expression(rules[metal]["ANTENNADIFFSIDEAREARATIO"], "diffusion")
         secondary = {"m": regions[metal], "d": source_drain}
-        expression = (f"var d = area(d); var g = area; var s = perimeter(m) * {thickness!r}; "
+        expression = (f"var diffusion = area(d); var g = area; var s = perimeter(m) * {thickness!r}; "
                       f"var side = s / g; var side_limit = {side_limit}; ")
         if cut:
             secondary["c"] = regions[cut]
-            cut_limit = pwl_expression(rules[cut]["ANTENNADIFFAREARATIO"], "d")
+            cut_limit = pwl_expression(rules[cut]["ANTENNADIFFAREARATIO"], "diffusion")
             expression += f"var cut = area(c) / g; var cut_limit = {cut_limit}; "
         else:
             expression += "var cut = 0; var cut_limit = 1; "
         expression += ("skip(side <= side_limit && cut <= cut_limit); "
-                       "put('gate', g); put('diff', d); put('side', s); put('side_limit', side_limit); "
+                       "put('gate', g); put('diff', diffusion); put('side', s); put('side_limit', side_limit); "
                        "put('cut', cut); put('cut_limit', cut_limit); put('net', net.expanded_name)")
         found = l2n.evaluate_nets(gate, secondary, expression)
 
