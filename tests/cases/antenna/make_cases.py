@@ -11,6 +11,8 @@
 #   diode_below_met3     diode joined by li1: passes
 #   diode_above_met3     the same diode joined only by a met4 bridge: fails
 #                        on met3, since the diode is not on the net then
+#   three_diode_nets     three copies of diode_below_met3 side by side: passes,
+#                        so each net is measured with its own diode
 
 import os
 import sys
@@ -41,12 +43,20 @@ def up_to_met3(cell, layout, x, y):
     box(cell, layout, "via2", x - 0.1, y - 0.1, x + 0.1, y + 0.1)
 
 
-def write_case(path, diode):
+def write_case(path, diode, copies=1):
     layout = db.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("TOP")
+    for copy in range(copies):
+        # A cell of its own for each copy, so that each net is measured apart
+        net = layout.create_cell(f"NET_{copy}")
+        draw_net(layout, net, diode, copy)
+        top.insert(db.DCellInstArray(net.cell_index(), db.DTrans(db.DVector(0.0, 20.0 * copy))))
+    layout.write(path)
 
-    gate_cell = layout.create_cell("GATE_CELL")
+
+def draw_net(layout, top, diode, copy):
+    gate_cell = layout.create_cell(f"GATE_CELL_{copy}")
     box(gate_cell, layout, "diff", 0.0, 0.0, 1.0, 0.6)
     box(gate_cell, layout, "poly", 0.425, -0.2, 0.575, 1.3)
     box(gate_cell, layout, "poly", 0.3, 0.8, 0.7, 1.3)
@@ -58,7 +68,7 @@ def write_case(path, diode):
     box(top, layout, "met3", 0.25, 0.8, 150.25, 1.3)
 
     if diode:
-        diode_cell = layout.create_cell("DIODE_CELL")
+        diode_cell = layout.create_cell(f"DIODE_CELL_{copy}")
         box(diode_cell, layout, "diff", 0.0, 0.0, 2.0, 2.0)
         box(diode_cell, layout, "licon", 0.915, 0.915, 1.085, 1.085)
         pin_stack(diode_cell, layout, 1.0, 1.0)
@@ -73,7 +83,6 @@ def write_case(path, diode):
                 box(top, layout, "via3", x - 0.1, y - 0.1, x + 0.1, y + 0.1)
             box(top, layout, "met4", 3.7, 5.7, 149.8, 6.3)
             box(top, layout, "met4", 149.2, 0.75, 149.8, 6.3)
-    layout.write(path)
 
 
 def main():
@@ -84,6 +93,7 @@ def main():
     write_case(os.path.join(folder, "long_met3.gds"), None)
     write_case(os.path.join(folder, "diode_below_met3.gds"), "below")
     write_case(os.path.join(folder, "diode_above_met3.gds"), "above")
+    write_case(os.path.join(folder, "three_diode_nets.gds"), "below", copies=3)
 
 
 if __name__ == "__main__":
