@@ -248,7 +248,7 @@ ANTENNA_LEFS = $(KIT_DIR)/sky130_fd_sc_hd.lef $(KIT_DIR)/sky130_ef_sc_hd.lef $(f
 check-antenna-gds: $(ANTENNA_GDS) check-antenna-cases
 	@mkdir -p $(dir $(ANTENNA_REPORT))
 	$(PYTHON_EXE) scripts/gds_antenna.py --gds $(ANTENNA_GDS) --tech $(KIT_DIR)/tech.lef --def $(ANTENNA_DEF) \
-	  --lef $(ANTENNA_LEFS) --macros $(KIT_MACROS) --threads $(THREADS) --report $(ANTENNA_REPORT)
+	  --lef $(ANTENNA_LEFS) --threads $(THREADS) --report $(ANTENNA_REPORT)
 
 # Gate areas that check_antennas reads from the kit copy's LEFs, against the
 # poly over diffusion of each input pin's net in the layout; the kit's own

@@ -159,8 +159,7 @@ class Locator:
     def find(self, x, y):
         found = [entry for entry in self.grid[(int(x // self.bucket), int(y // self.bucket))]
                  if entry[2] <= x <= entry[4] and entry[3] <= y <= entry[5]]
-        # A macro's outline covers the cells' pins at its edge only in error,
-        # so the smallest outline wins
+        # Where outlines overlap, the smallest names the gate
         found.sort(key=lambda e: (e[4] - e[2]) * (e[5] - e[3]))
         return found[0] if found else None
 
@@ -172,7 +171,6 @@ def main():
     parser.add_argument("--top", help="top cell (default: the only top cell)")
     parser.add_argument("--def", dest="def_file", help="DEF of the block, to name the cell at each gate")
     parser.add_argument("--lef", nargs="*", default=[], help="cell and macro LEFs for the DEF's outlines")
-    parser.add_argument("--macros", nargs="*", default=[], help="masters whose inner nets are the kit's")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -198,13 +196,8 @@ def main():
         fail(f"{len(tops)} top cells in {args.gds}; name one with --top")
 
     locator = None
-    macro_boxes = []
     if args.def_file:
-        instances = def_components(args.def_file, args.lef)
-        locator = Locator(instances)
-        macro_boxes = [entry for entry in instances if entry[1] in args.macros]
-        if args.macros and not macro_boxes:
-            fail(f"none of {' '.join(args.macros)} is placed in {args.def_file}")
+        locator = Locator(def_components(args.def_file, args.lef))
 
     # A layer that the GDS lacks is made empty here, before any extractor
     # takes the layout
@@ -287,9 +280,6 @@ def main():
             properties = shapes[0][1]
             center_x = box.center().x * layout.dbu
             center_y = box.center().y * layout.dbu
-            inside_macro = any(m[2] <= box.left * layout.dbu and box.right * layout.dbu <= m[4]
-                               and m[3] <= box.bottom * layout.dbu and box.top * layout.dbu <= m[5]
-                               for m in macro_boxes)
             cell = locator.find(shapes[0][0].center().x * layout.dbu, shapes[0][0].center().y * layout.dbu) if locator else None
             gate_area = properties["gate"]
             entries = []
@@ -301,7 +291,7 @@ def main():
             for layer, ratio, limit in entries:
                 record = {
                     "layer": layer, "ratio": ratio, "limit": limit, "gate": gate_area, "diff": properties["diff"],
-                    "gates": len(shapes), "x": center_x, "y": center_y, "macro": inside_macro,
+                    "gates": len(shapes), "x": center_x, "y": center_y,
                     "cell": f"{cell[0]} ({cell[1]})" if cell else "-",
                 }
                 violations.append(record)
@@ -313,25 +303,22 @@ def main():
         print(f"gds_antenna: {metal} step, {step_count} ratios over the limit, {time.time() - started:.0f} s", flush=True)
         l2n._destroy()
 
-    block = [v for v in violations if not v["macro"]]
-    kit = [v for v in violations if v["macro"]]
     report.write(f"# Antenna ratios over the technology LEF limit on {args.gds}\n")
     report.write("# step  nets  over_limit  elapsed_s\n")
     for metal, nets, count, elapsed in summary:
         report.write(f"{metal:6s} {nets:9d} {count:11d} {elapsed:10.0f}\n")
-    report.write("# layer  ratio  limit  gate_um2  diff_um2  gates  x_um  y_um  cell\n")
-    for title, entries in (("block", block), ("inside the kit's macros", kit)):
-        report.write(f"## {title}: {len(entries)}\n")
-        for v in sorted(entries, key=lambda v: v["ratio"] / v["limit"], reverse=True):
-            report.write(f"{v['layer']:6s} {v['ratio']:10.1f} {v['limit']:9.1f} {v['gate']:8.4f} {v['diff']:8.3f} "
-                         f"{v['gates']:4d} {v['x']:10.2f} {v['y']:10.2f} {v['cell']}\n")
+    report.write(f"# {len(violations)} over the limit\n")
+    report.write("# layer  ratio  limit  gate_um2  diff_um2  gate_shapes  x_um  y_um  cell_at_first_gate\n")
+    ranked = sorted(violations, key=lambda v: v["ratio"] / v["limit"], reverse=True)
+    for v in ranked:
+        report.write(f"{v['layer']:6s} {v['ratio']:10.1f} {v['limit']:9.1f} {v['gate']:8.4f} {v['diff']:8.3f} "
+                     f"{v['gates']:4d} {v['x']:10.2f} {v['y']:10.2f} {v['cell']}\n")
     report.close()
-    for v in sorted(block, key=lambda v: v["ratio"] / v["limit"], reverse=True)[:12]:
+    for v in ranked[:12]:
         print(f"gds_antenna: {v['layer']} {v['ratio']:.0f} against {v['limit']:.0f} at "
               f"({v['x']:.2f}, {v['y']:.2f}) {v['cell']}")
-    print(f"gds_antenna: {len(block)} ratios over the limit in the block, {len(kit)} inside the kit's macros "
-          f"(report {args.report})")
-    sys.exit(1 if block else 0)
+    print(f"gds_antenna: {len(violations)} ratios over the limit (report {args.report})")
+    sys.exit(1 if violations else 0)
 
 
 if __name__ == "__main__":

@@ -70,7 +70,7 @@ The test command is `make ci`, which CI runs through `.ci/run`.
 | `make congestion` | Global-route overflow by street, by band of the middle street and by root signal, with its map; the router's report must add up to the overflow that the stage's log states, and a missing report stands for none only where the log states none (a copy of the log that states one track more must fail) |
 | `make signoff` | The flow to GDS, the whole `signoff run`, the scan shift simulation, the four-state reset check, the floorplan check, the read-out stall cases, the SRAM pin slew check and the GDS antenna check, which run whatever the command's verdict (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
 | `make check-macro-slew` | The slew at the 168 address and mask pins of the SRAM macros (`addr0`, `addr1`, `wmask0`), whose 0.04 ns limit of the views sign-off waives, held to 0.5 ns at every corner and mode on the extracted final layout; the views' 0.04 ns limit must fail |
-| `make check-antenna-gds` | The antenna ratio of every gate on the final GDS against the technology LEF's limits, one metal at a time, so that a diode or driver counts only once a metal at or below the step joins it, with the metal and gates inside the cells and SRAM macros that check_antennas does not see; ratios on nets wholly inside an SRAM macro are listed apart as the kit's |
+| `make check-antenna-gds` | The antenna ratio of every gate on the final GDS against the technology LEF's limits, one metal at a time, so that a diode or driver counts only once a metal at or below the step joins it, with the metal and gates inside the cells and SRAM macros that check_antennas does not see |
 | `make rc-fit`, `make rc-check`, `make slack-shift` | Per-layer RC fitted to extraction of the routed block, its correlation check on every net over 50 um of the final route (detours and nets over a macro also shown apart) with a scaled-SPEF case that must fail, and each stage's slack against the finished database (the clock-tree and route stages also against the extracted route.odb) with a stage dump that must fail |
 | `make scan-shift`, `make scan-shift-case` | Shifts a pattern through every chain of the stitched netlist, and shows a netlist with two swapped scan inputs failing it |
 | `make check-reset-x` | Four-state netlist simulation in which no control output may be unknown after reset, and a damaged netlist that must fail it |
