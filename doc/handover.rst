@@ -29,12 +29,11 @@ Target            Script                            Work
                                                     clock pins, repair, a buffer halfway along each net still over a
                                                     limit, legalization of new cells and a detailed route of the whole
                                                     block on the kept guides
-``antenna``       flow/antenna.tcl,                 Rounds of repair of the nets over the antenna ratio on their
-                  flow/def_splice.py                global route (jumpers to a higher metal by the gate, and diodes),
-                                                    with only those nets and the diodes' nets routed again while every
-                                                    other routed net is held as a special net in a session read from
-                                                    DEF; the routed nets spliced back into the DEF and the
-                                                    global-connect rules and guides restored
+``antenna``       flow/antenna.tcl,                 Rounds of diodes by the routed wires of the nets over the antenna
+                  flow/def_splice.py                ratio, with only their nets routed again while every other routed
+                                                    net is held as a special net in a session read from DEF; the
+                                                    routed nets spliced back into the DEF and the global-connect rules
+                                                    and guides restored
 ``finish``        flow/finish.tcl                   Fill on the antenna stage's database, final database, DEF,
                                                     netlists and SDC
 ``gds``           flow/stream_gds.py                GDS with the kit's cell and SRAM layouts

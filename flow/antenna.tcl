@@ -2,9 +2,9 @@
 # antenna.tcl    Antenna rounds on the routed database, other wires held
 # =============================================================================
 
-# A round repairs the nets over the antenna ratio on their global route
-# (jumpers and diodes) and routes only the nets that it changes, while every
-# other routed net keeps its wire. In the database read from .odb the detailed router
+# A round places diodes by the routed wires of the nets over the antenna
+# ratio and routes only the nets that they change, while every other routed
+# net keeps its wire. In the database read from .odb the detailed router
 # stops on such a round (DRT-1231 at pins whose nets kept their wires, probe
 # r39) or fails in its writer (probe r41); a database read from DEF, with the
 # kept wires held as special nets, routes (probe r41). A whole-block route
@@ -12,11 +12,10 @@
 # over the ratio as before (probe r40).
 #
 # ANTENNA_STEP names the step, each in its own session, run by make:
-#   prepare  reads ANTENNA_INPUT.odb, repairs the nets over the ratio,
-#            routes them and the diodes' nets globally and writes, as DEF,
-#            the database with every other routed net held as a special
-#            net, the guides, the held and routed nets and the global-connect
-#            rules;
+#   prepare  reads ANTENNA_INPUT.odb, places the diodes, routes their nets
+#            globally and writes, as DEF, the database with every other
+#            routed net held as a special net, the guides, the held and
+#            routed nets and the global-connect rules;
 #   route    reads that DEF, routes the unheld nets and writes the result as
 #            DEF; held nets in a router violation go to the release list,
 #            which the next prepare of the round routes too;
@@ -69,15 +68,6 @@ if {$step eq "prepare"} {
   set_placement_padding -masters $kit_tie_cell -left 1 -right 1
 
   set violators [check_antennas -report_file $reports/${output}_antennas_before.txt]
-  set over {}
-  set f [open $reports/${output}_antennas_before.txt r]
-  foreach line [split [read $f] "\n"] {
-    if {[regexp {^Net:\s+(\S+)} $line -> name]} { lappend over $name }
-  }
-  close $f
-  if {[llength $over] != $violators} {
-    stop "the antenna report names [llength $over] nets, check_antennas counted $violators"
-  }
   set release [read_names ${base}_release.txt]
   puts "antenna: $violators nets over the antenna ratio in $::env(ANTENNA_INPUT), [llength $release] nets to release"
   if {$violators == 0 && [llength $release] == 0} {
@@ -97,18 +87,6 @@ if {$step eq "prepare"} {
       lappend locked $inst
     }
   }
-  # Wires of the nets over the ratio removed ahead of the repair
-  # On a net that keeps its detailed wire repair_antennas only adds diodes,
-  # each of which raises the side-area limit by about 174. Without it, the
-  # repair can lift the run next to the gate to a higher metal (a jumper), so
-  # that the long run joins the gate only after it is built.
-  foreach name $over {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} { stop "net $name of the antenna report is not in the database" }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  }
-
   apply_route_adjustments
   # global_route sets the congestion policy at each call, and the repairs'
   # incremental updates keep the one of -start_incremental: without the
@@ -119,7 +97,7 @@ if {$step eq "prepare"} {
   }
   global_route {*}$start_options
   repair_antennas $::env(ANTENNA_DIODE_CELL) -iterations 1 \
-    -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+    -ratio_margin $::env(ANTENNA_RATIO_MARGIN) -diode_only
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
@@ -137,9 +115,6 @@ if {$step eq "prepare"} {
     }
   }
   set diode_nets [dict size $routed]
-  foreach name $over {
-    dict set routed $name [$block findNet $name]
-  }
   foreach name $release {
     set net [$block findNet $name]
     if {$net eq "NULL"} { stop "released net $name is not in the database" }
@@ -160,7 +135,7 @@ if {$step eq "prepare"} {
       stop "net $name to route has no guides"
     }
   }
-  puts "antenna: $diodes diodes on $diode_nets nets, [llength $over] nets over the ratio, [llength $release] nets released, $removed wires removed"
+  puts "antenna: $diodes diodes on $diode_nets nets, [llength $release] nets released, $removed wires removed"
   if {[dict size $routed] == 0} {
     # Sign-off counts the nets that are left
     write_db ${base}.odb
