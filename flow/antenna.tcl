@@ -96,7 +96,12 @@ if {$step eq "prepare"} {
     lappend start_options -allow_congestion
   }
   global_route {*}$start_options
-  repair_antennas $::env(ANTENNA_DIODE_CELL) -iterations 1 \
+  # Diodes only, by the routed wires, as many iterations as at the global
+  # route. The repair puts no jumper on a block with detailed wires. On
+  # r61's route one round so left 55 of 230 nets over the ratio (probe
+  # p61b), and one iteration on the same nets without their wires left 131
+  # (probe p61).
+  repair_antennas $::env(ANTENNA_DIODE_CELL) -iterations $::env(ANTENNA_ITERATIONS) \
     -ratio_margin $::env(ANTENNA_RATIO_MARGIN) -diode_only
   foreach inst $locked {
     $inst setPlacementStatus PLACED
