@@ -120,8 +120,9 @@ Settings                                       Value                            
                                                                                            sign-off, derived on r50 and r52 (section 5.2). The others
                                                                                            are not derived.
 ``ANTENNA_DIODE_CELL``                         diode_2                                     Route settings (9f990e6)
-``ANTENNA_ITERATIONS``                         5                                           Route settings (9f990e6), not derived. The repair has not
-                                                                                           yet completed on Linnet-ISF (r15, section 8).
+``ANTENNA_ITERATIONS``                         5                                           Route settings (9f990e6), not derived. Used at the global
+                                                                                           route and in each antenna round. One round on r61's route
+                                                                                           left 55 of 230 nets over the ratio (runs/r61.rst).
 ``ANTENNA_RATIO_MARGIN``                       30%                                         As ``ANTENNA_ITERATIONS``
 ``GDS_LAYER_MAP``, ``RCX_*``                   KLayout map and OpenRCX rules of sky130A    PDK. ss takes the max rules, tt the nominal and ff the min.
 =============================================  ==========================================  ===============================================================
