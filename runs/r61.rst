@@ -32,6 +32,8 @@ Extracted route                +0.186 ns, hold +0.017 ns, 60 pins over the slew 
                                limit
 =============================  ==================================================  ========================
 
+The ECO stage's first round repaired the 60 slew and 3 capacitance misses of the extracted route (estimate +0.277 ns, hold +0.052 ns, 1,546 instances new, resized or moved). Its database measured +0.135 ns and hold +0.037 ns on its own extraction with 18 pins over the slew limit, so the second round repaired again (estimate +0.257 ns, no slew miss, 848 instances), and the run was stopped at 05:55 in that round's detailed route (37,538 markers in its third pass).
+
 3 The GDS against check_antennas
 --------------------------------
 
@@ -66,4 +68,4 @@ repair_antennas places no jumper on a block that has detailed wires, even on a n
 5 What was not run
 ------------------
 
-The run was stopped in the ECO stage for the session's landing time, so the antenna stage, the finish, the GDS, the sign-off, ``make check-antenna-gds`` on a final layout and the figures of the requirements' item 7 did not run on it.
+The run was stopped in the second ECO round's detailed route for the session's landing time, so the antenna stage, the finish, the GDS, the sign-off, ``make check-antenna-gds`` on a final layout and the figures of the requirements' item 7 did not run on it.

@@ -8,7 +8,7 @@ The picture shows the GDS of run r54, with met1 blue, met2 red, met3 green, met4
 
 **Sign-off: release 1.1 is ad6ce46, the design of 2fd83bc laid out by run r54, with SIGNOFF PASS and `signoff run --release` passing on r54's database (runs/release-1.1.rst). The RTL of main, with the repairs that followed it and those of issues 41 and 45, is not signed off, and no figure below is of it unless the row says so.** Run r59 took the RTL of 02d84bc, which carries every repair listed below, from a clean clone as far as the ECO stage (runs/r59.rst). Its global route left 38 overflowed tracks in one hot spot at the north edge, and after its repairs, which the global route stage now runs at up to 100 tracks (f6c8d04), setup was +0.020 ns on global-route parasitics. The detailed route ended with no router marker, and setup on the extracted route was +0.208 ns before the ECO stage (r57: -0.140 ns) with hold at +0.012 ns. The first ECO round's database measured +0.166 ns of setup and +0.050 ns of hold on its own extraction, with four pins over the slew limit, so the second round repaired them, and the run was stopped in that round's detailed route of the whole block, which takes about an hour at this size, so that the session could land within its time. The sign-off, the RC correlation and stage slack shift of the requirements' item 7 and the SRAM pin slew check have not run on a layout of this RTL. The default mutant draw of the installed sign-off sets mutant 2 aside by rule (a change of a RAM's idle pins, unused reads, order of words or scan mode) in two of the three runs of `make ci-signoff` on 99568dd's RTL and bench, and then catches 26 of 30 over all modules (86.7%, bar 85%) and 17 of 20 in control. The first run of the same day kept mutant 2 and caught 25 of 30, so the bar is met only when the rule sets mutant 2 aside. The survivors 3, 10, 11 and 19 are argued in the specification, section 13.5. Runs r57 and r58 laid out the RTL of issue 41 and stopped in the antenna stage with 9 ps of setup missing after the second ECO round (runs/r58.rst). Run r54, the whole flow of 2fd83bc in one `make signoff SIGNOFF_FLAGS=--record` from a clean clone into an empty build folder at the 8 threads that flow/settings.mk pins, with nothing changed while it ran, passed all 29 checks of the sign-off with no deck DRC marker, and the scan shift simulation, the four-state reset check, the floorplan check and all ten read-out stall cases passed (runs/r54.rst). Setup is +0.390 ns at ss and hold +0.054 ns at ff. The stage margins of the third attempt hold on r54 (place 1.283 of 1.45 ns, cts 0.481 of 0.85, route 0.126 of 0.40, routed 0.222 of 0.25), so the row slack_shift has left signoff/pending. The per-layer RC meets both bars on every net over 50 um of r54's final route (5.3% at the median and 12.9% at the 90th percentile over 19,656 nets). The project's check of the SRAM address and mask pins at 0.5 ns, which sign-off holds only to the SDC's 1.5 ns, misses at ss on r54: one pin, `u_pay2.u_macro/addr1[3]`, has 0.666 ns behind a buf_6 that the second ECO round inserted, and the row macro_pin_slew stands in signoff/pending with its cause (runs/r54.rst, section 5). Release 1.0 (0572997) was cut at SIGNOFF OPEN (runs/release-1.0.rst). No ECO script or metal-change patch of an earlier layout stands outside the flow, so none is named here.
 
-**Antennas: no layout of this flow meets the antenna rule yet.** The kit's LEF gives the diode cell's diode pin a gate area, which its layout does not have, and check_antennas counted it as gate oxide, so every diode divided a net's ratio instead of raising only its limit. Every layout before 3116178, r54's included, was repaired and signed off against that diluted ratio, and a measurement of the final GDS of a layout of 7961103 found 86 nets over the technology LEF's limit, up to 16,239 against 5,938 on met3. Since 3116178 the kit copy models the diode as drawn (`make check-kit-antenna`), and `make check-antenna-gds` measures every gate's ratio on the GDS, metal step by metal step, with the metal and gates inside the cells and SRAM macros. Run r61 of the RTL of 02d84bc with that kit left 230 nets over the ratio after the detailed route, which the GDS check confirms at every failing cell, and it was stopped in the ECO stage for the landing time. One antenna round of the current flow took that route to 55 nets (runs/r61.rst), and both items stand in signoff/pending.
+**Antennas: no layout of this flow meets the antenna rule yet.** The kit's LEF gives the diode cell's diode pin a gate area, which its layout does not have, and check_antennas counted it as gate oxide, so every diode divided a net's ratio instead of raising only its limit. Every layout before 3116178, r54's included, was repaired and signed off against that diluted ratio, and a measurement of the final GDS of a layout of 7961103 found 86 nets over the technology LEF's limit, up to 16,239 against 5,938 on met3. Since 3116178 the kit copy models the diode as drawn (`make check-kit-antenna`), and `make check-antenna-gds` measures every gate's ratio on the GDS, metal step by metal step, with the metal and gates inside the cells and SRAM macros. Run r61 of the RTL of 02d84bc with that kit left 230 nets over the ratio after the detailed route, which the GDS check confirms at every failing cell, and it was stopped in the second ECO round for the landing time. One antenna round of the current flow took that route to 55 nets (runs/r61.rst), and both items stand in signoff/pending.
 
 Since 2fd83bc, main repairs the following in its RTL, each with a test that fails on the RTL before it: a missed or stall-refused CIS payload no longer shifts the numbering of the later ones (specification 7.2: a reference payload with an acknowledged flag, moved by the peer's NESN, so that the numbering follows any number of payloads that the follower misses while it takes a PDU of the peer between two changes of its NESN, and a CRC check of a PDU refused as a slot overflow); a BIS pre-transmitted copy three or more frames ahead no longer closes frames that still wait for their own copies but is parked and taken into its own frame once that frame is at most B + 1, so its payload leaves when its own copy is missed, and IRC and PTO take 1 to 15 and 0 to 15 (specification 9.2, interface 6.6); payloads of 249 to 255 bytes leave with their 32 payload beats; channel requests are served round robin one window ahead, with a bound on the wait and the limits it sets on max_latency and the step (specification 5.3, interface 6.5); CSA#2 takes the subevent index modulo the channel count after a map change; the ingest's beat-order assertion accepts the last beat of a PDU cut by a reset; a copy of R keeps the acknowledged flag, so that a copy taken after the peer's acknowledgement of R no longer numbers the later payloads of its direction two too low (specification 7.2; unit case cis_copy_of_r, reference model and Murphi link model); the take of a parked copy in a cycle in which a move waits for room in the frame queue reads and writes its own stream's record alone (aligner unit case parkmove); a CIS payload number is never above the highest that its subevent can carry, E x BN + min(k, BN - 1), and a stream without a flow state starts there, so a sender in step is numbered right from its first PDU when the stream is followed from a later event (specification 7.2; header unit cases cis_join_later, cis_join_behind and cis_bound_retransmission, scenario joins, reference model and Murphi link model); and the PDU that makes a flow state valid sets the acknowledged flag when the peer's PDU just before it in its event already holds its payload, so an acknowledgement captured before the flow state is no longer lost (specification 7.2; header unit cases cis_ack_before_start, cis_ack_peripheral, cis_ack_not_adjacent and cis_ack_subevent_zero, scenario ackfirst, reference model and Murphi link model). The remaining limits of these rules are stated in the specification, section 14. The default mutant draw on this RTL gives 86.7% of all (26 of 30, mutant 2 set aside by rule) and 85% in control (17 of 20) under `make ci-signoff` on 99568dd, with the survivors argued in the specification, section 13.5. Synthesis of 02d84bc gives 114,578 cells in Yosys's count on the current machine, where d4daf2b gives 112,360 and the RTL of d3db794 112,218 (109,760 for that RTL on the machine of the earlier runs), of them 9,061 for the parking of pre-transmitted copies in that earlier count.
 
