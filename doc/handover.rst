@@ -124,6 +124,13 @@ Settings                                       Value                            
                                                                                            route and in each antenna round. One round on r61's route
                                                                                            left 55 of 230 nets over the ratio (runs/r61.rst).
 ``ANTENNA_RATIO_MARGIN``                       30%                                         As ``ANTENNA_ITERATIONS``
+``ANTENNA_PIN_BUFFER``                         buf_8                                       A buffer by each SRAM input and scan data input over the
+                                                                                           ratio in an antenna round. Its input has twelve times the
+                                                                                           SRAM pin's gate area of the kit copy. Not derived.
+``ANTENNA_BUFFERED_PINS``                      SCD                                         The cell inputs that get such a buffer. The scan data path
+                                                                                           is timed in shift mode only, at 40 ns.
+``ANTENNA_PIN_DIODE_UM``                       5 um                                        A diode by each other cell input over the ratio that the
+                                                                                           repair left with none this near. Not derived.
 ``GDS_LAYER_MAP``, ``RCX_*``                   KLayout map and OpenRCX rules of sky130A    PDK. ss takes the max rules, tt the nominal and ff the min.
 =============================================  ==========================================  ===============================================================
 

@@ -56,6 +56,49 @@ proc stop {message} {
   exit 1
 }
 
+# Pins over the ratio in a check_antennas report, as {instance pin layer}
+proc violating_pins {path} {
+  if {![file exists $path]} { stop "no antenna report $path" }
+  set f [open $path r]
+  set pin ""
+  set layer ""
+  set pins {}
+  foreach line [split [read $f] "\n"] {
+    if {[regexp {^\s*Pin:\s*(\S+)} $line -> pin]} { continue }
+    if {[regexp {^\s*Layer:\s*(\S+)} $line -> layer]} { continue }
+    if {[string match "*VIOLATED*" $line]} {
+      set slash [string last / $pin]
+      if {$slash < 0} { stop "antenna report names pin $pin without an instance" }
+      lappend pins [list [string range $pin 0 [expr {$slash - 1}]] [string range $pin [expr {$slash + 1}] end] $layer]
+    }
+  }
+  close $f
+  return [lsort -unique $pins]
+}
+
+# Guides on li1 to met4 over the routing cells that hold a box, added to a
+# net's own, so that the router may join a cell placed here to the net
+proc guide_box {net x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set grid [$block getGCellGrid]
+  set die [$block getDieArea]
+  set xs [$grid getGridX]
+  set ys [$grid getGridY]
+  set gx0 [lindex $xs 0]; set gx1 [$die xMax]
+  foreach g $xs { if {$g <= $x0} { set gx0 $g } }
+  foreach g $xs { if {$g > $x1} { set gx1 $g; break } }
+  set gy0 [lindex $ys 0]; set gy1 [$die yMax]
+  foreach g $ys { if {$g <= $y0} { set gy0 $g } }
+  foreach g $ys { if {$g > $y1} { set gy1 $g; break } }
+  foreach name {li1 met1 met2 met3 met4} {
+    set layer [$tech findLayer $name]
+    set rect [odb::Rect]
+    $rect init $gx0 $gy0 $gx1 $gy1
+    odb::dbGuide_create $net $layer $layer $rect 0
+  }
+}
+
 # =============================================================================
 # Prepare
 # =============================================================================
@@ -96,6 +139,69 @@ if {$step eq "prepare"} {
     lappend start_options -allow_congestion
   }
   global_route {*}$start_options
+  set dbu [$block getDbUnitsPerMicron]
+  set pins [violating_pins $reports/${output}_antennas_before.txt]
+
+  # Macro inputs and scan data inputs over the ratio get a buffer by the pin
+  # An SRAM input's gate area is 0.06 um2 in the kit copy, so that a net
+  # from a driver some hundred um away breaks the met3 or met4 limit (5,938
+  # with a diode) even with a dozen diodes: on r61's route one round left
+  # u_tbl_group's din0 nets at up to 31,550 (probe p61b). A buffer just
+  # outside the macro's halo leaves the pin a wire of a few um, and the long
+  # net ends on the buffer's input, ANTENNA_PIN_BUFFER's gate area (0.7425
+  # um2 for buf_8, twelve times the pin's), which the diodes can protect.
+  # Long scan hops to an SCD input (0.159 um2) read up to 19,098 against a
+  # limit of 11,485 with its diodes (probe p62a), and the scan data path is
+  # timed in shift mode only, at the 40 ns of the shift clock, so a buffer
+  # costs it nothing. Clock pins are left to the tree.
+  set buffered [dict create]
+  set buffer_count 0
+  set halo [expr {round(($::env(MACRO_HALO_UM) + 1.5) * $dbu)}]
+  foreach entry $pins {
+    lassign $entry inst_name pin_name layer
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { stop "instance $inst_name of the antenna report is not in the database" }
+    set is_macro [[$inst getMaster] isBlock]
+    if {!$is_macro && [lsearch -exact $::env(ANTENNA_BUFFERED_PINS) $pin_name] < 0} { continue }
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL"} { stop "pin $inst_name/$pin_name of the antenna report is not in the database" }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [string match clk* $pin_name]} { continue }
+    if {[dict exists $buffered "$inst_name/$pin_name"]} { continue }
+    set pin_box [$iterm getBBox]
+    set box [$inst getBBox]
+    set px [$pin_box xCenter]
+    set py [$pin_box yCenter]
+    # Outward from the nearest edge of the macro
+    set edges [list [list [expr {$py - [$box yMin]}] $px [expr {[$box yMin] - $halo}]] \
+                    [list [expr {[$box yMax] - $py}] $px [expr {[$box yMax] + $halo}]] \
+                    [list [expr {$px - [$box xMin]}] [expr {[$box xMin] - $halo}] $py] \
+                    [list [expr {[$box xMax] - $px}] [expr {[$box xMax] + $halo}] $py]]
+    lassign [lindex [lsort -integer -index 0 $edges] 0] -> bx by
+    if {!$is_macro} {
+      set bx $px
+      set by [$box yMin]
+    }
+    set old_net [$net getName]
+    set sta_pin [get_pins "$inst_name/$pin_name"]
+    if {[llength $sta_pin] != 1} { stop "pin $inst_name/$pin_name is not found in the timing graph" }
+    # insert_buffer appends a number to the names it is given
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $::env(ANTENNA_PIN_BUFFER) -load_pins $sta_pin \
+      -location [list [expr {$bx / double($dbu)}] [expr {$by / double($dbu)}]] \
+      -buffer_name ${output}_pin_buffer_ -net_name ${output}_pin_net_]]
+    if {$buffer eq "NULL"} { stop "no buffer inserted at $inst_name/$pin_name" }
+    set buffer_name [$buffer getName]
+    set new_net [$iterm getNet]
+    dict set buffered "$inst_name/$pin_name" [list [$net getName] [$new_net getName] $buffer_name $px $py]
+    foreach changed [list $net $new_net] {
+      set wire [$changed getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    puts "antenna: $inst_name/$pin_name ($layer, net $old_net) buffered by $buffer_name at [format {%.1f %.1f} [expr {$bx / double($dbu)}] [expr {$by / double($dbu)}]]"
+    incr buffer_count
+  }
+  puts "antenna: $buffer_count macro and scan inputs buffered"
+
   # Diodes only, by the routed wires, as many iterations as at the global
   # route. The repair puts no jumper on a block with detailed wires. On
   # r61's route one round so left 55 of 230 nets over the ratio (probe
@@ -103,6 +209,54 @@ if {$step eq "prepare"} {
   # (probe p61).
   repair_antennas $::env(ANTENNA_DIODE_CELL) -iterations $::env(ANTENNA_ITERATIONS) \
     -ratio_margin $::env(ANTENNA_RATIO_MARGIN) -diode_only
+
+  # A diode by each cell input over the ratio that the repair left without
+  # one nearby
+  # The repair may put a net's diodes by another of its pins. On r61's
+  # route the input of fanout_buffer_1657 kept 470 um of met2 with no
+  # driver or diode joined below met3 (1,330 against 400), while the net's
+  # only diode stood by another load 104 um away and joined it on met3
+  # (probe p61b). A diode within ANTENNA_PIN_DIODE_UM of the pin is joined
+  # to it by the router on the lowest layers.
+  set diode_master [[ord::get_db] findMaster $::env(ANTENNA_DIODE_CELL)]
+  if {$diode_master eq "NULL"} { stop "no master $::env(ANTENNA_DIODE_CELL)" }
+  set reach [expr {$::env(ANTENNA_PIN_DIODE_UM) * $dbu}]
+  set pin_diodes 0
+  set diode_pins [dict create]
+  foreach entry $pins {
+    lassign $entry inst_name pin_name layer
+    set inst [$block findInst $inst_name]
+    if {[[$inst getMaster] isBlock] || [dict exists $buffered "$inst_name/$pin_name"]} { continue }
+    if {[dict exists $diode_pins "$inst_name/$pin_name"]} { continue }
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL"} { stop "pin $inst_name/$pin_name of the antenna report is not in the database" }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { continue }
+    set pin_box [$iterm getBBox]
+    set px [$pin_box xCenter]
+    set py [$pin_box yCenter]
+    set near 0
+    foreach other [$net getITerms] {
+      if {[[$other getInst] getMaster] ne $diode_master} { continue }
+      set b [[$other getInst] getBBox]
+      set dx [expr {([$b xMin] + [$b xMax]) / 2 - $px}]
+      set dy [expr {([$b yMin] + [$b yMax]) / 2 - $py}]
+      if {abs($dx) + abs($dy) <= $reach} { set near 1; break }
+    }
+    if {$near} { continue }
+    set name ${output}_pin_diode_$pin_diodes
+    set diode [odb::dbInst_create $block $diode_master $name]
+    $diode setLocation $px [[$inst getBBox] yMin]
+    $diode setOrient [$inst getOrient]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm DIODE] connect $net
+    dict set diode_pins "$inst_name/$pin_name" [list [$net getName] $name $px $py]
+    incr pin_diodes
+  }
+  puts "antenna: $pin_diodes diodes by cell inputs over the ratio"
+
+  # Legal places for the buffers and diodes; every other cell is locked
+  detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
@@ -132,6 +286,26 @@ if {$step eq "prepare"} {
   }
   global_route {*}$end_options
   global_connect
+
+  # The buffers' and own diodes' nets also get guides over their new pins
+  dict for {pin entry} $buffered {
+    lassign $entry old_name new_name buffer_name px py
+    set b [[$block findInst $buffer_name] getBBox]
+    foreach name [list $old_name $new_name] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} { stop "net $name of buffer $buffer_name is not in the database" }
+      guide_box $net [expr {min($px, [$b xMin])}] [expr {min($py, [$b yMin])}] \
+        [expr {max($px, [$b xMax])}] [expr {max($py, [$b yMax])}]
+      dict set routed $name $net
+    }
+  }
+  dict for {pin entry} $diode_pins {
+    lassign $entry net_name diode_name px py
+    set net [$block findNet $net_name]
+    set b [[$block findInst $diode_name] getBBox]
+    guide_box $net [expr {min($px, [$b xMin])}] [expr {min($py, [$b yMin])}] \
+      [expr {max($px, [$b xMax])}] [expr {max($py, [$b yMax])}]
+  }
   set removed 0
   dict for {name net} $routed {
     set wire [$net getWire]

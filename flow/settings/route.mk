@@ -92,6 +92,12 @@ export ANTENNA_PASSES              := 3
 # side-area limit of 400 at about 90 um of met1 without a diode on its
 # piece of wire; 4 cells (27.6 um) stay well inside that.
 export ANTENNA_MET1_GUIDE_GCELLS   := 4
+# Macro inputs and the cell inputs named here get this buffer by the pin
+# when they are over the ratio, and other cell inputs a diode of their own
+# when the repair placed none within this distance (flow/antenna.tcl).
+export ANTENNA_PIN_BUFFER          := sky130_fd_sc_hd__buf_8
+export ANTENNA_BUFFERED_PINS       := SCD
+export ANTENNA_PIN_DIODE_UM        := 5
 
 # -----------------------------------------------------------------------------
 # Finishing and hand-off views
