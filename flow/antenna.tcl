@@ -244,8 +244,11 @@ if {$step eq "prepare"} {
       if {abs($dx) + abs($dy) <= $reach} { set near 1; break }
     }
     if {$near} { continue }
-    set name ${output}_pin_diode_$pin_diodes
+    set index $pin_diodes
+    while {[$block findInst ${output}_pin_diode_$index] ne "NULL"} { incr index }
+    set name ${output}_pin_diode_$index
     set diode [odb::dbInst_create $block $diode_master $name]
+    if {$diode eq "NULL"} { stop "diode $name was not created" }
     $diode setLocation $px [[$inst getBBox] yMin]
     $diode setOrient [$inst getOrient]
     $diode setPlacementStatus PLACED
