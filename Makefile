@@ -152,13 +152,15 @@ $(BUILD)/eco.inputs: $(BUILD)/route.odb FORCE
 	@$(STAMP) $@ $(BUILD)/route.odb $(FLOW_COMMON) --scan flow/extract.tcl flow/eco.tcl --env CORNER_SLOW CORNER_FAST ECO_ROUNDS
 
 # Each round extracts the database of the round before and repairs on it.
-# A round's database is kept with a copy of the stage's stamp, and the
-# rounds from the first one without a database of the same stamp run again,
-# so that a stopped run goes on from its last finished round.
+# A round's database is kept with a copy of the stage's stamp less the
+# round count, and the rounds from the first one without a database of the
+# same stamp run again, so that a stopped run or a higher count goes on from
+# the last finished round.
 $(BUILD)/eco.odb: $(BUILD)/eco.inputs
 	@input=route; fresh=0; \
+	grep -v ' \$$ECO_ROUNDS$$' $< > $(BUILD)/eco.rounds; \
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
-	  if [ $$fresh = 0 ] && [ -e $(BUILD)/eco_$$round.odb ] && cmp -s $(BUILD)/eco_$$round.done $<; then \
+	  if [ $$fresh = 0 ] && [ -e $(BUILD)/eco_$$round.odb ] && cmp -s $(BUILD)/eco_$$round.done $(BUILD)/eco.rounds; then \
 	    echo "eco: round $$round kept from $(BUILD)/eco_$$round.odb"; input=eco_$$round; continue; \
 	  fi; \
 	  fresh=1; rm -f $(BUILD)/eco_$$round.done; \
@@ -166,7 +168,7 @@ $(BUILD)/eco.odb: $(BUILD)/eco.inputs
 	    EXTRACT_STAGE=$$input EXTRACT_CORNER=$$corner $(OPENROAD) -log $(LOGS)/extract_$${input}_$$corner.log flow/extract.tcl || exit 1; \
 	  done; \
 	  ECO_INPUT=$$input ECO_OUTPUT=eco_$$round $(OPENROAD) -log $(LOGS)/eco_$$round.log flow/eco.tcl || exit 1; \
-	  cp $< $(BUILD)/eco_$$round.done; \
+	  cp $(BUILD)/eco.rounds $(BUILD)/eco_$$round.done; \
 	  input=eco_$$round; \
 	done; \
 	cp $(BUILD)/$$input.odb $@
