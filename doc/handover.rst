@@ -292,6 +292,10 @@ route.mk        ``ECO_SPLIT_BUFFER``                                         r30
 route.mk        ``ECO_NEW_NET_SPAN_UM``                                      r54: a buffer that a round added drove an SRAM
                                                                              address pin over 733 um (0.666 ns at ss); each new
                                                                              net with a load over 400 um away is split too
+route.mk        ``ANTENNA_PIN_*``, ``ANTENNA_BUFFERED_PINS``                 p62a and p62b on r61's first ECO database: with
+                                                                             a buffer by each SRAM and scan data input and a
+                                                                             diode by each other input over the ratio, two
+                                                                             rounds took 126 nets to 10 and then none
 route.mk        ``VIEW_SDC_MODE``                                            The func mode of the block's SDC
 ==============  ===========================================================  =================================================
 

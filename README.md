@@ -6,9 +6,9 @@ Linnet-ISF is the LE Audio isochronous stream follower of a wideband Bluetooth p
 
 The picture shows the GDS of run r54, with met1 blue, met2 red, met3 green, met4 yellow and met5 grey. The eight SRAM macros stand in two rows with the logic in the street between them. The per-stream registers and stream selects in the west half of the street are held to a lower density, so that their wiring fits, and the met4 straps stand in pairs 287 um apart, with one pair in each edge gap and in the channel between the two middle payload banks.
 
-**Sign-off: release 1.1 is ad6ce46, the design of 2fd83bc laid out by run r54, with SIGNOFF PASS and `signoff run --release` passing on r54's database (runs/release-1.1.rst). The RTL of main, with the repairs that followed it and those of issues 41 and 45, is not signed off, and no figure below is of it unless the row says so.** Run r59 took the RTL of 02d84bc, which carries every repair listed below, from a clean clone as far as the ECO stage (runs/r59.rst). Its global route left 38 overflowed tracks in one hot spot at the north edge, and after its repairs, which the global route stage now runs at up to 100 tracks (f6c8d04), setup was +0.020 ns on global-route parasitics. The detailed route ended with no router marker, and setup on the extracted route was +0.208 ns before the ECO stage (r57: -0.140 ns) with hold at +0.012 ns. The first ECO round's database measured +0.166 ns of setup and +0.050 ns of hold on its own extraction, with four pins over the slew limit, so the second round repaired them, and the run was stopped in that round's detailed route of the whole block, which takes about an hour at this size, so that the session could land within its time. The sign-off, the RC correlation and stage slack shift of the requirements' item 7 and the SRAM pin slew check have not run on a layout of this RTL. The default mutant draw of the installed sign-off sets mutant 2 aside by rule (a change of a RAM's idle pins, unused reads, order of words or scan mode) in two of the three runs of `make ci-signoff` on 99568dd's RTL and bench, and then catches 26 of 30 over all modules (86.7%, bar 85%) and 17 of 20 in control. The first run of the same day kept mutant 2 and caught 25 of 30, so the bar is met only when the rule sets mutant 2 aside. The survivors 3, 10, 11 and 19 are argued in the specification, section 13.5. Runs r57 and r58 laid out the RTL of issue 41 and stopped in the antenna stage with 9 ps of setup missing after the second ECO round (runs/r58.rst). Run r54, the whole flow of 2fd83bc in one `make signoff SIGNOFF_FLAGS=--record` from a clean clone into an empty build folder at the 8 threads that flow/settings.mk pins, with nothing changed while it ran, passed all 29 checks of the sign-off with no deck DRC marker, and the scan shift simulation, the four-state reset check, the floorplan check and all ten read-out stall cases passed (runs/r54.rst). Setup is +0.390 ns at ss and hold +0.054 ns at ff. The stage margins of the third attempt hold on r54 (place 1.283 of 1.45 ns, cts 0.481 of 0.85, route 0.126 of 0.40, routed 0.222 of 0.25), so the row slack_shift has left signoff/pending. The per-layer RC meets both bars on every net over 50 um of r54's final route (5.3% at the median and 12.9% at the 90th percentile over 19,656 nets). The project's check of the SRAM address and mask pins at 0.5 ns, which sign-off holds only to the SDC's 1.5 ns, misses at ss on r54: one pin, `u_pay2.u_macro/addr1[3]`, has 0.666 ns behind a buf_6 that the second ECO round inserted, and the row macro_pin_slew stands in signoff/pending with its cause (runs/r54.rst, section 5). Release 1.0 (0572997) was cut at SIGNOFF OPEN (runs/release-1.0.rst). No ECO script or metal-change patch of an earlier layout stands outside the flow, so none is named here.
+**Sign-off: release 1.1 is ad6ce46, the design of 2fd83bc laid out by run r54, with SIGNOFF PASS and `signoff run --release` passing on r54's database (runs/release-1.1.rst), and its GDS breaks the technology's antenna rule (below). The RTL of main, with the repairs that followed it and those of issues 41 and 45, is not signed off, and no figure below is of it unless the row says so.** Run r62 took the RTL of main through every stage of the flow, going on from r61's first ECO round with its stamps, and its antenna rounds now put a buffer by each SRAM input and scan data input over the ratio (runs/r62.rst). Its sign-off run found no net over the antenna ratio, met setup (+0.135 ns at ss) and hold (+0.051 ns at ff) at every corner and mode, and failed on slew at ss, where one SRAM input net, u_tbl_group's `din0[21]`, carries 121 diodes (2.009 ns at the pin against 1.5 ns) and `din0[17]` has 1.652 ns; signoff/pending lists that miss. The run also failed the mutant check, which kept mutant 2 (25 of 30), and the antenna check's stale pending row, which this commit removes. LVS passed, and the deck DRC had not ended when the run was stopped for the landing time. The project's check of the SRAM address and mask pins misses at ss (0.574 ns against 0.5 ns), and the RC correlation and stage slack shift of the requirements' item 7 have not run on r62. The default mutant draw of the installed sign-off sets mutant 2 aside by rule (a change of a RAM's idle pins, unused reads, order of words or scan mode) in two of the three runs of `make ci-signoff` on 99568dd's RTL and bench, and then catches 26 of 30 over all modules (86.7%, bar 85%) and 17 of 20 in control. The first run of the same day kept mutant 2 and caught 25 of 30, and so did the sign-off run of r62 and three runs of the `make ci-signoff` checks on the same RTL and bench while layout runs loaded the machine (one of them with a patience of 6 in place of 3), so the bar is met only when the rule sets mutant 2 aside, whose analysis the sign-off documents as one that may not finish on a large design. The survivors 3, 10, 11 and 19 are argued in the specification, section 13.5. Runs r57 and r58 laid out the RTL of issue 41 and stopped in the antenna stage with 9 ps of setup missing after the second ECO round (runs/r58.rst). Run r54, the whole flow of 2fd83bc in one `make signoff SIGNOFF_FLAGS=--record` from a clean clone into an empty build folder at the 8 threads that flow/settings.mk pins, with nothing changed while it ran, passed all 29 checks of the sign-off with no deck DRC marker, and the scan shift simulation, the four-state reset check, the floorplan check and all ten read-out stall cases passed (runs/r54.rst). Setup is +0.390 ns at ss and hold +0.054 ns at ff. The stage margins of the third attempt hold on r54 (place 1.283 of 1.45 ns, cts 0.481 of 0.85, route 0.126 of 0.40, routed 0.222 of 0.25), so the row slack_shift has left signoff/pending. The per-layer RC meets both bars on every net over 50 um of r54's final route (5.3% at the median and 12.9% at the 90th percentile over 19,656 nets). The project's check of the SRAM address and mask pins at 0.5 ns, which sign-off holds only to the SDC's 1.5 ns, misses at ss on r54: one pin, `u_pay2.u_macro/addr1[3]`, has 0.666 ns behind a buf_6 that the second ECO round inserted, and the row macro_pin_slew stands in signoff/pending with its cause (runs/r54.rst, section 5). Release 1.0 (0572997) was cut at SIGNOFF OPEN (runs/release-1.0.rst). No ECO script or metal-change patch of an earlier layout stands outside the flow, so none is named here.
 
-**Antennas: no layout of this flow meets the antenna rule yet.** The kit's LEF gives the diode cell's diode pin a gate area, which its layout does not have, and check_antennas counted it as gate oxide, so every diode divided a net's ratio instead of raising only its limit. Every layout before 3116178, r54's included, was repaired and signed off against that diluted ratio, and a measurement of the final GDS of a layout of 7961103 found 86 nets over the technology LEF's limit, up to 16,239 against 5,938 on met3. Since 3116178 the kit copy models the diode as drawn (`make check-kit-antenna`), and `make check-antenna-gds` measures every gate's ratio on the GDS, metal step by metal step, with the metal and gates inside the cells and SRAM macros. Run r61 of the RTL of 02d84bc with that kit left 230 nets over the ratio after the detailed route, which the GDS check confirms at every failing cell, and it was stopped in the second ECO round for the landing time. One antenna round of the current flow took that route to 55 nets (runs/r61.rst), and both items stand in signoff/pending.
+**Antennas: the final layout of r62 meets the antenna rule in sign-off's check, and `make check-antenna-gds` finds no ratio over the limit on its final GDS,but it has not signed off, and no signed-off layout meets the rule.** The kit's LEF gives the diode cell's diode pin a gate area, which its layout does not have, and check_antennas counted it as gate oxide, so every diode divided a net's ratio instead of raising only its limit. Every layout before 3116178, r54's included, was repaired and signed off against that diluted ratio, and a measurement of the final GDS of a layout of 7961103 found 86 nets over the technology LEF's limit, up to 16,239 against 5,938 on met3. Since 3116178 the kit copy models the diode as drawn (`make check-kit-antenna`), and `make check-antenna-gds` measures every gate's ratio on the GDS, metal step by metal step, with the metal and gates inside the cells and SRAM macros. The antenna rounds put a buf_8 by each SRAM input and scan data input over the ratio, whose long net then ends on the buffer's larger gate, and a diode by each other cell input over the ratio that the repair left without one within 5 um. In r62 the three rounds took the 91 nets over the ratio of the last ECO round's database to 6, 1 and none.
 
 Since 2fd83bc, main repairs the following in its RTL, each with a test that fails on the RTL before it: a missed or stall-refused CIS payload no longer shifts the numbering of the later ones (specification 7.2: a reference payload with an acknowledged flag, moved by the peer's NESN, so that the numbering follows any number of payloads that the follower misses while it takes a PDU of the peer between two changes of its NESN, and a CRC check of a PDU refused as a slot overflow); a BIS pre-transmitted copy three or more frames ahead no longer closes frames that still wait for their own copies but is parked and taken into its own frame once that frame is at most B + 1, so its payload leaves when its own copy is missed, and IRC and PTO take 1 to 15 and 0 to 15 (specification 9.2, interface 6.6); payloads of 249 to 255 bytes leave with their 32 payload beats; channel requests are served round robin one window ahead, with a bound on the wait and the limits it sets on max_latency and the step (specification 5.3, interface 6.5); CSA#2 takes the subevent index modulo the channel count after a map change; the ingest's beat-order assertion accepts the last beat of a PDU cut by a reset; a copy of R keeps the acknowledged flag, so that a copy taken after the peer's acknowledgement of R no longer numbers the later payloads of its direction two too low (specification 7.2; unit case cis_copy_of_r, reference model and Murphi link model); the take of a parked copy in a cycle in which a move waits for room in the frame queue reads and writes its own stream's record alone (aligner unit case parkmove); a CIS payload number is never above the highest that its subevent can carry, E x BN + min(k, BN - 1), and a stream without a flow state starts there, so a sender in step is numbered right from its first PDU when the stream is followed from a later event (specification 7.2; header unit cases cis_join_later, cis_join_behind and cis_bound_retransmission, scenario joins, reference model and Murphi link model); and the PDU that makes a flow state valid sets the acknowledged flag when the peer's PDU just before it in its event already holds its payload, so an acknowledgement captured before the flow state is no longer lost (specification 7.2; header unit cases cis_ack_before_start, cis_ack_peripheral, cis_ack_not_adjacent and cis_ack_subevent_zero, scenario ackfirst, reference model and Murphi link model). The remaining limits of these rules are stated in the specification, section 14. The default mutant draw on this RTL gives 86.7% of all (26 of 30, mutant 2 set aside by rule) and 85% in control (17 of 20) under `make ci-signoff` on 99568dd, with the survivors argued in the specification, section 13.5. Synthesis of 02d84bc gives 114,578 cells in Yosys's count on the current machine, where d4daf2b gives 112,360 and the RTL of d3db794 112,218 (109,760 for that RTL on the machine of the earlier runs), of them 9,061 for the parking of pre-transmitted copies in that earlier count.
 
@@ -18,11 +18,11 @@ The following table compares the specification's targets with the latest measure
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at ss, 1.60 V, 100 C, OCV | 75 MHz (13.333 ns), WNS >= 0 at sign-off | sign-off WNS +0.390 ns (met), from u_predictor.visit[11] to csa_req_event[2]; +0.562 ns on the extracted route before the ECO rounds; +0.191 ns on the global route after its repairs; +0.69 ns after the clock tree (placement parasitics) (r52: +0.270 ns) | r54, 2fd83bc |
+| Core clock at ss, 1.60 V, 100 C, OCV | 75 MHz (13.333 ns), WNS >= 0 at sign-off | sign-off WNS +0.390 ns (met), from u_predictor.visit[11] to csa_req_event[2]; +0.562 ns on the extracted route before the ECO rounds; +0.191 ns on the global route after its repairs; +0.69 ns after the clock tree (placement parasitics) (r52: +0.270 ns); r62 of the RTL of main (not signed off): +0.135 ns in its sign-off run | r54, 2fd83bc; r62, 02d84bc |
 | Placed timing, trial target | WNS >= -0.67 ns (5% of the period) | +0.88 ns, TNS 0, with the place stage's 1.45 ns margin | r54, 2fd83bc |
-| Hold, also at ff | >= 0 | sign-off +0.054 ns at ff, +0.120 ns at tt, +0.293 ns at ss, in func and shift mode (r52: +0.042, +0.109, +0.295 ns) | r54, 2fd83bc |
+| Hold, also at ff | >= 0 | sign-off +0.054 ns at ff, +0.120 ns at tt, +0.293 ns at ss, in func and shift mode (r52: +0.042, +0.109, +0.295 ns); r62 (not signed off): +0.051 ns at ff, +0.101 ns at tt, +0.263 ns at ss | r54, 2fd83bc; r62, 02d84bc |
 | Global routing | no overflow | none after the clock tree and none after the global route stage's repairs | r54, 2fd83bc |
-| Detailed routing, DRC, LVS | clean | no deck DRC marker, no router marker and no LVS short on r54; antennas not met: r54's antenna stage met a ratio that counted each diode as gate oxide, and with the diode modelled as drawn r61's detailed route has 230 nets over the ratio and one antenna round of the current flow leaves 55 on it (a probe), 31 of them SRAM inputs held to the copy's 0.06 um2 of gate | r54, 2fd83bc; r61, 02d84bc |
+| Detailed routing, DRC, LVS | clean | no deck DRC marker, no router marker and no LVS short on r54, whose antenna stage met a ratio that counted each diode as gate oxide; r62 (not signed off): no router marker, no net over the antenna ratio in sign-off's check and none on its final GDS in `make check-antenna-gds`, LVS passed, deck DRC not finished | r54, 2fd83bc; r62, 02d84bc |
 | APB and scan shift clocks | 25 MHz | constrained at 40 ns; sign-off passes sdc, constrained, exceptions and crossings | r54, 2fd83bc |
 | Scan | full scan, 8 chains | 16,414 flops in 7 chains of 2,332 or 2,333 on clk and 1 of 88 on pclk; the shift simulation passes on the final netlist | r54, 2fd83bc |
 | Planned size | about 37,000 placed cells | 98,673 cells after synthesis (92,278 without buffers and ties, within the 111,000 ceiling of the size check), 116,934 placed without fill and taps, of them 10,003 antenna diodes; the RTL of 02d84bc synthesizes to 114,578 cells in Yosys's count on the current machine (not signed off) | r54, 2fd83bc; r59, 02d84bc |
@@ -34,7 +34,7 @@ The following table compares the specification's targets with the latest measure
 | Coverage | 90% of lines and branches | 99.4% of lines, 98.1% of branches | r54, 2fd83bc |
 | Static IR drop | <= 3% per rail | 0.110% (1.98 mV) on the worse rail at 177.8 mW (tt, workload), with met4 strap pairs at 287.36 um | r54, 2fd83bc |
 | RC correlation | 10% median, 20% at the 90th percentile | met on every net over 50 um of the final route: 5.3% and 12.9% over 19,656 nets, every layer within both bars (met3, the highest, 6.4% and 15.3%); the 727 nets over a macro alone give 8.8% and 30.4%, which no bar judges by itself; with the fit on r48's route that the stages used (doc/correlation.rst, section 1.2; runs/r54/rc_check_final.txt) | r54, 2fd83bc; check of 4026cd6 |
-| SRAM address and mask pin slew | 0.5 ns, the views' limit for other inputs (sign-off waives the views' 0.04 ns) | not met at ss: 0.666 ns at u_pay2.u_macro/addr1[3], behind a buf_6 of the second ECO round; 0.424 ns at tt and 0.290 ns at ff; every other pin within 0.472 ns (runs/r54/macro_pin_slew.txt) | r54, 2fd83bc; check of 4026cd6 |
+| SRAM address and mask pin slew | 0.5 ns, the views' limit for other inputs (sign-off waives the views' 0.04 ns) | not met at ss on r62 (RTL of main, not signed off): 0.574 ns at u_pay0.u_macro/addr0[4] in func and shift mode, 0.355 ns at tt and 0.247 ns at ff (runs/r62.rst, section 5); on r54 0.666 ns at u_pay2.u_macro/addr1[3] behind a buf_6 of the second ECO round (runs/r54/macro_pin_slew.txt) | r62, 02d84bc; r54, 2fd83bc |
 | Stage setup margins | slack shift inside each margin | met at the third attempt (place 1.45, cts 0.85, route 0.40, routed 0.25 ns): needed 1.283, 0.481, 0.126 and 0.222 ns against sign-off, and 0.522 (cts) and 0.000 (route) against route.odb; the second attempt needed 1.129 ns of 0.95 at the place stage and 0.174 of 0.15 at the route stage on r52 (doc/correlation.rst, section 4.13) | r54, 2fd83bc |
 
 `N_STREAMS` is 12, the smallest accepted size, because the first synthesis at 16 streams came to 104,741 cells against the planned 37,000 (runs/r01.rst). The specification carries the corrected size.
