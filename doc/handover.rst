@@ -131,6 +131,9 @@ Settings                                       Value                            
                                                                                            is timed in shift mode only, at 40 ns.
 ``ANTENNA_PIN_DIODE_UM``                       5 um                                        A diode by each other cell input over the ratio that the
                                                                                            repair left with none this near. Not derived.
+``ANTENNA_BUFFER_DIODES``                      1                                           An SRAM input whose net carries this many diodes from the
+                                                                                           earlier repairs gets the buffer too, and the net loses
+                                                                                           them. Not derived.
 ``GDS_LAYER_MAP``, ``RCX_*``                   KLayout map and OpenRCX rules of sky130A    PDK. ss takes the max rules, tt the nominal and ff the min.
 =============================================  ==========================================  ===============================================================
 
@@ -296,6 +299,9 @@ route.mk        ``ANTENNA_PIN_*``, ``ANTENNA_BUFFERED_PINS``                 p62
                                                                              a buffer by each SRAM and scan data input and a
                                                                              diode by each other input over the ratio, two
                                                                              rounds took 126 nets to 10 and then none
+route.mk        ``ANTENNA_BUFFER_DIODES``                                    r62: 101 SRAM inputs kept 2,644 diodes from the
+                                                                             earlier repairs, and din0[21] of u_tbl_group
+                                                                             reached 2.009 ns of slew at ss with 121 of them
 route.mk        ``VIEW_SDC_MODE``                                            The func mode of the block's SDC
 ==============  ===========================================================  =================================================
 

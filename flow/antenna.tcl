@@ -113,7 +113,40 @@ if {$step eq "prepare"} {
   set violators [check_antennas -report_file $reports/${output}_antennas_before.txt]
   set release [read_names ${base}_release.txt]
   puts "antenna: $violators nets over the antenna ratio in $::env(ANTENNA_INPUT), [llength $release] nets to release"
-  if {$violators == 0 && [llength $release] == 0} {
+
+  # Macro inputs whose nets carry diodes
+  # The repairs of the global route and the ECO rounds protect an SRAM
+  # input with diodes that its 0.06 um2 of gate cannot use, and their
+  # load slows the pin: on r62's final layout u_tbl_group's din0[21] carried
+  # 121 diodes and 2.009 ns of slew at ss, and 101 SRAM inputs carried
+  # 2,644 diodes. Such a pin gets a buffer as below, and the diodes of the
+  # net that the buffer then ends are removed for the repair to place again
+  # against the buffer's gate.
+  set diode_master [[ord::get_db] findMaster $::env(ANTENNA_DIODE_CELL)]
+  if {$diode_master eq "NULL"} { stop "no master $::env(ANTENNA_DIODE_CELL)" }
+  set laden {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} { continue }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$iterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL"} { continue }
+      set pin_name [[$iterm getMTerm] getName]
+      if {[string match clk* $pin_name]} { continue }
+      set count 0
+      set own 0
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if {[$other_inst getMaster] eq $diode_master} { incr count }
+        if {[string match "*_pin_buffer_*" [$other_inst getName]] && [$other isOutputSignal]} { set own 1 }
+      }
+      if {$count >= $::env(ANTENNA_BUFFER_DIODES) && !$own} {
+        lappend laden [list [$inst getName] $pin_name diodes]
+      }
+    }
+  }
+  puts "antenna: [llength $laden] macro inputs on nets with $::env(ANTENNA_BUFFER_DIODES) or more diodes"
+
+  if {$violators == 0 && [llength $release] == 0 && [llength $laden] == 0} {
     write_db ${base}.odb
     puts "antenna: nothing to repair, database written as read"
     exit 0
@@ -127,7 +160,7 @@ if {$step eq "prepare"} {
     dict set before [$inst getName] 1
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
-      lappend locked $inst
+      lappend locked [$inst getName]
     }
   }
   apply_route_adjustments
@@ -142,7 +175,8 @@ if {$step eq "prepare"} {
   set dbu [$block getDbUnitsPerMicron]
   set pins [violating_pins $reports/${output}_antennas_before.txt]
 
-  # Macro inputs and scan data inputs over the ratio get a buffer by the pin
+  # Macro inputs and scan data inputs over the ratio get a buffer by the pin,
+  # and so do the macro inputs found above
   # An SRAM input's gate area is 0.06 um2 in the kit copy, so that a net
   # from a driver some hundred um away breaks the met3 or met4 limit (5,938
   # with a diode) even with a dozen diodes: on r61's route one round left
@@ -156,8 +190,9 @@ if {$step eq "prepare"} {
   # costs it nothing. Clock pins are left to the tree.
   set buffered [dict create]
   set buffer_count 0
+  set removed_diodes 0
   set halo [expr {round(($::env(MACRO_HALO_UM) + 1.5) * $dbu)}]
-  foreach entry $pins {
+  foreach entry [concat $pins $laden] {
     lassign $entry inst_name pin_name layer
     set inst [$block findInst $inst_name]
     if {$inst eq "NULL"} { stop "instance $inst_name of the antenna report is not in the database" }
@@ -197,10 +232,21 @@ if {$step eq "prepare"} {
       set wire [$changed getWire]
       if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
-    puts "antenna: $inst_name/$pin_name ($layer, net $old_net) buffered by $buffer_name at [format {%.1f %.1f} [expr {$bx / double($dbu)}] [expr {$by / double($dbu)}]]"
+    set dropped 0
+    if {$is_macro} {
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if {[$other_inst getMaster] ne $diode_master} { continue }
+        $other disconnect
+        odb::dbInst_destroy $other_inst
+        incr dropped
+      }
+      incr removed_diodes $dropped
+    }
+    puts "antenna: $inst_name/$pin_name ($layer, net $old_net) buffered by $buffer_name at [format {%.1f %.1f} [expr {$bx / double($dbu)}] [expr {$by / double($dbu)}]], $dropped diodes removed"
     incr buffer_count
   }
-  puts "antenna: $buffer_count macro and scan inputs buffered"
+  puts "antenna: $buffer_count macro and scan inputs buffered, $removed_diodes diodes removed from their nets"
 
   # Diodes only, by the routed wires, as many iterations as at the global
   # route. The repair puts no jumper on a block with detailed wires. On
@@ -218,8 +264,6 @@ if {$step eq "prepare"} {
   # only diode stood by another load 104 um away and joined it on met3
   # (probe p61b). A diode within ANTENNA_PIN_DIODE_UM of the pin is joined
   # to it by the router on the lowest layers.
-  set diode_master [[ord::get_db] findMaster $::env(ANTENNA_DIODE_CELL)]
-  if {$diode_master eq "NULL"} { stop "no master $::env(ANTENNA_DIODE_CELL)" }
   set reach [expr {$::env(ANTENNA_PIN_DIODE_UM) * $dbu}]
   set pin_diodes 0
   set diode_pins [dict create]
@@ -260,8 +304,9 @@ if {$step eq "prepare"} {
 
   # Legal places for the buffers and diodes; every other cell is locked
   detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
+  foreach name $locked {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} { $inst setPlacementStatus PLACED }
   }
   check_placement -verbose
 
@@ -270,7 +315,7 @@ if {$step eq "prepare"} {
   set diodes 0
   foreach inst [$block getInsts] {
     if {[dict exists $before [$inst getName]]} { continue }
-    incr diodes
+    if {[$inst getMaster] eq $diode_master} { incr diodes }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} { dict set routed [$net getName] $net }
@@ -317,7 +362,7 @@ if {$step eq "prepare"} {
       stop "net $name to route has no guides"
     }
   }
-  puts "antenna: $diodes diodes on $diode_nets nets, [llength $release] nets released, $removed wires removed"
+  puts "antenna: $diodes diodes and $buffer_count buffers placed on $diode_nets nets, [llength $release] nets released, $removed wires removed"
   if {[dict size $routed] == 0} {
     # Sign-off counts the nets that are left
     write_db ${base}.odb

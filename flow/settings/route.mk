@@ -98,6 +98,9 @@ export ANTENNA_MET1_GUIDE_GCELLS   := 4
 export ANTENNA_PIN_BUFFER          := sky130_fd_sc_hd__buf_8
 export ANTENNA_BUFFERED_PINS       := SCD
 export ANTENNA_PIN_DIODE_UM        := 5
+# A macro input whose net carries at least this many diodes from the
+# earlier repairs gets the buffer as well, and the net loses those diodes.
+export ANTENNA_BUFFER_DIODES       := 1
 
 # -----------------------------------------------------------------------------
 # Finishing and hand-off views

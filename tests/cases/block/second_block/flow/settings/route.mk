@@ -20,5 +20,6 @@ export ANTENNA_PASSES              := 2
 export ANTENNA_MET1_GUIDE_GCELLS   := 4
 export ANTENNA_PIN_BUFFER          := sky130_fd_sc_hd__buf_8
 export ANTENNA_PIN_DIODE_UM        := 5
+export ANTENNA_BUFFER_DIODES       := 1
 export ANTENNA_BUFFERED_PINS       := SCD
 export VIEW_SDC_MODE               := func
