@@ -127,7 +127,7 @@ A request reads the stream's aa and group when it goes out, so a change of eithe
 
 The window after the next is created at the first visit after its stream becomes due, within ``N_STREAMS`` - 1 cycles, if the channel it needs is in place by then. The previous advance took place at most ``N_STREAMS`` - 1 cycles after its own due time, and a correction can shorten a step by ww, so this holds while step is at least 4E + 25 + ``N_STREAMS`` + ww. The earliest PDU of the created window is a central PDU ww before a start that a correction moved ww earlier, and it reaches the header decision with ``now`` at its timestamp + min_latency + 1 or later. The window is therefore in place before its first PDU can be decided while max_latency - min_latency + ww + ``N_STREAMS`` is at most step. Both limits are given in the Linnet-ISF interface, section 6.5, where step stands for sub_interval, or event_gap when nse is 1. A window whose channel is not known rejects every PDU as a window miss.
 
-The predictor unit test refuses requests as ``isf_csa2`` does and checks the channel bound at 12 and 24 streams. Case jump checks the walk rate after two jumps of ``now``, and cases one_schedule and least_step run every stream on one schedule at the largest max_latency, with a step of 2,000 cycles and at the least step, and check that each window is in place with its channel before ``now`` reaches its start less ww (less 2 x ww for the window after the next).
+The predictor unit test refuses requests as ``isf_csa2`` does and checks the channel bound at 12 and 24 streams. A checker bound to the predictor fails the test when a request goes out while another stream, enabled, with its channel to request and none in ``isf_csa2``, has waited since the previous request and lies between the two requests' streams in round-robin order. Case jump checks the walk rate after two jumps of ``now``, and cases one_schedule and least_step run every stream on one schedule at the largest max_latency, with a step of 2,000 cycles and at the least step, and check that each window is in place with its channel before ``now`` reaches its start less ww (less 2 x ww for the window after the next).
 
 5.4 Flush requests
 ~~~~~~~~~~~~~~~~~~
@@ -846,9 +846,11 @@ No.  Mutation                                               Why no port activity
                                                             cycles per window. A cycle model of the pick, for s = 5 in an
                                                             earlier draw and not run again for this one, delayed no
                                                             stream by more than 36 cycles over 8 walked windows in 400
-                                                            random loads. This rests on that model, not on a proof, and a
-                                                            cycle-exact case of the predictor unit test could show the
-                                                            mutant.
+                                                            random loads. This rests on that model, not on a proof. The
+                                                            order check of the predictor unit test (section 5.3) fails on
+                                                            the mutant at 12 and 24 streams, but the mutant check runs
+                                                            only the top-level testbench, on a flat netlist, and that
+                                                            testbench may not reach inside the design.
 10   ``request_dropped`` is never set (isf_apb.sv)          It matters only if ``request_seen`` falls and rises again
                                                             within one core access. Only ``presetn`` can do that. After
                                                             ``presetn`` falls at P, a new access opens no earlier than
