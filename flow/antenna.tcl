@@ -191,6 +191,7 @@ if {$step eq "prepare"} {
   set buffered [dict create]
   set buffer_count 0
   set removed_diodes 0
+  set unplugged {}
   set halo [expr {round(($::env(MACRO_HALO_UM) + 1.5) * $dbu)}]
   foreach entry [concat $pins $laden] {
     lassign $entry inst_name pin_name layer
@@ -232,13 +233,16 @@ if {$step eq "prepare"} {
       set wire [$changed getWire]
       if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
+    # The diodes are only disconnected here, and removed after the global
+    # route: destroyed before the repair, they stopped it with a segfault in
+    # its diode placement (r63's first prepare).
     set dropped 0
     if {$is_macro} {
       foreach other [$net getITerms] {
         set other_inst [$other getInst]
         if {[$other_inst getMaster] ne $diode_master} { continue }
         $other disconnect
-        odb::dbInst_destroy $other_inst
+        lappend unplugged [$other_inst getName]
         incr dropped
       }
       incr removed_diodes $dropped
@@ -334,6 +338,9 @@ if {$step eq "prepare"} {
   }
   global_route {*}$end_options
   global_connect
+  foreach name $unplugged {
+    odb::dbInst_destroy [$block findInst $name]
+  }
 
   # The buffers' and own diodes' nets also get guides over their new pins
   dict for {pin entry} $buffered {
