@@ -110,6 +110,22 @@ if {$step eq "prepare"} {
   set block [ord::get_db_block]
   set_placement_padding -masters $kit_tie_cell -left 1 -right 1
 
+  # Diodes of earlier repairs renamed
+  # The repair names its diodes ANTENNA_ and a number that starts above the
+  # count of diodes in the block, so that once diodes are removed below a
+  # new name can repeat one that stays, and the repair then stopped with a
+  # segfault in its diode placement (r63's second round). Each round gives
+  # the repair's earlier diodes a name of its own.
+  set renamed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match ANTENNA_* $name]} { continue }
+    set new_name ${output}_kept_diode_[string range $name 8 end]
+    if {![$inst rename $new_name]} { stop "diode $name could not be renamed $new_name" }
+    incr renamed
+  }
+  puts "antenna: $renamed diodes of earlier repairs renamed"
+
   set violators [check_antennas -report_file $reports/${output}_antennas_before.txt]
   set release [read_names ${base}_release.txt]
   puts "antenna: $violators nets over the antenna ratio in $::env(ANTENNA_INPUT), [llength $release] nets to release"
