@@ -38,7 +38,7 @@ export REPORT_DIR := $(REPORTS)
 KIT_OUTPUTS := $(KIT_DIR)/views.tcl $(KIT_DIR)/abutment.txt $(KIT_DIR)/cells.tcl $(KIT_DIR)/rc.tcl
 FLOW_COMMON := flow/load.tcl $(SDC) $(KIT_DIR)/kit.done
 
-.PHONY: all kit synth floorplan pdn global scan place cts route_global route eco antenna finish gds views layout-picture signoff report congestion scan-shift scan-shift-case check-reset-x ci ci-signoff ci-flow early \
+.PHONY: all kit synth floorplan pdn global scan place cts route_global route eco antenna finish gds views layout-picture signoff report congestion scan-shift scan-shift-case check-reset-x check-mutant-proof ci ci-signoff ci-flow early \
         check-floorplan check-floorplan-cases check-macro-slew check-antenna-gds check-antenna-cases check-kit-antenna check-rdmux check-stall check-stamps check-block-names check-def-splice model-test units model picture clean rc-fit rc-check slack-shift FORCE
 
 all: place report
@@ -535,6 +535,16 @@ EARLY_DB ?= $(BUILD)/place.odb
 early: $(EARLY_DB)
 	$(SIGNOFF) run $(CONFIG) --early $(EARLY_DB)
 
+# Mutant 2 of the sign-off's default draw proven equivalent by module
+# (scripts/mutant_proof.py); a copy that loads the head registers only off
+# beat 0 must fail the proof.
+check-mutant-proof:
+	$(PYTHON) scripts/mutant_proof.py --work $(BUILD)/mutant_proof/mutant
+	@$(PYTHON) scripts/mutant_proof.py --work $(BUILD)/mutant_proof/damage --damage > $(BUILD)/mutant_proof/damage.txt 2>&1; \
+	  status=$$?; cat $(BUILD)/mutant_proof/damage.txt; \
+	  [ $$status -eq 1 ] && grep -q "ingest (damage) not proven" $(BUILD)/mutant_proof/damage.txt || \
+	  { echo "check-mutant-proof: the damaged copy gave exit $$status, expected 1 with an unproven ingest"; exit 1; }
+
 # Sign-off of function in CI, in its own folder because a run empties it
 ci-signoff:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/ci/function
@@ -549,6 +559,7 @@ ci: ci-signoff model-test units
 	$(MAKE) check-floorplan CHECK_DB=$(BUILD)/scan.odb
 	$(MAKE) check-floorplan-cases CHECK_DB=$(BUILD)/scan.odb
 	$(MAKE) check-rdmux
+	$(MAKE) check-mutant-proof
 	$(MAKE) early EARLY_DB=$(BUILD)/scan.odb
 
 # =============================================================================

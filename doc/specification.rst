@@ -833,7 +833,8 @@ No.  Mutation                                               Why no port activity
                                                             disabled, and neither the macro nor the write collision check
                                                             uses that address then. This holds for every input sequence,
                                                             including ones that break the beat order of the Linnet-ISF
-                                                            interface, section 4.2.
+                                                            interface, section 4.2. ``make check-mutant-proof`` proves
+                                                            both steps by module with Yosys's equivalence passes.
 3    ``pick[1]`` enters ``after_pick[s]`` inverted for      A waiting stream s is taken ahead of the streams after a pick
      one stream s from 2 up, which the check does not       later than s, and with the pick at 1 and the streams between
      name, so stream s counts as after every pick but       them idle it is passed over once and taken at the next pick.
