@@ -69,6 +69,7 @@ r58  e80a4d6 on r57's build [63]        12       antenna, stopped       131,801 
 r59  02d84bc to 4a25d69, clean [64]     12       ECO round 2, stopped   134,324      +0.166      0           +0.05       0         not   50.6% at floorplan
 r61  02d84bc, kit of 3116178 [65]       12       ECO round 2, stopped   188,021      +0.135      0           +0.037      0         not   57% at global route
 r62  02d84bc, r61's build [66]          12       GDS, whole sign-off    142,893      +0.135      0           +0.051      0         [67]  not recorded
+r63  02d84bc, r62's build [68]          12       GDS, whole sign-off    139,558      +0.135      0           +0.051      0         0     not recorded
 ===  =================================  =======  =====================  ===========  ==========  ==========  ==========  ========  ====  ==================
 
 r04 records the mutant check in CI, which has no layout stage. r12, r13, r16, r18, r21 and r24 ran in working copies and changed the flow and the RTL as their records say, and none of these changes is committed. r17, r20 and r23 also ran in working copies, and their changes were committed after them (bc24c18, 1b7df83, e9281c8). r25 ran the ECO stage of f55dcee without its clock buffers on r22's database, and r26 ran de8e346, whose RTL change 29afd09 replaced. r29 rebuilt r27's power grid in a working copy, and r30 ran the whole flow of 0572997 from a clean checkout in one ``make signoff``. r31 ran one more ECO round on r30's database in a working copy, with the changes that a8ebe0a then committed. r34 ran the whole flow of e12bdd0 from a clean checkout in one ``make signoff``. r35 ran r33's working copy on from global routing with the flow of e2e965e and repairs allowed at 2 overflowed tracks, which 817dc51 then committed, r36 ran a third ECO round on r34's database in a working copy with the fixes of b4c1fbe and f470297, and r37 ran an antenna round on r35's database in another working copy. r38 ran the whole flow of f2c58fa from a clean checkout in one ``make signoff``. r39, r40 and r41 ran on r36's database in r36's working copy, r39 with antenna-round scripts that are not committed and r41 with the scripts in runs/r41/. r42 ran the antenna stage of b5c4b18 on a copy of r38's ECO database in a working copy. r43 ran ``make signoff`` in r38's working copy updated to aa6b89f, whose stamps left every stage up to the ECO rounds as r38 built them. r45 did the same with fb7ee0c. r44 ran the whole flow in one ``make signoff`` from a clean clone, updated while it ran as its footnote says. r47 ran the whole flow of 8fdafb8 from a clean checkout in one ``make signoff``, r49 ran two clean clones to the global route, r50 ran the whole flow of 4809352 from a clean checkout in one ``make signoff``, r51 ran two probes to the global route, and r48 ran ``make signoff`` from global routing in a clean clone of 16ccef8, as its footnote says. r46 ran from the floorplan to global routing in a working copy of f504caf with a floorplan change that is not committed, on r38's kit and synthesis, with 6 threads. r32 and r33 ran from global placement (r32) and from the place stage (r33) to global routing in working copies, on r30's synthesis, floorplan and power grid, with the changes that 433e706 then committed; their cell counts are the place stage's, without tap, fill and decap cells. r27 ran to detailed routing with the flow of f71f509 and then the ECO rounds of 2972260 and 3c6bfb5 in two working copies (runs/r27.rst), and r28 changed its global route in a working copy. Runs r06 and r07 used the flow of 317c0f4, and r08 that of 174e023. Cell counts leave out tap cells. r09 also records the global-route probes that chose its floorplan and placement settings.
@@ -206,3 +207,5 @@ r04 records the mutant check in CI, which has no layout stage. r12, r13, r16, r1
 [66] r61's build folder copied into a clean clone of 046cf95 brought to a3b5659, whose stamps of every stage through the route equal r61's; the ECO stage kept r61's first round and ran the second and third, and the antenna stage, finish and GDS ran at 046812c, whose antenna rounds buffer SRAM and scan data inputs over the ratio. Cells are those of the final netlist without fill, decap and taps, 18,306 of them diodes; WNS and hold are sign-off's. Sign-off failed on slew at ss (an SRAM input net with 121 diodes) and on the stale pending row of the antenna check, which found no net over the ratio (runs/r62.rst).
 
 [67] The deck DRC of r62's sign-off had not ended when the run was stopped for the session's landing time; LVS passed.
+
+[68] r62's build folder without its antenna and finish results copied into a clean clone of c381eab, whose stamps of every stage through the ECO stage equal r62's; the antenna stage, finish and GDS ran with the flow/antenna.tcl of 46ae764, whose first round buffers every SRAM input that carries diodes and removes those diodes. Cells are those of the final netlist without fill, decap and taps, 14,862 of them diodes; WNS and hold are sign-off's. Both sign-off runs failed the mutant check only, the first also on the stale pending row of the electrical check (runs/r63.rst).
